@@ -1,0 +1,177 @@
+=============================================
+Genova-CTT command-tag tracker: design review
+=============================================
+
+1. Method
+=========
+
+The plan was reviewed against the requirements alone, by working concrete
+cases through it: area and pin counts against the floorplan, timing budgets
+across the boundaries and corners, the clock and power plans, and the hazards
+of the design itself. Only faults that could be shown with a failing case were
+kept. Each is listed below with its severity, the fix now in the datasheet, and
+the test or run that covers it. Bench runs are named by their ``+test=``
+plusarg.
+
+2. First review of the plan
+===========================
+
+The findings of the first review are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Two capsules with different keys and the same hash row, one cycle
+       apart: the second reads the row before the first has written it, takes
+       the same entry and overwrites it.
+     - serious
+     - S1 forwards the tag writes of the events one and two cycles ahead by
+       bank, row and half (datasheet 5.2).
+     - run ``tags`` (equal hashes at distance one and two), slice pipeline
+       model
+   * - R2
+     - One entry per 64-bit bucket gives four candidates for 256 commands in
+       512 entries, and random fills are refused long before 256.
+     - serious
+     - Two 32-bit entries per bucket through the write mask, eight candidates
+       in 1,024 entries.
+     - run ``tags`` (every slice filled to 256 with random identifiers, a
+       ninth capsule on eight equal candidates refused)
+   * - R3
+     - A completion that arrives before its last segment, which is lost: the
+       timeout was answered as late and the reorder slot was never released,
+       so the queue stopped.
+     - serious
+     - The timer stays armed until both completion and data are in, and a
+       timeout before that aborts the command and releases its slot as
+       aborted.
+     - run ``timeouts`` (lost segment after the completion, every order of
+       timeout and completion), command life model
+   * - R4
+     - Four slices answer one response port, or send results to the reorder
+       buffer's single write port, in one cycle with no back-pressure.
+     - serious
+     - Completion fields are written from the network bus in acceptance
+       order, slices only set entry state, per-slice response queues hold
+       credits that the slice arbiter checks, and the scanner sends a timeout
+       only while its slice's abort queue has room.
+     - run ``contention`` (four slices on one port in one cycle, mass timeout
+       with ``abort_ready`` low)
+   * - R5
+     - A ring reset alone clears the request toggle of a pending write, and
+       the core side sees a toggle and writes register 0 with data 0. A core
+       reset alone clears the acknowledge and the next access is replayed or
+       lost.
+     - serious
+     - Either reset clears both sides of every handshake, and core registers
+       answer not ready during a core reset (datasheet 6.5).
+     - run ``resets`` (each reset alone in mid-access, both together, an
+       access in the first cycle after each), run ``ring``, the crossing
+       check
+   * - R6
+     - A capsule armed in the last cycle of a tick stores one slot, but its arm
+       reaches the wheel in the next tick and is filed under another, so the
+       command never times out.
+     - serious
+     - The wheel broadcasts the arm slot, the arm carries the slot that the
+       slice stored, and a row buffer is merged only after the last arm of its
+       slot can have arrived.
+     - run ``timeouts`` (arms in each of the last three cycles of a tick,
+       the abort's slot and time checked)
+   * - R7
+     - A timeout changed in mid-traffic makes a later tick overwrite a whole
+       wheel row that earlier arms had written, and those commands never time
+       out.
+     - minor
+     - The row buffer is merged into its row by a read and a write.
+     - run ``timeouts`` (timeout changed in mid-traffic)
+   * - R8
+     - The reserved M6 tracks over a slice were miscounted (570 instead of
+       547), and the first bus table needed 87% of them over slice 2.
+     - minor
+     - The wheel moved to the east strip, completion fields ride the network
+       bus, and the result bus carries only slot state, abort and arm fields.
+     - bus plan (tracks per span against 437), global route overflow of the
+       top
+   * - R9
+     - Setting ``SEGMENTS`` by cell count alone gives 62 or 70 macros and
+       breaks the slice's macro rows.
+     - serious
+     - Partly accepted: ``SEGMENTS`` stays the sizing parameter, but the choice
+       counts the 54 macros as well as the cells, which fixes it at 4.
+     - synthesis record of the counts at each value tried
+   * - R10
+     - The top's named contents come to about 12,000 cells before scanners,
+       release logic, ring node and hold buffers, and a per-queue tail table
+       would add 4,096 flip-flops.
+     - minor
+     - The youngest entry of a queue is found by comparing queue and tail flag
+       over the live entries, with no per-queue table.
+     - synthesis cell count per unit
+
+3. Second review of the plan
+============================
+
+A second reading of the plan found the cases in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R11
+     - All 128 reorder slots are held behind a command whose refused segment
+       must be resent. The next network event is a completion, so
+       ``net_ready`` stays low and the resent segment behind it can never
+       enter. The stream stops until the command times out.
+     - serious
+     - A completion that finds no free slot is accepted and answered
+       RETRY_COMPLETION, so the events behind it keep flowing (datasheet 4.4).
+     - run ``completions`` (no free reorder slot, the oldest command
+       completes), command life model
+   * - R12
+     - A command holds several refused segments, but the 32-bit response has no
+       room to say which one must be resent, and accepted segments get no
+       response.
+     - serious
+     - The response word is 44 bits wide and carries the segment's offset
+       (datasheet 3.5). The response ports, queues and slice bus are widened.
+     - run ``segments`` (refusal while other segments are outstanding)
+   * - R13
+     - A backlog of aborts stops the scanner. Replacing the unsent bits would
+       lose timeouts, and letting the tick count run on would arm new
+       commands in rows that the scanner reaches at once.
+     - serious
+     - The tick count stops until every bit of the current rows has been
+       sent (datasheet 6.3).
+     - run ``timeouts`` (backlog with ``abort_ready`` low)
+   * - R14
+     - Both engines report the same bytes of a read, so the network segments
+       alone complete the data and the completion leaves while the host
+       write is still in progress.
+     - serious
+     - Only the engine that moves the data last counts: host segments for a
+       read, network segments for a write (datasheet 3.3).
+     - run ``segments`` (both directions, segments of the other engine
+       ignored)
+   * - R15
+     - The plan did not say when a finished command frees its tag entry and
+       context. Freeing both loses the duplicate-completion check, and keeping
+       them until the timeout exhausts the contexts in a few microseconds.
+     - serious
+     - A finished command frees its context at once and keeps its tag entry
+       with valid clear and finished set, so a repeated completion is answered
+       DUP_COMPLETION until a capsule takes the entry (datasheet 4.3).
+     - run ``completions`` (duplicate completion before and after close and
+       after reuse)

@@ -1,0 +1,663 @@
+==========================================
+Genova-CTT command-tag tracker: datasheet
+==========================================
+
+1. Design
+=========
+
+Genova-CTT tracks the NVMe-over-fabrics commands in flight on one storage
+SmartNIC. It takes two 96-bit event streams on its west edge (network events
+from the RDMA transport engine, host events from the PCIe DMA engine), follows
+every command from its capsule to its completion, and gives the host queue
+manager on its east edge one 128-bit completion entry per finished command, in
+per-queue order and only after its data has been moved. Commands whose data or
+completion does not arrive in time are aborted and reported on a separate
+abort port.
+
+The design is built in ASAP7 at 830 MHz (1.205 ns) as two levels. The hardened
+partition ``ctt_slice`` is placed four times (``u_slice0`` to ``u_slice3``,
+west to east) inside ``ctt_top``. The slice of an event is ``queue[1:0]``, so
+consecutive queues spread over the slices, and ``queue[8:2]`` is the local
+queue of that slice. Each slice tracks 128 local queues and 256 commands. The
+top holds the ingress and steering, the completion reorder buffer, the timer
+wheel, the egress registers and the first node of the control ring.
+
+The main figures are given in the following table.
+
+=================================  ===========================================
+Item                               Value
+=================================  ===========================================
+Core clock ``clk_core``            1.205 ns (830 MHz)
+Ring clock ``clk_ring``            4.0 ns, asynchronous to ``clk_core``
+Scan shift (mode ``shift``)        10 ns on both clocks
+Queues                             512 (128 per slice)
+Commands in flight                 1,024 (256 per slice)
+Held segments per command          ``SEGMENTS`` = 4 (section 9)
+Reorder entries                    128
+Timer wheel                        64 slots
+Event rate                         one network and one host event per cycle
+Ingress to egress latency          11 cycles for every slice (section 7)
+SRAM macros                        54 (12 per slice, 6 at the top)
+=================================  ===========================================
+
+2. Ports
+========
+
+2.1 Top-level ports
+-------------------
+
+The ports of ``ctt_top`` are listed by edge in the following table. Budgets
+count from the mean clock arrival at the port registers.
+
+=====  =====================  ====  =====  ==================================
+Edge   Port                   Dir   Width  Budget (``func``)
+=====  =====================  ====  =====  ==================================
+West   ``net_valid``          in    1      input 540 ps
+West   ``net_data``           in    96     input 540 ps
+West   ``net_ready``          out   1      output 600 ps
+West   ``host_valid``         in    1      input 540 ps
+West   ``host_data``          in    96     input 540 ps
+West   ``host_ready``         out   1      output 600 ps
+West   ``net_rsp_valid``      out   1      output 600 ps
+West   ``net_rsp_data``       out   44     output 600 ps
+West   ``host_rsp_valid``     out   1      output 600 ps
+West   ``host_rsp_data``      out   44     output 600 ps
+East   ``cpl_valid``          out   1      output 600 ps
+East   ``cpl_data``           out   128    output 600 ps
+East   ``cpl_ready``          in    1      input 540 ps
+East   ``abort_valid``        out   1      output 600 ps
+East   ``abort_data``         out   32     output 600 ps
+East   ``abort_ready``        in    1      input 540 ps
+North  ``ring_in_data``       in    8      input 1.6 ns of 4 ns
+North  ``ring_in_frame``      in    1      input 1.6 ns of 4 ns
+North  ``ring_out_data``      out   8      output 1.6 ns of 4 ns
+North  ``ring_out_frame``     out   1      output 1.6 ns of 4 ns
+South  ``clk_core``           in    1      clock
+South  ``clk_ring``           in    1      clock
+South  ``rst_core_n``         in    1      asynchronous, active low
+South  ``rst_ring_n``         in    1      asynchronous, active low
+South  ``scan_en``            in    1      shift enable
+South  ``scan_mode``          in    1      test mode
+South  ``scan_in``            in    20     scan chain inputs
+South  ``scan_out``           out   20     scan chain outputs
+=====  =====================  ====  =====  ==================================
+
+``net_*``, ``host_*``, ``cpl_*`` and ``abort_*`` are valid/ready streams: a
+word moves in a cycle in which both valid and ready are high, and a valid word
+is held unchanged until it moves. ``net_ready`` and ``host_ready`` come
+straight from registers and may fall while valid is low. ``net_rsp_*`` and
+``host_rsp_*`` have no ready: the engines take one word in every cycle in
+which valid is high. Every data output (``net_rsp_data``, ``host_rsp_data``,
+``cpl_data``, ``abort_data`` and ``ring_out_data``) is zero in every cycle in
+which its valid or frame output is low.
+
+2.2 Slice ports
+---------------
+
+The ports of ``ctt_slice`` are given in the following table. Every bus is one
+registered hop: the top launches it from a register and the slice captures it
+in a register next to its pin, and the same holds in the other direction.
+
+=====  ========================  ====  =====  ===============================
+Edge   Port                      Dir   Width  Function
+=====  ========================  ====  =====  ===============================
+West   ``net_in_valid``          in    1      network broadcast bus valid
+West   ``net_in_data``           in    96     network event
+West   ``net_in_slot``           in    7      reorder slot of a completion
+West   ``host_in_valid``         in    1      host broadcast bus valid
+West   ``host_in_data``          in    96     host event
+West   ``net_credit``            out   1      one network FIFO entry freed
+West   ``host_credit``           out   1      one host FIFO entry freed
+West   ``rsp_valid``             out   1      response word valid
+West   ``rsp_host``              out   1      response belongs to the host stream
+West   ``rsp_data``              out   44     response word (section 3.5)
+West   ``net_rsp_credit``        in    1      one network response drained
+West   ``host_rsp_credit``       in    1      one host response drained
+West   ``ring_in_data``          in    8      ring from the west neighbour
+West   ``ring_in_frame``         in    1
+East   ``ring_out_data``         out   8      ring to the east neighbour
+East   ``ring_out_frame``        out   1
+East   ``res_slot_valid``        out   1      reorder entry state update
+East   ``res_slot``              out   7      reorder slot
+East   ``res_slot_state``        out   2      1 ready, 2 aborted, 3 dropped
+East   ``res_abort_valid``       out   1      abort word valid
+East   ``res_abort_data``        out   30     abort word without the slice bits
+East   ``res_arm_valid``         out   1      timer arm
+East   ``res_arm_context``       out   8      context of the arm
+East   ``res_arm_slot``          out   6      wheel slot of the arm
+East   ``res_timeout_done``      out   1      a timeout was dropped as stale
+East   ``timeout_valid``         in    1      timeout from the wheel
+East   ``timeout_context``       in    8
+East   ``timeout_slot``          in    6
+East   ``arm_slot``              in    6      slot given to new arms
+South  ``clk_core``              in    1
+South  ``clk_ring``              in    1
+South  ``rst_core_n``            in    1      core reset, synchronous to ``clk_core``
+South  ``rst_ring_n``            in    1      ring reset, synchronous to ``clk_ring``
+South  ``rst_core_ring_n``       in    1      core reset, synchronous to ``clk_ring``
+South  ``rst_ring_core_n``       in    1      ring reset, synchronous to ``clk_core``
+South  ``slice_id``              in    2      position, tied at the top
+South  ``scan_en``               in    1
+South  ``scan_mode``             in    1
+South  ``scan_in``               in    4
+South  ``scan_out``              out   4
+=====  ========================  ====  =====  ===============================
+
+A slice takes an event from ``net_in_*`` or ``host_in_*`` when valid is high
+and ``queue[1:0]`` of the event equals ``slice_id``. The east strip also reads
+``net_in_*`` past slice 3 to write the completion fields into the reorder
+buffer.
+
+3. Event and result formats
+===========================
+
+3.1 Common event fields
+-----------------------
+
+Every event on ``net_data`` and ``host_data`` starts with the fields in the
+following table.
+
+========  ========  ===============================================
+Bits      Field     Meaning
+========  ========  ===============================================
+[95:94]   kind      0 capsule, 1 segment, 2 completion, 3 reserved
+[93:85]   queue     submission queue; ``queue[1:0]`` selects the slice
+[84:69]   cid       NVMe command identifier
+[68:0]    body      by kind, below
+========  ========  ===============================================
+
+The network stream carries capsules, segments and completions. The host stream
+carries segments only. A reserved kind on either stream, and a capsule or a
+completion on the host stream, are answered with status INVALID and change
+nothing.
+
+3.2 Capsule
+-----------
+
+The body of a capsule is given in the following table. Lengths and offsets
+count 4-byte words.
+
+========  ========  ===============================================
+Bits      Field     Meaning
+========  ========  ===============================================
+[68]      read      1 for a read (data moves to the host), 0 for a write
+[67:52]   length    transfer length, 0 to 65,535 words
+[51:0]    unused    ignored
+========  ========  ===============================================
+
+A capsule of length 0 has its data complete from the start.
+
+3.3 Segment
+-----------
+
+A segment reports that the words from ``offset`` up to, but not including,
+``end`` of one command have been moved by the engine that sends it.
+
+========  ========  ===============================================
+Bits      Field     Meaning
+========  ========  ===============================================
+[68:53]   offset    first word
+[52:37]   end       one past the last word
+[36:0]    unused    ignored
+========  ========  ===============================================
+
+Only the engine that moves the data last counts towards data complete: host
+segments for a read and network segments for a write. Segments of the other
+engine are checked against the length and otherwise ignored.
+
+3.4 Completion
+--------------
+
+The body of a completion holds the fields of the NVMe completion queue entry.
+
+========  ========  ===============================================
+Bits      Field     Meaning
+========  ========  ===============================================
+[68:37]   dw0       command specific result
+[36:21]   sqhd      submission queue head pointer
+[20:6]    status    NVMe status field (without the phase bit)
+[5:0]     unused    ignored
+========  ========  ===============================================
+
+3.5 Response word
+-----------------
+
+Events that fail, and segments that must be sent again, are answered on
+``net_rsp_data`` or ``host_rsp_data`` of the stream that carried them. Events
+that succeed are not answered. The response word is given in the following
+table.
+
+========  ========  ===============================================
+Bits      Field     Meaning
+========  ========  ===============================================
+[43:41]   status    code, table below
+[40:32]   queue     queue of the event
+[31:16]   cid       command identifier of the event
+[15:0]    offset    offset of a segment, 0 for other kinds
+========  ========  ===============================================
+
+The status codes are listed in the following table.
+
+====  ===================  ====================================================
+Code  Name                 Cause
+====  ===================  ====================================================
+1     DUP_CAPSULE          capsule whose (queue, cid) is already in flight
+2     DUP_COMPLETION       second completion of a live command, or completion
+                           of a finished command whose tag entry remains
+3     UNKNOWN              segment or completion with no live command
+4     TABLE_FULL           capsule with no free tag entry among its eight
+                           candidates, or no free context
+5     RETRY_SEGMENT        counted segment that needs a held slot beyond
+                           ``SEGMENTS``; it is not recorded and must be resent
+6     RETRY_COMPLETION     completion that found no free reorder slot; it is
+                           not recorded and must be resent
+7     INVALID              reserved kind, a kind on the wrong stream, or a
+                           segment with ``end`` <= ``offset`` or ``end`` >
+                           length
+====  ===================  ====================================================
+
+The offset field lets the transport find the refused segment when several of
+one command are outstanding.
+
+3.6 Completion entry
+--------------------
+
+``cpl_data`` is the 16-byte NVMe completion queue entry, built from the
+completion event and its queue.
+
+==========  ==================================================
+Bits        Content
+==========  ==================================================
+[31:0]      DW0, ``dw0`` of the completion
+[63:32]     DW1, zero
+[79:64]     SQ head pointer, ``sqhd``
+[95:80]     SQ identifier, ``queue`` zero-extended to 16 bits
+[111:96]    command identifier, ``cid``
+[112]       phase tag, zero (the host queue manager sets it)
+[127:113]   status field, ``status``
+==========  ==================================================
+
+3.7 Abort word
+--------------
+
+``abort_data`` reports a command that timed out.
+
+========  ========  ===============================================
+Bits      Field     Meaning
+========  ========  ===============================================
+[31:23]   queue     queue of the command
+[22:7]    cid       command identifier
+[6]       cause     1 if the completion had arrived and data was missing,
+                    0 if the completion had not arrived
+[5:0]     slot      wheel slot at which the command timed out
+========  ========  ===============================================
+
+The slice sends bits [29:0] of this word on ``res_abort_data`` with the local
+queue in place of the queue, and the top inserts ``queue[1:0]``. On the slice
+bus bits [29:23] are the local queue and bits [22:0] are as above.
+
+4. Command life
+===============
+
+4.1 Normal operation
+--------------------
+
+A capsule opens a command. The slice looks up (local queue, cid) in its tag
+table, takes a free tag entry and a free context, and arms the timer of the
+command in the wheel slot that the wheel broadcasts on ``arm_slot``.
+
+Segments then report the data as it moves. The context keeps the contiguous
+prefix of counted words, and up to ``SEGMENTS`` held segments beyond it. The
+data is complete when the prefix reaches the length.
+
+A network completion takes a reorder slot at acceptance, and the completion
+fields are written into the reorder buffer at that slot. The slice records the
+slot in the context. When both the completion has arrived and the data is
+complete, the command finishes: the slice marks the reorder entry ready, frees
+the context, and marks its tag entry finished. The completion entry leaves on
+``cpl_*`` once every older entry of its queue has left.
+
+4.2 Merge of segments
+---------------------
+
+A counted segment [s, e) is merged into the context with prefix P, length L
+and held segments H as follows. Held segments never touch each other or the
+prefix, so one pass is enough.
+
+1. If e <= P, the words are already counted, and nothing changes.
+2. If s <= P, the prefix becomes the largest of e and the end of every held
+   segment whose start is at most e, and those held segments are removed.
+3. If s > P, the segment is joined with every held segment that overlaps or
+   touches it (start <= e and end >= s). The joined segment is written into the
+   lowest-numbered of those slots and the others are cleared. If none touches,
+   the segment goes into the lowest-numbered free slot. If there is no free
+   slot, the segment is answered RETRY_SEGMENT and not recorded.
+
+A held slot holds a 32-bit descriptor, start in bits [31:16] and end in bits
+[15:0]. A slot with end 0 is free, since a held segment always ends above 1.
+
+4.3 Outcome by event
+--------------------
+
+The outcome of each event in the slice is given in the following table. A
+live entry is a tag entry with valid set, a finished entry one with valid
+clear and finished set.
+
+==============  ===========================  ==================================
+Event           Found                        Outcome
+==============  ===========================  ==================================
+capsule         live entry                   DUP_CAPSULE
+capsule         no live entry, no free       TABLE_FULL
+                entry or no free context
+capsule         otherwise                    command opened and armed
+segment         no live entry                UNKNOWN
+segment         live, out of range           INVALID
+segment         live, not counted engine     no change
+segment         live, counted engine         merged (4.2); RETRY_SEGMENT if
+                                             no slot; finishes the command if
+                                             data completes after the
+                                             completion
+completion      live, no completion yet      slot recorded; finishes the
+                                             command if data is complete
+completion      live, completion recorded    DUP_COMPLETION, slot dropped
+completion      finished entry only          DUP_COMPLETION, slot dropped
+completion      nothing                      UNKNOWN, slot dropped
+timeout         context live with the same   command aborted: abort word,
+                armed slot                   tag entry and context freed, and
+                                             the slot aborted if the
+                                             completion had arrived
+timeout         otherwise                    dropped as stale
+==============  ===========================  ==================================
+
+A finished command has no live entry. Its finished tag entry stays until a
+later capsule takes that entry. A repeated completion of a finished command
+is therefore answered DUP_COMPLETION while the entry remains, and UNKNOWN once
+it has been taken. Segments of a finished or aborted command are answered
+UNKNOWN. An NVMe host may reuse a command identifier only after the completion
+of its earlier use has left on ``cpl_*``, so a completion repeated after the
+identifier is reused cannot be told from the new command's own.
+
+4.4 Retry of a completion
+-------------------------
+
+When a network completion reaches the head of the ingress and no reorder slot
+is free, the ingress accepts it, answers it RETRY_COMPLETION and sends it to no
+slice. Segments behind it keep flowing, so the command that holds the oldest
+slot can still complete its data and free slots. The release order of a queue
+is the order in which its completions took a reorder slot. A transport that
+must keep its own order holds later completions of that queue until the
+resent one has been accepted without a retry response.
+
+5. Slice
+========
+
+5.1 Pipeline
+------------
+
+A slice accepts one event per cycle and never stalls once an event is issued.
+The stages are given in the following table.
+
+=====  ======================================================================
+Stage  Work
+=====  ======================================================================
+S0     arbitration, register the event, compute both hash rows, drive the
+       tag read addresses
+S1     tag read, forwarding of tag writes not yet visible, compare of eight
+       candidates, hit and free-entry select, free-list pop, drive context
+       and segment read addresses
+S2     context and segment read, same-context forwarding, merge, state
+       update, write back of tag, context and segment memories
+S3     result and response registers drive the result and response buses
+=====  ======================================================================
+
+The arbiter gives a timeout the first place, since the wheel does not wait.
+Between the network and host FIFOs it alternates when both have an event. A
+network event is issued only while the slice holds a network response credit,
+and a host event only with a host response credit. A credit is taken at issue
+and given back in S3 when the event needs no response, or by
+``net_rsp_credit`` or ``host_rsp_credit`` when the ingress drains the
+response. Each FIFO holds 8 events and each response queue 8 words. The
+slice's response credits start at 8. The ingress holds the FIFO credits, which
+start at 0 after a core reset: each slice returns its 8 credits of each stream,
+one per cycle, once its memories are cleared.
+
+Every event sees the effect of every event issued before it in its slice, so
+the outcome of a slice's events is that of processing them one at a time in
+issue order. Events of one stream are issued in the order of their
+acceptance. The order in which a network event, a host event and a timeout
+that reach one slice within a few cycles of each other are issued is decided
+by the arbiter, and the specification leaves it free.
+
+5.2 Tag table
+-------------
+
+The tag table has 4 banks of 128 rows. Each 64-bit row is a bucket of two
+32-bit entries (half 0 in bits [31:0], half 1 in bits [63:32]), written one
+half at a time through the write mask. The two hash rows of the key
+(local queue q, identifier c) are as follows, with ``^`` for XOR and ``{}``
+for concatenation.
+
+.. code-block:: text
+
+   g0(c) = c[6:0] ^ c[13:7] ^ {5'b0, c[15:14]}
+   g1(c) = {c[3:0], c[6:4]} ^ c[15:9] ^ {c[8:7], 5'b0}
+   h0 = q ^ g0(c)      rows of banks 0 and 1
+   h1 = q ^ g1(c)      rows of banks 2 and 3
+
+An entry holds valid in bit 31, finished in bit 30, the identifier in bits
+[23:8] and the context in bits [7:0]. Bits [29:24] are written zero. The local
+queue is not stored, because the row and the identifier give it back
+(q = h XOR g(c)), so an entry hits when it is valid and its identifier matches.
+
+The eight candidates are taken in this order: bank 0 half 0, bank 0 half 1,
+bank 1 half 0, bank 1 half 1, and so on to bank 3 half 1. A capsule takes the
+first candidate whose valid bit is clear. Tag writes that the memory has not
+yet made visible to the S1 read (those of the events one and two cycles ahead)
+are forwarded into the candidates by (bank, row, half) before the compare, so
+two capsules in consecutive cycles never take the same entry.
+
+5.3 Context and segment memories
+--------------------------------
+
+Context c lives in bank pair ``c[0]`` at row ``c[7:1]``, 128 bits wide over two
+banks. Its fields are given in the following table.
+
+=========  ==============  ===================================================
+Bits       Field           Meaning
+=========  ==============  ===================================================
+[0]        live            context in use
+[1]        read            direction of the command
+[2]        completed       completion has arrived
+[9:3]      slot            reorder slot of the completion
+[15:10]    armed           wheel slot of the timer
+[31:16]    length          transfer length
+[47:32]    prefix          contiguous counted words
+[54:48]    queue           local queue
+[70:55]    cid             command identifier
+[72:71]    tag bank        position of the tag entry
+[79:73]    tag row
+[80]       tag half
+[127:81]   zero
+=========  ==============  ===================================================
+
+Segment bank k holds held slot k of every context, context c at row ``c[7:1]``
+and half ``c[0]``. The context written in S2 is forwarded to the next event in
+S2 when their contexts match, and so are the held segments, so back-to-back
+events of one command take one cycle each. Free contexts are kept in a
+256-entry free list that holds 0 to 255 in order after reset. A capsule pops
+its context in S2, and a context freed in S2 is pushed at the end of that
+cycle, so it is available to the next capsule.
+
+After a core reset the slice clears all twelve memories, one row of every
+bank per cycle for 128 cycles, before it returns its FIFO credits.
+
+5.4 Memory timing
+-----------------
+
+Every memory read and write is registered on the rising clock edge. A read
+in the same cycle as a write to the same row returns the old contents.
+
+6. Top
+======
+
+6.1 Ingress
+-----------
+
+``ctt_ingress`` registers each input stream with a skid register, so that the
+ready outputs come from registers. It decodes the slice from ``queue[1:0]`` and
+launches the event on the stream's broadcast bus when the slice holds a FIFO
+credit for that stream. A network completion also takes a reorder slot from
+the free-slot FIFO at launch, or is answered RETRY_COMPLETION (section 4.4).
+The ingress holds one response queue per slice and stream and drains them
+round-robin, together with its own retry responses, onto ``net_rsp_*`` and
+``host_rsp_*``.
+
+6.2 Reorder buffer
+------------------
+
+``ctt_reorder`` holds 128 entries. The network bus continues past slice 3 to
+the east strip, where each accepted completion's fields are written at its
+slot in acceptance order. At that write the entry is linked behind the
+youngest live entry of its queue, found by comparing its queue with the queue
+and tail flag of every live entry. The slices' results only set an entry's
+state (ready, aborted, dropped). An entry leaves when it is resolved and every
+older entry of its queue has left: a ready entry on ``cpl_*``, an aborted or
+dropped one without an output. The freed slot goes back to the ingress. At
+most one entry leaves per cycle, and the order between queues is free.
+
+6.3 Timer wheel
+---------------
+
+``ctt_timer_wheel`` holds 64 rows of 256 bits per slice, one bit per context.
+It counts ticks of ``TICK_PERIOD`` cycles and broadcasts ``arm_slot`` =
+(tick + ``TIMEOUT``) mod 64, sampling ``TIMEOUT`` at each tick. The slice
+stores that slot in the context and sends it with the arm, so all arms made in
+one tick carry one slot. The wheel collects the arms of a slot in a 256-bit
+row buffer per slice, and merges the buffer into its row by a read and a write
+once the last arm of that slot can have arrived. Two buffers per slice cover
+the arms still in flight when the tick moves on.
+
+At each tick the scanner reads and clears row ``tick`` of each slice and
+sends each set bit to that slice's timeout port as (context, slot), one per
+cycle, while the slice's abort queue has room for the abort that may follow.
+The tick count moves on only when the period has elapsed and every bit of the
+current rows has been sent, so a backlog of aborts delays timeouts and never
+brings one forward. A command armed in tick t is aborted when the tick count
+reaches t + ``TIMEOUT``, no earlier than (``TIMEOUT`` - 1) x ``TICK_PERIOD``
+cycles after its arm.
+
+Aborts leave round-robin from the four per-slice abort queues (8 words each)
+on ``abort_*``.
+
+6.4 Control ring
+----------------
+
+``ctt_ring_node`` is one ring stop. The ring runs on ``clk_ring`` from
+``ring_in_*`` through the top node (node 0) and slices 0 to 3 (nodes 1 to 4),
+and back out on ``ring_out_*``. A frame is six bytes on consecutive cycles
+with ``ring_in_frame`` high, given in the following table.
+
+=====  =============================================================
+Byte   Content
+=====  =============================================================
+0      command: node in bits [7:5], write in bit 4, register in [3:0]
+1-4    data, least significant byte first
+5      status: 0 sent by the controller, 1 done, 2 not ready
+=====  =============================================================
+
+A node forwards a frame for another node with one cycle of delay. It takes a
+frame addressed to itself off the ring, performs the access, and sends the
+frame on with the read data (for a read) and its status. Register state that
+the core uses lives in the core domain and is reached by a toggle handshake
+through two-flop synchronizers. The controller sends a frame only after the
+previous one has come back. A frame that no node takes comes back with status
+0.
+
+The registers are given in the following table. Unlisted registers read 0 and
+ignore writes.
+
+=====  ====  ===========  ====  ==========  ====================================
+Node   Reg   Name         Acc   Reset       Meaning
+=====  ====  ===========  ====  ==========  ====================================
+0      0     ID           RO    0x43540000  identity (ring domain)
+0      1     TIMEOUT      RW    8           ticks, bits [5:0]; 0 and 1 act as 2
+0      2     TICK_PERIOD  RW    256         cycles, bits [15:0]; below 32 acts
+                                            as 32
+0      3     SCRATCH      RW    0           32 bits, no function
+0      4     FREE_SLOTS   RO    128         free reorder slots
+1-4    0     ID           RO    0x43540001  identity plus ``slice_id`` (ring
+                                            domain)
+1-4    1     CONTEXTS     RO    0           contexts in use
+1-4    3     SCRATCH      RW    0           32 bits, no function
+=====  ====  ===========  ====  ==========  ====================================
+
+6.5 Resets
+----------
+
+``rst_core_n`` and ``rst_ring_n`` are asserted asynchronously at the top
+ports. Each is synchronized once into each clock domain at the top and
+distributed as a synchronous reset through two register stages to every
+slice, so all slices leave reset in the same cycle. Each reset must be held
+low for at least 16 ns (4 ring cycles, 14 core cycles). The two resets may be
+asserted in any order and overlap.
+
+A core reset alone clears every command, the tag tables, free lists, wheel
+and reorder state, the core registers and the core side of every ring
+handshake. ``net_ready`` and ``host_ready`` are low during the reset and
+rise at most 160 core cycles after ``rst_core_n`` rises, once the ingress
+holds every FIFO credit of every slice and the wheel is cleared. No output is valid during that time. A ring access to a core register
+while the core is in reset, or pending when it enters reset, is answered not
+ready. The ring keeps running.
+
+A ring reset alone clears every ring node and the ring side of every
+handshake. Frames on the ring are lost, ``ring_out_frame`` is low, and a
+frame that is in progress when the reset ends is discarded whole. A frame that
+starts 4 or more ring cycles after ``rst_ring_n`` rises is handled. Core
+traffic and the core registers are not affected.
+
+7. Latency
+==========
+
+The ingress-to-egress latency counts from the cycle in which ``net_valid``
+and ``net_ready`` accept a completion whose data is already complete, with no
+older entry on its queue and no other traffic, to the cycle in which
+``cpl_valid`` presents its entry. Each bus is one cycle whatever its length,
+so the count is the same for every slice. The cycles are given in the
+following table.
+
+=====  =====================================================
+Cycle  Where the completion is
+=====  =====================================================
+n      accepted at the west ports
+n+1    ingress input register, steering and slot
+n+2    network broadcast bus register
+n+3    slice capture register (and reorder fields written)
+n+4    S0
+n+5    S1
+n+6    S2
+n+7    S3, result bus register
+n+8    east strip capture register
+n+9    entry state updated, release selected
+n+10   reorder memory read
+n+11   ``cpl_valid`` high
+=====  =====================================================
+
+The latency is therefore 11 cycles, within the bound of 12.
+
+8. Scan and test
+================
+
+Every register except the first stages of the synchronizers is on a scan
+chain. Each slice has four chains (three on ``clk_core``, one on
+``clk_ring``), and the top four of its own. Top ports ``scan_in[3:0]`` and
+``scan_out[3:0]`` are the top's chains, and bits [4k+7:4k+4] those of slice k.
+``scan_en`` shifts every chain and opens every clock gate. ``scan_mode`` holds
+the reset synchronizers' outputs released, so that resets come from the scan
+chains in test.
+
+9. Sizing
+=========
+
+Each held slot is one segment bank in every slice, so the macro count is
+4 x (8 + ``SEGMENTS``) + 6. The required 54 macros fix ``SEGMENTS`` at 4. The
+cell counts at each value tried are recorded in the run records.

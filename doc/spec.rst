@@ -341,7 +341,8 @@ A held slot holds a 32-bit descriptor, start in bits [31:16] and end in bits
 
 The outcome of each event in the slice is given in the following table. A
 live entry is a tag entry with valid set, a finished entry one with valid
-clear and finished set.
+clear and finished set. The lookup comes first, so a segment with no live
+entry is answered UNKNOWN even when its range is invalid.
 
 ==============  ===========================  ==================================
 Event           Found                        Outcome
@@ -403,10 +404,11 @@ Stage  Work
 S0     arbitration, register the event, compute both hash rows, drive the
        tag read addresses
 S1     tag read, forwarding of tag writes not yet visible, compare of eight
-       candidates, hit and free-entry select, free-list pop, drive context
-       and segment read addresses
+       candidates, hit and free-entry select, drive context and segment read
+       addresses
 S2     context and segment read, same-context forwarding, merge, state
-       update, write back of tag, context and segment memories
+       update, free-list pop and push, write back of tag, context and segment
+       memories
 S3     result and response registers drive the result and response buses
 =====  ======================================================================
 

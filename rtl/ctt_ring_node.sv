@@ -152,7 +152,12 @@ module ctt_ring_node (
     end
 
     if (data_byte) begin
-      data[{byte_index, 3'b000} +: 8] <= ring_in_data;
+      case (byte_index)
+        2'd0:    data[7:0]   <= ring_in_data;
+        2'd1:    data[15:8]  <= ring_in_data;
+        2'd2:    data[23:16] <= ring_in_data;
+        default: data[31:24] <= ring_in_data;
+      endcase
     end else if (load_id) begin
       data <= id_value;
     end else if (load_read) begin

@@ -148,6 +148,49 @@ and ``queue[1:0]`` of the event equals ``slice_id``. The east strip also reads
 ``net_in_*`` past slice 3 to write the completion fields into the reorder
 buffer.
 
+2.3 Slice port budgets
+----------------------
+
+The slice is signed off alone, so its ports carry budgets that hold at each
+of its four places. They count from the mean clock arrival at the slice's
+registers and are given in the following table.
+
+=======================================  ========  ========  ========
+Ports                                    Clock     Max (ps)  Min (ps)
+=======================================  ========  ========  ========
+Bus inputs, ``slice_id``, scan in 0-2    clk_core  500       0
+Bus outputs, scan out 0-2                clk_core  600       -40
+Resets, ``scan_en``, ``scan_mode``       either    300       0
+Ring inputs, scan in 3                   clk_ring  1600      0
+Ring outputs, scan out 3                 clk_ring  1600      -40
+Every port in ``shift``                  either    4000      as above
+=======================================  ========  ========  ========
+
+Each bus is one registered hop between a register of the west strip (about
+25 um wide) or the east strip (about 95 um) and a register at the slice
+pin. The farthest pin lies about 370 um from its strip, and the nearest one
+channel (12 um at most) away. At the slow corner with 5% derates a launch
+register takes 61 ps to its output, and three BUFx6f repeaters on M6 take
+169 ps over 370 um. The port registers of each level stand within 30 ps of
+its mean clock arrival.
+
+For setup at the farthest slice an input needs 260 ps outside and an output
+210 ps, and a bus that detours round the slices over 600 um needs about
+110 ps more. Inputs get 500 ps, so that the slice keeps 669 ps of the
+1169 ps left after uncertainty for the accept decision that writes its
+event FIFOs. Outputs leave a register and get 600 ps.
+
+For hold at the nearest slice and the fast corner, the top's launch register
+takes at least 31 ps, which leaves 1 ps after 30 ps of skew, so inputs have
+a minimum of 0. The top's capture register holds 9 ps and may be clocked
+30 ps late, so outputs have a minimum of -40 ps.
+
+The top keeps one register of each reset for every slice, beside its pins.
+Resets and scan controls reach every register of the slice and get 300 ps,
+which leaves the rest of the period for their trees. Ring hops go to the
+neighbouring node and get 1600 ps of the 4000 ps ring period, as the top's
+ring ports do. In shift mode every port gets 4000 ps of the 10 ns period.
+
 3. Event and result formats
 ===========================
 

@@ -181,3 +181,17 @@ eqcheck-slice-fault: $(SLICE_NETLIST)
 	@status=0; $(call ctt_eqcheck,$(SLICE_EQ_FAULT)/work,$(SLICE_EQ_FAULT)/faulty.v,0) || status=$$?; \
 	  if [ $$status -eq 1 ]; then echo "eqcheck found the changed gate"; \
 	  else echo "eqcheck ended with $$status on a faulty netlist"; exit 1; fi
+
+# ==========================================================================
+# Tools on the machine
+# ==========================================================================
+
+# Every tool the flow and the tests call must answer; a missing one fails
+# here rather than as a skipped step later.
+.PHONY: tools-check
+tools-check:
+	@for command in "gatesyn --version" "laypnr -version" "poppy --version" "eqcheck --version" \
+	  "verilator --version" "openroad -version" "signoff help" "python3 --version"; do \
+	  $$command > /dev/null 2>&1 < /dev/null || { echo "tool missing or broken: $$command"; exit 1; }; \
+	  echo "found: $$command"; \
+	done

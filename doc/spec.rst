@@ -575,7 +575,8 @@ most one entry leaves per cycle, and the order between queues is free.
 
 ``ctt_timer_wheel`` holds 64 rows of 256 bits per slice, one bit per context.
 It counts ticks of ``TICK_PERIOD`` cycles and broadcasts ``arm_slot`` =
-(tick + ``TIMEOUT``) mod 64, sampling ``TIMEOUT`` at each tick. The slice
+(tick + ``TIMEOUT``) mod 64, sampling ``TIMEOUT`` at each tick. A new value of
+either register takes effect from the next tick. The slice
 stores that slot in the context and sends it with the arm, so all arms made in
 one tick carry one slot. The wheel collects the arms of a slot in a 256-bit
 row buffer per slice, and merges the buffer into its row by a read and a write
@@ -612,9 +613,10 @@ Byte   Content
 
 A node forwards a frame for another node with one cycle of delay. It takes a
 frame addressed to itself off the ring, performs the access, and sends the
-frame on with the read data (for a read) and its status. Register state that
-the core uses lives in the core domain and is reached by a toggle handshake
-through two-flop synchronizers. The controller sends a frame only after the
+frame on with the read data (for a read) and its status. Every register
+except ID lives in the core domain, is cleared by a core reset alone, and is
+reached by a toggle handshake through two-flop synchronizers. A ring reset
+leaves these registers unchanged. The controller sends a frame only after the
 previous one has come back. A frame that no node takes comes back with status
 0.
 
@@ -643,8 +645,9 @@ Node   Reg   Name         Acc   Reset       Meaning
 ports. Each is synchronized once into each clock domain at the top and
 distributed as a synchronous reset through two register stages to every
 slice, so all slices leave reset in the same cycle. Each reset must be held
-low for at least 16 ns (4 ring cycles, 14 core cycles). The two resets may be
-asserted in any order and overlap.
+low for at least 17 ns (more than 4 ring cycles and 14 core cycles). The two
+resets may be asserted in any order and overlap. Once a reset is asserted,
+the outputs of its domain are low within 4 cycles of that domain's clock.
 
 A core reset alone clears every command, the tag tables, free lists, wheel
 and reorder state, the core registers and the core side of every ring
@@ -652,7 +655,8 @@ handshake. ``net_ready`` and ``host_ready`` are low during the reset and
 rise at most 160 core cycles after ``rst_core_n`` rises, once the ingress
 holds every FIFO credit of every slice and the wheel is cleared. No output is valid during that time. A ring access to a core register
 while the core is in reset, or pending when it enters reset, is answered not
-ready. The ring keeps running.
+ready at the latest when the reset ends, and has no effect. An access during
+the clearing time after the reset is answered done. The ring keeps running.
 
 A ring reset alone clears every ring node and the ring side of every
 handshake. Frames on the ring are lost, ``ring_out_frame`` is low, and a

@@ -1,0 +1,30 @@
+# --------------------------------------------------------------------------
+# Makefile
+# Build, test and layout of the tracker
+# --------------------------------------------------------------------------
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+PYTHON      ?= python3
+
+.PHONY: all
+all: test
+
+# ==========================================================================
+# Sources
+# ==========================================================================
+
+RTL_FILES    := rtl/ctt_pkg.sv $(filter-out rtl/ctt_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+MACRO_MODELS := $(sort $(wildcard macros/*.sv))
+
+# ==========================================================================
+# Fragments
+# ==========================================================================
+
+include tools/tools.mk
+-include tools/pnr.mk
+-include tools/sim.mk
+-include mk/bench.mk
+-include mk/model.mk
+-include mk/pnr.mk
+-include mk/checks.mk

@@ -1,0 +1,1548 @@
+#!/usr/bin/env python3
+# --------------------------------------------------------------------------
+# gen_cases.py
+# Generates the testbench cases and their expected outputs
+# --------------------------------------------------------------------------
+"""Writes the case folders of every testbench run."""
+
+import argparse
+import filecmp
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from ctt_model import (g0, g1, candidates, capsule_word, segment_word, completion_word,
+                       reserved_word, merge_segment, SEGMENTS, NET, HOST, CONTEXTS,
+                       REORDER_SLOTS)
+from scenario import (Scenario, OrderError, effective_timer, READY_LOW, READY_HIGH,
+                      READY_RANDOM, RESET_CORE, RESET_RING, RESET_BOTH, STATUS_DONE,
+                      STATUS_NOT_READY, C_MEASURE, C_FIGURES)
+
+LONG_TIMEOUT = 63
+LONG_PERIOD = 65535
+
+# ==========================================================================
+# Keys and segment plans
+# ==========================================================================
+
+
+class Keys:
+    """Hands out (queue, cid) pairs that are not in use."""
+
+    def __init__(self, rng):
+        self.rng = rng
+        self.used = set()
+
+    def take(self, slice_number=None, queue=None):
+        while True:
+            if queue is not None:
+                q = queue
+            elif slice_number is None:
+                q = self.rng.randrange(512)
+            else:
+                q = self.rng.randrange(128) * 4 + slice_number
+            cid = self.rng.randrange(65536)
+            if (q, cid) not in self.used:
+                self.used.add((q, cid))
+                return q, cid
+
+    def release(self, key):
+        self.used.discard(key)
+
+
+_EQUAL_ROWS = {}
+
+
+def equal_row_keys(rng, slice_number, count):
+    """Keys of one slice whose two hash rows are all equal."""
+    if not _EQUAL_ROWS:
+        for c in range(65536):
+            _EQUAL_ROWS.setdefault(g0(c) ^ g1(c), []).append(c)
+    row = rng.randrange(128)
+    difference = rng.choice(sorted(d for d, c in _EQUAL_ROWS.items() if len(c) >= count))
+    cids = list(_EQUAL_ROWS[difference])
+    rng.shuffle(cids)
+    keys = [((row ^ g0(cid)) * 4 + slice_number, cid) for cid in cids[:count]]
+    rows = {((q >> 2) ^ g0(c), (q >> 2) ^ g1(c)) for q, c in keys}
+    assert len(rows) == 1
+    return keys
+
+
+def split(length, pieces, rng):
+    """Cut [0, length) into consecutive pieces."""
+    pieces = max(1, min(pieces, length))
+    cuts = sorted(rng.sample(range(1, length), pieces - 1)) if pieces > 1 else []
+    bounds = [0] + cuts + [length]
+    return [(bounds[i], bounds[i + 1]) for i in range(len(bounds) - 1)]
+
+
+def held_ok(segments):
+    prefix = 0
+    held = [None] * SEGMENTS
+    for start, end in segments:
+        prefix, held, recorded = merge_segment(prefix, held, start, end)
+        if not recorded:
+            return False
+    return True
+
+
+def shuffled_plan(segments, rng, tries=20):
+    """A random order of the segments that never needs a fifth held slot."""
+    for _ in range(tries):
+        order = list(segments)
+        rng.shuffle(order)
+        if held_ok(order):
+            return order
+    return list(segments)
+
+
+def cpl_fields(rng):
+    return rng.randrange(1 << 32), rng.randrange(1 << 16), rng.randrange(1 << 15)
+
+
+def completion_for(key, rng, junk=True):
+    dw0, sqhd, status = cpl_fields(rng)
+    return completion_word(key[0], key[1], dw0, sqhd, status,
+                           rng.randrange(64) if junk else 0)
+
+
+def no_timeouts(sc):
+    sc.configure(LONG_TIMEOUT, LONG_PERIOD)
+
+
+def start(sc):
+    sc.cpl_ready(READY_HIGH)
+    sc.abort_ready(READY_HIGH)
+    sc.barrier()
+    sc.wait_ready()
+    sc.ring_wait_ready()
+    sc.barrier()
+
+
+def takes_entry(model, key):
+    """The capsule of key would find a free tag entry and no live one."""
+    slice_ = model.slices[key[0] & 3]
+    local_queue = key[0] >> 2
+    if slice_.live_context(local_queue, key[1]) is not None:
+        return False
+    return any(slice_.tags.get(p) is None or not slice_.tags[p].valid
+               for p in candidates(local_queue, key[1]))
+
+
+def mark_latency(sc, net_index):
+    for item in sc.cpl:
+        if item["source"] == net_index:
+            item["latency"] = True
+            return
+    raise AssertionError("no completion entry for network item %d" % net_index)
+
+
+# ==========================================================================
+# workload: both streams busy on every cycle
+# ==========================================================================
+
+
+def build_workload():
+    sc = Scenario("workload", seed=11)
+    rng = sc.rng
+    keys = Keys(rng)
+    start(sc)
+    no_timeouts(sc)
+
+    # Both streams are filled one event per cycle.  An event that needs an
+    # event of the other stream first waits 64 places behind it, more than
+    # the bench's dependency wait, so that neither stream stalls.
+    length_total = 10900
+    spacing = 64
+    net_list = []
+    host_list = []
+    net_ready = []
+    host_ready = []
+    host_backlog = [0]
+
+    def release(queue, event, earliest):
+        queue.append((earliest, event))
+
+    def new_command():
+        key = keys.take()
+        read = host_backlog[0] < 96
+        length = rng.randint(6, 64)
+        capsule = {"stream": NET, "word": capsule_word(key[0], key[1], int(read), length,
+                                                       rng.randrange(1 << 52)),
+                   "dep": None, "then": []}
+        if read:
+            pieces = shuffled_plan(split(length, rng.randint(2, 6), rng), rng)
+            segments = [{"stream": HOST, "dep": capsule, "then": [],
+                         "word": segment_word(key[0], key[1], s, e, rng.randrange(1 << 37))}
+                        for s, e in pieces]
+            for first, second in zip(segments, segments[1:]):
+                first["then"].append((second, HOST, 0))
+            completion = {"stream": NET, "word": completion_for(key, rng), "dep": None,
+                          "then": []}
+            capsule["then"].append((segments[0], HOST, spacing))
+            # a network segment of a read goes before its completion
+            if rng.random() < 0.4:
+                s = rng.randrange(length)
+                other = {"stream": NET, "word": segment_word(key[0], key[1], s,
+                                                             rng.randint(s + 1, length)),
+                         "dep": None, "then": []}
+                capsule["then"].append((other, NET, rng.randint(1, 10)))
+            if rng.random() < 0.8:
+                segments[-1]["then"].append((completion, NET, spacing))
+            else:
+                capsule["then"].append((completion, NET, rng.randint(20, 60)))
+            host_backlog[0] += len(segments)
+        else:
+            pieces = shuffled_plan(split(length, rng.randint(1, 4), rng), rng)
+            events = [{"stream": NET, "dep": None, "then": [],
+                       "word": segment_word(key[0], key[1], s, e, rng.randrange(1 << 37))}
+                      for s, e in pieces]
+            completion = {"stream": NET, "word": completion_for(key, rng), "dep": None,
+                          "then": []}
+            if rng.random() < 0.8:
+                events.append(completion)
+            else:
+                events.insert(len(events) - 1, completion)
+            for first, second in zip(events, events[1:]):
+                first["then"].append((second, NET, 0))
+            others = []
+            for _ in range(rng.randint(0, 3)):
+                s = rng.randrange(length)
+                others.append({"stream": HOST, "dep": capsule, "then": [],
+                               "word": segment_word(key[0], key[1], s,
+                                                    rng.randint(s + 1, length))})
+            if others:
+                for first, second in zip(others, others[1:]):
+                    first["then"].append((second, HOST, 0))
+                capsule["then"].append((others[0], HOST, spacing))
+                events[0]["dep"] = others[-1]
+                others[-1]["then"].append((events[0], NET, spacing))
+            else:
+                capsule["then"].append((events[0], NET, 1))
+            host_backlog[0] += len(others)
+        return capsule
+
+    def emit(stream_list, ready, stream, tail=False):
+        position = len(stream_list)
+        choice = None
+        for number, (earliest, event) in enumerate(ready):
+            if earliest <= position:
+                choice = number
+                break
+        # a host stream running short of work gets a new read first
+        if stream == NET and not tail and host_backlog[0] < 64 and rng.random() < 0.6:
+            choice = None
+        if choice is None and tail:
+            if not ready:
+                return
+            earliest = min(e for e, _ in ready)
+            while len(stream_list) < earliest:
+                stream_list.append(None)
+            return emit(stream_list, ready, stream, tail)
+        if choice is None:
+            if stream == NET:
+                event = new_command()
+            else:
+                key = keys.take()
+                event = {"stream": HOST, "word": segment_word(key[0], key[1], 0, 1),
+                         "dep": None, "then": []}
+        else:
+            event = ready.pop(choice)[1]
+        if stream == HOST:
+            host_backlog[0] = max(0, host_backlog[0] - 1)
+        event["index"] = position
+        stream_list.append(event)
+        for follower, follower_stream, distance in event["then"]:
+            release(net_ready if follower_stream == NET else host_ready, follower,
+                    position + distance if follower_stream == stream else
+                    (len(net_list) if follower_stream == NET else len(host_list)) + distance)
+
+    while len(net_list) < length_total or len(host_list) < length_total:
+        emit(net_list, net_ready, NET)
+        emit(host_list, host_ready, HOST)
+    # what is left of open commands goes at the end
+    while net_ready or host_ready:
+        if net_ready:
+            emit(net_list, net_ready, NET, tail=True)
+        if host_ready:
+            emit(host_list, host_ready, HOST, tail=True)
+
+    merged = []
+    for number, event in enumerate(net_list):
+        if event is not None:
+            merged.append((number, 0, event))
+    for number, event in enumerate(host_list):
+        if event is not None:
+            merged.append((number, 1, event))
+    merged.sort(key=lambda m: (m[0], m[1]))
+    for _, stream, event in merged:
+        dep = None if event["dep"] is None else event["dep"]["item"]
+        if stream == NET:
+            event["item"] = sc.net(event["word"], dep=dep)
+        else:
+            event["item"] = sc.host(event["word"], dep=dep)
+
+    sc.wait(300)
+    sc.ctrl(C_MEASURE, 1)
+    sc.wait(10200)
+    sc.ctrl(C_MEASURE, 10000 << 16)
+    sc.barrier()
+    sc.check_orders = 4
+    sc.group_orders = 16
+    sc.drain(limit=20000)
+    sc.ring_read(0, 4)
+    for node in range(1, 5):
+        sc.ring_read(node, 1)
+    sc.barrier()
+    sc.finish()
+    return sc
+
+
+# ==========================================================================
+# latency: one completion at a time, data complete
+# ==========================================================================
+
+
+def build_latency():
+    sc = Scenario("latency", seed=12)
+    rng = sc.rng
+    keys = Keys(rng)
+    start(sc)
+    no_timeouts(sc)
+    for round_number in range(3):
+        for slice_number in range(4):
+            key = keys.take(slice_number)
+            if round_number == 0:
+                sc.net(capsule_word(key[0], key[1], 0, 0))
+                sc.drain()
+            elif round_number == 1:
+                sc.net(capsule_word(key[0], key[1], 1, 32))
+                sc.sync()
+                sc.host(segment_word(key[0], key[1], 0, 32))
+                sc.drain()
+            else:
+                sc.net(capsule_word(key[0], key[1], 0, 16))
+                sc.net(segment_word(key[0], key[1], 8, 16))
+                sc.net(segment_word(key[0], key[1], 0, 8))
+                sc.drain()
+            index = sc.net(completion_for(key, rng))
+            sc.drain()
+            mark_latency(sc, index)
+    sc.ctrl(C_FIGURES)
+    sc.finish()
+    return sc
+
+
+# ==========================================================================
+# tags: equal hash rows, full buckets and full context lists
+# ==========================================================================
+
+
+def build_tags():
+    sc = Scenario("tags", seed=13)
+    rng = sc.rng
+    keys = Keys(rng)
+    start(sc)
+    no_timeouts(sc)
+
+    for slice_number in range(4):
+        # equal rows at distance one and two
+        pair = equal_row_keys(rng, slice_number, 3)
+        other = keys.take(slice_number)
+        sc.net(capsule_word(pair[0][0], pair[0][1], 0, 0))
+        sc.net(capsule_word(pair[1][0], pair[1][1], 0, 0))
+        sc.net(capsule_word(other[0], other[1], 0, 0))
+        sc.net(capsule_word(pair[2][0], pair[2][1], 0, 0))
+        sc.drain()
+        for key in pair + [other]:
+            sc.net(capsule_word(key[0], key[1], 0, 0))
+        for key in pair + [other]:
+            sc.net(completion_for(key, rng))
+        sc.drain()
+
+        # eight equal candidates taken back to back, the ninth refused
+        bucket = equal_row_keys(rng, slice_number, 10)
+        for key in bucket[:9]:
+            sc.net(capsule_word(key[0], key[1], 1, 4))
+        sc.drain()
+        # a finish frees one entry, and the next capsule takes it at once
+        sc.host(segment_word(bucket[2][0], bucket[2][1], 0, 4))
+        sc.sync()
+        sc.net(completion_for(bucket[2], rng))
+        sc.net(capsule_word(bucket[8][0], bucket[8][1], 1, 4))
+        sc.net(capsule_word(bucket[9][0], bucket[9][1], 1, 4))
+        sc.drain()
+        sc.net(completion_for(bucket[2], rng))
+        for key in bucket[:2] + bucket[3:9]:
+            sc.net(completion_for(key, rng))
+        sc.sync()
+        for key in bucket[:2] + bucket[3:9]:
+            sc.host(segment_word(key[0], key[1], 0, 4))
+        sc.drain()
+
+    # every slice filled to 256 commands with random identifiers
+    filled = {s: [] for s in range(4)}
+    for _ in range(CONTEXTS):
+        for slice_number in range(4):
+            while True:
+                key = keys.take(slice_number)
+                if takes_entry(sc.model, key):
+                    break
+            sc.net(capsule_word(key[0], key[1], 1, 8, rng.randrange(1 << 52)))
+            filled[slice_number].append(key)
+    sc.apply()
+    for slice_number in range(4):
+        assert sc.model.slices[slice_number].contexts_in_use() == CONTEXTS
+    assert not [r for r in sc.rsp if r["phase"] == sc.phase]
+    sc.drain()
+    for node in range(1, 5):
+        sc.ring_read(node, 1)
+    sc.barrier()
+    for slice_number in range(4):
+        key = keys.take(slice_number)
+        sc.net(capsule_word(key[0], key[1], 0, 0))
+        sc.net(capsule_word(filled[slice_number][7][0], filled[slice_number][7][1], 0, 0))
+    sc.drain()
+
+    # with every context in use, a context freed by a finish goes to the
+    # capsule right behind it
+    for slice_number in range(4):
+        victim = filled[slice_number][100]
+        sc.host(segment_word(victim[0], victim[1], 0, 8))
+    sc.sync()
+    for slice_number in range(4):
+        victim = filled[slice_number][100]
+        fresh = keys.take(slice_number)
+        late = keys.take(slice_number)
+        sc.net(completion_for(victim, rng))
+        sc.net(capsule_word(fresh[0], fresh[1], 0, 0))
+        sc.net(capsule_word(late[0], late[1], 0, 0))
+        sc.net(completion_for(fresh, rng))
+        sc.net(capsule_word(late[0], late[1], 0, 0))
+        sc.net(completion_for(late, rng))
+    sc.drain()
+    for node in range(1, 5):
+        sc.ring_read(node, 1)
+    sc.barrier()
+    sc.finish()
+    return sc
+
+
+# ==========================================================================
+# segments: merge cases, held slots, ranges, directions
+# ==========================================================================
+
+
+def build_segments():
+    sc = Scenario("segments", seed=14)
+    rng = sc.rng
+    keys = Keys(rng)
+    start(sc)
+    no_timeouts(sc)
+
+    def counted(key, read, start_word, end_word):
+        word = segment_word(key[0], key[1], start_word, end_word, rng.randrange(1 << 37))
+        return sc.host(word) if read else sc.net(word)
+
+    def other(key, read, start_word, end_word):
+        word = segment_word(key[0], key[1], start_word, end_word)
+        return sc.net(word) if read else sc.host(word)
+
+    # each case: a command with its completion first, then its segments in
+    # one phase, so that the completion entry leaves when the data is complete
+    cases = [
+        ("in order", 40, [(0, 10), (10, 20), (20, 40)]),
+        ("already counted", 40, [(0, 20), (5, 15), (0, 20), (20, 40)]),
+        ("prefix joins held", 64, [(10, 20), (30, 40), (50, 60), (0, 30), (40, 50), (60, 64)]),
+        ("prefix joins all held", 64, [(60, 64), (40, 50), (20, 30), (5, 10), (0, 60)]),
+        ("held joins held", 64, [(10, 12), (20, 22), (30, 32), (40, 42), (11, 41), (0, 10),
+                                 (42, 64)]),
+        ("touching ends", 32, [(8, 16), (16, 24), (24, 32), (0, 8)]),
+        ("inside held", 32, [(8, 24), (10, 20), (8, 24), (0, 8), (24, 32)]),
+        ("lowest slot", 64, [(10, 12), (20, 22), (30, 32), (40, 42), (31, 41), (50, 52),
+                             (60, 62), (0, 10), (12, 64)]),
+        ("full then retry", 64, [(10, 12), (20, 22), (30, 32), (40, 42), (50, 52), (0, 10),
+                                 (50, 52), (12, 64)]),
+        ("one word", 3, [(2, 3), (1, 2), (0, 1)]),
+        ("whole length", 65535, [(1, 65535), (0, 1)]),
+        ("largest end", 65535, [(65000, 65535), (0, 65000)]),
+    ]
+    for read in (1, 0):
+        for _, length, plan in cases:
+            key = keys.take()
+            sc.net(capsule_word(key[0], key[1], read, length))
+            sc.sync()
+            sc.net(completion_for(key, rng))
+            sc.sync()
+            for start_word, end_word in plan:
+                counted(key, read, start_word, end_word)
+            sc.drain()
+
+    # a segment beyond the held slots while others of the command are out:
+    # refused with its offset, then resent once the prefix has moved on
+    for read in (1, 0):
+        key = keys.take()
+        sc.net(capsule_word(key[0], key[1], read, 100))
+        sc.sync()
+        for start_word in (20, 40, 60, 80):
+            counted(key, read, start_word, start_word + 5)
+        counted(key, read, 90, 95)
+        counted(key, read, 10, 15)
+        sc.drain()
+        sc.net(completion_for(key, rng))
+        counted(key, read, 0, 20)
+        counted(key, read, 90, 95)
+        sc.sync()
+        for start_word in (25, 45, 65, 85):
+            counted(key, read, start_word - 5, start_word + 15)
+        counted(key, read, 95, 100)
+        counted(key, read, 10, 15)
+        sc.drain()
+
+    # segments of the other engine are checked and otherwise ignored
+    for read in (1, 0):
+        key = keys.take()
+        sc.net(capsule_word(key[0], key[1], read, 50))
+        sc.sync()
+        sc.net(completion_for(key, rng))
+        for start_word in range(0, 50, 10):
+            other(key, read, start_word, start_word + 10)
+        other(key, read, 0, 50)
+        other(key, read, 10, 60)
+        other(key, read, 30, 30)
+        sc.drain()
+        counted(key, read, 0, 50)
+        sc.drain()
+
+    # ranges: end not above offset, end beyond length, on both engines
+    for read in (1, 0):
+        key = keys.take()
+        sc.net(capsule_word(key[0], key[1], read, 16))
+        empty = keys.take()
+        sc.net(capsule_word(empty[0], empty[1], read, 0))
+        sc.sync()
+        for s, e in ((5, 5), (6, 2), (0, 17), (16, 17), (15, 0xFFFF), (0xFFFF, 0xFFFF)):
+            counted(key, read, s, e)
+            other(key, read, s, e)
+        counted(empty, read, 0, 1)
+        other(empty, read, 0, 0)
+        sc.sync()
+        sc.net(completion_for(empty, rng))
+        counted(key, read, 0, 16)
+        sc.net(completion_for(key, rng))
+        sc.drain()
+
+    # segments of no command and of a finished one
+    for read in (1, 0):
+        key = keys.take()
+        sc.net(segment_word(key[0], key[1], 0, 4))
+        sc.host(segment_word(key[0], key[1], 4, 8))
+        sc.sync()
+        sc.net(capsule_word(key[0], key[1], read, 8))
+        sc.net(completion_for(key, rng))
+        sc.sync()
+        counted(key, read, 0, 8)
+        sc.drain()
+        counted(key, read, 0, 8)
+        other(key, read, 0, 8)
+        sc.drain()
+
+    # many commands at once, random segments on both engines
+    live = []
+    for _ in range(48):
+        key = keys.take()
+        read = rng.randrange(2)
+        length = rng.randint(1, 200)
+        live.append((key, read, length))
+        sc.net(capsule_word(key[0], key[1], read, length))
+    sc.sync()
+    for round_number in range(3):
+        net_plan = []
+        host_plan = []
+        for key, read, length in live:
+            for _ in range(rng.randint(1, 4)):
+                s = rng.randrange(length)
+                e = rng.randint(s + 1, length)
+                if rng.random() < 0.1:
+                    e = rng.randint(0, s)
+                (host_plan if read else net_plan).append(segment_word(key[0], key[1], s, e))
+            if rng.random() < 0.3:
+                s = rng.randrange(length)
+                (net_plan if read else host_plan).append(
+                    segment_word(key[0], key[1], s, rng.randint(s, length + 2)))
+        if round_number == 1:
+            for key, _, _ in live:
+                net_plan.append(completion_for(key, rng))
+        add_checked_phase(sc, net_plan, host_plan)
+    for key, read, length in live:
+        if sc.model.slices[key[0] & 3].live_context(key[0] >> 2, key[1]) is not None:
+            counted(key, read, 0, length)
+    sc.drain()
+
+    # a segment with end <= offset and no live command: the outcome table
+    # answers UNKNOWN for every segment without a live entry
+    for slice_number in range(4):
+        key = keys.take(slice_number)
+        sc.net(segment_word(key[0], key[1], 9, 9))
+        sc.host(segment_word(key[0], key[1], 0, 0))
+        sc.host(segment_word(key[0], key[1], 20, 3))
+    sc.drain()
+    sc.finish()
+    return sc
+
+
+# ==========================================================================
+# completions: duplicates, unknown, order and reorder slots
+# ==========================================================================
+
+
+def build_completions():
+    sc = Scenario("completions", seed=15)
+    rng = sc.rng
+    keys = Keys(rng)
+    start(sc)
+    no_timeouts(sc)
+
+    # duplicate capsule, and duplicate completion while live and after close
+    for slice_number in range(4):
+        key = keys.take(slice_number)
+        sc.net(capsule_word(key[0], key[1], 1, 8))
+        sc.net(capsule_word(key[0], key[1], 0, 0))
+        sc.net(completion_for(key, rng))
+        sc.net(completion_for(key, rng))
+        sc.sync()
+        sc.host(segment_word(key[0], key[1], 0, 8))
+        sc.drain()
+        sc.net(completion_for(key, rng))
+        sc.net(capsule_word(key[0], key[1], 0, 0))
+        sc.net(completion_for(key, rng))
+        sc.net(completion_for(key, rng))
+        sc.drain()
+
+    # completion of nothing, and kinds on the wrong stream
+    for slice_number in range(4):
+        key = keys.take(slice_number)
+        sc.net(completion_for(key, rng))
+        sc.host(completion_for(key, rng))
+        sc.host(capsule_word(key[0], key[1], 1, 8))
+        sc.net(reserved_word(key[0], key[1], rng.randrange(1 << 69)))
+        sc.host(reserved_word(key[0], key[1], rng.randrange(1 << 69)))
+        sc.sync()
+        sc.net(segment_word(key[0], key[1], 0, 1))
+        sc.drain()
+
+    # after the context is reused the finished entry still answers
+    # DUP_COMPLETION; after the tag entry is reused, UNKNOWN.  Slice 0 is
+    # full, so that its one free context is the one just freed.
+    for slice_number in range(4):
+        bucket = equal_row_keys(rng, slice_number, 9)
+        fillers = []
+        if slice_number == 0:
+            while len(fillers) < CONTEXTS - 8 - sc.model.slices[0].contexts_in_use():
+                key = keys.take(0)
+                if takes_entry(sc.model, key) and not set(candidates(key[0] >> 2, key[1])) & \
+                        set(candidates(bucket[0][0] >> 2, bucket[0][1])):
+                    fillers.append(key)
+                    sc.net(capsule_word(key[0], key[1], 0, 0))
+                    sc.apply()
+        for key in bucket[:8]:
+            sc.net(capsule_word(key[0], key[1], 0, 0))
+        sc.net(completion_for(bucket[3], rng))
+        sc.drain()
+        reuse = keys.take(slice_number)
+        sc.net(capsule_word(reuse[0], reuse[1], 0, 0))
+        sc.net(completion_for(bucket[3], rng))
+        if fillers:
+            sc.net(completion_for(fillers[0], rng))
+        sc.net(capsule_word(bucket[8][0], bucket[8][1], 0, 0))
+        sc.net(completion_for(bucket[3], rng))
+        sc.net(completion_for(bucket[8], rng))
+        sc.net(completion_for(reuse, rng))
+        sc.drain()
+        for key in bucket[:3] + bucket[4:8] + fillers[1:]:
+            sc.net(completion_for(key, rng))
+        sc.drain()
+
+    # per-queue order after data: completions in order, data in reverse
+    for queue in (5, 6, 7, 8, 300):
+        line = [keys.take(queue=queue) for _ in range(4)]
+        for key in line:
+            sc.net(capsule_word(key[0], key[1], 1, 16))
+        sc.sync()
+        for key in line:
+            sc.net(completion_for(key, rng))
+        sc.sync()
+        for key in reversed(line):
+            sc.host(segment_word(key[0], key[1], 0, 16))
+            sc.host(segment_word(rng.randrange(512), 0xFFFF, 0, 1))
+        sc.drain()
+
+    # no free reorder slot: 128 completions wait for data
+    waiting = []
+
+    def fill_slots():
+        while sc.model.reorder.free_slots() > 0:
+            key = keys.take(len(waiting) % 4)
+            read = len(waiting) % 2
+            waiting.append((key, read))
+            sc.net(capsule_word(key[0], key[1], read, 12))
+            sc.sync()
+            sc.net(completion_for(key, rng))
+            sc.apply()
+
+    for number in range(REORDER_SLOTS):
+        key = keys.take(number % 4)
+        read = number % 2
+        waiting.append((key, read))
+        sc.net(capsule_word(key[0], key[1], read, 12))
+    sc.sync()
+    for key, _ in waiting:
+        sc.net(completion_for(key, rng))
+    sc.drain()
+    sc.ring_read(0, 4)
+    sc.barrier()
+    for retried_read in (0, 1):
+        fill_slots()
+        sc.drain()
+        late = keys.take(2)
+        sc.net(capsule_word(late[0], late[1], 0, 0))
+        sc.sync()
+        assert sc.model.reorder.free_slots() == 0
+        retry = sc.net(completion_for(late, rng))
+        # segments behind it still enter, and the oldest slot's command finishes
+        oldest = next(w for w in waiting if w[1] == retried_read)
+        waiting.remove(oldest)
+        key = oldest[0]
+        if oldest[1]:
+            sc.host(segment_word(key[0], key[1], 0, 12), dep=retry)
+        else:
+            sc.net(segment_word(key[0], key[1], 0, 6))
+            sc.net(segment_word(key[0], key[1], 6, 12))
+        sc.drain()
+        assert any(r["word"] >> 41 == 6 and r["phase"] == sc.phase - 1 for r in sc.rsp)
+        sc.ring_read(0, 4)
+        sc.barrier()
+        sc.net(completion_for(late, rng))
+        sc.drain()
+    sc.ring_read(0, 4)
+    sc.barrier()
+    for key, read in waiting:
+        word = segment_word(key[0], key[1], 0, 12)
+        if read:
+            sc.host(word)
+        else:
+            sc.net(word)
+    sc.drain()
+    sc.ring_read(0, 4)
+    sc.barrier()
+    sc.finish()
+    return sc
+
+
+# ==========================================================================
+# timeouts
+# ==========================================================================
+
+
+def build_timeouts():
+    sc = Scenario("timeouts", seed=16)
+    rng = sc.rng
+    keys = Keys(rng)
+    start(sc)
+
+    # TIMEOUT 1 and TICK_PERIOD 10 act as 2 and 32
+    sc.configure(1, 10)
+    timeout, period = effective_timer(*sc.timer)
+    sc.arm_strict = True
+    sc.arm_slack = 48
+    for number in range(48):
+        key = keys.take(number % 4)
+        sc.net(capsule_word(key[0], key[1], number % 2, 4), at=number)
+    sc.sync()
+    sc.expire()
+    sc.drain(limit=(timeout + 2) * period + 400)
+
+    # TIMEOUT 0 and TICK_PERIOD 0 act as 2 and 32 too, and TIMEOUT 63 puts
+    # the slot one behind the tick
+    for settings in ((0, 0), (63, 32)):
+        sc.configure(*settings)
+        timeout, period = effective_timer(*sc.timer)
+        for number in range(16):
+            key = keys.take(number % 4)
+            sc.net(capsule_word(key[0], key[1], 0, 4), at=number * 3)
+        sc.sync()
+        sc.expire()
+        sc.drain(limit=(timeout + 2) * period + 400)
+
+    sc.configure(3, 32)
+    timeout, period = effective_timer(*sc.timer)
+
+    # arming on every cycle across tick boundaries: the abort's slot and
+    # time follow the tick of the arm
+    for number in range(72):
+        key = keys.take(number % 4)
+        sc.net(capsule_word(key[0], key[1], 0, 8), at=number)
+    sc.sync()
+    sc.expire()
+    sc.drain(limit=(timeout + 2) * period + 400)
+
+    # a completion with data complete meets the timeout, in either order
+    sc.arm_strict = False
+    sweep = []
+    schedule = []
+    for number, delay in enumerate(list(range(40, 150, 3)) + [8, 220]):
+        key = keys.take(number % 4)
+        sweep.append((key, delay))
+    for number, (key, delay) in enumerate(sweep):
+        schedule.append((number * 3, "capsule", key))
+        schedule.append((number * 3 + delay, "completion", key))
+    schedule.sort(key=lambda s: s[0])
+    indices = {}
+    last_at = -1
+    for when, kind, key in schedule:
+        when = max(when, last_at + 1)
+        last_at = when
+        word = capsule_word(key[0], key[1], 0, 0) if kind == "capsule" else \
+            completion_for(key, rng)
+        indices[(kind, key)] = sc.net(word, at=when, auto=(kind == "capsule"))
+    sc.apply()
+    first_race = sc.race_id
+    sweep.sort(key=lambda entry: indices[("completion", entry[0])])
+    for key, delay in sweep:
+        done = indices[("completion", key)]
+        if delay < (timeout - 1) * period - 16:
+            sc.race([[("net", done)]])
+        elif delay > timeout * period + 60:
+            sc.race([[("expire", key[0], key[1]), ("net", done)]])
+        else:
+            sc.race([[("net", done), ("expire", key[0], key[1])],
+                     [("expire", key[0], key[1]), ("net", done)]])
+    last_race = sc.race_id - 1
+    sc.drain(limit=(timeout + 2) * period + 800)
+    sc.expect_alternatives(first_race, last_race, 0x3)
+
+    # the same with data missing, and with the last segment close by
+    sweep = []
+    for number, delay in enumerate(list(range(44, 140, 6)) + [10, 230]):
+        sweep.append((keys.take(number % 4), delay, number % 2))
+    schedule = []
+    for number, (key, delay, with_data) in enumerate(sweep):
+        schedule.append((number * 4, "capsule", key, with_data))
+        schedule.append((number * 4 + delay, "completion", key, with_data))
+    schedule.sort(key=lambda s: s[0])
+    last_at = -1
+    capsules = {}
+    for when, kind, key, with_data in schedule:
+        when = max(when, last_at + 1)
+        last_at = when
+        if kind == "capsule":
+            capsules[key] = (sc.net(capsule_word(key[0], key[1], 1, 8), at=when), when)
+        else:
+            indices[("completion", key)] = sc.net(completion_for(key, rng), at=when, auto=False)
+            if with_data:
+                indices[("segment", key)] = sc.host(segment_word(key[0], key[1], 0, 8),
+                                                    at=when + 1, dep=capsules[key][0],
+                                                    auto=False)
+    sc.apply()
+    first_race = sc.race_id
+    sweep.sort(key=lambda entry: indices[("completion", entry[0])])
+    for key, delay, with_data in sweep:
+        done = ("net", indices[("completion", key)])
+        expire = ("expire", key[0], key[1])
+        if with_data:
+            data = ("host", indices[("segment", key)])
+            orders = [list(p) for p in (
+                (done, data, expire), (data, done, expire), (done, expire, data),
+                (data, expire, done), (expire, done, data), (expire, data, done))]
+            if delay < 20:
+                orders = orders[:2]
+            elif delay > 200:
+                orders = orders[4:]
+        else:
+            orders = [[done, expire], [expire, done]]
+            if delay < 20:
+                orders = orders[:1]
+            elif delay > 200:
+                orders = orders[1:]
+        sc.race(orders)
+    last_race = sc.race_id - 1
+    sc.drain(limit=(timeout + 2) * period + 800)
+    sc.expect_alternatives(first_race, last_race, 0x3)
+
+    # a change of TIMEOUT in mid-traffic
+    sc.barrier()
+    for number in range(8):
+        key = keys.take(number % 4)
+        sc.net(capsule_word(key[0], key[1], 0, 4), at=number)
+    sc.arm_relaxed = True
+    for number in range(8, 48):
+        key = keys.take(number % 4)
+        sc.net(capsule_word(key[0], key[1], 0, 4), at=number * 8)
+    sc.ring_write(0, 1, 5)
+    sc.apply()
+    sc.barrier()
+    sc.timer = (5, 32)
+    sc.wait(3 * period + 16)
+    sc.barrier()
+    sc.arm_relaxed = False
+    for number in range(24):
+        key = keys.take(number % 4)
+        sc.net(capsule_word(key[0], key[1], 0, 4), at=number * 5)
+    sc.sync()
+    sc.expire()
+    sc.drain(limit=8 * period + 800)
+    timeout, period = effective_timer(*sc.timer)
+
+    # a backlog of aborts with abort_ready held low: delayed, never lost,
+    # never early
+    sc.abort_ready(READY_LOW)
+    sc.arm_relaxed = True
+    for number in range(160):
+        key = keys.take(number % 4)
+        sc.net(capsule_word(key[0], key[1], number % 2, 4), at=number)
+    for number in range(8):
+        key = keys.take(number % 4)
+        sc.net(capsule_word(key[0], key[1], 0, 0), at=170 + number)
+        sc.net(completion_for(key, rng), at=180 + number)
+    sc.sync(cycles=(timeout + 2) * period)
+    sc.abort_ready(READY_RANDOM, 30)
+    sc.wait(200)
+    for number in range(40):
+        key = keys.take(number % 4)
+        sc.net(capsule_word(key[0], key[1], 0, 4), at=number * 2)
+    sc.sync(cycles=40)
+    sc.abort_ready(READY_HIGH)
+    sc.expire()
+    sc.drain(limit=(timeout + 8) * period + 3000)
+    sc.arm_relaxed = False
+
+    # mass timeout of every context of every slice
+    sc.configure(2, 256)
+    timeout, period = effective_timer(*sc.timer)
+    sc.arm_relaxed = True
+    mass = []
+    for number in range(4 * CONTEXTS):
+        key = keys.take(number % 4)
+        mass.append(key)
+        sc.net(capsule_word(key[0], key[1], number % 2, 4))
+    sc.sync()
+    sc.expire()
+    sc.drain(limit=(timeout + 2) * period + 6000)
+    sc.arm_relaxed = False
+    for node in range(1, 5):
+        sc.ring_read(node, 1)
+    sc.barrier()
+    for key in mass[:8]:
+        sc.net(completion_for(key, rng))
+        sc.net(capsule_word(key[0], key[1], 0, 0))
+        sc.net(completion_for(key, rng))
+    sc.drain()
+    sc.finish()
+    return sc
+
+
+# ==========================================================================
+# ring: every register of every node
+# ==========================================================================
+
+
+def build_ring():
+    sc = Scenario("ring", seed=17)
+    rng = sc.rng
+    keys = Keys(rng)
+    start(sc)
+    patterns = (0xA5A5_5A5A, 0x5A5A_A5A5, 0xFFFF_FFFF, 0x0000_0001, 0x8000_0000)
+
+    for node in range(0, 8):
+        for register in range(16):
+            sc.ring_read(node, register)
+    # every register of a node written, then every one read back, so that a
+    # write that lands in another register shows
+    for node in range(0, 8):
+        for register in range(16):
+            value = rng.randrange(1 << 32)
+            if node == 0 and register == 2:
+                value = (value & 0xFFFF0000) | 0x1234
+            if node == 0 and register == 1:
+                value = (value & ~0x3F) | 0x2A
+            sc.ring_write(node, register, value)
+        for register in range(16):
+            sc.ring_read(node, register)
+    for node in range(0, 5):
+        for register in range(5):
+            sc.ring_read(node, register)
+    for value in patterns:
+        for node in range(0, 5):
+            sc.ring_write(node, 3, value ^ (node * 0x1111_1111))
+        for node in range(0, 5):
+            sc.ring_read(node, 3)
+    sc.ring_write(0, 1, 8)
+    sc.ring_write(0, 2, 256)
+    sc.ring_read(0, 1)
+    sc.ring_read(0, 2)
+    sc.barrier()
+
+    # counters seen by the ring: contexts in use and free reorder slots
+    no_timeouts(sc)
+    opened = []
+    for slice_number in range(4):
+        for _ in range(slice_number * 3 + 1):
+            key = keys.take(slice_number)
+            opened.append(key)
+            sc.net(capsule_word(key[0], key[1], 1, 4))
+    sc.sync()
+    for key in opened[:5]:
+        sc.net(completion_for(key, rng))
+    sc.drain()
+    for node in range(0, 5):
+        sc.ring_read(node, 1)
+    sc.ring_read(0, 4)
+    sc.barrier()
+    for key in opened:
+        sc.host(segment_word(key[0], key[1], 0, 4))
+    sc.drain()
+    for node in range(0, 5):
+        sc.ring_read(node, 1)
+    sc.ring_read(0, 4)
+    sc.barrier()
+
+    # frames for other nodes and for no node, back to back with traffic
+    for _ in range(40):
+        key = keys.take()
+        sc.net(capsule_word(key[0], key[1], 0, 0))
+        sc.net(completion_for(key, rng))
+    for node in (7, 5, 6, 4, 3, 2, 1, 0):
+        sc.ring_read(node, 0)
+        sc.ring_write(node, 3, rng.randrange(1 << 32))
+    sc.drain()
+    for node in range(0, 8):
+        sc.ring_read(node, 3)
+    sc.barrier()
+    sc.finish()
+    return sc
+
+
+# ==========================================================================
+# contention: simultaneous answers, full FIFOs and credits, held ports
+# ==========================================================================
+
+
+def build_contention():
+    sc = Scenario("contention", seed=18)
+    rng = sc.rng
+    keys = Keys(rng)
+    start(sc)
+    sc.configure(2, 1024)
+    period = effective_timer(*sc.timer)[1]
+
+    # everything to one slice: both FIFOs fill and the ingress runs out of
+    # credits
+    for slice_number in (0, 3):
+        live = []
+        for _ in range(60):
+            key = keys.take(slice_number)
+            live.append(key)
+            sc.net(capsule_word(key[0], key[1], 1, 8))
+        sc.sync()
+        for key in live:
+            sc.net(segment_word(key[0], key[1], 0, 8))
+            sc.net(completion_for(key, rng))
+            sc.host(segment_word(key[0], key[1], 0, 4))
+            sc.host(segment_word(key[0], key[1] ^ 1, 0, 4))
+            sc.host(segment_word(key[0], key[1], 4, 8))
+            sc.net(segment_word(key[0], key[1] ^ 1, 0, 4))
+        sc.drain()
+
+    # failing events to every slice in turn on both streams
+    for number in range(400):
+        key = keys.take(number % 4)
+        sc.net(segment_word(key[0], key[1], number, number + 1))
+        sc.host(segment_word(key[0], key[1], number, number + 2))
+    sc.drain()
+
+    # cpl_ready held low while many commands finish, then released
+    sc.cpl_ready(READY_LOW)
+    for number in range(100):
+        key = keys.take(queue=(number * 37) % 512 if number % 5 else 64)
+        sc.net(capsule_word(key[0], key[1], 0, 0))
+        sc.net(completion_for(key, rng))
+    sc.sync(cycles=600)
+    sc.cpl_ready(READY_HIGH)
+    sc.drain()
+
+    # cpl_ready toggling during traffic
+    sc.cpl_ready(READY_RANDOM, 25)
+    for _ in range(120):
+        key = keys.take()
+        sc.net(capsule_word(key[0], key[1], 1, 8))
+        sc.net(completion_for(key, rng))
+    sc.sync()
+    for item in list(sc.model.live_commands()):
+        sc.host(segment_word(item.queue, item.cid, 0, 8))
+    sc.sync(cycles=400)
+    sc.cpl_ready(READY_HIGH)
+    sc.drain()
+
+    # no reorder slot free: every completion is answered by the ingress,
+    # between the slices' answers to failing segments
+    waiting = []
+    for number in range(REORDER_SLOTS):
+        key = keys.take(number % 4)
+        waiting.append(key)
+        sc.net(capsule_word(key[0], key[1], 1, 4))
+    sc.sync()
+    for key in waiting:
+        sc.net(completion_for(key, rng))
+    sc.drain()
+    for number in range(240):
+        key = keys.take(number % 4)
+        sc.net(completion_for(key, rng))
+        sc.net(segment_word(key[0], key[1], 0, 1))
+        sc.host(segment_word(key[0], key[1], 1, 2))
+        keys.release(key)
+    sc.drain()
+    sc.ring_read(0, 4)
+    sc.barrier()
+    for key in waiting:
+        sc.host(segment_word(key[0], key[1], 0, 4))
+    sc.drain()
+
+    # a wheel burst of stale timeouts holds every slice at once, while
+    # failing events queue up behind it; they then issue in all slices
+    # together, so all four answer one port in one cycle.  A few commands
+    # of the burst are left open and time out while abort_ready is low.
+    sc.arm_relaxed = True
+    for number in range(256):
+        key = keys.take(number % 4)
+        if number % 8 == 7:
+            sc.net(capsule_word(key[0], key[1], 1, 4))
+            continue
+        sc.net(capsule_word(key[0], key[1], 0, 0))
+        sc.net(completion_for(key, rng))
+    sc.arm_relaxed = False
+    sc.abort_ready(READY_LOW)
+    sc.sync(cycles=period - 700)
+    # commands that finish inside the window use the network stream alone,
+    # because a slice held by the wheel may issue a host event ahead of an
+    # older network event
+    opened = []
+    for number in range(2 * period - 100):
+        key = keys.take(number % 4)
+        if number % 24 == 0:
+            live = keys.take(number % 4)
+            opened.append((number, live))
+            sc.net(capsule_word(live[0], live[1], 0, 4))
+        if opened and number - opened[0][0] >= 60:
+            _, done = opened.pop(0)
+            sc.net(completion_for(done, rng))
+            sc.net(segment_word(done[0], done[1], 0, 4))
+        sc.net(segment_word(key[0], key[1], 0, 1))
+        sc.host(segment_word(key[0], key[1], 1, 2))
+        keys.release(key)
+        if number == period + 400:
+            sc.apply()
+            sc.barrier()
+            sc.abort_ready(READY_RANDOM, 30)
+            sc.barrier()
+    for _, done in opened:
+        sc.net(completion_for(done, rng))
+        sc.net(segment_word(done[0], done[1], 0, 4))
+    sc.apply()
+    sc.barrier()
+    sc.abort_ready(READY_HIGH)
+    sc.expire()
+    sc.drain(limit=4 * period + 4000)
+    for node in range(0, 5):
+        sc.ring_read(node, 1)
+    sc.ring_read(0, 4)
+    sc.barrier()
+    sc.finish()
+    return sc
+
+
+# ==========================================================================
+# resets
+# ==========================================================================
+
+
+def reset_traffic(sc, keys, rng, count, lossy=True):
+    """Commands that open and close at once, and failing host segments."""
+    sc.lossy = lossy
+    for _ in range(count):
+        key = keys.take()
+        sc.net(capsule_word(key[0], key[1], 0, 0))
+        sc.net(completion_for(key, rng))
+        other = keys.take()
+        sc.host(segment_word(other[0], other[1], 0, 1))
+        keys.release(key)
+        keys.release(other)
+
+
+def build_resets():
+    sc = Scenario("resets", seed=19)
+    rng = sc.rng
+    keys = Keys(rng)
+    start(sc)
+
+    # state that a core reset must clear
+    held = []
+    for slice_number in range(4):
+        key = keys.take(slice_number)
+        held.append(key)
+        sc.net(capsule_word(key[0], key[1], 1, 8))
+    sc.sync()
+    sc.net(completion_for(held[0], rng))
+    sc.drain()
+    sc.ring_write(0, 3, 0x1234_5678)
+    sc.ring_write(2, 3, 0x0BAD_F00D)
+    sc.ring_write(0, 1, 12)
+    sc.barrier()
+
+    def after_core_reset():
+        # the first events wait for ready; the old commands are gone
+        sc.lossy = False
+        sc.net(capsule_word(held[1][0], held[1][1], 0, 0))
+        sc.net(completion_for(held[1], rng))
+        for key in held[:1] + held[2:]:
+            sc.host(segment_word(key[0], key[1], 0, 8))
+        sc.sync()
+        sc.host(segment_word(held[1][0], held[1][1], 0, 8))
+        sc.drain()
+        sc.ring_read(0, 1)
+        sc.ring_read(0, 2)
+        sc.ring_read(0, 4)
+        for node in range(1, 5):
+            sc.ring_read(node, 1)
+        sc.ring_read(0, 3, expect=0x1234_5678, other=0, either=True)
+        sc.ring_read(2, 3, expect=0x0BAD_F00D, other=0, either=True)
+        sc.ring_read(0, 0)
+        sc.barrier()
+        sc.ring_write(0, 3, 0x1234_5678)
+        sc.ring_write(2, 3, 0x0BAD_F00D)
+        reset_traffic(sc, keys, rng, 20, lossy=False)
+        sc.drain()
+
+    # core reset alone in mid-traffic, at the minimum length
+    sc.barrier()
+    reset_traffic(sc, keys, rng, 150)
+    sc.apply()
+    sc.wait(120)
+    sc.reset(RESET_CORE)
+    sc.barrier()
+    after_core_reset()
+
+    # ring reset alone in mid-traffic: core traffic goes on unharmed, the
+    # frame on the ring is lost, and a frame 4 cycles after the reset works
+    sc.ring_write(0, 1, 12)
+    sc.barrier()
+    reset_traffic(sc, keys, rng, 150, lossy=False)
+    sc.ring_wait(10)
+    sc.ring_read(0, 3, expect=0x1234_5678, may_lose=True, reset=RESET_RING, reset_tenths=60)
+    sc.ring_wait(4)
+    sc.ring_read(0, 1)
+    sc.ring_read(0, 3, expect=0x1234_5678, other=0, either=True)
+    sc.ring_read(3, 0)
+    sc.drain()
+
+    # a longer ring reset while a frame is on the ring: ring_out_frame stays
+    # low through it
+    for wait_cycles in (12, 30, 48, 66):
+        sc.barrier()
+        sc.ring_read(4, 3, may_lose=True, expect=0, other=0x0BAD_F00D, either=True)
+        sc.wait(wait_cycles)
+        sc.reset(RESET_RING, length_ps=60_000)
+        sc.barrier()
+        sc.ring_wait(4)
+        sc.ring_read(4, 0)
+        sc.barrier()
+
+    # both resets together in mid-traffic, then an access in the first
+    # cycle after the reset ends on each side
+    sc.barrier()
+    reset_traffic(sc, keys, rng, 150)
+    sc.apply()
+    sc.wait(100)
+    sc.reset(RESET_BOTH)
+    sc.barrier()
+    sc.lossy = False
+    sc.ring_read(2, 3, expect=0, other=0x0BAD_F00D, either=True, may_lose=True,
+                 allowed=(STATUS_DONE, STATUS_NOT_READY))
+    sc.ring_wait(4)
+    sc.ring_read(0, 0)
+    after_core_reset()
+
+    # a core register while the core is in reset answers not ready
+    sc.ring_write(0, 1, 9)
+    sc.barrier()
+    sc.barrier()
+    sc.reset(RESET_CORE, length_ps=400_000, offset_ps=0)
+    sc.ring_wait(8)
+    sc.ring_frame(0, 0, 1, allowed=(STATUS_NOT_READY,))
+    # the node may hold a frame until the reset ends, so the write may land
+    # after it: then it is done and sticks, else it is refused
+    written = sc.ring_frame(0, 1, 1, data=20, expect=20,
+                            allowed=(STATUS_DONE, STATUS_NOT_READY))
+    sc.ring_read(0, 0)
+    sc.barrier()
+    sc.wait_ready()
+    sc.ring_wait_ready()
+    sc.barrier()
+    sc.ring_read(0, 1, expect=20, other=8, cond=written)
+    sc.ring_write(0, 1, 8)
+    sc.barrier()
+
+    # a core reset in every cycle of a ring write to a core register: the
+    # frame comes back done or not ready, and TIMEOUT is back at 8
+    for offset in range(0, 26):
+        value = 16 + offset
+        tenths = offset * 40 + (offset % 3) * 13
+        sc.ring_frame(0, 1, 1, data=value, expect=value,
+                      allowed=(STATUS_DONE, STATUS_NOT_READY), reset=RESET_CORE,
+                      reset_tenths=tenths)
+        sc.core_reset_model()
+        sc.ring_wait_ready()
+        sc.ring_read(0, 1)
+    sc.barrier()
+
+    # a ring reset in every cycle of a ring write to a core register: the
+    # frame is lost or done, the write lands or not, and the next write works
+    previous = 8
+    for offset in range(0, 26):
+        value = 32 + offset
+        tenths = offset * 40 + (offset % 3) * 13
+        sc.ring_frame(0, 1, 1, data=value, expect=value, allowed=(STATUS_DONE,),
+                      may_lose=True, reset=RESET_RING, reset_tenths=tenths)
+        sc.ring_wait(4)
+        sc.ring_read(0, 1, expect=value, other=previous, either=True)
+        sc.ring_write(0, 1, value + 1)
+        sc.ring_read(0, 1, expect=value + 1)
+        previous = value + 1
+    sc.model.timeout = previous
+    sc.barrier()
+
+    # core reset, then a ring access to a core register in the first cycle
+    sc.barrier()
+    reset_traffic(sc, keys, rng, 30)
+    sc.apply()
+    sc.wait(20)
+    sc.reset(RESET_CORE)
+    sc.barrier()
+    written = sc.ring_write(0, 1, 7, allowed=(STATUS_DONE, STATUS_NOT_READY))
+    sc.ring_read(0, 1, expect=7, other=8, cond=written)
+    sc.model.timeout = 8
+    sc.ring_wait_ready()
+    sc.ring_write(0, 1, 8)
+    after_core_reset()
+    sc.finish()
+    return sc
+
+
+# ==========================================================================
+# random: a mix of every event kind
+# ==========================================================================
+
+
+def build_random(seed):
+    sc = Scenario("random_%d" % seed, seed=100 + seed)
+    rng = sc.rng
+    keys = Keys(rng)
+    start(sc)
+    sc.configure(16, 64)
+    timeout, period = effective_timer(*sc.timer)
+    sc.arm_relaxed = True
+    buckets = [equal_row_keys(rng, s, 10) for s in range(4)]
+
+    def random_key(pool):
+        roll = rng.random()
+        if roll < 0.12:
+            return rng.choice(rng.choice(buckets))
+        if roll < 0.2 or not pool:
+            return (rng.randrange(512), rng.randrange(65536))
+        return rng.choice(pool)
+
+    def segment_for(key, lengths):
+        length = lengths.get(key, rng.randint(1, 100))
+        roll = rng.random()
+        if roll < 0.08:
+            s = rng.randrange(length + 1)
+            return segment_word(key[0], key[1], s, rng.randint(0, s))
+        if roll < 0.14:
+            s = rng.randrange(length + 1)
+            return segment_word(key[0], key[1], s, rng.randint(length + 1, length + 9))
+        s = rng.randrange(max(1, length))
+        e = rng.randint(min(s + 1, length), length) if length else 0
+        return segment_word(key[0], key[1], s, max(e, s + 1) if length else 1,
+                            rng.randrange(1 << 37))
+
+    rounds = 9
+    for round_number in range(rounds):
+        pool = []
+        lengths = {}
+        if round_number % 3 == 1:
+            sc.cpl_ready(READY_RANDOM, rng.choice((20, 50, 80)))
+        elif round_number % 3 == 2:
+            sc.abort_ready(READY_RANDOM, rng.choice((20, 60)))
+        else:
+            sc.cpl_ready(READY_HIGH)
+            sc.abort_ready(READY_HIGH)
+        for phase_number in range(4):
+            net_plan = []
+            host_plan = []
+            for _ in range(rng.randint(20, 45)):
+                roll = rng.random()
+                if roll < 0.32 or len(pool) < 4:
+                    key = random_key(pool) if rng.random() < 0.25 else keys.take()
+                    length = rng.choice((0, rng.randint(1, 8), rng.randint(1, 300)))
+                    lengths[key] = length
+                    if key not in pool:
+                        pool.append(key)
+                    net_plan.append(capsule_word(key[0], key[1], rng.randrange(2), length,
+                                                 rng.randrange(1 << 52)))
+                elif roll < 0.62:
+                    key = random_key(pool)
+                    net_plan.append(segment_for(key, lengths))
+                elif roll < 0.9:
+                    key = random_key(pool)
+                    dw0, sqhd, status = cpl_fields(rng)
+                    net_plan.append(completion_word(key[0], key[1], dw0, sqhd, status,
+                                                    rng.randrange(64)))
+                else:
+                    key = random_key(pool)
+                    net_plan.append(reserved_word(key[0], key[1], rng.randrange(1 << 69)))
+            for _ in range(rng.randint(20, 45)):
+                key = random_key(pool)
+                roll = rng.random()
+                if roll < 0.9:
+                    host_plan.append(segment_for(key, lengths))
+                elif roll < 0.95:
+                    host_plan.append(capsule_word(key[0], key[1], 1, 4))
+                else:
+                    host_plan.append(reserved_word(key[0], key[1], rng.randrange(1 << 69)))
+            # close what is open at the end of a round, except in the rounds
+            # that end with timeouts
+            if phase_number == 3 and round_number % 3 != 2:
+                net_plan = []
+                host_plan = []
+                for context in sc.model.live_commands():
+                    key = (context.queue, context.cid)
+                    word = segment_word(key[0], key[1], 0, context.length)
+                    if context.length:
+                        (host_plan if context.read else net_plan).append(word)
+                    if not context.completed:
+                        net_plan.append(completion_for(key, rng))
+            if phase_number != 3:
+                rng.shuffle(net_plan)
+            add_checked_phase(sc, net_plan, host_plan)
+        if round_number % 3 == 2:
+            sc.expire()
+            sc.drain(limit=(timeout + 3) * period + 2000)
+        assert not sc.model.live_commands()
+        sc.ring_read(rng.randint(1, 4), 1)
+        sc.ring_read(0, 4)
+        sc.barrier()
+    sc.finish()
+    return sc
+
+
+def add_checked_phase(sc, net_plan, host_plan):
+    """Add one phase, leaving out events whose outcome depends on the order."""
+    net_plan = list(net_plan)
+    host_plan = list(host_plan)
+    sc.apply()
+    while True:
+        probe_net = len(sc.net_items)
+        probe_host = len(sc.host_items)
+        saved = (list(sc.net_items), list(sc.host_items), list(sc.rsp), list(sc.cpl),
+                 list(sc.aborts), sc.model.clone(), list(sc.pending))
+        for word in net_plan:
+            sc.net(word)
+        for word in host_plan:
+            sc.host(word)
+        # interleave the pending list so that the recorded order mixes both
+        sc.pending.sort(key=lambda e: (e[1] - (probe_net if e[0] == NET else probe_host))
+                        / max(1, len(net_plan) if e[0] == NET else len(host_plan)))
+        try:
+            sc.apply()
+        except OrderError as error:
+            (sc.net_items, sc.host_items, sc.rsp, sc.cpl, sc.aborts, sc.model,
+             sc.pending) = saved
+            if error.event is None:
+                if host_plan:
+                    host_plan.pop()
+                else:
+                    net_plan.pop()
+            elif error.event[0] == HOST:
+                del host_plan[error.event[1] - probe_host]
+            else:
+                del net_plan[error.event[1] - probe_net]
+            continue
+        break
+    sc.drain(limit=4000)
+
+
+# ==========================================================================
+# Driver
+# ==========================================================================
+
+BUILDERS = [
+    ("workload", build_workload),
+    ("latency", build_latency),
+    ("resets", build_resets),
+    ("tags", build_tags),
+    ("segments", build_segments),
+    ("completions", build_completions),
+    ("timeouts", build_timeouts),
+    ("ring", build_ring),
+    ("contention", build_contention),
+    ("random_1", lambda: build_random(1)),
+    ("random_2", lambda: build_random(2)),
+]
+
+
+def generate(out_dir, only=None):
+    for name, builder in BUILDERS:
+        if only and name not in only:
+            continue
+        scenario = builder()
+        scenario.finish() if scenario.ctrl_items[-1][0] != 0 else None
+        scenario.write(os.path.join(out_dir, name))
+        print(scenario.summary())
+
+
+def compare(generated, committed):
+    different = []
+    for name, _ in BUILDERS:
+        for file_name in ("net.hex", "host.hex", "ctrl.hex", "ring.hex", "rsp.hex", "cpl.hex",
+                          "abort.hex"):
+            new = os.path.join(generated, name, file_name)
+            old = os.path.join(committed, name, file_name)
+            if not os.path.exists(old) or not filecmp.cmp(new, old, shallow=False):
+                different.append(os.path.join(name, file_name))
+    return different
+
+
+def main():
+    root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--out", default=os.path.join(root, "tests", "cases"))
+    parser.add_argument("--check", metavar="DIR",
+                        help="write into DIR and compare with tests/cases")
+    parser.add_argument("--only", nargs="*")
+    args = parser.parse_args()
+    if args.check:
+        generate(args.check, args.only)
+        different = compare(args.check, os.path.join(root, "tests", "cases"))
+        if different:
+            for path in different:
+                print("differs from tests/cases: %s" % path)
+            print("cases-check: %d files differ" % len(different))
+            return 1
+        print("cases-check: every case matches tests/cases")
+        return 0
+    generate(args.out, args.only)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

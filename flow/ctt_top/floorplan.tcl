@@ -1,0 +1,285 @@
+# --------------------------------------------------------------------------
+# floorplan.tcl
+# Outline, slices, memories, pins, taps, grid and scan flops of the top
+# --------------------------------------------------------------------------
+
+source [file dirname [info script]]/setup.tcl
+
+read_libraries_lef
+read_libraries_liberty SS
+read_verilog $netlist
+link_design $design
+read_sdc $sdc_file
+source $flow_dir/common/rc.tcl
+set_flow_dont_use
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc master_size {name} {
+  set master [[ord::get_db] findMaster $name]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]]
+}
+
+proc snap_up {value step} {
+  return [expr {ceil($value / $step - 1e-9) * $step}]
+}
+
+# --------------------------------------------------------------------------
+# Outline from the synthesized area
+# --------------------------------------------------------------------------
+
+# Cell area of each strip, with the scan twins, by the units' names
+set strip_area(west) 0.0
+set strip_area(east) 0.0
+set skip {}
+foreach inst [synchronizer_first_stages] {
+  dict set skip [$inst getName] 1
+}
+set slices  {}
+set wheels  {}
+set reorder {}
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name   [$inst getName]
+  if {[$master getName] eq $slice_master} {
+    lappend slices $inst
+    continue
+  }
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    if {[string match $wheel_pattern $name]} {
+      lappend wheels $inst
+    } elseif {[string match $reorder_pattern $name]} {
+      lappend reorder $inst
+    }
+    continue
+  }
+  set twin [scan_twin [$master getName]]
+  if {$twin ne "" && ![dict exists $skip $name]} {
+    lassign [master_size $twin] width height
+    set area [expr {$width * $height}]
+  }
+  set unit [lindex [split $name .] 0]
+  set strip [expr {$unit in $east_units ? "east" : "west"}]
+  set strip_area($strip) [expr {$strip_area($strip) + $area}]
+}
+if {[llength $slices] != $slice_count || [llength $wheels] != 4 || [llength $reorder] != 2} {
+  error "expected $slice_count slices, 4 wheel and 2 reorder banks"
+}
+
+# Height: the slice with a margin north and south
+lassign [master_size $slice_master] slice_width slice_height
+lassign [master_size $wheel_master] wheel_width wheel_height
+lassign [master_size $reorder_master] reorder_width reorder_height
+set slice_y     [snap_up [expr {$core_margin + $slice_margin}] $step_y]
+set core_rows   [expr {int(ceil(($slice_y + $slice_height + $slice_margin - $core_margin) / $row_height))}]
+set core_height [expr {$core_rows * $row_height}]
+set die_height  [expr {$core_height + 2 * $core_margin}]
+
+# Widths: each strip holds its cells at the aimed utilization, the east
+# one its memories too, and no less than the memories' own width
+set west_width [snap_up [expr {$strip_area(west) / $utilization / $core_height}] $step_x]
+set east_least [expr {2 * $wheel_gap + 2 * $wheel_width + $wheel_back + $reorder_width}]
+set east_need  [expr {($strip_area(east) / $utilization + $macro_area) / $core_height}]
+set east_width [snap_up [expr {max($east_least, $east_need)}] $step_x]
+set slice_x0   [snap_up [expr {$core_margin + $west_width}] $step_x]
+set slice_step [expr {$slice_width + $slice_channel}]
+set east_x     [expr {$slice_x0 + $slice_count * $slice_width + ($slice_count - 1) * $slice_channel}]
+set die_width  [snap_up [expr {$east_x + $east_width + $core_margin}] $step_x]
+
+initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+source $platform_dir/openRoad/make_tracks.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+puts [format "floorplan: die %.3f x %.3f um, west strip %.1f um (%.1f um2), east strip %.1f um (%.1f um2)" \
+        $die_width $die_height $west_width $strip_area(west) $east_width $strip_area(east)]
+
+# --------------------------------------------------------------------------
+# Slices and memories
+# --------------------------------------------------------------------------
+
+# Slices west to east by their number, all R0
+foreach inst $slices {
+  regexp {(\d+)$} [$inst getName] -> number
+  set x [expr {$slice_x0 + $number * $slice_step}]
+  place_macro -macro_name [$inst getName] -location [list $x $slice_y] -orientation R0 -exact
+  $inst setPlacementStatus FIRM
+}
+
+# Wheel banks: column 0 turns its pins west, column 1 east, and the north
+# bank of each column is flipped so that the address and control ends
+# meet in the middle
+set wheel_x(0) [expr {$east_x + $wheel_gap}]
+set wheel_x(1) [expr {$wheel_x(0) + $wheel_width + $wheel_back}]
+set wheel_south [expr {$core_margin + ($core_height - 2 * $wheel_height) / 2}]
+set wheel_north [expr {$wheel_south + $wheel_height}]
+set wheel_orient(0,south) R0
+set wheel_orient(0,north) MX
+set wheel_orient(1,south) MY
+set wheel_orient(1,north) R180
+foreach inst $wheels {
+  regexp {wheel_bank\W*(\d+)} [$inst getName] -> number
+  set column [expr {$number % 2}]
+  set row    [expr {$number < 2 ? "south" : "north"}]
+  place_macro -macro_name [$inst getName] -location [list $wheel_x($column) [set wheel_$row]] \
+    -orientation $wheel_orient($column,$row)
+  $inst setPlacementStatus FIRM
+}
+
+# Reorder banks flush with the east core edge, pins west, south and north
+set reorder_x [expr {$die_width - $core_margin - $reorder_width}]
+foreach inst $reorder {
+  regexp {reorder_bank\W*(\d+)} [$inst getName] -> number
+  if {$number == 0} {
+    set y $core_margin
+    set orientation MX
+  } else {
+    set y [expr {$die_height - $core_margin - $reorder_height}]
+    set orientation R0
+  }
+  place_macro -macro_name [$inst getName] -location [list $reorder_x $y] -orientation $orientation
+  $inst setPlacementStatus FIRM
+}
+
+lassign $macro_halo halo_x halo_y
+foreach inst [concat $wheels $reorder] {
+  odb::dbBox_create $inst [expr {round($halo_x * $dbu)}] [expr {round($halo_y * $dbu)}] \
+    [expr {round($halo_x * $dbu)}] [expr {round($halo_y * $dbu)}]
+}
+
+# The channels and the margins over the slices are for the glue between
+# the slices and for repeaters, so the placer keeps them nearly empty
+set margin_low  $slice_y
+set margin_high [expr {$slice_y + $slice_height}]
+set open_density 20
+create_blockage -region [list $slice_x0 $core_margin $east_x $margin_low] -max_density $open_density
+create_blockage -region [list $slice_x0 $margin_high $east_x [expr {$die_height - $core_margin}]] \
+  -max_density $open_density
+for {set number 0} {$number < $slice_count - 1} {incr number} {
+  set x [expr {$slice_x0 + $number * $slice_step + $slice_width}]
+  create_blockage -region [list $x $margin_low [expr {$x + $slice_channel}] $margin_high] \
+    -max_density $open_density
+}
+
+# --------------------------------------------------------------------------
+# Pins
+# --------------------------------------------------------------------------
+
+set west_ports  {net_valid net_data* net_ready host_valid host_data* host_ready net_rsp_* host_rsp_*}
+set east_ports  {cpl_valid cpl_data* cpl_ready abort_valid abort_data* abort_ready}
+set north_ports {ring_in_* ring_out_*}
+set south_ports {rst_core_n rst_ring_n scan_en scan_mode scan_in* scan_out*}
+
+set pin_margin 2.0
+set middle     [expr {$die_width / 2}]
+set_io_pin_constraint -pin_names [get_ports $west_ports] \
+  -region left:$pin_margin-[expr {$die_height - $pin_margin}]
+set_io_pin_constraint -pin_names [get_ports $east_ports] \
+  -region right:[expr {$core_margin + $reorder_height + 1}]-[expr {$die_height - $core_margin - $reorder_height - 1}]
+set_io_pin_constraint -pin_names [get_ports $north_ports] \
+  -region top:$pin_margin-$slice_x0
+set_io_pin_constraint -pin_names [get_ports $south_ports] \
+  -region bottom:[expr {$middle - 40}]-[expr {$middle + 40}]
+place_pin -pin_name clk_core -layer $pin_layer_v -location [list $middle 0] -force_to_die_boundary
+place_pin -pin_name clk_ring -layer $pin_layer_v -location [list [expr {$middle + 1.0}] 0] -force_to_die_boundary
+place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v -corner_avoidance $pin_margin
+
+# --------------------------------------------------------------------------
+# Taps
+# --------------------------------------------------------------------------
+
+tapcell -tapcell_master $tap_master -endcap_master $tap_master \
+  -distance $tap_distance -halo_width_x $halo_x -halo_width_y $halo_y
+
+# --------------------------------------------------------------------------
+# Power grid
+# --------------------------------------------------------------------------
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Rails, M5 and M6 in the strips, margins and channels; M7 to M9 over all
+define_pdn_grid -name core -voltage_domains CORE -starts_with POWER -pins {M9}
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width $strap_m5_width -spacing 0.072 -pitch $strap_m5_pitch -offset 1.0
+add_pdn_stripe -grid core -layer M6 -width $strap_m6_width -spacing 0.096 -pitch $strap_m6_pitch -offset 1.0
+add_pdn_stripe -grid core -layer M7 -width $strap_m7_width -spacing 0.096 -pitch $strap_m7_pitch -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width $strap_top_width -spacing 1.0 -pitch $strap_top_pitch -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width $strap_top_width -spacing 1.0 -pitch $strap_top_pitch -offset 4.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# The slices' supply pins are their M6 straps, met by the M7 straps
+define_pdn_grid -name slices -macro -cells $slice_master -voltage_domains CORE \
+  -halo [list $halo_x $halo_y $halo_x $halo_y]
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
+
+# The memories' pins are M4 straps, met by the M5 straps
+define_pdn_grid -name memories -macro -cells [list $wheel_master $reorder_master] -voltage_domains CORE \
+  -halo [list $halo_x $halo_y $halo_x $halo_y]
+add_pdn_connect -grid memories -layers {M4 M5}
+
+# The strip straps on M5 and M6 stop at the slices: pdngen runs them on
+# over the slices, whose abstract covers only the wires, so obstructions
+# hold them off while it works
+set held {}
+foreach inst $slices {
+  set box [$inst getBBox]
+  foreach layer {M5 M6} {
+    lappend held [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+                    [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+pdngen
+foreach obstruction $held {
+  odb::dbObstruction_destroy $obstruction
+}
+
+# --------------------------------------------------------------------------
+# Scan flops
+# --------------------------------------------------------------------------
+
+scan_swap_flops $scan_enable_port
+global_connect
+
+# --------------------------------------------------------------------------
+# Strips
+# --------------------------------------------------------------------------
+
+# Each unit stays in its strip for the first placement; the groups are
+# made after the swap, which makes the flops anew
+foreach strip {west east} {
+  if {$strip eq "west"} {
+    set box [list $core_margin $core_margin $slice_x0 [expr {$die_height - $core_margin}]]
+  } else {
+    set box [list $east_x $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+  }
+  set region [odb::dbRegion_create $block $strip]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $dbu)}}]
+  set group [odb::dbGroup_create $region $strip]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set unit [lindex [split [$inst getName] .] 0]
+    if {$unit in [set ${strip}_units]} {
+      $group addInst $inst
+    }
+  }
+}
+
+report_stage floorplan
+save_stage floorplan

@@ -173,3 +173,20 @@ check-floorplan-bad:
 	  --floorplan tests/cases/check_floorplan/slice_good.def > $(CTT_BUILD)/check_floorplan/slice_good.log 2>&1 \
 	  || { cat $(CTT_BUILD)/check_floorplan/slice_good.log; echo "check_floorplan failed the good case"; exit 1; }
 	@echo "check_floorplan: the bad case fails on macros and pins, the good case passes"
+
+# Placed slice: constraints that match nothing, unconstrained endpoints,
+# illegal macros and open supplies fail the flow
+.PHONY: check-place-slice check-place-slice-bad
+check-place-slice: $(SLICE_DIR)/place/ctt_slice.odb
+	$(call pnr_run,flow/ctt_slice/check.tcl,$(SLICE_DIR)/check,)
+	@cat $(SLICE_DIR)/check/summary.txt
+
+# The same checks on constraints with one name that matches nothing: must fail
+check-place-slice-bad: $(SLICE_DIR)/place/ctt_slice.odb
+	@mkdir -p $(CTT_BUILD)/check_place_bad
+	@if env PNR_SDC=$(abspath tests/cases/place_checks/unmatched.sdc) PNR_THREADS=$(PNR_THREADS) \
+	    $(PNR) -threads $(PNR_THREADS) -exit flow/ctt_slice/check.tcl > $(CTT_BUILD)/check_place_bad/stage.log 2>&1; then \
+	  echo "the placement checks passed constraints that match nothing"; exit 1; fi
+	@grep -q "^FAIL constraints" $(CTT_BUILD)/check_place_bad/stage.log \
+	  || { tail -n 20 $(CTT_BUILD)/check_place_bad/stage.log; echo "the bad case failed for another reason"; exit 1; }
+	@echo "placement checks: the bad constraints fail as they must"

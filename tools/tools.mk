@@ -195,3 +195,9 @@ tools-check:
 	  $$command > /dev/null 2>&1 < /dev/null || { echo "tool missing or broken: $$command"; exit 1; }; \
 	  echo "found: $$command"; \
 	done
+
+# Neutral names for the equivalence targets
+.PHONY: equiv-slice equiv-slice-place equiv-slice-fault
+equiv-slice: eqcheck-slice
+equiv-slice-place: eqcheck-slice-place
+equiv-slice-fault: eqcheck-slice-fault

@@ -22,7 +22,7 @@ MACRO_MODELS := $(sort $(wildcard macros/*.sv))
 # ==========================================================================
 
 include tools/tools.mk
--include tools/pnr.mk
+include tools/pnr.mk
 -include tools/sim.mk
 -include mk/bench.mk
 -include mk/model.mk

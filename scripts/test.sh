@@ -41,6 +41,7 @@ step top-function      signoff run signoff/ctt_top.toml --only "$top_checks" -j 
 step cases             make --no-print-directory cases-check
 
 # Slice through global placement, with the checks that must fail on bad input
+step slice-synth       make --no-print-directory synth-slice
 step slice-place       make --no-print-directory place-slice
 step slice-flow-checks make --no-print-directory check-place-slice
 step flow-checks-bad   make --no-print-directory check-place-slice-bad

@@ -5,7 +5,8 @@
 #
 # Targets: floorplan-slice, place-slice, views-slice, floorplan-top,
 # place-top, picture-slice, picture-top, check-floorplan,
-# check-floorplan-bad. Paths count from the project's root.
+# check-floorplan-bad, check-floorplan-top-bad. Paths count from the
+# project's root.
 
 # ==========================================================================
 # Tools
@@ -146,7 +147,7 @@ $(TOP_PICTURE): $(TOP_DIR)/place/picture.hash
 CHECK_FLOORPLAN := $(PYTHON) scripts/check_floorplan.py
 
 .PHONY: check-floorplan check-floorplan-slice check-floorplan-top check-floorplan-bad
-check-floorplan: check-floorplan-slice check-floorplan-top check-floorplan-bad
+check-floorplan: check-floorplan-slice check-floorplan-top check-floorplan-bad check-floorplan-top-bad
 
 check-floorplan-slice: $(SLICE_DIR)/place/ctt_slice.odb $(SLICE_DIR)/views/ctt_slice.lef
 	$(CHECK_FLOORPLAN) --level slice \
@@ -157,6 +158,25 @@ check-floorplan-top: $(TOP_DIR)/place/ctt_top.odb
 	$(CHECK_FLOORPLAN) --level top \
 	  --floorplan $(TOP_DIR)/floorplan/ctt_top.def --placed $(TOP_DIR)/place/ctt_top.def \
 	  --lef $(SLICE_DIR)/views/ctt_slice.lef
+
+# A top floorplan spread to 6:1 with a 14 um channel west of slice 3 must
+# fail the outline and the channel rule, and the real one must pass them
+TOP_BAD_DIR := $(CTT_BUILD)/check_floorplan/top_bad
+.PHONY: check-floorplan-top-bad
+check-floorplan-top-bad: $(TOP_DIR)/floorplan/ctt_top.odb
+	@mkdir -p $(TOP_BAD_DIR)
+	@awk '/^DIEAREA/ { $$7 = 6 * $$8 } /^ *- u_slice3 / { $$7 += 4000 } { print }' \
+	  $(TOP_DIR)/floorplan/ctt_top.def > $(TOP_BAD_DIR)/ctt_top.def
+	@if $(CHECK_FLOORPLAN) --level top --checks outline,macros --floorplan $(TOP_BAD_DIR)/ctt_top.def \
+	    --lef $(SLICE_DIR)/views/ctt_slice.lef > $(TOP_BAD_DIR)/check.log 2>&1; then \
+	  cat $(TOP_BAD_DIR)/check.log; echo "check_floorplan passed the bad top"; exit 1; fi
+	@grep -q "^FAIL outline" $(TOP_BAD_DIR)/check.log && grep -q "^FAIL macros .*channel west of u_slice3" $(TOP_BAD_DIR)/check.log \
+	  || { cat $(TOP_BAD_DIR)/check.log; echo "the bad top failed for other reasons"; exit 1; }
+	@$(CHECK_FLOORPLAN) --level top --checks outline,macros --floorplan $(TOP_DIR)/floorplan/ctt_top.def \
+	  --lef $(SLICE_DIR)/views/ctt_slice.lef > $(TOP_BAD_DIR)/good.log 2>&1 \
+	  || { cat $(TOP_BAD_DIR)/good.log; echo "check_floorplan failed the real top"; exit 1; }
+	@cat $(TOP_BAD_DIR)/check.log
+	@echo "check_floorplan: the bad top fails on outline and channel, the real one passes"
 
 # The bad case must fail, and for the reasons it was made with
 check-floorplan-bad:

@@ -5,7 +5,7 @@
 #
 # gatesyn tools/synth.tcl top=NAME out=DIR sdc=FILE files=LIST lib=FILE..
 #         [macro_lib=FILE..] [param=NAME=VALUE] [box=MODULE] [threads=N]
-#         [stages=0|1] [flat=1]
+#         [stages=0|1] [flat=1] [clock_gate=CELL]
 
 foreach word $argv {
   set key [lindex [split $word =] 0]
@@ -35,6 +35,12 @@ set_dont_use {
   SDF* ICG*
   DFFHQx4_ASAP7* DFFLQx4_ASAP7*
   DHL* DLL*
+}
+
+# A level that asks for clock gating frees its gate cell
+if {[info exists options(clock_gate)]} {
+  set gate_cell [lindex $options(clock_gate) 0]
+  unset_dont_use $gate_cell
 }
 
 # ==========================================================================
@@ -81,6 +87,11 @@ if {[llength $clock_gates]} {
   set_dont_touch $clock_gates
 }
 
+# Enables of whole words become clock gates
+if {[info exists gate_cell]} {
+  set_clock_gating -cells $gate_cell
+}
+
 # ==========================================================================
 # Constraints
 # ==========================================================================
@@ -119,6 +130,12 @@ if {![info exists options(stages)] || [lindex $options(stages) 0]} {
   lappend synth_options -stages $out/stages
 }
 synthesize {*}$synth_options
+
+# Clock gates need hints of their own for the equivalence check
+if {[info exists gate_cell] && [llength $synth_options]} {
+  file delete -force $out/hints
+  write_hints $out/hints
+}
 
 # ==========================================================================
 # Reports and netlist

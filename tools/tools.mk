@@ -4,7 +4,7 @@
 # --------------------------------------------------------------------------
 #
 # Targets: synth-slice, synth-top, synth-sizes, eqcheck-slice,
-# eqcheck-slice-place, eqcheck-slice-fault. Paths count from the project's
+# eqcheck-slice-place, eqcheck-slice-fault, eqcheck-top, eqcheck-top-fault. Paths count from the project's
 # root, where make runs.
 
 # ==========================================================================
@@ -134,7 +134,10 @@ $(SLICE_SYNTH)/segments_%/ctt_slice.v: $(SLICE_SYNTH)/segments_%/inputs.hash
 # Top
 # ==========================================================================
 
-# The slice is a partition of its own, so the top keeps it as a black box
+# The slice is a partition of its own, so the top keeps it as a black box.
+# The top turns register enables into clock gates; the slice keeps its own
+# gates of the RTL only.
+TOP_CLOCK_GATE ?= ICGx1_ASAP7_75t_L
 TOP_SYNTH   := $(CTT_BUILD)/ctt_top/synth
 TOP_NETLIST := $(TOP_SYNTH)/ctt_top.v
 TOP_INPUTS   = $(CTT_TOP_RTL) $(CTT_TOP_SDC) constraints/ctt_top.sdc $(CTT_SDC_SHARED) \
@@ -144,10 +147,11 @@ TOP_INPUTS   = $(CTT_TOP_RTL) $(CTT_TOP_SDC) constraints/ctt_top.sdc $(CTT_SDC_S
 synth-top: $(TOP_NETLIST)
 
 $(TOP_SYNTH)/inputs.hash: ctt-always
-	$(call ctt_stamp,$@,$(TOP_INPUTS),ctt_top $(CTT_TOP_SDC) $(CTT_CELL_LIBS) $(CTT_MACRO_LIBS) $(CTT_SLICE_VIEW))
+	$(call ctt_stamp,$@,$(TOP_INPUTS),ctt_top $(CTT_TOP_SDC) $(CTT_CELL_LIBS) $(CTT_MACRO_LIBS) $(CTT_SLICE_VIEW) $(TOP_CLOCK_GATE))
 
 $(TOP_NETLIST): $(TOP_SYNTH)/inputs.hash
-	$(call ctt_synth,ctt_top,$(TOP_SYNTH),$(CTT_TOP_SDC),$(CTT_TOP_RTL),box=ctt_slice stages=0 $(addprefix macro_lib=,$(CTT_SLICE_VIEW)),1)
+	$(call ctt_synth,ctt_top,$(TOP_SYNTH),$(CTT_TOP_SDC),$(CTT_TOP_RTL),box=ctt_slice stages=1 \
+	  $(addprefix clock_gate=,$(TOP_CLOCK_GATE)) $(addprefix macro_lib=,$(CTT_SLICE_VIEW)),1)
 
 # ==========================================================================
 # Equivalence
@@ -182,6 +186,26 @@ eqcheck-slice-fault: $(SLICE_NETLIST)
 	  if [ $$status -eq 1 ]; then echo "eqcheck found the changed gate"; \
 	  else echo "eqcheck ended with $$status on a faulty netlist"; exit 1; fi
 
+# Top: the synthesized netlist with its clock gates against the RTL, the
+# slices as black boxes on both sides and the hints of the gating
+TOP_EQ_WORK  ?= $(CTT_BUILD)/ctt_top/eqcheck/synth
+TOP_EQ_FAULT := $(CTT_BUILD)/ctt_top/eqcheck/fault
+
+ctt_eqcheck_top = BOXES=ctt_slice EQCHECK=$(EQCHECK) SYNTH=$(SYNTH) PYTHON=$(PYTHON) THREADS=$(TOOL_THREADS) \
+                  tools/eqcheck/run.sh ctt_top $(1) $(2) $(TOP_SYNTH)/hints $(TOP_SYNTH)/files.txt 0 $(CTT_EQ_LIBS)
+
+.PHONY: eqcheck-top eqcheck-top-fault
+eqcheck-top: $(TOP_NETLIST)
+	@$(call ctt_eqcheck_top,$(TOP_EQ_WORK),$(TOP_NETLIST))
+
+eqcheck-top-fault: $(TOP_NETLIST)
+	@mkdir -p $(TOP_EQ_FAULT)
+	@sed '0,/ XOR2x2_ASAP7_75t_L /s// XNOR2x2_ASAP7_75t_L /' $(TOP_NETLIST) > $(TOP_EQ_FAULT)/faulty.v
+	@! cmp -s $(TOP_NETLIST) $(TOP_EQ_FAULT)/faulty.v || { echo "no gate to change"; exit 1; }
+	@status=0; $(call ctt_eqcheck_top,$(TOP_EQ_FAULT)/work,$(TOP_EQ_FAULT)/faulty.v) || status=$$?; \
+	  if [ $$status -eq 1 ]; then echo "eqcheck found the changed gate"; \
+	  else echo "eqcheck ended with $$status on a faulty netlist"; exit 1; fi
+
 # ==========================================================================
 # Tools on the machine
 # ==========================================================================
@@ -197,7 +221,9 @@ tools-check:
 	done
 
 # Neutral names for the equivalence targets
-.PHONY: equiv-slice equiv-slice-place equiv-slice-fault
+.PHONY: equiv-slice equiv-slice-place equiv-slice-fault equiv-top equiv-top-fault
 equiv-slice: eqcheck-slice
 equiv-slice-place: eqcheck-slice-place
 equiv-slice-fault: eqcheck-slice-fault
+equiv-top: eqcheck-top
+equiv-top-fault: eqcheck-top-fault

@@ -10,6 +10,8 @@
 #   FILES    the RTL file list of the synthesis
 #   SCAN     1 for a netlist with scan: scan_en is held at 0 and scan_out
 #            is left out on both sides
+# BOXES in the environment names modules that stay black boxes, as in the
+# synthesis of a level that holds hardened blocks.
 # The exit code is eqcheck's: only 0 passes.
 
 set -u
@@ -45,6 +47,9 @@ for lib in "$@"; do
   lib_words+=(--lib "$lib")
 done
 ref_words=()
+for box in ${BOXES:-}; do
+  ref_words+=(--blackbox "$box")
+done
 if [ "$scan" = 1 ]; then
   ref_words+=(--remove-port scan_out)
 fi
@@ -63,10 +68,15 @@ else
   cp "$netlist" "$work/in/net.v"
 fi
 
+# Hints of clock gating name the keys that the job needs
 hints=""
+needs=""
 if [ "$stages" != "-" ] && [ -d "$stages" ]; then
   cp -r "$stages" "$work/in/stages"
   hints="hints: ['in/stages']"
+  if [ -f "$stages/hints.lec" ]; then
+    needs=$(sed -n 's/^# the job needs //p' "$stages/hints.lec")
+  fi
 fi
 
 # An x, undriven net or full or parallel case of the RTL may take any value
@@ -97,6 +107,7 @@ clock: ['clk_core', 'clk_ring']
 control_rule: off
 $constants
 $hints
+$needs
 budget_wall_s: $BUDGET_S
 threads: $THREADS
 report_json: report.json

@@ -5,7 +5,7 @@
 
 module ctt_ingress (
   input  logic             clk,
-  input  logic             rst_n,
+  input  logic             rst_stage_n,
 
   // West ports
   input  logic             net_valid,
@@ -46,6 +46,8 @@ module ctt_ingress (
 
   localparam int NET  = 0;
   localparam int HOST = 1;
+
+  logic                        rst_n;
 
   // Input and skid registers
   logic [1:0]                  in_valid;
@@ -123,6 +125,11 @@ module ctt_ingress (
   function automatic logic [7:0] above_grant(input logic [7:0] grant, input logic [7:0] above);
     return (grant != 8'd0) ? ~((grant << 1) - 8'd1) : above;
   endfunction
+
+  // Own reset stage
+  always_ff @(posedge clk) begin
+    rst_n <= rst_stage_n;
+  end
 
   // ------------------------------------------------------------------------
   // Input stage

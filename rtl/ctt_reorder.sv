@@ -5,7 +5,7 @@
 
 module ctt_reorder (
   input  logic             clk,
-  input  logic             rst_n,
+  input  logic             rst_stage_n,
 
   // Network bus past slice 3
   input  logic             net_in_valid,
@@ -66,23 +66,32 @@ module ctt_reorder (
 
   // Release
   logic [ENTRIES-1:0]      released_match;
-  logic [ENTRIES-1:0]      candidate;
   logic [ENTRIES-1:0]      with_output;
-  logic [ENTRIES-1:0]    above;
-  logic [ENTRIES-1:0]    late;
-  logic [ENTRIES-1:0]    grant;
-  logic                  grant_any;
-  logic [SLOT_WIDTH-1:0] grant_slot;
+  logic [ENTRIES-1:0]      resolved_head;
+  logic [ENTRIES-1:0]      skip_head;
+  logic [ENTRIES-1:0]      above;
+  logic [ENTRIES-1:0]      any_grant;
+  logic [ENTRIES-1:0]      skip_grant;
+  logic [SLOT_WIDTH-1:0]   any_slot;
+  logic [SLOT_WIDTH-1:0]   skip_slot;
+  logic                    any_output;
+  logic [ENTRIES-1:0]      grant;
+  logic                    grant_any;
+  logic [SLOT_WIDTH-1:0]   grant_slot;
+  logic                    read_any;
+  logic [SLOT_WIDTH-1:0]   read_slot;
   logic                    grant_output;
-  logic        room;
-  logic [6:0]  pointer;
-  logic        read_pending;
-  logic [63:0] read_low;
-  logic [63:0] read_high;
-  logic [5:0]  unused_event_bits;
-  logic [32:0] unused_read_bits;
+  logic                    room;
+  logic                    read_pending;
+  logic [63:0]             read_low;
+  logic [63:0]             read_high;
+  logic [5:0]              unused_event_bits;
+  logic [32:0]             unused_read_bits;
+  logic                    rst_n;
 
-  // Lowest set bit of 128, found per group of eight
+  // Lowest set bit of 128, found per group of eight. Each bit is tested
+  // against the OR of the bits below it, which maps to shallow trees where
+  // the usual x & -x would become a carry chain.
   function automatic logic [ENTRIES-1:0] first_one(input logic [ENTRIES-1:0] bits);
     logic [15:0]        group_any;
     logic [15:0]        group_first;
@@ -91,13 +100,65 @@ module ctt_reorder (
     for (int g = 0; g < 16; g++) begin
       group_any[g] = (bits[g*8 +: 8] != 8'd0);
     end
-    group_first = group_any & (~group_any + 16'd1);
     for (int g = 0; g < 16; g++) begin
-      group_bits       = bits[g*8 +: 8];
-      result[g*8 +: 8] = {8{group_first[g]}} & group_bits & (~group_bits + 8'd1);
+      group_first[g] = group_any[g] && ((group_any & ((16'd1 << g) - 16'd1)) == 16'd0);
+    end
+    for (int g = 0; g < 16; g++) begin
+      group_bits = bits[g*8 +: 8];
+      for (int b = 0; b < 8; b++) begin
+        result[g*8 + b] = group_first[g] && group_bits[b]
+                       && ((group_bits & ((8'd1 << b) - 8'd1)) == 8'd0);
+      end
     end
     return result;
   endfunction
+
+  // Slot of the lowest set bit, encoded by group and by bit within the
+  // group side by side rather than from the one-hot result
+  function automatic logic [SLOT_WIDTH-1:0] first_slot(input logic [ENTRIES-1:0] bits);
+    logic [15:0]           group_any;
+    logic [15:0]           group_first;
+    logic [7:0]            group_bits;
+    logic [15:0][2:0]      group_index;
+    logic [SLOT_WIDTH-1:0] slot;
+    for (int g = 0; g < 16; g++) begin
+      group_any[g] = (bits[g*8 +: 8] != 8'd0);
+    end
+    for (int g = 0; g < 16; g++) begin
+      group_first[g] = group_any[g] && ((group_any & ((16'd1 << g) - 16'd1)) == 16'd0);
+      group_bits     = bits[g*8 +: 8];
+      group_index[g] = 3'd0;
+      for (int b = 7; b >= 0; b--) begin
+        if (group_bits[b]) begin
+          group_index[g] = 3'(b);
+        end
+      end
+    end
+    slot = '0;
+    for (int g = 0; g < 16; g++) begin
+      slot = slot | ({SLOT_WIDTH{group_first[g]}} & {4'(g), group_index[g]});
+    end
+    return slot;
+  endfunction
+
+  function automatic logic [ENTRIES-1:0] round_robin(input logic [ENTRIES-1:0] request,
+                                                     input logic [ENTRIES-1:0] above_mask);
+    logic [ENTRIES-1:0] late;
+    late = request & above_mask;
+    return (late != '0) ? first_one(late) : first_one(request);
+  endfunction
+
+  function automatic logic [SLOT_WIDTH-1:0] round_robin_slot(input logic [ENTRIES-1:0] request,
+                                                          input logic [ENTRIES-1:0] above_mask);
+    logic [ENTRIES-1:0] late;
+    late = request & above_mask;
+    return (late != '0) ? first_slot(late) : first_slot(request);
+  endfunction
+
+  // Own reset stage
+  always_ff @(posedge clk) begin
+    rst_n <= rst_stage_n;
+  end
 
   // ------------------------------------------------------------------------
   // Completion fields and linking
@@ -132,8 +193,8 @@ module ctt_reorder (
 
   ctt_sram_2p u_reorder_bank0 (
     .clk     (clk),
-    .rd_en   (grant_any),
-    .rd_addr (grant_slot),
+    .rd_en   (read_any),
+    .rd_addr (read_slot),
     .rd_data (read_low),
     .wr_en   (link_valid),
     .wr_addr (link_slot),
@@ -143,8 +204,8 @@ module ctt_reorder (
 
   ctt_sram_2p u_reorder_bank1 (
     .clk     (clk),
-    .rd_en   (grant_any),
-    .rd_addr (grant_slot),
+    .rd_en   (read_any),
+    .rd_addr (read_slot),
     .rd_data (read_high),
     .wr_en   (link_valid),
     .wr_addr (link_slot),
@@ -193,37 +254,47 @@ module ctt_reorder (
       released_match[j] = slot_free_valid && (prev[j] == slot_free);
       live[j]           = (state[j] != ENTRY_FREE);
       with_output[j]    = (state[j] == ENTRY_READY);
-      candidate[j]      = state[j][1] && !has_prev[j] && (!with_output[j] || room);
-      above[j]          = (j[6:3] > pointer[6:3])
-                        || ((j[6:3] == pointer[6:3]) && (j[2:0] > pointer[2:0]));
+      resolved_head[j]  = state[j][1] && !has_prev[j];
+      skip_head[j]      = (state[j] == ENTRY_SKIP) && !has_prev[j];
     end
   end
+
+  // Two choices are made side by side, one among every resolved head and
+  // one among the heads that leave without output, and the egress room
+  // picks between them at the end. The round-robin mask is kept in flops
+  // and follows the last grant one cycle late, off the selection path;
+  // the order between queues is free, so the late mask costs nothing.
+  assign any_grant    = round_robin(resolved_head, above);
+  assign skip_grant   = round_robin(skip_head, above);
+  assign any_slot     = round_robin_slot(resolved_head, above);
+  assign skip_slot    = round_robin_slot(skip_head, above);
+  assign any_output   = ((any_grant & with_output) != '0);
 
   // Three egress places: the words held plus the read in flight
-  assign room      = ({1'b0, cpl_count} + {1'b0, read_pending}) < 3'd3;
-  assign late      = candidate & above;
-  assign grant     = (late != '0) ? first_one(late) : first_one(candidate);
-  assign grant_any = (candidate != '0);
+  assign room         = ({1'b0, cpl_count} + {1'b0, read_pending}) < 3'd3;
+  assign grant        = room ? any_grant : skip_grant;
+  assign grant_slot   = room ? any_slot : skip_slot;
 
-  always_comb begin
-    grant_slot   = 7'd0;
-    grant_output = 1'b0;
-    for (int j = 0; j < ENTRIES; j++) begin
-      grant_slot   = grant_slot | ({7{grant[j]}} & 7'(j));
-      grant_output = grant_output | (grant[j] && with_output[j]);
-    end
-  end
+  // The banks read at the choice among every resolved head whether or not
+  // the room takes it, so the read address does not wait for cpl_count; a
+  // read that is not taken is never pushed to the egress.
+  assign read_any     = (resolved_head != '0);
+  assign read_slot    = any_slot;
+  assign grant_any    = room ? (resolved_head != '0) : (skip_head != '0);
+  assign grant_output = room && any_output;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_free_valid <= 1'b0;
       read_pending    <= 1'b0;
-      pointer         <= 7'd127;
+      above           <= '0;
     end else begin
       slot_free_valid <= grant_any;
       read_pending    <= grant_output;
-      if (grant_any) begin
-        pointer <= grant_slot;
+      if (slot_free_valid) begin
+        for (int j = 0; j < ENTRIES; j++) begin
+          above[j] <= (7'(j) > slot_free);
+        end
       end
     end
   end

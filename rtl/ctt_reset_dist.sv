@@ -13,6 +13,7 @@ module ctt_reset_dist (
   output logic [3:0] slice_rst_ring_n,
   output logic [3:0] slice_rst_core_ring_n,
   output logic [3:0] slice_rst_ring_core_n,
+  output logic       unit_rst_stage_n,
   output logic       top_rst_core_n,
   output logic       top_rst_ring_n,
   output logic       top_rst_core_ring_n,
@@ -57,7 +58,11 @@ module ctt_reset_dist (
     .rst_sync_n  (sync_core_ring_n)
   );
 
-  // Core clock distribution
+  // Core clock distribution. The large units of both strips take the first
+  // stage and hold the second themselves, next to their own registers, so
+  // they leave reset in the same cycle as the slices.
+  assign unit_rst_stage_n = stage_core_n;
+
   always_ff @(posedge clk_core) begin
     stage_core_n          <= sync_core_n;
     stage_ring_core_n     <= sync_ring_core_n;

@@ -5,7 +5,7 @@
 
 module ctt_timer_wheel (
   input  logic             clk,
-  input  logic             rst_n,
+  input  logic             rst_stage_n,
 
   // Core registers
   input  logic [5:0]       timeout_ticks,
@@ -40,6 +40,8 @@ module ctt_timer_wheel (
   // merge waits until cycle 16 of the tick, well inside the shortest tick.
   localparam logic [4:0] MERGE_READ  = 5'd16;
   localparam logic [4:0] MERGE_WRITE = 5'd17;
+
+  logic                          rst_n;
 
   // Tick control
   logic                          clearing;
@@ -93,7 +95,9 @@ module ctt_timer_wheel (
   logic [3:0]                    abort_empty;
   logic [3:0][3:0]               abort_fill;
   logic [3:0]                    unused_abort_full;
+  logic                          abort_room;
   logic [3:0]                    abort_request;
+  logic [3:0]                    abort_choice;
   logic [3:0]                    abort_grant;
   logic [3:0]                    abort_above;
   logic [3:0]                    abort_late;
@@ -112,6 +116,11 @@ module ctt_timer_wheel (
   function automatic logic [3:0] lowest(input logic [3:0] bits);
     return bits & (~bits + 4'd1);
   endfunction
+
+  // Own reset stage
+  always_ff @(posedge clk) begin
+    rst_n <= rst_stage_n;
+  end
 
   // ------------------------------------------------------------------------
   // Tick count
@@ -338,16 +347,20 @@ module ctt_timer_wheel (
   // Abort drain, round robin over the slices
   // ------------------------------------------------------------------------
 
-  assign abort_request = (abort_count < 2'd3) ? ~abort_empty : 4'd0;
+  // The choice and its word come from the queues alone; the egress room
+  // only gates the grant at the end, which keeps abort_count short
+  assign abort_room    = (abort_count != 2'd3);
+  assign abort_request = ~abort_empty;
   assign abort_late    = abort_request & abort_above;
-  assign abort_grant   = (abort_late != 4'd0) ? lowest(abort_late) : lowest(abort_request);
-  assign abort_push    = (abort_grant != 4'd0);
+  assign abort_choice  = (abort_late != 4'd0) ? lowest(abort_late) : lowest(abort_request);
+  assign abort_grant   = abort_choice & {4{abort_room}};
+  assign abort_push    = abort_room && (abort_request != 4'd0);
 
   always_comb begin
     abort_word = 32'd0;
     for (int k = 0; k < 4; k++) begin
       abort_word = abort_word
-                 | ({32{abort_grant[k]}} & {abort_head[k][29:23], 2'(k), abort_head[k][22:0]});
+                 | ({32{abort_choice[k]}} & {abort_head[k][29:23], 2'(k), abort_head[k][22:0]});
     end
   end
 

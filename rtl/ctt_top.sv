@@ -46,6 +46,7 @@ module ctt_top (
   logic [3:0]          slice_rst_ring_n;
   logic [3:0]          slice_rst_core_ring_n;
   logic [3:0]          slice_rst_ring_core_n;
+  logic                unit_rst_stage_n;
   logic                top_rst_core_n;
   logic                top_rst_ring_n;
   logic                top_rst_core_ring_n;
@@ -133,6 +134,7 @@ module ctt_top (
     .slice_rst_ring_n      (slice_rst_ring_n),
     .slice_rst_core_ring_n (slice_rst_core_ring_n),
     .slice_rst_ring_core_n (slice_rst_ring_core_n),
+    .unit_rst_stage_n      (unit_rst_stage_n),
     .top_rst_core_n        (top_rst_core_n),
     .top_rst_ring_n        (top_rst_ring_n),
     .top_rst_core_ring_n   (top_rst_core_ring_n),
@@ -145,7 +147,7 @@ module ctt_top (
 
   ctt_ingress u_ingress (
     .clk             (clk_core),
-    .rst_n           (top_rst_core_n),
+    .rst_stage_n     (unit_rst_stage_n),
     .net_valid       (net_valid),
     .net_data        (net_data),
     .net_ready       (net_ready),
@@ -356,7 +358,7 @@ module ctt_top (
 
   ctt_reorder u_reorder (
     .clk             (clk_core),
-    .rst_n           (top_rst_core_n),
+    .rst_stage_n     (unit_rst_stage_n),
     .net_in_valid    (net_in_valid),
     .net_in_data     (net_in_data),
     .net_in_slot     (net_in_slot),
@@ -372,7 +374,7 @@ module ctt_top (
 
   ctt_timer_wheel u_timer_wheel (
     .clk              (clk_core),
-    .rst_n            (top_rst_core_n),
+    .rst_stage_n      (unit_rst_stage_n),
     .timeout_ticks    (timeout_ticks),
     .tick_period      (tick_period),
     .res_arm_valid    (res_arm_valid),
@@ -393,7 +395,7 @@ module ctt_top (
 
   ctt_egress u_egress (
     .clk         (clk_core),
-    .rst_n       (top_rst_core_n),
+    .rst_stage_n (unit_rst_stage_n),
     .cpl_push    (cpl_push),
     .cpl_entry   (cpl_entry),
     .cpl_count   (cpl_count),

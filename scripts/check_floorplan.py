@@ -29,10 +29,15 @@ LEVELS = {
         "spec_section": "2.1",
         "utilization": None,
         "chains": {"clk_core": 3, "clk_ring": 1},
+        "aspect": 5.0,
     },
 }
 
-ALL_CHECKS = ["utilization", "halos", "pins", "macros", "scan", "layers"]
+# Die width over height may stray this far from the level's aspect
+ASPECT_TOLERANCE = 0.01
+CHANNEL_MAX = 12.0
+
+ALL_CHECKS = ["outline", "utilization", "halos", "pins", "macros", "scan", "layers"]
 EDGE_NAMES = {"West": "W", "East": "E", "North": "N", "South": "S"}
 
 
@@ -372,6 +377,25 @@ def strip_figures(design, masters, setup, core):
     return text
 
 
+def check_outline(level, design, result):
+    aspect = LEVELS[level].get("aspect")
+    if design["die"] is None:
+        result.add("outline", False, "no die in %s" % design["path"])
+        return
+    x1, y1, x2, y2 = design["die"]
+    width = x2 - x1
+    height = y2 - y1
+    if height <= 0:
+        result.add("outline", False, "die of no height in %s" % design["path"])
+        return
+    message = "die %.3f x %.3f um, %.1f um2, %.3f to 1" % (width, height, width * height, width / height)
+    if aspect is None:
+        result.add("outline", True, message + " (no aspect at this level)")
+        return
+    ok = abs(width / height / aspect - 1.0) <= ASPECT_TOLERANCE
+    result.add("outline", ok, message + ", required %.1f to 1 within %.0f %%" % (aspect, 100 * ASPECT_TOLERANCE))
+
+
 def check_halos(level, design, masters, setup, result):
     halo_x, halo_y = (float(v) for v in setup["macro_halo"].split())
     problems = []
@@ -506,8 +530,8 @@ def check_macros_top(design, masters, setup, result):
         box = macro_box(component, masters)
         if previous is not None:
             gap = box[0] - previous[2]
-            if gap < 0 or gap > 12.0 + 1e-6:
-                problems.append("channel west of %s is %.2f um, not 0 to 12" % (component["name"], gap))
+            if gap < 0 or gap > CHANNEL_MAX + 1e-6:
+                problems.append("channel west of %s is %.2f um, not 0 to %g" % (component["name"], gap, CHANNEL_MAX))
             if abs(box[1] - previous[1]) > 1e-6:
                 problems.append("%s stands off the row of slices" % component["name"])
         previous = box
@@ -791,7 +815,9 @@ def main():
         placed["inputs"] = {n for n in placed["pins"] if spec.get(base_port(n), ("", ""))[1] == "in"}
 
     for check in checks:
-        if check == "utilization":
+        if check == "outline":
+            check_outline(args.level, placed or floorplan, result)
+        elif check == "utilization":
             check_utilization(args.level, floorplan, masters, setup, result)
         elif check == "halos":
             check_halos(args.level, placed or floorplan, masters, setup, result)

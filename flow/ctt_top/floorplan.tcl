@@ -71,33 +71,46 @@ if {[llength $slices] != $slice_count || [llength $wheels] != 4 || [llength $reo
   error "expected $slice_count slices, 4 wheel and 2 reorder banks"
 }
 
-# Height: the slice with a margin north and south
+# Outline: the die is aspect_ratio times as wide as it is high. Rows are
+# added until the strips at that width hold their cells at the aimed
+# utilization (the east one its memories too, and no less than the
+# memories' own width); the width left over is shared between the strips
+# by their need, and the slices stand in the middle of the core height.
 lassign [master_size $slice_master] slice_width slice_height
 lassign [master_size $wheel_master] wheel_width wheel_height
 lassign [master_size $reorder_master] reorder_width reorder_height
-set slice_y     [snap_up [expr {$core_margin + $slice_margin}] $step_y]
-set core_rows   [expr {int(ceil(($slice_y + $slice_height + $slice_margin - $core_margin) / $row_height))}]
-set core_height [expr {$core_rows * $row_height}]
-set die_height  [expr {$core_height + 2 * $core_margin}]
-
-# Widths: each strip holds its cells at the aimed utilization, the east
-# one its memories too, and no less than the memories' own width
-set west_width [snap_up [expr {$strip_area(west) / $utilization / $core_height}] $step_x]
+set row_width  [expr {$slice_count * $slice_width + ($slice_count - 1) * $slice_channel}]
 set east_least [expr {2 * $wheel_gap + 2 * $wheel_width + $wheel_back + $reorder_width}]
-set east_need  [expr {($strip_area(east) / $utilization + $macro_area) / $core_height}]
-set east_width [snap_up [expr {max($east_least, $east_need)}] $step_x]
+set core_rows  [expr {int(ceil(($slice_height + 2 * $slice_margin) / $row_height))}]
+while 1 {
+  set core_height [expr {$core_rows * $row_height}]
+  set die_height  [expr {$core_height + 2 * $core_margin}]
+  set die_width   [expr {round($aspect_ratio * $die_height / $step_x) * $step_x}]
+  set strip_room  [expr {$die_width - 2 * $core_margin - $row_width}]
+  set west_need   [expr {$strip_area(west) / $utilization / $core_height}]
+  set east_need   [expr {max($east_least, ($strip_area(east) / $utilization + $macro_area) / $core_height)}]
+  if {$strip_room >= $west_need + $east_need + 2 * $step_x} {
+    break
+  }
+  incr core_rows
+}
+set spare      [expr {$strip_room - $west_need - $east_need}]
+set west_width [snap_up [expr {$west_need + $spare * $west_need / ($west_need + $east_need)}] $step_x]
 set slice_x0   [snap_up [expr {$core_margin + $west_width}] $step_x]
+set slice_y    [snap_up [expr {$core_margin + ($core_height - $slice_height) / 2}] $step_y]
 set slice_step [expr {$slice_width + $slice_channel}]
-set east_x     [expr {$slice_x0 + $slice_count * $slice_width + ($slice_count - 1) * $slice_channel}]
-set die_width  [snap_up [expr {$east_x + $east_width + $core_margin}] $step_x]
+set east_x     [expr {$slice_x0 + $row_width}]
+set east_width [expr {$die_width - $core_margin - $east_x}]
 
 initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
 source $platform_dir/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-puts [format "floorplan: die %.3f x %.3f um, west strip %.1f um (%.1f um2), east strip %.1f um (%.1f um2)" \
-        $die_width $die_height $west_width $strip_area(west) $east_width $strip_area(east)]
+puts [format "floorplan: die %.3f x %.3f um (%.3f to 1), core %d rows, west strip %.3f um (%.1f um2 of cells), east strip %.3f um (%.1f um2 of cells, %.1f um2 of memories), margins %.3f and %.3f um" \
+        $die_width $die_height [expr {$die_width / $die_height}] $core_rows [expr {$slice_x0 - $core_margin}] \
+        $strip_area(west) $east_width $strip_area(east) $macro_area [expr {$slice_y - $core_margin}] \
+        [expr {$die_height - $core_margin - $slice_y - $slice_height}]]
 
 # --------------------------------------------------------------------------
 # Slices and memories
@@ -252,6 +265,20 @@ foreach obstruction $held {
 # --------------------------------------------------------------------------
 
 scan_swap_flops $scan_enable_port
+
+# Synthesis ties the test enable of the clock gates it made low; scan_en
+# must open every gate, so each one is moved onto the port
+set scan_enable_net [port_net $scan_enable_port]
+set gates_opened 0
+foreach inst [$block getInsts] {
+  if {[string match $clock_gate_pattern [[$inst getMaster] getName]]} {
+    set test_enable [$inst findITerm SE]
+    $test_enable disconnect
+    $test_enable connect $scan_enable_net
+    incr gates_opened
+  }
+}
+puts "scan: $gates_opened clock gates opened by $scan_enable_port"
 global_connect
 
 # --------------------------------------------------------------------------
@@ -259,19 +286,20 @@ global_connect
 # --------------------------------------------------------------------------
 
 # Each unit stays in its strip for the first placement; the groups are
-# made after the swap, which makes the flops anew
+# made after the swap, which makes the flops anew. The slices' reset
+# registers join no strip, so that they are placed beside the slice pins.
+set field(west) [list $core_margin $core_margin $slice_x0 [expr {$die_height - $core_margin}]]
+set field(east) [list $east_x $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
 foreach strip {west east} {
-  if {$strip eq "west"} {
-    set box [list $core_margin $core_margin $slice_x0 [expr {$die_height - $core_margin}]]
-  } else {
-    set box [list $east_x $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
-  }
   set region [odb::dbRegion_create $block $strip]
   $region setRegionType INCLUSIVE
-  odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $dbu)}}]
+  odb::dbBox_create $region {*}[lmap value $field($strip) {expr {round($value * $dbu)}}]
   set group [odb::dbGroup_create $region $strip]
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    if {[string match $free_pattern [$inst getName]]} {
       continue
     }
     set unit [lindex [split [$inst getName] .] 0]

@@ -29,7 +29,9 @@ set macro_masters        {fakeram7_64x256 fakeregfile_128x64}
 set block_masters        {ctt_slice}
 set block_dir(ctt_slice) [env_or PNR_SLICE_VIEWS $root_dir/build/ctt_slice/views]
 
-# Outline: slices in one row between the strips
+# Outline: slices in one row between the strips, on a die five times as
+# wide as it is high
+set aspect_ratio  5.0
 set utilization   0.50
 set core_margin   0.54
 set step_x        1.728
@@ -78,6 +80,8 @@ set scan_enable_port   scan_en
 set sync_first_pattern {*sync*.first*}
 set scan_domains       {clk_core 3 clk_ring 1}
 set scan_column        6.0
+set clock_gate_pattern ICG*
+set free_pattern       u_reset_dist.slice_rst*
 
 # Placement
 set place_density 0.70

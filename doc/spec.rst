@@ -167,7 +167,7 @@ Every port in ``shift``                  either    4000      as above
 =======================================  ========  ========  ========
 
 Each bus is one registered hop between a register of the west strip (about
-25 um wide) or the east strip (about 95 um) and a register at the slice
+48 um wide) or the east strip (about 138 um) and a register at the slice
 pin. The farthest pin lies about 370 um from its strip, and the nearest one
 channel (12 um at most) away. At the slow corner with 5% derates a launch
 register takes 61 ps to its output, and three BUFx6f repeaters on M6 take
@@ -710,3 +710,79 @@ chains in test.
 Each held slot is one segment bank in every slice, so the macro count is
 4 x (8 + ``SEGMENTS``) + 6. The required 54 macros fix ``SEGMENTS`` at 4. The
 cell counts at each value tried are recorded in the run records.
+
+10. Floorplan
+=============
+
+10.1 Slice
+----------
+
+The slice is 88.128 x 89.640 um, with a core margin of 0.54 um. Its twelve
+banks of ``fakeregfile_128x64`` (8.36 x 33.6 um, pins on one long edge on M4)
+stand upright in two rows of six along the south and north edges, in three
+mirrored pairs per row. From west to east the pairs hold the tag, context and
+segment banks, which follows the flow from S1 to S2. Each pair turns its pins
+into an 8.64 um channel between its two banks, and the backs of neighbouring
+pairs abut. Banks 0 and 1 of each group are in the south row, banks 2 and 3 in
+the north row, and the read-data ends of the pins face the centre band of
+about 21 um, which holds most of the logic.
+
+The standard-cell area of the synthesized netlist with scan is 2,298 um2,
+and the core less the macros and halos gives the starting utilization of
+53%. Event, response and credit pins are on the west edge, result, timeout
+and arm-slot pins on the east edge, the ring input on the west and the ring
+output on the east edge. ``clk_core`` is at the middle of the south edge, at
+the mouth of the context channel, with ``clk_ring``, the resets,
+``slice_id`` and the scan ports beside it.
+
+The slice routes M1 to M6. Every third M6 track over the slice (0.192 um
+pitch, 467 tracks over its height) is closed to the slice's own router and
+left open in its abstract for the top's buses. The power grid has M1 and M2
+rails, M5 straps and M6 straps on single tracks beside the reserved ones,
+and the supply pins are those M6 straps.
+
+10.2 Top
+--------
+
+The die of ``ctt_top`` is five times as wide as it is high. The four slices
+(R0) stand in one row with channels of 10.368 um, so the row takes
+4 x 88.128 + 3 x 10.368 = 383.616 um. The west strip holds the ingress, the
+top ring node, the core registers and the reset distribution, the east strip
+the reorder buffer, the timer wheel, the egress and the six memories. The
+strips are sized for their synthesized cells with scan at 50%, and the
+height is the least at which they fit at a width of five times the height.
+The sizes are given in the following table.
+
+==============================  ==============================================
+Item                            Value
+==============================  ==============================================
+West strip cells, with scan     2,547.6 um2
+East strip cells, with scan     4,297.4 um2
+East strip memories             6,786.2 um2 (4 x 33.25 x 46.8, 2 x 8.36 x 33.6)
+Core height                     418 rows of 0.27 um, 112.860 um
+Die                             570.240 x 113.940 um (5.005 to 1)
+Die area                        64,973 um2
+West strip                      47.844 um
+East strip                      137.700 um
+South margin                    11.748 um (clock trunk, resets, scan, tick)
+North margin                    11.472 um (ring return, host bus)
+==============================  ==============================================
+
+The wheel memories stand in two columns back to back with their pins facing
+outwards, and the reorder memories against the east edge with their pins to
+the west. The top routes to M7. M8 and M9 carry only the power straps.
+
+11. Clocking
+============
+
+``clk_core`` and ``clk_ring`` enter at the south edge of the top and of each
+slice. Each slice builds its own tree from its pin at the middle of its
+south edge. The top builds a trunk from the south margin that serves its
+strips and the slices' clock pins, and balances the slices' insertion delay
+as their timing views give it. The two clocks are asynchronous, and every
+path between them goes through a two-flop synchronizer or a handshake
+register that a synchronized toggle qualifies. Each such path is bounded by
+one core period in the constraints. In ``shift`` both clocks run at 10 ns,
+``scan_en`` opens every clock gate and ``scan_mode`` holds the reset
+synchronizers released.
+

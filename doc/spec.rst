@@ -413,13 +413,21 @@ timeout         context live with the same   command aborted: abort word,
 timeout         otherwise                    dropped as stale
 ==============  ===========================  ==================================
 
-A finished command has no live entry. Its finished tag entry stays until a
-later capsule takes that entry. A repeated completion of a finished command
+A finished command has no live entry. Its finished tag entry keeps the
+identifier and context and stays until a later capsule takes that entry. An
+aborted command's tag entry is cleared, valid and finished both. A repeated completion of a finished command
 is therefore answered DUP_COMPLETION while the entry remains, and UNKNOWN once
 it has been taken. Segments of a finished or aborted command are answered
 UNKNOWN. An NVMe host may reuse a command identifier only after the completion
 of its earlier use has left on ``cpl_*``, so a completion repeated after the
 identifier is reused cannot be told from the new command's own.
+
+A capsule is answered DUP_CAPSULE only while its command is live. A capsule
+that arrives after its command has finished or been aborted opens a new
+command. The transport must therefore not repeat a capsule once it has
+delivered the command's completion or once the command's timeout can have
+elapsed, because the extra command would hold a tag entry and a context until
+its timer aborts it.
 
 4.4 Retry of a completion
 -------------------------
@@ -499,7 +507,8 @@ bank 1 half 0, bank 1 half 1, and so on to bank 3 half 1. A capsule takes the
 first candidate whose valid bit is clear. Tag writes that the memory has not
 yet made visible to the S1 read (those of the events one and two cycles ahead)
 are forwarded into the candidates by (bank, row, half) before the compare, so
-two capsules in consecutive cycles never take the same entry.
+two capsules in consecutive cycles never take the same entry. When both
+events wrote the same half, the write of the event one cycle ahead is taken.
 
 5.3 Context and segment memories
 --------------------------------

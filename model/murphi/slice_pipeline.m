@@ -609,7 +609,7 @@ begin
 end;
 
 -- --------------------------------------------------------------------------
--- One clock cycle; ev is the event in S0
+-- One clock cycle with ev in S0
 -- --------------------------------------------------------------------------
 
 procedure Cycle(ev : event_t);
@@ -687,6 +687,8 @@ begin
       endfor;
     endfor;
     Select(s1_event, cand, sel);
+    -- The reads below come before the write back, so a context that S2
+    -- writes in this cycle is read with its old contents.
     if sel.hit then
       read := memory.context[sel.context];
       read_held := memory.held[sel.context];
@@ -704,7 +706,7 @@ begin
     read_held := memory.held[s1_event.context];
   endif;
 
-  -- S0: tag read of both hash rows
+  -- S0: tag read of both hash rows, old data when S2 writes the row
   undefine rows;
   if ev.kind != IDLE & ev.kind != TIMEOUT then
     ReadRows(memory, ev.key, rows);

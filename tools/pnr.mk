@@ -72,13 +72,7 @@ $(SLICE_DIR)/place/ctt_slice.odb: $(SLICE_DIR)/place/inputs.hash
 	$(call pnr_run,flow/ctt_slice/place.tcl,$(SLICE_DIR)/place)
 
 # One session a corner; the slow one also writes the abstract
-$(SLICE_DIR)/views/inputs.hash: $(SLICE_DIR)/place/ctt_slice.odb pnr-always
-	$(call pnr_stamp,$@,$< $(SLICE_SDC_ALL) $(SLICE_FLOW) flow/ctt_slice/views.tcl,threads=$(PNR_THREADS))
-
-$(SLICE_DIR)/views/ctt_slice.lef: $(SLICE_DIR)/views/inputs.hash
-	$(call pnr_run,flow/ctt_slice/views.tcl,$(SLICE_DIR)/views/slow,PNR_CORNER=SS)
-	$(call pnr_run,flow/ctt_slice/views.tcl,$(SLICE_DIR)/views/typical,PNR_CORNER=TT)
-	$(call pnr_run,flow/ctt_slice/views.tcl,$(SLICE_DIR)/views/fast,PNR_CORNER=FF)
+# The slice's views come from its routed layout (tools/pnr_back.mk)
 
 # ==========================================================================
 # Top

@@ -1,0 +1,137 @@
+# --------------------------------------------------------------------------
+# pnr_back.mk
+# Clock tree, routing, ECO, hand-off and sign-off of the slice
+# --------------------------------------------------------------------------
+#
+# Targets: cts-slice, route-slice, eco-slice, final-slice, views-slice,
+# picture-slice-route, signoff-slice. Included after tools/pnr.mk, whose
+# variables and stamp helpers these rules use. Each stage saves its .odb and
+# DEF under build/ctt_slice/STAGE and runs again only when the hash of its
+# inputs changes.
+
+# ==========================================================================
+# Tools
+# ==========================================================================
+
+SIGNOFF      ?= signoff
+SIGNOFF_JOBS ?= 8
+KLAYOUT      ?= klayout
+
+# laypnr's own options, kept here so that the layout scripts stay on
+# OpenROAD's commands: the tree's skew bound in ps, and the router's limit in
+# seconds, after which a route that does not close stops
+SLICE_CTS_ARGS   ?= -max_skew 25
+SLICE_ROUTE_ARGS ?= -droute_time_limit 1800
+
+SLICE_BACK_FLOW := $(SLICE_FLOW) flow/ctt_slice/stages.tcl
+
+# ==========================================================================
+# Clock tree, routing and ECO
+# ==========================================================================
+
+.PHONY: cts-slice route-slice eco-slice final-slice
+cts-slice:   $(SLICE_DIR)/clock/ctt_slice.odb
+route-slice: $(SLICE_DIR)/route/ctt_slice.odb
+eco-slice:   $(SLICE_DIR)/eco/ctt_slice.odb
+final-slice: $(SLICE_DIR)/final/ctt_slice.odb $(SLICE_DIR)/final/ctt_slice.gds
+
+$(SLICE_DIR)/clock/inputs.hash: $(SLICE_DIR)/place/ctt_slice.odb pnr-always
+	$(call pnr_stamp,$@,$< $(SLICE_SDC_ALL) $(SLICE_BACK_FLOW) flow/ctt_slice/clock.tcl,threads=$(PNR_THREADS) cts=$(SLICE_CTS_ARGS))
+
+$(SLICE_DIR)/clock/ctt_slice.odb: $(SLICE_DIR)/clock/inputs.hash
+	$(call pnr_run,flow/ctt_slice/clock.tcl,$(SLICE_DIR)/clock,PNR_CTS_ARGS="$(SLICE_CTS_ARGS)")
+
+$(SLICE_DIR)/route/inputs.hash: $(SLICE_DIR)/clock/ctt_slice.odb pnr-always
+	$(call pnr_stamp,$@,$< $(SLICE_SDC_ALL) $(SLICE_BACK_FLOW) flow/ctt_slice/route.tcl,threads=$(PNR_THREADS) route=$(SLICE_ROUTE_ARGS))
+
+$(SLICE_DIR)/route/ctt_slice.odb: $(SLICE_DIR)/route/inputs.hash
+	$(call pnr_run,flow/ctt_slice/route.tcl,$(SLICE_DIR)/route,PNR_ROUTE_ARGS="$(SLICE_ROUTE_ARGS)")
+
+$(SLICE_DIR)/eco/inputs.hash: $(SLICE_DIR)/route/ctt_slice.odb pnr-always
+	$(call pnr_stamp,$@,$< $(SLICE_SDC_ALL) $(SLICE_BACK_FLOW) flow/common/eco.tcl flow/ctt_slice/eco.tcl,threads=$(PNR_THREADS) route=$(SLICE_ROUTE_ARGS))
+
+$(SLICE_DIR)/eco/ctt_slice.odb: $(SLICE_DIR)/eco/inputs.hash
+	$(call pnr_run,flow/ctt_slice/eco.tcl,$(SLICE_DIR)/eco,PNR_ROUTE_ARGS="$(SLICE_ROUTE_ARGS)")
+
+# ==========================================================================
+# Hand-off: database, DEF, netlist and GDS
+# ==========================================================================
+
+$(SLICE_DIR)/final/inputs.hash: $(SLICE_DIR)/eco/ctt_slice.odb pnr-always
+	$(call pnr_stamp,$@,$< $(SLICE_SDC_ALL) $(SLICE_BACK_FLOW) flow/ctt_slice/final.tcl,threads=$(PNR_THREADS))
+
+$(SLICE_DIR)/final/ctt_slice.odb: $(SLICE_DIR)/final/inputs.hash
+	$(call pnr_run,flow/ctt_slice/final.tcl,$(SLICE_DIR)/final)
+
+# The stream keeps every cell as an instance of the kit's layouts and takes
+# the layer map of the platform's technology file. The register files ship
+# no layout and stay empty cells, black boxes to the decks.
+SLICE_LEF_FILES  := $(PNR_LEF_DIR)/asap7_tech_1x_201209.lef \
+                    $(foreach vt,R L SL,$(PNR_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                    $(PNR_LEF_DIR)/fakeregfile_128x64.lef
+SLICE_CELL_GDS   := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+SLICE_LYT        := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+SLICE_GDS_EMPTY  := fake.*
+
+$(SLICE_DIR)/final/gds.hash: $(SLICE_DIR)/final/ctt_slice.odb pnr-always
+	$(call pnr_stamp,$@,$(SLICE_DIR)/final/ctt_slice.def $(SLICE_LEF_FILES) $(SLICE_CELL_GDS) $(SLICE_LYT) \
+	  $(FLOW_HOME)/util/def2stream.py,empty=$(SLICE_GDS_EMPTY))
+
+$(SLICE_DIR)/final/ctt_slice.gds: $(SLICE_DIR)/final/gds.hash
+	@echo "layout: stream $@"
+	@$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(SLICE_LYT) \
+	  --output $(SLICE_DIR)/final/klayout.lyt --lef-files $(SLICE_LEF_FILES) \
+	  --reference-dir $(SLICE_DIR)/final > $(SLICE_DIR)/final/gds.log 2>&1 \
+	  || { cat $(SLICE_DIR)/final/gds.log; exit 1; }
+	@rm -f $@
+	@env GDS_ALLOW_EMPTY='$(SLICE_GDS_EMPTY)' $(KLAYOUT) -zz -rd design_name=ctt_slice \
+	  -rd in_def=$(SLICE_DIR)/final/ctt_slice.def -rd in_files="$(SLICE_CELL_GDS)" -rd seal_file="" \
+	  -rd out_file=$@ -rd tech_file=$(SLICE_DIR)/final/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py >> $(SLICE_DIR)/final/gds.log 2>&1 \
+	  || { tail -n 20 $(SLICE_DIR)/final/gds.log; exit 1; }
+	@test -s $@ || { echo "$@ was not written"; exit 1; }
+
+# ==========================================================================
+# Views for the top
+# ==========================================================================
+
+# One session a corner, on the finished layout; the slow one also writes the
+# abstract. This recipe takes the place of the one for the placed slice in
+# tools/pnr.mk.
+$(SLICE_DIR)/views/final.hash: $(SLICE_DIR)/final/ctt_slice.odb pnr-always
+	$(call pnr_stamp,$@,$< $(SLICE_SDC_ALL) $(SLICE_FLOW) flow/ctt_slice/views.tcl,threads=$(PNR_THREADS) from=final)
+
+$(SLICE_DIR)/views/ctt_slice.lef: $(SLICE_DIR)/views/final.hash
+	$(call pnr_run,flow/ctt_slice/views.tcl,$(SLICE_DIR)/views/slow,PNR_CORNER=SS PNR_VIEWS_FROM=final)
+	$(call pnr_run,flow/ctt_slice/views.tcl,$(SLICE_DIR)/views/typical,PNR_CORNER=TT PNR_VIEWS_FROM=final)
+	$(call pnr_run,flow/ctt_slice/views.tcl,$(SLICE_DIR)/views/fast,PNR_CORNER=FF PNR_VIEWS_FROM=final)
+
+# ==========================================================================
+# Picture of the routed slice
+# ==========================================================================
+
+SLICE_ROUTE_PICTURE := doc/images/ctt_slice_route.png
+
+.PHONY: picture-slice-route
+picture-slice-route: $(SLICE_ROUTE_PICTURE)
+
+$(SLICE_DIR)/final/picture.hash: $(SLICE_DIR)/final/ctt_slice.odb pnr-always
+	$(call pnr_stamp,$@,$(SLICE_DIR)/final/ctt_slice.def flow/common/picture_route.tcl,width=1000)
+
+$(SLICE_ROUTE_PICTURE): $(SLICE_DIR)/final/picture.hash
+	@mkdir -p $(dir $@)
+	@env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(SLICE_DIR)/final/ctt_slice.def \
+	  PICTURE_LEFS="$(PNR_LEF_DIR)/fakeregfile_128x64.lef" PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=1000 \
+	  timeout 300 $(PNR_GUI) -gui -no_splash -no_settings flow/common/picture_route.tcl > $@.log 2>&1 \
+	  || { tail -n 20 $@.log; exit 1; }
+	@magick $@ -colors 32 -set comment "Generated by flow/common/picture_route.tcl through tools/pnr_back.mk" PNG8:$@ && rm -f $@.log
+	@test -s $@ || { echo "$@ was not written"; exit 1; }
+
+# ==========================================================================
+# Sign-off
+# ==========================================================================
+
+# The whole run, tens of minutes; its report is build/signoff/ctt_slice
+.PHONY: signoff-slice
+signoff-slice: final-slice
+	$(SIGNOFF) run signoff/ctt_slice.toml -j $(SIGNOFF_JOBS)

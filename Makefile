@@ -23,8 +23,12 @@ MACRO_MODELS := $(sort $(wildcard macros/*.sv))
 
 include tools/tools.mk
 include tools/pnr.mk
+-include tools/pnr_back.mk
+-include tools/pnr_top_back.mk
+-include tools/own_checks.mk
 -include tools/sim.mk
 -include mk/bench.mk
 -include mk/model.mk
 -include mk/pnr.mk
 -include mk/checks.mk
+-include mk/own_checks.mk

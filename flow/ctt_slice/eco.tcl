@@ -1,27 +1,72 @@
 # --------------------------------------------------------------------------
 # eco.tcl
-# Small edits on a saved slice stage
+# Timing and limit repair on the routed slice
 # --------------------------------------------------------------------------
 
-source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/stages.tcl
+source $flow_dir/common/eco.tcl
 
-# The stage to start from and a script of edits, such as insert_buffer or
-# size_cell lines
-set from  [env_or PNR_ECO_FROM place]
-set edits [env_or PNR_ECO_EDITS ""]
-
-read_libraries_liberty SS
-load_stage $from
+read_corner_libraries
+load_stage route
+set ::clock_tree_built 1
 read_sdc $sdc_file
+set_propagated_clock [all_clocks]
 source $flow_dir/common/rc.tcl
 set_flow_dont_use
+set eco_dir [stage_dir eco]
 
-if {$edits ne ""} {
-  source $edits
-}
+# Extracted wires of the routed layout
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $eco_dir/before.spef
+read_spef $eco_dir/before.spef
+set before [corner_figures]
+
+# --------------------------------------------------------------------------
+# Repair
+# --------------------------------------------------------------------------
+
+remove_fillers
+set snapshot [eco_snapshot]
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 10
+
+# Only new and resized cells move
+set locked [eco_lock_unchanged $snapshot]
 detailed_placement
-check_placement -verbose
+eco_unlock $locked
+check_placement -verbose -report_file_name $eco_dir/check_placement.rpt
 
-estimate_parasitics -placement
-report_stage eco
+# --------------------------------------------------------------------------
+# Route the changed nets, fill again
+# --------------------------------------------------------------------------
+
+set rerouted [eco_destroy_changed_wires $snapshot]
+global_route -end_incremental -congestion_report_file $eco_dir/congestion.rpt
+filler_placement $filler_masters
+global_connect
+set route_args [env_or PNR_ROUTE_ARGS ""]
+detailed_route -output_drc $eco_dir/drc.rpt -verbose 1 {*}$route_args
+set antennas [check_antennas -report_file $eco_dir/antenna.rpt]
+global_connect
+check_placement -verbose -report_file_name $eco_dir/check_filled.rpt
+
 save_stage eco
+
+# --------------------------------------------------------------------------
+# Figures on extracted wires
+# --------------------------------------------------------------------------
+
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $eco_dir/$design.spef
+read_spef $eco_dir/$design.spef
+set violations [drc_marker_count $eco_dir/drc.rpt]
+report_clock_figures $eco_dir
+set stream [open $eco_dir/before.txt w]
+foreach {key value} $before {
+  puts $stream [format "%-24s %s" $key $value]
+}
+close $stream
+report_stage eco [concat [corner_figures] [placed_figures] \
+  [list antennas $antennas router_violations $violations rerouted_nets $rerouted]]

@@ -1,6 +1,6 @@
 # --------------------------------------------------------------------------
 # views.tcl
-# Abstract and timing views of the placed slice
+# Abstract and timing views of a saved slice stage
 # --------------------------------------------------------------------------
 
 source [file dirname [info script]]/setup.tcl
@@ -9,13 +9,26 @@ source [file dirname [info script]]/setup.tcl
 # slow corner's clock to output
 set corner [env_or PNR_CORNER SS]
 read_libraries_liberty $corner
-load_stage place
+set from [env_or PNR_VIEWS_FROM place]
+load_stage $from
 
-# The views leave out the drivers of the inputs, which the top times itself
+# The views leave out the drivers of the inputs, which the top times itself.
+# Behind a built tree the port budgets count from its mean arrival, and the
+# wires are extracted.
 set ::env(CTT_SDC_VIEWS) 1
-read_sdc $sdc_file
 source $flow_dir/common/rc.tcl
-estimate_parasitics -placement
+if {$from eq "place"} {
+  read_sdc $sdc_file
+  estimate_parasitics -placement
+} else {
+  set ::clock_tree_built 1
+  read_sdc $sdc_file
+  set_propagated_clock [all_clocks]
+  set spef [stage_dir views]/${design}_[corner_name $corner].spef
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
+}
 
 set dir [stage_dir views]
 write_timing_model -library_name ${design}_[corner_name $corner] -cell_name $design \

@@ -1,0 +1,176 @@
+# --------------------------------------------------------------------------
+# clock_tree.tcl
+# Memory clock pins, tree leaves and clock figures
+# --------------------------------------------------------------------------
+
+# Macro pins on the nets of the clock ports, as {instance pin net} triples
+proc macro_clock_pins {ports} {
+  set block [ord::get_db_block]
+  set pins {}
+  foreach port $ports {
+    set net [[$block findBTerm $port] getNet]
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        lappend pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$net getName]]
+      }
+    }
+  }
+  return $pins
+}
+
+# Take the macro clock pins off the clock nets, so that the tree builder
+# does not put them on a tree of their own
+proc detach_macro_clocks {pins} {
+  set block [ord::get_db_block]
+  foreach pin $pins {
+    lassign $pin inst_name pin_name net_name
+    [[$block findInst $inst_name] findITerm $pin_name] disconnect
+  }
+  puts "clock: [llength $pins] macro clock pins taken off the tree"
+}
+
+proc is_register_clock {iterm} {
+  set master [[$iterm getInst] getMaster]
+  return [expr {![$master isBlock] && [regexp {^(DFF|SDF|DLL|DHL)} [$master getName]]
+                && [[$iterm getMTerm] getName] eq "CLK"}]
+}
+
+# Buffers of a clock that drive registers directly, from its port through
+# buffers and inverters; the nets behind clock gates are left out
+proc clock_leaf_buffers {port} {
+  set block [ord::get_db_block]
+  set leaves {}
+  set queue [list [[$block findBTerm $port] getNet]]
+  set seen {}
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          set out_net [$out getNet]
+          lappend queue $out_net
+          foreach load [$out_net getITerms] {
+            if {[is_register_clock $load]} {
+              lappend leaves $inst
+              break
+            }
+          }
+        }
+      }
+    }
+  }
+  return [lsort -unique $leaves]
+}
+
+# Hang each macro clock pin on the register tree: a buffer beside the pin
+# is fed from the net above the nearest leaf, so that the macro is clocked
+# with the registers around it. On the leaf itself, the pins' load (25 fF
+# each) would slow that leaf's registers.
+proc attach_macro_clocks {pins buffer_master} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set master [$db findMaster $buffer_master]
+  set leaves {}
+  set index 0
+  foreach pin $pins {
+    lassign $pin inst_name pin_name net_name
+    if {![dict exists $leaves $net_name]} {
+      dict set leaves $net_name [clock_leaf_buffers $net_name]
+    }
+    set iterm [[$block findInst $inst_name] findITerm $pin_name]
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    set best_distance 0
+    foreach leaf [dict get $leaves $net_name] {
+      set leaf_box [$leaf getBBox]
+      set distance [expr {abs(([$leaf_box xMin] + [$leaf_box xMax]) / 2 - $x)
+                          + abs(([$leaf_box yMin] + [$leaf_box yMax]) / 2 - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      error "clock: no register leaf of $net_name for $inst_name/$pin_name"
+    }
+    set feed [[$best findITerm A] getNet]
+
+    set name macro_clock_$index
+    set buffer [odb::dbInst_create $block $master ${name}_buffer]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+
+    # Beside the pin, outside the macro's halo; legalized with the rest
+    set inst_box [[$iterm getInst] getBBox]
+    set west [expr {abs($x - [$inst_box xMin]) < abs($x - [$inst_box xMax])}]
+    set offset [expr {3 * [$block getDbUnitsPerMicron]}]
+    set buffer_x [expr {$west ? [$inst_box xMin] - $offset - [$master getWidth] : [$inst_box xMax] + $offset}]
+    $buffer setLocation $buffer_x $y
+    $buffer setPlacementStatus PLACED
+    incr index
+  }
+  puts "clock: [llength $pins] macro clock pins hung on the register tree"
+}
+
+# Spread of the register clock arrivals around their mean, per clock and
+# corner, as the port budgets count it
+proc clock_arrival_spread {clock} {
+  set lines {}
+  dict for {corner pins} [::clock_arrival::sinks $clock] {
+    set times [dict values $pins]
+    set mean [::clock_arrival::mean $pins]
+    set low [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    lappend lines [list $clock $corner [llength $times] $mean [expr {$mean - $low}] [expr {$high - $mean}]]
+  }
+  return $lines
+}
+
+# Skew, latency, arrival spread and clock-pin slew of the built trees
+proc report_clock_figures {dir} {
+  set scenes [lmap scene [sta::scenes] {$scene name}]
+  foreach scene $scenes {
+    report_clock_skew -scenes $scene -digits 1 > $dir/skew_$scene.rpt
+    report_clock_latency -scenes $scene -digits 1 > $dir/latency_$scene.rpt
+  }
+
+  set stream [open $dir/clock_figures.txt w]
+  puts $stream [format "%-10s %-6s %6s %9s %9s %9s" clock corner sinks mean_ps early_ps late_ps]
+  foreach clock [lmap clock [all_clocks] {get_name $clock}] {
+    foreach line [clock_arrival_spread $clock] {
+      lassign $line name corner count mean early late
+      puts $stream [format "%-10s %-6s %6d %9.1f %9.1f %9.1f" $name $corner $count $mean $early $late]
+    }
+  }
+
+  # Worst transition at any register or macro clock pin, over the corners
+  set worst 0.0
+  set worst_pin ""
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  puts $stream [format "clock_pin_slew_ps %.1f at %s" $worst $worst_pin]
+  close $stream
+  puts "clock: figures in $dir/clock_figures.txt"
+}

@@ -1,0 +1,59 @@
+# --------------------------------------------------------------------------
+# stages.tcl
+# Settings of the slice stages from the clock tree on
+# --------------------------------------------------------------------------
+
+source [file dirname [info script]]/setup.tcl
+source $flow_dir/common/corners.tcl
+source $flow_dir/common/clock_tree.tcl
+source $flow_dir/common/macro_access.tcl
+source $flow_dir/common/ports.tcl
+source $flow_dir/common/macro_grid.tcl
+
+# ==========================================================================
+# Clock tree
+# ==========================================================================
+
+# Every input that meets logic gets a buffer beside its pin
+set port_buffer        BUFx2_ASAP7_75t_L
+
+# Both clocks enter at the middle of the south edge
+set clock_ports        {clk_core clk_ring}
+set cts_root_buffer    BUFx12f_ASAP7_75t_L
+set cts_buffers        {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set macro_clock_buffer BUFx8_ASAP7_75t_L
+
+# Repair margins in ps. Hold keeps some for the step from estimated to
+# extracted wires.
+set setup_margin       10
+set hold_margin        6
+
+# ==========================================================================
+# Routing
+# ==========================================================================
+
+set route_adjust          0.15
+set pin_column_margin     0.04
+set filler_masters        {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx*_ASAP7_75t_*}
+set rcx_rules             $platform_dir/rcx_patterns.rules
+
+# M6 supply pins on every fifth group of tracks, where the floorplan has
+# them on every fifteenth
+set strap_m6_dense        5
+
+# Macro straps in um: VDD and VSS pairs as wide as the grid's, with room
+# left at the pin edge and beside the grid's own straps
+set macro_strap_width     0.12
+set macro_strap_gap       0.072
+set macro_strap_pitch     1.152
+set macro_strap_clearance 0.3
+set macro_strap_pin_keep  0.6
+
+# ==========================================================================
+# ECO
+# ==========================================================================
+
+# On extracted wires hold keeps a few ps more, for the difference of flat
+# timing at the top
+set eco_setup_margin      10
+set eco_hold_margin       8

@@ -1,4 +1,10 @@
 run,date,level,stage reached,setup WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cell area um2,commit/notes
+synth-1,2026-12-23,ctt_slice,synthesis,-12.3,-12.3,,,,5317.9,"first synthesis at SEGMENTS = 4: 11,263 cells; ideal clocks, unbuffered nets (runs/synthesis.rst)"
+synth-1,2026-12-23,ctt_top,synthesis,-40.6,-542.7,,,,13174.5,"first synthesis: 42,754 cells, slices as black boxes (runs/synthesis.rst)"
+synth-2,2026-12-24,ctt_top,synthesis,-171,,,,,,"clock gating and shortened paths: 34,840 cells (runs/synthesis.rst)"
+place-1,2026-12-23,ctt_slice,placement,128.9,0,-8.2,0.0998,,2515.1,"first floorplan and placement, 53.0% starting utilization (on 3aa64f0)"
+place-1,2026-12-23,ctt_top,placement,107.7,0,0.5,0.0995,,9009.6,"6:1 die, -188.7 ps before setup repair, 22,117 cells resized (on 3aa64f0)"
+place-2,2026-12-24,ctt_top,placement,36.1,0,-7.1,,,,"5:1 die 570.240 x 113.940 um, -166.3 ps before repair (runs/top_place.rst, on f765e96)"
 slice-layout-1,2026-12-23,ctt_slice,sign-off,137.1,0,7.9,0,0,2792.5,"on 4f029a4 with the layout uncommitted; sign-off FAIL: unread inputs, 18 unbuffered inputs, ring crossings unlisted, IR 1.54 %, no record"
 slice-layout-2,2026-12-23,ctt_slice,sign-off,142.3,0,8.4,0,0,2798.2,"port buffers, M5 straps over the register files, crossings and unread inputs listed; sign-off FAIL on the record alone; IR 0.64 % over ideal pins"
 slice-layout-3,2026-12-24,ctt_slice,sign-off,152.5,0,8.0,0,0,2798.2,"feed points where the top's M7 straps cross the pins (1.61 % before), M6 pins on every fifth group; SIGNOFF PASS, IR 0.68 %"

@@ -1,0 +1,31 @@
+..
+   --------------------------------------------------------------------------
+   README.rst
+   Index of the run table and run records
+   --------------------------------------------------------------------------
+
+======================
+Genova-CTT: run table
+======================
+
+``runs.csv`` holds one row for each run that decided something: the stage it
+reached, setup WNS and TNS, hold WNS, global placement or routing overflow,
+DRC count, cell area and the commit or note. Blank fields were not measured
+in that run. ``signoff.csv`` holds the figures of the recorded sign-off runs,
+written by the sign-off command's ``--record``.
+
+The records are listed in the following table.
+
+=====================  ======================================================
+Record                 Content
+=====================  ======================================================
+``synthesis.rst``      first synthesis of both levels, cells per unit, the
+                       ``SEGMENTS`` study, clock gating of the top
+``top_place.rst``      the top's floorplan at 5:1 and its placement, with the
+                       paths that set the RTL changes
+``slice_layout.rst``   the slice's clock tree, routing, ECO, GDS and the
+                       three sign-off runs to a pass
+=====================  ======================================================
+
+``synthesis_levels.csv`` and ``synthesis_units.csv`` are written by the
+synthesis rules, one row for each set of inputs.

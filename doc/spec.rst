@@ -464,7 +464,8 @@ S3     result and response registers drive the result and response buses
 =====  ======================================================================
 
 The arbiter gives a timeout the first place, since the wheel does not wait.
-Between the network and host FIFOs it alternates when both have an event. A
+Between the network and host FIFOs it alternates when both have an event,
+and a timeout leaves the turn unchanged. A
 network event is issued only while the slice holds a network response credit,
 and a host event only with a host response credit. A credit is taken at issue
 and given back in S3 when the event needs no response, or by
@@ -594,7 +595,7 @@ the arms still in flight when the tick moves on.
 
 At each tick the scanner reads and clears row ``tick`` of each slice and
 sends each set bit to that slice's timeout port as (context, slot), one per
-cycle, while the slice's abort queue has room for the abort that may follow.
+cycle in ascending context order, while the slice's abort queue has room for the abort that may follow.
 The tick count moves on only when the period has elapsed and every bit of the
 current rows has been sent, so a backlog of aborts delays timeouts and never
 brings one forward. A command armed in tick t is aborted when the tick count

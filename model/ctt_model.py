@@ -370,12 +370,12 @@ class Tracker:
         self.scratch = 0
 
     def core_reset(self):
-        scratch = [s.scratch for s in self.slices]
+        """Every core register, SCRATCH included, goes back to its reset value."""
         self.slices = [Slice(number) for number in range(SLICES)]
         self.reorder = Reorder()
         self.timeout = TIMEOUT_RESET
         self.tick_period = TICK_PERIOD_RESET
-        return scratch
+        self.scratch = 0
 
     # timer settings as they act
     def timeout_ticks(self):

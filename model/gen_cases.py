@@ -130,6 +130,35 @@ def takes_entry(model, key):
                for p in candidates(local_queue, key[1]))
 
 
+def storm_seeds(sc, keys, rng, at, stale):
+    """Commands of every slice armed in one tick, interleaved over the slices.
+
+    All but two finish at once and leave stale timeouts.  The two that stay
+    open get the two highest contexts of their slice's batch; they are
+    returned per slice, lower context first.
+    """
+    sc.apply()
+    count = stale + 2
+    lives = []
+    for slice_number in range(4):
+        upcoming = list(sc.model.slices[slice_number].free)[:count]
+        assert len(upcoming) == count
+        ranked = sorted(range(count), key=lambda n: upcoming[n])
+        lives.append(ranked[-2:])
+    keys_by_slice = [[keys.take(s) for _ in range(count)] for s in range(4)]
+    first = True
+    for number in range(count):
+        for slice_number in range(4):
+            key = keys_by_slice[slice_number][number]
+            if number in lives[slice_number]:
+                sc.net(capsule_word(key[0], key[1], 0, 4), at=at if first else None)
+            else:
+                sc.net(capsule_word(key[0], key[1], 0, 0), at=at if first else None)
+                sc.net(completion_for(key, rng))
+            first = False
+    return [[keys_by_slice[s][n] for n in lives[s]] for s in range(4)]
+
+
 def mark_latency(sc, net_index):
     for item in sc.cpl:
         if item["source"] == net_index:
@@ -335,8 +364,152 @@ def build_latency():
 
 
 # ==========================================================================
-# tags: equal hash rows, full buckets and full context lists
+# tags: equal hash rows, forwarding, full buckets and full context lists
 # ==========================================================================
+
+ROUND_KINDS = 5
+
+
+def free_bucket(sc, keys, rng, slice_number, count=9):
+    """Keys of one slice with equal hash rows whose eight entries are free."""
+    slice_ = sc.model.slices[slice_number]
+    while True:
+        bucket = equal_row_keys(rng, slice_number, count)
+        local_queue, cid = bucket[0][0] >> 2, bucket[0][1]
+        if any(key in keys.used for key in bucket):
+            continue
+        if all(slice_.tags.get(position) is None for position in candidates(local_queue, cid)):
+            keys.used.update(bucket)
+            return bucket
+
+
+def forwarding_round(sc, rng, bucket, kind):
+    """One bucket's events, all to one slice on the network stream.
+
+    They enter and issue one per cycle, so that each event meets the tag
+    writes of the one or two events ahead of it through forwarding.  Eight
+    keys take the eight candidates in order and the ninth is refused.
+    """
+    def cap(key, length=4):
+        sc.net(capsule_word(key[0], key[1], 0, length))
+
+    def seg(key, start_word, end_word):
+        sc.net(segment_word(key[0], key[1], start_word, end_word))
+
+    def cpl(key):
+        sc.net(completion_for(key, rng))
+
+    live, extra = bucket[:8], bucket[8]
+    if kind == 0:
+        # capsule, segment one cycle later and completion two cycles later;
+        # the segment that completes the data finishes the command, and a
+        # second completion follows in the next cycle
+        for key in live:
+            cap(key)
+            seg(key, 0, 2)
+            cpl(key)
+        cap(extra)
+        for key in live:
+            seg(key, 2, 4)
+            cpl(key)
+    elif kind == 1:
+        # completion one cycle and segment two cycles after the capsule; the
+        # second completion two cycles after the finish
+        for key in live:
+            cap(key)
+            cpl(key)
+            seg(key, 0, 2)
+        cap(extra)
+        seg(live[0], 2, 4)
+        for number in range(1, 8):
+            seg(live[number], 2, 4)
+            cpl(live[number - 1])
+        cpl(live[7])
+    elif kind == 2:
+        # capsules of different keys in consecutive cycles, then repeated
+        # ones, then finishes with a second completion two cycles later
+        for key in bucket:
+            cap(key, 0)
+        for key in live:
+            cap(key, 0)
+        cpl(live[0])
+        for number in range(1, 8):
+            cpl(live[number])
+            cpl(live[number - 1])
+        cpl(live[7])
+    elif kind == 3:
+        # capsules of different keys two cycles apart, each repeated two
+        # cycles after itself; finishes with a second completion next cycle
+        cap(live[0], 0)
+        for number in range(1, 9):
+            cap(bucket[number], 0)
+            cap(bucket[number - 1], 0)
+        for key in live:
+            cpl(key)
+            cpl(key)
+    else:
+        # every capsule repeated in the next cycle; then a finish frees the
+        # first entry for the ninth key in the next cycle, which finishes at
+        # once
+        for key in bucket:
+            cap(key, 0)
+            cap(key, 0)
+        cpl(live[0])
+        cap(extra, 0)
+        cpl(extra)
+        for key in live[1:]:
+            cpl(key)
+    sc.drain()
+
+
+def close_command(sc, rng, context):
+    key = (context.queue, context.cid)
+    if context.length:
+        word = segment_word(key[0], key[1], 0, context.length)
+        if context.read:
+            sc.host(word)
+        else:
+            sc.net(word)
+    if not context.completed:
+        sc.net(completion_for(key, rng))
+
+
+def pin_contexts(sc, keys, rng, slice_number, wanted):
+    """Leave exactly the wanted contexts free in a slice whose others are all in use.
+
+    Holders take what is free now, then the commands on the wanted contexts
+    finish, in order.
+    """
+    for _ in range(len(sc.model.slices[slice_number].free)):
+        while True:
+            key = keys.take(slice_number)
+            if takes_entry(sc.model, key):
+                break
+        sc.net(capsule_word(key[0], key[1], 1, 8))
+        sc.apply()
+    assert not sc.model.slices[slice_number].free
+    for number in wanted:
+        close_command(sc, rng, sc.model.slices[slice_number].contexts[number])
+        sc.apply()
+    assert list(sc.model.slices[slice_number].free) == list(wanted)
+    sc.drain()
+
+
+def forwarding_pass(sc, keys, rng, used, pinned=False):
+    """Every round kind on every slice; the contexts of each are noted.
+
+    Pinned, each round kind gets the eight contexts whose bits 3 to 7 are
+    the complement of those it had on a fresh slice (8 x kind to 8 x kind + 7).
+    """
+    for slice_number in range(4):
+        for kind in range(ROUND_KINDS):
+            if pinned:
+                base = ~(8 * kind) & 0xF8
+                pin_contexts(sc, keys, rng, slice_number, [base + n for n in range(8)])
+            bucket = free_bucket(sc, keys, rng, slice_number)
+            contexts = list(sc.model.slices[slice_number].free)[:8]
+            forwarding_round(sc, rng, bucket, kind)
+            used.setdefault((slice_number, kind), set()).update(contexts)
 
 
 def build_tags():
@@ -345,6 +518,10 @@ def build_tags():
     keys = Keys(rng)
     start(sc)
     no_timeouts(sc)
+
+    # forwarding rounds on the first contexts of every slice
+    used = {}
+    forwarding_pass(sc, keys, rng, used)
 
     for slice_number in range(4):
         # equal rows at distance one and two
@@ -422,6 +599,20 @@ def build_tags():
         sc.net(capsule_word(late[0], late[1], 0, 0))
         sc.net(completion_for(late, rng))
     sc.drain()
+    for node in range(1, 5):
+        sc.ring_read(node, 1)
+    sc.barrier()
+
+    # forwarding rounds again on a full slice, with contexts chosen so that
+    # every context bit is seen at 0 and at 1 in each round kind
+    forwarding_pass(sc, keys, rng, used, pinned=True)
+
+    # every round kind has met every context bit at 0 and at 1 in every slice
+    for (slice_number, kind), contexts in sorted(used.items()):
+        for bit in range(8):
+            values = {(number >> bit) & 1 for number in contexts}
+            assert values == {0, 1}, "tags: slice %d round %d never has context bit %d at %s" % (
+                slice_number, kind, bit, sorted({0, 1} - values))
     for node in range(1, 5):
         sc.ring_read(node, 1)
     sc.barrier()
@@ -678,6 +869,29 @@ def build_completions():
             sc.host(segment_word(rng.randrange(512), 0xFFFF, 0, 1))
         sc.drain()
 
+    # long lines of one to three queues: every completion waits for its
+    # data, which comes in a random order, and unknown completions take
+    # slots of the same queue in between; the entries leave in slot order
+    for count in (1, 1, 2, 3):
+        line_queues = [rng.randrange(512) for _ in range(count)]
+        line = []
+        for _ in range(40):
+            key = keys.take(queue=rng.choice(line_queues))
+            line.append(key)
+            sc.net(capsule_word(key[0], key[1], 1, 8))
+        sc.sync()
+        for key in line:
+            sc.net(completion_for(key, rng))
+            if rng.random() < 0.3:
+                unknown = keys.take(queue=key[0])
+                sc.net(completion_for(unknown, rng))
+                keys.release(unknown)
+        sc.sync()
+        rng.shuffle(line)
+        for key in line:
+            sc.host(segment_word(key[0], key[1], 0, 8))
+        sc.drain()
+
     # no free reorder slot: 128 completions wait for data
     waiting = []
 
@@ -750,6 +964,38 @@ def build_timeouts():
     rng = sc.rng
     keys = Keys(rng)
     start(sc)
+
+    # a completion in the cycle after the timeout that aborts its command,
+    # or two cycles after: the completion waits in the slice's FIFO while a
+    # burst of stale timeouts holds the slice, and the live commands have
+    # the highest contexts of their slot, so that their timeouts come last.
+    # This comes first, while the free lists still hold the contexts in the
+    # order that is known without any timeout.
+    sc.configure(2, 512)
+    timeout, period = effective_timer(*sc.timer)
+    sc.arm_relaxed = True
+    marker = keys.take(0)
+    sc.net(capsule_word(marker[0], marker[1], 0, 4))
+    sc.expire([marker])
+    sc.tick_sync(16)
+    late = []
+    for storm in range(2):
+        lives = storm_seeds(sc, keys, rng, storm * period, 40)
+        late.append(lives)
+    sc.apply()
+    for storm in range(2):
+        first = True
+        for slice_number in range(4):
+            low, high = late[storm][slice_number]
+            order = (low, high) if (slice_number + storm) % 2 == 0 else (high, low)
+            for key in order:
+                index = sc.net(completion_for(key, rng), at=(2 + storm) * period - 3 if first else None,
+                               auto=False)
+                first = False
+                sc.race([[("expire", key[0], key[1]), ("net", index)],
+                         [("net", index), ("expire", key[0], key[1])]])
+    sc.drain(limit=2 * period + 2000)
+    sc.arm_relaxed = False
 
     # TIMEOUT 1 and TICK_PERIOD 10 act as 2 and 32
     sc.configure(1, 10)
@@ -938,6 +1184,62 @@ def build_timeouts():
         sc.net(capsule_word(key[0], key[1], 0, 0))
         sc.net(completion_for(key, rng))
     sc.drain()
+
+    # more than eight live commands of every slice expire in one tick while
+    # abort_ready is low: the wheel sends no more timeouts than the abort
+    # queue holds, and every abort leaves once when abort_ready rises
+    sc.arm_relaxed = True
+    sc.abort_ready(READY_LOW)
+    sc.barrier()
+    for slice_number in range(4):
+        for _ in range(24):
+            key = keys.take(slice_number)
+            sc.net(capsule_word(key[0], key[1], 0, 4))
+    sc.sync()
+    sc.expire()
+    sc.barrier()
+    sc.wait((timeout + 2) * period)
+    sc.barrier()
+    sc.abort_ready(READY_HIGH)
+    sc.drain(limit=(timeout + 4) * period + 2000)
+
+    # a context freed by a timeout and taken again at once by a capsule
+    # whose armed slot is the slot of that timeout (TIMEOUT 63, one tick
+    # later): no bubble after the timeout may abort the new command.  Each
+    # slice is full, so that the free list holds only the contexts of the
+    # timeouts, and their last one goes to the last new capsule.
+    sc.configure(63, period)
+    fillers = []
+    for number in range(4 * (CONTEXTS - 8)):
+        key = keys.take(number % 4)
+        fillers.append(key)
+        sc.net(capsule_word(key[0], key[1], 0, 0))
+    sc.configure(2, period)
+    batch = []
+    for number in range(32):
+        key = keys.take(number % 4)
+        batch.append(key)
+        sc.net(capsule_word(key[0], key[1], 0, 4))
+    sc.sync(cycles=8)
+    for slice_number in range(4):
+        assert sc.model.slices[slice_number].contexts_in_use() == CONTEXTS
+    sc.ring_write(0, 1, 63)
+    sc.timer = (63, period)
+    sc.expire(batch)
+    sc.drain(limit=(timeout + 2) * period + 1000)
+    # the last abort leaves early in its tick, so that the new capsules
+    # fall in the next one
+    sc.wait(period - 20)
+    sc.barrier()
+    reused = []
+    for number in range(32):
+        key = keys.take(number % 4)
+        reused.append(key)
+        sc.net(capsule_word(key[0], key[1], 0, 0))
+    sc.sync(cycles=200)
+    for key in reused + fillers:
+        sc.net(completion_for(key, rng))
+    sc.drain()
     sc.finish()
     return sc
 
@@ -1033,6 +1335,45 @@ def build_contention():
     rng = sc.rng
     keys = Keys(rng)
     start(sc)
+
+    # both streams offer an event to one slice in every cycle: the slice
+    # alternates between its FIFOs, so each stream gets half of one event
+    # per cycle, and neither waits more than two cycles in a row.  No command
+    # is open yet, so no timeout takes a cycle from them.
+    for slice_number in range(4):
+        sc.barrier()
+        for _ in range(700):
+            for stream in (sc.net, sc.host):
+                key = keys.take(slice_number)
+                stream(segment_word(key[0], key[1], 0, 1))
+                keys.release(key)
+        sc.wait(100)
+        sc.share(slice_number, 1000, 990, 45, refusal=2)
+        sc.drain()
+
+    # the same with a stale timeout in every tick: a timeout comes first and
+    # leaves the alternation where it was, so the two streams' counts stay
+    # within what lies between a port and the arbiter (a FIFO of 8, the
+    # capture, bus and skid registers: 12 events each)
+    sc.configure(2, 32)
+    sc.arm_relaxed = True
+    for slice_number in range(4):
+        sc.barrier()
+        for number in range(1150):
+            key = keys.take(slice_number)
+            if number % 16 == 0:
+                sc.net(capsule_word(key[0], key[1], 0, 0))
+                sc.net(completion_for(key, rng))
+            else:
+                sc.net(segment_word(key[0], key[1], 0, 1))
+                keys.release(key)
+            key = keys.take(slice_number)
+            sc.host(segment_word(key[0], key[1], 0, 1))
+            keys.release(key)
+        sc.wait(150)
+        sc.share(slice_number, 2000, 0, 45, difference=25)
+        sc.drain()
+    sc.arm_relaxed = False
     sc.configure(2, 1024)
     period = effective_timer(*sc.timer)[1]
 
@@ -1153,6 +1494,47 @@ def build_contention():
     sc.abort_ready(READY_HIGH)
     sc.expire()
     sc.drain(limit=4 * period + 4000)
+
+    # a burst of stale timeouts holds every slice while its network FIFO
+    # fills; then the four slices answer the network response port at once,
+    # and one of them goes on with every other event.  Its response queue
+    # fills while the others still drain, so only the response credits keep
+    # a queue of 8 words from overflowing.  Two bursts follow one marked
+    # tick, each from commands armed in a tick of their own.
+    sc.configure(2, 620)
+    period = effective_timer(*sc.timer)[1]
+    sc.arm_relaxed = True
+    for targets in ((0, 1), (2, 3)):
+        marker = keys.take(0)
+        sc.net(capsule_word(marker[0], marker[1], 0, 4))
+        sc.expire([marker])
+        sc.tick_sync(16)
+        for storm in range(2):
+            first = True
+            for _ in range(69):
+                for slice_number in range(4):
+                    key = keys.take(slice_number)
+                    sc.net(capsule_word(key[0], key[1], 0, 0), at=storm * period if first else None)
+                    sc.net(completion_for(key, rng))
+                    first = False
+        for storm, target in enumerate(targets):
+            others = [n for n in range(4) if n != target]
+            first = True
+            for number in range(32 + 96):
+                if number < 32:
+                    slice_number = number % 4
+                elif number % 2 == 0:
+                    slice_number = target
+                else:
+                    slice_number = others[(number // 2) % 3]
+                key = keys.take(slice_number)
+                sc.net(segment_word(key[0], key[1], 0, 1),
+                       at=(2 + storm) * period - 3 if first else None)
+                keys.release(key)
+                first = False
+        sc.drain(limit=2 * period + 2000)
+    sc.arm_relaxed = False
+
     for node in range(0, 5):
         sc.ring_read(node, 1)
     sc.ring_read(0, 4)
@@ -1179,11 +1561,54 @@ def reset_traffic(sc, keys, rng, count, lossy=True):
         keys.release(other)
 
 
+CORE_REGISTERS = ((0, 1), (0, 2), (0, 3), (1, 3), (2, 3), (3, 3), (4, 3))
+
+
+def register_value(rng, register):
+    """A value unlike the reset value that keeps every timeout far off."""
+    if register == 1:
+        return rng.randint(24, 62)
+    if register == 2:
+        return rng.randint(0x2000, 0xFFFF)
+    return rng.randrange(1, 1 << 32)
+
+
+def registers_before_reset(sc, rng, extra_read):
+    """Each core register gets a value of its own.
+
+    The last access to every node is a write, so that an access repeated
+    after the reset shows in the register, and the extra read changes the
+    number of handshakes each node has made.
+    """
+    for node, register in CORE_REGISTERS:
+        if extra_read and register == 3:
+            sc.ring_read(node, 3)
+        sc.ring_write(node, register, register_value(rng, register))
+
+
+def registers_after_reset(sc, rng):
+    """Exact values first, then a write and a read-back of each register."""
+    sc.ring_wait(4)
+    for node, register in CORE_REGISTERS:
+        sc.ring_read(node, register)
+    for node, register in CORE_REGISTERS:
+        sc.ring_write(node, register, register_value(rng, register))
+    for node, register in CORE_REGISTERS:
+        sc.ring_read(node, register)
+
+
 def build_resets():
     sc = Scenario("resets", seed=19)
     rng = sc.rng
     keys = Keys(rng)
     start(sc)
+
+    # registers with values of their own, and a TIMEOUT long enough for the
+    # commands held until the first reset
+    registers_before_reset(sc, rng, False)
+    sc.barrier()
+    sc.wait(2 * 256 + 64)
+    sc.barrier()
 
     # state that a core reset must clear
     held = []
@@ -1194,14 +1619,12 @@ def build_resets():
     sc.sync()
     sc.net(completion_for(held[0], rng))
     sc.drain()
-    sc.ring_write(0, 3, 0x1234_5678)
-    sc.ring_write(2, 3, 0x0BAD_F00D)
-    sc.ring_write(0, 1, 12)
-    sc.barrier()
 
     def after_core_reset():
-        # the first events wait for ready; the old commands are gone
+        # the first events wait for ready; the old commands are gone, and the
+        # ring checks the registers during the clearing time
         sc.lossy = False
+        registers_after_reset(sc, rng)
         sc.net(capsule_word(held[1][0], held[1][1], 0, 0))
         sc.net(completion_for(held[1], rng))
         for key in held[:1] + held[2:]:
@@ -1209,17 +1632,11 @@ def build_resets():
         sc.sync()
         sc.host(segment_word(held[1][0], held[1][1], 0, 8))
         sc.drain()
-        sc.ring_read(0, 1)
-        sc.ring_read(0, 2)
         sc.ring_read(0, 4)
         for node in range(1, 5):
             sc.ring_read(node, 1)
-        sc.ring_read(0, 3, expect=0x1234_5678, other=0, either=True)
-        sc.ring_read(2, 3, expect=0x0BAD_F00D, other=0, either=True)
         sc.ring_read(0, 0)
         sc.barrier()
-        sc.ring_write(0, 3, 0x1234_5678)
-        sc.ring_write(2, 3, 0x0BAD_F00D)
         reset_traffic(sc, keys, rng, 20, lossy=False)
         sc.drain()
 
@@ -1232,33 +1649,36 @@ def build_resets():
     sc.barrier()
     after_core_reset()
 
-    # ring reset alone in mid-traffic: core traffic goes on unharmed, the
-    # frame on the ring is lost, and a frame 4 cycles after the reset works
-    sc.ring_write(0, 1, 12)
+    # ring reset alone in mid-traffic: core traffic and the core registers
+    # are unharmed, the frame on the ring is lost, and a frame 4 cycles after
+    # the reset works
+    registers_before_reset(sc, rng, True)
     sc.barrier()
     reset_traffic(sc, keys, rng, 150, lossy=False)
     sc.ring_wait(10)
-    sc.ring_read(0, 3, expect=0x1234_5678, may_lose=True, reset=RESET_RING, reset_tenths=60)
-    sc.ring_wait(4)
-    sc.ring_read(0, 1)
-    sc.ring_read(0, 3, expect=0x1234_5678, other=0, either=True)
+    sc.ring_read(0, 3, may_lose=True, reset=RESET_RING, reset_tenths=60)
+    registers_after_reset(sc, rng)
     sc.ring_read(3, 0)
     sc.drain()
 
     # a longer ring reset while a frame is on the ring: ring_out_frame stays
     # low through it
+    registers_before_reset(sc, rng, False)
     for wait_cycles in (12, 30, 48, 66):
         sc.barrier()
-        sc.ring_read(4, 3, may_lose=True, expect=0, other=0x0BAD_F00D, either=True)
+        sc.ring_read(4, 3, may_lose=True)
         sc.wait(wait_cycles)
         sc.reset(RESET_RING, length_ps=60_000)
         sc.barrier()
         sc.ring_wait(4)
         sc.ring_read(4, 0)
         sc.barrier()
+    registers_after_reset(sc, rng)
+    sc.barrier()
 
     # both resets together in mid-traffic, then an access in the first
     # cycle after the reset ends on each side
+    registers_before_reset(sc, rng, True)
     sc.barrier()
     reset_traffic(sc, keys, rng, 150)
     sc.apply()
@@ -1266,8 +1686,7 @@ def build_resets():
     sc.reset(RESET_BOTH)
     sc.barrier()
     sc.lossy = False
-    sc.ring_read(2, 3, expect=0, other=0x0BAD_F00D, either=True, may_lose=True,
-                 allowed=(STATUS_DONE, STATUS_NOT_READY))
+    sc.ring_read(2, 3, may_lose=True, allowed=(STATUS_DONE, STATUS_NOT_READY))
     sc.ring_wait(4)
     sc.ring_read(0, 0)
     after_core_reset()
@@ -1279,7 +1698,7 @@ def build_resets():
     sc.reset(RESET_CORE, length_ps=400_000, offset_ps=0)
     sc.ring_wait(8)
     sc.ring_frame(0, 0, 1, allowed=(STATUS_NOT_READY,))
-    # the node may hold a frame until the reset ends, so the write may land
+    # the node may hold a frame until the reset ends, so the write may start
     # after it: then it is done and sticks, else it is refused
     written = sc.ring_frame(0, 1, 1, data=20, expect=20,
                             allowed=(STATUS_DONE, STATUS_NOT_READY))
@@ -1290,6 +1709,8 @@ def build_resets():
     sc.barrier()
     sc.ring_read(0, 1, expect=20, other=8, cond=written)
     sc.ring_write(0, 1, 8)
+    for node, register in CORE_REGISTERS:
+        sc.ring_read(node, register)
     sc.barrier()
 
     # a core reset in every cycle of a ring write to a core register: the
@@ -1305,34 +1726,45 @@ def build_resets():
         sc.ring_read(0, 1)
     sc.barrier()
 
-    # a ring reset in every cycle of a ring write to a core register: the
-    # frame is lost or done, the write lands or not, and the next write works
+    # a ring reset in every cycle of a ring write to a core register: a
+    # frame that comes back done has landed, a lost one may have, and the
+    # next write works
     previous = 8
     for offset in range(0, 26):
         value = 32 + offset
         tenths = offset * 40 + (offset % 3) * 13
-        sc.ring_frame(0, 1, 1, data=value, expect=value, allowed=(STATUS_DONE,),
-                      may_lose=True, reset=RESET_RING, reset_tenths=tenths)
+        written = sc.ring_frame(0, 1, 1, data=value, expect=value, allowed=(STATUS_DONE,),
+                                may_lose=True, reset=RESET_RING, reset_tenths=tenths)
         sc.ring_wait(4)
-        sc.ring_read(0, 1, expect=value, other=previous, either=True)
+        sc.ring_read(0, 1, expect=value, other=previous, either=True, cond=written)
         sc.ring_write(0, 1, value + 1)
         sc.ring_read(0, 1, expect=value + 1)
         previous = value + 1
-    sc.model.timeout = previous
     sc.barrier()
 
-    # core reset, then a ring access to a core register in the first cycle
+    # core reset, then a ring access to a core register in the first cycle:
+    # it falls in the clearing time, so it is done and sticks
+    registers_before_reset(sc, rng, False)
     sc.barrier()
     reset_traffic(sc, keys, rng, 30)
     sc.apply()
     sc.wait(20)
     sc.reset(RESET_CORE)
     sc.barrier()
-    written = sc.ring_write(0, 1, 7, allowed=(STATUS_DONE, STATUS_NOT_READY))
-    sc.ring_read(0, 1, expect=7, other=8, cond=written)
-    sc.model.timeout = 8
+    sc.ring_write(0, 1, 7)
+    sc.ring_read(0, 1)
     sc.ring_wait_ready()
     sc.ring_write(0, 1, 8)
+    after_core_reset()
+
+    # both resets once more, with the other number of handshakes
+    registers_before_reset(sc, rng, True)
+    sc.barrier()
+    reset_traffic(sc, keys, rng, 40)
+    sc.apply()
+    sc.wait(60)
+    sc.reset(RESET_BOTH)
+    sc.barrier()
     after_core_reset()
     sc.finish()
     return sc

@@ -42,6 +42,8 @@ C_MEASURE = 8
 C_FIGURES = 9
 C_WATCHDOG = 10
 C_EXPECT_ALTS = 11
+C_TICK_SYNC = 12
+C_SHARE = 13
 
 R_END = 0
 R_FRAME = 1
@@ -483,12 +485,34 @@ class Scenario:
         self.lossy = False
 
     def core_reset_model(self):
-        scratch = self.model.core_reset()
+        self.model.core_reset()
         self.timer = (TIMEOUT_RESET, TICK_PERIOD_RESET)
-        return scratch
 
     def wait_ready(self):
         self.ctrl(C_WAIT_READY)
+
+    def tick_sync(self, offset, limit=20000):
+        """The lists go on offset cycles after the next abort on the port."""
+        self.apply()
+        self.barrier()
+        self.ctrl(C_TICK_SYNC, offset | (limit << 24))
+        self.barrier()
+        self.estimate += offset
+
+    def share(self, slice_number, window, rate, percent, refusal=0, difference=0):
+        """Window in which both streams offer an event to one slice in every cycle.
+
+        It starts here and ends window cycles later; the slice must take at
+        least rate events per 1,000 cycles, each stream at least percent of
+        them, neither stream may be refused for more than refusal cycles in
+        a row, and the two streams' counts may differ by at most difference
+        (a limit of 0 is not checked).
+        """
+        assert window < 1 << 16 and difference < 1 << 8 and rate < 1 << 12
+        self.ctrl(C_SHARE, 1)
+        self.wait(window)
+        self.ctrl(C_SHARE, (rate << 44) | (window << 28) | (difference << 20) | (percent << 8)
+                  | (refusal << 4) | (slice_number << 1))
 
     def expect_alternatives(self, first_race, last_race, mask):
         self.ctrl(C_EXPECT_ALTS, mask | (first_race << 16) | (last_race << 32))
@@ -536,15 +560,18 @@ class Scenario:
         self.ring_items.append({"op": R_WAIT_READY})
 
     def configure(self, timeout, period):
-        """Write the timer registers and wait until every new arm uses them."""
+        """Write the timer registers and wait until every new arm uses them.
+
+        Both act from the next tick, which starts within one old period of
+        the write when no timeouts are waiting.
+        """
         old_period = effective_timer(*self.timer)[1]
         self.apply()
         self.barrier()
         self.ring_write(0, 1, timeout)
         self.ring_write(0, 2, period)
         self.barrier()
-        new_period = effective_timer(timeout, period)[1]
-        self.wait(2 * old_period + 2 * min(new_period, 1024) + 64)
+        self.wait(old_period + 64)
         self.barrier()
         self.timer = (timeout, period)
 

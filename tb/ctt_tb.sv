@@ -22,8 +22,7 @@ module ctt_tb;
   localparam int HISTORY     = 64;
 
   localparam int DEP_WAIT        = 40;
-  localparam int CORE_GRACE      = 6;
-  localparam int RING_GRACE      = 4;
+  localparam int RESET_EDGES     = 4;
   localparam int READY_BOUND     = 160;
   localparam int QUIET_CYCLES    = 16;
   localparam int RING_RETURN_MAX = 400;
@@ -45,6 +44,8 @@ module ctt_tb;
   localparam int C_FIGURES     = 9;
   localparam int C_WATCHDOG    = 10;
   localparam int C_EXPECT_ALTS = 11;
+  localparam int C_TICK_SYNC   = 12;
+  localparam int C_SHARE       = 13;
 
   localparam int R_FRAME      = 1;
   localparam int R_BARRIER    = 2;
@@ -194,14 +195,17 @@ module ctt_tb;
   bit  ring_done;
 
   bit  core_in_reset;
-  int  core_reset_cycles;
+  int  core_reset_edges;
+  real core_reset_time;
+  bit  core_reset_cut;
   bit  awaiting_ready;
   int  release_cycles;
   int  core_resets;
   int  ready_worst;
 
   bit  ring_in_reset;
-  int  ring_reset_cycles;
+  int  ring_reset_edges;
+  real ring_reset_time;
   int  ring_resets;
 
   bit          cpl_hold;
@@ -226,6 +230,15 @@ module ctt_tb;
   int measure_idle;
   int measure_stall;
 
+  bit sharing;
+  int share_start;
+  int share_net;
+  int share_host;
+  int share_net_run;
+  int share_host_run;
+  int share_net_run_max;
+  int share_host_run_max;
+
   int latency_min;
   int latency_max;
   int latency_slice [4];
@@ -239,6 +252,10 @@ module ctt_tb;
   bit hist_strict [HISTORY];
   int hist_slack  [HISTORY];
   int hist_count;
+
+  bit tick_watch;
+  int tick_mark;
+  int tick_start;
 
   bit started;
   int seen_rsp;
@@ -596,14 +613,14 @@ module ctt_tb;
   // Resets
   // ========================================================================
 
+  // 17 ns covers 14 core and 4 ring cycles at the nominal clocks; a slower
+  // core clock needs its 14 cycles
   function automatic real min_reset_ns();
     real length;
-    length = 16.0;
-    if (14.0 * period_ps / 1000.0 > length)
-      length = 14.0 * period_ps / 1000.0;
-    if (4.0 * RING_PERIOD_NS > length)
-      length = 4.0 * RING_PERIOD_NS;
-    return length + 0.05;
+    length = 17.0;
+    if (14.0 * period_ps / 1000.0 + 0.05 > length)
+      length = 14.0 * period_ps / 1000.0 + 0.05;
+    return length;
   endfunction
 
   // kind bit 0 is the core reset and bit 1 the ring reset
@@ -629,7 +646,9 @@ module ctt_tb;
 
   always @(negedge rst_core_n) begin
     core_in_reset = 1'b1;
-    core_reset_cycles = 0;
+    core_reset_edges = 0;
+    core_reset_time = $realtime;
+    core_reset_cut = 1'b0;
     awaiting_ready = 1'b0;
     // a stream waiting at a barrier has nothing in the phase that is cut
     if (!net_arrived)
@@ -654,7 +673,8 @@ module ctt_tb;
       ring_reset_hit = 1'b1;
     rx_count = 0;
     ring_in_reset = 1'b1;
-    ring_reset_cycles = 0;
+    ring_reset_edges = 0;
+    ring_reset_time = $realtime;
     if (started)
       ring_resets++;
   end
@@ -662,6 +682,16 @@ module ctt_tb;
   always @(posedge rst_ring_n) begin
     ring_in_reset = 1'b0;
   end
+
+  // the outputs of a domain must be low from its fourth rising edge after
+  // the reset was asserted; an edge at the moment of assertion is not counted
+  always @(posedge clk_core)
+    if (core_in_reset && $realtime > core_reset_time)
+      core_reset_edges++;
+
+  always @(posedge clk_ring)
+    if (ring_in_reset && $realtime > ring_reset_time)
+      ring_reset_edges++;
 
   function automatic int next_barrier(int stream, int from);
     int i;
@@ -1024,6 +1054,16 @@ module ctt_tb;
       $display("BENCH %s: cycle %0d network item %0d accepted", test_name, cycle, net_idx);
     if (verbose && host_taken)
       $display("BENCH %s: cycle %0d host item %0d accepted", test_name, cycle, host_idx);
+    if (sharing) begin
+      share_net += int'(net_taken);
+      share_host += int'(host_taken);
+      share_net_run = (net_valid && !net_ready) ? share_net_run + 1 : 0;
+      share_host_run = (host_valid && !host_ready) ? share_host_run + 1 : 0;
+      if (share_net_run > share_net_run_max)
+        share_net_run_max = share_net_run;
+      if (share_host_run > share_host_run_max)
+        share_host_run_max = share_host_run;
+    end
     if (measuring) begin
       measure_events += int'(net_taken) + int'(host_taken);
       measure_idle += int'(!net_valid) + int'(!host_valid);
@@ -1031,13 +1071,13 @@ module ctt_tb;
     end
 
     if (core_in_reset) begin
-      core_reset_cycles++;
-      if (core_reset_cycles == CORE_GRACE) begin
+      if (core_reset_edges >= RESET_EDGES && !core_reset_cut) begin
+        core_reset_cut = 1'b1;
         if (checks_on)
           flush_lossy();
         checks_on = 1'b1;
       end
-      if (checks_on && core_reset_cycles >= CORE_GRACE) begin
+      if (checks_on && core_reset_cut) begin
         if (net_ready || host_ready)
           fail("net_ready or host_ready high during the core reset");
         if (any_valid)
@@ -1087,7 +1127,7 @@ module ctt_tb;
         host_refused_max = host_refused;
     end
 
-    if (core_in_reset && core_reset_cycles >= CORE_GRACE)
+    if (core_in_reset && core_reset_cut)
       return;
 
     if (verbose && net_rsp_valid)
@@ -1109,6 +1149,8 @@ module ctt_tb;
     if (cpl_valid && !cpl_hold)
       cpl_first_cycle = cycle;
     if (cpl_valid && cpl_ready) begin
+      if (verbose)
+        $display("BENCH %s: cycle %0d completion %s", test_name, cycle, cpl_text(cpl_data));
       match_cpl(cpl_data, cpl_first_cycle);
       cpl_hold = 1'b0;
     end else begin
@@ -1124,6 +1166,8 @@ module ctt_tb;
         fail($sformatf("abort_data changed from %s while held", abort_text(abort_prev)));
     end
     if (abort_valid && abort_ready) begin
+      if (tick_watch && tick_mark < 0)
+        tick_mark = cycle;
       match_abort(abort_data);
       abort_hold = 1'b0;
     end else begin
@@ -1314,6 +1358,41 @@ module ctt_tb;
     end
   endtask
 
+  // both streams offered to one slice in every cycle of the window
+  task automatic share_check(int slice_number, int window, int rate, int percent, int refusal,
+                             int difference);
+    int length;
+    int total;
+    length = cycle - share_start;
+    total = share_net + share_host;
+    $display("BENCH %s: slice %0d took %0d network and %0d host events in %0d cycles, longest refusal network %0d host %0d cycles",
+             test_name, slice_number, share_net, share_host, length, share_net_run_max,
+             share_host_run_max);
+    if (length < window)
+      fail($sformatf("window of %0d cycles for one slice is shorter than %0d", length, window));
+    if (total == 0) begin
+      fail($sformatf("slice %0d accepted no event in its window", slice_number));
+      return;
+    end
+    if (rate > 0) begin
+      $display("FIGURE slice%0d_events_per_kcycle %0d", slice_number, (total * 1000) / length);
+      $display("FIGURE slice%0d_network_share_pct %0d", slice_number, (share_net * 100) / total);
+    end
+    if (total * 1000 < rate * length)
+      fail($sformatf("slice %0d took %0d events in %0d cycles, fewer than %0d per 1,000 cycles",
+                     slice_number, total, length, rate));
+    if (share_net * 100 < percent * total || share_host * 100 < percent * total)
+      fail($sformatf("slice %0d gave network %0d and host %0d of %0d events, below %0d%% for one stream",
+                     slice_number, share_net, share_host, total, percent));
+    if (difference > 0 && (share_net > share_host + difference || share_host > share_net + difference))
+      fail($sformatf("slice %0d gave network %0d and host %0d events, more than %0d apart",
+                     slice_number, share_net, share_host, difference));
+    if (refusal > 0 && (share_net_run_max > refusal || share_host_run_max > refusal))
+      fail($sformatf("slice %0d refused a stream for %0d cycles in a row while both offered, more than %0d",
+                     slice_number, share_net_run_max > share_host_run_max ? share_net_run_max :
+                     share_host_run_max, refusal));
+  endtask
+
   task automatic finish_run();
     if (!net_done || !host_done || !ring_done)
       fail($sformatf("control list ended before the streams (network %0d, host %0d, ring %0d)",
@@ -1441,6 +1520,45 @@ module ctt_tb;
           ctrl_idx++;
         end else if (op == C_FIGURES) begin
           print_figures();
+          ctrl_idx++;
+        end else if (op == C_SHARE) begin
+          if (item[0]) begin
+            sharing = 1'b1;
+            share_start = cycle;
+            share_net = 0;
+            share_host = 0;
+            share_net_run = 0;
+            share_host_run = 0;
+            share_net_run_max = 0;
+            share_host_run_max = 0;
+          end else begin
+            sharing = 1'b0;
+            share_check(int'(item[3:1]), int'(item[43:28]), int'(item[55:44]), int'(item[15:8]),
+                        int'(item[7:4]), int'(item[27:20]));
+          end
+          ctrl_idx++;
+        end else if (op == C_TICK_SYNC) begin
+          // the first abort from here on marks a tick of the wheel, and the
+          // list goes on a fixed number of cycles after it
+          if (!tick_watch) begin
+            tick_watch = 1'b1;
+            tick_mark = -1;
+            tick_start = cycle;
+          end
+          if (tick_mark < 0) begin
+            if (cycle - tick_start > int'(item[47:24])) begin
+              fail($sformatf("no abort within %0d cycles to mark a tick", item[47:24]));
+              tick_watch = 1'b0;
+              ctrl_idx++;
+            end
+            break;
+          end
+          if (cycle < tick_mark + int'(item[23:0]))
+            break;
+          if (verbose)
+            $display("BENCH %s: cycle %0d tick marked by the abort at cycle %0d", test_name,
+                     cycle, tick_mark);
+          tick_watch = 1'b0;
           ctrl_idx++;
         end else if (op == C_EXPECT_ALTS) begin
           // a sweep of races must have taken every outcome in the mask
@@ -1620,7 +1738,12 @@ module ctt_tb;
         fail($sformatf("ring frame %0d: untaken frame data 0x%08h came back as 0x%08h", index,
                        item[175:144], data));
     end else if (status == 1) begin
-      if (item[186]) begin
+      if (item[186] && item[185] && ring_status[int'(item[31:16])] != 1) begin
+        // a write that was lost may have landed or not
+        if ((data & mask) != (item[127:96] & mask) && (data & mask) != (item[95:64] & mask))
+          fail($sformatf("ring frame %0d (command 0x%02h): data 0x%08h, expected 0x%08h or 0x%08h",
+                         index, item[183:176], data, item[127:96], item[95:64]));
+      end else if (item[186]) begin
         expected = (ring_status[int'(item[31:16])] == 1) ? item[127:96] : item[95:64];
         if ((data & mask) != (expected & mask))
           fail($sformatf("ring frame %0d (command 0x%02h): data 0x%08h, expected 0x%08h", index,
@@ -1643,17 +1766,16 @@ module ctt_tb;
       ring_cycle++;
       #(RING_PERIOD_NS * 0.85);
       if (ring_in_reset) begin
-        ring_reset_cycles++;
-        if (ring_reset_cycles >= RING_GRACE) begin
+        if (ring_reset_edges >= RESET_EDGES) begin
           ring_checks_on = 1'b1;
           if (rx_count != 0)
             rx_count = 0;
           if (ring_out_frame)
-            fail($sformatf("ring_out_frame high in ring cycle %0d of the ring reset",
-                           ring_reset_cycles));
+            fail($sformatf("ring_out_frame high %0d ring cycles after the ring reset was asserted",
+                           ring_reset_edges));
         end
       end
-      if (ring_checks_on && !(ring_in_reset && ring_reset_cycles < RING_GRACE)) begin
+      if (ring_checks_on && !(ring_in_reset && ring_reset_edges < RESET_EDGES)) begin
         if ($isunknown(ring_out_frame))
           fail("ring_out_frame unknown");
         if (!ring_out_frame && ring_out_data != 8'd0)
@@ -1724,13 +1846,16 @@ module ctt_tb;
     rx_done = 1'b0;
     rx_expect = 1'b0;
     core_in_reset = 1'b0;
-    core_reset_cycles = 0;
+    core_reset_edges = 0;
+    core_reset_time = 0.0;
+    core_reset_cut = 1'b0;
     awaiting_ready = 1'b0;
     release_cycles = 0;
     core_resets = 0;
     ready_worst = 0;
     ring_in_reset = 1'b0;
-    ring_reset_cycles = 0;
+    ring_reset_edges = 0;
+    ring_reset_time = 0.0;
     ring_resets = 0;
     cpl_hold = 1'b0;
     cpl_prev = '0;
@@ -1748,12 +1873,17 @@ module ctt_tb;
     host_refused_max = 0;
     measure_start = 0;
     measure_events = 0;
+    sharing = 1'b0;
+    share_start = 0;
     latency_min = 1 << 30;
     latency_max = 0;
     latency_samples = 0;
     for (int s = 0; s < 4; s++)
       latency_slice[s] = 0;
     hist_count = 0;
+    tick_watch = 1'b0;
+    tick_mark = -1;
+    tick_start = 0;
     seen_rsp = 0;
     seen_cpl = 0;
     seen_abort = 0;
@@ -1787,6 +1917,7 @@ module ctt_tb;
       case_dir = $sformatf("tests/cases/random_%0d", seed);
     else
       case_dir = {"tests/cases/", test_name};
+    void'($value$plusargs("cases=%s", case_dir));
     load_cases();
     apply_corruption();
 

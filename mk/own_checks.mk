@@ -1,0 +1,198 @@
+# --------------------------------------------------------------------------
+# own_checks.mk
+# Project layout checks beside sign-off
+# --------------------------------------------------------------------------
+#
+# Targets: own-checks, own-checks-bad, scan-shift, xcheck, vt-mix,
+# clock-slew, latency, and each of them by level (-slice, -top) and on its
+# bad case (-bad). The rules read the layouts where they stand and never
+# build them. Summaries go to build/own_checks.
+
+PYTHON  ?= python3
+YOSYS   ?= yosys
+OWN_DIR := build/own_checks
+OWN_KIT := $(FLOW_HOME)/platforms/asap7
+
+# ==========================================================================
+# Layouts
+# ==========================================================================
+
+# The slice's hand-off, and the top's once it is routed. Until then the top
+# is read at its clock tree (layout checks) and at placement (netlist).
+OWN_SLICE_FINAL  := build/ctt_slice/final
+OWN_SLICE_CHAINS := build/ctt_slice/place/scan_chains.txt
+OWN_TOP_CHAINS   := build/ctt_top/place/scan_chains.txt
+OWN_TOP_LAYOUT   ?= $(firstword $(wildcard build/ctt_top/final/ctt_top.def build/ctt_top/clock/ctt_top.def) \
+                      build/ctt_top/place/ctt_top.def)
+OWN_TOP_NETLIST  ?= $(firstword $(wildcard build/ctt_top/final/ctt_top.v) build/ctt_top/place/ctt_top.v)
+OWN_TOP_ROUTED    = $(findstring /final/,$(OWN_TOP_LAYOUT))
+
+OWN_MACRO_MODELS := macros/fakeregfile_128x64.sv macros/fakeram7_64x256.sv
+OWN_CELL_LEFS    := $(foreach vt,R L SL,$(OWN_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# ==========================================================================
+# Cell models
+# ==========================================================================
+
+# Built from the kit's typical Liberty, which leaves out the clock gate: the
+# bench's own model of ICGx1_ASAP7_75t_L stands in for it
+OWN_CELL_LIBS := $(foreach vt,RVT LVT SLVT,$(addprefix $(OWN_KIT)/lib/NLDM/asap7sc7p5t_, \
+                   AO_$(vt)_TT_nldm_211120.lib.gz INVBUF_$(vt)_TT_nldm_220122.lib.gz \
+                   OA_$(vt)_TT_nldm_211120.lib.gz SEQ_$(vt)_TT_nldm_220123.lib \
+                   SIMPLE_$(vt)_TT_nldm_211120.lib.gz))
+OWN_CELLS     := $(OWN_DIR)/cells/cells.v
+OWN_SHIFT_MODELS = $(OWN_CELLS) tb/cells/ICGx1_ASAP7_75t_L.sv $(OWN_MACRO_MODELS)
+
+$(OWN_CELLS): $(OWN_CELL_LIBS)
+	@mkdir -p $(dir $@)
+	$(YOSYS) -q -p "$(foreach lib,$^,read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@.tmp" \
+	  > $(dir $@)/yosys.log 2>&1 || { tail -n 20 $(dir $@)/yosys.log; exit 1; }
+	@mv $@.tmp $@
+
+# ==========================================================================
+# Scan shift
+# ==========================================================================
+
+OWN_SHIFT = $(PYTHON) scripts/scan_shift.py --cells $(OWN_SHIFT_MODELS)
+
+.PHONY: scan-shift scan-shift-slice scan-shift-top scan-shift-bad
+scan-shift: scan-shift-slice scan-shift-top
+
+scan-shift-slice: $(OWN_CELLS)
+	$(OWN_SHIFT) --top ctt_slice --netlist $(OWN_SLICE_FINAL)/ctt_slice.v --chains $(OWN_SLICE_CHAINS) \
+	  --dir $(OWN_DIR)/scan_shift/ctt_slice --summary $(OWN_DIR)/scan_shift_ctt_slice.txt --label ctt_slice
+
+scan-shift-top: $(OWN_CELLS)
+	$(OWN_SHIFT) --top ctt_top --netlist $(OWN_TOP_NETLIST) --chains $(OWN_TOP_CHAINS) \
+	  --slice-netlist $(OWN_SLICE_FINAL)/ctt_slice.v --slice-chains $(OWN_SLICE_CHAINS) --slices 4 \
+	  --dir $(OWN_DIR)/scan_shift/ctt_top --summary $(OWN_DIR)/scan_shift_ctt_top.txt --label ctt_top
+
+# One flop in the middle of a chain with its scan input tied low
+scan-shift-bad: $(OWN_CELLS)
+	@mkdir -p $(OWN_DIR)/bad/scan_shift
+	$(PYTHON) scripts/netlist_rewire.py --netlist $(OWN_SLICE_FINAL)/ctt_slice.v \
+	  --edits tests/cases/scan_shift/cut_chain.txt --out $(OWN_DIR)/bad/scan_shift/ctt_slice.v
+	@if $(OWN_SHIFT) --top ctt_slice --netlist $(OWN_DIR)/bad/scan_shift/ctt_slice.v --chains $(OWN_SLICE_CHAINS) \
+	    --dir $(OWN_DIR)/bad/scan_shift --summary $(OWN_DIR)/bad/scan_shift.txt --label "cut chain"; then \
+	  echo "scan-shift passed a cut chain"; exit 1; fi
+	@grep -Eq '^ +[0-9]+ +clk_\w+ +[0-9]+ .*FAIL' $(OWN_DIR)/bad/scan_shift.txt \
+	  || { echo "scan-shift failed the cut chain for another reason"; exit 1; }
+	@echo "scan-shift: the cut chain fails as it must"
+
+# ==========================================================================
+# Vt mix
+# ==========================================================================
+
+OWN_VT = $(PYTHON) scripts/vt_mix.py --lef $(OWN_CELL_LEFS)
+
+.PHONY: vt-mix vt-mix-slice vt-mix-top vt-mix-bad
+vt-mix: vt-mix-slice vt-mix-top
+
+vt-mix-slice:
+	$(OWN_VT) --def $(OWN_SLICE_FINAL)/ctt_slice.def --label ctt_slice --summary $(OWN_DIR)/vt_mix_ctt_slice.txt
+
+vt-mix-top:
+	$(OWN_VT) --def $(OWN_TOP_LAYOUT) --label ctt_top --summary $(OWN_DIR)/vt_mix_ctt_top.txt
+
+# Ten logic cells, three of them SLVT, among fill that would dilute them
+vt-mix-bad:
+	@if $(OWN_VT) --def tests/cases/vt_mix/slvt_heavy.def --label "SLVT heavy" --summary $(OWN_DIR)/bad/vt_mix.txt; then \
+	  echo "vt-mix passed 30% SLVT"; exit 1; fi
+	@grep -q '^FAIL vt-mix SLVT heavy: SLVT 30.0%' $(OWN_DIR)/bad/vt_mix.txt \
+	  || { echo "vt-mix failed the heavy case for another reason"; exit 1; }
+	@echo "vt-mix: the SLVT-heavy case fails as it must"
+
+# ==========================================================================
+# Clock slew, latency and skew
+# ==========================================================================
+
+OWN_CLOCK = $(PYTHON) scripts/clock_report.py --jobs 4
+
+.PHONY: clock-slew clock-slew-slice clock-slew-top clock-slew-bad
+clock-slew: clock-slew-slice clock-slew-top
+
+clock-slew-slice:
+	$(OWN_CLOCK) --level ctt_slice --layout $(OWN_SLICE_FINAL)/ctt_slice.def --sdc constraints/ctt_slice_MODE.sdc \
+	  --macros fakeregfile_128x64 --spef-dir build/signoff/ctt_slice/parasitics \
+	  --dir $(OWN_DIR)/clock/ctt_slice --summary $(OWN_DIR)/clock_slew_ctt_slice.txt
+
+# Before routing the top's wires are estimated from placement
+clock-slew-top:
+	$(OWN_CLOCK) --level ctt_top --layout $(OWN_TOP_LAYOUT) --sdc constraints/ctt_top_MODE.sdc \
+	  --macros fakeregfile_128x64 fakeram7_64x256 --block-lefs build/ctt_slice/views/ctt_slice.lef \
+	  --block-libs build/ctt_slice/views/ctt_slice_CORNER.lib \
+	  $(if $(OWN_TOP_ROUTED),--spef-dir build/signoff/ctt_top/parasitics,--estimate --rc flow/common/rc.tcl) \
+	  --dir $(OWN_DIR)/clock/ctt_top --summary $(OWN_DIR)/clock_slew_ctt_top.txt
+
+# One leaf buffer of the slice's core tree swapped for a BUFx2. Its wires
+# no longer meet the new pins, so the flow's extraction of the real layout
+# stands in for a new one.
+clock-slew-bad:
+	@mkdir -p $(OWN_DIR)/bad/clock_slew
+	sed -f tests/cases/clock_slew/weak_leaf.sed $(OWN_SLICE_FINAL)/ctt_slice.def > $(OWN_DIR)/bad/clock_slew/ctt_slice.def
+	@grep -q ' - clkbuf_leaf_45_clk_core BUFx2_ASAP7_75t_L ' $(OWN_DIR)/bad/clock_slew/ctt_slice.def \
+	  || { echo "the leaf buffer of the bad case is not in the layout"; exit 1; }
+	@if $(OWN_CLOCK) --level ctt_slice --layout $(OWN_DIR)/bad/clock_slew/ctt_slice.def \
+	    --sdc constraints/ctt_slice_MODE.sdc --macros fakeregfile_128x64 \
+	    --spef $(OWN_SLICE_FINAL)/ctt_slice.spef --modes func --corners SS \
+	    --dir $(OWN_DIR)/bad/clock_slew --summary $(OWN_DIR)/bad/clock_slew.txt; then \
+	  echo "clock-slew passed a weak leaf buffer"; exit 1; fi
+	@grep -q '^FAIL clock-slew ctt_slice: [1-9][0-9]* clock pins over the limit$$' $(OWN_DIR)/bad/clock_slew.txt \
+	  || { echo "clock-slew failed the weak leaf for another reason"; exit 1; }
+	@echo "clock-slew: the weak leaf buffer fails as it must"
+
+# A latency log whose slice 2 takes 13 cycles
+.PHONY: latency-bad
+latency-bad:
+	@if $(PYTHON) scripts/latency_figures.py --log tests/cases/latency_figures/unequal.log \
+	    --summary $(OWN_DIR)/bad/latency.txt; then echo "latency passed unequal slices"; exit 1; fi
+	@grep -q 'the slices differ' $(OWN_DIR)/bad/latency.txt \
+	  || { echo "latency failed the unequal log for another reason"; exit 1; }
+	@echo "latency: the unequal log fails as it must"
+
+# ==========================================================================
+# Floorplan figures
+# ==========================================================================
+
+# Utilization, outline and channels, read where the layouts stand
+.PHONY: floorplan-figures-slice floorplan-figures-top
+floorplan-figures-slice:
+	$(PYTHON) scripts/check_floorplan.py --level slice --floorplan build/ctt_slice/floorplan/ctt_slice.def \
+	  --placed build/ctt_slice/place/ctt_slice.def --abstract build/ctt_slice/views/ctt_slice.lef
+
+floorplan-figures-top:
+	$(PYTHON) scripts/check_floorplan.py --level top --floorplan build/ctt_top/floorplan/ctt_top.def \
+	  --placed build/ctt_top/place/ctt_top.def --lef build/ctt_slice/views/ctt_slice.lef
+
+# ==========================================================================
+# All checks
+# ==========================================================================
+
+OWN_CHECKS     := scan-shift-slice scan-shift-top xcheck-slice xcheck-top vt-mix-slice vt-mix-top \
+                  clock-slew-slice clock-slew-top latency floorplan-figures-slice floorplan-figures-top
+OWN_BAD_CHECKS := scan-shift-bad xcheck-bad vt-mix-bad clock-slew-bad latency-bad
+
+# $(call own_run,TARGETS,SUMMARY) runs each target with its log, lists the
+# outcomes and fails when any target failed
+define own_run
+	@mkdir -p $(OWN_DIR)/logs
+	@failed=0; \
+	{ echo "own checks, commit $$(git rev-parse --short HEAD 2>/dev/null)$$(git diff --quiet 2>/dev/null || echo ' with changes')"; \
+	  echo "top layout $(OWN_TOP_LAYOUT), top netlist $(OWN_TOP_NETLIST)"; } > $(2); \
+	for check in $(1); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$check > $(OWN_DIR)/logs/$$check.log 2>&1; then result=pass; \
+	  else result=FAIL; failed=$$((failed + 1)); fi; \
+	  printf '%-4s  %-24s %4d s  %s\n' $$result $$check $$(( $$(date +%s) - start )) \
+	    "$$(grep -h -E '^(PASS|FAIL|check_floorplan|[a-z-]+: the)' $(OWN_DIR)/logs/$$check.log | tail -n 1)" | tee -a $(2); \
+	done; \
+	echo "$$failed failed" | tee -a $(2); \
+	test $$failed -eq 0
+endef
+
+.PHONY: own-checks own-checks-bad
+own-checks:
+	$(call own_run,$(OWN_CHECKS),$(OWN_DIR)/summary.txt)
+
+own-checks-bad:
+	$(call own_run,$(OWN_BAD_CHECKS),$(OWN_DIR)/summary_bad.txt)

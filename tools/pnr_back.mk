@@ -5,7 +5,7 @@
 #
 # Targets: cts-slice, route-slice, eco-slice, final-slice, views-slice,
 # picture-slice-route, signoff-slice. Included after tools/pnr.mk, whose
-# variables and stamp helpers these rules use. Each stage saves its .odb and
+# variables and stamp macros these rules use. Each stage saves its .odb and
 # DEF under build/ctt_slice/STAGE and runs again only when the hash of its
 # inputs changes.
 

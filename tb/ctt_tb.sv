@@ -265,7 +265,7 @@ module ctt_tb;
   int ring_rtt_max;
 
   // ========================================================================
-  // Helpers
+  // Tasks and functions
   // ========================================================================
 
   function automatic void fail(string message);

@@ -1,6 +1,6 @@
 # --------------------------------------------------------------------------
 # database.tcl
-# Stage save and load helpers
+# Stage save and load procedures
 # --------------------------------------------------------------------------
 
 proc env_or {name default} {

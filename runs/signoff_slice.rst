@@ -1,0 +1,74 @@
+..
+   --------------------------------------------------------------------------
+   signoff_slice.rst
+   Excerpt of the slice's sign-off report
+   --------------------------------------------------------------------------
+
+=====================================
+Genova-CTT: slice sign-off excerpt
+=====================================
+
+The whole sign-off of the slice was run with ``signoff run
+signoff/ctt_slice.toml -j 4`` on commit ddecd3b, whose slice RTL, bench,
+constraints and layout scripts are unchanged since. The layout was built
+with ``make final-slice views-slice``. The verdict lines of the run are
+quoted below.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 9 s
+   PASS  grid         7 of 7 items passed, 10 s
+   PASS  size         2 of 2 items passed, 26 s
+   PASS  structure    7 of 7 items passed, 27 s
+   PASS  design       14 of 14 items passed, 38 s
+   PASS  equiv        6 of 6 items passed, 49 s
+   PASS  lvs          7 of 7 items passed, 56 s
+   PASS  crossings    6 of 6 items passed, 63 s
+   PASS  electrical   13 of 13 items passed, 110 s
+   PASS  parasitics   3 of 3 items passed, 111 s
+   PASS  slack        36 of 36 items passed, 111 s
+   PASS  corners      11 of 11 items passed, 111 s
+   PASS  macros       7 of 7 items passed, 171 s
+   PASS  rtl          6 of 6 items passed, 258 s
+   PASS  coverage     3 of 3 items passed, 305 s
+   PASS  power        4 of 4 items passed, 396 s
+   PASS  constrained  19 of 19 items passed, 405 s
+   PASS  clocks       16 of 16 items passed, 405 s
+   PASS  exceptions   3 of 3 items passed, 405 s
+   PASS  sdc          21 of 21 items passed, 405 s
+   PASS  routing      6 of 6 items passed, 441 s
+   PASS  bench        15 of 15 items passed, 456 s
+   PASS  ir           2 of 2 items passed, 509 s
+   PASS  gatesim      22 of 22 items passed, 574 s
+   PASS  drc          3 of 3 items passed, 576 s
+   PASS  mutants      2 of 2 items passed, 655 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   N/A   goals        no [[goal]] has a bound
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       31 of 31 items passed, 0 s
+   SIGNOFF PASS ctt_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+The main figures of the run are given in the following table. The register
+files have a typical timing view only, so the slack figures rest on it and
+are estimates at the slow and fast corners.
+
+==============================  ==================
+Figure                          Value
+==============================  ==================
+Setup slack, slow corner        152.5 ps
+Hold slack, fast corner         8.0 ps
+Clock skew                      27.1 ps
+Insertion delay                 191.8 ps
+Port-register skew              11.2 ps
+Clock-pin slew, typical         46.8 ps
+Static IR drop                  0.68%
+Power (workload)                72.6 mW
+Router violations               0
+Synthesized cells               11,251
+Placed cells                    16,369
+Die                             88.128 x 89.640 um
+==============================  ==================

@@ -9,8 +9,8 @@ Genova-CTT: slice sign-off excerpt
 =====================================
 
 The whole sign-off of the slice was run with ``signoff run
-signoff/ctt_slice.toml -j 4`` on commit ddecd3b, whose slice RTL, bench,
-constraints and layout scripts are unchanged since. The layout was built
+signoff/ctt_slice.toml -j 4`` on commit ddecd3b. The slice RTL, bench,
+constraints and layout scripts have changed since only in comment wording. The layout was built
 with ``make final-slice views-slice``. The verdict lines of the run are
 quoted below.
 

@@ -1,0 +1,157 @@
+# --------------------------------------------------------------------------
+# pnr_top_back.mk
+# Clock tree, routing, ECO, hand-off and sign-off of the top
+# --------------------------------------------------------------------------
+#
+# Targets: cts-top, route-top, eco-top, final-top, picture-top-route,
+# signoff-top, flat-timing. Included after tools/pnr.mk, whose variables and
+# stamp helpers these rules use. Each stage saves its .odb and DEF under
+# build/ctt_top/STAGE and runs again only when the hash of its inputs
+# changes. The slice's views and GDS are read by content, never built here:
+# run these with -o $(SLICE_DIR)/views/ctt_slice.lef so that make does not
+# rebuild the slice on the way to the placed top.
+
+# ==========================================================================
+# Tools
+# ==========================================================================
+
+SIGNOFF          ?= signoff
+TOP_SIGNOFF_JOBS ?= 4
+KLAYOUT          ?= klayout
+KLAYOUT_PYTHON   ?= $(PYTHON_EXE)
+STA              ?= sta
+
+# laypnr's own options, kept here so that the layout scripts stay on
+# OpenROAD's commands: the tree's skew bound in ps, and the router's limit
+# in seconds, after which a route that does not close stops
+TOP_CTS_ARGS   ?= -max_skew 25 -max_slew 50
+TOP_ROUTE_ARGS ?= -droute_time_limit 1800
+TOP_ECO_ROUTE_ARGS ?= -droute_time_limit 600
+
+# The routed stages extract even where the router left markers, which the
+# ECO then mends; the hand-off extracts without it
+TOP_EXTRACT_ARGS ?= -allow_connection_faults
+
+TOP_HOOKS      := tools/pnr_top_hooks.tcl
+TOP_BACK_FLOW  := $(TOP_FLOW) flow/ctt_top/stages.tcl $(TOP_HOOKS)
+TOP_SLICE_ALL  := $(SLICE_VIEWS) $(SLICE_DIR)/views/ctt_slice_fast.lib $(SLICE_DIR)/views/ctt_slice_typical.lib
+
+# ==========================================================================
+# Clock tree, routing and ECO
+# ==========================================================================
+
+.PHONY: cts-top route-top eco-top final-top
+cts-top:   $(TOP_DIR)/clock/ctt_top.odb
+route-top: $(TOP_DIR)/route/ctt_top.odb
+eco-top:   $(TOP_DIR)/eco/ctt_top.odb
+final-top: $(TOP_DIR)/final/ctt_top.odb $(TOP_DIR)/final/ctt_top.gds
+
+$(TOP_DIR)/clock/inputs.hash: $(TOP_DIR)/place/ctt_top.odb pnr-always
+	$(call pnr_stamp,$@,$< $(TOP_SLICE_ALL) $(TOP_SDC_ALL) $(TOP_BACK_FLOW) flow/ctt_top/clock.tcl,threads=$(PNR_THREADS) cts=$(TOP_CTS_ARGS))
+
+$(TOP_DIR)/clock/ctt_top.odb: $(TOP_DIR)/clock/inputs.hash
+	$(call pnr_run,flow/ctt_top/clock.tcl,$(TOP_DIR)/clock,PNR_CTS_ARGS="$(TOP_CTS_ARGS)")
+
+$(TOP_DIR)/route/inputs.hash: $(TOP_DIR)/clock/ctt_top.odb pnr-always
+	$(call pnr_stamp,$@,$< $(TOP_SLICE_ALL) $(TOP_SDC_ALL) $(TOP_BACK_FLOW) flow/ctt_top/route.tcl,threads=$(PNR_THREADS) route=$(TOP_ROUTE_ARGS) extract=$(TOP_EXTRACT_ARGS))
+
+$(TOP_DIR)/route/ctt_top.odb: $(TOP_DIR)/route/inputs.hash
+	$(call pnr_run,flow/ctt_top/route.tcl,$(TOP_DIR)/route,PNR_ROUTE_ARGS="$(TOP_ROUTE_ARGS)" PNR_EXTRACT_ARGS="$(TOP_EXTRACT_ARGS)" PNR_TOOL_HOOKS="$(TOP_HOOKS)")
+
+$(TOP_DIR)/eco/inputs.hash: $(TOP_DIR)/route/ctt_top.odb pnr-always
+	$(call pnr_stamp,$@,$< $(TOP_SLICE_ALL) $(TOP_SDC_ALL) $(TOP_BACK_FLOW) flow/common/eco.tcl flow/ctt_top/eco.tcl,threads=$(PNR_THREADS) route=$(TOP_ECO_ROUTE_ARGS) extract=$(TOP_EXTRACT_ARGS))
+
+$(TOP_DIR)/eco/ctt_top.odb: $(TOP_DIR)/eco/inputs.hash
+	$(call pnr_run,flow/ctt_top/eco.tcl,$(TOP_DIR)/eco,PNR_ROUTE_ARGS="$(TOP_ECO_ROUTE_ARGS)" PNR_EXTRACT_ARGS="$(TOP_EXTRACT_ARGS)" PNR_TOOL_HOOKS="$(TOP_HOOKS)")
+
+# ==========================================================================
+# Hand-off: database, DEF, netlist and GDS
+# ==========================================================================
+
+$(TOP_DIR)/final/inputs.hash: $(TOP_DIR)/eco/ctt_top.odb pnr-always
+	$(call pnr_stamp,$@,$< $(TOP_SLICE_ALL) $(TOP_SDC_ALL) $(TOP_BACK_FLOW) flow/ctt_top/final.tcl,threads=$(PNR_THREADS))
+
+$(TOP_DIR)/final/ctt_top.odb: $(TOP_DIR)/final/inputs.hash
+	$(call pnr_run,flow/ctt_top/final.tcl,$(TOP_DIR)/final)
+
+# Every cell stays an instance of the kit's layouts, on the layer map of the
+# platform's technology file; the slices are instances of the slice's own
+# stream. The memories ship no layout and stay empty cells.
+TOP_LEF_FILES := $(PNR_LEF_DIR)/asap7_tech_1x_201209.lef \
+                 $(foreach vt,R L SL,$(PNR_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                 $(PNR_LEF_DIR)/fakeregfile_128x64.lef $(PNR_LEF_DIR)/fakeram7_64x256.lef \
+                 $(abspath $(SLICE_DIR)/views/ctt_slice.lef)
+TOP_CELL_GDS  := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+TOP_BLOCK_GDS := $(SLICE_DIR)/final/ctt_slice.gds
+TOP_LYT       := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+TOP_GDS_EMPTY := fake.*
+
+$(TOP_DIR)/final/gds.hash: $(TOP_DIR)/final/ctt_top.odb pnr-always
+	$(call pnr_stamp,$@,$(TOP_DIR)/final/ctt_top.def $(TOP_LEF_FILES) $(TOP_CELL_GDS) $(TOP_BLOCK_GDS) $(TOP_LYT) \
+	  flow/ctt_top/merge_gds.py,empty=$(TOP_GDS_EMPTY))
+
+$(TOP_DIR)/final/ctt_top.gds: $(TOP_DIR)/final/gds.hash
+	@echo "layout: stream $@"
+	@$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(TOP_LYT) \
+	  --output $(TOP_DIR)/final/klayout.lyt --lef-files $(TOP_LEF_FILES) \
+	  --reference-dir $(TOP_DIR)/final > $(TOP_DIR)/final/gds.log 2>&1 \
+	  || { cat $(TOP_DIR)/final/gds.log; exit 1; }
+	@rm -f $@
+	@$(KLAYOUT_PYTHON) flow/ctt_top/merge_gds.py --def $(TOP_DIR)/final/ctt_top.def \
+	  --tech $(TOP_DIR)/final/klayout.lyt --top ctt_top --cells $(TOP_CELL_GDS) \
+	  --blocks $(TOP_BLOCK_GDS) --allow-empty '$(TOP_GDS_EMPTY)' --out $@ >> $(TOP_DIR)/final/gds.log 2>&1 \
+	  || { tail -n 20 $(TOP_DIR)/final/gds.log; exit 1; }
+	@test -s $@ || { echo "$@ was not written"; exit 1; }
+
+# ==========================================================================
+# Picture of the routed top
+# ==========================================================================
+
+TOP_ROUTE_PICTURE := doc/images/ctt_top_route.png
+
+.PHONY: picture-top-route
+picture-top-route: $(TOP_ROUTE_PICTURE)
+
+$(TOP_DIR)/final/picture.hash: $(TOP_DIR)/final/ctt_top.odb pnr-always
+	$(call pnr_stamp,$@,$(TOP_DIR)/final/ctt_top.def flow/common/picture_route.tcl,width=2000)
+
+$(TOP_ROUTE_PICTURE): $(TOP_DIR)/final/picture.hash
+	@mkdir -p $(dir $@)
+	@env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_DIR)/final/ctt_top.def \
+	  PICTURE_LEFS="$(PNR_LEF_DIR)/fakeregfile_128x64.lef $(PNR_LEF_DIR)/fakeram7_64x256.lef $(abspath $(SLICE_DIR)/views/ctt_slice.lef)" \
+	  PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=2000 \
+	  timeout 300 $(PNR_GUI) -gui -no_splash -no_settings flow/common/picture_route.tcl > $@.log 2>&1 \
+	  || { tail -n 20 $@.log; exit 1; }
+	@magick $@ -colors 32 -set comment "Generated by flow/common/picture_route.tcl through tools/pnr_top_back.mk" PNG8:$@ && rm -f $@.log
+	@test -s $@ || { echo "$@ was not written"; exit 1; }
+
+# ==========================================================================
+# Sign-off
+# ==========================================================================
+
+# The whole run, tens of minutes; its report is build/signoff/ctt_top. The
+# check of the levels reads the slice's own passing run.
+.PHONY: signoff-top
+signoff-top: final-top
+	$(SIGNOFF) run signoff/ctt_top.toml -j $(TOP_SIGNOFF_JOBS)
+
+# ==========================================================================
+# Flat timing
+# ==========================================================================
+
+# Both levels flat, on the netlists and parasitics of their sign-off runs,
+# one session for each mode and corner; fails on any path group with
+# negative slack
+FLAT_MODES   ?= func shift
+FLAT_CORNERS ?= SS TT FF
+FLAT_DIR     := $(CTT_BUILD)/flat_timing
+
+.PHONY: flat-timing
+flat-timing:
+	@mkdir -p $(FLAT_DIR)
+	@status=0; for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	  echo "flat timing: $$mode $$corner"; \
+	  env FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_OUT=$(FLAT_DIR) $(STA) -no_init -threads 4 -exit \
+	    scripts/flat_timing.tcl > $(FLAT_DIR)/$$mode.$$corner.log 2>&1 || status=1; \
+	  grep '^flat:' $(FLAT_DIR)/$$mode.$$corner.log || tail -n 5 $(FLAT_DIR)/$$mode.$$corner.log; \
+	done; done; exit $$status

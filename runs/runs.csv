@@ -8,3 +8,5 @@ place-2,2026-12-24,ctt_top,placement,36.1,0,-7.1,,,,"5:1 die 570.240 x 113.940 u
 slice-layout-1,2026-12-23,ctt_slice,sign-off,137.1,0,7.9,0,0,2792.5,"on 4f029a4 with the layout uncommitted; sign-off FAIL: unread inputs, 18 unbuffered inputs, ring crossings unlisted, IR 1.54 %, no record"
 slice-layout-2,2026-12-23,ctt_slice,sign-off,142.3,0,8.4,0,0,2798.2,"port buffers, M5 straps over the register files, crossings and unread inputs listed; sign-off FAIL on the record alone; IR 0.64 % over ideal pins"
 slice-layout-3,2026-12-24,ctt_slice,sign-off,152.5,0,8.0,0,0,2798.2,"feed points where the top's M7 straps cross the pins (1.61 % before), M6 pins on every fifth group; SIGNOFF PASS, IR 0.68 %"
+top-layout-1,2026-12-24,ctt_top,detailed route (stopped),51.3,,7.2,0,150,,"global-route figures, scan off; memories clocked with their registers (7,359 hold buffers) and a flat 0.15 adjustment: the route held near 150 markers for six iterations and was stopped (runs/top_layout.rst)"
+top-layout-2,2026-12-24,ctt_top,sign-off (partial),70.9,0,12.1,0,17,8837.9,"memory clocks four levels up, M2/M3 adjustments, pin-column strips, port buffers in the ECO; markers at slice pins only; no drc; FAIL electrical slew (431 ps), 4 scan_out ports unbuffered, IR (runs/top_layout.rst)"

@@ -1,28 +1,69 @@
 # --------------------------------------------------------------------------
 # clock.tcl
-# Clock tree of the top, first cut
+# Clock trees and timing repair of the top
 # --------------------------------------------------------------------------
 
-source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/stages.tcl
 
-read_libraries_liberty SS
+read_corner_libraries
 load_stage place
 read_sdc $sdc_file
 source $flow_dir/common/rc.tcl
 set_flow_dont_use
+unset_dont_use $hold_cells
+set clock_dir [stage_dir clock]
+set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Tree on the ideal constraints, then the constraints again as they read
-# behind a built tree
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+# --------------------------------------------------------------------------
+# Trees
+# --------------------------------------------------------------------------
+
+# The memories come off the clock nets first, so that the tree builder does
+# not give them a macro tree of their own, clocked well ahead of their
+# registers. The slices stay on: their clock pins are sinks whose insertion
+# delay comes from their timing views.
+set memory_pins {}
+foreach pin [macro_clock_pins $clock_ports] {
+  set master [[[[ord::get_db_block] findInst [lindex $pin 0]] getMaster] getName]
+  if {$master in $macro_masters} {
+    lappend memory_pins $pin
+  }
+}
+detach_macro_clocks $memory_pins
+
+# Options of the tree builder come from the make rules (PNR_CTS_ARGS)
+set cts_args [env_or PNR_CTS_ARGS ""]
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers {*}$cts_args
+
+attach_macro_clocks $memory_pins $macro_clock_buffer
+raise_memory_clocks $memory_clock_levels
+detailed_placement
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew -digits 1 > $clock_dir/skew_tree.rpt
+
+# --------------------------------------------------------------------------
+# Repair behind the tree
+# --------------------------------------------------------------------------
+
+# Port budgets count from the mean arrival of the built tree, so the
+# constraints are read again before repair
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
-
 estimate_parasitics -placement
-repair_timing -setup -hold
+
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
 detailed_placement
-check_placement -verbose
+check_placement -verbose -report_file_name $clock_dir/check_placement.rpt
 
+# Read once more on the legal placement, for the figures
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-report_stage clock
+report_clock_figures $clock_dir
+report_slice_clocks $clock_dir
+report_stage clock [concat [corner_figures] [placed_figures]]
 save_stage clock

@@ -1,27 +1,94 @@
 # --------------------------------------------------------------------------
 # eco.tcl
-# Small edits on a saved top stage
+# Timing and limit repair on the routed top
 # --------------------------------------------------------------------------
 
-source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/stages.tcl
+source $flow_dir/common/eco.tcl
+source $flow_dir/common/ports.tcl
 
-# The stage to start from and a script of edits, such as insert_buffer or
-# size_cell lines
-set from  [env_or PNR_ECO_FROM place]
-set edits [env_or PNR_ECO_EDITS ""]
-
-read_libraries_liberty SS
-load_stage $from
+read_corner_libraries
+load_stage route
+set ::clock_tree_built 1
 read_sdc $sdc_file
+set_propagated_clock [all_clocks]
 source $flow_dir/common/rc.tcl
 set_flow_dont_use
+unset_dont_use $hold_cells
+source_tool_hooks
+set eco_dir [stage_dir eco]
 
-if {$edits ne ""} {
-  source $edits
-}
+# Options of the extraction from the make rules, so that a route with
+# markers left still gives figures and the ECO its parasitics
+set extract_args [env_or PNR_EXTRACT_ARGS ""]
+
+# Extracted wires of the routed layout
+extract_parasitics -ext_model_file $rcx_rules {*}$extract_args
+write_spef $eco_dir/before.spef
+read_spef $eco_dir/before.spef
+set before [corner_figures]
+report_timing_files $eco_dir before_
+
+# --------------------------------------------------------------------------
+# Repair
+# --------------------------------------------------------------------------
+
+remove_fillers
+set snapshot [eco_snapshot]
+
+# Routes round the crowded channel east of the slices leave long wires
+# behind weak buffers, which repair does not cut once routed; they are
+# found on the extracted wires, ahead of the estimates of the session below
+upsize_slow_drivers $data_slew_limit $eco_slew_margin $eco_strong_buffer
+
+global_route -start_incremental
+buffer_slow_clock_pins $eco_clock_slew $eco_clock_buffer
+
+# Inputs that meet logic straight from the pin get a buffer of their own
+buffer_input_ports $port_buffer $clock_ports
+
+repair_design -slew_margin $eco_slew_margin
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 10
+
+repair_design -slew_margin $eco_slew_margin
+
+# Only new and resized cells move
+set locked [eco_lock_unchanged $snapshot]
 detailed_placement
-check_placement -verbose
+eco_unlock $locked
+check_placement -verbose -report_file_name $eco_dir/check_placement.rpt
 
-estimate_parasitics -placement
-report_stage eco
+# --------------------------------------------------------------------------
+# Route the changed nets, fill again
+# --------------------------------------------------------------------------
+
+set rerouted [eco_destroy_changed_wires $snapshot]
+global_route -end_incremental -congestion_report_file $eco_dir/congestion.rpt
+filler_placement $filler_masters
+global_connect
+set route_args [env_or PNR_ROUTE_ARGS ""]
+detailed_route -output_drc $eco_dir/drc.rpt -verbose 1 {*}$route_args
+set antennas [check_antennas -report_file $eco_dir/antenna.rpt]
+global_connect
+check_placement -verbose -report_file_name $eco_dir/check_filled.rpt
+
 save_stage eco
+
+# --------------------------------------------------------------------------
+# Figures on extracted wires
+# --------------------------------------------------------------------------
+
+extract_parasitics -ext_model_file $rcx_rules {*}$extract_args
+write_spef $eco_dir/$design.spef
+read_spef $eco_dir/$design.spef
+set violations [drc_marker_count $eco_dir/drc.rpt]
+report_clock_figures $eco_dir
+report_slice_clocks $eco_dir
+set stream [open $eco_dir/before.txt w]
+foreach {key value} $before {
+  puts $stream [format "%-24s %s" $key $value]
+}
+close $stream
+report_stage eco [concat [corner_figures] [placed_figures] \
+  [list antennas $antennas router_violations $violations rerouted_nets $rerouted]]

@@ -1,0 +1,247 @@
+# --------------------------------------------------------------------------
+# stages.tcl
+# Settings of the top stages from the clock tree on
+# --------------------------------------------------------------------------
+
+source [file dirname [info script]]/setup.tcl
+source $flow_dir/common/corners.tcl
+source $flow_dir/common/clock_tree.tcl
+
+# ==========================================================================
+# Clock tree
+# ==========================================================================
+
+set clock_ports        {clk_core clk_ring}
+set cts_root_buffer    BUFx12f_ASAP7_75t_L
+set cts_buffers        {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set macro_clock_buffer BUFx8_ASAP7_75t_L
+
+# The trunk runs 285 um each way from the pins to the strips, so clock nets
+# keep off thin M4, whose resistance the estimate on M5 does not see
+set clock_layers M5-M7
+
+# Repair margins in ps. Hold keeps some for the step from estimated to
+# extracted wires.
+set setup_margin 10
+set hold_margin  6
+
+# The memories ask 50 ps of hold at every pin, which cost over 7,000 hold
+# buffers in the channel west of the wheel banks when they were clocked
+# with their registers. Their clock is taken this many tree levels above
+# the leaf that attach_macro_clocks finds, so that it comes earlier.
+set memory_clock_levels 4
+
+# Hold repair may use the delay cells, which the flow's list of cells kept
+# out of synthesis bars
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
+# ==========================================================================
+# Routing
+# ==========================================================================
+
+# Global-route adjustments by layer: M2 carries most cell pins, and a flat
+# 0.15 left a hundred M2 spacing markers in the west strip that detailed
+# routing did not clear
+set route_adjust   {M2 0.5 M3 0.3 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
+
+# Keep-out strips on M5 over the memories' pin columns, and their margin in um
+set pin_column_layer  M5
+set pin_column_margin 0.04
+
+# Keep-outs over the slices on the layers that the top leaves to them, and
+# their distance from the slice's edges in um
+set slice_keepout_layers {M1 M2 M3 M4 M5}
+set slice_keepout_inset  0.5
+set filler_masters {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx*_ASAP7_75t_*}
+set rcx_rules      $platform_dir/rcx_patterns.rules
+
+# ==========================================================================
+# ECO
+# ==========================================================================
+
+set eco_setup_margin 10
+set eco_hold_margin  8
+
+# Share of each slew limit in percent kept in hand for sign-off's own
+# extraction
+set eco_slew_margin  10
+
+# Port buffers
+set port_buffer BUFx2_ASAP7_75t_L
+
+# Buffers that drive a pin over the slew limit on extracted wires become
+# this cell; the routes round the channel west of the wheel banks run to
+# six times the distance, which repair does not cut once routed
+set eco_strong_buffer BUFx12f_ASAP7_75t_L
+
+# The constraints' limit on data slew in ps
+set data_slew_limit 200
+
+# Register clock pins whose slew at the slow corner passes this many ps get
+# a buffer of their own beside the pin; 70 ps there keeps them under the
+# 60 ps that sign-off allows at the typical corner
+set eco_clock_slew   70
+set eco_clock_buffer BUFx4f_ASAP7_75t_L
+
+# ==========================================================================
+# Procedures
+# ==========================================================================
+
+# Settings of the place-and-route tool that the constraints and these
+# scripts do not name, from the make rules (PNR_TOOL_HOOKS)
+proc source_tool_hooks {} {
+  foreach hook [env_or PNR_TOOL_HOOKS ""] {
+    uplevel #0 [list source $hook]
+  }
+}
+
+# Feed each memory clock buffer from the net the given number of buffer
+# levels further up the tree
+proc raise_memory_clocks {levels} {
+  set block [ord::get_db_block]
+  set raised 0
+  foreach inst [$block getInsts] {
+    if {![string match macro_clock_*_buffer [$inst getName]]} {
+      continue
+    }
+    set input [$inst findITerm A]
+    for {set level 0} {$level < $levels} {incr level} {
+      set driver [net_driver [$input getNet]]
+      if {$driver eq "" || [string match "*dbBTerm*" $driver]} {
+        break
+      }
+      set source [$driver getInst]
+      if {![regexp {^(BUF|CKBUF)} [[$source getMaster] getName]]} {
+        break
+      }
+      set feed [[$source findITerm A] getNet]
+      $input disconnect
+      $input connect $feed
+      incr raised
+    }
+  }
+  puts "clock: memory clocks raised by $raised tree levels in all"
+}
+
+# Keep-out strips over each memory pin column, as the slice has them over
+# its register files; the slices' own pins stay open
+proc block_memory_pin_columns {layer_name margin} {
+  set block [ord::get_db_block]
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set pad [expr {round($margin * [$block getDbUnitsPerMicron])}]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $::macro_masters} {
+      continue
+    }
+    set columns {}
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set box [$iterm getBBox]
+      dict set columns [$box xMin],[$box xMax] 1
+    }
+    set inst_box [$inst getBBox]
+    foreach column [dict keys $columns] {
+      lassign [split $column ,] x_low x_high
+      odb::dbObstruction_create $block $layer [expr {$x_low - $pad}] [$inst_box yMin] \
+        [expr {$x_high + $pad}] [$inst_box yMax]
+      incr count
+    }
+  }
+  puts "route: $count $layer_name keep-outs over memory pin columns"
+}
+
+# A clock pin at the end of a long leaf wire, as routing round a crowded
+# channel leaves some, gets a buffer beside it
+proc buffer_slow_clock_pins {limit buffer_master} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] <= $limit} {
+      continue
+    }
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    lassign [$inst getLocation] x y
+    set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    insert_buffer -buffer_cell $buffer_master -load_pins [list $pin] -location $location \
+      -buffer_name clock_pin_buffer_$count -net_name clock_pin_net_$count
+    incr count
+  }
+  puts "eco: $count clock pins over $limit ps buffered"
+}
+
+proc upsize_slow_drivers {limit margin master_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set bound [expr {$limit * (1 - $margin / 100.0)}]
+  set drivers {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [$inst findITerm Y]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if {[get_property $pin slew_max] > $bound} {
+        dict set drivers [$inst getName] $inst
+        break
+      }
+    }
+  }
+  dict for {name inst} $drivers {
+    $inst swapMaster $master
+  }
+  puts "eco: [dict size $drivers] buffers before slow pins made $master_name"
+}
+
+proc block_slice_layers {layers inset} {
+  set block [ord::get_db_block]
+  set pad [expr {round($inset * [$block getDbUnitsPerMicron])}]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::slice_master} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach layer $layers {
+      odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+        [expr {[$box xMin] + $pad}] [expr {[$box yMin] + $pad}] \
+        [expr {[$box xMax] - $pad}] [expr {[$box yMax] - $pad}]
+      incr count
+    }
+  }
+  puts "route: $count keep-outs over the slices on $layers"
+}
+
+# ==========================================================================
+# Figures
+# ==========================================================================
+
+# Arrival at each slice clock pin, early and late, beside the mean arrival
+# at the top's registers; the slice adds its own insertion delay from its view
+proc report_slice_clocks {dir} {
+  set stream [open $dir/slice_clocks.txt w]
+  foreach clock {clk_core clk_ring} {
+    foreach line [clock_arrival_spread $clock] {
+      puts $stream [format "%-10s %-6s registers %6d mean %7.1f ps" {*}[lrange $line 0 3]]
+    }
+    foreach scene [lmap scene [sta::scenes] {$scene name}] {
+      foreach pin [get_pins u_slice*/$clock] {
+        with_output_to_variable text {report_arrival -scene $scene -digits 1 $pin}
+        puts $stream "$scene [get_full_name $pin]"
+        puts $stream [string trim $text]
+      }
+    }
+  }
+  close $stream
+}

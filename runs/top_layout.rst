@@ -85,7 +85,7 @@ channel).
 The top routes M2 to M7, the clock M5 to M7. Over each slice, keep-outs on
 M1 to M5 stop 0.5 um inside its edge, since the abstract covers only the
 slice's wires there. Strips on M5 over each memory's pin column keep vias
-off its M4 pins. the router's crosstalk buffering over the blocks is turned off
+off its M4 pins. The router's crosstalk buffering over the blocks is turned off
 (``tools/pnr_top_hooks.tcl``).
 
 The first detailed routes did not converge and were stopped. They held

@@ -6,3 +6,13 @@
 .PHONY: test
 test:
 	scripts/test.sh
+
+# Every level from its sources to GDS, then the sign-off command and the
+# project's own checks; stops at the first that fails, so its failures
+# are the next work
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory signoff-slice
+	$(MAKE) --no-print-directory signoff-top
+	$(MAKE) --no-print-directory flat-timing
+	$(MAKE) --no-print-directory own-checks

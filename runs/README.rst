@@ -25,6 +25,10 @@ Record                 Content
                        paths that set the RTL changes
 ``slice_layout.rst``   the slice's clock tree, routing, ECO, GDS and the
                        three sign-off runs to a pass
+``signoff_slice.rst``  excerpt of the slice's passing sign-off report
+``top_layout.rst``     the top's clock tree, routing, ECO, GDS, sign-off runs
+                       and flat timing
+``own_checks.rst``     scan shift, unknown outputs, Vt mix and clock slew
 =====================  ======================================================
 
 ``synthesis_levels.csv`` and ``synthesis_units.csv`` are written by the

@@ -85,10 +85,83 @@ for {set y $track_offset_m6} {$bottom < $height} {set y [expr {$y + $group}]} {
   set bottom [expr {$y + $keep}]
 }
 
+# Pin windows: the written obstructions are merged and bloated, and cover
+# the edge pins with them, which the top's router reads as end-of-line
+# keep-out misses at every pin under them. Each signal pin is cut out,
+# grown by the layer's spacing across it and by an end-of-line keep-out
+# into the slice. No wire of another net lies in such a window, since the
+# slice keeps those rules against its own pins.
+set pin_window_side 0.024
+set pin_window_end  0.040
+set windows [dict create]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      set x0 [expr {double([$box xMin]) / $dbu}]
+      set y0 [expr {double([$box yMin]) / $dbu}]
+      set x1 [expr {double([$box xMax]) / $dbu}]
+      set y1 [expr {double([$box yMax]) / $dbu}]
+      if {[[$box getTechLayer] getDirection] eq "HORIZONTAL"} {
+        dict lappend windows $layer [list [expr {$x0 - $pin_window_end}] [expr {$y0 - $pin_window_side}] \
+                                          [expr {$x1 + $pin_window_end}] [expr {$y1 + $pin_window_side}]]
+      } else {
+        dict lappend windows $layer [list [expr {$x0 - $pin_window_side}] [expr {$y0 - $pin_window_end}] \
+                                          [expr {$x1 + $pin_window_side}] [expr {$y1 + $pin_window_end}]]
+      }
+    }
+  }
+}
+
+proc cut_rect {rect hole} {
+  lassign $rect x0 y0 x1 y1
+  lassign $hole a0 b0 a1 b1
+  if {$a0 >= $x1 || $a1 <= $x0 || $b0 >= $y1 || $b1 <= $y0} {
+    return [list $rect]
+  }
+  set pieces {}
+  if {$b0 > $y0} {
+    lappend pieces [list $x0 $y0 $x1 $b0]
+  }
+  if {$b1 < $y1} {
+    lappend pieces [list $x0 $b1 $x1 $y1]
+  }
+  set low  [expr {max($y0, $b0)}]
+  set high [expr {min($y1, $b1)}]
+  if {$a0 > $x0} {
+    lappend pieces [list $x0 $low $a0 $high]
+  }
+  if {$a1 < $x1} {
+    lappend pieces [list $a1 $low $x1 $high]
+  }
+  return $pieces
+}
+
+proc write_obs_rects {out rects holes} {
+  foreach hole $holes {
+    set kept {}
+    foreach rect $rects {
+      lappend kept {*}[cut_rect $rect $hole]
+    }
+    set rects $kept
+  }
+  foreach rect $rects {
+    lassign $rect x0 y0 x1 y1
+    if {$x1 - $x0 > 1e-4 && $y1 - $y0 > 1e-4} {
+      puts $out [format "        RECT  %.4f %.4f %.4f %.4f ;" $x0 $y0 $x1 $y1]
+    }
+  }
+}
+
 set in  [open $dir/$design.raw.lef r]
 set out [open $dir/$design.lef w]
 set in_obs 0
 set layer ""
+set rects {}
+set cut_count 0
 while {[gets $in line] >= 0} {
   if {[regexp {^\s*OBS\s*$} $line]} {
     set in_obs 1
@@ -96,6 +169,9 @@ while {[gets $in line] >= 0} {
     continue
   }
   if {$in_obs && [regexp {^\s*END\s*$} $line]} {
+    if {[dict exists $windows $layer]} {
+      write_obs_rects $out $rects [dict get $windows $layer]
+    }
     puts $out "    LAYER $reserved_layer ;"
     puts $out [join $strips "\n"]
     set in_obs 0
@@ -103,15 +179,25 @@ while {[gets $in line] >= 0} {
     continue
   }
   if {$in_obs} {
-    if {[regexp {LAYER\s+(\S+)} $line -> layer]} {
+    if {[regexp {LAYER\s+(\S+)} $line -> next]} {
+      if {[dict exists $windows $layer]} {
+        write_obs_rects $out $rects [dict get $windows $layer]
+      }
+      set layer $next
+      set rects {}
       if {[regexp {^[MV][1-5]$} $layer]} {
         puts $out $line
       }
       continue
     }
-    if {[regexp {^[MV][1-5]$} $layer]} {
-      puts $out $line
+    if {![regexp {^[MV][1-5]$} $layer]} {
+      continue
     }
+    if {[dict exists $windows $layer] && [regexp {RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x0 y0 x1 y1]} {
+      lappend rects [list $x0 $y0 $x1 $y1]
+      continue
+    }
+    puts $out $line
     continue
   }
   puts $out $line

@@ -85,14 +85,22 @@ for {set y $track_offset_m6} {$bottom < $height} {set y [expr {$y + $group}]} {
   set bottom [expr {$y + $keep}]
 }
 
-# Pin windows: the written obstructions are merged and bloated, and cover
+proc dict_get_or {name layer edge} {
+  upvar 1 $name value
+  if {[info exists value] && [dict exists $value $layer $edge]} {
+    return [dict get $value $layer $edge]
+  }
+  return 0.0
+}
+
+# Pin bands: the written obstructions are merged and bloated, and cover
 # the edge pins with them, which the top's router reads as end-of-line
-# keep-out misses at every pin under them. Each signal pin is cut out,
-# grown by the layer's spacing across it and by an end-of-line keep-out
-# into the slice. No wire of another net lies in such a window, since the
-# slice keeps those rules against its own pins.
-set pin_window_side 0.024
-set pin_window_end  0.040
+# keep-out misses wherever an obstruction's corner meets a pin. On each
+# layer that holds pins at an edge, the obstructions stop a band short of
+# that edge: the pins' depth and an end-to-end distance. Inside the core
+# margin only the pins and their own nets' wires lie in such a band, and
+# the top keeps its other layers off the slice right to those edges.
+set pin_band_end 0.040
 set windows [dict create]
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} {
@@ -105,13 +113,29 @@ foreach bterm [$block getBTerms] {
       set y0 [expr {double([$box yMin]) / $dbu}]
       set x1 [expr {double([$box xMax]) / $dbu}]
       set y1 [expr {double([$box yMax]) / $dbu}]
-      if {[[$box getTechLayer] getDirection] eq "HORIZONTAL"} {
-        dict lappend windows $layer [list [expr {$x0 - $pin_window_end}] [expr {$y0 - $pin_window_side}] \
-                                          [expr {$x1 + $pin_window_end}] [expr {$y1 + $pin_window_side}]]
-      } else {
-        dict lappend windows $layer [list [expr {$x0 - $pin_window_side}] [expr {$y0 - $pin_window_end}] \
-                                          [expr {$x1 + $pin_window_side}] [expr {$y1 + $pin_window_end}]]
+      if {$x0 <= 0.0} {
+        dict set band $layer west [expr {max([dict_get_or band $layer west], $x1 + $pin_band_end)}]
+      } elseif {$x1 >= $width} {
+        dict set band $layer east [expr {max([dict_get_or band $layer east], $width - $x0 + $pin_band_end)}]
+      } elseif {$y0 <= 0.0} {
+        dict set band $layer south [expr {max([dict_get_or band $layer south], $y1 + $pin_band_end)}]
+      } elseif {$y1 >= $height} {
+        dict set band $layer north [expr {max([dict_get_or band $layer north], $height - $y0 + $pin_band_end)}]
       }
+    }
+  }
+}
+if {[info exists band]} {
+  dict for {layer edges} $band {
+    dict for {edge depth} $edges {
+      switch $edge {
+        west  { set hole [list -1 -1 $depth [expr {$height + 1}]] }
+        east  { set hole [list [expr {$width - $depth}] -1 [expr {$width + 1}] [expr {$height + 1}]] }
+        south { set hole [list -1 -1 [expr {$width + 1}] $depth] }
+        north { set hole [list -1 [expr {$height - $depth}] [expr {$width + 1}] [expr {$height + 1}]] }
+      }
+      dict lappend windows $layer $hole
+      puts [format "views: %s obstructions stop %.3f um from the %s edge" $layer $depth $edge]
     }
   }
 }
@@ -161,7 +185,6 @@ set out [open $dir/$design.lef w]
 set in_obs 0
 set layer ""
 set rects {}
-set cut_count 0
 while {[gets $in line] >= 0} {
   if {[regexp {^\s*OBS\s*$} $line]} {
     set in_obs 1

@@ -782,6 +782,44 @@ The wheel memories stand in two columns back to back with their pins facing
 outwards, and the reorder memories against the east edge with their pins to
 the west. The top routes to M7. M8 and M9 carry only the power straps.
 
+10.3 Power grid
+---------------
+
+Both levels run from one VDD and VSS at 0.7 V. The static drop allowed per
+rail is 3%, of which the slice takes 1% and the top 2%. The slice's grid
+ends on M6, and its supply pins are single-track M6 lines (0.032 um at
+2.88 um) across its full width. Such a line has about 12 ohm/um, so the top
+feeds it from close M7 straps. The top's grid is given in the following
+table.
+
+==========  ==============================  ===============================
+Layer       Strap width and pitch (um)      Where
+==========  ==============================  ===============================
+M1, M2      0.018 rails                     rows
+M5          0.12 at 5.4                     strips, channels, margins
+M6          0.288 at 5.4                    strips, channels, margins
+M7          0.544 at 10.8                   strips, channels, margins
+M7          0.288 at 0.9                    over each slice and its halo
+M8          1.8 at 5.6                      die (horizontal)
+M9          1.8 at 5.6                      die (vertical)
+==========  ==============================  ===============================
+
+A pitch holds one VDD and one VSS strap. M8 and M9 are at the widest strap
+that the technology allows (2 um) less a margin. The chip's grid feeds M9
+through pads of 16 um in four rows (y = 14.25, 42.75, 71.25 and 99.75 um).
+Along a row the pads alternate between the nets every 22.4 um (four strap
+pitches), and each row is shifted by 22.4 um against the next, so that a
+pad of each net stands every 28.5 um in y. Each pad lies over three M9
+straps of its own net. The floorplan writes the feed points under the pads
+(``build/ctt_top/floorplan/supply_points.toml``), and ``make supply-points``
+copies them into the top's sign-off configuration.
+
+The slices draw 290 mW of the top's 340 mW on 15% of its area. With the
+straps of the first floorplan (M7 at 10.8 um over the slices, M8 and M9 of
+1.6 um at 21.6 um) and two rows of pads the drop was 11.6%. Most of it lay
+in the slices' M6 lines between M7 feeds and in the narrow M8 and M9
+straps.
+
 11. Clocking
 ============
 

@@ -33,10 +33,15 @@ detach_macro_clocks $memory_pins
 
 # Options of the tree builder come from the make rules (PNR_CTS_ARGS)
 set cts_args [env_or PNR_CTS_ARGS ""]
-clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers {*}$cts_args
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
+  -distance_between_buffers $clock_wire_limit {*}$cts_args
 
 attach_macro_clocks $memory_pins $macro_clock_buffer
 raise_memory_clocks $memory_clock_levels
+
+# The raised memory clocks and the trunk span up to 235 um, over which the
+# wire alone slows the edge past the limit: long clock wires get repeaters
+repair_clock_nets -max_wire_length $clock_wire_limit
 detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

@@ -44,8 +44,10 @@ upsize_slow_drivers $data_slew_limit $eco_slew_margin $eco_strong_buffer
 global_route -start_incremental
 buffer_slow_clock_pins $eco_clock_slew $eco_clock_buffer
 
-# Inputs that meet logic straight from the pin get a buffer of their own
+# Inputs that meet logic straight from the pin get a buffer of their own,
+# and so do outputs that a slice drives
 buffer_input_ports $port_buffer $clock_ports
+buffer_block_outputs $port_buffer
 
 repair_design -slew_margin $eco_slew_margin
 repair_timing -setup -setup_margin $eco_setup_margin

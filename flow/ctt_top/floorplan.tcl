@@ -173,6 +173,12 @@ set open_density 20
 create_blockage -region [list $slice_x0 $core_margin $east_x $margin_low] -max_density $open_density
 create_blockage -region [list $slice_x0 $margin_high $east_x [expr {$die_height - $core_margin}]] \
   -max_density $open_density
+# The channel between slice 3 and the wheel banks carries the east pins
+# of the slice, the west pins of the wheel banks and every bus into the
+# east strip; the first layouts detoured two-pin nets there by six times
+# their length, so it keeps room for wires
+create_blockage -region [list $east_x $core_margin $wheel_x(0) [expr {$die_height - $core_margin}]] \
+  -max_density $channel_density
 for {set number 0} {$number < $slice_count - 1} {incr number} {
   set x [expr {$slice_x0 + $number * $slice_step + $slice_width}]
   create_blockage -region [list $x $margin_low [expr {$x + $slice_channel}] $margin_high] \
@@ -225,8 +231,8 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width $strap_m5_width -spacing 0.072 -pitch $strap_m5_pitch -offset 1.0
 add_pdn_stripe -grid core -layer M6 -width $strap_m6_width -spacing 0.096 -pitch $strap_m6_pitch -offset 1.0
 add_pdn_stripe -grid core -layer M7 -width $strap_m7_width -spacing 0.096 -pitch $strap_m7_pitch -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width $strap_top_width -spacing 1.0 -pitch $strap_top_pitch -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width $strap_top_width -spacing 1.0 -pitch $strap_top_pitch -offset 4.0
+add_pdn_stripe -grid core -layer M8 -width $strap_top_width -spacing $strap_top_space -pitch $strap_top_pitch -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width $strap_top_width -spacing $strap_top_space -pitch $strap_top_pitch -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -234,10 +240,13 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# The slices' supply pins are their M6 straps, met by the M7 straps
+# The slices' supply pins are their M6 lines, met by dense M7 straps of
+# their own
 define_pdn_grid -name slices -macro -cells $slice_master -voltage_domains CORE \
   -halo [list $halo_x $halo_y $halo_x $halo_y]
+add_pdn_stripe -grid slices -layer M7 -width $slice_m7_width -spacing 0.096 -pitch $slice_m7_pitch -offset 1.0
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid slices -layers {M7 M8}
 
 # The memories' pins are M4 straps, met by the M5 straps
 define_pdn_grid -name memories -macro -cells [list $wheel_master $reorder_master] -voltage_domains CORE \
@@ -259,6 +268,53 @@ pdngen
 foreach obstruction $held {
   odb::dbObstruction_destroy $obstruction
 }
+
+# Feed points for the drop analysis: under each pad, points every
+# pad_point_step along each strap of the pad's net
+proc m9_strap_centres {net_name} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set centres {}
+  foreach wire [[$block findNet $net_name] getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+        lappend centres [format %.3f [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]]
+      }
+    }
+  }
+  return [lsort -unique -real $centres]
+}
+
+set supply_file [open [stage_dir floorplan]/supply_points.toml w]
+puts $supply_file "# Written by flow/ctt_top/floorplan.tcl: pads of $pad_size um over the M9 straps"
+set pad_count 0
+foreach net {VDD VSS} shift [list 0 $pad_step] {
+  set centres [m9_strap_centres $net]
+  set points {}
+  set row 0
+  foreach pad_y $pad_rows {
+    for {set index 1} {$index < [llength $centres] - 1} {incr index} {
+      if {($index - $shift - ($row % 2) * $pad_step) % (2 * $pad_step) != 0} {
+        continue
+      }
+      incr pad_count
+      foreach strap [lrange $centres [expr {$index - 1}] [expr {$index + 1}]] {
+        for {set y [expr {$pad_y - $pad_size / 2 + $pad_point_step}]} {$y < $pad_y + $pad_size / 2 - 0.01} \
+            {set y [expr {$y + $pad_point_step}]} {
+          lappend points [format {["M9", %.3f, %.2f]} $strap $y]
+        }
+      }
+    }
+    incr row
+  }
+  puts $supply_file "sources.$net = \["
+  foreach {a b c d} $points {
+    puts $supply_file "  [join [lsearch -all -inline -not [list $a $b $c $d] {}] {, }],"
+  }
+  puts $supply_file "\]"
+}
+close $supply_file
+puts "grid: $pad_count supply pads"
 
 # --------------------------------------------------------------------------
 # Scan flops

@@ -27,8 +27,9 @@ set extract_args [env_or PNR_EXTRACT_ARGS ""]
 # The slice's abstract covers only its wires on M1 to M5, so the top's
 # router would find gaps there. Over a slice the top keeps to the reserved
 # M6 tracks, which the abstract leaves open, and to M7. The keep-outs stop
-# short of the slice's edges, where its pins are.
-block_slice_layers $slice_keepout_layers $slice_keepout_inset
+# short of the slice's edges, where its pins are, except on the layers
+# that carry no pins at the west and east edges.
+block_slice_layers $slice_keepout_layers $slice_keepout_inset $slice_keepout_edge_layers
 
 # --------------------------------------------------------------------------
 # Global route

@@ -54,6 +54,7 @@ set wheel_back      0.54
 set reorder_master  fakeregfile_128x64
 set reorder_pattern {*reorder_bank*}
 set macro_halo      {1.08 0.54}
+set channel_density 60
 
 # Taps
 set tap_master   TAPCELL_ASAP7_75t_R
@@ -72,8 +73,21 @@ set strap_m6_width  0.288
 set strap_m6_pitch  5.4
 set strap_m7_width  0.544
 set strap_m7_pitch  10.8
-set strap_top_width 1.6
-set strap_top_pitch 21.6
+set strap_top_width 1.8
+set strap_top_space 1.0
+set strap_top_pitch 5.6
+
+# Over the slices, whose supply pins are single-track M6 lines, M7 straps
+# stand close, so that no pin runs far between two feeds
+set slice_m7_width  0.288
+set slice_m7_pitch  0.9
+
+# Supply pads of the chip grid above M9: 16 um, in four rows, each over
+# three straps of its net, nets alternating every four strap pitches
+set pad_size       16.0
+set pad_rows       {14.25 42.75 71.25 99.75}
+set pad_step       4
+set pad_point_step 1.6
 
 # Scan
 set scan_enable_port   scan_en

@@ -16,6 +16,9 @@ set cts_root_buffer    BUFx12f_ASAP7_75t_L
 set cts_buffers        {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set macro_clock_buffer BUFx8_ASAP7_75t_L
 
+# Longest clock wire between two cells of the tree, in um
+set clock_wire_limit 60
+
 # The trunk runs 285 um each way from the pins to the strips, so clock nets
 # keep off thin M4, whose resistance the estimate on M5 does not see
 set clock_layers M5-M7
@@ -52,6 +55,13 @@ set pin_column_margin 0.04
 # their distance from the slice's edges in um
 set slice_keepout_layers {M1 M2 M3 M4 M5}
 set slice_keepout_inset  0.5
+
+# The west and east pins are on M4: on the other layers the keep-outs run
+# to those edges, so that the pins are reached along M4 from outside the
+# slice and no via stands over the dense pin columns (about 1,300 markers
+# on M5 and M6 with all keep-outs stopping short, 800 on M3 and M4 with
+# only M5 running to the edges)
+set slice_keepout_edge_layers {M1 M2 M3 M5}
 set filler_masters {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx*_ASAP7_75t_*}
 set rcx_rules      $platform_dir/rcx_patterns.rules
 
@@ -60,7 +70,12 @@ set rcx_rules      $platform_dir/rcx_patterns.rules
 # ==========================================================================
 
 set eco_setup_margin 10
-set eco_hold_margin  8
+
+# On extracted wires the routed top holds 7.2 ps of hold at the fast
+# corner; a margin of 8 ps asked 3,800 buffers of the ECO for 239 endpoints
+# between 7.2 and 8 ps, and its route then did not converge. Sign-off read
+# hold within 1 ps of the flow's figure on the last layout.
+set eco_hold_margin  5
 
 # Share of each slew limit in percent kept in hand for sign-off's own
 # extraction
@@ -79,7 +94,10 @@ set data_slew_limit 200
 
 # Register clock pins whose slew at the slow corner passes this many ps get
 # a buffer of their own beside the pin; 70 ps there keeps them under the
-# 60 ps that sign-off allows at the typical corner
+# 60 ps that sign-off allows at the typical corner. The tree's own pins are
+# left to the clock stage: stronger tree drivers in the ECO (53 nets over
+# 55 ps) moved the gated branches of the west strip by up to 65 ps and
+# left 18 ps of hold misses on the scan paths there.
 set eco_clock_slew   70
 set eco_clock_buffer BUFx4f_ASAP7_75t_L
 
@@ -204,7 +222,7 @@ proc upsize_slow_drivers {limit margin master_name} {
   puts "eco: [dict size $drivers] buffers before slow pins made $master_name"
 }
 
-proc block_slice_layers {layers inset} {
+proc block_slice_layers {layers inset edge_layers} {
   set block [ord::get_db_block]
   set pad [expr {round($inset * [$block getDbUnitsPerMicron])}]
   set count 0
@@ -214,9 +232,10 @@ proc block_slice_layers {layers inset} {
     }
     set box [$inst getBBox]
     foreach layer $layers {
+      set side [expr {$layer in $edge_layers ? 0 : $pad}]
       odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
-        [expr {[$box xMin] + $pad}] [expr {[$box yMin] + $pad}] \
-        [expr {[$box xMax] - $pad}] [expr {[$box yMax] - $pad}]
+        [expr {[$box xMin] + $side}] [expr {[$box yMin] + $pad}] \
+        [expr {[$box xMax] - $side}] [expr {[$box yMax] - $pad}]
       incr count
     }
   }

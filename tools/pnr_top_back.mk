@@ -126,6 +126,19 @@ $(TOP_ROUTE_PICTURE): $(TOP_DIR)/final/picture.hash
 	@test -s $@ || { echo "$@ was not written"; exit 1; }
 
 # ==========================================================================
+# Bus figures of the routed top
+# ==========================================================================
+
+# Length by layer, repeaters and far ends of each bus in doc/bus_plan.rst;
+# the slacks come from flat timing
+.PHONY: buses-top
+buses-top: $(TOP_DIR)/buses/routes.txt
+
+$(TOP_DIR)/buses/routes.txt: $(TOP_DIR)/final/ctt_top.odb flow/ctt_top/buses.tcl flow/ctt_top/bus_list.tcl
+	$(call pnr_run,flow/ctt_top/buses.tcl,$(TOP_DIR)/buses)
+	@test -s $@ || { echo "$@ was not written"; exit 1; }
+
+# ==========================================================================
 # Sign-off
 # ==========================================================================
 

@@ -15,6 +15,7 @@ signoff:
 	$(MAKE) --no-print-directory signoff-slice
 	$(MAKE) --no-print-directory signoff-top
 	$(MAKE) --no-print-directory flat-timing
+	$(MAKE) --no-print-directory buses-top
 	$(MAKE) --no-print-directory own-checks
 
 # The top's supply feed points follow its M9 straps, which the floorplan

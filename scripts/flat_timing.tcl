@@ -120,4 +120,33 @@ foreach side {max min} check {setup hold} {
   }
 }
 close $stream
+
+# ==========================================================================
+# Worst slack through each top-level bus
+# ==========================================================================
+
+source flow/ctt_top/bus_list.tcl
+proc through_slack {side pins} {
+  with_output_to_variable text {report_checks -path_delay $side -through $pins -digits 3}
+  if {[regexp {(-?[0-9.]+)\s+slack \((MET|VIOLATED)\)} $text -> slack]} {
+    return [format %.1f [expr {$slack}]]
+  }
+  return "no_path"
+}
+set stream [open $out_dir/buses.txt w]
+puts $stream [format "%-5s %-6s %-14s %10s %10s" mode corner bus setup_ps hold_ps]
+foreach {name patterns} $top_buses {
+  set pins {}
+  foreach pattern $patterns {
+    lappend pins {*}[get_pins -quiet $pattern]
+  }
+  if {[llength $pins] == 0} {
+    puts "flat: bus $name matches no pin"
+    set failed 1
+    continue
+  }
+  puts $stream [format "%-5s %-6s %-14s %10s %10s" $mode $corner $name \
+                  [through_slack max $pins] [through_slack min $pins]]
+}
+close $stream
 exit $failed

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # --------------------------------------------------------------------------
 # supply_points.py
-# Copies the floorplan's supply feed points into a sign-off configuration
+# Copies the floorplan's feed points into the top configuration
 # --------------------------------------------------------------------------
 
 import argparse

@@ -54,8 +54,33 @@ set width   [expr {double([$die xMax]) / $dbu}]
 set height  [expr {double([$die yMax]) / $dbu}]
 set group   [expr {$reserved_every * $track_pitch_m6}]
 set keep    [expr {$track_pitch_m6 / 4 + $track_pitch_m6 / 2}]
-# Strips between reserved tracks, but over the supply straps, which are
-# the block's pins
+proc cut_rect {rect hole} {
+  lassign $rect x0 y0 x1 y1
+  lassign $hole a0 b0 a1 b1
+  if {$a0 >= $x1 || $a1 <= $x0 || $b0 >= $y1 || $b1 <= $y0} {
+    return [list $rect]
+  }
+  set pieces {}
+  if {$b0 > $y0} {
+    lappend pieces [list $x0 $y0 $x1 $b0]
+  }
+  if {$b1 < $y1} {
+    lappend pieces [list $x0 $b1 $x1 $y1]
+  }
+  set low  [expr {max($y0, $b0)}]
+  set high [expr {min($y1, $b1)}]
+  if {$a0 > $x0} {
+    lappend pieces [list $x0 $low $a0 $high]
+  }
+  if {$a1 < $x1} {
+    lappend pieces [list $a1 $low $x1 $high]
+  }
+  return $pieces
+}
+
+# Strips between the reserved tracks. The supply straps on M6 are the
+# block's pins and stay open for the top's vias, but the rest of their
+# tracks, out to the slice's edges, holds its own wires and is covered.
 set straps {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] ni {POWER GROUND}} {
@@ -64,7 +89,8 @@ foreach bterm [$block getBTerms] {
   foreach pin [$bterm getBPins] {
     foreach box [$pin getBoxes] {
       if {[[$box getTechLayer] getName] eq $reserved_layer} {
-        lappend straps [expr {double([$box yMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}]
+        lappend straps [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+                             [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
       }
     }
   }
@@ -73,14 +99,21 @@ set strips {}
 set bottom 0.0
 for {set y $track_offset_m6} {$bottom < $height} {set y [expr {$y + $group}]} {
   set top [expr {min($height, $y - $keep)}]
-  set free 1
-  foreach {low high} $straps {
-    if {$low < $top && $high > $bottom} {
-      set free 0
+  if {$top > $bottom} {
+    set pieces [list [list 0.0 $bottom $width $top]]
+    foreach strap $straps {
+      set kept {}
+      foreach piece $pieces {
+        lappend kept {*}[cut_rect $piece $strap]
+      }
+      set pieces $kept
     }
-  }
-  if {$top > $bottom && $free} {
-    lappend strips [format "     RECT  0 %.3f %.3f %.3f ;" $bottom $width $top]
+    foreach piece $pieces {
+      lassign $piece x0 y0 x1 y1
+      if {$x1 - $x0 > 1e-4 && $y1 - $y0 > 1e-4} {
+        lappend strips [format "     RECT  %.4f %.4f %.4f %.4f ;" $x0 $y0 $x1 $y1]
+      }
+    }
   }
   set bottom [expr {$y + $keep}]
 }
@@ -100,7 +133,9 @@ proc dict_get_or {name layer edge} {
 # that edge: the pins' depth and an end-to-end distance. Inside the core
 # margin only the pins and their own nets' wires lie in such a band, and
 # the top keeps its other layers off the slice right to those edges.
-set pin_band_end 0.040
+# The end-of-line keep-out of a wire ending on a pin reaches 0.048 um past
+# its end
+set pin_band_end 0.060
 set windows [dict create]
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} {
@@ -140,29 +175,6 @@ if {[info exists band]} {
   }
 }
 
-proc cut_rect {rect hole} {
-  lassign $rect x0 y0 x1 y1
-  lassign $hole a0 b0 a1 b1
-  if {$a0 >= $x1 || $a1 <= $x0 || $b0 >= $y1 || $b1 <= $y0} {
-    return [list $rect]
-  }
-  set pieces {}
-  if {$b0 > $y0} {
-    lappend pieces [list $x0 $y0 $x1 $b0]
-  }
-  if {$b1 < $y1} {
-    lappend pieces [list $x0 $b1 $x1 $y1]
-  }
-  set low  [expr {max($y0, $b0)}]
-  set high [expr {min($y1, $b1)}]
-  if {$a0 > $x0} {
-    lappend pieces [list $x0 $low $a0 $high]
-  }
-  if {$a1 < $x1} {
-    lappend pieces [list $a1 $low $x1 $high]
-  }
-  return $pieces
-}
 
 proc write_obs_rects {out rects holes} {
   foreach hole $holes {

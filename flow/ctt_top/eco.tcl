@@ -75,6 +75,35 @@ set antennas [check_antennas -report_file $eco_dir/antenna.rpt]
 global_connect
 check_placement -verbose -report_file_name $eco_dir/check_filled.rpt
 
+# --------------------------------------------------------------------------
+# Second round on the routed ECO
+# --------------------------------------------------------------------------
+
+# The ECO's own route detours some nets again (a 27-load net of the wheel
+# field reached 229 ps at two far pins); on its extracted wires those get
+# repaired and routed once more
+extract_parasitics -ext_model_file $rcx_rules {*}$extract_args
+write_spef $eco_dir/round.spef
+read_spef $eco_dir/round.spef
+set slow_pins [slew_violators $data_slew_limit $eco_slew_margin]
+puts "eco: [llength $slow_pins] pins over [expr {$data_slew_limit * (1 - $eco_slew_margin / 100.0)}] ps after the route"
+if {[llength $slow_pins] > 0} {
+  remove_fillers
+  set snapshot [eco_snapshot]
+  global_route -start_incremental
+  buffer_slow_loads $slow_pins $eco_strong_buffer
+  set locked [eco_lock_unchanged $snapshot]
+  detailed_placement
+  eco_unlock $locked
+  set rerouted [expr {$rerouted + [eco_destroy_changed_wires $snapshot]}]
+  global_route -end_incremental
+  filler_placement $filler_masters
+  global_connect
+  detailed_route -output_drc $eco_dir/drc.rpt -verbose 1 {*}$route_args
+  set antennas [check_antennas -report_file $eco_dir/antenna.rpt]
+  global_connect
+}
+
 save_stage eco
 
 # --------------------------------------------------------------------------

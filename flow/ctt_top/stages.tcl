@@ -222,6 +222,59 @@ proc upsize_slow_drivers {limit margin master_name} {
   puts "eco: [dict size $drivers] buffers before slow pins made $master_name"
 }
 
+# Input pins whose slew passes the limit less the margin
+proc slew_violators {limit margin} {
+  set bound [expr {$limit * (1 - $margin / 100.0)}]
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} {
+        continue
+      }
+      set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      if {[get_property $pin slew_max] > $bound} {
+        lappend pins $iterm
+      }
+    }
+  }
+  return $pins
+}
+
+# The slow pins of a net get a strong buffer of their own beside the
+# driver, which then sees one input in place of the long branch
+proc buffer_slow_loads {iterms master_name} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set by_net {}
+  foreach iterm $iterms {
+    dict lappend by_net [[$iterm getNet] getName] $iterm
+  }
+  set count 0
+  dict for {net_name loads} $by_net {
+    set net [$block findNet $net_name]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    set box [$driver getBBox]
+    set location [list [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}] \
+                       [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]]
+    set pins [lmap iterm $loads {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+    insert_buffer -buffer_cell $master_name -load_pins $pins -location $location \
+      -buffer_name slow_load_buffer_$count -net_name slow_load_net_$count
+    incr count
+  }
+  puts "eco: $count nets with slow pins split by a buffer beside the driver"
+}
+
 proc block_slice_layers {layers inset edge_layers} {
   set block [ord::get_db_block]
   set pad [expr {round($inset * [$block getDbUnitsPerMicron])}]

@@ -76,18 +76,22 @@ global_connect
 check_placement -verbose -report_file_name $eco_dir/check_filled.rpt
 
 # --------------------------------------------------------------------------
-# Second round on the routed ECO
+# Further rounds on the routed ECO
 # --------------------------------------------------------------------------
 
 # The ECO's own route detours some nets again (a 27-load net of the wheel
-# field reached 229 ps at two far pins); on its extracted wires those get
-# repaired and routed once more
-extract_parasitics -ext_model_file $rcx_rules {*}$extract_args
-write_spef $eco_dir/round.spef
-read_spef $eco_dir/round.spef
-set slow_pins [slew_violators $data_slew_limit $eco_slew_margin]
-puts "eco: [llength $slow_pins] pins over [expr {$data_slew_limit * (1 - $eco_slew_margin / 100.0)}] ps after the route"
-if {[llength $slow_pins] > 0} {
+# field reached 229 ps at two far pins), and each later route a few
+# others; on the extracted wires of each route the pins over the bound are
+# repaired and routed once more, up to three times
+for {set round 1} {$round <= $eco_slew_rounds} {incr round} {
+  extract_parasitics -ext_model_file $rcx_rules {*}$extract_args
+  write_spef $eco_dir/round.spef
+  read_spef $eco_dir/round.spef
+  set slow_pins [slew_violators $data_slew_limit $eco_slew_margin]
+  puts "eco: round $round, [llength $slow_pins] pins over [expr {$data_slew_limit * (1 - $eco_slew_margin / 100.0)}] ps after the route"
+  if {[llength $slow_pins] == 0} {
+    break
+  }
   remove_fillers
   set snapshot [eco_snapshot]
   global_route -start_incremental

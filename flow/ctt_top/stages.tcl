@@ -92,6 +92,9 @@ set eco_strong_buffer BUFx12f_ASAP7_75t_L
 # The constraints' limit on data slew in ps
 set data_slew_limit 200
 
+# Rounds of slew repair on the ECO's own routes
+set eco_slew_rounds 3
+
 # Register clock pins whose slew at the slow corner passes this many ps get
 # a buffer of their own beside the pin; 70 ps there keeps them under the
 # 60 ps that sign-off allows at the typical corner. The tree's own pins are

@@ -31,8 +31,8 @@ step() {
 }
 
 jobs=${CTT_SIGNOFF_JOBS:-8}
-slice_checks=${CTT_SLICE_CHECKS:-lock,design,bench,mutants}
-top_checks=${CTT_TOP_CHECKS:-lock,design,bench,mutants}
+slice_checks=${CTT_SLICE_CHECKS:-lock,design,bench,coverage,mutants}
+top_checks=${CTT_TOP_CHECKS:-lock,design,bench,coverage,mutants}
 
 # Sources, bench and generated cases
 step lock              signoff lock

@@ -126,8 +126,11 @@ close $stream
 # ==========================================================================
 
 source flow/ctt_top/bus_list.tcl
-proc through_slack {side pins} {
-  with_output_to_variable text {report_checks -path_delay $side -through $pins -digits 3}
+proc through_slack {side pins file} {
+  report_checks -path_delay $side -through $pins -digits 3 > $file
+  set stream [open $file r]
+  set text [read $stream]
+  close $stream
   if {[regexp {(-?[0-9.]+)\s+slack \((MET|VIOLATED)\)} $text -> slack]} {
     return [format %.1f [expr {$slack}]]
   }
@@ -146,7 +149,8 @@ foreach {name patterns} $top_buses {
     continue
   }
   puts $stream [format "%-5s %-6s %-14s %10s %10s" $mode $corner $name \
-                  [through_slack max $pins] [through_slack min $pins]]
+                  [through_slack max $pins $out_dir/bus_${name}_setup.rpt] \
+                  [through_slack min $pins $out_dir/bus_${name}_hold.rpt]]
 }
 close $stream
 exit $failed

@@ -64,5 +64,41 @@ The share is that of the 373-track budget. The busiest span is now over
 slice 3, with 320 tracks (69% of the reserved tracks). The margins carry 106
 wires in the north (host bus and ring return) and 15 in the south beside the
 clock trunk, resets and scan. These figures are estimates from the port
-widths. Layer, length, repeaters and worst slack of each bus come from the
-routed top and flat extracted timing, and are not measured yet.
+widths. The routed figures are in section 4.
+
+4. Routed buses
+===============
+
+The routed top (commit f3037a1, the layout that signed off) was measured
+by ``make buses-top`` (``flow/ctt_top/buses.tcl``), which traces each bus
+from its slice pins, or from its launching registers for the buses between
+the strips, through buffers and delay cells to the register or logic at
+the far end. The slacks come from flat timing of both levels with
+extracted parasitics (``make flat-timing``), as the worst path through the
+bus pins. Setup is given at the slow corner and hold at the fast one, in
+``func``. The figures are given in the following table.
+
+==============  =====  =========  ==========  =========  =========  ========  =======
+Bus             Pins   Wire (um)  Layers      Buffers    Stations   Setup ps  Hold ps
+==============  =====  =========  ==========  =========  =========  ========  =======
+network         416    54,642     M6, M4      817        0          284.6     96.7
+host            388    44,104     M4, M6      655        0          295.2     94.5
+fifo_credits    8      1,633      M2, M4      24         0          499.4     36.7
+response        184    37,391     M4, M2      518        0          513.8     25.3
+rsp_credits     8      1,786      M4, M2      30         0          393.8     100.5
+result          228    50,623     M4, M2      773        0          313.5     24.8
+timeout         60     15,491     M4, M2      265        0          422.4     93.2
+arm_slot        24     3,201      M4, M5      60         0          269.1     126.9
+freed_slots     8      11,448     M6, M4      206        0          207.1     18.1
+wheel_cleared   1      459        M4, M2      7          0          549.4     18.6
+ring            72     3,569      M4, M2      57         0          3,281.3   45.0
+==============  =====  =========  ==========  =========  =========  ========  =======
+
+"Pins" counts the bus pins on all four slices, "Layers" the two layers that
+carry most of the wire, and "Buffers" the buffers and hold delay cells on
+the way. No bus has a pipeline station between its two registers and none
+runs through a slice, as section 1 requires. In ``shift`` every bus keeps
+over 9 ns of setup and the hold given above (``arm_slot`` has no path in
+``shift``). The wire of the network and host buses on M6 runs partly on
+the reserved tracks over the slices, and partly in the margins; how much
+of each is not measured.

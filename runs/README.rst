@@ -26,8 +26,12 @@ Record                 Content
 ``slice_layout.rst``   the slice's clock tree, routing, ECO, GDS and the
                        three sign-off runs to a pass
 ``signoff_slice.rst``  excerpt of the slice's passing sign-off report
-``top_layout.rst``     the top's clock tree, routing, ECO, GDS, sign-off runs
-                       and flat timing
+``top_layout.rst``     the top's first clock tree, routing, ECO, GDS, sign-off
+                       runs and flat timing
+``top_grid.rst``       the trials of the top's power grid and supply pads
+``top_layout_2.rst``   the second top layout: slice abstract, keep-outs,
+                       clock tree, ECO rounds, sign-off and flat timing
+``signoff_top.rst``    excerpt of the top's passing sign-off report
 ``own_checks.rst``     scan shift, unknown outputs, Vt mix and clock slew
 =====================  ======================================================
 

@@ -11,13 +11,14 @@ Genova-CTT: record of the project's checks
 1. Runs
 =======
 
-The checks were run with ``make own-checks`` and ``make own-checks-bad`` on
-commit ddecd3b with the working tree's changes. Both levels were read at
-their hand-off: the slice from ``build/ctt_slice/final`` (written at 00:22)
-and the top from ``build/ctt_top/final`` (00:50), with the slice's final
-netlist in each of its four places. The scan chain lists are those of
-placement. Every summary lies in ``build/own_checks``, and the outcome of
-each target is in ``summary.txt``.
+The checks were last run with ``make own-checks`` on commit f3037a1 with
+the working tree's record changes, on the layouts that signed off: the
+slice from ``build/ctt_slice/final`` and the top from
+``build/ctt_top/final``, with the slice's final netlist in each of its four
+places and the parasitics of the sign-off runs. The scan chain lists are
+those of placement. Every summary lies in ``build/own_checks``, and the
+outcome of each target is in ``summary.txt``. The first run, on commit
+ddecd3b, failed the top's clock slew at 100.5 ps (slow corner).
 The rules are in ``mk/own_checks.mk``, and the simulator's rules in
 ``tools/own_checks.mk``.
 
@@ -31,9 +32,9 @@ Scan shift, top          pass      20 chains (4 of the top, 16 of the slices)
 Unknown outputs, slice   pass      1,531 samples, none unknown
 Unknown outputs, top     pass      1,321 samples, none unknown
 SLVT share, slice        pass      2.8% (459 of 16,369 cells)
-SLVT share, top          pass      3.3% (1,794 of 54,980 cells)
+SLVT share, top          pass      5.1% (2,740 of 53,456 cells)
 Clock slew, slice        pass      worst 64.8 ps of 85 (slow), 47.4 of 60 (typical)
-Clock slew, top          FAIL      worst 100.5 ps of 85 (slow), 95.6 of 60 (typical)
+Clock slew, top          pass      worst 73.8 ps of 85 (slow), 56.2 of 60 (typical)
 Latency by slice         pass      11 cycles on every slice
 Floorplan, both levels   pass      ``scripts/check_floorplan.py``
 =======================  ========  ==============================================
@@ -88,8 +89,8 @@ Cells                           SLVT      LVT       RVT     SLVT share
 ==============================  ========  ========  ======  =============
 Slice, logic and clock          459       15,910    0       2.8%
 Slice, taps, fill and decap     378       9,166     3,664
-Top, logic and clock            1,794     53,181    5       3.3%
-Top, taps, fill and decap       1,931     36,519    41,682
+Top, logic and clock            2,740     50,711    5       5.1%
+Top, taps, fill and decap       3,213     41,278    38,088
 ==============================  ========  ========  ======  =============
 
 5. Clock slew
@@ -117,25 +118,20 @@ func   FF      5,140  60 ps     42.3    ``macro_clock_1_buffer/A``
 shift  all     5,140  as func   alike
 =====  ======  =====  ========  ======  ===================================
 
-The routed top fails. The pins over the limit are all inside its tree,
-none of them a register or memory clock pin, and are given in the
-following table.
+The first routed top failed at 100.5 ps (slow corner) inside its tree, on
+trunk nets of 175 to 235 um behind one buffer and on the raised memory
+clocks. The second layout keeps tree cells within 60 um and repairs long
+clock nets after the memory clocks are raised (``top_layout_2.rst``), and
+passes. Its worst pins are given in the following table.
 
-=====  ======  ========  ======  =====  ====================================
-Mode   Corner  Limit     Worst   Over   Worst pin
-=====  ======  ========  ======  =====  ====================================
-func   SS      85 ps     100.5   9      ``clkbuf_5_1_0_clk_core/A`` (BUFx8)
-func   TT      60 ps     95.6    22     ``clkbuf_5_1_0_clk_core/A``
-func   FF      60 ps     94.3    12     ``clkbuf_5_1_0_clk_core/A``
-shift  all     as func   alike   alike
-=====  ======  ========  ======  =====  ====================================
-
-The next worst are ``clock_pin_buffer_098922/A`` (99.5 ps at SS),
-``clkbuf_5_2_0_clk_core/A`` (92.7 ps) and the inputs of the memories' clock
-buffers ``macro_clock_4_buffer`` to ``macro_clock_7_buffer`` (86.5 to
-91.5 ps). At 60 ps the inputs of some clock gates of the ingress and of the
-timer wheel's abort queues are over as well (up to 69.2 ps at TT). The
-trunk nets that feed these buffers must be split or driven harder.
+=====  ======  ======  ========  ======  =====  ==================================
+Mode   Corner  Pins    Limit     Worst   Over   Worst pin
+=====  ======  ======  ========  ======  =====  ==================================
+func   SS      17,927  85 ps     73.8    0      abort-queue clock gate of the wheel
+func   TT      17,927  60 ps     56.2    0      the same
+func   FF      17,927  60 ps     49.0    0      the same
+shift  all     17,927  as func   alike   0
+=====  ======  ======  ========  ======  =====  ==================================
 
 6. Insertion delay and skew
 ===========================
@@ -151,10 +147,10 @@ Slice  SS      clk_core  3,819   192.4  204.0  221.3  104.0
 Slice  TT      clk_core  3,819   138.9  149.5  164.6  83.4
 Slice  FF      clk_core  3,819   108.9  118.9  132.7  72.9
 Slice  SS      clk_ring  71      57.1   57.7   58.0   41.0
-Top    SS      clk_core  11,701  151.2  400.9  474.6  309.3
-Top    TT      clk_core  11,701  115.1  298.6  354.7  232.4
-Top    FF      clk_core  11,701  95.2   241.1  286.2  195.4
-Top    SS      clk_ring  122     151.2  268.4  280.0  113.9
+Top    SS      clk_core  11,701  208.2  461.0  479.3  322.7
+Top    TT      clk_core  11,701  155.1  342.8  355.8  251.9
+Top    FF      clk_core  11,701  124.6  275.8  288.1  211.6
+Top    SS      clk_ring  122     208.2  442.1  455.7  125.9
 =====  ======  ========  ======  =====  =====  =====  =====
 
 The top's minimum is at the slices' clock pins, which the top clocks early

@@ -10,3 +10,9 @@ slice-layout-2,2026-12-23,ctt_slice,sign-off,142.3,0,8.4,0,0,2798.2,"port buffer
 slice-layout-3,2026-12-24,ctt_slice,sign-off,152.5,0,8.0,0,0,2798.2,"feed points where the top's M7 straps cross the pins (1.61 % before), M6 pins on every fifth group; SIGNOFF PASS, IR 0.68 %"
 top-layout-1,2026-12-24,ctt_top,detailed route (stopped),51.3,,7.2,0,150,,"global-route figures, scan off; memories clocked with their registers (7,359 hold buffers) and a flat 0.15 adjustment: the route held near 150 markers for six iterations and was stopped (runs/top_layout.rst)"
 top-layout-2,2026-12-24,ctt_top,sign-off (partial),70.9,0,12.1,0,17,8837.9,"memory clocks four levels up, M2/M3 adjustments, pin-column strips, port buffers in the ECO; markers at slice pins only; no drc; FAIL electrical slew (431 ps), 4 scan_out ports unbuffered, IR (runs/top_layout.rst)"
+top-grid-1,2026-12-24,ctt_top,placement (grid trials),,,,,,,"grid and pad trials on the placed top in the open solver with sign-off's resistances: 11.60 % base, 1.71/1.77 % for the chosen M7 over the slices; 1.17/1.36 % on the new floorplan (runs/top_grid.rst)"
+top-layout-3,2026-12-24,ctt_top,detailed route,,,,,1602,,"abstract windows round each pin, halo 2.16 um, channel at 50 %: 1,300 markers at the slices' west edges, 300 in the east field (runs/top_layout_2.rst, run A)"
+top-layout-4,2026-12-24,ctt_top,detailed route,,,,,1944,,"M1 to M3 and M5 keep-outs to the slice edges, windows kept: wires entering between the windows (run C)"
+top-layout-5,2026-12-24,ctt_top,ECO,15.4,0,-17.8,,2,,"pin bands in the abstract (2 markers after route); ECO made 53 tree drivers stronger: gated branches moved, hold -17.8 ps on west-strip scan paths (run E2)"
+top-layout-6,2026-12-24,ctt_top,sign-off,2.8,0,7.2,0,2,8663.8,"no tree changes in the ECO; sign-off FAIL: 48 end-of-line markers at the pin bands, M6.S.2 beside a slice supply pin, 2 slow pins at 222 ps; IR 1.17/1.39 % passes (run E3)"
+top-layout-7,2026-12-24,ctt_top,sign-off,73.4,0,7.2,0,0,8722.6,"pin bands of 0.144 um, M6 strips round the supply pins, ECO slew rounds (12, 5, 0 pins); SIGNOFF PASS, 29 checks, IR 1.17/1.40 %, 339.1 mW"

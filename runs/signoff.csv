@@ -28,3 +28,33 @@ ctt_slice,setup_slack_ns,0.152523
 ctt_slice,synth_cells,11251
 ctt_slice,timed_endpoints,18916
 ctt_slice,wire_length_um,185288
+ctt_top,bench_cycles,12184
+ctt_top,bench_events_per_kcycle,2000
+ctt_top,bench_latency_max_cycles,11
+ctt_top,bench_latency_min_cycles,11
+ctt_top,bench_latency_slice0_cycles,11
+ctt_top,bench_latency_slice1_cycles,11
+ctt_top,bench_latency_slice2_cycles,11
+ctt_top,bench_latency_slice3_cycles,11
+ctt_top,bench_slice0_events_per_kcycle,1000
+ctt_top,bench_slice0_network_share_pct,50
+ctt_top,bench_slice1_events_per_kcycle,1000
+ctt_top,bench_slice1_network_share_pct,50
+ctt_top,bench_slice2_events_per_kcycle,1000
+ctt_top,bench_slice2_network_share_pct,50
+ctt_top,bench_slice3_events_per_kcycle,1000
+ctt_top,bench_slice3_network_share_pct,50
+ctt_top,cell_area_um2,8722.62
+ctt_top,core_area_um2,64235.4
+ctt_top,die_area_um2,64973.1
+ctt_top,excepted_endpoints,528
+ctt_top,exceptions,7
+ctt_top,hold_slack_ns,0.007191
+ctt_top,latency_spread_cycles,0
+ctt_top,max_delays_ns,11.205
+ctt_top,period_ns,1.205
+ctt_top,power_mw,339.104
+ctt_top,setup_slack_ns,0.073397
+ctt_top,synth_cells,34830
+ctt_top,timed_endpoints,53926
+ctt_top,wire_length_um,888570

@@ -8,11 +8,13 @@
 Genova-CTT: slice sign-off excerpt
 =====================================
 
-The whole sign-off of the slice was run with ``signoff run
-signoff/ctt_slice.toml -j 4`` on commit ddecd3b. The slice RTL, bench,
-constraints and layout scripts have changed since only in comment wording. The layout was built
-with ``make final-slice views-slice``. The verdict lines of the run are
-quoted below.
+The whole sign-off of the slice was first run with ``signoff run
+signoff/ctt_slice.toml -j 4`` on commit ddecd3b, whose verdict lines are
+quoted below. The slice's layout has not changed since. Its abstract was
+written anew by the flow of commits 01441a6, 2dc4afe and 62c50ca (pin
+bands and M6 strips for the top's router), and each of those views was
+judged by a whole run again: all three gave ``SIGNOFF PASS``, the last
+one with ``--record`` (27 checks passed, record not applicable).
 
 .. code-block:: text
 

@@ -15,48 +15,54 @@ The routed top level, 570.240 x 113.940 um: the west strip (ingress), the
 four slices in one row, and the east strip with the wheel and reorder
 memories. The routed slice is in `doc/images/ctt_slice_route.png`.
 
-**Not signed off.** The slice passes sign-off. The top fails its
-electrical, routing and IR-drop checks (see `signoff/pending`).
+**Signed off.** Both levels pass sign-off (`SIGNOFF PASS`: the slice with
+28 checks, the top with 29), and the project's own checks pass. The
+drc check of the top ran on 140 of its 696 windows, as the command
+samples them. The register files and wheel memories have typical timing
+and power views only, so every slack, power and IR figure rests on them
+and is an estimate.
 
 ## Targets and results
 
-The figures come from the layouts built from commit 4906328. The slice's
-sign-off run was made on commit ddecd3b, and its sources have changed
-since only in comment wording. The register files and wheel memories have
-typical timing views only, so every slack figure rests on them and is an
-estimate.
+The figures come from the layouts built from commit f3037a1 and judged
+there: the slice's sign-off run, the top's (`signoff run --record`, whose
+figures are in `runs/signoff.csv`), `make flat-timing`, `make buses-top`
+and `make own-checks`. The slice's layout is the one of its earlier passing
+runs; only its abstract was written anew.
 
 | Target | Bound | Slice | Top | Run |
 |---|---|---|---|---|
-| Setup at SS, 5% OCV, 36 ps uncertainty | >= 0 at 1,205 ps | +152.5 ps | +91.1 ps | sign-off slack |
-| Hold at FF, 8 ps uncertainty | >= 0 | +8.0 ps | +11.4 ps | sign-off slack |
-| Flat timing across both levels | closes in every mode | | setup +113.6 ps, hold +8.0 ps | `make flat-timing` |
+| Setup at SS, 5% OCV, 36 ps uncertainty | >= 0 at 1,205 ps | +152.5 ps | +73.4 ps | sign-off slack |
+| Hold at FF, 8 ps uncertainty | >= 0 | +8.0 ps | +7.2 ps | sign-off slack |
+| Flat timing across both levels | closes in every mode | | setup +94.9 ps, hold +7.2 ps | `make flat-timing` |
 | Sustained event rate | >= 1,980 per 1,000 cycles | | 2,000 | bench `test=workload` |
 | Ingress-to-egress latency | <= 12, equal for all slices | | 11 on every slice | bench `test=latency` |
 | Same-tag context update | one cycle | one cycle | | bench `test=tags` |
 | Slice starting utilization | 53% | 53.0% | | slice floorplan |
 | Channels between slices | <= 12 um | | 10.368 um | floorplan check |
 | Outline | 5:1 | | 5.005:1 | floorplan check |
-| SLVT share of cells | <= 28% | 2.8% | 3.3% | `make vt-mix` |
-| Port-register skew | <= 30 ps | 11.2 ps | 20.8 ps | sign-off clocks |
-| Clock-pin slew at typical | <= 60 ps | 46.8 ps | 37.6 ps | sign-off clocks |
-| Slew at every clock-tree pin | SDC limit | 64.8 ps of 85 (SS) | 100.5 ps of 85 (SS), **over** | `make clock-slew` |
-| Static IR drop | 1% slice, 2% top | 0.68% | 11.6%, **over** | sign-off ir |
-| Busiest bus span | <= 373 tracks | | 320 (plan, not routed so) | `doc/bus_plan.rst` |
+| SLVT share of cells | <= 28% | 2.8% | 5.1% | `make vt-mix` |
+| Port-register skew | <= 30 ps | 11.2 ps | 19.7 ps | sign-off clocks |
+| Clock-pin slew at typical | <= 60 ps | 46.8 ps | 38.8 ps | sign-off clocks |
+| Slew at every clock-tree pin | SDC limit | 64.8 ps of 85 (SS) | 73.8 ps of 85 (SS), 56.2 of 60 (TT) | `make clock-slew` |
+| Static IR drop | 1% slice, 2% top | 0.68% | 1.40% (VSS), 1.17% (VDD) | sign-off ir |
+| Router and DRC markers | 0 | 0, 0 | 0, 0 | sign-off routing, drc |
+| Power, workload at TT | | 72.6 mW | 339.1 mW | sign-off power |
+| Busiest bus span | <= 373 tracks | | 320 (plan) | `doc/bus_plan.rst` |
 
 ## Closed and open
 
 | Item | State |
 |---|---|
-| Datasheet, port behaviour, design review, bus plan | written (`doc/`) |
+| Datasheet, port behaviour, design review, bus plan | written (`doc/`), bus plan with routed figures |
 | Protocol and pipeline models | pass (`make model`, `model/murphi/README.rst`) |
-| RTL of both levels | written, lint clean |
-| Testbench and reference model | 11 runs pass; mutants 27/30 and 20/20 (top), 30/30 and 19/20 (slice) |
+| RTL of both levels | frozen at commit f765e96, the last RTL change; coverage runs in CI from commit eb0331c on |
+| Testbench and reference model | 11 runs pass; mutants pass at both levels, survivors listed in `doc/verification.rst` |
 | Slice layout and sign-off | SIGNOFF PASS (`runs/signoff_slice.rst`) |
-| Top layout | routed, merged GDS; sign-off fails electrical, routing, ir; drc not run to its end |
+| Top layout and sign-off | SIGNOFF PASS (`runs/top_layout_2.rst`, `runs/top_grid.rst`) |
+| Flat timing, both levels | every group meets in both modes at all three corners |
 | Scan shift, unknown outputs after reset | pass at both levels (`runs/own_checks.rst`) |
-| Top bus routing over the slices | open: the router keeps the buses in the margins and channels |
-| RTL freeze | not declared |
+| Top bus routing over the slices | partly on the reserved M6 tracks, partly in the margins (not measured apart) |
 
 ## Use
 

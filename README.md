@@ -76,10 +76,15 @@ which tool runs each step.
   project check also on its bad input.
 - `make bench` runs every bench run in both simulators.
 - `make model` runs the protocol and pipeline models (outside CI).
-- `make final-slice views-slice signoff-slice` and `make final-top
-  signoff-top flat-timing` build and judge the levels; `make own-checks`
-  runs the project's own layout checks. Results go to `build/`, which should
-  be a link to a folder outside the checkout.
+- `make signoff` builds both levels from the checkout to GDS and runs the
+  sign-off command, flat timing, the bus figures and the project's own
+  layout checks. Its parts are `make final-slice views-slice
+  signoff-slice`, `make final-top signoff-top flat-timing buses-top` and
+  `make own-checks`. Results go to `build/`, which should be a link to a
+  folder outside the checkout.
+- `make supply-points` copies the supply feed points that the top's
+  floorplan writes into `signoff/ctt_top.toml`; run it after a change of
+  the top's grid or pads.
 
 ## Layout of the repository
 

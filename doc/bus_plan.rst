@@ -99,6 +99,10 @@ carry most of the wire, and "Buffers" the buffers and hold delay cells on
 the way. No bus has a pipeline station between its two registers and none
 runs through a slice, as section 1 requires. In ``shift`` every bus keeps
 over 9 ns of setup and the hold given above (``arm_slot`` has no path in
-``shift``). The wire of the network and host buses on M6 runs partly on
-the reserved tracks over the slices, and partly in the margins; how much
-of each is not measured.
+``shift``). The router left the reserved M6 tracks over the slices
+unused: a sum of the routed wire whose middle lies over a slice gives no
+M6 at all, 2,483 um of M4 and 1,703 um of M2 (the pin stubs in the slices'
+edge bands) and 94 um of M7. Every bus therefore runs in the north and
+south margins and the channels, against the plan of sections 1 and 3, and
+the margins and channels carried them without router markers. Why the router
+does not take the reserved tracks is not known.

@@ -48,7 +48,7 @@ runs; only its abstract was written anew.
 | Static IR drop | 1% slice, 2% top | 0.68% | 1.40% (VSS), 1.17% (VDD) | sign-off ir |
 | Router and DRC markers | 0 | 0, 0 | 0, 0 | sign-off routing, drc |
 | Power, workload at TT | | 72.6 mW | 339.1 mW | sign-off power |
-| Busiest bus span | <= 373 tracks | | 320 (plan) | `doc/bus_plan.rst` |
+| Busiest bus span | <= 373 tracks | | 320 (plan); routed: 0 over the slices | `doc/bus_plan.rst` |
 
 ## Closed and open
 
@@ -62,7 +62,7 @@ runs; only its abstract was written anew.
 | Top layout and sign-off | SIGNOFF PASS (`runs/top_layout_2.rst`, `runs/top_grid.rst`) |
 | Flat timing, both levels | every group meets in both modes at all three corners |
 | Scan shift, unknown outputs after reset | pass at both levels (`runs/own_checks.rst`) |
-| Top bus routing over the slices | partly on the reserved M6 tracks, partly in the margins (not measured apart) |
+| Top bus routing over the slices | open: no wire on the reserved M6 tracks over the slices; every bus runs in the margins and channels (`doc/bus_plan.rst`) |
 
 ## Use
 

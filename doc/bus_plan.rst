@@ -101,8 +101,9 @@ runs through a slice, as section 1 requires. In ``shift`` every bus keeps
 over 9 ns of setup and the hold given above (``arm_slot`` has no path in
 ``shift``). The router left the reserved M6 tracks over the slices
 unused: a sum of the routed wire whose middle lies over a slice gives no
-M6 at all, 2,483 um of M4 and 1,703 um of M2 (the pin stubs in the slices'
-edge bands) and 94 um of M7. Every bus therefore runs in the north and
+M6 at all, 2,483 um of M4 and 1,703 um of M2 (in the 0.5 um bands along
+the slices' edges that the top's keep-outs leave open, where the pins
+are) and 94 um of M7. Every bus therefore runs in the north and
 south margins and the channels, against the plan of sections 1 and 3, and
 the margins and channels carried them without router markers. Why the router
 does not take the reserved tracks is not known.

@@ -16,7 +16,8 @@ four slices in one row, and the east strip with the wheel and reorder
 memories. The routed slice is in `doc/images/ctt_slice_route.png`.
 
 **Signed off.** Both levels pass sign-off (`SIGNOFF PASS`: the slice with
-28 checks, the top with 29), and the project's own checks pass. The
+28 checks, 27 in its last run, which recorded its figures; the top with
+29), and the project's own checks pass. The
 drc check of the top ran on 140 of its 696 windows, as the command
 samples them. The register files and wheel memories have typical timing
 and power views only, so every slack, power and IR figure rests on them

@@ -32,3 +32,8 @@ period_ns = 4.0
 name = "*"
 modes = ["shift"]
 period_ns = 10.0
+
+# Outline at RTL freeze: 88.128 x 89.640 um at 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 7900

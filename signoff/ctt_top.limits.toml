@@ -91,3 +91,9 @@ max = 12
 figure = "latency_spread_cycles"
 value = "bench_latency_max_cycles - bench_latency_min_cycles"
 max = 0
+
+# Outline at RTL freeze: 570.240 x 113.940 um, slices at 53% starting
+# utilization and a 5:1 die; the neighbours place against it
+[[goal]]
+figure = "die_area_um2"
+max = 64975

@@ -22,11 +22,6 @@ foreach macro $typical_only_macros {
 # Slew limits
 set_max_transition 200 [current_design]
 
-# The kit's clock-pin limit of 60 ps holds at the typical corner. The slow
-# corner's cells switch about 1.45 times slower, so the same tree shows some
-# 85 ps there, and the layout, which works at the slow corner, aims at that.
-set clock_slew 85
-if {[info exists ::env(SIGNOFF_ROLE)] && $::env(SIGNOFF_ROLE) ne "slow"} {
-  set clock_slew 60
-}
-set_max_transition -clock_path $clock_slew [get_clocks {clk_core clk_ring}]
+# The kit's clock-pin limit of 60 ps holds on every clock path at every
+# corner, and the trees are built to meet it at the slow one
+set_max_transition -clock_path 60 [get_clocks {clk_core clk_ring}]

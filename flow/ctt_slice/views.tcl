@@ -95,6 +95,11 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
+# Each strip is 0.096 um high, which the kit's spacing table reads as wide
+# metal needing 0.072 um, so both routers kept the reserved track between
+# two strips closed. The strips stand for the slice's own minimum-width
+# wires, and are given that width for spacing.
+set strip_rule_width [expr {double([[[ord::get_db_tech] findLayer $reserved_layer] getWidth]) / $dbu}]
 set strips {}
 set bottom 0.0
 for {set y $track_offset_m6} {$bottom < $height} {set y [expr {$y + $group}]} {
@@ -207,7 +212,7 @@ while {[gets $in line] >= 0} {
     if {[dict exists $windows $layer]} {
       write_obs_rects $out $rects [dict get $windows $layer]
     }
-    puts $out "    LAYER $reserved_layer ;"
+    puts $out "    LAYER $reserved_layer DESIGNRULEWIDTH $strip_rule_width ;"
     puts $out [join $strips "\n"]
     set in_obs 0
     puts $out $line

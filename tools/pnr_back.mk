@@ -135,3 +135,31 @@ $(SLICE_ROUTE_PICTURE): $(SLICE_DIR)/final/picture.hash
 .PHONY: signoff-slice
 signoff-slice: final-slice
 	$(SIGNOFF) run signoff/ctt_slice.toml -j $(SIGNOFF_JOBS)
+
+# ==========================================================================
+# Reserved tracks of the abstract
+# ==========================================================================
+
+# Test nets between two pins either side of the slice must each cross it
+# on one reserved M6 track; the bad case takes the spacing width off the
+# abstract's M6 strips, which closes the tracks again
+TRACK_CHECK_DIR := $(CTT_BUILD)/track_check
+
+.PHONY: check-reserved-tracks check-reserved-tracks-bad
+check-reserved-tracks: $(SLICE_DIR)/views/ctt_slice.lef
+	@mkdir -p $(TRACK_CHECK_DIR)/good
+	env TRACK_LEF=$< TRACK_OUT=$(TRACK_CHECK_DIR)/good PNR_THREADS=$(PNR_THREADS) \
+	  timeout 900 $(PNR) -threads $(PNR_THREADS) -exit flow/ctt_slice/track_check.tcl \
+	  > $(TRACK_CHECK_DIR)/good/check.log 2>&1 || { tail -n 5 $(TRACK_CHECK_DIR)/good/check.log; exit 1; }
+	@grep '^tracks:' $(TRACK_CHECK_DIR)/good/check.log
+
+check-reserved-tracks-bad: $(SLICE_DIR)/views/ctt_slice.lef
+	@mkdir -p $(TRACK_CHECK_DIR)/bad
+	sed -f tests/cases/reserved_tracks/no_rule_width.sed $< > $(TRACK_CHECK_DIR)/bad/ctt_slice.lef
+	@! grep -q DESIGNRULEWIDTH $(TRACK_CHECK_DIR)/bad/ctt_slice.lef || { echo "the bad abstract still has its spacing width"; exit 1; }
+	@if env TRACK_LEF=$(TRACK_CHECK_DIR)/bad/ctt_slice.lef TRACK_OUT=$(TRACK_CHECK_DIR)/bad PNR_THREADS=$(PNR_THREADS) \
+	    timeout 900 $(PNR) -threads $(PNR_THREADS) -exit flow/ctt_slice/track_check.tcl \
+	    > $(TRACK_CHECK_DIR)/bad/check.log 2>&1; then \
+	  echo "the reserved-track check passed on the bad abstract"; exit 1; fi
+	@grep -q '^tracks: FAIL' $(TRACK_CHECK_DIR)/bad/check.log || { tail -n 5 $(TRACK_CHECK_DIR)/bad/check.log; exit 1; }
+	@grep '^tracks:' $(TRACK_CHECK_DIR)/bad/check.log

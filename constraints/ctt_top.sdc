@@ -35,8 +35,12 @@ if {![info exists ::env(CTT_SCAN_FREE)] || !$::env(CTT_SCAN_FREE)} {
 # Drivers, loads and margins
 # ==========================================================================
 
+# The tracker's timing views are written without the drivers
+# (CTT_SDC_VIEWS=1), which the chip times itself
 set_load 4 [all_outputs]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+if {![info exists ::env(CTT_SDC_VIEWS)] || !$::env(CTT_SDC_VIEWS)} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
 
 set typical_only_macros {fakeregfile_128x64 fakeram7_64x256}
 source $here/ctt_margins.sdc

@@ -32,3 +32,5 @@ include tools/pnr.mk
 -include mk/pnr.mk
 -include mk/checks.mk
 -include mk/own_checks.mk
+-include tools/handoff.mk
+-include mk/pins.mk

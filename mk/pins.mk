@@ -4,7 +4,7 @@
 # --------------------------------------------------------------------------
 #
 # Targets: pins-doc, pins-check, pins-check-bad, bus-table, bus-table-check,
-# bus-table-check-bad. The rules read the layouts where they stand and never
+# bus-table-check-bad, cell-mix, cell-mix-bad. The rules read the layouts where they stand and never
 # build them. DOC_LAYOUTS points them at another build root.
 
 PYTHON        ?= python3
@@ -95,3 +95,23 @@ bus-table-check-bad:
 	  && grep -q '^FAIL bus-table-check: the routed table' $(BUS_BAD_DIR)/check.log \
 	  || { cat $(BUS_BAD_DIR)/check.log; echo "bus-table-check failed the changed slack for another reason"; exit 1; }
 	@echo "bus-table-check: the changed slack fails as it must"
+
+# ==========================================================================
+# Cells by kind
+# ==========================================================================
+
+CELL_MIX_DIR := $(DOC_CHECK_DIR)/cell_mix
+
+.PHONY: cell-mix cell-mix-bad
+cell-mix:
+	@mkdir -p $(CELL_MIX_DIR)
+	$(PYTHON) scripts/cell_mix.py --slice $(PINS_SLICE_DEF) --top $(PINS_TOP_DEF) --out $(CELL_MIX_DIR)/cells.txt
+
+# A slice layout with one component lost must stop the count
+cell-mix-bad:
+	@mkdir -p $(CELL_MIX_DIR)/bad
+	sed -f tests/cases/cell_mix/lost_component.sed $(PINS_SLICE_DEF) > $(CELL_MIX_DIR)/bad/ctt_slice.def
+	@if $(PYTHON) scripts/cell_mix.py --slice $(CELL_MIX_DIR)/bad/ctt_slice.def --top $(PINS_TOP_DEF) \
+	    --out $(CELL_MIX_DIR)/bad/cells.txt > $(CELL_MIX_DIR)/bad/check.log 2>&1; then \
+	  echo "the cell count passed a layout with a lost component"; exit 1; fi
+	@grep 'cell-mix: .*read [0-9]* components of [0-9]*' $(CELL_MIX_DIR)/bad/check.log

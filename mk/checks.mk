@@ -1,6 +1,6 @@
 # --------------------------------------------------------------------------
 # checks.mk
-# Project test entry point
+# Test entry point, sign-off sequence and configuration checks
 # --------------------------------------------------------------------------
 
 .PHONY: test
@@ -18,8 +18,65 @@ signoff:
 	$(MAKE) --no-print-directory buses-top
 	$(MAKE) --no-print-directory own-checks
 
+# ==========================================================================
+# Supply feed points
+# ==========================================================================
+
 # The top's supply feed points follow its M9 straps, which the floorplan
 # draws; the sign-off configuration takes them from there
-.PHONY: supply-points
-supply-points: build/ctt_top/floorplan/ctt_top.odb
-	$(PYTHON) scripts/supply_points.py build/ctt_top/floorplan/supply_points.toml signoff/ctt_top.toml
+SUPPLY_FLOORPLAN ?= $(CTT_BUILD)/ctt_top/floorplan/supply_points.toml
+SUPPLY_CONFIG    := signoff/ctt_top.toml
+SUPPLY_BAD_DIR   := $(CTT_BUILD)/checks/supply_points
+
+.PHONY: supply-points supply-points-check supply-points-check-bad
+supply-points: $(CTT_BUILD)/ctt_top/floorplan/ctt_top.odb
+	$(PYTHON) scripts/supply_points.py $(SUPPLY_FLOORPLAN) $(SUPPLY_CONFIG)
+
+# Reads the floorplan's points where they stand and never builds them
+supply-points-check:
+	$(PYTHON) scripts/supply_points.py --check $(SUPPLY_FLOORPLAN) $(SUPPLY_CONFIG)
+
+# The committed points stand in for the floorplan's, against a copy of the
+# configuration with one point moved
+supply-points-check-bad:
+	@mkdir -p $(SUPPLY_BAD_DIR)
+	sed -n '/^# Begin of the feed points/,/^# End of the feed points/{//!p}' $(SUPPLY_CONFIG) \
+	  > $(SUPPLY_BAD_DIR)/supply_points.toml
+	sed -f tests/cases/supply_points/moved_point.sed $(SUPPLY_CONFIG) > $(SUPPLY_BAD_DIR)/ctt_top.toml
+	@if cmp -s $(SUPPLY_CONFIG) $(SUPPLY_BAD_DIR)/ctt_top.toml; then echo "the bad case moves no point"; exit 1; fi
+	@if $(PYTHON) scripts/supply_points.py --check $(SUPPLY_BAD_DIR)/supply_points.toml \
+	    $(SUPPLY_BAD_DIR)/ctt_top.toml > $(SUPPLY_BAD_DIR)/check.txt; then \
+	  cat $(SUPPLY_BAD_DIR)/check.txt; echo "supply-points-check passed a moved point"; exit 1; fi
+	@cat $(SUPPLY_BAD_DIR)/check.txt
+	@grep -qF '  VDD: M9 at (41.740, 9.450) missing' $(SUPPLY_BAD_DIR)/check.txt \
+	  || { echo "supply-points-check failed the moved point for another reason"; exit 1; }
+	@echo "supply-points-check: the moved point fails as it must"
+
+# ==========================================================================
+# Slice port budgets
+# ==========================================================================
+
+# The slice's port budgets at each of its four places, from the figures
+# that make flat-timing leaves in FLAT_DIR; run it after flat-timing
+SLICE_BUDGET_SDC := constraints/ctt_slice.sdc
+SLICE_PLACES     := u_slice0 u_slice1 u_slice2 u_slice3
+SLICE_BUDGETS     = $(PYTHON) scripts/slice_budgets.py --flat $(FLAT_DIR) --slices $(SLICE_PLACES)
+
+.PHONY: slice-budgets slice-budgets-bad
+slice-budgets:
+	$(SLICE_BUDGETS) --sdc $(SLICE_BUDGET_SDC) --summary $(FLAT_DIR)/slice_budgets.txt \
+	  --rst $(FLAT_DIR)/slice_budgets.rst
+
+# The ring budget cut from 1600 to 100 ps, which every ring input breaks
+slice-budgets-bad:
+	@mkdir -p $(FLAT_DIR)/bad
+	sed -f tests/cases/slice_budgets/tight_ring.sed $(SLICE_BUDGET_SDC) > $(FLAT_DIR)/bad/ctt_slice.sdc
+	@grep -q '^  set ring_max  *100$$' $(FLAT_DIR)/bad/ctt_slice.sdc \
+	  || { echo "the tightened ring budget is not in the SDC"; exit 1; }
+	@if $(SLICE_BUDGETS) --sdc $(FLAT_DIR)/bad/ctt_slice.sdc --summary $(FLAT_DIR)/bad/slice_budgets.txt \
+	    --label "tight ring" > /dev/null; then echo "slice-budgets passed a tightened ring budget"; exit 1; fi
+	@for slice in $(SLICE_PLACES); do \
+	  grep -Eq "^FAIL func $$slice ring_in: latest [0-9.]+ ps \(ring_in_\w+\[?[0-9]*\]?\) over the maximum 100$$" \
+	    $(FLAT_DIR)/bad/slice_budgets.txt || { echo "slice-budgets failed the tightened ring budget for another reason"; exit 1; }; \
+	done
+	@echo "slice-budgets: the tightened ring budget fails as it must"

@@ -9,7 +9,6 @@
 # build them. Summaries go to build/own_checks.
 
 PYTHON  ?= python3
-YOSYS   ?= yosys
 OWN_DIR := build/own_checks
 OWN_KIT := $(FLOW_HOME)/platforms/asap7
 
@@ -34,20 +33,9 @@ OWN_CELL_LEFS    := $(foreach vt,R L SL,$(OWN_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_2
 # Cell models
 # ==========================================================================
 
-# Built from the kit's typical Liberty, which leaves out the clock gate: the
-# bench's own model of ICGx1_ASAP7_75t_L stands in for it
-OWN_CELL_LIBS := $(foreach vt,RVT LVT SLVT,$(addprefix $(OWN_KIT)/lib/NLDM/asap7sc7p5t_, \
-                   AO_$(vt)_TT_nldm_211120.lib.gz INVBUF_$(vt)_TT_nldm_220122.lib.gz \
-                   OA_$(vt)_TT_nldm_211120.lib.gz SEQ_$(vt)_TT_nldm_220123.lib \
-                   SIMPLE_$(vt)_TT_nldm_211120.lib.gz))
-OWN_CELLS     := $(OWN_DIR)/cells/cells.v
+# The cell models come from the rule in tools/own_checks.mk, which leaves
+# out the clock gate: the bench's own model of ICGx1_ASAP7_75t_L stands in
 OWN_SHIFT_MODELS = $(OWN_CELLS) tb/cells/ICGx1_ASAP7_75t_L.sv $(OWN_MACRO_MODELS)
-
-$(OWN_CELLS): $(OWN_CELL_LIBS)
-	@mkdir -p $(dir $@)
-	$(YOSYS) -q -p "$(foreach lib,$^,read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@.tmp" \
-	  > $(dir $@)/yosys.log 2>&1 || { tail -n 20 $(dir $@)/yosys.log; exit 1; }
-	@mv $@.tmp $@
 
 # ==========================================================================
 # Scan shift
@@ -106,7 +94,7 @@ vt-mix-bad:
 # Clock slew, latency and skew
 # ==========================================================================
 
-OWN_CLOCK = $(PYTHON) scripts/clock_report.py --jobs 4
+OWN_CLOCK = $(PYTHON) scripts/clock_report.py --jobs 4 --timer "$(OWN_CLOCK_TIMER)"
 
 .PHONY: clock-slew clock-slew-slice clock-slew-top clock-slew-bad
 clock-slew: clock-slew-slice clock-slew-top

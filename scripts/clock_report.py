@@ -7,6 +7,7 @@
 import argparse
 import os
 import re
+import shlex
 import subprocess
 import sys
 from concurrent.futures import ThreadPoolExecutor
@@ -54,11 +55,12 @@ def session(args, corner, role, mode):
     log = out.with_suffix(".log")
     try:
         with open(log, "w") as handle:
-            subprocess.run(["openroad", "-no_splash", "-no_init", "-threads", "1", "-exit",
-                            str(Path(__file__).with_name("clock_slew.tcl"))],
+            subprocess.run([*shlex.split(args.timer), str(Path(__file__).with_name("clock_slew.tcl"))],
                            stdout=handle, stderr=subprocess.STDOUT, env=env, timeout=args.timeout)
     except subprocess.TimeoutExpired:
         return f"{mode} {corner} timed out after {args.timeout} s"
+    except OSError as error:
+        return f"{mode} {corner}: the timer did not start: {error}"
     if "STA-1650" in log.read_text(errors="replace"):
         return f"{mode} {corner}: the parasitics name nets that the layout lacks ({spef})"
     return None
@@ -107,6 +109,8 @@ def main():
     parser.add_argument("--rc", default="")
     parser.add_argument("--dir", required=True)
     parser.add_argument("--summary", required=True)
+    parser.add_argument("--timer", default=os.environ.get("CLOCK_TIMER", ""),
+                        help="command that runs a Tcl script and exits, without the script")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=900)
     parser.add_argument("--reuse", action="store_true", help="collate the sessions already run")
@@ -114,6 +118,8 @@ def main():
     parser.add_argument("--corners", nargs="+", default=[corner for corner, _ in CORNERS])
     args = parser.parse_args()
 
+    if not args.reuse and not args.timer.strip():
+        fail("no timer command: give --timer or CLOCK_TIMER")
     Path(args.dir).mkdir(parents=True, exist_ok=True)
     runs = [(corner, role, mode) for mode in args.modes for corner, role in CORNERS if corner in args.corners]
     problems = []

@@ -1,13 +1,37 @@
 # --------------------------------------------------------------------------
 # own_checks.mk
-# Poppy rules of the unknown-output and latency checks
+# Tool rules and commands of the own checks
 # --------------------------------------------------------------------------
 #
-# Targets: xcheck, xcheck-slice, xcheck-top, xcheck-bad, latency. Included
-# ahead of mk/own_checks.mk, which holds the other checks and the variables
-# of the layouts; recipes expand them when they run.
+# Targets: xcheck, xcheck-slice, xcheck-top, xcheck-bad, latency, and the
+# cell models of the scan shift. Included ahead of mk/own_checks.mk, which
+# holds the other checks and the variables of the layouts; recipes expand
+# them when they run.
 
 OWN_POPPY := poppy sim --threads 4 --build-threads 4 -nospecify
+
+# Timer of the clock slew check (scripts/clock_report.py), one thread a
+# session
+OWN_CLOCK_TIMER := $(PNR) -no_splash -no_init -threads 1 -exit
+
+# ==========================================================================
+# Cell models of the scan shift
+# ==========================================================================
+
+# From the kit's typical Liberty. gatesyn writes no model of a clock gate
+# (UTIL-014), so the scan shift takes the bench's own.
+OWN_CELL_DIR  := build/own_checks/cells
+OWN_CELL_LIBS := $(foreach vt,RVT LVT SLVT,$(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_, \
+                   AO_$(vt)_TT_nldm_211120.lib.gz INVBUF_$(vt)_TT_nldm_220122.lib.gz \
+                   OA_$(vt)_TT_nldm_211120.lib.gz SEQ_$(vt)_TT_nldm_220123.lib \
+                   SIMPLE_$(vt)_TT_nldm_211120.lib.gz))
+OWN_CELLS     := $(OWN_CELL_DIR)/cells.v
+
+$(OWN_CELLS): $(OWN_CELL_LIBS)
+	@mkdir -p $(dir $@)
+	$(SYNTH) models $(addprefix --lib ,$^) -o $@.tmp > $(dir $@)/models.log 2>&1 \
+	  || { tail -n 20 $(dir $@)/models.log; exit 1; }
+	@mv $@.tmp $@
 
 # ==========================================================================
 # Kit cell models

@@ -21,10 +21,19 @@ KLAYOUT          ?= klayout
 KLAYOUT_PYTHON   ?= $(PYTHON_EXE)
 STA              ?= sta
 
+# Flat timing runs in laypnr, which takes sta's commands and reads both
+# netlists with their parasitics in seconds where sta takes minutes;
+# FLAT_TIMER=$(STA) runs it in sta
+FLAT_TIMER   ?= $(PNR)
+FLAT_THREADS ?= 4
+
 # laypnr's own options, kept here so that the layout scripts stay on
 # OpenROAD's commands: the tree's skew bound in ps, and the router's limit
 # in seconds, after which a route that does not close stops
-TOP_CTS_ARGS   ?= -max_skew 25 -max_slew 50
+# A sink cluster spans at most 30 um: the leaf nets route on the signal
+# layers, and a gated branch of five registers over 56 um, detoured on M3
+# around the east field, came 164 ps late at the fast corner
+TOP_CTS_ARGS   ?= -max_skew 25 -max_slew 50 -sink_clustering_max_diameter 30
 TOP_ROUTE_ARGS ?= -droute_time_limit 1800
 TOP_ECO_ROUTE_ARGS ?= -droute_time_limit 600
 
@@ -154,17 +163,21 @@ signoff-top: final-top
 
 # Both levels flat, on the netlists and parasitics of their sign-off runs,
 # one session for each mode and corner; fails on any path group with
-# negative slack
-FLAT_MODES   ?= func shift
-FLAT_CORNERS ?= SS TT FF
-FLAT_DIR     := $(CTT_BUILD)/flat_timing
+# negative slack. Each session also writes the figures of every slice port
+# (budgets.txt), which make slice-budgets reads.
+FLAT_MODES     ?= func shift
+FLAT_CORNERS   ?= SS TT FF
+FLAT_DIR       ?= $(CTT_BUILD)/flat_timing
+FLAT_SLICE_OUT ?= build/signoff/ctt_slice
+FLAT_TOP_OUT   ?= build/signoff/ctt_top
 
 .PHONY: flat-timing
 flat-timing:
 	@mkdir -p $(FLAT_DIR)
 	@status=0; for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
 	  echo "flat timing: $$mode $$corner"; \
-	  env FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_OUT=$(FLAT_DIR) $(STA) -no_init -threads 4 -exit \
+	  env FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_OUT=$(FLAT_DIR) FLAT_SLICE_OUT=$(FLAT_SLICE_OUT) \
+	    FLAT_TOP_OUT=$(FLAT_TOP_OUT) $(FLAT_TIMER) -no_init -threads $(FLAT_THREADS) -exit \
 	    scripts/flat_timing.tcl > $(FLAT_DIR)/$$mode.$$corner.log 2>&1 || status=1; \
 	  grep '^flat:' $(FLAT_DIR)/$$mode.$$corner.log || tail -n 5 $(FLAT_DIR)/$$mode.$$corner.log; \
 	done; done; exit $$status

@@ -79,17 +79,30 @@ source $here/ctt_margins.sdc
 # rest goes to their trees. Ring hops go to the neighbouring node and get
 # 1600 ps of the 4000 ps ring period, as at the top. In shift mode every port
 # gets 4000 ps of the 10 ns period, with the same minimums.
+#
+# The scan ports are wired to the top's own scan ports, whose budgets (540 ps
+# in, 600 ps out, 1600 ps on the ring, 4000 ps in shift) lie outside the top,
+# with up to 200 um of the top's wire and repeaters between. They get those
+# budgets plus 260 ps: 800 ps in and 860 ps out on the core clock, 1860 ps on
+# the ring, 4260 ps in shift. The first and last scan registers of a chain
+# stand beside the pins, so the slice needs little of the rest.
 
 if {$ctt_mode eq "func"} {
-  set input_max   500
-  set output_max  600
-  set control_max 300
-  set ring_max    1600
+  set input_max        500
+  set output_max       600
+  set control_max      300
+  set ring_max         1600
+  set scan_in_max      800
+  set scan_out_max     860
+  set ring_scan_max    1860
 } else {
-  set input_max   4000
-  set output_max  4000
-  set control_max 4000
-  set ring_max    4000
+  set input_max        4000
+  set output_max       4000
+  set control_max      4000
+  set ring_max         4000
+  set scan_in_max      4260
+  set scan_out_max     4260
+  set ring_scan_max    4260
 }
 set input_min  0
 set output_min -40
@@ -131,9 +144,9 @@ set_input_delay {*}$core -min $input_min   $core_controls
 # Scan chains 0 to 2
 set core_scan_in  [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
-set_input_delay  {*}$core -max $input_max  $core_scan_in
-set_input_delay  {*}$core -min $input_min  $core_scan_in
-set_output_delay {*}$core -max $output_max $core_scan_out
+set_input_delay  {*}$core -max $scan_in_max  $core_scan_in
+set_input_delay  {*}$core -min $input_min    $core_scan_in
+set_output_delay {*}$core -max $scan_out_max $core_scan_out
 set_output_delay {*}$core -min $output_min $core_scan_out
 
 # --------------------------------------------------------------------------
@@ -154,9 +167,9 @@ set_input_delay {*}$ring -max $control_max $ring_controls
 set_input_delay {*}$ring -min $input_min   $ring_controls
 
 # Scan chain 3
-set_input_delay  {*}$ring -max $ring_max   [get_ports {scan_in[3]}]
-set_input_delay  {*}$ring -min $input_min  [get_ports {scan_in[3]}]
-set_output_delay {*}$ring -max $ring_max   [get_ports {scan_out[3]}]
+set_input_delay  {*}$ring -max $ring_scan_max [get_ports {scan_in[3]}]
+set_input_delay  {*}$ring -min $input_min     [get_ports {scan_in[3]}]
+set_output_delay {*}$ring -max $ring_scan_max [get_ports {scan_out[3]}]
 set_output_delay {*}$ring -min $output_min [get_ports {scan_out[3]}]
 
 # ==========================================================================

@@ -158,12 +158,16 @@ registers and are given in the following table.
 =======================================  ========  ========  ========
 Ports                                    Clock     Max (ps)  Min (ps)
 =======================================  ========  ========  ========
-Bus inputs, ``slice_id``, scan in 0-2    clk_core  500       0
-Bus outputs, scan out 0-2                clk_core  600       -40
+Bus inputs, ``slice_id``                 clk_core  500       0
+Bus outputs                              clk_core  600       -40
+Scan in 0-2                              clk_core  800       0
+Scan out 0-2                             clk_core  860       -40
 Resets, ``scan_en``, ``scan_mode``       either    300       0
-Ring inputs, scan in 3                   clk_ring  1600      0
-Ring outputs, scan out 3                 clk_ring  1600      -40
-Every port in ``shift``                  either    4000      as above
+Ring inputs                              clk_ring  1600      0
+Ring outputs                             clk_ring  1600      -40
+Scan in 3, scan out 3                    clk_ring  1860      0, -40
+Scan ports in ``shift``                  either    4260      as above
+Every other port in ``shift``            either    4000      as above
 =======================================  ========  ========  ========
 
 Each bus is one registered hop between a register of the west strip (about
@@ -190,6 +194,13 @@ Resets and scan controls reach every register of the slice and get 300 ps,
 which leaves the rest of the period for their trees. Ring hops go to the
 neighbouring node and get 1600 ps of the 4000 ps ring period, as the top's
 ring ports do. In shift mode every port gets 4000 ps of the 10 ns period.
+
+The scan ports are wired to the top's own scan ports, whose budgets (540 ps
+in, 600 ps out, 1600 ps on the ring and 4000 ps in shift) lie outside the
+top, with up to 200 um of the top's wire and repeaters between. A budget
+below the top's own could not be met in any position, so the scan ports get
+the top's budget plus 260 ps. The first and last registers of each chain
+stand beside its pins.
 
 3. Event and result formats
 ===========================

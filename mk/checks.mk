@@ -7,16 +7,24 @@
 test:
 	scripts/test.sh
 
-# Every level from its sources to GDS, then the sign-off command and the
-# project's own checks; stops at the first that fails, so its failures
-# are the next work
+# Every level from its sources to GDS, the sign-off command at both levels,
+# then the project's own checks and the hand-off views. Every step runs,
+# also after one that fails, and the sequence fails at its end if any did;
+# build/signoff_steps.txt lists the outcome of each.
+SIGNOFF_STEPS := signoff-slice check-reserved-tracks signoff-top supply-points-check \
+                 flat-timing slice-budgets buses-top bus-table-check pins-check cell-mix \
+                 own-checks handoff
+
 .PHONY: signoff
 signoff:
-	$(MAKE) --no-print-directory signoff-slice
-	$(MAKE) --no-print-directory signoff-top
-	$(MAKE) --no-print-directory flat-timing
-	$(MAKE) --no-print-directory buses-top
-	$(MAKE) --no-print-directory own-checks
+	@mkdir -p $(CTT_BUILD)
+	@: > $(CTT_BUILD)/signoff_steps.txt
+	@failed=0; for step in $(SIGNOFF_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then result=pass; else result=FAIL; failed=1; fi; \
+	  printf '%-22s %-4s %6d s\n' $$step $$result $$(( $$(date +%s) - start )) | tee -a $(CTT_BUILD)/signoff_steps.txt; \
+	done; \
+	cat $(CTT_BUILD)/signoff_steps.txt; exit $$failed
 
 # ==========================================================================
 # Supply feed points

@@ -15,6 +15,8 @@
 
 SIGNOFF      ?= signoff
 SIGNOFF_JOBS ?= 8
+# --record in a release run writes the figures to runs/signoff.csv
+SIGNOFF_ARGS ?=
 KLAYOUT      ?= klayout
 
 # laypnr's own options, kept here so that the layout scripts stay on
@@ -134,7 +136,7 @@ $(SLICE_ROUTE_PICTURE): $(SLICE_DIR)/final/picture.hash
 # The whole run, tens of minutes; its report is build/signoff/ctt_slice
 .PHONY: signoff-slice
 signoff-slice: final-slice
-	$(SIGNOFF) run signoff/ctt_slice.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/ctt_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # ==========================================================================
 # Reserved tracks of the abstract

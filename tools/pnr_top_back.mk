@@ -16,7 +16,7 @@
 # ==========================================================================
 
 SIGNOFF          ?= signoff
-TOP_SIGNOFF_JOBS ?= 4
+TOP_SIGNOFF_JOBS ?= 12
 KLAYOUT          ?= klayout
 KLAYOUT_PYTHON   ?= $(PYTHON_EXE)
 STA              ?= sta
@@ -32,8 +32,10 @@ FLAT_THREADS ?= 4
 # in seconds, after which a route that does not close stops
 # A sink cluster spans at most 30 um: the leaf nets route on the signal
 # layers, and a gated branch of five registers over 56 um, detoured on M3
-# around the east field, came 164 ps late at the fast corner
-TOP_CTS_ARGS   ?= -max_skew 25 -max_slew 50 -sink_clustering_max_diameter 30
+# around the east field, came 164 ps late at the fast corner. The slew aim
+# of 40 ps leaves room for the detours of routing: at 50 ps, 33 register
+# clock pins of the east field reached over 55 ps on extracted wires.
+TOP_CTS_ARGS   ?= -max_skew 25 -max_slew 40 -sink_clustering_max_diameter 30
 TOP_ROUTE_ARGS ?= -droute_time_limit 1800
 TOP_ECO_ROUTE_ARGS ?= -droute_time_limit 600
 
@@ -155,7 +157,7 @@ $(TOP_DIR)/buses/routes.txt: $(TOP_DIR)/final/ctt_top.odb flow/ctt_top/buses.tcl
 # check of the levels reads the slice's own passing run.
 .PHONY: signoff-top
 signoff-top: final-top
-	$(SIGNOFF) run signoff/ctt_top.toml -j $(TOP_SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/ctt_top.toml -j $(TOP_SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # ==========================================================================
 # Flat timing

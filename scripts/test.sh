@@ -51,6 +51,13 @@ step slice-equiv       make --no-print-directory equiv-slice-place
 step equiv-bad         make --no-print-directory equiv-slice-fault
 step bench-bad         bash -c '! make --no-print-directory bench-corrupt && grep -q "BENCH FAIL" build/bench/verilator/corrupt.log'
 
+# Slice abstract: the top's nets cross it on the reserved M6 tracks
+step slice-tracks      make --no-print-directory check-reserved-tracks
+step tracks-bad        make --no-print-directory check-reserved-tracks-bad
+
+# Sign-off configuration: the committed feed points, on a moved point
+step supply-points-bad make --no-print-directory supply-points-check-bad
+
 # Constraints and taps of both levels
 step slice-early       signoff run signoff/ctt_slice.toml --early build/ctt_slice/place/ctt_slice.def -j "$jobs" --out build/test/early_slice
 step top-synth         make --no-print-directory synth-top

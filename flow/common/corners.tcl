@@ -57,6 +57,26 @@ proc drc_marker_count {report} {
   return $count
 }
 
+# Nets named by the markers of a router report
+proc drc_marker_nets {report} {
+  set nets {}
+  if {![file exists $report]} {
+    return $nets
+  }
+  set stream [open $report r]
+  foreach line [split [read $stream] \n] {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      foreach source $sources {
+        if {[regexp {^net:(.+)$} $source -> name]} {
+          lappend nets $name
+        }
+      }
+    }
+  }
+  close $stream
+  return [lsort -unique $nets]
+}
+
 # Cells and area without fill, decap and taps
 proc placed_figures {} {
   set block [ord::get_db_block]

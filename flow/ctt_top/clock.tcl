@@ -42,6 +42,7 @@ raise_memory_clocks $memory_clock_levels
 # The raised memory clocks and the trunk span up to 235 um, over which the
 # wire alone slows the edge past the limit: long clock wires get repeaters
 repair_clock_nets -max_wire_length $clock_wire_limit
+move_cells_off_slices
 detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -61,6 +62,7 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+move_cells_off_slices
 detailed_placement
 check_placement -verbose -report_file_name $clock_dir/check_placement.rpt
 

@@ -22,6 +22,27 @@ set eco_dir [stage_dir eco]
 # markers left still gives figures and the ECO its parasitics
 set extract_args [env_or PNR_EXTRACT_ARGS ""]
 
+# --------------------------------------------------------------------------
+# Markers left by the route
+# --------------------------------------------------------------------------
+
+# Nets that the route left with markers, most of them shorts beside the
+# wheel banks' pin edge, lose their wires and are routed again first: a
+# short joins two nets in the extraction, whose slacks then misled the
+# repair below into a thousand hold buffers
+set marked [drc_marker_nets [stage_dir route]/drc.rpt]
+if {[llength $marked] > 0} {
+  foreach name $marked {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: wires of [llength $marked] nets with route markers taken off"
+  detailed_route -output_drc $eco_dir/drc_marked.rpt -verbose 1 {*}[env_or PNR_ROUTE_ARGS ""]
+  puts "eco: [drc_marker_count $eco_dir/drc_marked.rpt] markers after routing them again"
+}
+
 # Extracted wires of the routed layout
 extract_parasitics -ext_model_file $rcx_rules {*}$extract_args
 write_spef $eco_dir/before.spef
@@ -57,6 +78,7 @@ repair_design -slew_margin $eco_slew_margin
 
 # Only new and resized cells move
 set locked [eco_lock_unchanged $snapshot]
+move_cells_off_slices
 detailed_placement
 eco_unlock $locked
 check_placement -verbose -report_file_name $eco_dir/check_placement.rpt
@@ -97,6 +119,7 @@ for {set round 1} {$round <= $eco_slew_rounds} {incr round} {
   global_route -start_incremental
   buffer_slow_loads $slow_pins $eco_strong_buffer
   set locked [eco_lock_unchanged $snapshot]
+  move_cells_off_slices
   detailed_placement
   eco_unlock $locked
   set rerouted [expr {$rerouted + [eco_destroy_changed_wires $snapshot]}]

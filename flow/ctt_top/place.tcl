@@ -34,8 +34,10 @@ foreach region [$block getRegions] {
 foreach blockage [$block getBlockages] {
   odb::dbBlockage_destroy $blockage
 }
+cut_buses_at_channels $over_slice_pins $bus_repeater
 estimate_parasitics -placement
 repair_design
+move_cells_off_slices
 detailed_placement
 
 # The held strips kept the placer from its own sizing and buffering, so
@@ -44,6 +46,7 @@ detailed_placement
 estimate_parasitics -placement
 report_timing_files $place_dir before_repair_
 repair_timing -setup
+move_cells_off_slices
 detailed_placement
 improve_placement
 check_placement -verbose -report_file_name $place_dir/check_placement.rpt

@@ -43,15 +43,43 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $route_adjust {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+set slice_boxes [lsort -real -index 0 [lmap inst [get_cells u_slice*] {
+  set box [[[ord::get_db_block] findInst [get_full_name $inst]] getBBox]
+  list [expr {[$box xMin] / 1000.0}] [expr {[$box xMax] / 1000.0}]
+}]]
+set die [[ord::get_db_block] getDieArea]
+set die_width  [expr {[$die xMax] / 1000.0}]
+set die_height [expr {[$die yMax] / 1000.0}]
+set_global_routing_region_adjustment [list 0 0 [lindex $slice_boxes 0 0] $die_height] \
+  -layer M6 -adjustment $strip_m6_adjust
+set_global_routing_region_adjustment [list [lindex $slice_boxes end 1] 0 $die_width $die_height] \
+  -layer M6 -adjustment $strip_m6_adjust
 global_route -guide_file $route_dir/route.guide -congestion_report_file $route_dir/congestion.rpt
 
-# Repair on global-route wires, with the routes kept up to date
+# Repair on global-route wires, with the routes kept up to date. The bus
+# nets between repeaters are open to it again: a few that the router
+# sends round a margin need buffers there.
+set released 0
+foreach net [[ord::get_db_block] getNets] {
+  if {![$net isDoNotTouch]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[string match bus_repeater_* [[$iterm getInst] getName]]} {
+      $net setDoNotTouch 0
+      incr released
+      break
+    }
+  }
+}
+puts "route: $released bus nets open to repair"
 estimate_parasitics -global_routing
 report_timing_files $route_dir global_
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+move_cells_off_slices
 detailed_placement
 global_route -end_incremental -congestion_report_file $route_dir/congestion_repair.rpt
 check_placement -verbose -report_file_name $route_dir/check_placement.rpt

@@ -45,7 +45,12 @@ set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4x
 # Global-route adjustments by layer: M2 carries most cell pins, and a flat
 # 0.15 left a hundred M2 spacing markers in the west strip that detailed
 # routing did not clear
-set route_adjust   {M2 0.5 M3 0.3 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
+set route_adjust   {M2 0.5 M3 0.3 M4 0.15 M5 0.15 M6 0.0 M7 0.15}
+
+# M6 over the slices has only the reserved tracks, one in three, and a cut
+# there left 2 of the 3 in a gcell and sent bus nets round the margins; the
+# cut applies over the strips only
+set strip_m6_adjust 0.15
 
 # Keep-out strips on M5 over the memories' pin columns, and their margin in um
 set pin_column_layer  M5
@@ -96,12 +101,12 @@ set data_slew_limit 200
 set eco_slew_rounds 3
 
 # Register clock pins whose slew at the slow corner passes this many ps get
-# a buffer of their own beside the pin; 70 ps there keeps them under the
-# 60 ps that sign-off allows at the typical corner. The tree's own pins are
+# a buffer of their own beside the pin, which keeps them under the 60 ps
+# limit of every corner on sign-off's extraction. The tree's own pins are
 # left to the clock stage: stronger tree drivers in the ECO (53 nets over
 # 55 ps) moved the gated branches of the west strip by up to 65 ps and
 # left 18 ps of hold misses on the scan paths there.
-set eco_clock_slew   70
+set eco_clock_slew   55
 set eco_clock_buffer BUFx4f_ASAP7_75t_L
 
 # ==========================================================================
@@ -200,7 +205,7 @@ proc upsize_slow_drivers {limit margin master_name} {
   set bound [expr {$limit * (1 - $margin / 100.0)}]
   set drivers {}
   foreach inst [$block getInsts] {
-    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
       continue
     }
     set output [$inst findITerm Y]
@@ -264,7 +269,7 @@ proc buffer_slow_loads {iterms master_name} {
         set driver $iterm
       }
     }
-    if {$driver eq ""} {
+    if {$driver eq "" || [$net isDoNotTouch]} {
       continue
     }
     set box [$driver getBBox]

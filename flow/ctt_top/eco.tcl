@@ -72,7 +72,13 @@ buffer_block_outputs $port_buffer
 
 repair_design -slew_margin $eco_slew_margin
 repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 10
+# Hold repair also pads every endpoint that meets hold narrowly, which on
+# the routed layout put 827 buffers into the crowded east field with no
+# endpoint short of the margin, and left the route 10,298 markers to mend;
+# it runs only where an endpoint is short of the margin
+if {[worst_slack -min] < $eco_hold_margin} {
+  repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 10
+}
 
 repair_design -slew_margin $eco_slew_margin
 

@@ -59,7 +59,7 @@ floorplan-slice: $(SLICE_DIR)/floorplan/ctt_slice.odb
 place-slice:     $(SLICE_DIR)/place/ctt_slice.odb
 views-slice:  $(SLICE_DIR)/views/ctt_slice.lef
 
-$(SLICE_DIR)/floorplan/inputs.hash: pnr-always
+$(SLICE_DIR)/floorplan/inputs.hash: $(SLICE_SYNTH_V) pnr-always
 	$(call pnr_stamp,$@,$(SLICE_SYNTH_V) $(SLICE_SDC_ALL) $(SLICE_FLOW) flow/ctt_slice/floorplan.tcl,threads=$(PNR_THREADS))
 
 $(SLICE_DIR)/floorplan/ctt_slice.odb: $(SLICE_DIR)/floorplan/inputs.hash
@@ -88,7 +88,7 @@ SLICE_VIEWS  := $(SLICE_DIR)/views/ctt_slice.lef $(SLICE_DIR)/views/ctt_slice_sl
 floorplan-top: $(TOP_DIR)/floorplan/ctt_top.odb
 place-top:     $(TOP_DIR)/place/ctt_top.odb
 
-$(TOP_DIR)/floorplan/inputs.hash: $(SLICE_DIR)/views/ctt_slice.lef pnr-always
+$(TOP_DIR)/floorplan/inputs.hash: $(TOP_SYNTH_V) $(SLICE_DIR)/views/ctt_slice.lef pnr-always
 	$(call pnr_stamp,$@,$(TOP_SYNTH_V) $(SLICE_VIEWS) $(TOP_SDC_ALL) $(TOP_FLOW) flow/ctt_top/floorplan.tcl,threads=$(PNR_THREADS))
 
 $(TOP_DIR)/floorplan/ctt_top.odb: $(TOP_DIR)/floorplan/inputs.hash

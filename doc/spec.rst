@@ -732,6 +732,35 @@ Each held slot is one segment bank in every slice, so the macro count is
 4 x (8 + ``SEGMENTS``) + 6. The required 54 macros fix ``SEGMENTS`` at 4. The
 cell counts at each value tried are recorded in the run records.
 
+The plan estimated 22,000 cells for each slice, 15,000 for the top and about
+103,000 placed in all. At ``SEGMENTS`` = 4 the slice synthesizes to far
+fewer cells and the top to more, since the top holds the ingress FIFOs, the
+reorder buffer and the timer wheel's queues in registers. The synthesized and
+placed cells of each level are given in the following table, counted by
+``make cell-mix`` on the slice's layout of the clean checkout and the top's
+signed-off layout of f3037a1. Placed cells leave out filler and decoupling
+cells, and the tracker counts four slices and the top.
+
+===========================  ========  ========  =========
+Cells                        Slice     Top       Tracker
+===========================  ========  ========  =========
+Planned                      22,000    15,000    103,000
+Synthesized                  11,295    34,840    80,020
+Placed                       19,119    59,456    135,932
+of which registers           3,878     11,801    27,313
+of which clock gates         256       1,361     2,385
+of which logic gates         6,404     15,255    40,871
+of which clock tree          375       1,692     3,192
+of which hold delay cells    0         9,026     9,026
+of which other buffers       5,366     14,321    35,785
+of which well taps           2,840     6,000     17,360
+===========================  ========  ========  =========
+
+The difference from the synthesized count lies in the cells that layout
+adds: repair and port buffers, the clock trees, hold delay cells on the
+short scan hops, and the well taps of every row. No function was added
+or left out to reach a count.
+
 10. Floorplan
 =============
 

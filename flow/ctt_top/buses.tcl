@@ -6,7 +6,7 @@
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/bus_list.tcl
 
-load_stage final
+load_stage [env_or PNR_BUSES_FROM final]
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set out_dir [stage_dir buses]
@@ -125,3 +125,52 @@ foreach {name patterns} $top_buses {
 }
 close $stream
 puts "buses: [expr {[llength $top_buses] / 2}] buses written to $out_dir/routes.txt"
+
+# --------------------------------------------------------------------------
+# Top wire over each slice
+# --------------------------------------------------------------------------
+
+# Routed wire of every top net within each slice's outline, by layer
+set slices {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $slice_master} {
+    set box [$inst getBBox]
+    lappend slices [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set over {}
+set shapes [odb::dbWireShapeItr]
+set shape  [odb::dbShape]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      continue
+    }
+    set layer [[$shape getTechLayer] getName]
+    foreach slice $slices {
+      lassign $slice name x0 y0 x1 y1
+      set width  [expr {min([$shape xMax], $x1) - max([$shape xMin], $x0)}]
+      set height [expr {min([$shape yMax], $y1) - max([$shape yMin], $y0)}]
+      if {$width > 0 && $height > 0} {
+        dict incr over $name,$layer [expr {max($width, $height)}]
+      }
+    }
+  }
+}
+set stream [open $out_dir/over_slices.txt w]
+puts $stream [format "%-10s %10s %10s %10s" slice M5_um M6_um M7_um]
+foreach slice $slices {
+  set name [lindex $slice 0]
+  set row [list]
+  foreach layer {M5 M6 M7} {
+    lappend row [expr {[dict exists $over $name,$layer] ? double([dict get $over $name,$layer]) / $dbu : 0.0}]
+  }
+  puts $stream [format "%-10s %10.1f %10.1f %10.1f" $name {*}$row]
+}
+close $stream
+puts "buses: top wire over the slices written to $out_dir/over_slices.txt"

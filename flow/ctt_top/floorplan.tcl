@@ -179,12 +179,6 @@ create_blockage -region [list $slice_x0 $margin_high $east_x [expr {$die_height 
 # their length, so it keeps room for wires
 create_blockage -region [list $east_x $core_margin $wheel_x(0) [expr {$die_height - $core_margin}]] \
   -max_density $channel_density
-# The field east of the wheel banks holds most of the reorder buffer and
-# meets the 256-bit edges of two wheel banks; filled to the placement
-# density, it kept the routers' markers there
-create_blockage -region [list [expr {$wheel_x(1) + $wheel_width}] $core_margin \
-                          [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]] \
-  -max_density $field_density
 for {set number 0} {$number < $slice_count - 1} {incr number} {
   set x [expr {$slice_x0 + $number * $slice_step + $slice_width}]
   create_blockage -region [list $x $margin_low [expr {$x + $slice_channel}] $margin_high] \

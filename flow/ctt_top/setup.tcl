@@ -55,7 +55,6 @@ set reorder_master  fakeregfile_128x64
 set reorder_pattern {*reorder_bank*}
 set macro_halo      {1.08 0.54}
 set channel_density 60
-set field_density   62
 
 # Taps
 set tap_master   TAPCELL_ASAP7_75t_R

@@ -33,6 +33,9 @@ Record                 Content
                        clock tree, ECO rounds, sign-off and flat timing
 ``signoff_top.rst``    excerpt of the top's passing sign-off report
 ``own_checks.rst``     scan shift, unknown outputs, Vt mix and clock slew
+``top_buses.rst``      the closed reserved tracks, the bus repeaters over
+                       the slices and the runs of the top that followed
+``clock_slew.rst``     the clock trees of both levels at 60 ps
 =====================  ======================================================
 
 ``synthesis_levels.csv`` and ``synthesis_units.csv`` are written by the

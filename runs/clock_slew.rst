@@ -1,0 +1,73 @@
+..
+   --------------------------------------------------------------------------
+   clock_slew.rst
+   Run record of the clock trees at the slow corner
+   --------------------------------------------------------------------------
+
+====================================
+Genova-CTT: clock trees at 60 ps
+====================================
+
+1. Limit
+========
+
+The constraints held clock paths to 85 ps at the slow corner and 60 ps at
+the others, and both trees were built to 85 ps. They now hold 60 ps, the
+kit's clock-pin figure, on every clock path at every corner and mode
+(``constraints/ctt_margins.sdc``). ``make clock-slew`` on the layouts of
+f3037a1 with the new limit fails, as the following lines of its summaries
+show.
+
+::
+
+   func   SS      5140     60    66.9    89  u_free_list.g_entry[104].u_clock_gate.u_icg/CLK (tree, ICGx1_ASAP7_75t_L)
+   FAIL clock-slew ctt_slice: 178 clock pins over the limit
+   func   SS     17927     60    73.8    26  u_timer_wheel.g_slice[2].u_abort_queue.clockgate$_11/CLK (tree, ICGx1_ASAP7_75t_L)
+   FAIL clock-slew ctt_top: 52 clock pins over the limit
+
+2. Slice
+========
+
+The slice's tree builder takes its slew aim from the constraints, so with
+the new limit it builds to 60 ps with no other change. Its worst pins were
+the leaf buffers and the memories' clock buffers. The slice's layout was
+rebuilt from its floorplan and signed off (SIGNOFF PASS, 29 checks, and
+again with ``--record`` on the clean checkout, 28 checks).
+
+============================  ==============  ==============
+Slice, parasitics of sign-off  f3037a1         this layout
+============================  ==============  ==============
+Worst clock-path slew, SS      66.9 ps         56.5 ps
+Worst clock-path slew, TT      53.4 ps         45.8 ps
+Worst clock-path slew, FF      49.8 ps         41.8 ps
+Pins over 60 ps at SS          89              0
+Mean insertion, clk_core, SS   209.5 ps        196.3 ps
+Setup / hold WNS (sign-off)    152.5 / 8.0 ps  130.0 / 8.3 ps (flow)
+============================  ==============  ==============
+
+3. Top
+======
+
+The top's worst pins were clock-gate inputs and register clock pins in the
+reorder field east of the wheel banks, where the leaf nets, which route on
+the signal layers, detour round the crowded field. The tree now keeps a
+sink cluster within 30 um (a gated branch of five registers over 56 um had
+come 164 ps late at the fast corner) and aims at 40 ps instead of 50 ps.
+The ECO buffers a register clock pin over 55 ps at the slow corner, where
+it buffered them over 70 ps.
+
+=================================  ==========  ============  ============
+Top, flow figures                  f3037a1     aim 50 ps     aim 40 ps
+=================================  ==========  ============  ============
+Worst register clock pin, routed   (sign-off)  68.8 ps       not reached
+Register clock pins over 55 ps     (sign-off)  33            0 (global
+                                                             route)
+Worst tree pin, global route       (sign-off)  (not read)    75.4 ps at a
+                                                             clock gate
+=================================  ==========  ============  ============
+
+The top with the new tree did not reach a routed and repaired layout in
+this work (``runs/top_buses.rst``), so its tree was not measured on
+extracted wires and ``make clock-slew-top`` was not run on it. At global
+route the clock gates of the reorder field still reach 75 to 80 ps, over
+the limit. The top's clock tree at 60 ps stays open.

@@ -1,0 +1,175 @@
+..
+   --------------------------------------------------------------------------
+   top_buses.rst
+   Run record of the top buses over the slices
+   --------------------------------------------------------------------------
+
+=======================================
+Genova-CTT: top buses over the slices
+=======================================
+
+1. Starting point
+=================
+
+The top that signed off on f3037a1 put no wire on the reserved M6 tracks
+over the slices. Every bus ran in the margins and channels, with 817
+buffers on the network bus and 655 on the host bus (``doc/bus_plan.rst``
+as it stood then). The runs below went from the top's floorplan through
+global routing, and the chosen ones through detailed routing, on 8
+threads; the trials of this record that stopped at global routing used
+copies of the stage databases in build folders of their own.
+
+2. Cause
+========
+
+The slice abstract leaves every third M6 track open: between two open
+tracks a strip of 0.096 um covers the slice's own two tracks, and leaves
+0.032 um of space either side of a wire on the open track, which is the
+layer's minimum spacing. The kit's spacing table for M6 asks 0.072 um next
+to metal wider than 0.033 um, so a 0.096 um strip reads as wide metal and
+the open track between two strips is closed. Both routers read it so. In a
+test die with one slice between two M6 pins (``flow/ctt_slice/track_check.tcl``):
+
+=========================================  ==============  ==================
+Abstract                                   Global route    Wire of the net
+=========================================  ==============  ==================
+as written on f3037a1                      798 um, round   round the slice
+                                           the slice       on M2 to M5
+M6 strips taken out                        573 um          straight on M6
+the strips moved to block obstructions     573 um          straight on M6
+the strips 0.016 um narrower each side     798 um          round the slice
+the strips 0.032 um narrower each side     573 um          straight on M6
+the strips with DESIGNRULEWIDTH 0.032      573 um          straight on M6
+=========================================  ==============  ==================
+
+The strips stand for the slice's own M6 wires, all of minimum width, so the
+abstract now gives them that width for spacing (``flow/ctt_slice/views.tcl``).
+The check ``make check-reserved-tracks`` routes 30 nets across the slice on
+reserved tracks: all 30 cross on one M6 track each with the new abstract,
+and 3 with the old one, which is its bad case.
+
+3. Buses onto the tracks
+========================
+
+With the tracks open, the global router still put most bus wire in the
+margins. The figures of each attempt are given in the following table, as
+M6 wire of the first global route over each slice (slices 0 to 3, within
+2 um of their edges) and the repair buffers of the placed network bus.
+
+===  ==============================================  =========================  =====================
+Run  Change                                          M6 over slices 0-3 (um)    Result
+===  ==============================================  =========================  =====================
+A1   abstract with the strips' spacing width         3,225 2,044 3,631 1,738    detailed route at 61
+                                                                                markers after 32 min,
+                                                                                stopped
+A2   A1, repair cells over a slice moved sideways    3,105 1,454 2,851 1,567    83 cells moved, no
+     to a channel before legal placement                                        change
+A3   A2, a repeater in each channel at the pins'     3,369 3,318 4,087 2,476    repair buffered the
+     height, nets free                                                          nets again in the
+                                                                                margins (network bus:
+                                                                                472 south, 224 north)
+A4   A3, repeaters at both strip edges too, the      13,975 14,279 13,979       hold -114.5 ps after
+     repeaters and their nets kept from repair       13,782                     repair, stopped
+A5   A4, tree clusters of 30 um at most              8 threads: not run         gate passed on 4
+                                                                                threads (setup 61.6,
+                                                                                hold 4.2 ps)
+A6   A5, nets at heights spread evenly over the      13,927 15,151 14,767       routed, 66 markers
+     slices, M6 uncut over the slices                14,328                     beside the wheel
+                                                                                banks; the ECO then
+                                                                                failed (section 4)
+A7   A6, one reserved track for each net             global route failed:       stopped
+                                                     145% at slice 0's west
+                                                     edge
+A8   A6, halfway between the pins' height and the    13,990 13,992 14,020       routed, 856 markers,
+     even spread                                     13,641                     most in the east field
+A9   A6 without repeaters at the east strip's edge   13,990 13,992 14,020       routed, 46 markers
+     (nets from the last channel routed freely),     13,641 (A8's first         beside the wheel
+     tree aim 40 ps                                  route; A9 routed: see      banks; ECO failed
+                                                     section 5)                 (section 4)
+A10  A9, placement density of the reorder field      global route: overflow     route stopped at its
+     capped at 62%                                   halved (3,946 tracks over  gate on the clean
+                                                     115% against 7,782)        checkout: setup
+                                                                                -98.8 ps; taken out
+===  ==============================================  =========================  =====================
+
+Repair placed its repeaters where its estimate of the wire ran: round the
+slices, since no cell can stand over them. Legal placement then moved
+cells over a slice to the nearest margin. A bus net is now cut by a
+repeater in each channel (and at the west strip's edge) at one height, so
+that between two repeaters it runs straight over one slice, and repair
+leaves these repeaters and nets alone until global routing gives their real
+wires. Its estimate uses the average layer's resistance, nearly three times
+that of M6, and would otherwise buffer them again in the margins.
+
+The pins of each slice edge stand in a band of about 35 um. The nets that
+cross slice 0 there need about 180 of its 177 reserved tracks in that band,
+and in A4 the global route sent 233 of the 1,516 repeater nets round a
+margin (over 180 ps of slew in its estimate). Spread over the slice's
+height in the order of their pins, 41 did so. A cut of 15% on M6 over the
+slices left 2 of the 3 reserved tracks of a gcell, so M6 is now cut over
+the strips only.
+
+4. Gated clock leaf and ECO hold
+================================
+
+In A4 one gated branch of the reorder buffer had five registers over
+56 um. Leaf clock nets route on the signal layers, and this one ran on M3
+round the east field and came 164 ps late at the fast corner (hold
+-114.5 ps). The top's tree now keeps a sink cluster within 30 um.
+
+In A6 the ECO buffered 33 register clock pins over 55 ps at the slow
+corner. The buffers made those registers' clocks later, 16 scan paths of
+the east field then missed hold by up to 16.7 ps, and hold repair put in
+1,220 buffers that legal placement moved up to 31 um. The ECO's route
+began with 35,828 markers. The tree now aims at 40 ps (it was 50 ps), so
+that no register clock pin passes 55 ps after routing.
+
+In A9 no register clock pin passed 55 ps, and the ECO's hold repair,
+which also pads every endpoint that meets hold narrowly, put 827 buffers
+into the east field with no endpoint short of its margin. It now runs only
+where an endpoint is short. With that, the ECO still changed 370 cells
+(slew repair and port buffers), its incremental global route took the wires
+of about 1,450 nets in the crowded east field, and its route ended after
+its 600 s limit with 3,224 markers, most of them end-of-line keep-outs on
+M2 to M5 between x = 520 and 560 um. The final stage then stopped on the
+extraction of the shorts. The east field held the route's markers in every
+run of this record, and in A1 with none of the bus changes; it is where
+the top has no room, and it stays open.
+
+5. Result
+=========
+
+The routed top of A9 (route stage, 46 markers, before any ECO) gives the
+figures of the following table, from ``make buses-top`` run on the route
+stage (``PNR_BUSES_FROM=route``). The wire over each slice is the top's
+routed wire inside the slice's outline.
+
+========  ==========  ==========  ==========
+Slice     M5 (um)     M6 (um)     M7 (um)
+========  ==========  ==========  ==========
+0         26.9        10,214.3    3,120.9
+1         17.5        13,511.0    3,296.7
+2         21.5        12,990.6    3,068.1
+3         15.6        3,792.5     1,407.5
+========  ==========  ==========  ==========
+
+On f3037a1 the same sum gave no M6 over any slice. Slice 3 carries less
+because the nets that leave the last channel for the east strip are routed
+freely. The buses' buffers (repeaters, repair and hold cells on the way)
+against f3037a1 are given in the following table.
+
+==============  ========  ==========  ===========
+Bus             f3037a1   A9 routed   M6 of A9 (um)
+==============  ========  ==========  ===========
+network         817       658         22,467
+host            655       726         9,765
+response        518       567         23,298
+result          773       676         22,754
+timeout         265       208         4,201
+==============  ========  ==========  ===========
+
+The routed top of A9 did not reach sign-off: its route left 46 markers
+and the ECO failed, so no slack of the buses, no flat timing and no slice
+budget of this layout was measured. The buses over the slices, their
+repeaters in the channels and the reserved tracks are therefore routed
+but not signed off.

@@ -29,22 +29,29 @@ show.
 ========
 
 The slice's tree builder takes its slew aim from the constraints, so with
-the new limit it builds to 60 ps with no other change. Its worst pins were
-the leaf buffers and the memories' clock buffers. The slice's layout was
-rebuilt from its floorplan and signed off (SIGNOFF PASS, 29 checks, and
-again with ``--record`` on the clean checkout, 28 checks).
+the new limit it builds to 60 ps with no other change. The slice was
+rebuilt twice: on the netlist of the morning's build and on that of a
+fresh clone of the current commit (11,295 cells, where the earlier netlist
+had 11,263). Both signed off (SIGNOFF PASS, 29 and 28 checks; the second
+with ``--record``). The worst clock-path slews on sign-off's parasitics
+are given in the following table.
 
-============================  ==============  ==============
-Slice, parasitics of sign-off  f3037a1         this layout
-============================  ==============  ==============
-Worst clock-path slew, SS      66.9 ps         56.5 ps
-Worst clock-path slew, TT      53.4 ps         45.8 ps
-Worst clock-path slew, FF      49.8 ps         41.8 ps
-Pins over 60 ps at SS          89              0
-Mean insertion, clk_core, SS   209.5 ps        196.3 ps
-Setup / hold WNS (sign-off)    152.5 / 8.0 ps  130.0 / 8.3 ps (flow)
-============================  ==============  ==============
+==============================  ==============  ==============  ==============
+Slice                           f3037a1         morning build   fresh clone
+==============================  ==============  ==============  ==============
+Worst clock-path slew, SS       66.9 ps         56.5 ps         65.0 ps
+Worst clock-path slew, TT       53.4 ps         45.8 ps         52.0 ps
+Worst clock-path slew, FF       49.8 ps         41.8 ps         47.2 ps
+Pins over 60 ps at SS           89              0               4
+Sign-off setup WNS, SS          152.5 ps        (flow 130.0)    107.4 ps
+Sign-off hold WNS, FF           8.0 ps          (flow 8.3)      8.6 ps
+==============================  ==============  ==============  ==============
 
+On the fresh clone's layout the four pins over the limit are the inputs of
+the memories' clock buffers (``macro_clock_20_buffer`` to
+``macro_clock_23_buffer``, 64.9 to 65.0 ps), which hang on the net above a
+leaf of the register tree. ``make clock-slew-slice`` fails there, and the
+slice's tree at 60 ps at the slow corner stays open.
 3. Top
 ======
 

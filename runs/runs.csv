@@ -16,7 +16,7 @@ top-layout-4,2026-12-24,ctt_top,detailed route,,,,,1944,,"M1 to M3 and M5 keep-o
 top-layout-5,2026-12-24,ctt_top,ECO,15.4,0,-17.8,,2,,"pin bands in the abstract (2 markers after route); ECO made 53 tree drivers stronger: gated branches moved, hold -17.8 ps on west-strip scan paths (run E2)"
 top-layout-6,2026-12-24,ctt_top,sign-off,2.8,0,7.2,0,2,8663.8,"no tree changes in the ECO; sign-off FAIL: 48 end-of-line markers at the pin bands, M6.S.2 beside a slice supply pin, 2 slow pins at 222 ps; IR 1.17/1.39 % passes (run E3)"
 top-layout-7,2026-12-24,ctt_top,sign-off,73.4,0,7.2,0,0,8722.6,"pin bands of 0.144 um, M6 strips round the supply pins, ECO slew rounds (12, 5, 0 pins); SIGNOFF PASS, 29 checks, IR 1.17/1.40 %, 339.1 mW"
-slice-layout-4,2026-12-24,ctt_slice,sign-off,107.4,0,8.6,0,0,2787.6,"tree built to 60 ps at every corner (56.5 ps at SS on the morning's layout), M6 strips of the abstract with a spacing width; SIGNOFF PASS on a fresh clone with --record (runs/clock_slew.rst)"
+slice-layout-4,2026-12-24,ctt_slice,sign-off,107.4,0,8.6,0,0,2787.6,"tree aimed at 60 ps (56.5 ps at SS on the morning build, 65.0 ps on 4 memory clock buffers on the fresh clone), M6 strips of the abstract with a spacing width; SIGNOFF PASS on a fresh clone with --record (runs/clock_slew.rst)"
 top-buses-A1,2026-12-24,ctt_top,detailed route (stopped),111.0,,6.2,,61,,"abstract with open reserved tracks: 3,225/2,044/3,631/1,738 um of M6 over slices 0-3 at global route; 61 markers after 32 min, stopped (runs/top_buses.rst)"
 top-buses-A6,2026-12-24,ctt_top,ECO (failed),114.0,0,5.9,,66,,"repeaters in the channels and at both strip edges, heights spread, chains kept from repair: about 14,000 um of M6 over each slice; ECO clock-pin buffers and hold padding: 35,828 markers"
 top-buses-A8,2026-12-24,ctt_top,detailed route,41.6,,5.5,,856,,"heights halfway between the pins and the even spread: 856 markers, most in the east field"

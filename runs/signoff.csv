@@ -15,19 +15,19 @@ ctt_slice,bench_slice2_events_per_kcycle,1000
 ctt_slice,bench_slice2_network_share_pct,50
 ctt_slice,bench_slice3_events_per_kcycle,1000
 ctt_slice,bench_slice3_network_share_pct,50
-ctt_slice,cell_area_um2,2798.21
+ctt_slice,cell_area_um2,2787.64
 ctt_slice,core_area_um2,7708.97
 ctt_slice,die_area_um2,7899.79
 ctt_slice,excepted_endpoints,464
 ctt_slice,exceptions,5
-ctt_slice,hold_slack_ns,0.008007
+ctt_slice,hold_slack_ns,0.008635
 ctt_slice,max_delays_ns,11.205
 ctt_slice,period_ns,1.205
-ctt_slice,power_mw,72.6196
-ctt_slice,setup_slack_ns,0.152523
-ctt_slice,synth_cells,11251
+ctt_slice,power_mw,72.5662
+ctt_slice,setup_slack_ns,0.107374
+ctt_slice,synth_cells,11283
 ctt_slice,timed_endpoints,18916
-ctt_slice,wire_length_um,185288
+ctt_slice,wire_length_um,187146
 ctt_top,bench_cycles,12184
 ctt_top,bench_events_per_kcycle,2000
 ctt_top,bench_latency_max_cycles,11

@@ -15,55 +15,66 @@ The routed top level, 570.240 x 113.940 um: the west strip (ingress), the
 four slices in one row, and the east strip with the wheel and reorder
 memories. The routed slice is in `doc/images/ctt_slice_route.png`.
 
-**Signed off.** Both levels pass sign-off (`SIGNOFF PASS`: the slice with
-28 checks, 27 in its last run, which recorded its figures; the top with
-29), and the project's own checks pass. The
-drc check of the top ran on 140 of its 696 windows, as the command
-samples them. The register files and wheel memories have typical timing
-and power views only, so every slack, power and IR figure rests on them
-and is an estimate.
+**Sign-off state.** The slice passes sign-off (`SIGNOFF PASS`, 28 checks,
+`signoff run --record` on a fresh clone of commit 35d7693, whose slice
+inputs equal those of the current commit). The top last passed sign-off on
+the layout of commit f3037a1 (29 checks), whose buses ran in the margins
+and whose trees were built to 85 ps. The current top flow routes the buses
+over the slices on the reserved M6 tracks and builds its tree to 60 ps,
+but its layout does not yet close: the route leaves 46 router markers in
+the reorder field east of the wheel banks and the ECO's route does not
+converge there (`runs/top_buses.rst`). `make signoff` on this checkout
+therefore passes the slice and fails at the top. The register files and
+wheel memories have typical timing and power views only, so every slack,
+power and IR figure rests on them and is an estimate.
 
 ## Targets and results
 
-The figures come from the layouts built from commit f3037a1 and judged
-there: the slice's sign-off run, the top's (`signoff run --record`, whose
-figures are in `runs/signoff.csv`), `make flat-timing`, `make buses-top`
-and `make own-checks`. The slice's layout is the one of its earlier passing
-runs; only its abstract was written anew.
+The slice's figures come from its sign-off run on the fresh clone
+(figures in `runs/signoff.csv`), the top's from the layout of f3037a1 and
+its recorded sign-off run, flat timing, `make buses-top` and `make
+own-checks` of that layout. Figures of the current top flow, which has no
+signed-off layout, are marked as such.
 
 | Target | Bound | Slice | Top | Run |
 |---|---|---|---|---|
-| Setup at SS, 5% OCV, 36 ps uncertainty | >= 0 at 1,205 ps | +152.5 ps | +73.4 ps | sign-off slack |
-| Hold at FF, 8 ps uncertainty | >= 0 | +8.0 ps | +7.2 ps | sign-off slack |
-| Flat timing across both levels | closes in every mode | | setup +94.9 ps, hold +7.2 ps | `make flat-timing` |
+| Setup at SS, 5% OCV, 36 ps uncertainty | >= 0 at 1,205 ps | +107.4 ps | +73.4 ps (f3037a1) | sign-off slack |
+| Hold at FF, 8 ps uncertainty | >= 0 | +8.6 ps | +7.2 ps (f3037a1) | sign-off slack |
+| Flat timing across both levels | closes in every mode | | setup +94.9 ps, hold +7.2 ps (f3037a1) | `make flat-timing` |
+| Slice port budgets in all four positions | datasheet 2.3 | | 9 breaks of bus budgets on f3037a1, scan budgets corrected | `make slice-budgets` |
 | Sustained event rate | >= 1,980 per 1,000 cycles | | 2,000 | bench `test=workload` |
 | Ingress-to-egress latency | <= 12, equal for all slices | | 11 on every slice | bench `test=latency` |
 | Same-tag context update | one cycle | one cycle | | bench `test=tags` |
 | Slice starting utilization | 53% | 53.0% | | slice floorplan |
 | Channels between slices | <= 12 um | | 10.368 um | floorplan check |
-| Outline | 5:1 | | 5.005:1 | floorplan check |
-| SLVT share of cells | <= 28% | 2.8% | 5.1% | `make vt-mix` |
-| Port-register skew | <= 30 ps | 11.2 ps | 19.7 ps | sign-off clocks |
-| Clock-pin slew at typical | <= 60 ps | 46.8 ps | 38.8 ps | sign-off clocks |
-| Slew at every clock-tree pin | SDC limit | 64.8 ps of 85 (SS) | 73.8 ps of 85 (SS), 56.2 of 60 (TT) | `make clock-slew` |
-| Static IR drop | 1% slice, 2% top | 0.68% | 1.40% (VSS), 1.17% (VDD) | sign-off ir |
-| Router and DRC markers | 0 | 0, 0 | 0, 0 | sign-off routing, drc |
-| Power, workload at TT | | 72.6 mW | 339.1 mW | sign-off power |
-| Busiest bus span | <= 373 tracks | | 320 (plan); routed: 0 over the slices | `doc/bus_plan.rst` |
+| Outline | 5:1, die <= 64,975 um2 (slice <= 7,900) | 7,899.8 um2 | 5.005:1, 64,973 um2 | floorplan check, sign-off goals |
+| Cells, planned against placed | 22,000 / 15,000 / 103,000 | 19,119 placed (11,295 synthesized) | 59,456 placed (f3037a1), 135,932 in the tracker | `make cell-mix` |
+| SLVT share of cells | <= 28% | 2.8% | 5.1% (f3037a1) | `make vt-mix` |
+| Port-register skew | <= 30 ps | 7.7 ps | 19.7 ps (f3037a1) | sign-off clocks |
+| Slew at every clock-tree pin | 60 ps at every corner | 65.0 ps at SS: 4 memory clock buffer inputs over | 73.8 ps at SS on f3037a1: fails; current flow not measured routed | `make clock-slew` |
+| Static IR drop | 1% slice, 2% top | 0.75% | 1.40% (VSS), 1.17% (VDD) (f3037a1) | sign-off ir |
+| Router and DRC markers | 0 | 0, 0 | 0, 0 (f3037a1); current flow 46 after route | sign-off routing, drc |
+| Power, workload at TT | | 72.6 mW | 339.1 mW (f3037a1) | sign-off power |
+| Top M6 wire over slices 0 to 3 | buses on the reserved tracks | | 0 (f3037a1); 10,214, 13,511, 12,991, 3,793 um routed, not signed off | `make buses-top` |
 
 ## Closed and open
 
 | Item | State |
 |---|---|
-| Datasheet, port behaviour, design review, bus plan | written (`doc/`), bus plan with routed figures |
+| Datasheet, port behaviour, design review, bus plan, integration notes, pin order | written (`doc/`); pin order and routed bus table generated from the layouts, with checks |
 | Protocol and pipeline models | pass (`make model`, `model/murphi/README.rst`) |
 | RTL of both levels | frozen at commit f765e96, the last RTL change; coverage runs in CI from commit eb0331c on |
 | Testbench and reference model | 11 runs pass; mutants pass at both levels, survivors listed in `doc/verification.rst` |
-| Slice layout and sign-off | SIGNOFF PASS (`runs/signoff_slice.rst`) |
-| Top layout and sign-off | SIGNOFF PASS (`runs/top_layout_2.rst`, `runs/top_grid.rst`) |
-| Flat timing, both levels | every group meets in both modes at all three corners |
-| Scan shift, unknown outputs after reset | pass at both levels (`runs/own_checks.rst`) |
-| Top bus routing over the slices | open: no wire on the reserved M6 tracks over the slices; every bus runs in the margins and channels (`doc/bus_plan.rst`) |
+| Slice layout and sign-off | SIGNOFF PASS on a fresh clone; its tree at 60 ps open: 4 pins at 65.0 ps at SS (`runs/clock_slew.rst`) |
+| Slice abstract's reserved tracks | closed: open to both routers (`make check-reserved-tracks`, `runs/top_buses.rst`) |
+| Top buses over the slices | open: routed on the reserved tracks with repeaters in the channels, layout not closed (`runs/top_buses.rst`) |
+| Top layout and sign-off | open: SIGNOFF PASS on f3037a1 only; the current flow stops in the ECO |
+| Top clock tree at 60 ps | open: clock gates of the reorder field at 75 to 80 ps at global route (`runs/clock_slew.rst`) |
+| Slice port budgets per position | open: check in `make signoff`; scan budgets corrected in the datasheet; bus budgets not yet measured on a new layout |
+| Clean-checkout `make signoff` | open: slice passes; top fails (`build/signoff_steps.txt` of the run) |
+| Hand-off views | `make handoff` builds and reads back the views (tried on the layout of f3037a1); release 1.0 not made |
+| Flat timing, both levels | every group meets in both modes at all three corners on f3037a1 |
+| Scan shift, unknown outputs after reset | pass at both levels on f3037a1 (`runs/own_checks.rst`) |
 
 ## Use
 
@@ -78,14 +89,20 @@ which tool runs each step.
 - `make bench` runs every bench run in both simulators.
 - `make model` runs the protocol and pipeline models (outside CI).
 - `make signoff` builds both levels from the checkout to GDS and runs the
-  sign-off command, flat timing, the bus figures and the project's own
-  layout checks. Its parts are `make final-slice views-slice
-  signoff-slice`, `make final-top signoff-top flat-timing buses-top` and
-  `make own-checks`. Results go to `build/`, which should be a link to a
-  folder outside the checkout.
+  sign-off command at both levels, the reserved-track check, the feed-point
+  check, flat timing, the slice budgets, the bus figures and table, the pin
+  order check, the cell count, the project's own layout checks and the
+  hand-off views. Every step runs, and `build/signoff_steps.txt` lists each
+  outcome. `SIGNOFF_ARGS=--record` records the sign-off figures. Results go
+  to `build/`, which should be a link to a folder outside the checkout.
+- `make handoff` builds the hand-off views of both levels (GDS, LEF,
+  Liberty at SS, TT and FF, netlists, SPEF, SDC of each mode) with a
+  manifest, and reads them back.
+- `make pins-doc` and `make bus-table` write `doc/pins.rst` and the bus
+  plan's routed table from the built layouts.
 - `make supply-points` copies the supply feed points that the top's
   floorplan writes into `signoff/ctt_top.toml`; run it after a change of
-  the top's grid or pads.
+  the top's grid or pads. `make supply-points-check` fails when they differ.
 
 ## Layout of the repository
 

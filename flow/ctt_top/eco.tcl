@@ -73,11 +73,35 @@ buffer_block_outputs $port_buffer
 repair_design -slew_margin $eco_slew_margin
 repair_timing -setup -setup_margin $eco_setup_margin
 # Hold repair also pads every endpoint that meets hold narrowly, which on
-# the routed layout put 827 buffers into the crowded east field with no
-# endpoint short of the margin, and left the route 10,298 markers to mend;
-# it runs only where an endpoint is short of the margin
-if {[worst_slack -min] < $eco_hold_margin} {
+# the routed layout put 826 buffers into the crowded east field for one
+# endpoint short of the margin, and left the route 9,513 markers to mend.
+# A few short endpoints get a delay cell of their own at the pin instead.
+set hold_short {}
+foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+                -slack_max $eco_hold_margin] {
+  lappend hold_short [get_full_name [get_property $path endpoint]]
+}
+set hold_short [lsort -unique $hold_short]
+if {[llength $hold_short] > $eco_hold_pins} {
   repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 10
+} else {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set index 0
+  foreach name $hold_short {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 0} {
+      puts "eco: hold endpoint $name is a port and keeps its slack"
+      continue
+    }
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell $eco_hold_cell -load_pins [list $pin] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name hold_pin_buffer_$index -net_name hold_pin_net_$index
+    incr index
+  }
+  puts "eco: $index hold endpoints short of $eco_hold_margin ps given a delay cell"
 }
 
 repair_design -slew_margin $eco_slew_margin

@@ -82,6 +82,10 @@ set eco_setup_margin 10
 # hold within 1 ps of the flow's figure on the last layout.
 set eco_hold_margin  5
 
+# Up to this many endpoints short of the hold margin get a delay cell each
+set eco_hold_pins 20
+set eco_hold_cell HB1xp67_ASAP7_75t_L
+
 # Share of each slew limit in percent kept in hand for sign-off's own
 # extraction
 set eco_slew_margin  10

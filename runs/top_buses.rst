@@ -82,10 +82,12 @@ A7   A6, one reserved track for each net             global route failed:       
                                                      edge
 A8   A6, halfway between the pins' height and the    13,990 13,992 14,020       routed, 856 markers,
      even spread                                     13,641                     most in the east field
-A9   A6 without repeaters at the east strip's edge   13,990 13,992 14,020       routed, 46 markers
-     (nets from the last channel routed freely),     13,641 (A8's first         beside the wheel
-     tree aim 40 ps                                  route; A9 routed: see      banks; ECO failed
-                                                     section 5)                 (section 4)
+A9   A6 without repeaters at the east strip's edge   10,214 13,511 12,991       routed, 46 markers
+     (nets from the last channel routed freely),     3,793 (routed, slice       beside the wheel
+     tree aim 40 ps                                  views of the morning)      banks; ECO failed
+                                                                                (section 4); on the
+                                                                                fresh clone: 2
+                                                                                markers (section 5)
 A10  A9, placement density of the reorder field      global route: overflow     route stopped at its
      capped at 62%                                   halved (3,946 tracks over  gate on the clean
                                                      115% against 7,782)        checkout: setup
@@ -139,18 +141,21 @@ the top has no room, and it stays open.
 5. Result
 =========
 
-The routed top of A9 (route stage, 46 markers, before any ECO) gives the
-figures of the following table, from ``make buses-top`` run on the route
-stage (``PNR_BUSES_FROM=route``). The wire over each slice is the top's
-routed wire inside the slice's outline.
+On a fresh clone of commit 35d7693 (A9's flow, slice views of the fresh
+clone) the route stage left 2 router markers, the M4 spacing markers
+between the abutting wheel banks that sign-off's routing check does not
+count, as on f3037a1; setup WNS in ``func`` +103.2 ps and hold +4.4 ps on
+the flow's extraction. The figures of the following table are from ``make
+buses-top`` on that route stage (``PNR_BUSES_FROM=route``). The wire over
+each slice is the top's routed wire inside the slice's outline.
 
 ========  ==========  ==========  ==========
 Slice     M5 (um)     M6 (um)     M7 (um)
 ========  ==========  ==========  ==========
-0         26.9        10,214.3    3,120.9
-1         17.5        13,511.0    3,296.7
-2         21.5        12,990.6    3,068.1
-3         15.6        3,792.5     1,407.5
+0         25.8        12,042.2    3,930.9
+1         25.0        13,691.0    3,357.9
+2         28.4        12,774.8    2,980.8
+3         13.6        3,332.8     1,165.9
 ========  ==========  ==========  ==========
 
 On f3037a1 the same sum gave no M6 over any slice. Slice 3 carries less
@@ -158,18 +163,18 @@ because the nets that leave the last channel for the east strip are routed
 freely. The buses' buffers (repeaters, repair and hold cells on the way)
 against f3037a1 are given in the following table.
 
-==============  ========  ==========  ===========
-Bus             f3037a1   A9 routed   M6 of A9 (um)
-==============  ========  ==========  ===========
-network         817       658         22,467
-host            655       726         9,765
-response        518       567         23,298
-result          773       676         22,754
-timeout         265       208         4,201
-==============  ========  ==========  ===========
+==============  ========  ===========  ===============
+Bus             f3037a1   fresh clone  M6 of the clone
+==============  ========  ===========  ===============
+network         817       670          22,273 um
+host            655       731          9,127 um
+response        518       517          22,994 um
+result          773       668          22,758 um
+timeout         265       188          3,995 um
+==============  ========  ===========  ===============
 
-The routed top of A9 did not reach sign-off: its route left 46 markers
-and the ECO failed, so no slack of the buses, no flat timing and no slice
-budget of this layout was measured. The buses over the slices, their
-repeaters in the channels and the reserved tracks are therefore routed
-but not signed off.
+The ECO of that run found one endpoint 0.6 ps short of its 5 ps hold
+margin, and hold repair, which pads every narrowly met endpoint, put in
+826 buffers; the ECO's route began with 9,513 markers and was stopped.
+A few short endpoints now get a delay cell each at the pin, and the run
+goes on from there (section 6).

@@ -15,15 +15,21 @@ The routed top level, 570.240 x 113.940 um: the west strip (ingress), the
 four slices in one row, and the east strip with the wheel and reorder
 memories. The routed slice is in `doc/images/ctt_slice_route.png`.
 
+![M6 wire of the current top flow](doc/images/ctt_top_route_m6.png)
+
+The M6 wire alone of the current top flow, routed on a fresh clone and not
+yet signed off: the buses cross slices 0 to 2 on the reserved tracks, and
+the nets from the last channel reach the east strip freely.
+
 **Sign-off state.** The slice passes sign-off (`SIGNOFF PASS`, 28 checks,
 `signoff run --record` on a fresh clone of commit 35d7693, whose slice
 inputs equal those of the current commit). The top last passed sign-off on
 the layout of commit f3037a1 (29 checks), whose buses ran in the margins
 and whose trees were built to 85 ps. The current top flow routes the buses
 over the slices on the reserved M6 tracks and builds its tree to 60 ps,
-but its layout does not yet close: the route leaves 46 router markers in
-the reorder field east of the wheel banks and the ECO's route does not
-converge there (`runs/top_buses.rst`). `make signoff` on this checkout
+but its layout does not yet close: on a fresh clone its route leaves 2
+router markers (between the abutting wheel banks, as on f3037a1), and its
+ECO had not passed when this state was recorded (`runs/top_buses.rst`). `make signoff` on this checkout
 therefore passes the slice and fails at the top. The register files and
 wheel memories have typical timing and power views only, so every slack,
 power and IR figure rests on them and is an estimate.
@@ -53,9 +59,9 @@ signed-off layout, are marked as such.
 | Port-register skew | <= 30 ps | 7.7 ps | 19.7 ps (f3037a1) | sign-off clocks |
 | Slew at every clock-tree pin | 60 ps at every corner | 65.0 ps at SS: 4 memory clock buffer inputs over | 73.8 ps at SS on f3037a1: fails; current flow not measured routed | `make clock-slew` |
 | Static IR drop | 1% slice, 2% top | 0.75% | 1.40% (VSS), 1.17% (VDD) (f3037a1) | sign-off ir |
-| Router and DRC markers | 0 | 0, 0 | 0, 0 (f3037a1); current flow 46 after route | sign-off routing, drc |
+| Router and DRC markers | 0 | 0, 0 | 0, 0 (f3037a1); current flow 2 after route (fresh clone) | sign-off routing, drc |
 | Power, workload at TT | | 72.6 mW | 339.1 mW (f3037a1) | sign-off power |
-| Top M6 wire over slices 0 to 3 | buses on the reserved tracks | | 0 (f3037a1); 10,214, 13,511, 12,991, 3,793 um routed, not signed off | `make buses-top` |
+| Top M6 wire over slices 0 to 3 | buses on the reserved tracks | | 0 (f3037a1); 12,042, 13,691, 12,775, 3,333 um routed on the fresh clone, not signed off | `make buses-top` |
 
 ## Closed and open
 

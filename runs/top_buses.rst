@@ -178,3 +178,18 @@ margin, and hold repair, which pads every narrowly met endpoint, put in
 826 buffers; the ECO's route began with 9,513 markers and was stopped.
 A few short endpoints now get a delay cell each at the pin, and the run
 goes on from there (section 6).
+
+6. ECO on the fresh clone
+=========================
+
+With the delay cell for its one short endpoint, the ECO of the fresh
+clone changed 375 cells: 215 input port buffers, 18 drivers made
+BUFx12f, 42 slew buffers and the delay cell. Its route began with 6,775
+markers and ended its first call with 1,944, most of them shorts and
+spacing markers on M3, M5 and M7 in the west strip (x = 0 to 60 um,
+y = 20 to 60 um), where global routing already reached 138% beside the
+west repeaters of the buses. Its slew rounds went on (16, then 6 pins
+over 180 ps) with about 2,000 markers left when this record was written,
+so the top of the current flow has no layout that passes sign-off. The
+west strip's input port buffers and the ECO's incremental route there are
+the next cause to take up.

@@ -29,7 +29,8 @@ and whose trees were built to 85 ps. The current top flow routes the buses
 over the slices on the reserved M6 tracks and builds its tree to 60 ps,
 but its layout does not yet close: on a fresh clone its route leaves 2
 router markers (between the abutting wheel banks, as on f3037a1), and its
-ECO had not passed when this state was recorded (`runs/top_buses.rst`). `make signoff` on this checkout
+ECO's route, after 215 input port buffers and slew repair, leaves about
+2,000 markers in the west strip (`runs/top_buses.rst`). `make signoff` on this checkout
 therefore passes the slice and fails at the top. The register files and
 wheel memories have typical timing and power views only, so every slack,
 power and IR figure rests on them and is an estimate.
@@ -74,7 +75,7 @@ signed-off layout, are marked as such.
 | Slice layout and sign-off | SIGNOFF PASS on a fresh clone; its tree at 60 ps open: 4 pins at 65.0 ps at SS (`runs/clock_slew.rst`) |
 | Slice abstract's reserved tracks | closed: open to both routers (`make check-reserved-tracks`, `runs/top_buses.rst`) |
 | Top buses over the slices | open: routed on the reserved tracks with repeaters in the channels, layout not closed (`runs/top_buses.rst`) |
-| Top layout and sign-off | open: SIGNOFF PASS on f3037a1 only; the current flow stops in the ECO |
+| Top layout and sign-off | open: SIGNOFF PASS on f3037a1 only; the current flow's ECO leaves about 2,000 router markers |
 | Top clock tree at 60 ps | open: clock gates of the reorder field at 75 to 80 ps at global route (`runs/clock_slew.rst`) |
 | Slice port budgets per position | open: check in `make signoff`; scan budgets corrected in the datasheet; bus budgets not yet measured on a new layout |
 | Clean-checkout `make signoff` | open: slice passes; top fails (`build/signoff_steps.txt` of the run) |

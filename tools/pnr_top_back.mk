@@ -5,7 +5,7 @@
 #
 # Targets: cts-top, route-top, eco-top, final-top, picture-top-route,
 # signoff-top, flat-timing. Included after tools/pnr.mk, whose variables and
-# stamp helpers these rules use. Each stage saves its .odb and DEF under
+# stamp macros these rules use. Each stage saves its .odb and DEF under
 # build/ctt_top/STAGE and runs again only when the hash of its inputs
 # changes. The slice's views and GDS are read by content, never built here:
 # run these with -o $(SLICE_DIR)/views/ctt_slice.lef so that make does not

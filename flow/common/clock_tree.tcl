@@ -129,6 +129,90 @@ proc attach_macro_clocks {pins buffer_master} {
   puts "clock: [llength $pins] macro clock pins hung on the register tree"
 }
 
+# Memory clock buffers far from the driver of their feed hang at the end of
+# a long branch, whose wire slows their input edge: each feed whose macro
+# buffers lie farther than reach um from its driver gets a repeater for
+# them, halfway between the driver and their middle, out of every macro and
+# its halo
+proc repeat_far_macro_clocks {buffer_master reach halo} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set b [$inst getBBox]
+      lappend macros [list [expr {[$b xMin] / $dbu - $halo}] [expr {[$b yMin] / $dbu - $halo}] \
+                           [expr {[$b xMax] / $dbu + $halo}] [expr {[$b yMax] / $dbu + $halo}]]
+    }
+  }
+  set far {}
+  foreach inst [$block getInsts] {
+    if {![string match macro_clock_*_buffer [$inst getName]]} {
+      continue
+    }
+    set input [$inst findITerm A]
+    set feed [$input getNet]
+    set driver ""
+    foreach iterm [$feed getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      error "clock: feed net [$feed getName] has no driver"
+    }
+    lassign [iterm_centre $driver $dbu] dx dy
+    lassign [iterm_centre $input $dbu] bx by
+    if {abs($bx - $dx) + abs($by - $dy) > $reach} {
+      dict lappend far [$feed getName] [list $input $bx $by $dx $dy]
+    }
+  }
+  set index 0
+  dict for {feed loads} $far {
+    set sx 0.0
+    set sy 0.0
+    set pins {}
+    foreach load $loads {
+      lassign $load input bx by dx dy
+      set sx [expr {$sx + $bx}]
+      set sy [expr {$sy + $by}]
+      lappend pins [get_pins [[$input getInst] getName]/A]
+    }
+    set cx [expr {$sx / [llength $loads]}]
+    set cy [expr {$sy / [llength $loads]}]
+    # From halfway on toward the driver, the first point clear of the macros
+    set location [list $dx $dy]
+    for {set step 0} {$step <= 10} {incr step} {
+      set t [expr {0.5 + 0.05 * $step}]
+      set px [expr {$cx + ($dx - $cx) * $t}]
+      set py [expr {$cy + ($dy - $cy) * $t}]
+      set clear 1
+      foreach m $macros {
+        lassign $m x0 y0 x1 y1
+        if {$px > $x0 && $px < $x1 && $py > $y0 && $py < $y1} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        set location [list $px $py]
+        break
+      }
+    }
+    set buffer [insert_buffer -buffer_cell $buffer_master -load_pins $pins -location $location \
+                  -buffer_name macro_feed_${index}_buffer -net_name macro_feed_$index]
+    set output [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
+    [$block findNet [get_full_name $output]] setSigType CLOCK
+    incr index
+  }
+  puts "clock: $index repeaters for memory clock buffers over $reach um from their feed's driver"
+}
+
+proc iterm_centre {iterm dbu} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
 # Spread of the register clock arrivals around their mean, per clock and
 # corner, as the port budgets count it
 proc clock_arrival_spread {clock} {

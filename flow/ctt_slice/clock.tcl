@@ -30,6 +30,7 @@ set cts_args [env_or PNR_CTS_ARGS ""]
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers {*}$cts_args
 
 attach_macro_clocks $macro_pins $macro_clock_buffer
+repeat_far_macro_clocks $macro_feed_buffer $macro_feed_reach 3.0
 detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

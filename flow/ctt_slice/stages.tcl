@@ -23,6 +23,12 @@ set cts_root_buffer    BUFx12f_ASAP7_75t_L
 set cts_buffers        {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set macro_clock_buffer BUFx8_ASAP7_75t_L
 
+# Memory clock buffers over this many um from the driver of their feed get
+# a repeater of this cell: the four buffers of the south register files,
+# 38 um from theirs, reached 65.0 ps at their inputs at the slow corner
+set macro_feed_reach  20
+set macro_feed_buffer BUFx12f_ASAP7_75t_L
+
 # Repair margins in ps. Hold keeps some for the step from estimated to
 # extracted wires.
 set setup_margin       10

@@ -21,8 +21,10 @@ KLAYOUT      ?= klayout
 
 # laypnr's own options, kept here so that the layout scripts stay on
 # OpenROAD's commands: the tree's skew bound in ps, and the router's limit in
-# seconds, after which a route that does not close stops
-SLICE_CTS_ARGS   ?= -max_skew 25
+# seconds, after which a route that does not close stops. The tree aims at
+# 50 ps of slew, 10 ps inside the constraints' 60 ps: built to 60, a leaf
+# buffer's input reached 60.5 ps at the slow corner on extracted wires.
+SLICE_CTS_ARGS   ?= -max_skew 25 -max_slew 50
 SLICE_ROUTE_ARGS ?= -droute_time_limit 1800
 
 SLICE_BACK_FLOW := $(SLICE_FLOW) flow/ctt_slice/stages.tcl

@@ -41,7 +41,7 @@ OWN_SHIFT_MODELS = $(OWN_CELLS) tb/cells/ICGx1_ASAP7_75t_L.sv $(OWN_MACRO_MODELS
 # Scan shift
 # ==========================================================================
 
-OWN_SHIFT = $(PYTHON) scripts/scan_shift.py --cells $(OWN_SHIFT_MODELS)
+OWN_SHIFT = $(PYTHON) scripts/scan_shift.py --simulator "$(OWN_SHIFT_SIM)" --cells $(OWN_SHIFT_MODELS)
 
 .PHONY: scan-shift scan-shift-slice scan-shift-top scan-shift-bad
 scan-shift: scan-shift-slice scan-shift-top

@@ -7,6 +7,7 @@
 import argparse
 import random
 import re
+import shlex
 import subprocess
 import sys
 from pathlib import Path
@@ -151,6 +152,8 @@ def main():
     parser.add_argument("--label", default="")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=600)
+    parser.add_argument("--simulator", default="verilator",
+                        help="command that builds the bench, with Verilator's options")
     args = parser.parse_args()
 
     for name in [args.netlist, args.chains, *args.cells] + \
@@ -183,7 +186,7 @@ def main():
     sources = [str(bench), *args.cells, args.netlist] + ([args.slice_netlist] if args.slices else [])
 
     # Build and run
-    command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+    command = [*shlex.split(args.simulator), "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "--timescale", "1ns/1ps", "--top-module", "scan_shift_tb", "-j", "4", "--build-jobs", "4",
                "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0", "--x-assign", "unique", "--x-initial", "unique", "-Mdir", str(build / "obj"), *sources]
     try:

@@ -10,6 +10,10 @@
 
 OWN_POPPY := poppy sim --threads 4 --build-threads 4 -nospecify
 
+# Builder of the scan shift's bench (scripts/scan_shift.py), which takes
+# Verilator's options
+OWN_SHIFT_SIM := poppy verilate
+
 # Timer of the clock slew check (scripts/clock_report.py), one thread a
 # session
 OWN_CLOCK_TIMER := $(PNR) -no_splash -no_init -threads 1 -exit

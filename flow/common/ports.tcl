@@ -3,8 +3,11 @@
 # Buffers between ports and logic
 # --------------------------------------------------------------------------
 
-# Every input but the clocks that reaches anything other than a buffer or
-# an inverter gets a buffer of its own beside the pin, kept from repair
+# Every input but the clocks that reaches anything other than a buffer, a
+# delay cell or an inverter gets a buffer of its own beside the pin, kept
+# from repair. A delay cell that hold repair put on the pin's net is a
+# buffer too: counted as logic, 106 top inputs got a second port buffer in
+# the ECO.
 proc buffer_input_ports {buffer_master skip_ports} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -21,7 +24,7 @@ proc buffer_input_ports {buffer_master skip_ports} {
     }
     set bare 0
     foreach iterm [$net getITerms] {
-      if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+      if {![regexp {^(BUF|HB|INV)} [[[$iterm getInst] getMaster] getName]]} {
         set bare 1
       }
     }

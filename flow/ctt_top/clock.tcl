@@ -4,6 +4,7 @@
 # --------------------------------------------------------------------------
 
 source [file dirname [info script]]/stages.tcl
+source $flow_dir/common/ports.tcl
 
 read_corner_libraries
 load_stage place
@@ -62,6 +63,15 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+
+# Inputs that still meet logic straight from the pin, and outputs that a
+# slice drives, get their port buffer here, so that the route lays their
+# wires with the rest. Added by the ECO, 215 of them in the west strip left
+# its incremental route about 2,000 markers; added at placement, ahead of
+# repair, 229 of them and their hold cells filled the west strip, and the
+# route left 1,838 markers there.
+buffer_input_ports $port_buffer $clock_ports
+buffer_block_outputs $port_buffer
 move_cells_off_slices
 detailed_placement
 check_placement -verbose -report_file_name $clock_dir/check_placement.rpt

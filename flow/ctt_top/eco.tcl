@@ -63,10 +63,11 @@ set snapshot [eco_snapshot]
 upsize_slow_drivers $data_slew_limit $eco_slew_margin $eco_strong_buffer
 
 global_route -start_incremental
+upsize_slow_clock_drivers $clock_ports $eco_tree_slew $eco_strong_buffer
 buffer_slow_clock_pins $eco_clock_slew $eco_clock_buffer
 
-# Inputs that meet logic straight from the pin get a buffer of their own,
-# and so do outputs that a slice drives
+# The clock stage gave each input that meets logic and each output that a slice
+# drives its port buffer; a port that repair left bare since gets one here
 buffer_input_ports $port_buffer $clock_ports
 buffer_block_outputs $port_buffer
 

@@ -29,6 +29,11 @@ set macro_masters        {fakeram7_64x256 fakeregfile_128x64}
 set block_masters        {ctt_slice}
 set block_dir(ctt_slice) [env_or PNR_SLICE_VIEWS $root_dir/build/ctt_slice/views]
 
+# Clock ports, and the buffer that each other input meeting logic and each
+# output that a slice drives gets beside its pin
+set clock_ports {clk_core clk_ring}
+set port_buffer BUFx2_ASAP7_75t_L
+
 # Outline: slices in one row between the strips, on a die five times as
 # wide as it is high
 set aspect_ratio  5.0

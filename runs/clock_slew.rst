@@ -50,8 +50,42 @@ Sign-off hold WNS, FF           8.0 ps          (flow 8.3)      8.6 ps
 On the fresh clone's layout the four pins over the limit are the inputs of
 the memories' clock buffers (``macro_clock_20_buffer`` to
 ``macro_clock_23_buffer``, 64.9 to 65.0 ps), which hang on the net above a
-leaf of the register tree. ``make clock-slew-slice`` fails there, and the
-slice's tree at 60 ps at the slow corner stays open.
+leaf of the register tree. ``make clock-slew-slice`` fails there.
+
+All four hang on one feed net, whose BUFx12f driver stands 38 um north of
+them among 16 clock gates and two leaf buffers: the wire of that branch
+slows the edge at its far end. Two changes followed, each tried on a copy
+of the fresh clone's slice (same netlist, 8 threads):
+
+* the buffer halfway from the memory's pin to the feed's driver, beside
+  the pin no more (``attach_macro_clocks`` with a share of 0.5): the
+  buffers' inputs met the limit, but their outputs then drove the memory
+  pins through the other half of the wire, and the pins reached 77.7 ps
+  (12 pins over at SS on the flow's extraction). Not kept.
+* a repeater for each feed whose memory buffers lie over 20 um from its
+  driver, halfway between the driver and the buffers
+  (``repeat_far_macro_clocks``, a BUFx12f, 5 feeds), the buffers staying
+  beside the pins: the memory pins met the limit, and the worst pin was a
+  leaf buffer's input of the register tree, 60.5 ps. With the tree aimed
+  at 50 ps (``SLICE_CTS_ARGS``) the worst pin came to 54.4 ps on the
+  flow's extraction.
+
+The slice of the second change, with the 50 ps aim, signs off (``signoff
+run``, 29 checks, setup +118.0 ps at SS, hold +6.1 ps at FF), and ``make
+clock-slew-slice`` on sign-off's parasitics passes:
+
+==============================  ==============  ==============
+Slice                           fresh clone     repeaters, 50 ps aim
+==============================  ==============  ==============
+Worst clock-path slew, SS       65.0 ps         54.1 ps
+Worst clock-path slew, TT       52.0 ps         40.1 ps
+Worst clock-path slew, FF       47.2 ps         36.0 ps
+Pins over 60 ps at SS           4               0
+Insertion delay, mean, SS       207.6 ps        204.0 ps
+==============================  ==============  ==============
+
+The clean-checkout run of ``make signoff`` gives the figures of record
+(``runs/signoff.csv``).
 3. Top
 ======
 

@@ -22,6 +22,29 @@ set eco_dir [stage_dir eco]
 # markers left still gives figures and the ECO its parasitics
 set extract_args [env_or PNR_EXTRACT_ARGS ""]
 
+# The global router's layers and adjustments are settings of a session,
+# not of the database: the ECO takes those of the route stage
+# (route.tcl), so that its incremental global route sees the same room.
+# Without them, 120 changed cells on a fresh clone's route left the
+# detailed router 1,149 markers, most at places with more nets than
+# tracks in the west strip and the reorder field.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $route_adjust {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set die [[ord::get_db_block] getDieArea]
+set slice_x {}
+foreach inst [get_cells u_slice*] {
+  set box [[[ord::get_db_block] findInst [get_full_name $inst]] getBBox]
+  lappend slice_x [expr {[$box xMin] / 1000.0}] [expr {[$box xMax] / 1000.0}]
+}
+set die_width  [expr {[$die xMax] / 1000.0}]
+set die_height [expr {[$die yMax] / 1000.0}]
+set_global_routing_region_adjustment [list 0 0 [tcl::mathfunc::min {*}$slice_x] $die_height] \
+  -layer M6 -adjustment $strip_m6_adjust
+set_global_routing_region_adjustment [list [tcl::mathfunc::max {*}$slice_x] 0 $die_width $die_height] \
+  -layer M6 -adjustment $strip_m6_adjust
+
 # --------------------------------------------------------------------------
 # Markers left by the route
 # --------------------------------------------------------------------------

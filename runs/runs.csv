@@ -22,3 +22,7 @@ top-buses-A6,2026-12-24,ctt_top,ECO (failed),114.0,0,5.9,,66,,"repeaters in the 
 top-buses-A8,2026-12-24,ctt_top,detailed route,41.6,,5.5,,856,,"heights halfway between the pins and the even spread: 856 markers, most in the east field"
 top-buses-A9,2026-12-24,ctt_top,ECO (failed),118.0,,6.0,,46,,"no repeaters at the east strip's edge, tree aim 40 ps: route 46 markers; routed M6 over slices 10,214/13,511/12,991/3,793 um; ECO route 3,224 markers, final stopped"
 top-buses-A10,2026-12-24,ctt_top,global route (gate),-98.8,,3.3,,,,"reorder field capped at 62% on the fresh clone: overflow halved, setup -98.8 ps at the route gate; taken out"
+top-ports-B1,2026-12-24,ctt_top,ECO (failed),26.4,,7.6,17656,55,,"port buffers at placement, slice with halfway memory buffers: route 50 markers, ECO 55 (M6 over wheel banks 1 and 3 and the reorder field); not kept (runs/top_buses.rst section 7)"
+top-ports-B2,2026-12-24,ctt_top,detailed route (failed),100.3,,6.0,20682,1838,,"port buffers at placement, slice with memory clock repeaters: west strip at 90 to 100% after the clock stage, route 1,838 markers there; not kept"
+slice-clock-C1,2026-12-24,ctt_slice,final (flow),88.9,0,9.2,,0,,"memory clock buffers halfway to the feed's driver: 12 pins over 60 ps at SS on the flow's extraction, up to 77.7 ps at the memory pins; not kept (runs/clock_slew.rst)"
+slice-clock-C2,2026-12-24,ctt_slice,sign-off,118.0,0,6.1,0,0,,"repeater for memory clock buffers over 20 um from their feed, tree aimed at 50 ps: SIGNOFF PASS (29 checks, copy of the fresh clone's build), clock slew 54.1 ps at SS"

@@ -193,3 +193,39 @@ over 180 ps) with about 2,000 markers left when this record was written,
 so the top of the current flow has no layout that passes sign-off. The
 west strip's input port buffers and the ECO's incremental route there are
 the next cause to take up.
+
+7. Port buffers before the route
+================================
+
+Counted on the fresh clone's routed top, 215 inputs reached logic straight
+from the pin, as the ECO saw them; 160 of them reached a delay cell that
+hold repair had put on the pin's net, which the ECO counted as logic. With
+delay cells counted as buffers, 55 inputs are left. Two places for the
+port buffers were tried on copies of the fresh clone's build, 8 threads
+each:
+
+======================  ============  =============  ============  ==================
+Trial                   Global route  Route          ECO           Where the markers
+                        setup, SS     markers        markers       stand
+======================  ============  =============  ============  ==================
+at placement, slice     +26.4 ps      50             55            M6 over wheel
+with the halfway                                                   banks 1 and 3 and
+memory buffers                                                     the reorder field
+at placement, slice     +100.3 ps     1,838          (not run)     west strip, x 0 to
+with the memory                                                    60 um, y 20 to
+clock repeaters                                                    60 um, M2 to M5
+======================  ============  =============  ============  ==================
+
+Placed ahead of repair, the 229 port buffers and the delay cells that
+hold repair then put behind them filled the west strip: its cells stood
+at 75 to 80% of each 10 um square after placement and at 90 to 100% after
+the clock stage, in a band y = 10 to 80 um, while the strip's north part
+stayed nearly empty. The router's own diagnosis of the 1,838 markers was
+that their count fell too slowly, for want of room. In the first trial
+the ECO no longer touched the west strip (1,372 markers at its first
+pass, against 6,775), but the route had already left markers in the east
+field. Neither trial is kept. The flow now buffers the remaining inputs
+at the end of the clock stage, after hold repair, so that the route lays
+their wires with the rest and the ECO only catches a port that repair
+left bare since; the clean-checkout run of that flow is recorded in
+``runs/signoff_top.rst``.

@@ -79,8 +79,10 @@ $(TOP_DIR)/eco/ctt_top.odb: $(TOP_DIR)/eco/inputs.hash
 # Hand-off: database, DEF, netlist and GDS
 # ==========================================================================
 
+# The final stage also reads the slice's routed DEF, for the slice's own
+# wires at its edges
 $(TOP_DIR)/final/inputs.hash: $(TOP_DIR)/eco/ctt_top.odb pnr-always
-	$(call pnr_stamp,$@,$< $(TOP_SLICE_ALL) $(TOP_SDC_ALL) $(TOP_BACK_FLOW) flow/ctt_top/final.tcl,threads=$(PNR_THREADS))
+	$(call pnr_stamp,$@,$< $(TOP_SLICE_ALL) $(SLICE_DIR)/final/ctt_slice.def $(TOP_SDC_ALL) $(TOP_BACK_FLOW) flow/ctt_top/final.tcl,threads=$(PNR_THREADS))
 
 $(TOP_DIR)/final/ctt_top.odb: $(TOP_DIR)/final/inputs.hash
 	$(call pnr_run,flow/ctt_top/final.tcl,$(TOP_DIR)/final)

@@ -133,15 +133,16 @@ configuration with ``make supply-points``.
 -------------------------
 
 The static drop allowed per rail is 3%, of which the slice takes 1% and the
-top 2%. The figures in the following table are from the last signed-off
-layout (commit f3037a1), with ideal supplies at the feed points, and are
+top 2%. The figures in the following table are from the sign-off runs of
+the layouts that sign off (``runs/signoff_slice.rst``,
+``runs/signoff_top.rst``), with ideal supplies at the feed points, and are
 replaced by those of each new sign-off.
 
 =========  =====  ==========  ==========  =====================
 Level      Share  VDD drop    VSS drop    Power, workload at TT
 =========  =====  ==========  ==========  =====================
-ctt_slice  1%     0.68%       0.67%       72.6 mW
-ctt_top    2%     1.17%       1.40%       339.1 mW
+ctt_slice  1%     0.66%       0.61%       72.6 mW
+ctt_top    2%     1.17%       1.39%       339.1 mW
 =========  =====  ==========  ==========  =====================
 
 The power of ``ctt_top`` includes its four slices.
@@ -156,23 +157,24 @@ tracker, from its pin to the top's registers and the slices' clock pins,
 and the tree balances the slices' own insertion delay as their timing
 views give it. The chip balances its tree against the mean arrival at the
 tracker's registers, which is given with the spread around it in the
-following table. The figures are from the last signed-off layout.
+following table. The figures are from the layout that signs off (a
+fresh clone of commit d759e17 with the top's final stage of commit
+cbb083a), on the flow's extraction.
 
 ========  ======  =========  =========  ===========  ===========
 Clock     Corner  Sinks      Mean (ps)  Early (ps)   Late (ps)
 ========  ======  =========  =========  ===========  ===========
-clk_core  SS      11,693     428.3      97.8         13.4
-clk_core  FF      11,693     256.4      58.8         10.2
-clk_ring  SS      114        420.3      3.0          4.0
-clk_ring  FF      114        249.0      4.3          3.9
+clk_core  SS      11,693     396.3      100.8        23.8
+clk_core  FF      11,693     233.6      62.4         16.8
+clk_ring  SS      114        310.4      5.5          5.8
+clk_ring  FF      114        184.0      3.5          4.4
 ========  ======  =========  =========  ===========  ===========
 
 "Sinks" counts the top's own registers on the tree, and "Early" and "Late"
-are the distances of the earliest and the latest of them from the mean. The port registers, from which the budgets of
-section 8 count, stand within 19.7 ps of the mean on ``clk_core`` and
-within 0.9 ps on ``clk_ring`` at SS. With the late derates, the latest
-register arrival is 475.6 ps on ``clk_core`` and 453.0 ps on ``clk_ring``
-at SS, and 285.8 ps and 268.5 ps at FF. Note that the layout's skew
+are the distances of the earliest and the latest of them from the mean.
+The port registers, from which the budgets of section 8 count, stand
+within 9.9 ps of the mean on ``clk_core`` and within 6.6 ps on
+``clk_ring`` at SS in sign-off's clock check (7.2 and 4.2 ps at FF). Note that the layout's skew
 reports end at the slice clock pins, before the slices' own trees, so
 their skew is not the skew between registers. Each input, the clocks
 included, was timed as driven by a BUFx2_ASAP7_75t_L.

@@ -195,6 +195,17 @@ which leaves the rest of the period for their trees. Ring hops go to the
 neighbouring node and get 1600 ps of the 4000 ps ring period, as the top's
 ring ports do. In shift mode every port gets 4000 ps of the 10 ns period.
 
+On the layouts that sign off, flat timing of both levels (``make
+slice-budgets``) finds 5 of the 104 port groups of the four placed slices
+over their budget: the network bus inputs (``west_in``) of slices 1, 2 and
+3 arrive up to 541.7, 642.8 and 759.0 ps after the mean clock at the slice
+registers, and the wheel's ``arm_slot`` inputs (``east_in``) of slices 0
+and 1 up to 696.7 and 580.8 ps, against 500 ps. Inside the slice those
+inputs keep 467 to 501 ps of setup slack at the budget, so every path meets
+timing; the one set of input budgets does not yet hold in every position,
+and this stays open. Every output, ring, control and scan budget holds in
+all four positions.
+
 The scan ports are wired to the top's own scan ports, whose budgets (540 ps
 in, 600 ps out, 1600 ps on the ring and 4000 ps in shift) lie outside the
 top, with up to 200 um of the top's wire and repeaters between. A budget
@@ -737,22 +748,23 @@ The plan estimated 22,000 cells for each slice, 15,000 for the top and about
 fewer cells and the top to more, since the top holds the ingress FIFOs, the
 reorder buffer and the timer wheel's queues in registers. The synthesized and
 placed cells of each level are given in the following table, counted by
-``make cell-mix`` on the slice's layout of the clean checkout and the top's
-signed-off layout of f3037a1. Placed cells leave out filler and decoupling
-cells, and the tracker counts four slices and the top.
+``make cell-mix`` on the layouts of the clean checkout that sign off (a
+fresh clone of commit d759e17, the top's final stage of commit cbb083a).
+Placed cells leave out filler and decoupling cells, and the tracker counts
+four slices and the top.
 
 ===========================  ========  ========  =========
 Cells                        Slice     Top       Tracker
 ===========================  ========  ========  =========
 Planned                      22,000    15,000    103,000
 Synthesized                  11,295    34,840    80,020
-Placed                       19,119    59,456    135,932
+Placed                       19,136    57,825    134,369
 of which registers           3,878     11,801    27,313
 of which clock gates         256       1,361     2,385
-of which logic gates         6,404     15,255    40,871
-of which clock tree          375       1,692     3,192
-of which hold delay cells    0         9,026     9,026
-of which other buffers       5,366     14,321    35,785
+of which logic gates         6,402     15,248    40,856
+of which clock tree          398       2,166     3,758
+of which hold delay cells    0         7,176     7,176
+of which other buffers       5,362     14,073    35,521
 of which well taps           2,840     6,000     17,360
 ===========================  ========  ========  =========
 

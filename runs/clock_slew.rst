@@ -107,8 +107,27 @@ Worst tree pin, global route       (sign-off)  (not read)    75.4 ps at a
                                                              clock gate
 =================================  ==========  ============  ============
 
-The top with the new tree did not reach a routed and repaired layout in
-this work (``runs/top_buses.rst``), so its tree was not measured on
-extracted wires and ``make clock-slew-top`` was not run on it. At global
-route the clock gates of the reorder field still reach 75 to 80 ps, over
-the limit. The top's clock tree at 60 ps stays open.
+On the fresh clone's route the flow's extraction gave 6 tree pins over
+60 ps at the slow corner, 65.9 to 67.5 ps: the inputs of four memory clock
+buffers and of one tree buffer, and the output of a BUFx4f tree buffer.
+The ECO now makes a tree buffer BUFx12f where a pin of its net is over
+60 ps on the flow's extraction (``upsize_slow_clock_drivers``, one buffer
+on that layout), besides buffering register clock pins over 55 ps (none
+there). ``make clock-slew-top`` on sign-off's parasitics of the final
+layout passes:
+
+==============================  ==============  ==============
+Top                             f3037a1         fresh clone
+==============================  ==============  ==============
+Worst clock-path slew, SS       73.8 ps         54.8 ps
+Worst clock-path slew, TT       56.2 ps         42.2 ps
+Worst clock-path slew, FF       (not read)      37.1 ps
+Pins over 60 ps at SS           26              0
+Port-register skew, SS          19.7 ps         9.9 ps
+Sign-off hold WNS, FF           7.2 ps          1.6 ps
+==============================  ==============  ==============
+
+The worst pin is the clock input of a clock gate of the ingress host
+queues in the west strip. Both trees meet 60 ps at every corner on
+sign-off's parasitics (``runs/own_checks.rst``, the clean-checkout run of
+``make own-checks``).

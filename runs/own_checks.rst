@@ -11,15 +11,18 @@ Genova-CTT: record of the project's checks
 1. Runs
 =======
 
-The checks were last run with ``make own-checks`` on commit f3037a1 with
-the working tree's record changes, on the layouts that signed off: the
-slice from ``build/ctt_slice/final`` and the top from
+The checks were last run by ``make signoff`` (step ``own-checks``) on a
+fresh clone of commit deb36fd, whose working tree held only the records
+and generated tables that the same run rewrote, on the layouts that sign
+off: the slice from ``build/ctt_slice/final`` and the top from
 ``build/ctt_top/final``, with the slice's final netlist in each of its four
 places and the parasitics of the sign-off runs. The scan chain lists are
 those of placement. Every summary lies in ``build/own_checks``, and the
-outcome of each target is in ``summary.txt``. The first run, on commit
-ddecd3b, failed the top's clock slew at 100.5 ps (slow corner).
-The rules are in ``mk/own_checks.mk``, and the simulator's rules in
+outcome of each target is in ``summary.txt``. The scan shift now runs in
+the simulator that ``tools/README.rst`` names. The first run, on commit ddecd3b, failed the
+top's clock slew at 100.5 ps (slow corner), and the run on f3037a1 with
+the 60 ps limit failed both levels (``runs/clock_slew.rst``). The rules are
+in ``mk/own_checks.mk``, and the simulators' rules in
 ``tools/own_checks.mk``.
 
 The results are given in the following table.
@@ -31,10 +34,10 @@ Scan shift, slice        pass      4 chains, every one out after its length
 Scan shift, top          pass      20 chains (4 of the top, 16 of the slices)
 Unknown outputs, slice   pass      1,531 samples, none unknown
 Unknown outputs, top     pass      1,321 samples, none unknown
-SLVT share, slice        pass      2.8% (459 of 16,369 cells)
-SLVT share, top          pass      5.1% (2,740 of 53,456 cells)
-Clock slew, slice        pass      worst 64.8 ps of 85 (slow), 47.4 of 60 (typical)
-Clock slew, top          pass      worst 73.8 ps of 85 (slow), 56.2 of 60 (typical)
+SLVT share, slice        pass      2.1% of 16,296 logic cells
+SLVT share, top          pass      5.8% of 51,825 logic cells
+Clock slew, slice        pass      worst 54.1 ps of 60 (slow), 40.1 (typical), 36.0 (fast)
+Clock slew, top          pass      worst 54.8 ps of 60 (slow), 42.2 (typical), 37.1 (fast)
 Latency by slice         pass      11 cycles on every slice
 Floorplan, both levels   pass      ``scripts/check_floorplan.py``
 =======================  ========  ==============================================

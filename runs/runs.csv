@@ -26,3 +26,9 @@ top-ports-B1,2026-12-24,ctt_top,ECO (failed),26.4,,7.6,17656,55,,"port buffers a
 top-ports-B2,2026-12-24,ctt_top,detailed route (failed),100.3,,6.0,20682,1838,,"port buffers at placement, slice with memory clock repeaters: west strip at 90 to 100% after the clock stage, route 1,838 markers there; not kept"
 slice-clock-C1,2026-12-24,ctt_slice,final (flow),88.9,0,9.2,,0,,"memory clock buffers halfway to the feed's driver: 12 pins over 60 ps at SS on the flow's extraction, up to 77.7 ps at the memory pins; not kept (runs/clock_slew.rst)"
 slice-clock-C2,2026-12-24,ctt_slice,sign-off,118.0,0,6.1,0,0,,"repeater for memory clock buffers over 20 um from their feed, tree aimed at 50 ps: SIGNOFF PASS (29 checks, copy of the fresh clone's build), clock slew 54.1 ps at SS"
+clean-slice,2026-12-24,ctt_slice,sign-off,118.0,0,6.1,0,0,2793.4,"fresh clone of d759e17, memory clock repeaters, tree at 50 ps: SIGNOFF PASS with --record (28 checks); clock slew 54.1 ps at SS (runs/signoff_slice.rst)"
+clean-top-route,2026-12-24,ctt_top,detailed route,147.4,,6.0,,2,,"fresh clone of 80c1902: 97 inputs and 4 slice outputs buffered at the clock stage; route 2 markers between the wheel banks (runs/top_buses.rst section 8)"
+clean-top-eco-1,2026-12-24,ctt_top,ECO (failed),,,,,1149,,"ECO without the route stage's global-routing settings: 120 cells changed, 1,149 markers after its first detailed route; stopped"
+clean-top-eco-2,2026-12-24,ctt_top,ECO,142.2,,2.7,,2,,"ECO with the route stage's layers and adjustments (2830ef4): 3 markers after its first route, 2 after three slew rounds"
+clean-top-signoff-1,2026-12-24,ctt_top,sign-off (failed),147.6,0,1.6,0,2,8780.6,"make signoff on the fresh clone of d759e17: drc 2 markers of M5.S.2 at slice 0's south edge, routing failed only on the stale pending row"
+clean-top-signoff-2,2026-12-24,ctt_top,sign-off,148.0,0,1.6,0,0,8780.6,"final stage keeps the top's wires off the slice's own edge metal (cbb083a, 17 nets routed again): SIGNOFF PASS with --record (29 checks) (runs/signoff_top.rst)"

@@ -229,3 +229,34 @@ at the end of the clock stage, after hold repair, so that the route lays
 their wires with the rest and the ECO only catches a port that repair
 left bare since; the clean-checkout run of that flow is recorded in
 ``runs/signoff_top.rst``.
+
+8. The layout that signs off
+============================
+
+A fresh clone of commit 80c1902, with an empty ``build/`` under
+``/var/cache`` and 8 threads, buffered 97 inputs and 4 slice outputs at
+the end of the clock stage. Its route left the 2 markers between the
+abutting wheel banks, with setup +147.4 ps in ``func`` on the route's
+extraction and hold +6.0 ps. Its ECO changed 120 cells (34 drivers made
+BUFx12f, one tree buffer made BUFx12f, one delay cell, repair buffers; no
+port buffer) and laid 157 nets again, but its detailed route stopped at
+1,149 markers where more nets met than tracks, in the west strip and the
+reorder field. The ECO ran its incremental global route without the route
+stage's layers and adjustments, which are settings of a session, not of
+the database. With them (commit 2830ef4) the same ECO routed to 3 markers
+at once, and its three slew rounds (22, 10 and 1 buffers) ended at the 2
+markers between the wheel banks, with setup +142.2 ps in ``func`` and hold
++2.7 ps on the flow's extraction.
+
+Sign-off of that layout failed only on ``drc``, with two markers of M5's
+end-to-end spacing at slice 0's south edge: a top M5 via ended inside the
+band that the abstract leaves open along the slice's edges, 17 nm from
+the pad of a slice via on the same track. The final stage (commit cbb083a)
+now turns the slice's M5 and M6 shapes near its south and north edges,
+less the places where the top meets its pins, into obstructions of the
+top (104 over the four slices) and routes the 17 top nets near them again,
+in 14 s. That layout passes sign-off (``runs/signoff_top.rst``). Its
+figures, from ``make buses-top`` and flat timing, are in the bus plan's
+sections 4 and 5: M6 over slices 0 to 3 of 12,852, 13,508, 13,390 and
+3,619 um, and 607 buffers on the network bus, 639 on the result bus, 522
+on the response bus and 172 on the timeout bus.

@@ -87,3 +87,24 @@ edge repair (``make signoff`` of commit d759e17), failed on two checks:
 and ``drc``, with two markers of rule M5.S.2 at (132.59, 12.32), where a
 top M5 via ended inside slice 0's south edge 17 nm from the pad of a
 slice via on the same track. Every other check passed there.
+
+Release runs
+============
+
+On the same clone and layouts, ``signoff run --release`` was run at each
+level with its own ``--out`` folder (``build/signoff_release``), one run
+at a time, with the pending list empty. Both passed, and each record check
+compared the figures of the run with those of ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   SIGNOFF PASS ctt_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       31 of 31 items passed
+   SIGNOFF PASS ctt_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   PASS  record       32 of 32 items passed
+
+The slice's size check notes 11,277 of 44,000 planned cells; it is a note,
+not a failure. Release 1.0 is these layouts at commit b1daa76: the views
+are built by ``make handoff``, and none of them is committed. A whole
+``make signoff`` on a clone of that commit, to reproduce every figure in
+one run, has not been made; its stages would rebuild only by content.

@@ -80,7 +80,7 @@ commit d759e17 with the top's final stage of commit cbb083a.
 | Slice port budgets per position | open: 5 of 104 positions broken on the layout that signs off (`make slice-budgets`, bus plan section 5) |
 | Clean-checkout `make signoff` | slice passes in the whole run; the top passed after its final stage was added, with the later steps run one by one (`runs/signoff_top.rst`); slice budgets fail |
 | Hand-off views | `make handoff` builds and reads back the views of the layout that signs off |
-| Release 1.0 | see the closing paragraph of `runs/signoff_top.rst` |
+| Release 1.0 | `signoff run --release` passes at both levels on the layouts of commit b1daa76 (`runs/signoff_top.rst`); no single `make signoff` of that commit was run |
 | Flat timing, both levels | every group meets in both modes at all three corners |
 | Scan shift, unknown outputs after reset | pass at both levels (`runs/own_checks.rst`); the scan shift runs in the simulator named in `tools/README.rst` |
 

@@ -60,12 +60,20 @@ source $here/ctt_margins.sdc
 # output. The port registers of each level stand within 30 ps of its mean
 # clock arrival.
 #
-# Setup, farthest slice. An input needs 30 + 61 + 169 = 260 ps outside, an
-# output 30 + 164 + 16 = 210 ps (line and capture setup). A bus that has to
-# detour round the slices over 600 um needs some 110 ps more. Inputs get
-# 500 ps outside, so that the slice keeps 669 ps of the 1169 ps left after
-# uncertainty for the accept decision that writes its event FIFOs. Outputs
-# leave a register, so they get 600 ps outside and keep 569 ps.
+# Setup, farthest slice. The plan gave an input 30 + 61 + 169 = 260 ps outside
+# and an output 30 + 164 + 16 = 210 ps (line and capture setup). On the routed
+# top (flat timing of the layouts of commit b1daa76) the bus inputs took up to
+# 759 ps: the top's launch register of the latest bit is clocked 63 ps after
+# the slice's mean, each bit reaches the four slices through a tree of slew
+# buffers (about 270 ps on the latest network bit), and the repeaters with a
+# small buffer in each channel take about 280 ps. Bus inputs therefore get 850
+# ps outside. The slice's paths from them need at most 202 ps of the 1169 ps
+# left after uncertainty (their setup slack at a 500 ps budget was at least
+# 467 ps on those layouts), so about 117 ps remain inside, and the latest
+# routed arrival had 91 ps to spare. slice_id is tied at the top and keeps 500
+# ps, so that the accept decision (queue against slice_id) that writes the
+# event FIFOs keeps 669 ps. Outputs leave a register, so they get 600 ps
+# outside and keep 569 ps.
 #
 # Hold, nearest slice, fast corner. The top's launch register needs 31 ps to
 # its output, so 30 ps of skew leave 1 ps: inputs have a minimum of 0. The
@@ -89,6 +97,7 @@ source $here/ctt_margins.sdc
 
 if {$ctt_mode eq "func"} {
   set input_max        500
+  set bus_input_max    850
   set output_max       600
   set control_max      300
   set ring_max         1600
@@ -97,6 +106,7 @@ if {$ctt_mode eq "func"} {
   set ring_scan_max    1860
 } else {
   set input_max        4000
+  set bus_input_max    4000
   set output_max       4000
   set control_max      4000
   set ring_max         4000
@@ -118,7 +128,7 @@ set ring [at_mean_arrival clk_ring]
 # West buses from the ingress and credits back to it
 set west_in  [get_ports {net_in_* host_in_* net_rsp_credit host_rsp_credit}]
 set west_out [get_ports {net_credit host_credit rsp_*}]
-set_input_delay  {*}$core -max $input_max  $west_in
+set_input_delay  {*}$core -max $bus_input_max $west_in
 set_input_delay  {*}$core -min $input_min  $west_in
 set_output_delay {*}$core -max $output_max $west_out
 set_output_delay {*}$core -min $output_min $west_out
@@ -126,7 +136,7 @@ set_output_delay {*}$core -min $output_min $west_out
 # East buses from the timer wheel and results to the east strip
 set east_in  [get_ports {timeout_* arm_slot*}]
 set east_out [get_ports {res_*}]
-set_input_delay  {*}$core -max $input_max  $east_in
+set_input_delay  {*}$core -max $bus_input_max $east_in
 set_input_delay  {*}$core -min $input_min  $east_in
 set_output_delay {*}$core -max $output_max $east_out
 set_output_delay {*}$core -min $output_min $east_out

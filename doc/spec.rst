@@ -158,7 +158,8 @@ registers and are given in the following table.
 =======================================  ========  ========  ========
 Ports                                    Clock     Max (ps)  Min (ps)
 =======================================  ========  ========  ========
-Bus inputs, ``slice_id``                 clk_core  500       0
+Bus inputs                               clk_core  850       0
+``slice_id``                             clk_core  500       0
 Bus outputs                              clk_core  600       -40
 Scan in 0-2                              clk_core  800       0
 Scan out 0-2                             clk_core  860       -40
@@ -178,11 +179,17 @@ register takes 61 ps to its output, and three BUFx6f repeaters on M6 take
 169 ps over 370 um. The port registers of each level stand within 30 ps of
 its mean clock arrival.
 
-For setup at the farthest slice an input needs 260 ps outside and an output
-210 ps, and a bus that detours round the slices over 600 um needs about
-110 ps more. Inputs get 500 ps, so that the slice keeps 669 ps of the
-1169 ps left after uncertainty for the accept decision that writes its
-event FIFOs. Outputs leave a register and get 600 ps.
+For setup at the farthest slice the plan gave an input 260 ps outside and an
+output 210 ps. On the routed top of commit b1daa76, flat timing found the
+bus inputs taking up to 759.0 ps (the network bus at slice 3). The top's
+launch register of the latest bit is clocked 63 ps after the slice's mean.
+Each bit reaches the four slices through a tree of slew buffers, about 270
+ps on the latest network bit. The repeaters, with a small buffer in each
+channel, take about 280 ps. Bus inputs therefore get 850 ps. The slice's
+paths from them need at most 202 ps of the 1169 ps left after uncertainty,
+so about 117 ps remain inside. ``slice_id`` is tied at the top and keeps 500
+ps, so that the accept decision that writes the event FIFOs keeps 669 ps.
+Outputs leave a register and get 600 ps.
 
 For hold at the nearest slice and the fast corner, the top's launch register
 takes at least 31 ps, which leaves 1 ps after 30 ps of skew, so inputs have
@@ -195,16 +202,9 @@ which leaves the rest of the period for their trees. Ring hops go to the
 neighbouring node and get 1600 ps of the 4000 ps ring period, as the top's
 ring ports do. In shift mode every port gets 4000 ps of the 10 ns period.
 
-On the layouts that sign off, flat timing of both levels (``make
-slice-budgets``) finds 5 of the 104 port groups of the four placed slices
-over their budget: the network bus inputs (``west_in``) of slices 1, 2 and
-3 arrive up to 541.7, 642.8 and 759.0 ps after the mean clock at the slice
-registers, and the wheel's ``arm_slot`` inputs (``east_in``) of slices 0
-and 1 up to 696.7 and 580.8 ps, against 500 ps. Inside the slice those
-inputs keep 467 to 501 ps of setup slack at the budget, so every path meets
-timing; the one set of input budgets does not yet hold in every position,
-and this stays open. Every output, ring, control and scan budget holds in
-all four positions.
+``make slice-budgets`` compares these budgets with flat timing of both
+levels at each of the four slice positions; its figures for the layouts
+that sign off are in the README.
 
 The scan ports are wired to the top's own scan ports, whose budgets (540 ps
 in, 600 ps out, 1600 ps on the ring and 4000 ps in shift) lie outside the

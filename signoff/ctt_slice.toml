@@ -91,27 +91,27 @@ output_ns = [-0.04, 1.6]
 [[timing.port]]
 name = "net_in_*"
 modes = ["func"]
-input_ns = [0.0, 0.5]
+input_ns = [0.0, 0.85]
 
 [[timing.port]]
 name = "host_in_*"
 modes = ["func"]
-input_ns = [0.0, 0.5]
+input_ns = [0.0, 0.85]
 
 [[timing.port]]
 name = "*_rsp_credit"
 modes = ["func"]
-input_ns = [0.0, 0.5]
+input_ns = [0.0, 0.85]
 
 [[timing.port]]
 name = "timeout_*"
 modes = ["func"]
-input_ns = [0.0, 0.5]
+input_ns = [0.0, 0.85]
 
 [[timing.port]]
 name = "arm_slot"
 modes = ["func"]
-input_ns = [0.0, 0.5]
+input_ns = [0.0, 0.85]
 
 [[timing.port]]
 name = "slice_id"

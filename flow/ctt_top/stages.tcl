@@ -204,59 +204,6 @@ proc buffer_slow_clock_pins {limit buffer_master} {
   puts "eco: $count clock pins over $limit ps buffered"
 }
 
-# Tree buffers whose own output or any load on their net has a slower edge
-# than the limit become the given, stronger cell. The tree is walked from
-# the clock ports through buffers, inverters and clock gates. On the
-# routed wires of a fresh clone, four memory clock buffers and two tree
-# buffers reached 65.9 to 67.5 ps, behind drivers of the tree.
-proc upsize_slow_clock_drivers {ports limit master_name} {
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $master_name]
-  set queue {}
-  foreach port $ports {
-    lappend queue [[$block findBTerm $port] getNet]
-  }
-  set seen {}
-  set drivers {}
-  while {[llength $queue] > 0} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    if {[dict exists $seen [$net getName]]} {
-      continue
-    }
-    dict set seen [$net getName] 1
-    set slow 0
-    set driver ""
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
-      if {[llength $pin] == 1 && [get_property $pin slew_max] > $limit} {
-        set slow 1
-      }
-      if {[$iterm isOutputSignal]} {
-        set driver $inst
-        continue
-      }
-      if {[regexp {^(BUF|INV|CKINV|ICG)} [[$inst getMaster] getName]]} {
-        foreach out [$inst getITerms] {
-          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-            lappend queue [$out getNet]
-          }
-        }
-      }
-    }
-    if {$slow && $driver ne "" && ![$driver isDoNotTouch]
-        && [regexp {^BUF} [[$driver getMaster] getName]]
-        && [[$driver getMaster] getWidth] < [$master getWidth]} {
-      dict set drivers [$driver getName] $driver
-    }
-  }
-  dict for {name inst} $drivers {
-    $inst swapMaster $master
-  }
-  puts "eco: [dict size $drivers] tree buffers before clock pins over $limit ps made $master_name"
-}
-
 proc upsize_slow_drivers {limit margin master_name} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]

@@ -28,7 +28,6 @@ set before [corner_figures]
 remove_fillers
 set snapshot [eco_snapshot]
 global_route -start_incremental
-upsize_slow_clock_drivers $clock_ports $eco_tree_slew $eco_tree_buffer
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 10

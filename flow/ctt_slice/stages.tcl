@@ -63,11 +63,3 @@ set macro_strap_pin_keep  0.6
 # timing at the top
 set eco_setup_margin      10
 set eco_hold_margin       8
-
-# Tree buffers whose net has a pin slower than this many ps at the slow
-# corner, on the flow's extraction of the routed slice, become the strongest
-# buffer. A fresh clone's tree, which drove 22 leaf buffers from one
-# BUFx12f, reached 66.3 ps there on sign-off's extraction, against the
-# 60 ps limit of every corner.
-set eco_tree_slew         55
-set eco_tree_buffer       BUFx24_ASAP7_75t_L

@@ -96,6 +96,8 @@ buffer_block_outputs $port_buffer
 
 repair_design -slew_margin $eco_slew_margin
 repair_timing -setup -setup_margin $eco_setup_margin
+repair_slice_budgets $budget_sdc $budget_insertion $budget_constant_ports $budget_rounds $budget_late_margin \
+  $budget_early_margin $eco_hold_cell
 # Hold repair also pads every endpoint that meets hold narrowly, which on
 # the routed layout put 826 buffers into the crowded east field for one
 # endpoint short of the margin, and left the route 9,513 markers to mend.

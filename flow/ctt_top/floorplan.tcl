@@ -189,24 +189,49 @@ for {set number 0} {$number < $slice_count - 1} {incr number} {
 # Pins
 # --------------------------------------------------------------------------
 
-set west_ports  {net_valid net_data* net_ready host_valid host_data* host_ready net_rsp_* host_rsp_*}
-set east_ports  {cpl_valid cpl_data* cpl_ready abort_valid abort_data* abort_ready}
-set north_ports {ring_in_* ring_out_*}
-set south_ports {rst_core_n rst_ring_n scan_en scan_mode scan_in* scan_out*}
-
-set pin_margin 2.0
-set middle     [expr {$die_width / 2}]
-set_io_pin_constraint -pin_names [get_ports $west_ports] \
-  -region left:$pin_margin-[expr {$die_height - $pin_margin}]
-set_io_pin_constraint -pin_names [get_ports $east_ports] \
-  -region right:[expr {$core_margin + $reorder_height + 1}]-[expr {$die_height - $core_margin - $reorder_height - 1}]
-set_io_pin_constraint -pin_names [get_ports $north_ports] \
-  -region top:$pin_margin-$slice_x0
-set_io_pin_constraint -pin_names [get_ports $south_ports] \
-  -region bottom:[expr {$middle - 40}]-[expr {$middle + 40}]
-place_pin -pin_name clk_core -layer $pin_layer_v -location [list $middle 0] -force_to_die_boundary
-place_pin -pin_name clk_ring -layer $pin_layer_v -location [list [expr {$middle + 1.0}] 0] -force_to_die_boundary
-place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v -corner_avoidance $pin_margin
+# Every signal pin stands where the pin order handed over to the
+# neighbours puts it (the pin order document, section 2), so that a new
+# layout keeps the tracker's pins. Left to the pin placer, whose order
+# follows what else the floorplan holds, a layout after a new slice moved
+# 284 of the 286 west pins, 159 of the 164 east pins and 4 of the 46 south
+# pins.
+set pin_order [env_or CTT_PIN_ORDER $root_dir/doc/pins.rst]
+set stream [open $pin_order r]
+set section ""
+set placed 0
+while {[gets $stream line] >= 0} {
+  if {[regexp {^(\d)\. } $line -> number]} {
+    set section $number
+    continue
+  }
+  if {$section ne "2"} {
+    continue
+  }
+  if {[regexp {^(\S+)\s+(in|out|inout)\s+(M\d)\s+([0-9.]+)\s+([0-9.]+)\s+([0-9.]+)\s+([0-9.]+)\s*$} \
+         $line -> name direction layer x y width height]} {
+    if {[$block findBTerm $name] eq "NULL"} {
+      error "floorplan: pin $name of $pin_order is not a port of $design"
+    }
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+    incr placed
+  }
+}
+close $stream
+set signal_ports 0
+set unplaced {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  incr signal_ports
+  if {[llength [$bterm getBPins]] == 0} {
+    lappend unplaced [$bterm getName]
+  }
+}
+if {[llength $unplaced] > 0 || $placed != $signal_ports} {
+  error "floorplan: $placed pins placed from $pin_order for $signal_ports signal ports, unplaced: [lrange $unplaced 0 9]"
+}
+puts "floorplan: $placed pins placed as $pin_order gives them"
 
 # --------------------------------------------------------------------------
 # Taps

@@ -114,6 +114,25 @@ set eco_clock_buffer BUFx4f_ASAP7_75t_L
 # the strong buffer; hold repair follows in the same ECO
 set eco_tree_slew 60
 
+# Slice input budgets (datasheet section 2.3) at the four slice pins. The
+# router and repair meet the slice's own timing views, which leave most
+# inputs hundreds of ps inside the slice, so a fresh clone's top took one
+# reset 315.2 ps to slice 3 (over 300) through weak buffers, and a scan
+# input arrived 2.0 ps before the slice's clock (under 0). Pins within
+# these margins of a budget, against the slice's mean insertion delay from
+# its routed layout, get stronger buffers on their latest path or a delay
+# cell; flat timing (make slice-budgets) is the check. The early margin is
+# wider: where a top scan port feeds a slice's chain through one buffer,
+# the flow's arrival counts from its own mean clock at the port registers
+# and read 20 ps later than flat timing on sign-off's extraction.
+set budget_sdc          $root_dir/constraints/ctt_slice.sdc
+set budget_insertion    [file dirname $block_dir(ctt_slice)]/final/clock_figures.txt
+set budget_rounds       3
+set budget_late_margin  25
+set budget_early_margin 25
+# Held by case analysis in both sign-off modes, free in the flow
+set budget_constant_ports {scan_en scan_mode}
+
 # ==========================================================================
 # Procedures
 # ==========================================================================
@@ -329,4 +348,208 @@ proc report_slice_clocks {dir} {
     }
   }
   close $stream
+}
+
+# ==========================================================================
+# Slice budgets at the slice pins
+# ==========================================================================
+
+# The input budgets of the slice's constraints, as a list of
+# {pattern clock max min} in the order that the constraints set them. The
+# constraints are read in an interpreter of their own, in which every
+# command but the port delays stands for nothing.
+proc read_slice_budgets {sdc mode} {
+  set child [interp create]
+  $child eval {
+    proc unknown {args} { return "" }
+    proc source {args} { return "" }
+    proc get_ports {patterns} { return [list ports $patterns] }
+    proc at_mean_arrival {clock} { return [list -clock $clock] }
+    set budgets {}
+    proc set_input_delay {args} {
+      global budgets
+      set clock ""
+      set side ""
+      set value ""
+      set ports ""
+      for {set index 0} {$index < [llength $args]} {incr index} {
+        set word [lindex $args $index]
+        switch -- $word {
+          -clock { set clock [lindex $args [incr index]] }
+          -max   { set side max }
+          -min   { set side min }
+          -add_delay - -reference_pin - -network_latency_included - -source_latency_included {
+            if {$word eq "-reference_pin"} { incr index }
+          }
+          default {
+            if {$value eq ""} {
+              set value $word
+            } else {
+              set ports $word
+            }
+          }
+        }
+      }
+      if {[lindex $ports 0] ne "ports" || $side eq ""} {
+        error "slice budgets: unread set_input_delay $args"
+      }
+      foreach pattern [lindex $ports 1] {
+        lappend budgets [list $pattern $clock $side $value]
+      }
+    }
+  }
+  $child eval [list set ctt_mode $mode]
+  set stream [open $sdc r]
+  set text [read $stream]
+  close $stream
+  $child eval $text
+  set entries [$child eval {set budgets}]
+  interp delete $child
+  # Later settings of a port replace earlier ones, as in the constraints
+  set result [dict create]
+  foreach entry $entries {
+    lassign $entry pattern clock side value
+    dict set result $pattern clock $clock
+    dict set result $pattern $side $value
+  }
+  return $result
+}
+
+# Each port of the slice with its clock and input budget, from the patterns,
+# but for those held constant
+proc slice_input_budgets {budgets constant} {
+  set ports [dict create]
+  foreach pin [get_pins u_slice0/*] {
+    if {[get_property $pin direction] ne "input"} {
+      continue
+    }
+    set port [lindex [split [get_full_name $pin] /] end]
+    if {$port in $constant} {
+      continue
+    }
+    dict for {pattern entry} $budgets {
+      set glob [string map {[ \\[ ] \\]} $pattern]
+      if {[string match $glob $port] && [dict exists $entry max] && [dict exists $entry min]} {
+        dict set ports $port $entry
+      }
+    }
+  }
+  return $ports
+}
+
+# Mean clock arrival at the slice's registers, from the arrival at the
+# slice's clock pin in the scene (the middle of its early and late rise) and
+# the slice's own mean insertion delay from its routed layout
+proc slice_reference {inst clock scene internal} {
+  set command "report_arrival -scene $scene -digits 3 \[get_pins $inst/$clock\]"
+  with_output_to_variable text $command
+  if {![regexp "\\($clock \\^\\) r (\[0-9.\]+):(\[0-9.\]+)" $text -> early late]} {
+    error "slice budgets: no rising arrival at $inst/$clock in $scene: $text"
+  }
+  return [expr {($early + $late) / 2.0 + [dict get $internal $clock $scene]}]
+}
+
+proc read_slice_insertion {path} {
+  set internal [dict create]
+  set stream [open $path r]
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^(clk_\w+)\s+(\w+)\s+\d+\s+([0-9.]+)} $line -> clock corner mean]} {
+      dict set internal $clock $corner $mean
+    }
+  }
+  close $stream
+  return $internal
+}
+
+# The slice pins whose latest arrival at the slow corner lies within the
+# margin of the budget, or whose earliest at the fast corner lies within the
+# margin of the minimum, as {pin late|early figure limit}
+proc slice_budget_misses {ports internal late_margin early_margin} {
+  set misses {}
+  foreach inst [lmap cell [get_cells -filter "ref_name == ctt_slice" *] {get_full_name $cell}] {
+    set reference [dict create]
+    foreach clock [dict keys $internal] {
+      dict set reference $clock slow [slice_reference $inst $clock slow $internal]
+      dict set reference $clock fast [slice_reference $inst $clock fast $internal]
+    }
+    dict for {port entry} $ports {
+      set pin [get_pins -quiet $inst/$port]
+      if {[llength $pin] != 1} {
+        continue
+      }
+      set clock [dict get $entry clock]
+      set late [tcl::mathfunc::max [get_property $pin arrival_max_rise] [get_property $pin arrival_max_fall]]
+      set early [tcl::mathfunc::min [get_property $pin arrival_min_rise] [get_property $pin arrival_min_fall]]
+      if {abs($late) > 1e6 || abs($early) > 1e6} {
+        continue
+      }
+      set late [expr {$late - [dict get $reference $clock slow]}]
+      set early [expr {$early - [dict get $reference $clock fast]}]
+      if {$late > [dict get $entry max] - $late_margin} {
+        lappend misses [list $inst/$port late $late [dict get $entry max]]
+      }
+      if {$early < [dict get $entry min] + $early_margin} {
+        lappend misses [list $inst/$port early $early [dict get $entry min]]
+      }
+    }
+  }
+  return $misses
+}
+
+# Late pins: the buffers and inverters on the latest path into the pin
+# become the strong cells of their flavour. Early pins: a delay cell
+# beside the slice pin.
+proc repair_slice_budgets {sdc insertion constant rounds late_margin early_margin delay_cell} {
+  set ports [slice_input_budgets [read_slice_budgets $sdc func] $constant]
+  set internal [read_slice_insertion $insertion]
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set delayed 0
+  set resized 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set misses [slice_budget_misses $ports $internal $late_margin $early_margin]
+    puts "eco: slice budgets, round $round, [llength $misses] pins within the margins"
+    foreach miss $misses {
+      puts [format "eco:   %s %s %.1f ps against %s" {*}$miss]
+    }
+    if {[llength $misses] == 0} {
+      break
+    }
+    foreach miss $misses {
+      lassign $miss name side figure limit
+      set pin [get_pins $name]
+      if {$side eq "early"} {
+        set iterm [$block findITerm $name]
+        set box [$iterm getBBox]
+        insert_buffer -buffer_cell $delay_cell -load_pins [list $pin] \
+          -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]] \
+          -buffer_name budget_delay_$delayed -net_name budget_delay_net_$delayed
+        incr delayed
+        continue
+      }
+      set path [lindex [find_timing_paths -through $pin -path_delay max -scene slow] 0]
+      foreach point [get_property $path points] {
+        set point_pin [get_property $point pin]
+        if {[get_property $point_pin direction] ne "output"} {
+          continue
+        }
+        set inst [$block findInst [get_full_name [get_cells -of_objects $point_pin]]]
+        if {$inst eq "NULL" || [$inst isDoNotTouch]} {
+          continue
+        }
+        set master [[$inst getMaster] getName]
+        set stronger ""
+        if {[regexp {^(BUFx2|BUFx3|BUFx4|HB1xp67|HB2xp67|HB3xp67|HB4xp67)_ASAP7_75t_(\w+)$} $master -> kind flavour]} {
+          set stronger BUFx4f_ASAP7_75t_$flavour
+        } elseif {[regexp {^(INVx1|INVx2)_ASAP7_75t_(\w+)$} $master -> kind flavour]} {
+          set stronger INVx3_ASAP7_75t_$flavour
+        }
+        if {$stronger ne ""} {
+          $inst swapMaster [[ord::get_db] findMaster $stronger]
+          incr resized
+        }
+      }
+    }
+  }
+  puts "eco: slice budgets, $resized cells made stronger and $delayed delay cells put at slice pins"
 }

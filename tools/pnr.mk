@@ -88,8 +88,8 @@ SLICE_VIEWS  := $(SLICE_DIR)/views/ctt_slice.lef $(SLICE_DIR)/views/ctt_slice_sl
 floorplan-top: $(TOP_DIR)/floorplan/ctt_top.odb
 place-top:     $(TOP_DIR)/place/ctt_top.odb
 
-$(TOP_DIR)/floorplan/inputs.hash: $(TOP_SYNTH_V) $(SLICE_DIR)/views/ctt_slice.lef pnr-always
-	$(call pnr_stamp,$@,$(TOP_SYNTH_V) $(SLICE_VIEWS) $(TOP_SDC_ALL) $(TOP_FLOW) flow/ctt_top/floorplan.tcl,threads=$(PNR_THREADS))
+$(TOP_DIR)/floorplan/inputs.hash: $(TOP_SYNTH_V) $(SLICE_DIR)/views/ctt_slice.lef doc/pins.rst pnr-always
+	$(call pnr_stamp,$@,$(TOP_SYNTH_V) $(SLICE_VIEWS) $(TOP_SDC_ALL) $(TOP_FLOW) flow/ctt_top/floorplan.tcl doc/pins.rst,threads=$(PNR_THREADS))
 
 $(TOP_DIR)/floorplan/ctt_top.odb: $(TOP_DIR)/floorplan/inputs.hash
 	$(call pnr_run,flow/ctt_top/floorplan.tcl,$(TOP_DIR)/floorplan)

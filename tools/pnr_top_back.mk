@@ -70,7 +70,8 @@ $(TOP_DIR)/route/ctt_top.odb: $(TOP_DIR)/route/inputs.hash
 	$(call pnr_run,flow/ctt_top/route.tcl,$(TOP_DIR)/route,PNR_ROUTE_ARGS="$(TOP_ROUTE_ARGS)" PNR_EXTRACT_ARGS="$(TOP_EXTRACT_ARGS)" PNR_TOOL_HOOKS="$(TOP_HOOKS)")
 
 $(TOP_DIR)/eco/inputs.hash: $(TOP_DIR)/route/ctt_top.odb pnr-always
-	$(call pnr_stamp,$@,$< $(TOP_SLICE_ALL) $(TOP_SDC_ALL) $(TOP_BACK_FLOW) flow/common/eco.tcl flow/ctt_top/eco.tcl,threads=$(PNR_THREADS) route=$(TOP_ECO_ROUTE_ARGS) extract=$(TOP_EXTRACT_ARGS))
+	$(call pnr_stamp,$@,$< $(TOP_SLICE_ALL) $(TOP_SDC_ALL) $(TOP_BACK_FLOW) flow/common/eco.tcl flow/ctt_top/eco.tcl \
+	  constraints/ctt_slice.sdc $(SLICE_DIR)/final/clock_figures.txt,threads=$(PNR_THREADS) route=$(TOP_ECO_ROUTE_ARGS) extract=$(TOP_EXTRACT_ARGS))
 
 $(TOP_DIR)/eco/ctt_top.odb: $(TOP_DIR)/eco/inputs.hash
 	$(call pnr_run,flow/ctt_top/eco.tcl,$(TOP_DIR)/eco,PNR_ROUTE_ARGS="$(TOP_ECO_ROUTE_ARGS)" PNR_EXTRACT_ARGS="$(TOP_EXTRACT_ARGS)" PNR_TOOL_HOOKS="$(TOP_HOOKS)")

@@ -22,9 +22,13 @@ KLAYOUT      ?= klayout
 # laypnr's own options, kept here so that the layout scripts stay on
 # OpenROAD's commands: the tree's skew bound in ps, and the router's limit in
 # seconds, after which a route that does not close stops. The tree aims at
-# 50 ps of slew, 10 ps inside the constraints' 60 ps: built to 60, a leaf
-# buffer's input reached 60.5 ps at the slow corner on extracted wires.
-SLICE_CTS_ARGS   ?= -max_skew 25 -max_slew 50
+# 35 ps of slew: built to 60, a leaf buffer's input reached 60.5 ps at the
+# slow corner on extracted wires, and built to 50, the slice placed for the
+# 850 ps bus-input budget got a tree whose long upper nets reached 66.3 ps
+# on sign-off's extraction. On that placement a 40 ps aim gave 59.8 ps and
+# a 35 ps aim 57.9 ps on the flow's extraction, which read 68.1 ps where
+# sign-off's read 66.3.
+SLICE_CTS_ARGS   ?= -max_skew 25 -max_slew 35
 SLICE_ROUTE_ARGS ?= -droute_time_limit 1800
 
 SLICE_BACK_FLOW := $(SLICE_FLOW) flow/ctt_slice/stages.tcl

@@ -390,43 +390,5 @@ foreach strip {west east} {
   }
 }
 
-# The slices' reset registers are held for the first placement in a small
-# field of their own below their slice's reset pins. Left free, the
-# register for slice 3 was placed 170 um west of its pins, between its
-# source and the slice, and the reset reached the slice 315 to 406 ps after
-# the slice's mean clock, against 300.
-set reset_field_width 6.0
-set reset_field_depth 4.0
-foreach slice [$block getInsts] {
-  if {[[$slice getMaster] getName] ne $slice_master || ![regexp {(\d+)$} [$slice getName] -> index]} {
-    continue
-  }
-  set members {}
-  set pin_x {}
-  foreach inst [$block getInsts] {
-    if {[string match $free_pattern [$inst getName]]
-        && [regexp "^u_reset_dist\\.slice_(rst_\\w+)\\\[$index\\\]" [string map {\\ ""} [$inst getName]] -> pin]} {
-      lappend members $inst
-      set box [[$slice findITerm $pin] getBBox]
-      lappend pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    }
-  }
-  if {[llength $members] == 0} {
-    error "floorplan: no reset registers found for [$slice getName]"
-  }
-  set middle [expr {([tcl::mathfunc::min {*}$pin_x] + [tcl::mathfunc::max {*}$pin_x]) / 2}]
-  set half [expr {round($reset_field_width / 2 * $dbu)}]
-  set top [[$slice getBBox] yMin]
-  set region [odb::dbRegion_create $block reset_[$slice getName]]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [expr {$middle - $half}] [expr {$top - round($reset_field_depth * $dbu)}] \
-    [expr {$middle + $half}] $top
-  set group [odb::dbGroup_create $region reset_[$slice getName]]
-  foreach inst $members {
-    $group addInst $inst
-  }
-  puts "floorplan: [llength $members] reset registers of [$slice getName] held below its pins"
-}
-
 report_stage floorplan
 save_stage floorplan

@@ -46,8 +46,10 @@ Every signal pin is one rectangle at the die edge, on M4 along the west and
 east edges and on M5 along the north and south edges. The pin order
 document gives the position, layer, size and direction of every pin, by edge
 and in order along it (sections 1 and 2), and the supply pins (section 4).
-The floorplan keeps the pins of each edge within the span given in the
-following table, and no pin lies within 2 um of a corner.
+The tracker's floorplan places every signal pin from that document, so a
+new layout keeps each pin where it is. The pins of each edge lie within
+the span given in the following table, and no pin lies within 2 um of a
+corner.
 
 =====  ====================================  =====  ======================
 Edge   Ports (datasheet, section 2.1)        Layer  Span (um)

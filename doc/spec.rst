@@ -203,8 +203,8 @@ neighbouring node and get 1600 ps of the 4000 ps ring period, as the top's
 ring ports do. In shift mode every port gets 4000 ps of the 10 ns period.
 
 ``make slice-budgets`` compares these budgets with flat timing of both
-levels at each of the four slice positions; its figures for the layouts
-that sign off are in the README.
+levels at each of the four slice positions; its figures for the last
+clean run are in the README and the run records.
 
 The scan ports are wired to the top's own scan ports, whose budgets (540 ps
 in, 600 ps out, 1600 ps on the ring and 4000 ps in shift) lie outside the

@@ -36,6 +36,9 @@ Record                 Content
 ``top_buses.rst``      the closed reserved tracks, the bus repeaters over
                        the slices and the runs of the top that followed
 ``clock_slew.rst``     the clock trees of both levels at 60 ps
+``slice_budgets.rst``  the slice's bus-input budget, the budget step of
+                       the top's ECO, the fixed pin order, the slice's
+                       tree at 35 ps and the clean run of both levels
 =====================  ======================================================
 
 ``synthesis_levels.csv`` and ``synthesis_units.csv`` are written by the

@@ -86,6 +86,14 @@ Insertion delay, mean, SS       207.6 ps        204.0 ps
 
 The clean-checkout run of ``make signoff`` gives the figures of record
 (``runs/signoff.csv``).
+
+The slice placed for the 850 ps bus-input budget (commit 5282b2d) got a
+tree at 50 ps whose long upper nets reached 66.3 ps at SS on sign-off's
+parasitics. The tree now aims at 35 ps (``runs/slice_budgets.rst``,
+section 4.3). On the clean run of 9b8830f, ``make clock-slew-slice`` on
+sign-off's parasitics gives 57.5 ps at SS, 48.0 ps at TT and 45.8 ps at
+FF, no pin over 60 ps.
+
 3. Top
 ======
 

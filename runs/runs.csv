@@ -32,3 +32,12 @@ clean-top-eco-1,2026-12-24,ctt_top,ECO (failed),,,,,1149,,"ECO without the route
 clean-top-eco-2,2026-12-24,ctt_top,ECO,142.2,,2.7,,2,,"ECO with the route stage's layers and adjustments (2830ef4): 3 markers after its first route, 2 after three slew rounds"
 clean-top-signoff-1,2026-12-24,ctt_top,sign-off (failed),147.6,0,1.6,0,2,8780.6,"make signoff on the fresh clone of d759e17: drc 2 markers of M5.S.2 at slice 0's south edge, routing failed only on the stale pending row"
 clean-top-signoff-2,2026-12-24,ctt_top,sign-off,148.0,0,1.6,0,0,8780.6,"final stage keeps the top's wires off the slice's own edge metal (cbb083a, 17 nets routed again): SIGNOFF PASS with --record (29 checks) (runs/signoff_top.rst)"
+clean-5282b2d-slice,2026-12-24,ctt_slice,sign-off,124.1,0,7.7,0,0,2840.7,"fresh clone of 5282b2d (bus inputs at 850 ps): SIGNOFF PASS (28 checks); tree 66.3 ps at SS on sign-off's parasitics, over 60 (runs/slice_budgets.rst section 3)"
+clean-5282b2d-top,2026-12-24,ctt_top,sign-off,163.0,0,5.6,0,0,8934.8,"same clone: SIGNOFF PASS (29 checks); slice budgets 3 of 104 broken, 447 top pins moved by the pin placer, bus table stale (runs/slice_budgets.rst section 3)"
+slice-eco-bufx24,2026-12-24,ctt_slice,sign-off (failed),114.3,0,2.7,0,0,2841.1,"ECO making tree buffers over 55 ps BUFx24: tree still 64.4 ps at SS and 60.7 at TT; record check failed on the changed layout; taken out (runs/slice_budgets.rst section 4.3)"
+slice-tree-40,2026-12-24,ctt_slice,GDS,105.7,,8.8,,,,"tree aimed at 40 ps: worst clock pin 59.8 ps at SS on the flow's extraction"
+slice-tree-35,2026-12-24,ctt_slice,GDS,93.7,,7.9,,,,"tree aimed at 35 ps: worst clock pin 57.9 ps at SS on the flow's extraction; kept"
+top-eco-budgets,2026-12-24,ctt_top,sign-off,160.5,0,5.7,0,0,8934.9,"ECO with the slice-budget step on a copy of 5282b2d's route: 3 cells stronger, 14 delay cells, 2 router markers; SIGNOFF PASS (30 checks), slice budgets 0 of 104 broken, flat hold +4.6 ps (runs/slice_budgets.rst section 4.1)"
+clean-9b8830f-slice,2026-12-24,ctt_slice,sign-off,109.7,0,7.5,0,0,2828.4,"fresh clone of 9b8830f, tree at 35 ps: SIGNOFF PASS with --record (28 checks); clock slew 57.5 ps at SS (runs/slice_budgets.rst section 5)"
+clean-9b8830f-top,2026-12-24,ctt_top,sign-off (failed),116.5,0,6.3,0,0,8937.7,"same clone: electrical fails on 5 pins at 255.1 ps slew in the reorder field; slice budgets 1 of 104 (reset of slice 3 at 311.2 ps); tree 61.5 ps on one pin; pin order held (runs/slice_budgets.rst section 5)"
+top-reset-fields,2026-12-24,ctt_top,final (failed),,,6.0,,26338,,"c063233, reset registers in fields below the slice pins: route 3,459 markers, ECO 26,338, final extraction stopped on 4,419 faults; reverted (runs/slice_budgets.rst section 6)"

@@ -11,7 +11,8 @@ is `doc/spec.rst`, the port behaviour `doc/interface.rst`.
 
 ![Routed top level](doc/images/ctt_top_route.png)
 
-The routed top level that signs off, 570.240 x 113.940 um: the west strip
+The routed top level of release 1.0 (the layouts of commit b1daa76, which
+sign off), 570.240 x 113.940 um: the west strip
 (ingress), the four slices in one row, and the east strip with the wheel
 and reorder memories. The routed slice is in
 `doc/images/ctt_slice_route.png`.
@@ -22,65 +23,68 @@ The M6 wire alone of the same layout: the buses cross slices 0 to 2 on the
 reserved tracks, and the nets from the last channel reach the east strip
 freely.
 
-**Sign-off state.** Both levels pass sign-off from a fresh clone, with an
-empty `build/` under `/var/cache` and 8 threads for the layout. The slice:
-`SIGNOFF PASS`, 28 checks, in `make signoff SIGNOFF_ARGS=--record` on a
-clone of commit d759e17. The top: `SIGNOFF PASS`, 29 checks, in `make
-signoff-top SIGNOFF_ARGS=--record` on the same clone after its final stage
-ran again with commit cbb083a (`runs/signoff_top.rst`, where the run
-before it, which failed on two M5 spacing markers at a slice edge, is also
-recorded). Flat timing, the feed points, the bus table, the pin order, the
-cell count, the own checks and the hand-off views pass on that layout. The
-slice budgets per position do not: 5 of 104 positions are broken. The
-register files and wheel memories have typical timing and power views
-only, so every slack, power and IR figure rests on them and is an
-estimate.
+**Sign-off state.** The last `make signoff` ran on a fresh clone of
+commit 9b8830f, with an empty `build/` under `/var/cache` and 8 threads
+for the layout (`runs/slice_budgets.rst`, section 5). The slice gave
+`SIGNOFF PASS` (28 checks, `--record`). The top did not: 28 checks pass
+and `electrical` fails on five data pins of the reorder field at 255.1 ps
+of slew against 200 ps (`signoff/pending`). Flat timing, the feed points,
+the pin order, the cell count, the reserved tracks and the hand-off views
+pass on that layout; the slice budgets fail in 1 of 104 positions, and the
+top's tree reaches 61.5 ps on one pin. The bus table was written again
+from that run. The layouts of commit b1daa76 (release 1.0 below) are the
+last that signed off at both levels. The register files and wheel memories
+have typical timing and power views only, so every slack, power and IR
+figure rests on them and is an estimate.
 
 ## Targets and results
 
-The figures come from the sign-off runs above (recorded in
-`runs/signoff.csv`), from flat timing, `make buses-top`, `make cell-mix`
-and `make own-checks` of the same layouts, all run on the fresh clone of
-commit d759e17 with the top's final stage of commit cbb083a.
+The figures come from the clean run of 9b8830f: its sign-off figures
+(recorded in `runs/signoff.csv`), flat timing, `make slice-budgets`,
+`make buses-top` and `make own-checks` of the same layouts. Rows marked
+b1daa76 come from the runs of the earlier release layouts
+(`runs/signoff_slice.rst`, `runs/signoff_top.rst`).
 
 | Target | Bound | Slice | Top | Run |
 |---|---|---|---|---|
-| Setup at SS, 5% OCV, 36 ps uncertainty | >= 0 at 1,205 ps | +118.0 ps | +148.0 ps | sign-off slack |
-| Hold at FF, 8 ps uncertainty | >= 0 | +6.1 ps | +1.6 ps | sign-off slack |
-| Flat timing across both levels | closes in every mode | | setup +120.5 ps (SS), hold +0.2 ps (FF) | `make flat-timing` |
-| Slice port budgets in all four positions | datasheet 2.3 | | 5 of 104 broken: network bus inputs of slices 1 to 3 up to 759.0 ps, arm_slot of slices 0 and 1 up to 696.7 ps, against 500 | `make slice-budgets` |
+| Setup at SS, 5% OCV, 36 ps uncertainty | >= 0 at 1,205 ps | +109.7 ps | +116.5 ps | sign-off slack |
+| Hold at FF, 8 ps uncertainty | >= 0 | +7.5 ps | +6.3 ps | sign-off slack |
+| Flat timing across both levels | closes in every mode | | setup +103.7 ps (SS), hold +3.5 ps (FF) | `make flat-timing` |
+| Slice port budgets in all four positions | datasheet 2.3 | | 1 of 104 broken: `rst_ring_core_n` of slice 3 at 311.2 ps against 300; every bus input within its 850 ps | `make slice-budgets` |
+| Slew and capacitance limits | Liberty and constraints | pass | 5 pins over 200 ps (255.1 ps at SS), open | sign-off electrical |
 | Sustained event rate | >= 1,980 per 1,000 cycles | | 2,000 | bench `test=workload` |
 | Ingress-to-egress latency | <= 12, equal for all slices | | 11 on every slice | bench `test=latency` |
 | Same-tag context update | one cycle | one cycle | | bench `test=tags` |
 | Slice starting utilization | 53% | 53.0% | | slice floorplan |
 | Channels between slices | <= 12 um | | 10.368 um | floorplan check |
 | Outline | 5:1, die <= 64,975 um2 (slice <= 7,900) | 7,899.8 um2 | 5.005:1, 64,973 um2 | floorplan check, sign-off goals |
-| Cells, planned against placed | 22,000 / 15,000 / 103,000 | 19,136 placed (11,295 synthesized) | 57,825 placed (34,840 synthesized), 134,369 in the tracker | `make cell-mix` |
-| SLVT share of cells | <= 28% | 2.1% | 5.8% | `make vt-mix` |
-| Port-register skew | <= 30 ps | 9.1 ps | 9.9 ps | sign-off clocks |
-| Slew at every clock-tree pin | 60 ps at every corner | 54.1 ps (SS) | 54.8 ps (SS) | `make clock-slew` |
-| Static IR drop | 1% slice, 2% top | 0.66% | 1.39% (VSS), 1.17% (VDD) | sign-off ir |
-| Router and DRC markers | 0 | 0, 0 | 0, 0 (2 router markers between the abutting wheel banks, which sign-off does not count) | sign-off routing, drc |
-| Power, workload at TT | | 72.6 mW | 339.1 mW | sign-off power |
-| Top M6 wire over slices 0 to 3 | buses on the reserved tracks | | 12,852, 13,508, 13,390, 3,619 um | `make buses-top` |
+| Cells, planned against placed | 22,000 / 15,000 / 103,000 | 19,136 placed (11,295 synthesized), b1daa76 | 57,825 placed (34,840 synthesized), 134,369 in the tracker, b1daa76 | `make cell-mix` |
+| SLVT share of cells | <= 28% | 1.7% | 5.9% | `make vt-mix` |
+| Port-register skew | <= 30 ps | 13.2 ps | 20.6 ps | sign-off clocks |
+| Slew at every clock-tree pin | 60 ps at every corner | 57.5 ps (SS) | 61.5 ps (SS) on one pin, open | `make clock-slew` |
+| Static IR drop | 1% slice, 2% top | 0.66% | 1.39% | sign-off ir |
+| Router and DRC markers | 0 | 0, 0 | 0, 0 | sign-off routing, drc |
+| Power, workload at TT | | 72.7 mW | 339.9 mW | sign-off power |
+| Top M6 wire over slices 0 to 3 | buses on the reserved tracks | | 12,608, 13,413, 13,344, 4,254 um | `make buses-top` |
 
 ## Closed and open
 
 | Item | State |
 |---|---|
-| Datasheet, port behaviour, design review, bus plan, integration notes, pin order | written (`doc/`); pin order and routed bus table generated from the layout that signs off, with checks |
+| Datasheet, port behaviour, design review, bus plan, integration notes, pin order | written (`doc/`); pin order and routed bus table generated from the layouts, with checks |
 | Protocol and pipeline models | pass (`make model`, `model/murphi/README.rst`) |
 | RTL of both levels | frozen at commit f765e96, the last RTL change; coverage runs in CI from commit eb0331c on |
 | Testbench and reference model | 11 runs pass; mutants pass at both levels, survivors listed in `doc/verification.rst` |
-| Slice layout and sign-off | closed: SIGNOFF PASS on a fresh clone; tree at 54.1 ps at SS (`runs/clock_slew.rst`) |
+| Slice layout and sign-off | closed: SIGNOFF PASS on the fresh clone of 9b8830f; tree at 57.5 ps at SS |
 | Slice abstract's reserved tracks | closed: open to both routers (`make check-reserved-tracks`, `runs/top_buses.rst`) |
 | Top buses over the slices | closed: on the reserved M6 tracks with repeaters in the channels (`doc/bus_plan.rst` sections 4 and 5) |
-| Top layout and sign-off | closed: SIGNOFF PASS on a fresh clone (`runs/signoff_top.rst`); hold at FF is thin (+1.6 ps, +0.2 ps flat) |
-| Clock trees at 60 ps | closed at both levels on sign-off's parasitics (`runs/clock_slew.rst`) |
-| Slice port budgets per position | open: 5 of 104 positions broken on the layout that signs off (`make slice-budgets`, bus plan section 5) |
-| Clean-checkout `make signoff` | slice passes in the whole run; the top passed after its final stage was added, with the later steps run one by one (`runs/signoff_top.rst`); slice budgets fail |
-| Hand-off views | `make handoff` builds and reads back the views of the layout that signs off |
-| Release 1.0 | `signoff run --release` passes at both levels on the layouts of commit b1daa76 (`runs/signoff_top.rst`); no single `make signoff` of that commit was run |
+| Top layout and sign-off | open on 9b8830f: electrical fails on 5 pins of the reorder field (`signoff/pending`); passed on b1daa76 |
+| Clock trees at 60 ps | slice closed (57.5 ps); top open on 9b8830f at 61.5 ps on one pin (54.8 ps on b1daa76) |
+| Slice port budgets per position | bus inputs closed with the 850 ps budget; open: the reset `rst_ring_core_n` of slice 3 at 311.2 ps against 300, whose register the placer puts far from the slice (`runs/slice_budgets.rst`) |
+| Pin order of the tracker | closed: the floorplan places every pin from `doc/pins.rst`, and the clean run kept it |
+| Clean-checkout `make signoff` | run on 9b8830f: 8 of its 12 steps pass; signoff-top, slice-budgets and own-checks fail as above, and bus-table-check failed on the table of the earlier layout, since written again from this run |
+| Hand-off views | `make handoff` builds and reads back the views of the layouts of each run |
+| Release 1.0 | the layouts of commit b1daa76, on which `signoff run --release` passed at both levels (`runs/signoff_top.rst`); their slice budgets break in 5 positions under the old 500 ps input budget and in none under the 850 ps budget; no single `make signoff` reproduced them |
 | Flat timing, both levels | every group meets in both modes at all three corners |
 | Scan shift, unknown outputs after reset | pass at both levels (`runs/own_checks.rst`); the scan shift runs in the simulator named in `tools/README.rst` |
 

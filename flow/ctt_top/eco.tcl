@@ -160,25 +160,42 @@ check_placement -verbose -report_file_name $eco_dir/check_filled.rpt
 # The ECO's own route detours some nets again (a 27-load net of the wheel
 # field reached 229 ps at two far pins), and each later route a few
 # others; on the extracted wires of each route the pins over the bound are
-# repaired and routed once more, up to three times
-for {set round 1} {$round <= $eco_slew_rounds} {incr round} {
+# repaired and routed once more. Nets that a route left with markers lose
+# their wires and are routed in the same round: on the first layout with
+# the slice reset registers beside the slices, the fourth round left 18
+# markers on nets of the wheel field, which stopped the final extraction.
+# The route of the last round is extracted once more and checked: on the
+# fresh clone's layout of 9b8830f the third and last round was never
+# checked, and sign-off found 5 pins over the limit that it had made.
+for {set round 1} {1} {incr round} {
   extract_parasitics -ext_model_file $rcx_rules {*}$extract_args
   write_spef $eco_dir/round.spef
   read_spef $eco_dir/round.spef
   set slow_pins [slew_violators $data_slew_limit $eco_slew_margin]
-  puts "eco: round $round, [llength $slow_pins] pins over [expr {$data_slew_limit * (1 - $eco_slew_margin / 100.0)}] ps after the route"
-  if {[llength $slow_pins] == 0} {
+  set marked [drc_marker_nets $eco_dir/drc.rpt]
+  puts "eco: round $round, [llength $slow_pins] pins over [expr {$data_slew_limit * (1 - $eco_slew_margin / 100.0)}] ps\
+    and [llength $marked] nets with markers after the route"
+  if {([llength $slow_pins] == 0 && [llength $marked] == 0) || $round > $eco_slew_rounds} {
     break
   }
   remove_fillers
   set snapshot [eco_snapshot]
   global_route -start_incremental
-  buffer_slow_loads $slow_pins $eco_strong_buffer
+  if {[llength $slow_pins] > 0} {
+    buffer_slow_loads $slow_pins $eco_strong_buffer
+  }
   set locked [eco_lock_unchanged $snapshot]
   move_cells_off_slices
   detailed_placement
   eco_unlock $locked
   set rerouted [expr {$rerouted + [eco_destroy_changed_wires $snapshot]}]
+  foreach name $marked {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
+  }
   global_route -end_incremental
   filler_placement $filler_masters
   global_connect
@@ -193,9 +210,14 @@ save_stage eco
 # Figures on extracted wires
 # --------------------------------------------------------------------------
 
-extract_parasitics -ext_model_file $rcx_rules {*}$extract_args
-write_spef $eco_dir/$design.spef
-read_spef $eco_dir/$design.spef
+# The wires of the last check above are those saved
+file rename -force $eco_dir/round.spef $eco_dir/$design.spef
+set slew_over_bound [llength $slow_pins]
+set slew_over_limit [llength [slew_violators $data_slew_limit 0]]
+set clock_over [clock_slew_violators $clock_slew_limit]
+foreach name $clock_over {
+  puts "eco: clock pin $name over $clock_slew_limit ps"
+}
 set violations [drc_marker_count $eco_dir/drc.rpt]
 report_clock_figures $eco_dir
 report_slice_clocks $eco_dir
@@ -205,4 +227,6 @@ foreach {key value} $before {
 }
 close $stream
 report_stage eco [concat [corner_figures] [placed_figures] \
-  [list antennas $antennas router_violations $violations rerouted_nets $rerouted]]
+  [list antennas $antennas router_violations $violations rerouted_nets $rerouted \
+     slew_rounds $round slew_pins_over_bound $slew_over_bound slew_pins_over_limit $slew_over_limit \
+     clock_pins_over_limit [llength $clock_over]]]

@@ -97,8 +97,9 @@ set eco_strong_buffer BUFx12f_ASAP7_75t_L
 # The constraints' limit on data slew in ps
 set data_slew_limit 200
 
-# Rounds of slew repair on the ECO's own routes
-set eco_slew_rounds 3
+# Rounds of slew repair on the ECO's own routes; the route of the last
+# round is extracted and checked once more, and what is left is reported
+set eco_slew_rounds 5
 
 # Register clock pins whose slew at the slow corner passes this many ps get
 # a buffer of their own beside the pin, which keeps them under the 60 ps
@@ -107,6 +108,9 @@ set eco_slew_rounds 3
 # 55 ps) moved the gated branches of the west strip by up to 65 ps and
 # left 18 ps of hold misses on the scan paths there.
 set eco_clock_slew   55
+# The clock-path slew limit of every corner (constraints/ctt_margins.sdc),
+# against which the ECO reports the clock pins left over
+set clock_slew_limit 60
 set eco_clock_buffer BUFx4f_ASAP7_75t_L
 
 # Tree buffers whose net has a pin over the limit itself on the flow's
@@ -203,8 +207,38 @@ proc block_memory_pin_columns {layer_name margin} {
   puts "route: $count $layer_name keep-outs over memory pin columns"
 }
 
+# Centre of the driver of a net in um, an output pin or a port, or an
+# empty list where the net has neither
+proc net_driver_centre {net dbu} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [iterm_centre $iterm $dbu]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  }
+  return {}
+}
+
+# Half way between a net's driver and a point, or the point itself where
+# the net has no driver
+proc half_way_from_driver {net point dbu} {
+  set from [net_driver_centre $net $dbu]
+  if {[llength $from] == 0} {
+    return $point
+  }
+  return [list [expr {([lindex $from 0] + [lindex $point 0]) / 2.0}] \
+               [expr {([lindex $from 1] + [lindex $point 1]) / 2.0}]]
+}
+
 # A clock pin at the end of a long leaf wire, as routing round a crowded
-# channel leaves some, gets a buffer beside it
+# channel leaves some, gets a buffer of its own half way along the wire
+# from the leaf driver. Beside the pin, as first written, the buffer's own
+# input stayed at the end of the long wire: on the fresh clone's layout of
+# 9b8830f one such input read 61.5 ps at the slow corner, over the 60 ps
+# clock-path limit.
 proc buffer_slow_clock_pins {limit buffer_master} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -214,13 +248,34 @@ proc buffer_slow_clock_pins {limit buffer_master} {
       continue
     }
     set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-    lassign [$inst getLocation] x y
-    set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    set iterm [$inst findITerm [lindex [split [get_full_name $pin] /] end]]
+    set location [half_way_from_driver [$iterm getNet] [iterm_centre $iterm $dbu] $dbu]
     insert_buffer -buffer_cell $buffer_master -load_pins [list $pin] -location $location \
       -buffer_name clock_pin_buffer_$count -net_name clock_pin_net_$count
     incr count
   }
   puts "eco: $count clock pins over $limit ps buffered"
+}
+
+# Clock-network input pins (register clock pins and the inputs of the
+# tree's cells) over a slew bound, for the ECO's report
+proc clock_slew_violators {limit} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getInst] getMaster] eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} {
+        continue
+      }
+      set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if {[llength $pin] == 1 && [get_property $pin slew_max] > $limit} {
+        lappend pins [get_full_name $pin]
+      }
+    }
+  }
+  return $pins
 }
 
 proc upsize_slow_drivers {limit margin master_name} {
@@ -275,8 +330,12 @@ proc slew_violators {limit margin} {
   return $pins
 }
 
-# The slow pins of a net get a strong buffer of their own beside the
-# driver, which then sees one input in place of the long branch
+# The slow pins of a net get a strong buffer of their own half way from
+# the driver to their centre, so that both the driver and the buffer see
+# half the long branch. Beside the driver, as first written, the buffer
+# drove the whole branch: on the fresh clone's layout of 9b8830f the last
+# round split 2 such nets, and 5 pins of the reorder field then read
+# 255.1 ps at the slow corner in sign-off, over the 200 ps limit.
 proc buffer_slow_loads {iterms master_name} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -287,24 +346,24 @@ proc buffer_slow_loads {iterms master_name} {
   set count 0
   dict for {net_name loads} $by_net {
     set net [$block findNet $net_name]
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {$driver eq "" || [$net isDoNotTouch]} {
+    if {[llength [net_driver_centre $net $dbu]] == 0 || [$net isDoNotTouch]} {
       continue
     }
-    set box [$driver getBBox]
-    set location [list [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}] \
-                       [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $loads {
+      lassign [iterm_centre $iterm $dbu] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set centre [list [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]]
+    set location [half_way_from_driver $net $centre $dbu]
     set pins [lmap iterm $loads {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
     insert_buffer -buffer_cell $master_name -load_pins $pins -location $location \
       -buffer_name slow_load_buffer_$count -net_name slow_load_net_$count
     incr count
   }
-  puts "eco: $count nets with slow pins split by a buffer beside the driver"
+  puts "eco: $count nets with slow pins split by a buffer half way to them"
 }
 
 proc block_slice_layers {layers inset edge_layers} {

@@ -161,8 +161,17 @@ foreach inst $reorder {
 
 lassign $macro_halo halo_x halo_y
 foreach inst [concat $wheels $reorder] {
-  odb::dbBox_create $inst [expr {round($halo_x * $dbu)}] [expr {round($halo_y * $dbu)}] \
-    [expr {round($halo_x * $dbu)}] [expr {round($halo_y * $dbu)}]
+  set left $halo_x
+  set right $halo_x
+  if {[regexp {wheel_bank\W*(\d+)} [$inst getName] -> number]} {
+    if {$number % 2 == 0} {
+      set left $wheel_pin_halo
+    } else {
+      set right $wheel_pin_halo
+    }
+  }
+  odb::dbBox_create $inst [expr {round($left * $dbu)}] [expr {round($halo_y * $dbu)}] \
+    [expr {round($right * $dbu)}] [expr {round($halo_y * $dbu)}]
 }
 
 # The channels and the margins over the slices are for the glue between

@@ -16,15 +16,55 @@ set_flow_dont_use
 # no repair buffers while the strips hold.
 global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
 
+# The slices' reset registers stand beside their slice's reset pins, one
+# per reset and slice (datasheet section 2.3), and are held there while the
+# rest of the placement settles. Left to the placer, the register for slice
+# 3 stood 170 um west of its pins, between the reset's source and the slice,
+# and the reset reached slice 3 up to 311.2 ps after the slice's mean clock
+# in flat timing of the 9b8830f layouts (budget 300). Held in a field of
+# their own through the whole global placement, as tried before, they met
+# the budget but changed the placement around them, and its route ended
+# with 3,459 markers; here only these sixteen cells move, after the first
+# placement. (The wheel banks' wider pin-side halo, setup.tcl, is what
+# let this placement route clean.)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set row_step [expr {round($row_height * $dbu)}]
+set held {}
+foreach slice [$block getInsts] {
+  if {[[$slice getMaster] getName] ne $slice_master || ![regexp {(\d+)$} [$slice getName] -> index]} {
+    continue
+  }
+  set slice_bottom [[$slice getBBox] yMin]
+  foreach inst [$block getInsts] {
+    if {![string match $free_pattern [$inst getName]]
+        || ![regexp "^u_reset_dist\\.slice_(rst_\\w+)\\\[$index\\\]" [string map {\\ ""} [$inst getName]] -> pin]} {
+      continue
+    }
+    set box [[$slice findITerm $pin] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2 - [[$inst getMaster] getWidth] / 2}]
+    set y [expr {$slice_bottom - 2 * $row_step}]
+    $inst setLocation $x [expr {$y - $y % $row_step}]
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+  }
+}
+if {[llength $held] != 16} {
+  error "place: [llength $held] slice reset registers found, 16 expected"
+}
+puts "place: [llength $held] slice reset registers put below their slice's reset pins"
+
 # Scan chains by location
 set place_dir [stage_dir place]
 scan_stitch_chains $scan_domains {scan_in[%d]} {scan_out[%d]} $scan_column \
   $place_dir/scan_chains.txt
 
 global_placement -incremental -timing_driven -density $place_density -keep_resize_below_overflow 0
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
 
 # Repair buffers may stand anywhere, the channels and margins included
-set block [ord::get_db_block]
 foreach group [$block getGroups] {
   odb::dbGroup_destroy $group
 }

@@ -59,6 +59,12 @@ set wheel_back      0.54
 set reorder_master  fakeregfile_128x64
 set reorder_pattern {*reorder_bank*}
 set macro_halo      {1.08 0.54}
+# The wheel banks' pin edges hold 520 pins, one on every M4 track, and
+# their escape needs room: with 1.08 um on that side the route of a
+# placement with the reset registers at the slices kept 36 M6 shorts at
+# the pin edge of bank 3 and the ECO could not clear them; with 3.24 um
+# the route left none
+set wheel_pin_halo  3.24
 set channel_density 60
 
 # Taps

@@ -100,7 +100,7 @@ TOP_BLOCK_GDS := $(SLICE_DIR)/final/ctt_slice.gds
 TOP_LYT       := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 TOP_GDS_EMPTY := fake.*
 
-$(TOP_DIR)/final/gds.hash: $(TOP_DIR)/final/ctt_top.odb pnr-always
+$(TOP_DIR)/final/gds.hash: $(TOP_DIR)/final/ctt_top.odb $(TOP_BLOCK_GDS) pnr-always
 	$(call pnr_stamp,$@,$(TOP_DIR)/final/ctt_top.def $(TOP_LEF_FILES) $(TOP_CELL_GDS) $(TOP_BLOCK_GDS) $(TOP_LYT) \
 	  flow/ctt_top/merge_gds.py,empty=$(TOP_GDS_EMPTY))
 

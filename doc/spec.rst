@@ -747,24 +747,26 @@ The plan estimated 22,000 cells for each slice, 15,000 for the top and about
 103,000 placed in all. At ``SEGMENTS`` = 4 the slice synthesizes to far
 fewer cells and the top to more, since the top holds the ingress FIFOs, the
 reorder buffer and the timer wheel's queues in registers. The synthesized and
-placed cells of each level are given in the following table, counted by
-``make cell-mix`` on the layouts of the clean checkout that sign off (a
-fresh clone of commit d759e17, the top's final stage of commit cbb083a).
-Placed cells leave out filler and decoupling cells, and the tracker counts
-four slices and the top.
+placed cells of each level are given in the following table: synthesized
+cells as sign-off counts them, placed cells by ``make cell-mix``, both on
+the layouts of the clean run of commit a1ae625 (``runs/top_closure.rst``
+section 3.2). Placed cells leave out filler and decoupling cells and
+include the well taps; less the taps they are sign-off's placed-cell
+figures (16,714, 51,707 and 118,563). The tracker counts four slices and
+the top.
 
 ===========================  ========  ========  =========
 Cells                        Slice     Top       Tracker
 ===========================  ========  ========  =========
 Planned                      22,000    15,000    103,000
-Synthesized                  11,295    34,840    80,020
-Placed                       19,136    57,825    134,369
+Synthesized                  11,283    34,830    79,962
+Placed                       19,554    57,707    135,923
 of which registers           3,878     11,801    27,313
 of which clock gates         256       1,361     2,385
-of which logic gates         6,402     15,248    40,856
-of which clock tree          398       2,166     3,758
-of which hold delay cells    0         7,176     7,176
-of which other buffers       5,362     14,073    35,521
+of which logic gates         6,387     15,241    40,789
+of which clock tree          416       2,128     3,792
+of which hold delay cells    0         7,189     7,189
+of which other buffers       5,777     13,987    37,095
 of which well taps           2,840     6,000     17,360
 ===========================  ========  ========  =========
 
@@ -832,7 +834,11 @@ North margin                    11.472 um (ring return, host bus)
 
 The wheel memories stand in two columns back to back with their pins facing
 outwards, and the reorder memories against the east edge with their pins to
-the west. The top routes to M7. M8 and M9 carry only the power straps.
+the west. Each wheel memory has 521 pins on one edge, on nearly every M4
+track, and keeps a 3.24 um halo free of cells on that edge for their
+escape (1.08 um on its other sides). The slices' reset registers stand two
+rows below their slice's reset pins. The top routes to M7. M8 and M9 carry
+only the power straps.
 
 10.3 Power grid
 ---------------

@@ -39,6 +39,10 @@ Record                 Content
 ``slice_budgets.rst``  the slice's bus-input budget, the budget step of
                        the top's ECO, the fixed pin order, the slice's
                        tree at 35 ps and the clean run of both levels
+``top_closure.rst``    the ECO's checked last route, the slice reset
+                       registers at their slices with room at the wheel
+                       banks' pin edges, and the clean runs of 5a98504 and
+                       a1ae625
 =====================  ======================================================
 
 ``synthesis_levels.csv`` and ``synthesis_units.csv`` are written by the

@@ -41,3 +41,9 @@ top-eco-budgets,2026-12-24,ctt_top,sign-off,160.5,0,5.7,0,0,8934.9,"ECO with the
 clean-9b8830f-slice,2026-12-24,ctt_slice,sign-off,109.7,0,7.5,0,0,2828.4,"fresh clone of 9b8830f, tree at 35 ps: SIGNOFF PASS with --record (28 checks); clock slew 57.5 ps at SS (runs/slice_budgets.rst section 5)"
 clean-9b8830f-top,2026-12-24,ctt_top,sign-off (failed),116.5,0,6.3,0,0,8937.7,"same clone: electrical fails on 5 pins at 255.1 ps slew in the reorder field; slice budgets 1 of 104 (reset of slice 3 at 311.2 ps); tree 61.5 ps on one pin; pin order held (runs/slice_budgets.rst section 5)"
 top-reset-fields,2026-12-24,ctt_top,final (failed),,,6.0,,26338,,"c063233, reset registers in fields below the slice pins: route 3,459 markers, ECO 26,338, final extraction stopped on 4,419 faults; reverted (runs/slice_budgets.rst section 6)"
+top-eco-rounds,2026-12-25,ctt_top,final,130.0,0,6.8,,2,8940.1,"6428570 ECO on the route of the unchanged placement (ECO at 7 threads): slew rounds 19/7/8/7/4/0 pins over 180 ps, marked nets 0/8/4/0/2/0; 2 markers between wheel banks; sign-off electrical 13 of 13 (runs/top_closure.rst section 1)"
+top-reset-move,2026-12-25,ctt_top,final (failed),123.9,,,,23,,"reset registers moved below the slices after the first placement: route 55 markers at the pin edge of wheel bank 3, ECO 23 markers and one pin at 246.6 ps, final extraction stopped on 31 faults; not committed (runs/top_closure.rst section 2.1)"
+top-reset-halo,2026-12-25,ctt_top,final,84.0,0,6.5,,2,8811.6,"the move with a 3.24 um pin-side halo on the wheel banks (6 threads): route 2 markers, ECO closed in one round; committed as a1ae625 (runs/top_closure.rst section 2.2)"
+clean-5a98504,2026-12-25,both,ECO (stopped),,,,,,,"fresh clone of 5a98504: slice SIGNOFF PASS, stopped in the top's ECO to start the run of a1ae625 (runs/top_closure.rst section 3.1)"
+clean-a1ae625-slice,2026-12-25,ctt_slice,sign-off,109.7,0,7.5,0,0,2828.4,"fresh clone of a1ae625, 8 threads, 47 minutes for the whole make signoff: SIGNOFF PASS with --record (28 checks); clock slew 57.5 ps at SS (runs/top_closure.rst section 3.2)"
+clean-a1ae625-top,2026-12-25,ctt_top,sign-off,91.2,0,5.5,0,0,8811.6,"same clone: SIGNOFF PASS with --record (29 checks); tree 52.2 ps at SS; flat hold -5.4 ps at FF on clk_core from scan_in[1]; slice budgets 1 of 104 (east_out of slice 3 at -41.7 ps, min -40); resets within 224.7 ps (runs/top_closure.rst section 3.2)"

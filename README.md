@@ -11,8 +11,8 @@ is `doc/spec.rst`, the port behaviour `doc/interface.rst`.
 
 ![Routed top level](doc/images/ctt_top_route.png)
 
-The routed top level of release 1.0 (the layouts of commit b1daa76, which
-sign off), 570.240 x 113.940 um: the west strip
+The routed top level of the clean run of commit a1ae625, which signs off
+at both levels, 570.240 x 113.940 um: the west strip
 (ingress), the four slices in one row, and the east strip with the wheel
 and reorder memories. The routed slice is in
 `doc/images/ctt_slice_route.png`.
@@ -24,48 +24,47 @@ reserved tracks, and the nets from the last channel reach the east strip
 freely.
 
 **Sign-off state.** The last `make signoff` ran on a fresh clone of
-commit 9b8830f, with an empty `build/` under `/var/cache` and 8 threads
-for the layout (`runs/slice_budgets.rst`, section 5). The slice gave
-`SIGNOFF PASS` (28 checks, `--record`). The top did not: 28 checks pass
-and `electrical` fails on five data pins of the reorder field at 255.1 ps
-of slew against 200 ps (`signoff/pending`). Flat timing, the feed points,
-the pin order, the cell count, the reserved tracks and the hand-off views
-pass on that layout; the slice budgets fail in 1 of 104 positions, and the
-top's tree reaches 61.5 ps on one pin. The bus table was written again
-from that run. The layouts of commit b1daa76 (release 1.0 below) are the
-last that signed off at both levels. The register files and wheel memories
-have typical timing and power views only, so every slack, power and IR
-figure rests on them and is an estimate.
+commit a1ae625, with an empty `build/` under `/var/cache` and 8 threads
+for the layout, in 47 minutes (`runs/top_closure.rst`, section 3.2). Both
+levels gave `SIGNOFF PASS` (slice 28 checks, top 29, `--record`). Of the
+project's own steps, flat timing fails on hold of `clk_core` at TT
+(-4.0 ps) and FF (-5.4 ps), on paths from the top's scan inputs that the
+top's own sign-off meets by +5.5 ps, and the slice budgets fail in 1 of
+104 positions (`east_out` of slice 3 at -41.7 ps against -40 at FF). The
+bus table was written again from that run, after which its check passes;
+every other step passes. The commits after a1ae625 change no input of the
+layouts. The register files and wheel memories have typical timing and
+power views only, so every slack, power and IR figure rests on them and
+is an estimate.
 
 ## Targets and results
 
-The figures come from the clean run of 9b8830f: its sign-off figures
+The figures come from the clean run of a1ae625: its sign-off figures
 (recorded in `runs/signoff.csv`), flat timing, `make slice-budgets`,
-`make buses-top` and `make own-checks` of the same layouts. Rows marked
-b1daa76 come from the runs of the earlier release layouts
-(`runs/signoff_slice.rst`, `runs/signoff_top.rst`).
+`make buses-top`, `make cell-mix` and `make own-checks` of the same
+layouts.
 
 | Target | Bound | Slice | Top | Run |
 |---|---|---|---|---|
-| Setup at SS, 5% OCV, 36 ps uncertainty | >= 0 at 1,205 ps | +109.7 ps | +116.5 ps | sign-off slack |
-| Hold at FF, 8 ps uncertainty | >= 0 | +7.5 ps | +6.3 ps | sign-off slack |
-| Flat timing across both levels | closes in every mode | | setup +103.7 ps (SS), hold +3.5 ps (FF) | `make flat-timing` |
-| Slice port budgets in all four positions | datasheet 2.3 | | 1 of 104 broken: `rst_ring_core_n` of slice 3 at 311.2 ps against 300; every bus input within its 850 ps | `make slice-budgets` |
-| Slew and capacitance limits | Liberty and constraints | pass | 5 pins over 200 ps (255.1 ps at SS), open | sign-off electrical |
+| Setup at SS, 5% OCV, 36 ps uncertainty | >= 0 at 1,205 ps | +109.7 ps | +91.2 ps | sign-off slack |
+| Hold at FF, 8 ps uncertainty | >= 0 | +7.5 ps | +5.5 ps | sign-off slack |
+| Flat timing across both levels | closes in every mode | | setup +103.7 ps (SS); hold -5.4 ps (FF), -4.0 ps (TT), open | `make flat-timing` |
+| Slice port budgets in all four positions | datasheet 2.3 | | 1 of 104 broken: `east_out` of slice 3 at -41.7 ps against -40 (FF); resets at 224.7 ps at most against 300 | `make slice-budgets` |
+| Slew and capacitance limits | Liberty and constraints | pass | pass | sign-off electrical |
 | Sustained event rate | >= 1,980 per 1,000 cycles | | 2,000 | bench `test=workload` |
-| Ingress-to-egress latency | <= 12, equal for all slices | | 11 on every slice | bench `test=latency` |
+| Ingress-to-egress latency | <= 12, equal for all slices | | 11 on every slice | bench `test=latency`, `make own-checks` |
 | Same-tag context update | one cycle | one cycle | | bench `test=tags` |
 | Slice starting utilization | 53% | 53.0% | | slice floorplan |
 | Channels between slices | <= 12 um | | 10.368 um | floorplan check |
 | Outline | 5:1, die <= 64,975 um2 (slice <= 7,900) | 7,899.8 um2 | 5.005:1, 64,973 um2 | floorplan check, sign-off goals |
-| Cells, planned against placed | 22,000 / 15,000 / 103,000 | 19,136 placed (11,295 synthesized), b1daa76 | 57,825 placed (34,840 synthesized), 134,369 in the tracker, b1daa76 | `make cell-mix` |
-| SLVT share of cells | <= 28% | 1.7% | 5.9% | `make vt-mix` |
-| Port-register skew | <= 30 ps | 13.2 ps | 20.6 ps | sign-off clocks |
-| Slew at every clock-tree pin | 60 ps at every corner | 57.5 ps (SS) | 61.5 ps (SS) on one pin, open | `make clock-slew` |
-| Static IR drop | 1% slice, 2% top | 0.66% | 1.39% | sign-off ir |
+| Cells, planned against synthesized and placed | 22,000 / 15,000 / 103,000 | 11,283 synthesized, 19,554 placed | 34,830 synthesized, 57,707 placed; tracker 79,962 and 135,923 | sign-off, `make cell-mix` (datasheet section 9) |
+| SLVT share of cells | <= 28% | 1.7% | 5.1% | `make vt-mix` |
+| Port-register skew | <= 30 ps | 13.2 ps | 8.9 ps | sign-off clocks |
+| Slew at every clock-tree pin | 60 ps at every corner | 57.5 / 48.0 / 45.8 ps | 52.2 / 39.5 / 35.8 ps | `make clock-slew` (SS / TT / FF) |
+| Static IR drop | 1% slice, 2% top | 0.66% | 1.41% | sign-off ir |
 | Router and DRC markers | 0 | 0, 0 | 0, 0 | sign-off routing, drc |
-| Power, workload at TT | | 72.7 mW | 339.9 mW | sign-off power |
-| Top M6 wire over slices 0 to 3 | buses on the reserved tracks | | 12,608, 13,413, 13,344, 4,254 um | `make buses-top` |
+| Power, workload at TT | | 72.7 mW | 339.7 mW | sign-off power |
+| Top M6 wire over slices 0 to 3 | buses on the reserved tracks | | 11,764, 13,923, 13,359, 3,022 um | `make buses-top` |
 
 ## Closed and open
 
@@ -75,17 +74,17 @@ b1daa76 come from the runs of the earlier release layouts
 | Protocol and pipeline models | pass (`make model`, `model/murphi/README.rst`) |
 | RTL of both levels | frozen at commit f765e96, the last RTL change; coverage runs in CI from commit eb0331c on |
 | Testbench and reference model | 11 runs pass; mutants pass at both levels, survivors listed in `doc/verification.rst` |
-| Slice layout and sign-off | closed: SIGNOFF PASS on the fresh clone of 9b8830f; tree at 57.5 ps at SS |
+| Slice layout and sign-off | closed: SIGNOFF PASS on the fresh clone of a1ae625; tree at 57.5 ps at SS |
 | Slice abstract's reserved tracks | closed: open to both routers (`make check-reserved-tracks`, `runs/top_buses.rst`) |
 | Top buses over the slices | closed: on the reserved M6 tracks with repeaters in the channels (`doc/bus_plan.rst` sections 4 and 5) |
-| Top layout and sign-off | open on 9b8830f: electrical fails on 5 pins of the reorder field (`signoff/pending`); passed on b1daa76 |
-| Clock trees at 60 ps | slice closed (57.5 ps); top open on 9b8830f at 61.5 ps on one pin (54.8 ps on b1daa76) |
-| Slice port budgets per position | bus inputs closed with the 850 ps budget; open: the reset `rst_ring_core_n` of slice 3 at 311.2 ps against 300, whose register the placer puts far from the slice (`runs/slice_budgets.rst`) |
+| Top layout and sign-off | closed: SIGNOFF PASS on the fresh clone of a1ae625; the ECO now checks the route of its last round (`runs/top_closure.rst`) |
+| Clock trees at 60 ps | closed on a1ae625: slice 57.5 ps, top 52.2 ps at SS |
+| Slice port budgets per position | bus inputs closed with the 850 ps budget; resets closed with their registers placed at the slices (224.7 ps at most against 300); open: `east_out` of slice 3 reaches the top's registers at -41.7 ps against -40 at FF (`runs/top_closure.rst`) |
 | Pin order of the tracker | closed: the floorplan places every pin from `doc/pins.rst`, and the clean run kept it |
-| Clean-checkout `make signoff` | run on 9b8830f: 8 of its 12 steps pass; signoff-top, slice-budgets and own-checks fail as above, and bus-table-check failed on the table of the earlier layout, since written again from this run |
+| Clean-checkout `make signoff` | run on a1ae625: 9 of its 12 steps pass; flat-timing and slice-budgets fail as above, and bus-table-check failed on the table of the earlier layout, since written again from this run and passing on it |
 | Hand-off views | `make handoff` builds and reads back the views of the layouts of each run |
 | Release 1.0 | the layouts of commit b1daa76, on which `signoff run --release` passed at both levels (`runs/signoff_top.rst`); their slice budgets break in 5 positions under the old 500 ps input budget and in none under the 850 ps budget; no single `make signoff` reproduced them |
-| Flat timing, both levels | every group meets in both modes at all three corners |
+| Flat timing, both levels | open on a1ae625: hold of `clk_core` -4.0 ps (TT) and -5.4 ps (FF) in both modes, from the top's scan inputs, whose budget counts from the mean clock of all the tracker's registers; the top's ECO repairs hold against its own reference and does not see it; every other group meets |
 | Scan shift, unknown outputs after reset | pass at both levels (`runs/own_checks.rst`); the scan shift runs in the simulator named in `tools/README.rst` |
 
 ## Use

@@ -6,13 +6,81 @@
 source [file dirname [info script]]/stages.tcl
 source $flow_dir/common/ports.tcl
 
+# --------------------------------------------------------------------------
+# The slices' insertion delay as the tree builder reads it
+# --------------------------------------------------------------------------
+
+# The tree builder clocks a hardened block's pin early by the block's
+# max_clock_tree_path, the latest of its registers, so that on the
+# layouts of a1ae625 the slices' registers ran 40 ps (SS) and 22 ps (FF)
+# ahead of the top's, and flat timing, which counts port budgets from the
+# mean of all registers, missed hold at the top's scan inputs. For this
+# stage the slice's views are copied with that table set to the middle of
+# its min_clock_tree_path and max_clock_tree_path tables, 190.7 ps at SS
+# against a register mean of 190.4 in the slice's routed layout. Only the
+# tree builder reads these tables; the later stages read the views as
+# written.
+proc write_middle_insertion_view {source target} {
+  set in [open $source r]
+  set out [open $target w]
+  set kind ""
+  set table ""
+  set low [dict create]
+  set changed 0
+  while {[gets $in line] >= 0} {
+    if {[regexp {timing_type\s*:\s*(min|max)_clock_tree_path} $line -> kind]} {
+      puts $out $line
+      continue
+    }
+    if {[regexp {^\s*timing\s*\(\s*\)} $line]} {
+      set kind ""
+    }
+    if {$kind ne "" && [regexp {^\s*(cell_rise|cell_fall)\s*\(} $line -> table]} {
+      puts $out $line
+      continue
+    }
+    if {$kind ne "" && $table ne "" && [regexp {^(\s*values\(")([^"]*)("\);.*)$} $line -> head numbers tail]} {
+      set numbers [split $numbers ,]
+      if {$kind eq "min"} {
+        dict set low $table $numbers
+      } else {
+        if {![dict exists $low $table] || [llength [dict get $low $table]] != [llength $numbers]} {
+          error "views: no min_clock_tree_path $table ahead of max_clock_tree_path in $source"
+        }
+        set numbers [lmap a [dict get $low $table] b $numbers {format %.2f [expr {($a + $b) / 2.0}]}]
+        incr changed
+      }
+      puts $out "$head[join $numbers ,]$tail"
+      set table ""
+      continue
+    }
+    puts $out $line
+  }
+  close $in
+  close $out
+  if {$changed == 0} {
+    error "views: no max_clock_tree_path table in $source"
+  }
+  puts "clock: $changed max_clock_tree_path tables of [file tail $source] set to the middle"
+}
+
+set clock_dir [stage_dir clock]
+set tree_views $clock_dir/tree_views
+file mkdir $tree_views
+foreach corner $timing_corners {
+  set name ctt_slice_[corner_name $corner].lib
+  write_middle_insertion_view $block_dir(ctt_slice)/$name $tree_views/$name
+}
+set slice_views $block_dir(ctt_slice)
+set block_dir(ctt_slice) $tree_views
 read_corner_libraries
+set block_dir(ctt_slice) $slice_views
+
 load_stage place
 read_sdc $sdc_file
 source $flow_dir/common/rc.tcl
 set_flow_dont_use
 unset_dont_use $hold_cells
-set clock_dir [stage_dir clock]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # --------------------------------------------------------------------------
@@ -22,7 +90,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # The memories come off the clock nets first, so that the tree builder does
 # not give them a macro tree of their own, clocked well ahead of their
 # registers. The slices stay on: their clock pins are sinks whose insertion
-# delay comes from their timing views.
+# delay comes from the copies of their timing views written above.
 set memory_pins {}
 foreach pin [macro_clock_pins $clock_ports] {
   set master [[[[ord::get_db_block] findInst [lindex $pin 0]] getMaster] getName]

@@ -45,6 +45,54 @@ set_global_routing_region_adjustment [list 0 0 [tcl::mathfunc::min {*}$slice_x] 
 set_global_routing_region_adjustment [list [tcl::mathfunc::max {*}$slice_x] 0 $die_width $die_height] \
   -layer M6 -adjustment $strip_m6_adjust
 
+# A clock pin at the end of a long wire, as routing round a crowded
+# channel leaves some, gets a buffer of its own half way along the wire
+# from its driver. Beside the pin, as first written, the buffer's own
+# input stayed at the end of the long wire: on the fresh clone's layout of
+# 9b8830f one such input read 61.5 ps at the slow corner, over the 60 ps
+# clock-path limit. The inputs of the tree's own cells are buffered like
+# register clock pins: on the route of the first layout with the slices'
+# mean insertion delay (clock.tcl), the input of a leaf buffer behind a
+# reorder clock gate stood 25 um from its driver, already the strong
+# buffer, and read 61.8 ps at SS. Its net, under the tree's non-default
+# rule of double spacing, ran 123 um round the crowded field for 52 um
+# between its pins, and each buffer put on it in turn found the same
+# detour. A net under that rule is first routed again without it; only a
+# net without a rule gets the buffer.
+set clock_pin_buffers 0
+proc buffer_slow_clock_pins {limit buffer_master} {
+  global clock_pin_buffers
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  set freed 0
+  set freed_nets [dict create]
+  foreach name [clock_slew_violators $limit] {
+    set pin [get_pins $name]
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    set iterm [$inst findITerm [lindex [split $name /] end]]
+    set net [$iterm getNet]
+    if {[dict exists $freed_nets [$net getName]]} {
+      continue
+    }
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      dict set freed_nets [$net getName] 1
+      $net setNonDefaultRule NULL
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      incr freed
+      continue
+    }
+    set location [half_way_from_driver [$iterm getNet] [iterm_centre $iterm $dbu] $dbu]
+    insert_buffer -buffer_cell $buffer_master -load_pins [list $pin] -location $location \
+      -buffer_name clock_pin_buffer_$clock_pin_buffers -net_name clock_pin_net_$clock_pin_buffers
+    incr clock_pin_buffers
+    incr count
+  }
+  puts "eco: $count clock pins over $limit ps buffered, the nets of $freed more routed again without their rule"
+}
+
 # --------------------------------------------------------------------------
 # Markers left by the route
 # --------------------------------------------------------------------------
@@ -167,15 +215,17 @@ check_placement -verbose -report_file_name $eco_dir/check_filled.rpt
 # The route of the last round is extracted once more and checked: on the
 # fresh clone's layout of 9b8830f the third and last round was never
 # checked, and sign-off found 5 pins over the limit that it had made.
+# Clock pins over the limit end a round too, and get their buffer.
 for {set round 1} {1} {incr round} {
   extract_parasitics -ext_model_file $rcx_rules {*}$extract_args
   write_spef $eco_dir/round.spef
   read_spef $eco_dir/round.spef
   set slow_pins [slew_violators $data_slew_limit $eco_slew_margin]
   set marked [drc_marker_nets $eco_dir/drc.rpt]
-  puts "eco: round $round, [llength $slow_pins] pins over [expr {$data_slew_limit * (1 - $eco_slew_margin / 100.0)}] ps\
-    and [llength $marked] nets with markers after the route"
-  if {([llength $slow_pins] == 0 && [llength $marked] == 0) || $round > $eco_slew_rounds} {
+  set clock_over [clock_slew_violators $clock_slew_limit]
+  puts "eco: round $round, [llength $slow_pins] pins over [expr {$data_slew_limit * (1 - $eco_slew_margin / 100.0)}] ps,\
+    [llength $clock_over] clock pins over $clock_slew_limit ps and [llength $marked] nets with markers after the route"
+  if {([llength $slow_pins] == 0 && [llength $marked] == 0 && [llength $clock_over] == 0) || $round > $eco_slew_rounds} {
     break
   }
   remove_fillers
@@ -183,6 +233,9 @@ for {set round 1} {1} {incr round} {
   global_route -start_incremental
   if {[llength $slow_pins] > 0} {
     buffer_slow_loads $slow_pins $eco_strong_buffer
+  }
+  if {[llength $clock_over] > 0} {
+    buffer_slow_clock_pins $clock_slew_limit $eco_clock_buffer
   }
   set locked [eco_lock_unchanged $snapshot]
   move_cells_off_slices

@@ -233,32 +233,8 @@ proc half_way_from_driver {net point dbu} {
                [expr {([lindex $from 1] + [lindex $point 1]) / 2.0}]]
 }
 
-# A clock pin at the end of a long leaf wire, as routing round a crowded
-# channel leaves some, gets a buffer of its own half way along the wire
-# from the leaf driver. Beside the pin, as first written, the buffer's own
-# input stayed at the end of the long wire: on the fresh clone's layout of
-# 9b8830f one such input read 61.5 ps at the slow corner, over the 60 ps
-# clock-path limit.
-proc buffer_slow_clock_pins {limit buffer_master} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set count 0
-  foreach pin [all_registers -clock_pins] {
-    if {[get_property $pin slew_max] <= $limit} {
-      continue
-    }
-    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-    set iterm [$inst findITerm [lindex [split [get_full_name $pin] /] end]]
-    set location [half_way_from_driver [$iterm getNet] [iterm_centre $iterm $dbu] $dbu]
-    insert_buffer -buffer_cell $buffer_master -load_pins [list $pin] -location $location \
-      -buffer_name clock_pin_buffer_$count -net_name clock_pin_net_$count
-    incr count
-  }
-  puts "eco: $count clock pins over $limit ps buffered"
-}
-
 # Clock-network input pins (register clock pins and the inputs of the
-# tree's cells) over a slew bound, for the ECO's report
+# tree's cells) over a slew bound
 proc clock_slew_violators {limit} {
   set pins {}
   foreach net [[ord::get_db_block] getNets] {

@@ -110,7 +110,48 @@ raise_memory_clocks $memory_clock_levels
 
 # The raised memory clocks and the trunk span up to 235 um, over which the
 # wire alone slows the edge past the limit: long clock wires get repeaters
+set cells_before [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set cells_before [$inst getName] 1
+}
 repair_clock_nets -max_wire_length $clock_wire_limit
+
+# A repeater stands in series with every load past it, the tree's own
+# buffers too. On the flow of 8884a3a one BUFx3 on the net of
+# clkbuf_8_7_0_clk_core fed two raised memory clocks 46 um away and a
+# branch of the tree 38 um away, and that branch's registers came 42 ps
+# late at SS (port-register skew 34.6 ps against the datasheet's 30). The
+# tree's loads within reach of the net's driver go back ahead of the
+# repeater, which keeps the far memory clocks.
+proc restore_tree_loads {cells_before reach} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[dict exists $cells_before [$inst getName]] || ![regexp {^BUF} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set feed [[$inst findITerm A] getNet]
+    set from [net_driver_centre $feed $dbu]
+    if {[llength $from] == 0} {
+      continue
+    }
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {![$iterm isInputSignal] || [string match macro_clock_* [[$iterm getInst] getName]]} {
+        continue
+      }
+      set at [iterm_centre $iterm $dbu]
+      set distance [expr {abs([lindex $at 0] - [lindex $from 0]) + abs([lindex $at 1] - [lindex $from 1])}]
+      if {$distance <= $reach} {
+        $iterm disconnect
+        $iterm connect $feed
+        incr moved
+      }
+    }
+  }
+  puts "clock: $moved tree loads put back ahead of the clock-net repeaters"
+}
+restore_tree_loads $cells_before $clock_wire_limit
 move_cells_off_slices
 detailed_placement
 set_propagated_clock [all_clocks]

@@ -136,15 +136,15 @@ configuration with ``make supply-points``.
 
 The static drop allowed per rail is 3%, of which the slice takes 1% and the
 top 2%. The figures in the following table are from the sign-off runs of
-the layouts that sign off (``runs/signoff_slice.rst``,
-``runs/signoff_top.rst``), with ideal supplies at the feed points, and are
-replaced by those of each new sign-off.
+the release layout (clean run of commit afa4db7,
+``runs/top_balance.rst`` section 5), with ideal supplies at the feed
+points, and are replaced by those of each new sign-off.
 
 =========  =====  ==========  ==========  =====================
 Level      Share  VDD drop    VSS drop    Power, workload at TT
 =========  =====  ==========  ==========  =====================
-ctt_slice  1%     0.66%       0.61%       72.6 mW
-ctt_top    2%     1.17%       1.39%       339.1 mW
+ctt_slice  1%     0.66%       0.61%       72.7 mW
+ctt_top    2%     1.17%       1.41%       339.9 mW
 =========  =====  ==========  ==========  =====================
 
 The power of ``ctt_top`` includes its four slices.
@@ -156,30 +156,45 @@ The power of ``ctt_top`` includes its four slices.
 other and enter at the middle of the south edge (pin order, section 2.4).
 In shift mode both run at 10 ns. Each clock has one tree inside the
 tracker, from its pin to the top's registers and the slices' clock pins,
-and the tree balances the slices' own insertion delay as their timing
-views give it. The chip balances its tree against the mean arrival at the
-tracker's registers, which is given with the spread around it in the
-following table. The figures are from the layout that signs off (a
-fresh clone of commit d759e17 with the top's final stage of commit
-cbb083a), on the flow's extraction.
+and the tree clocks each slice's pin so that the slice's registers share
+the mean arrival of the top's (datasheet, section 11). The chip balances
+its tree against that mean, which is given with the spread around it in
+the following table, from the final stage of the release layout (clean run
+of commit afa4db7) on the flow's extraction.
 
 ========  ======  =========  =========  ===========  ===========
 Clock     Corner  Sinks      Mean (ps)  Early (ps)   Late (ps)
 ========  ======  =========  =========  ===========  ===========
-clk_core  SS      11,693     396.3      100.8        23.8
-clk_core  FF      11,693     233.6      62.4         16.8
-clk_ring  SS      114        310.4      5.5          5.8
-clk_ring  FF      114        184.0      3.5          4.4
+clk_core  SS      11,693     413.3      82.2         16.9
+clk_core  FF      11,693     242.9      52.8         10.0
+clk_ring  SS      114        392.8      7.9          7.6
+clk_ring  FF      114        235.1      6.6          4.8
 ========  ======  =========  =========  ===========  ===========
 
 "Sinks" counts the top's own registers on the tree, and "Early" and "Late"
 are the distances of the earliest and the latest of them from the mean.
+On sign-off's extraction the top's registers average 416.9 ps (SS) and
+245.8 ps (FF) on ``clk_core``, and 396.6 and 238.4 ps on ``clk_ring``.
+Flat timing of both levels gives the mean arrival at each slice's 3,807
+registers in the following table (``make flat-timing``, ``budgets.txt``),
+so that the tracker's 26,921 registers on ``clk_core`` average 407.6 ps at
+SS and 240.0 ps at FF.
+
+========  ======  =======  =======  =======  =======
+Clock     Corner  Slice 0  Slice 1  Slice 2  Slice 3
+========  ======  =======  =======  =======  =======
+clk_core  SS      397.9    406.7    406.3    391.2
+clk_core  FF      239.7    238.1    238.0    226.5
+clk_ring  SS      386.3    383.1    385.4    389.8
+clk_ring  FF      230.8    226.5    228.5    231.4
+========  ======  =======  =======  =======  =======
+
 The port registers, from which the budgets of section 8 count, stand
-within 9.9 ps of the mean on ``clk_core`` and within 6.6 ps on
-``clk_ring`` at SS in sign-off's clock check (7.2 and 4.2 ps at FF). Note that the layout's skew
-reports end at the slice clock pins, before the slices' own trees, so
-their skew is not the skew between registers. Each input, the clocks
-included, was timed as driven by a BUFx2_ASAP7_75t_L.
+within 7.8 ps of the mean on ``clk_core`` and within 7.5 ps on
+``clk_ring`` at SS in sign-off's clock check (7.5 and 5.6 ps at FF). The
+layout's skew reports end at the slice clock pins, before the slices' own
+trees, so their skew is not the skew between registers. Each input, the
+clocks included, was timed as driven by a BUFx2_ASAP7_75t_L.
 
 7. Resets
 =========

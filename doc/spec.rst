@@ -749,10 +749,10 @@ fewer cells and the top to more, since the top holds the ingress FIFOs, the
 reorder buffer and the timer wheel's queues in registers. The synthesized and
 placed cells of each level are given in the following table: synthesized
 cells as sign-off counts them, placed cells by ``make cell-mix``, both on
-the layouts of the clean run of commit a1ae625 (``runs/top_closure.rst``
-section 3.2). Placed cells leave out filler and decoupling cells and
+the layouts of the clean run of commit afa4db7 (``runs/top_balance.rst``
+section 5). Placed cells leave out filler and decoupling cells and
 include the well taps; less the taps they are sign-off's placed-cell
-figures (16,714, 51,707 and 118,563). The tracker counts four slices and
+figures (16,714, 52,126 and 118,982). The tracker counts four slices and
 the top.
 
 ===========================  ========  ========  =========
@@ -760,13 +760,13 @@ Cells                        Slice     Top       Tracker
 ===========================  ========  ========  =========
 Planned                      22,000    15,000    103,000
 Synthesized                  11,283    34,830    79,962
-Placed                       19,554    57,707    135,923
+Placed                       19,554    58,126    136,342
 of which registers           3,878     11,801    27,313
 of which clock gates         256       1,361     2,385
-of which logic gates         6,387     15,241    40,789
-of which clock tree          416       2,128     3,792
-of which hold delay cells    0         7,189     7,189
-of which other buffers       5,777     13,987    37,095
+of which logic gates         6,387     15,237    40,785
+of which clock tree          416       2,143     3,807
+of which hold delay cells    0         7,217     7,217
+of which other buffers       5,777     14,367    37,475
 of which well taps           2,840     6,000     17,360
 ===========================  ========  ========  =========
 
@@ -884,8 +884,20 @@ straps.
 ``clk_core`` and ``clk_ring`` enter at the south edge of the top and of each
 slice. Each slice builds its own tree from its pin at the middle of its
 south edge. The top builds a trunk from the south margin that serves its
-strips and the slices' clock pins, and balances the slices' insertion delay
-as their timing views give it. The two clocks are asynchronous, and every
+strips and the slices' clock pins, and balances the slices' registers
+against its own. The tree builder clocks a block's pin early by the latest
+register of the block's timing view (its ``max_clock_tree_path`` table),
+which left the slices' registers 40 ps (SS) and 22 ps (FF) ahead of the
+top's on the layout of a1ae625. The top's clock stage therefore reads
+copies of the slice's views in which that table is the middle of the
+earliest and the latest register, 190.7 ps at SS against a register mean
+of 190.4 ps, so that the whole tracker shares one mean arrival, from which
+the port budgets count. The memories' clock buffers are fed from a few
+levels higher on the tree than the registers beside them, and where that
+leaves a trunk net long, its repeater drives only the far memory clocks:
+the tree's own buffers within 60 um of the net's driver stay ahead of it,
+so that no branch of registers comes late behind a repeater. The two
+clocks are asynchronous, and every
 path between them goes through a two-flop synchronizer or a handshake
 register that a synchronized toggle qualifies. Each such path is bounded by
 one core period in the constraints. In ``shift`` both clocks run at 10 ns,

@@ -43,6 +43,10 @@ Record                 Content
                        registers at their slices with room at the wheel
                        banks' pin edges, and the clean runs of 5a98504 and
                        a1ae625
+``top_balance.rst``    the slices' registers balanced against the top's,
+                       the ECO's clock-tree inputs, the repeaters of the
+                       top's trunk, the clean runs of 77efaae and afa4db7,
+                       and the release runs
 =====================  ======================================================
 
 ``synthesis_levels.csv`` and ``synthesis_units.csv`` are written by the

@@ -47,3 +47,9 @@ top-reset-halo,2026-12-25,ctt_top,final,84.0,0,6.5,,2,8811.6,"the move with a 3.
 clean-5a98504,2026-12-25,both,ECO (stopped),,,,,,,"fresh clone of 5a98504: slice SIGNOFF PASS, stopped in the top's ECO to start the run of a1ae625 (runs/top_closure.rst section 3.1)"
 clean-a1ae625-slice,2026-12-25,ctt_slice,sign-off,109.7,0,7.5,0,0,2828.4,"fresh clone of a1ae625, 8 threads, 47 minutes for the whole make signoff: SIGNOFF PASS with --record (28 checks); clock slew 57.5 ps at SS (runs/top_closure.rst section 3.2)"
 clean-a1ae625-top,2026-12-25,ctt_top,sign-off,91.2,0,5.5,0,0,8811.6,"same clone: SIGNOFF PASS with --record (29 checks); tree 52.2 ps at SS; flat hold -5.4 ps at FF on clk_core from scan_in[1]; slice budgets 1 of 104 (east_out of slice 3 at -41.7 ps, min -40); resets within 224.7 ps (runs/top_closure.rst section 3.2)"
+top-balance,2026-12-25,ctt_top,final,169.9,0,6.3,,2,,"8884a3a on the placement of a1ae625: slice views with max_clock_tree_path at the middle for the tree builder; ECO routes a clock net under its rule again without it; partial sign-off slack, electrical, clocks pass; flat hold +15.0/+11.3/+6.2 ps; 104 of 104 slice budgets (runs/top_balance.rst section 2)"
+top-balance-chain,2026-12-25,ctt_top,final,,,,,2,,"the same with tree-cell inputs buffered each round: five buffers in a chain on one leaf feed, late spread 98.4 ps at SS; not committed (runs/top_balance.rst section 2.2)"
+clean-77efaae,2026-12-25,both,sign-off,187.4,0,6.3,0,0,,"fresh clone of 77efaae, 50 minutes: all 12 steps pass, both SIGNOFF PASS; port-register skew 34.6 ps at SS behind a trunk repeater, over the datasheet's 30 (runs/top_balance.rst section 3)"
+top-repeater,2026-12-25,ctt_top,final,133.8,0,5.5,,2,,"tree loads back ahead of the clock-net repeaters: late spread 16.9 ps at SS, port skew 7.8 ps, flat hold +5.6 ps at FF; committed as afa4db7 (runs/top_balance.rst section 4)"
+clean-afa4db7-slice,2026-12-25,ctt_slice,sign-off,109.7,0,7.5,0,0,2828.4,"fresh clone of afa4db7, 8 threads, 39 minutes for the whole make signoff: SIGNOFF PASS with --record (28 checks) (runs/top_balance.rst section 5)"
+clean-afa4db7-top,2026-12-25,ctt_top,sign-off,157.1,0,5.5,0,0,8844.4,"same clone: SIGNOFF PASS with --record (29 checks); all 12 steps of make signoff pass; flat hold +5.6 ps at FF; port skew 7.8 ps (runs/top_balance.rst section 5)"

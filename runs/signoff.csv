@@ -44,17 +44,17 @@ ctt_top,bench_slice2_events_per_kcycle,1000
 ctt_top,bench_slice2_network_share_pct,50
 ctt_top,bench_slice3_events_per_kcycle,1000
 ctt_top,bench_slice3_network_share_pct,50
-ctt_top,cell_area_um2,8811.63
+ctt_top,cell_area_um2,8844.36
 ctt_top,core_area_um2,64235.4
 ctt_top,die_area_um2,64973.1
 ctt_top,excepted_endpoints,528
 ctt_top,exceptions,7
-ctt_top,hold_slack_ns,0.005511
+ctt_top,hold_slack_ns,0.005538
 ctt_top,latency_spread_cycles,0
 ctt_top,max_delays_ns,11.205
 ctt_top,period_ns,1.205
-ctt_top,power_mw,339.671
-ctt_top,setup_slack_ns,0.091212
+ctt_top,power_mw,339.94
+ctt_top,setup_slack_ns,0.157055
 ctt_top,synth_cells,34830
 ctt_top,timed_endpoints,53926
-ctt_top,wire_length_um,950760
+ctt_top,wire_length_um,961413

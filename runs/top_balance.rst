@@ -203,15 +203,15 @@ handoff                pass
 
 Worst slack per level, mode and corner (ps, SS / TT / FF):
 
-=====  =====  ==========================  =======================
-Level  Mode   Setup                       Hold
-=====  =====  ==========================  =======================
-slice  func   +109.7 / +179.7 / +213.4    +24.3 / +12.8 / +7.5
+=====  =====  ==============================  =======================
+Level  Mode   Setup                           Hold
+=====  =====  ==============================  =======================
+slice  func   +109.7 / +179.7 / +213.4        +24.3 / +12.8 / +7.5
 slice  shift  +5,479.1 / +5,570.1 / +5,602.7  +24.3 / +12.8 / +7.5
-top    func   +157.1 / +284.7 / +350.8    +20.3 / +10.9 / +5.5
+top    func   +157.1 / +284.7 / +350.8        +20.3 / +10.9 / +5.5
 top    shift  +5,492.1 / +5,619.7 / +5,685.8  +20.3 / +10.9 / +5.5
-flat   func   +103.7 / +256.2 / +316.1    +20.2 / +10.9 / +5.6
-=====  =====  ==========================  =======================
+flat   func   +103.7 / +256.2 / +316.1        +20.2 / +10.9 / +5.6
+=====  =====  ==============================  =======================
 
 The flat row is ``clk_core``; ``clk_ring`` keeps over 2 ns of setup and
 +24.4 / +15.8 / +8.8 ps of hold, and ``shift`` repeats the hold figures.
@@ -222,3 +222,23 @@ and 339.9 mW. The top's M6 over slices 0 to 3 is 11,839, 13,133, 13,025
 and 4,070 um. Placed cells (sign-off's figure, taps left out) are 16,714
 and 52,126, 118,982 for the tracker. The figures went into
 ``runs/signoff.csv`` by ``--record``.
+
+6. Release runs
+===============
+
+On the same clone, updated to 02ace3a (the records of section 5; no
+layout input changed), ``signoff run --release`` ran at each level with
+its own ``--out`` (``build/signoff_release``), one run at a time, with the
+pending list empty:
+
+.. code-block:: text
+
+   SIGNOFF PASS ctt_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       31 of 31 items passed
+   SIGNOFF PASS ctt_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   PASS  levels       1 of 1 items passed
+   PASS  record       32 of 32 items passed
+
+Each record check compared the run's figures with ``runs/signoff.csv`` as
+recorded in section 5. Release 1.0 is the layouts of afa4db7, which a
+checkout of any later commit of these records builds again.

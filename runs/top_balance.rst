@@ -242,3 +242,21 @@ pending list empty:
 Each record check compared the run's figures with ``runs/signoff.csv`` as
 recorded in section 5. Release 1.0 is the layouts of afa4db7, which a
 checkout of any later commit of these records builds again.
+
+7. The hand-off as a new user
+=============================
+
+On a fresh clone of 6ce1687 with an empty ``build/`` under ``/var/cache``,
+``make handoff`` alone, as the README gives it, built both levels and the
+views in 19.5 minutes, and every read-back passed. Every view had the size
+of the clean run's, and every checksum matched but those of the two GDS
+streams.
+
+The read-back's wrapper had given every ``clk_core`` input 540 ps, the
+scan controls too, whose budget is 400 ps, and the resets as well; it
+reported a worst setup slack of -22.8 ps, on ``scan_en``. The read-back
+counts paths across the instance and does not judge slack, so it passed.
+The wrapper (``tests/cases/handoff/wrapper.sdc``) now gives the scan
+controls 400 ps and the resets 0 against their clocks, as the tracker's
+constraints do, and the same read-back reports +117.2 ps. The bad inputs
+of ``make handoff-bad`` still fail as they must.

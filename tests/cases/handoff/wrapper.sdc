@@ -29,19 +29,26 @@ for {set bit 0} {$bit < 20} {incr bit} {
   }
 }
 
-# clk_core
+# clk_core; the scan controls have 400 ps (integration notes, section 8),
+# as the tracker's own constraints give them
 set core_in  [get_ports [concat {net_valid net_data* host_valid host_data* cpl_ready abort_ready} \
-                           {scan_en scan_mode rst_core_n} $core_scan_in]]
+                           $core_scan_in]]
 set core_out [get_ports [concat {net_ready host_ready net_rsp_* host_rsp_*} \
                            {cpl_valid cpl_data* abort_valid abort_data*} $core_scan_out]]
 set_input_delay  540 -clock clk_core $core_in
+set_input_delay  400 -clock clk_core [get_ports {scan_en scan_mode}]
 set_output_delay 600 -clock clk_core $core_out
 
 # clk_ring
-set ring_in  [get_ports [concat {ring_in_* rst_ring_n} $ring_scan_in]]
+set ring_in  [get_ports [concat {ring_in_*} $ring_scan_in]]
 set ring_out [get_ports [concat {ring_out_*} $ring_scan_out]]
 set_input_delay  1600 -clock clk_ring $ring_in
 set_output_delay 1600 -clock clk_ring $ring_out
+
+# The resets are asynchronous; as in the tracker's own constraints they get
+# a delay of 0 against their clock only so that every input is constrained
+set_input_delay 0 -clock clk_core [get_ports rst_core_n]
+set_input_delay 0 -clock clk_ring [get_ports rst_ring_n]
 
 # ==========================================================================
 # Crossings

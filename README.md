@@ -95,7 +95,7 @@ slice-budgets`.
 | Flat timing, both levels | closed: every group meets in both modes at SS, TT and FF |
 | Pin order of the tracker | closed: the floorplan places every pin from `doc/pins.rst`, and the clean run kept it |
 | Clean-checkout `make signoff` | closed: all 12 steps pass on afa4db7 |
-| Hand-off views | `make handoff` builds and reads back the views (`doc/integration.rst` section 10) |
+| Hand-off views | `make handoff` builds and reads back the views (`doc/integration.rst` section 10); alone on a fresh clone of 6ce1687 with an empty build it built and read back every view in 19.5 minutes (`runs/top_balance.rst` section 7) |
 | Release 1.0 | the layouts of afa4db7; `signoff run --release` passed at both levels (`runs/top_balance.rst` section 6); replaces the declaration at b1daa76, whose figures no single clean-checkout run reproduced |
 | Scan shift, unknown outputs after reset | pass at both levels (`runs/own_checks.rst`); the scan shift runs in the simulator named in `tools/README.rst` |
 

@@ -135,7 +135,8 @@ after the top's mean at SS (455.6 against 421.0 ps); sign-off allows
 60.25 ps there (5% of the period), but the datasheet (section 2.3) counts
 the port budgets on port registers within 30 ps of the mean, and the
 README holds that bound. The register hangs on the branch of
-``clkbuf_9_15__f_clk_core``, which ``repair_clock_nets`` had put behind a
+``clkbuf_9_15__f_clk_core``, which the clock stage's long-wire repair had
+put behind a
 BUFx3 repeater (``wire96767``, 42.3 ps at SS): the net of
 ``clkbuf_8_7_0_clk_core`` fed three tree buffers and four raised memory
 clocks, two of them 46 um away at the north edge, and the repeater took
@@ -148,7 +149,7 @@ not the release; its records were not committed.
 ==============================================
 
 The clock stage now notes the cells that stand before
-``repair_clock_nets`` and, for each repeater that it adds, puts every load
+the long-wire repair and, for each repeater that it adds, puts every load
 other than a memory clock buffer back on the repeater's input net where it
 lies within the repeater reach (60 um, Manhattan) of that net's driver
 (``restore_tree_loads`` in ``flow/ctt_top/clock.tcl``). On the placement

@@ -97,21 +97,34 @@ bus-table-check-bad:
 	@echo "bus-table-check: the changed slack fails as it must"
 
 # ==========================================================================
-# Cells by kind
+# Cells by stage of the flow
 # ==========================================================================
 
 CELL_MIX_DIR := $(DOC_CHECK_DIR)/cell_mix
+CELL_MIX_BAD := $(CELL_MIX_DIR)/bad
 
 .PHONY: cell-mix cell-mix-bad
 cell-mix:
 	@mkdir -p $(CELL_MIX_DIR)
 	$(PYTHON) scripts/cell_mix.py --slice $(PINS_SLICE_DEF) --top $(PINS_TOP_DEF) --out $(CELL_MIX_DIR)/cells.txt
 
-# A slice layout with one component lost must stop the count
-cell-mix-bad:
-	@mkdir -p $(CELL_MIX_DIR)/bad
-	sed -f tests/cases/cell_mix/lost_component.sed $(PINS_SLICE_DEF) > $(CELL_MIX_DIR)/bad/ctt_slice.def
-	@if $(PYTHON) scripts/cell_mix.py --slice $(CELL_MIX_DIR)/bad/ctt_slice.def --top $(PINS_TOP_DEF) \
-	    --out $(CELL_MIX_DIR)/bad/cells.txt > $(CELL_MIX_DIR)/bad/check.log 2>&1; then \
+# The layouts themselves pass first. Then a slice with one component lost,
+# and a top whose first hold buffer carries a name of no stage, must each
+# stop the count.
+cell-mix-bad: cell-mix
+	@mkdir -p $(CELL_MIX_BAD)
+	sed -f tests/cases/cell_mix/lost_component.sed $(PINS_SLICE_DEF) > $(CELL_MIX_BAD)/ctt_slice.def
+	@if $(PYTHON) scripts/cell_mix.py --slice $(CELL_MIX_BAD)/ctt_slice.def --top $(PINS_TOP_DEF) \
+	    --out $(CELL_MIX_BAD)/lost_component.txt > $(CELL_MIX_BAD)/lost_component.log 2>&1; then \
 	  echo "the cell count passed a layout with a lost component"; exit 1; fi
-	@grep 'cell-mix: .*read [0-9]* components of [0-9]*' $(CELL_MIX_DIR)/bad/check.log
+	@grep 'cell-mix: .*read [0-9]* components of [0-9]*' $(CELL_MIX_BAD)/lost_component.log \
+	  || { cat $(CELL_MIX_BAD)/lost_component.log; echo "the cell count failed the lost component for another reason"; exit 1; }
+	sed -f tests/cases/cell_mix/unknown_buffer.sed $(PINS_TOP_DEF) > $(CELL_MIX_BAD)/ctt_top.def
+	@grep -q '^    - mystery_1 ' $(CELL_MIX_BAD)/ctt_top.def \
+	  || { echo "the renamed buffer of the bad case is not in the layout"; exit 1; }
+	@if $(PYTHON) scripts/cell_mix.py --slice $(PINS_SLICE_DEF) --top $(CELL_MIX_BAD)/ctt_top.def \
+	    --out $(CELL_MIX_BAD)/unknown_buffer.txt > $(CELL_MIX_BAD)/unknown_buffer.log 2>&1; then \
+	  echo "the cell count passed a buffer of no stage"; exit 1; fi
+	@grep 'cell-mix: .*buffer mystery_1 .*matches no stage' $(CELL_MIX_BAD)/unknown_buffer.log \
+	  || { cat $(CELL_MIX_BAD)/unknown_buffer.log; echo "the cell count failed the renamed buffer for another reason"; exit 1; }
+	@echo "cell-mix: the lost component and the buffer of no stage fail as they must"

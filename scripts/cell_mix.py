@@ -1,73 +1,109 @@
 #!/usr/bin/env python3
 # --------------------------------------------------------------------------
 # cell_mix.py
-# Placed cells of both levels by kind
+# Placed cells of both levels by stage of the flow
 # --------------------------------------------------------------------------
 
 import argparse
 import re
 import sys
+from collections import Counter
 
-KINDS = [
-    ("registers", "flip-flops and latches"),
-    ("clock_gates", "integrated clock gates"),
-    ("logic", "gates of the logic, tie cells included"),
-    ("clock_tree", "buffers and inverters of the clock trees"),
-    ("hold", "hold delay cells"),
-    ("buffers", "repair, port and bus buffers and inverters"),
-    ("taps", "well taps"),
-    ("fill", "filler and decoupling cells"),
-    ("macros", "memories and slices"),
+CLASSES = ["hold_repair", "slew_repair", "setup_repair", "port_buffers", "bus_repeaters",
+           "clock_tree", "clock_gates", "registers", "logic", "taps", "fill", "macros"]
+UNPLACED = ("fill", "macros")
+
+# Instance names that the layout stages give the cells they insert
+STAGE_NAMES = [
+    ("hold_repair", re.compile(r"hold\d+|hold_pin_buffer_\d+|budget_delay_\d+")),
+    ("slew_repair", re.compile(r"load_slew\d+|max_length\d+|max_cap\d+|slow_load_buffer_\d+")),
+    ("setup_repair", re.compile(r"rebuffer\d+|remap\d+|split\d+|clone\d+|gate_clone\d+")),
+    ("bus_repeaters", re.compile(r"bus_repeater_\d+")),
+    ("clock_tree", re.compile(r"clkbuf_\S+|clkinv\S*|clkload\d+|macro_clock_\d+_buffer"
+                              r"|macro_feed_\d+_buffer\d*|clock_pin_buffer_\d+|slow_clock\S*")),
 ]
 
-CLOCK_NAMES = re.compile(r"^(clkbuf_|clkinv|clkload|macro_clock_|clock_pin_buffer)")
+# These names are plain enough for an RTL cell to carry, so they take a
+# stage only on a buffer
+WIRE_NAME = re.compile(r"wire\d+")
+PORT_NAME = re.compile(r"port_buffer_\d+|input\d+|output\d+|output_buffer_\d+")
+
+SYNTHESIS_NAME = re.compile(r"_\d+_|u_\S*\.\S+")
+BUFFERING = ("BUF", "INV", "CKINV", "HB")
+REGISTERS = ("DFF", "SDF", "DHL", "DLL", "ASYNC_DFF")
 
 
-def kind_of(name, master):
-    cell = master.split("_ASAP7")[0]
+def stage_of(name, master):
+    for stage, pattern in STAGE_NAMES:
+        if pattern.fullmatch(name):
+            return stage
     if "_ASAP7" not in master:
         return "macros"
-    if cell.startswith(("DFF", "SDF", "DHL", "DLL", "ASYNC_DFF")):
-        return "registers"
+
+    cell = master.split("_ASAP7")[0]
+    buffering = cell.startswith(BUFFERING)
+    if buffering and WIRE_NAME.fullmatch(name):
+        return "slew_repair"
+    if cell.startswith("BUF") and PORT_NAME.fullmatch(name):
+        return "port_buffers"
+
     if cell.startswith("ICG"):
         return "clock_gates"
+    if cell.startswith(REGISTERS):
+        return "registers"
     if cell.startswith("TAPCELL"):
         return "taps"
     if cell.startswith(("FILLER", "DECAP")):
         return "fill"
-    if CLOCK_NAMES.match(name):
-        return "clock_tree"
-    if cell.startswith("HB"):
-        return "hold"
-    if cell.startswith(("BUF", "INV", "CKINV")):
-        return "buffers"
+
+    # A buffer that no stage claims and synthesis did not name was put in by
+    # a step this table does not know: fail rather than count it as logic
+    if buffering and not (SYNTHESIS_NAME.fullmatch(name) or name == "scan_en_inverter"):
+        return None
     return "logic"
 
 
-def read_components(path):
-    counts = {kind: 0 for kind, _ in KINDS}
+def read_layout(path):
+    design = None
+    counts = Counter()
+    masters = Counter()
+    unknown = []
     declared = None
     seen = 0
     inside = False
     with open(path) as stream:
         for line in stream:
-            if line.startswith("COMPONENTS"):
+            if line.startswith("DESIGN "):
+                design = line.split()[1]
+            elif line.startswith("COMPONENTS"):
                 declared = int(line.split()[1])
                 inside = True
-                continue
-            if line.startswith("END COMPONENTS"):
+            elif line.startswith("END COMPONENTS"):
                 break
-            if inside and line.lstrip().startswith("- "):
+            elif inside and line.lstrip().startswith("- "):
                 fields = line.split()
-                counts[kind_of(fields[1], fields[2])] += 1
+                name = fields[1].replace("\\", "")
+                master = fields[2]
+                stage = stage_of(name, master)
+                if stage is None:
+                    unknown.append(f"{name} ({master})")
+                else:
+                    counts[stage] += 1
+                masters[master] += 1
                 seen += 1
+
     if declared is None or seen != declared:
         sys.exit(f"cell-mix: {path}: read {seen} components of {declared}")
-    return counts
+    if unknown:
+        shown = [f"cell-mix: {path}: buffer {cell} matches no stage of the flow" for cell in unknown[:10]]
+        if len(unknown) > 10:
+            shown.append(f"cell-mix: {path}: and {len(unknown) - 10} more such buffers")
+        sys.exit("\n".join(shown))
+    return design, counts, masters
 
 
 def row(label, values):
-    return f"{label:<22} " + " ".join(f"{value:>10,}" for value in values)
+    return f"{label:<22}" + "".join(f" {value:>10,}" for value in values)
 
 
 def main():
@@ -78,20 +114,28 @@ def main():
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    slice_counts = read_components(args.slice)
-    top_counts = read_components(args.top)
-    total = {kind: args.slices * slice_counts[kind] + top_counts[kind] for kind, _ in KINDS}
-    total["macros"] -= args.slices
+    slice_design, slice_counts, _ = read_layout(args.slice)
+    _, top_counts, top_masters = read_layout(args.top)
+    if top_masters[slice_design] != args.slices:
+        sys.exit(f"cell-mix: {args.top}: holds {top_masters[slice_design]} instances of {slice_design}, "
+                 f"not {args.slices}")
 
-    lines = [row("kind", []) + f"{'slice':>10} {'top':>10} {'tracker':>10}"]
-    for kind, _ in KINDS:
-        lines.append(row(kind, [slice_counts[kind], top_counts[kind], total[kind]]))
-    placed = [sum(counts[kind] for kind, _ in KINDS if kind not in ("fill", "macros"))
-              for counts in (slice_counts, top_counts, total)]
-    lines.append(row("placed_cells", placed))
+    tracker = {name: args.slices * slice_counts[name] + top_counts[name] for name in CLASSES}
+    tracker["macros"] -= args.slices
+    columns = (slice_counts, top_counts, tracker)
+
+    lines = [f"{'class':<22}" + "".join(f" {title:>10}" for title in ("slice", "top", "tracker"))]
+    for name in CLASSES:
+        lines.append(row(name, [counts[name] for counts in columns]))
+    lines.append(row("placed_cells", [sum(counts[name] for name in CLASSES if name not in UNPLACED)
+                                      for counts in columns]))
     lines.append("")
     lines.append("placed_cells counts every standard cell except fill and decoupling cells;")
     lines.append(f"the tracker is {args.slices} slices and the top, and its macros leave out the slices.")
+    lines.append("")
+    lines.append(f"hold_repair_tracker {tracker['hold_repair']}")
+    lines.append(f"slew_repair_top {top_counts['slew_repair']}")
+
     with open(args.out, "w") as stream:
         stream.write("\n".join(lines) + "\n")
     print("\n".join(lines))

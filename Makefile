@@ -34,3 +34,4 @@ include tools/pnr.mk
 -include mk/own_checks.mk
 -include tools/handoff.mk
 -include mk/pins.mk
+-include mk/repeat.mk

@@ -47,6 +47,7 @@ step slice-flow-checks make --no-print-directory check-place-slice
 step flow-checks-bad   make --no-print-directory check-place-slice-bad
 step slice-floorplan   make --no-print-directory check-floorplan-slice
 step floorplan-bad     make --no-print-directory check-floorplan-bad
+step checksums-bad     make --no-print-directory compare-builds-bad
 step slice-equiv       make --no-print-directory equiv-slice-place
 step equiv-bad         make --no-print-directory equiv-slice-fault
 step bench-bad         bash -c '! make --no-print-directory bench-corrupt && grep -q "BENCH FAIL" build/bench/verilator/corrupt.log'

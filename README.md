@@ -123,6 +123,10 @@ which tool runs each step.
   manifest, and reads them back.
 - `make pins-doc` and `make bus-table` write `doc/pins.rst` and the bus
   plan's routed table from the built layouts.
+- `make stage-checksums` lists the checksum of every stage's DEF at both
+  levels in `build/stage_checksums.txt`. `make compare-builds
+  OTHER_CHECKSUMS=FILE` writes it again and fails unless each stage matches
+  the list of another build of the same commit.
 - `make supply-points` copies the supply feed points that the top's
   floorplan writes into `signoff/ctt_top.toml`; run it after a change of
   the top's grid or pads. `make supply-points-check` fails when they differ.

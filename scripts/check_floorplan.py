@@ -37,6 +37,10 @@ LEVELS = {
 ASPECT_TOLERANCE = 0.01
 CHANNEL_MAX = 12.0
 
+# Memories and slices whose outlines meet break the spacing of their own
+# obstructions, which no route can mend
+BLOCK_GAP_MIN = 0.1
+
 ALL_CHECKS = ["outline", "utilization", "halos", "pins", "macros", "scan", "layers"]
 EDGE_NAMES = {"West": "W", "East": "E", "North": "N", "South": "S"}
 
@@ -540,8 +544,15 @@ def check_macros_top(design, masters, setup, result):
             if is_block(masters, component["master"]) and component["master"] != setup["slice_master"]:
                 if component["x"] is None or macro_box(component, masters)[0] < previous[2]:
                     problems.append("%s is not in the east strip" % component["name"])
+    blocks = sorted((c for c in design["components"].values()
+                     if is_block(masters, c["master"]) and c["x"] is not None), key=lambda c: c["name"])
+    for index, first in enumerate(blocks):
+        for second in blocks[index + 1:]:
+            if overlaps(grow(macro_box(first, masters), BLOCK_GAP_MIN, BLOCK_GAP_MIN), macro_box(second, masters)):
+                problems.append("%s and %s stand less than %g um apart" % (first["name"], second["name"], BLOCK_GAP_MIN))
     result.add("macros", not problems, "; ".join(problems[:6]) if problems else
-               "%d slices R0 in one row west to east, channels at most 12 um, memories in the east strip" % count)
+               "%d slices R0 in one row west to east, channels at most 12 um, memories in the east strip, "
+               "blocks at least %g um apart" % (count, BLOCK_GAP_MIN))
 
 
 def trace_clock(design, masters, drivers, net, depth=0):

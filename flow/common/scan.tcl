@@ -262,14 +262,64 @@ proc inst_center {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Points {x y item} in the order of a snake up and down columns of the
+# given width, west to east
+proc snake_order {points column_width} {
+  set x_low [tcl::mathfunc::min {*}[lmap point $points {lindex $point 0}]]
+  set keyed {}
+  foreach point $points {
+    lassign $point x y item
+    set column [expr {int(($x - $x_low) / $column_width)}]
+    lappend keyed [list $column [expr {$column % 2 == 0 ? $y : -$y}] $item]
+  }
+  return [lmap point [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {lindex $point 2}]
+}
+
+# The clock gate that drives a flop's clock pin, or the flop itself where
+# its clock comes from no gate
+proc scan_gate_group {inst} {
+  set driver [net_driver [[$inst findITerm CLK] getNet]]
+  if {$driver ne "" && ![string match "*dbBTerm*" $driver]} {
+    set gate [$driver getInst]
+    if {[regexp {^ICG} [[$gate getMaster] getName]]} {
+      return [$gate getName]
+    }
+  }
+  return [$inst getName]
+}
+
 # Order flops for short chains: split by x into as many strips as the
 # domain has chains, then snake up and down columns of each strip, with an
 # even number of columns so that each chain starts and ends at the south.
+# The flops behind one clock gate follow each other, placed by the centre
+# of their group, so that a shift from one to the next shares the whole
+# clock path but its last net; a hop between two gated groups takes their
+# two branches apart, and with the early and late derates on over 100 ps
+# of tree such hops missed hold by up to 10 ps.
 proc scan_order {insts chains column_width} {
-  set points {}
+  set members [dict create]
   foreach inst $insts {
-    lassign [inst_center $inst] x y
-    lappend points [list $x $y $inst]
+    dict lappend members [scan_gate_group $inst] $inst
+  }
+  set points {}
+  dict for {group group_insts} $members {
+    set sum_x 0
+    set sum_y 0
+    set own {}
+    foreach inst $group_insts {
+      lassign [inst_center $inst] x y
+      incr sum_x $x
+      incr sum_y $y
+      lappend own [list $x $y $inst]
+    }
+    set count [llength $group_insts]
+    set centre_x [expr {$sum_x / $count}]
+    set centre_y [expr {$sum_y / $count}]
+    set rank 0
+    foreach inst [snake_order $own $column_width] {
+      lappend points [list $centre_x $centre_y $group $rank $inst]
+      incr rank
+    }
   }
   set points [lsort -integer -index 0 $points]
   set total [llength $points]
@@ -288,16 +338,18 @@ proc scan_order {insts chains column_width} {
     set step [expr {max(1.0, double($x_high - $x_low + 1) / $columns)}]
     set keyed {}
     foreach point $strip {
-      lassign $point x y inst
+      lassign $point x y group rank inst
       set column [expr {min($columns - 1, int(($x - $x_low) / $step))}]
       set key [expr {$column % 2 == 0 ? $y : -$y}]
-      lappend keyed [list $column $key $inst]
+      lappend keyed [list $column $key $group $rank $inst]
     }
+    set keyed [lsort -integer -index 3 $keyed]
+    set keyed [lsort -index 2 $keyed]
     set keyed [lsort -real -index 1 $keyed]
     set keyed [lsort -integer -index 0 $keyed]
     set chain_insts {}
     foreach item $keyed {
-      lappend chain_insts [lindex $item 2]
+      lappend chain_insts [lindex $item 4]
     }
     lappend ordered $chain_insts
   }
@@ -379,7 +431,10 @@ proc scan_stitch_chains {domains in_format out_format column_width report} {
   set stream [open $report w]
   puts $stream "# chain port clock length first last"
   foreach {clock count} $domains {
-    foreach chain [scan_order [dict get $groups $clock] $count $column_width] {
+    # Places are in database units. Given in um, as first written, the
+    # columns were 6 nm wide, and the top's chains ran 253 mm in all.
+    set column_dbu [expr {$column_width * [[ord::get_db_block] getDbUnitsPerMicron]}]
+    foreach chain [scan_order [dict get $groups $clock] $count $column_dbu] {
       set in_port [format $in_format $index]
       set out_port [format $out_format $index]
       set net [port_net $in_port]
@@ -405,4 +460,15 @@ proc scan_stitch_chains {domains in_format out_format column_width report} {
   }
   close $stream
   puts "scan: $index chains stitched, see $report"
+}
+
+# Setup repair with the scan controls held at 0, as sign-off's func mode
+# holds them. Left free, scan_en is timed as data at the core's period to
+# 13,000 scan enables over the whole top, and setup repair put in 3,700
+# buffers for it, which the shift mode, with its 10 ns, never needs.
+proc repair_setup_scan_off {ports margin} {
+  set held [get_ports $ports]
+  set_case_analysis 0 $held
+  repair_timing -setup -setup_margin $margin
+  unset_case_analysis $held
 }

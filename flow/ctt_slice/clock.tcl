@@ -10,6 +10,7 @@ load_stage place
 read_sdc $sdc_file
 source $flow_dir/common/rc.tcl
 set_flow_dont_use
+unset_dont_use $hold_cells
 set clock_dir [stage_dir clock]
 
 # Inputs that meet logic straight from the pin get a buffer first
@@ -48,8 +49,8 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 repair_design
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+repair_setup_scan_off $scan_control_ports $setup_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30 {*}[env_or PNR_HOLD_ARGS ""]
 detailed_placement
 check_placement -verbose -report_file_name $clock_dir/check_placement.rpt
 

@@ -13,6 +13,7 @@ read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 source $flow_dir/common/rc.tcl
 set_flow_dont_use
+unset_dont_use $hold_cells
 set eco_dir [stage_dir eco]
 
 # Extracted wires of the routed layout
@@ -29,8 +30,8 @@ remove_fillers
 set snapshot [eco_snapshot]
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 10
+repair_setup_scan_off $scan_control_ports $eco_setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 10 {*}[env_or PNR_HOLD_ARGS ""]
 
 # Only new and resized cells move
 set locked [eco_lock_unchanged $snapshot]

@@ -12,6 +12,7 @@ read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 source $flow_dir/common/rc.tcl
 set_flow_dont_use
+unset_dont_use $hold_cells
 set route_dir [stage_dir route]
 
 # --------------------------------------------------------------------------
@@ -43,8 +44,8 @@ global_route -guide_file $route_dir/route.guide -congestion_report_file $route_d
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+repair_setup_scan_off $scan_control_ports $setup_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30 {*}[env_or PNR_HOLD_ARGS ""]
 detailed_placement
 global_route -end_incremental -congestion_report_file $route_dir/congestion_repair.rpt
 check_placement -verbose -report_file_name $route_dir/check_placement.rpt
@@ -71,10 +72,16 @@ filler_placement $filler_masters
 global_connect
 check_placement -verbose -report_file_name $route_dir/check_filled.rpt
 
-# Options the router's own run needs come from the make rules
+# Options the router's own run needs come from the make rules. The route
+# must end clean by itself; markers left, from a time limit or otherwise,
+# fail the stage.
 set route_args [env_or PNR_ROUTE_ARGS ""]
 detailed_route -output_drc $route_dir/drc.rpt \
   -verbose 1 {*}$route_args
+set violations [drc_marker_count $route_dir/drc.rpt]
+if {$violations > 0} {
+  error "route: $violations markers left after detailed routing, see $route_dir/drc.rpt"
+}
 set antennas [check_antennas -report_file $route_dir/antenna.rpt]
 global_connect
 
@@ -87,6 +94,5 @@ save_stage route
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $route_dir/$design.spef
 read_spef $route_dir/$design.spef
-set violations [drc_marker_count $route_dir/drc.rpt]
 report_clock_figures $route_dir
 report_stage route [concat [corner_figures] [placed_figures] [list antennas $antennas router_violations $violations]]

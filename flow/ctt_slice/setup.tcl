@@ -66,6 +66,7 @@ set strap_m6_every 15
 
 # Scan
 set scan_enable_port   scan_en
+set scan_control_ports {scan_en scan_mode}
 set sync_first_pattern {*sync*.first*}
 set scan_domains       {clk_core 3 clk_ring 1}
 set scan_column        6.0

@@ -30,9 +30,10 @@ set macro_feed_reach  20
 set macro_feed_buffer BUFx12f_ASAP7_75t_L
 
 # Repair margins in ps. Hold keeps some for the step from estimated to
-# extracted wires.
+# extracted wires; at 6 ps, with the ends that met it narrowly padded too,
+# the slice carried 2,702 hold buffers, a sixth of its cells.
 set setup_margin       10
-set hold_margin        6
+set hold_margin        3
 
 # ==========================================================================
 # Routing
@@ -62,4 +63,9 @@ set macro_strap_pin_keep  0.6
 # On extracted wires hold keeps a few ps more, for the difference of flat
 # timing at the top
 set eco_setup_margin      10
-set eco_hold_margin       8
+set eco_hold_margin       5
+
+# Hold repair may use the delay cells, which the flow's list of cells kept
+# out of synthesis bars. The memories ask 50 ps of hold at their write
+# pins, five plain buffers each.
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}

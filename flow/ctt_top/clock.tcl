@@ -170,8 +170,8 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 repair_design
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+repair_setup_scan_off $scan_control_ports $setup_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30 {*}[env_or PNR_HOLD_ARGS ""]
 
 # Inputs that still meet logic straight from the pin, and outputs that a
 # slice drives, get their port buffer here, so that the route lays their

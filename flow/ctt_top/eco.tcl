@@ -143,7 +143,7 @@ buffer_input_ports $port_buffer $clock_ports
 buffer_block_outputs $port_buffer
 
 repair_design -slew_margin $eco_slew_margin
-repair_timing -setup -setup_margin $eco_setup_margin
+repair_setup_scan_off $scan_control_ports $eco_setup_margin
 repair_slice_budgets $budget_sdc $budget_insertion $budget_constant_ports $budget_rounds $budget_late_margin \
   $budget_early_margin $eco_hold_cell
 # Hold repair also pads every endpoint that meets hold narrowly, which on
@@ -157,7 +157,7 @@ foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint
 }
 set hold_short [lsort -unique $hold_short]
 if {[llength $hold_short] > $eco_hold_pins} {
-  repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 10
+  repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 10 {*}[env_or PNR_HOLD_ARGS ""]
 } else {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]

@@ -129,8 +129,12 @@ foreach inst $slices {
 # meet in the middle
 set wheel_x(0) [expr {$east_x + $wheel_gap}]
 set wheel_x(1) [expr {$wheel_x(0) + $wheel_width + $wheel_back}]
-set wheel_south [expr {$core_margin + ($core_height - 2 * $wheel_height) / 2}]
-set wheel_north [expr {$wheel_south + $wheel_height}]
+# The north and south banks of a column stand a gap apart on the row
+# grid. Placed edge to edge, the placer's snap left the south bank's top
+# 24 nm over the north bank's foot, and every route kept two M4 spacing
+# markers there between the banks' obstructions.
+set wheel_south [expr {$core_margin + floor(($core_height - 2 * $wheel_height - $wheel_back) / 2 / $row_height) * $row_height}]
+set wheel_north [expr {$core_margin + ceil(($wheel_south - $core_margin + $wheel_height + $wheel_back) / $row_height) * $row_height}]
 set wheel_orient(0,south) R0
 set wheel_orient(0,north) MX
 set wheel_orient(1,south) MY

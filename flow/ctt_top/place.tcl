@@ -85,7 +85,7 @@ detailed_placement
 # the logic designers
 estimate_parasitics -placement
 report_timing_files $place_dir before_repair_
-repair_timing -setup
+repair_setup_scan_off $scan_control_ports 0
 move_cells_off_slices
 detailed_placement
 improve_placement

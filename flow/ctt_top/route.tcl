@@ -77,8 +77,8 @@ estimate_parasitics -global_routing
 report_timing_files $route_dir global_
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+repair_setup_scan_off $scan_control_ports $setup_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30 {*}[env_or PNR_HOLD_ARGS ""]
 move_cells_off_slices
 detailed_placement
 global_route -end_incremental -congestion_report_file $route_dir/congestion_repair.rpt
@@ -111,14 +111,15 @@ filler_placement $filler_masters
 global_connect
 check_placement -verbose -report_file_name $route_dir/check_filled.rpt
 
-# A call that stops with markers left is followed by up to two more, each
-# going on from the wires of the last
+# The route must end clean by itself. Where it stops with markers, from a
+# time limit or because it does not converge, the stage fails: a route cut
+# by the clock depends on the machine's speed, and so would every later
+# stage.
 set route_args [env_or PNR_ROUTE_ARGS ""]
 detailed_route -output_drc $route_dir/drc.rpt -verbose 1 {*}$route_args
-for {set call 1} {$call <= 2 && [drc_marker_count $route_dir/drc.rpt] > 0} {incr call} {
-  puts "route: [drc_marker_count $route_dir/drc.rpt] markers left, detailed route again"
-  file copy -force $route_dir/drc.rpt $route_dir/drc_$call.rpt
-  detailed_route -output_drc $route_dir/drc.rpt -verbose 1 {*}$route_args
+set violations [drc_marker_count $route_dir/drc.rpt]
+if {$violations > 0} {
+  error "route: $violations markers left after detailed routing, see $route_dir/drc.rpt"
 }
 set antennas [check_antennas -report_file $route_dir/antenna.rpt]
 global_connect
@@ -132,7 +133,6 @@ save_stage route
 extract_parasitics -ext_model_file $rcx_rules {*}$extract_args
 write_spef $route_dir/$design.spef
 read_spef $route_dir/$design.spef
-set violations [drc_marker_count $route_dir/drc.rpt]
 report_clock_figures $route_dir
 report_slice_clocks $route_dir
 report_stage route [concat [corner_figures] [placed_figures] [list antennas $antennas router_violations $violations]]

@@ -25,7 +25,7 @@ set clock_layers M5-M7
 # Repair margins in ps. Hold keeps some for the step from estimated to
 # extracted wires.
 set setup_margin 10
-set hold_margin  6
+set hold_margin  3
 
 # The memories ask 50 ps of hold at every pin, which cost over 7,000 hold
 # buffers in the channel west of the wheel banks when they were clocked
@@ -41,10 +41,12 @@ set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4x
 # Routing
 # ==========================================================================
 
-# Global-route adjustments by layer: M2 carries most cell pins, and a flat
-# 0.15 left a hundred M2 spacing markers in the west strip that detailed
-# routing did not clear
-set route_adjust   {M2 0.5 M3 0.3 M4 0.15 M5 0.15 M6 0.0 M7 0.15}
+# Global-route adjustments by layer: M2 carries most cell pins. A flat
+# 0.15 left a hundred M2 spacing markers in the west strip when it held
+# 4,000 hold buffers; without them, 0.5 on M2 and 0.3 on M3 left 48 gcell
+# edges over their capacity at the slices' west edge and the wheel banks'
+# pins, and these values 8.
+set route_adjust   {M2 0.3 M3 0.15 M4 0.15 M5 0.15 M6 0.0 M7 0.15}
 
 # M6 over the slices has only the reserved tracks, one in three, and a cut
 # there left 2 of the 3 in a gcell and sent bus nets round the margins; the
@@ -556,9 +558,15 @@ proc repair_slice_budgets {sdc insertion constant rounds late_margin early_margi
       if {$side eq "early"} {
         set iterm [$block findITerm $name]
         set box [$iterm getBBox]
+        # A bus net kept from repair takes its delay cell all the same
+        set net [$iterm getNet]
+        set kept [$net isDoNotTouch]
+        $net setDoNotTouch 0
         insert_buffer -buffer_cell $delay_cell -load_pins [list $pin] \
           -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]] \
           -buffer_name budget_delay_$delayed -net_name budget_delay_net_$delayed
+        $net setDoNotTouch $kept
+        [$iterm getNet] setDoNotTouch $kept
         incr delayed
         continue
       }

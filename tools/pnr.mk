@@ -153,18 +153,22 @@ check-floorplan-top: $(TOP_DIR)/place/ctt_top.odb
 	  --floorplan $(TOP_DIR)/floorplan/ctt_top.def --placed $(TOP_DIR)/place/ctt_top.def \
 	  --lef $(SLICE_DIR)/views/ctt_slice.lef
 
-# A top floorplan spread to 6:1 with a 14 um channel west of slice 3 must
-# fail the outline and the channel rule, and the real one must pass them
+# A top floorplan spread to 6:1 with a 14 um channel west of slice 3, and
+# the north wheel bank of the west column moved onto the south one, must
+# fail the outline, the channel and the block spacing, and the real one
+# must pass them
 TOP_BAD_DIR := $(CTT_BUILD)/check_floorplan/top_bad
 .PHONY: check-floorplan-top-bad
 check-floorplan-top-bad: $(TOP_DIR)/floorplan/ctt_top.odb
 	@mkdir -p $(TOP_BAD_DIR)
-	@awk '/^DIEAREA/ { $$7 = 6 * $$8 } /^ *- u_slice3 / { $$7 += 4000 } { print }' \
+	@awk '/^DIEAREA/ { $$7 = 6 * $$8 } /^ *- u_slice3 / { $$7 += 4000 } \
+	  /^ *- u_timer_wheel.u_wheel_bank2.u_macro / { $$8 -= 720 } { print }' \
 	  $(TOP_DIR)/floorplan/ctt_top.def > $(TOP_BAD_DIR)/ctt_top.def
 	@if $(CHECK_FLOORPLAN) --level top --checks outline,macros --floorplan $(TOP_BAD_DIR)/ctt_top.def \
 	    --lef $(SLICE_DIR)/views/ctt_slice.lef > $(TOP_BAD_DIR)/check.log 2>&1; then \
 	  cat $(TOP_BAD_DIR)/check.log; echo "check_floorplan passed the bad top"; exit 1; fi
 	@grep -q "^FAIL outline" $(TOP_BAD_DIR)/check.log && grep -q "^FAIL macros .*channel west of u_slice3" $(TOP_BAD_DIR)/check.log \
+	  && grep -q "^FAIL macros .*u_wheel_bank0.u_macro and .*u_wheel_bank2.u_macro stand less than" $(TOP_BAD_DIR)/check.log \
 	  || { cat $(TOP_BAD_DIR)/check.log; echo "the bad top failed for other reasons"; exit 1; }
 	@$(CHECK_FLOORPLAN) --level top --checks outline,macros --floorplan $(TOP_DIR)/floorplan/ctt_top.def \
 	  --lef $(SLICE_DIR)/views/ctt_slice.lef > $(TOP_BAD_DIR)/good.log 2>&1 \

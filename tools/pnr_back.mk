@@ -21,7 +21,8 @@ KLAYOUT      ?= klayout
 
 # laypnr's own options, kept here so that the layout scripts stay on
 # OpenROAD's commands: the tree's skew bound in ps, and the router's limit in
-# seconds, after which a route that does not close stops. The tree aims at
+# seconds, only a guard: a route that it cuts keeps its markers, and the
+# route stage then fails. The tree aims at
 # 35 ps of slew: built to 60, a leaf buffer's input reached 60.5 ps at the
 # slow corner on extracted wires, and built to 50, the slice placed for the
 # 850 ps bus-input budget got a tree whose long upper nets reached 66.3 ps
@@ -30,6 +31,12 @@ KLAYOUT      ?= klayout
 # sign-off's read 66.3.
 SLICE_CTS_ARGS   ?= -max_skew 25 -max_slew 35
 SLICE_ROUTE_ARGS ?= -droute_time_limit 1800
+
+# Hold repair pads only the ends that miss the margin. By default it also
+# padded ends that met the margin narrowly: 1,601 hold cells in the slice
+# against 469 with this option, at the same margins and 5.1 ps of hold
+# left at the fast corner.
+SLICE_HOLD_ARGS  ?= -hold_missed_only
 
 SLICE_BACK_FLOW := $(SLICE_FLOW) flow/ctt_slice/stages.tcl
 
@@ -44,22 +51,22 @@ eco-slice:   $(SLICE_DIR)/eco/ctt_slice.odb
 final-slice: $(SLICE_DIR)/final/ctt_slice.odb $(SLICE_DIR)/final/ctt_slice.gds
 
 $(SLICE_DIR)/clock/inputs.hash: $(SLICE_DIR)/place/ctt_slice.odb pnr-always
-	$(call pnr_stamp,$@,$< $(SLICE_SDC_ALL) $(SLICE_BACK_FLOW) flow/ctt_slice/clock.tcl,threads=$(PNR_THREADS) cts=$(SLICE_CTS_ARGS))
+	$(call pnr_stamp,$@,$< $(SLICE_SDC_ALL) $(SLICE_BACK_FLOW) flow/ctt_slice/clock.tcl,threads=$(PNR_THREADS) cts=$(SLICE_CTS_ARGS) hold=$(SLICE_HOLD_ARGS))
 
 $(SLICE_DIR)/clock/ctt_slice.odb: $(SLICE_DIR)/clock/inputs.hash
-	$(call pnr_run,flow/ctt_slice/clock.tcl,$(SLICE_DIR)/clock,PNR_CTS_ARGS="$(SLICE_CTS_ARGS)")
+	$(call pnr_run,flow/ctt_slice/clock.tcl,$(SLICE_DIR)/clock,PNR_CTS_ARGS="$(SLICE_CTS_ARGS)" PNR_HOLD_ARGS="$(SLICE_HOLD_ARGS)")
 
 $(SLICE_DIR)/route/inputs.hash: $(SLICE_DIR)/clock/ctt_slice.odb pnr-always
-	$(call pnr_stamp,$@,$< $(SLICE_SDC_ALL) $(SLICE_BACK_FLOW) flow/ctt_slice/route.tcl,threads=$(PNR_THREADS) route=$(SLICE_ROUTE_ARGS))
+	$(call pnr_stamp,$@,$< $(SLICE_SDC_ALL) $(SLICE_BACK_FLOW) flow/ctt_slice/route.tcl,threads=$(PNR_THREADS) route=$(SLICE_ROUTE_ARGS) hold=$(SLICE_HOLD_ARGS))
 
 $(SLICE_DIR)/route/ctt_slice.odb: $(SLICE_DIR)/route/inputs.hash
-	$(call pnr_run,flow/ctt_slice/route.tcl,$(SLICE_DIR)/route,PNR_ROUTE_ARGS="$(SLICE_ROUTE_ARGS)")
+	$(call pnr_run,flow/ctt_slice/route.tcl,$(SLICE_DIR)/route,PNR_ROUTE_ARGS="$(SLICE_ROUTE_ARGS)" PNR_HOLD_ARGS="$(SLICE_HOLD_ARGS)")
 
 $(SLICE_DIR)/eco/inputs.hash: $(SLICE_DIR)/route/ctt_slice.odb pnr-always
-	$(call pnr_stamp,$@,$< $(SLICE_SDC_ALL) $(SLICE_BACK_FLOW) flow/common/eco.tcl flow/ctt_slice/eco.tcl,threads=$(PNR_THREADS) route=$(SLICE_ROUTE_ARGS))
+	$(call pnr_stamp,$@,$< $(SLICE_SDC_ALL) $(SLICE_BACK_FLOW) flow/common/eco.tcl flow/ctt_slice/eco.tcl,threads=$(PNR_THREADS) route=$(SLICE_ROUTE_ARGS) hold=$(SLICE_HOLD_ARGS))
 
 $(SLICE_DIR)/eco/ctt_slice.odb: $(SLICE_DIR)/eco/inputs.hash
-	$(call pnr_run,flow/ctt_slice/eco.tcl,$(SLICE_DIR)/eco,PNR_ROUTE_ARGS="$(SLICE_ROUTE_ARGS)")
+	$(call pnr_run,flow/ctt_slice/eco.tcl,$(SLICE_DIR)/eco,PNR_ROUTE_ARGS="$(SLICE_ROUTE_ARGS)" PNR_HOLD_ARGS="$(SLICE_HOLD_ARGS)")
 
 # ==========================================================================
 # Hand-off: database, DEF, netlist and GDS

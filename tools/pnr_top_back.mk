@@ -29,7 +29,9 @@ FLAT_THREADS ?= 4
 
 # laypnr's own options, kept here so that the layout scripts stay on
 # OpenROAD's commands: the tree's skew bound in ps, and the router's limit
-# in seconds, after which a route that does not close stops
+# in seconds. The limit is only a guard: a route that it cuts keeps its
+# markers, and the route stage then fails. The top's route converges in
+# under a minute on 8 threads.
 # A sink cluster spans at most 30 um: the leaf nets route on the signal
 # layers, and a gated branch of five registers over 56 um, detoured on M3
 # around the east field, came 164 ps late at the fast corner. The slew aim
@@ -38,6 +40,9 @@ FLAT_THREADS ?= 4
 TOP_CTS_ARGS   ?= -max_skew 25 -max_slew 40 -sink_clustering_max_diameter 30
 TOP_ROUTE_ARGS ?= -droute_time_limit 1800
 TOP_ECO_ROUTE_ARGS ?= -droute_time_limit 600
+
+# Hold repair pads only the ends that miss the margin (see pnr_back.mk)
+TOP_HOLD_ARGS  ?= -hold_missed_only
 
 # The routed stages extract even where the router left markers, which the
 # ECO then mends; the hand-off extracts without it
@@ -58,23 +63,23 @@ eco-top:   $(TOP_DIR)/eco/ctt_top.odb
 final-top: $(TOP_DIR)/final/ctt_top.odb $(TOP_DIR)/final/ctt_top.gds
 
 $(TOP_DIR)/clock/inputs.hash: $(TOP_DIR)/place/ctt_top.odb pnr-always
-	$(call pnr_stamp,$@,$< $(TOP_SLICE_ALL) $(TOP_SDC_ALL) $(TOP_BACK_FLOW) flow/ctt_top/clock.tcl,threads=$(PNR_THREADS) cts=$(TOP_CTS_ARGS))
+	$(call pnr_stamp,$@,$< $(TOP_SLICE_ALL) $(TOP_SDC_ALL) $(TOP_BACK_FLOW) flow/ctt_top/clock.tcl,threads=$(PNR_THREADS) cts=$(TOP_CTS_ARGS) hold=$(TOP_HOLD_ARGS))
 
 $(TOP_DIR)/clock/ctt_top.odb: $(TOP_DIR)/clock/inputs.hash
-	$(call pnr_run,flow/ctt_top/clock.tcl,$(TOP_DIR)/clock,PNR_CTS_ARGS="$(TOP_CTS_ARGS)")
+	$(call pnr_run,flow/ctt_top/clock.tcl,$(TOP_DIR)/clock,PNR_CTS_ARGS="$(TOP_CTS_ARGS)" PNR_HOLD_ARGS="$(TOP_HOLD_ARGS)")
 
 $(TOP_DIR)/route/inputs.hash: $(TOP_DIR)/clock/ctt_top.odb pnr-always
-	$(call pnr_stamp,$@,$< $(TOP_SLICE_ALL) $(TOP_SDC_ALL) $(TOP_BACK_FLOW) flow/ctt_top/route.tcl,threads=$(PNR_THREADS) route=$(TOP_ROUTE_ARGS) extract=$(TOP_EXTRACT_ARGS))
+	$(call pnr_stamp,$@,$< $(TOP_SLICE_ALL) $(TOP_SDC_ALL) $(TOP_BACK_FLOW) flow/ctt_top/route.tcl,threads=$(PNR_THREADS) route=$(TOP_ROUTE_ARGS) extract=$(TOP_EXTRACT_ARGS) hold=$(TOP_HOLD_ARGS))
 
 $(TOP_DIR)/route/ctt_top.odb: $(TOP_DIR)/route/inputs.hash
-	$(call pnr_run,flow/ctt_top/route.tcl,$(TOP_DIR)/route,PNR_ROUTE_ARGS="$(TOP_ROUTE_ARGS)" PNR_EXTRACT_ARGS="$(TOP_EXTRACT_ARGS)" PNR_TOOL_HOOKS="$(TOP_HOOKS)")
+	$(call pnr_run,flow/ctt_top/route.tcl,$(TOP_DIR)/route,PNR_ROUTE_ARGS="$(TOP_ROUTE_ARGS)" PNR_HOLD_ARGS="$(TOP_HOLD_ARGS)" PNR_EXTRACT_ARGS="$(TOP_EXTRACT_ARGS)" PNR_TOOL_HOOKS="$(TOP_HOOKS)")
 
 $(TOP_DIR)/eco/inputs.hash: $(TOP_DIR)/route/ctt_top.odb pnr-always
 	$(call pnr_stamp,$@,$< $(TOP_SLICE_ALL) $(TOP_SDC_ALL) $(TOP_BACK_FLOW) flow/common/eco.tcl flow/ctt_top/eco.tcl \
-	  constraints/ctt_slice.sdc $(SLICE_DIR)/final/clock_figures.txt,threads=$(PNR_THREADS) route=$(TOP_ECO_ROUTE_ARGS) extract=$(TOP_EXTRACT_ARGS))
+	  constraints/ctt_slice.sdc $(SLICE_DIR)/final/clock_figures.txt,threads=$(PNR_THREADS) route=$(TOP_ECO_ROUTE_ARGS) extract=$(TOP_EXTRACT_ARGS) hold=$(TOP_HOLD_ARGS))
 
 $(TOP_DIR)/eco/ctt_top.odb: $(TOP_DIR)/eco/inputs.hash
-	$(call pnr_run,flow/ctt_top/eco.tcl,$(TOP_DIR)/eco,PNR_ROUTE_ARGS="$(TOP_ECO_ROUTE_ARGS)" PNR_EXTRACT_ARGS="$(TOP_EXTRACT_ARGS)" PNR_TOOL_HOOKS="$(TOP_HOOKS)")
+	$(call pnr_run,flow/ctt_top/eco.tcl,$(TOP_DIR)/eco,PNR_ROUTE_ARGS="$(TOP_ECO_ROUTE_ARGS)" PNR_HOLD_ARGS="$(TOP_HOLD_ARGS)" PNR_EXTRACT_ARGS="$(TOP_EXTRACT_ARGS)" PNR_TOOL_HOOKS="$(TOP_HOOKS)")
 
 # ==========================================================================
 # Hand-off: database, DEF, netlist and GDS

@@ -33,9 +33,8 @@ SLICE_CTS_ARGS   ?= -max_skew 25 -max_slew 35
 SLICE_ROUTE_ARGS ?= -droute_time_limit 1800
 
 # Hold repair pads only the ends that miss the margin. By default it also
-# padded ends that met the margin narrowly: 1,601 hold cells in the slice
-# against 469 with this option, at the same margins and 5.1 ps of hold
-# left at the fast corner.
+# padded ends that met the margin narrowly: at margins of 2 and 4 ps the
+# slice took 1,223 hold cells without this option and 445 with it.
 SLICE_HOLD_ARGS  ?= -hold_missed_only
 
 SLICE_BACK_FLOW := $(SLICE_FLOW) flow/ctt_slice/stages.tcl

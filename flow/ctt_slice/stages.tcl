@@ -61,9 +61,10 @@ set macro_strap_pin_keep  0.6
 # ==========================================================================
 
 # On extracted wires hold keeps a few ps more, for the difference of flat
-# timing at the top
+# timing at the top. At 5 ps the flow read 5.1 ps of hold at the fast
+# corner where sign-off read 2.7.
 set eco_setup_margin      10
-set eco_hold_margin       5
+set eco_hold_margin       8
 
 # Hold repair may use the delay cells, which the flow's list of cells kept
 # out of synthesis bars. The memories ask 50 ps of hold at their write

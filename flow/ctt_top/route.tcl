@@ -50,9 +50,9 @@ set slice_boxes [lsort -real -index 0 [lmap inst [get_cells u_slice*] {
 set die [[ord::get_db_block] getDieArea]
 set die_width  [expr {[$die xMax] / 1000.0}]
 set die_height [expr {[$die yMax] / 1000.0}]
-set_global_routing_region_adjustment [list 0 0 [lindex $slice_boxes 0 0] $die_height] \
+set_global_routing_region_adjustment [list 0 0 [expr {[lindex $slice_boxes 0 0] - $strip_m6_gap}] $die_height] \
   -layer M6 -adjustment $strip_m6_adjust
-set_global_routing_region_adjustment [list [lindex $slice_boxes end 1] 0 $die_width $die_height] \
+set_global_routing_region_adjustment [list [expr {[lindex $slice_boxes end 1] + $strip_m6_gap}] 0 $die_width $die_height] \
   -layer M6 -adjustment $strip_m6_adjust
 global_route -guide_file $route_dir/route.guide -congestion_report_file $route_dir/congestion.rpt
 

@@ -53,6 +53,12 @@ set route_adjust   {M2 0.3 M3 0.15 M4 0.15 M5 0.15 M6 0.0 M7 0.15}
 # cut applies over the strips only
 set strip_m6_adjust 0.15
 
+# The cut stops this many um short of the slices, so that the gcells over
+# a slice's west or east edge keep their whole M6 capacity. Cut up to the
+# edge, all 19 gcell edges over capacity after repair lay over the west
+# edge of slice 0, where the bus nets come up to their tracks.
+set strip_m6_gap    1.0
+
 # Keep-out strips on M5 over the memories' pin columns, and their margin in um
 set pin_column_layer  M5
 set pin_column_margin 0.04

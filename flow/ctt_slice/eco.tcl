@@ -49,6 +49,10 @@ filler_placement $filler_masters
 global_connect
 set route_args [env_or PNR_ROUTE_ARGS ""]
 detailed_route -output_drc $eco_dir/drc.rpt -verbose 1 {*}$route_args
+set violations [drc_marker_count $eco_dir/drc.rpt]
+if {$violations > 0} {
+  error "eco: $violations markers left after detailed routing, see $eco_dir/drc.rpt"
+}
 set antennas [check_antennas -report_file $eco_dir/antenna.rpt]
 global_connect
 check_placement -verbose -report_file_name $eco_dir/check_filled.rpt
@@ -62,7 +66,6 @@ save_stage eco
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $eco_dir/$design.spef
 read_spef $eco_dir/$design.spef
-set violations [drc_marker_count $eco_dir/drc.rpt]
 report_clock_figures $eco_dir
 set stream [open $eco_dir/before.txt w]
 foreach {key value} $before {

@@ -257,6 +257,12 @@ for {set round 1} {1} {incr round} {
   global_connect
 }
 
+# Like the route stage, the ECO must end clean by itself
+set violations [drc_marker_count $eco_dir/drc.rpt]
+if {$violations > 0} {
+  error "eco: $violations markers left after the last round, see $eco_dir/drc.rpt"
+}
+
 save_stage eco
 
 # --------------------------------------------------------------------------
@@ -271,7 +277,6 @@ set clock_over [clock_slew_violators $clock_slew_limit]
 foreach name $clock_over {
   puts "eco: clock pin $name over $clock_slew_limit ps"
 }
-set violations [drc_marker_count $eco_dir/drc.rpt]
 report_clock_figures $eco_dir
 report_slice_clocks $eco_dir
 set stream [open $eco_dir/before.txt w]

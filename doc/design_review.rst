@@ -175,3 +175,32 @@ A second reading of the plan found the cases in the following table.
        DUP_COMPLETION until a capsule takes the entry (datasheet 4.3).
      - run ``completions`` (duplicate completion before and after close and
        after reuse)
+
+4. Review of the release 1.1 floorplan
+======================================
+
+Release 1.1 changes one item of the floorplan (datasheet 10.2). A reading
+of the top's floorplan script and of every route's marker report found the
+case in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R16
+     - The north and south wheel memories of each column were placed edge
+       to edge. The placer snaps each memory to its own grid, which laid
+       the south memory's top edge 24 nm over the north memory's foot, so
+       their M4 obstructions broke the spacing rule. Every route of the top
+       ended with these two markers, and only the ECO's reroute hid them.
+     - serious
+     - The memories of a column stand 0.7 um apart on the row grid
+       (datasheet 10.2). The top's route now ends with no marker.
+     - floorplan check (blocks less than 0.1 um apart fail), with a bad
+       floorplan that moves a wheel memory onto its neighbour
+

@@ -136,18 +136,21 @@ configuration with ``make supply-points``.
 
 The static drop allowed per rail is 3%, of which the slice takes 1% and the
 top 2%. The figures in the following table are from the sign-off runs of
-the release layout (clean run of commit afa4db7,
-``runs/top_balance.rst`` section 5), with ideal supplies at the feed
-points, and are replaced by those of each new sign-off.
+the layouts of release 1.1 (commit 3a63863, ``runs/recovery.rst``
+section 5), with ideal supplies at the feed points, and are replaced by
+those of each new sign-off.
 
 =========  =====  ==========  ==========  =====================
 Level      Share  VDD drop    VSS drop    Power, workload at TT
 =========  =====  ==========  ==========  =====================
-ctt_slice  1%     0.66%       0.61%       72.7 mW
-ctt_top    2%     1.17%       1.41%       339.9 mW
+ctt_slice  1%     0.66%       0.61%       72.3 mW
+ctt_top    2%     1.16%       1.38%       337.0 mW
 =========  =====  ==========  ==========  =====================
 
-The power of ``ctt_top`` includes its four slices.
+The power of ``ctt_top`` includes its four slices. Of its 337.0 mW the 54
+memories take 322.0 mW and the logic of the whole tracker 15.0 mW, of
+which 5.7 mW is the clock network. The memories' figures rest on their
+typical-only views and are estimates.
 
 6. Clocks
 =========
@@ -159,39 +162,39 @@ tracker, from its pin to the top's registers and the slices' clock pins,
 and the tree clocks each slice's pin so that the slice's registers share
 the mean arrival of the top's (datasheet, section 11). The chip balances
 its tree against that mean, which is given with the spread around it in
-the following table, from the final stage of the release layout (clean run
-of commit afa4db7) on the flow's extraction.
+the following table, from the final stage of the layouts of release 1.1
+(commit 3a63863) on the flow's extraction.
 
 ========  ======  =========  =========  ===========  ===========
 Clock     Corner  Sinks      Mean (ps)  Early (ps)   Late (ps)
 ========  ======  =========  =========  ===========  ===========
-clk_core  SS      11,693     413.3      82.2         16.9
-clk_core  FF      11,693     242.9      52.8         10.0
-clk_ring  SS      114        392.8      7.9          7.6
-clk_ring  FF      114        235.1      6.6          4.8
+clk_core  SS      11,693     386.4      97.2         13.8
+clk_core  FF      11,693     229.9      55.3         10.7
+clk_ring  SS      114        324.8      4.9          3.2
+clk_ring  FF      114        192.8      4.7          2.9
 ========  ======  =========  =========  ===========  ===========
 
 "Sinks" counts the top's own registers on the tree, and "Early" and "Late"
 are the distances of the earliest and the latest of them from the mean.
-On sign-off's extraction the top's registers average 416.9 ps (SS) and
-245.8 ps (FF) on ``clk_core``, and 396.6 and 238.4 ps on ``clk_ring``.
+On sign-off's extraction the top's registers average 389.9 ps (SS) and
+233.0 ps (FF) on ``clk_core``, and 328.9 and 196.2 ps on ``clk_ring``.
 Flat timing of both levels gives the mean arrival at each slice's 3,807
 registers in the following table (``make flat-timing``, ``budgets.txt``),
-so that the tracker's 26,921 registers on ``clk_core`` average 407.6 ps at
-SS and 240.0 ps at FF.
+so that the tracker's 26,921 registers on ``clk_core`` average 382.5 ps at
+SS and 228.7 ps at FF.
 
 ========  ======  =======  =======  =======  =======
 Clock     Corner  Slice 0  Slice 1  Slice 2  Slice 3
 ========  ======  =======  =======  =======  =======
-clk_core  SS      397.9    406.7    406.3    391.2
-clk_core  FF      239.7    238.1    238.0    226.5
-clk_ring  SS      386.3    383.1    385.4    389.8
-clk_ring  FF      230.8    226.5    228.5    231.4
+clk_core  SS      378.3    374.5    378.7    375.9
+clk_core  FF      225.8    222.8    224.4    228.6
+clk_ring  SS      323.6    320.2    321.4    324.3
+clk_ring  FF      198.1    194.9    192.5    194.0
 ========  ======  =======  =======  =======  =======
 
 The port registers, from which the budgets of section 8 count, stand
-within 7.8 ps of the mean on ``clk_core`` and within 7.5 ps on
-``clk_ring`` at SS in sign-off's clock check (7.5 and 5.6 ps at FF). The
+within 7.9 ps of the mean on ``clk_core`` and within 3.5 ps on
+``clk_ring`` at SS in sign-off's clock check (5.3 and 3.5 ps at FF). The
 layout's skew reports end at the slice clock pins, before the slices' own
 trees, so their skew is not the skew between registers. Each input, the
 clocks included, was timed as driven by a BUFx2_ASAP7_75t_L.

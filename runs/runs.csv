@@ -53,3 +53,14 @@ clean-77efaae,2026-12-25,both,sign-off,187.4,0,6.3,0,0,,"fresh clone of 77efaae,
 top-repeater,2026-12-25,ctt_top,final,133.8,0,5.5,,2,,"tree loads back ahead of the clock-net repeaters: late spread 16.9 ps at SS, port skew 7.8 ps, flat hold +5.6 ps at FF; committed as afa4db7 (runs/top_balance.rst section 4)"
 clean-afa4db7-slice,2026-12-25,ctt_slice,sign-off,109.7,0,7.5,0,0,2828.4,"fresh clone of afa4db7, 8 threads, 39 minutes for the whole make signoff: SIGNOFF PASS with --record (28 checks) (runs/top_balance.rst section 5)"
 clean-afa4db7-top,2026-12-25,ctt_top,sign-off,157.1,0,5.5,0,0,8844.4,"same clone: SIGNOFF PASS with --record (29 checks); all 12 steps of make signoff pass; flat hold +5.6 ps at FF; port skew 7.8 ps (runs/top_balance.rst section 5)"
+hold-scan-order,2026-12-25,ctt_slice,clock tree,,,,,,,"hold ends under 6 ps before repair on scan inputs 273 -> 40 with chains by clock gate; clock-stage hold buffers 1,455 -> 1,192, 684 with delay cells (runs/recovery.rst section 3.1)"
+hold-margins,2026-12-25,ctt_slice,final,116.9,0,5.1,,0,,"margins 3/5 ps, padding off: 469 hold cells against 1,601 at 6/8 ps with padding (runs/recovery.rst section 3.1)"
+top-gate-chains,2026-12-25,ctt_top,route,,,,20,2,,"chains by gate, padding off: route stage in 28 s; 2 M4 markers between the wheel memories (runs/recovery.rst section 3.2)"
+top-wheel-gap,2026-12-25,ctt_top,route,,,,113,0,,"wheel memories 0.7 um apart: 0 markers (runs/recovery.rst section 3.2)"
+top-stitch-late,2026-12-25,ctt_top,route,,,,139,0,,"chains stitched after the last placement: 200 mm of scan wire, not kept (runs/recovery.rst section 3.2)"
+top-adjust,2026-12-25,ctt_top,route,,,,8,0,,"M2 0.3, M3 0.15: 889 hold, 4,718 slew cells at route (runs/recovery.rst section 3.2)"
+top-scan-en-clusters,2026-12-25,ctt_top,route,,,,6,0,,"scan_en in clusters of 100: slew -344, hold +306 cells; not kept (runs/recovery.rst section 3.2)"
+top-um-columns,2026-12-25,ctt_top,route,,,,9,0,,"chain columns in um: 19.5 mm of scan wire, 3,995 slew cells, 3,514 setup cells (runs/recovery.rst section 3.2)"
+top-scan-held,2026-12-25,ctt_top,route,187.3,0,1.0,19,0,,"setup repair with scan held at 0: 701 setup, 3,978 slew, 879 hold cells at route (runs/recovery.rst section 3.2)"
+top-m6-gap,2026-12-25,ctt_top,route,,,,4,0,,"M6 cut 1 um short of the slices: 4 gcell edges over after repair (runs/recovery.rst section 3.2)"
+repeat-8afbca5,2026-12-25,both,final,,,,,0,,"two fresh clones of 8afbca5 on 8 and 4 cores: all 12 stage DEFs the same (runs/recovery.rst section 4)"

@@ -984,3 +984,20 @@ scan inputs. Hold repair pads only the ends that miss its margin, which
 is 3 ps at placement and global route and 5 ps (top) or 8 ps (slice) on
 extracted wires, on top of the constraints' 8 ps of hold uncertainty.
 
+The clock figures of release 1.1 (sign-off on the layouts of commit
+3a63863) are given in the following table, for ``clk_core`` at SS unless
+a corner is named.
+
+==================================  ===========  ===========
+Figure                              Slice        Top
+==================================  ===========  ===========
+Mean insertion delay                174.7 ps     389.9 ps
+Skew between registers              17.5 ps      23.6 ps
+Port-register skew                  9.1 ps       7.9 ps
+Worst tree pin slew, SS / TT / FF   59.9 / 43.1  55.4 / 39.6
+                                    / 35.2 ps    / 35.5 ps
+Clock gates                         256          1,361
+Tree cells                          412          1,577
+Hold-repair cells                   588          1,266
+==================================  ===========  ===========
+

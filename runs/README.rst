@@ -47,6 +47,10 @@ Record                 Content
                        the ECO's clock-tree inputs, the repeaters of the
                        top's trunk, the clean runs of 77efaae and afa4db7,
                        and the release runs
+``recovery.rst``       hold cells on scan shifts and hold repair's
+                       padding, the wheel memories' overlap, the top's
+                       converging route, two builds at different speeds,
+                       and release 1.1
 =====================  ======================================================
 
 ``synthesis_levels.csv`` and ``synthesis_units.csv`` are written by the

@@ -80,8 +80,9 @@ routing of the release top reported::
     [WARNING GRT-9012] 10% of the die asks for more than detailed routing can fill, up to 134% near (51.3, 41.0) um.
 
 and detailed routing started from 40,639 markers, stood between 117 and
-160 from the 8th iteration on, and ended clean here only after 13.6
-minutes. Its time limit of 1,800 s cut it on a slower machine.
+160 from the 8th iteration on, and came down to the two markers of the
+next paragraph only after 13.6 minutes. Its time limit of 1,800 s cut it
+on a slower machine.
 
 Every top route also ended with two M4 spacing markers between the wheel
 memories (``u_wheel_bank0`` against ``u_wheel_bank2``, and bank 1 against
@@ -224,7 +225,105 @@ the slices moved the crowded gcells with it.
 4. Repeatability
 ================
 
-Two builds of 8afbca5 from fresh clones, one confined to 8 cores beside a
-sign-off run and one to 4 cores, gave the same DEF at all six stages of
-both levels (``make compare-builds``). The top's route of each took under
-a minute, with no time limit reached.
+Two builds of one commit, from fresh clones with empty build folders and
+8 layout threads each, were compared stage by stage with ``make
+compare-builds``. Every pair gave the same DEF at all six stages of both
+levels:
+
+========================  =============================  ===========================
+Commit                    First build                    Second build
+========================  =============================  ===========================
+8afbca5                   8 cores, beside a sign-off     4 cores
+                          run
+de60786 and 3a63863       8 cores, beside a sign-off     4 cores (3a63863), whole
+                          run (de60786)                  layout in 192 s
+ee8adc0 and 3a63863       the clean run of section 5,    the same 4-core build
+                          8 cores
+========================  =============================  ===========================
+
+The commits from de60786 to ee8adc0 change only the ECO's marker check
+and documents, so their layouts are the same by these comparisons. No
+route reached its time limit. The comparison's own check
+(``make compare-builds-bad``) fails a copy of the slice's placement with
+one cell moved, at that stage alone, and runs in the test sequence.
+
+5. Clean run of release 1.1
+===========================
+
+``make signoff SIGNOFF_ARGS=--record`` on a fresh clone of ee8adc0, with an
+empty build folder under ``/var/cache`` and 8 layout threads, passed all 12
+steps in 36 minutes. Both levels gave ``SIGNOFF PASS`` (slice 28 checks,
+top 29). Its figures against those of release 1.0 (the clean run of
+afa4db7) are given in the following table.
+
+=========================================  =====================  =====================
+Figure                                     1.0 (afa4db7)          1.1 (ee8adc0)
+=========================================  =====================  =====================
+Hold-repair cells, tracker                 17,515                 3,618
+Slew-repair cells, top                     6,223                  4,115
+Setup-repair cells, tracker                7,836                  6,102
+Clock-tree cells, tracker                  3,827                  3,225
+Placed cells, tracker (taps included)      136,342                117,812
+Top's scan wire                            253 mm                 19 mm
+Top's global route, edges over capacity    11,270; 10% of the     2, and 4 after repair;
+                                           die over 100%          none over 100%
+Top's detailed route                       to iteration 27 from   9 iterations from
+                                           40,639 markers in      7,908 markers, 0 left
+                                           13.6 min, 2 left to    (7.0 s)
+                                           the ECO
+Slice's global route, edges over capacity  50, and 80 after       0
+                                           repair
+Slice's detailed route                     7 iterations from      5 iterations from
+                                           3,202 markers, 0 left  1,318 markers, 0 left
+Setup at SS, slice / top / flat            +109.7 / +157.1 /      +122.2 / +214.3 /
+                                           +103.7 ps              +131.1 ps
+Hold at FF, slice / top / flat             +7.5 / +5.5 /          +5.8 / +4.2 /
+                                           +5.6 ps                +4.2 ps
+Worst clock-tree pin at SS, slice / top    57.5 / 53.6 ps         59.9 / 55.4 ps
+Port-register skew, slice / top            13.2 / 7.8 ps          9.1 / 7.9 ps
+Slice budgets                              104 of 104             104 of 104
+Power at TT, top                           339.9 mW               337.0 mW
+of which memories / logic / clock          323.3 / 16.7 / 6.4     322.0 / 15.0 / 5.7
+IR drop, slice / top                       0.66% / 1.41%          0.66% / 1.38%
+Stages of the top: place, clock, route,    39, 16, 814, 39, 16    30, 15, 21, 11, 10
+ECO, final (s)
+Whole ``make signoff``                     39 min                 36 min
+=========================================  =====================  =====================
+
+Flat timing met every group in both modes at every corner: ``clk_ring``
+setup over 2 ns and hold +5.1 ps at FF. The slice budgets' closest
+position is ``east_out`` of slice 3, at -20.6 ps against -40 at FF. The
+latency is 11 cycles on every slice, the workload runs 2,000 events per
+1,000 cycles, and SLVT is 2.1% of the slice's cells and 0.8% of the
+top's. The slice's worst clock-tree pin is 59.9 ps at SS against the
+limit of 60 ps, the leaf buffer ``clkbuf_leaf_91_clk_core``; it was
+57.5 ps in release 1.0.
+
+The hand-off views were built and read back in the same run: the
+tracker's LEF and SS Liberty in a one-instance wrapper timed 228 setup
+and 226 hold paths in and 250 out, worst setup +28.6 ps, and each level's
+GDS held its pins and the slice's abstract. The slice abstract's 367 pins
+have the names and shapes of release 1.0.
+
+6. Release runs
+===============
+
+Both release runs read the layouts of the clean run of section 5, each
+into a folder of its own, one after the other, with ``signoff/pending``
+holding the open row of the top's global route:
+
+- ``signoff run signoff/ctt_slice.toml --release``: ``SIGNOFF PASS``, 29
+  checks, record 31 of 31;
+- ``signoff run signoff/ctt_top.toml --release``: ``SIGNOFF PASS``, 30
+  checks, levels 1 of 1, record 32 of 32.
+
+7. Open
+=======
+
+The top's global route leaves 4 gcell edges over their adjusted capacity
+after repair, by 6 tracks in all, each with free tracks: two just west of
+slice 0's south-west and north-west corners, one just inside its
+south-west corner, and one in the south margin below slice 3. Three attempts brought the count from 11,270 to 4
+(section 3.2), and a fourth moved the crowded gcells without clearing
+them. Detailed routing ends clean in 9 iterations from them. The row
+stays in ``signoff/pending``.

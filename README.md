@@ -11,7 +11,7 @@ is `doc/spec.rst`, the port behaviour `doc/interface.rst`.
 
 ![Routed top level](doc/images/ctt_top_route.png)
 
-The routed top level of release 1.0 (the clean run of commit afa4db7),
+The routed top level of release 1.1 (the layouts of commit 3a63863),
 570.240 x 113.940 um: the west strip (ingress), the four slices in one
 row, and the east strip with the wheel and reorder memories. The routed
 slice is in `doc/images/ctt_slice_route.png`, and the top's M6 wire
@@ -21,17 +21,18 @@ alone, with the buses on the slices' reserved tracks, in
 ## Targets and results
 
 Every figure comes from one run: `make signoff SIGNOFF_ARGS=--record` on
-a fresh clone of commit afa4db7, with an empty `build/` under
-`/var/cache` and 8 layout threads, in 39 minutes
-(`runs/top_balance.rst`, section 5). Its sign-off figures are recorded in
-`runs/signoff.csv`; the other columns name the step of the same run.
+a fresh clone of commit ee8adc0, with an empty `build/` under
+`/var/cache` and 8 layout threads (`runs/recovery.rst`, section 5). The
+commits after 3a63863 change no input of the layouts. Its sign-off
+figures are recorded in `runs/signoff.csv`; the other columns name the
+step of the same run.
 
 | Target | Bound | Slice | Top | Step of the run |
 |---|---|---|---|---|
-| Setup at SS, 5% OCV, 36 ps uncertainty | >= 0 at 1,205 ps | +109.7 ps | +157.1 ps | sign-off slack |
-| Hold at FF, 8 ps uncertainty | >= 0 | +7.5 ps | +5.5 ps | sign-off slack |
-| Flat timing across both levels | closes in every mode and corner | | setup +103.7 ps (SS), hold +5.6 ps (FF) on `clk_core`; every group meets | `make flat-timing` |
-| Slice port budgets in all four positions | datasheet 2.3 | | 104 of 104 hold in each mode; closest: `east_out` of slice 3 at -34.1 ps against -40 (FF) | `make slice-budgets` |
+| Setup at SS, 5% OCV, 36 ps uncertainty | >= 0 at 1,205 ps; 1.1 keeps >= +50 ps | +122.2 ps | +214.3 ps | sign-off slack |
+| Hold at FF, 8 ps uncertainty | >= 0 | +5.8 ps | +4.2 ps | sign-off slack |
+| Flat timing across both levels | closes in every mode and corner | | setup +131.1 ps (SS), hold +4.2 ps (FF) on `clk_core`; every group meets | `make flat-timing` |
+| Slice port budgets in all four positions | datasheet 2.3 | | 104 of 104 hold in each mode; closest: `east_out` of slice 3 at -20.6 ps against -40 (FF) | `make slice-budgets` |
 | Slew and capacitance limits | Liberty and constraints | pass | pass | sign-off electrical |
 | Sustained event rate | >= 1,980 per 1,000 cycles | | 2,000 | bench `test=workload` |
 | Ingress-to-egress latency | <= 12, equal for all slices | | 11 on every slice | bench `test=latency`, `make own-checks` |
@@ -39,14 +40,19 @@ a fresh clone of commit afa4db7, with an empty `build/` under
 | Slice starting utilization | 53% | 53.0% | | slice floorplan |
 | Channels between slices | <= 12 um | | 10.368 um | floorplan check |
 | Outline | 5:1, die <= 64,975 um2 (slice <= 7,900) | 7,899.8 um2 | 5.005:1, 64,973 um2 | floorplan check, sign-off goals |
-| Cells, planned against synthesized and placed | 22,000 / 15,000 / 103,000 | 11,283 synthesized, 19,554 placed | 34,830 synthesized, 58,126 placed; tracker 79,962 and 136,342 | sign-off, `make cell-mix` (datasheet section 9) |
-| SLVT share of cells | <= 28% | 1.7% | 5.5% | `make vt-mix` |
-| Port-register skew | <= 30 ps (datasheet 2.3) | 13.2 ps | 7.8 ps | sign-off clocks |
-| Slew at every clock-tree pin | 60 ps at every corner | 57.5 / 48.0 / 45.8 ps | 53.6 / 36.8 / 32.9 ps | `make clock-slew` (SS / TT / FF) |
-| Static IR drop | 1% slice, 2% top | 0.66% | 1.41% | sign-off ir |
+| Cells, planned against synthesized and placed | 22,000 / 15,000 / 103,000 | 11,283 synthesized, 17,055 placed | 34,830 synthesized, 49,592 placed; tracker 79,962 and 117,812 | sign-off, `make cell-mix` (datasheet section 9) |
+| Hold-repair cells of the tracker | <= 5,000 (1.0: 17,515) | 588 | 1,266; tracker 3,618 | `make cell-mix` |
+| Slew-repair cells of the top | >= 30% fewer than 1.0 (6,223) | 2 | 4,115 (34% fewer) | `make cell-mix` |
+| Top's global route before detailed routing | no overflow, no region over 100% | 0 edges over | 4 gcell edges over their adjusted capacity by 6 tracks, all with free tracks; no region over 100% | route stage log (open, `signoff/pending`) |
+| Detailed route | 0 markers by convergence | 0, in 5 iterations | 0, in 9 iterations; route stage 21 s | route stage log |
+| Same layouts from builds at different speeds | every stage's DEF the same | same | same | `make compare-builds` (`runs/recovery.rst` section 4) |
+| SLVT share of cells | <= 28% | 2.1% | 0.8% | `make vt-mix` |
+| Port-register skew | <= 30 ps (datasheet 2.3) | 9.1 ps | 7.9 ps | sign-off clocks |
+| Slew at every clock-tree pin | 60 ps at every corner | 59.9 / 43.1 / 35.2 ps | 55.4 / 39.6 / 35.5 ps | `make clock-slew` (SS / TT / FF) |
+| Static IR drop | 1% slice, 2% top | 0.66% | 1.38% | sign-off ir |
 | Router and DRC markers | 0 | 0, 0 | 0, 0 | sign-off routing, drc |
-| Power, workload at TT | | 72.7 mW | 339.9 mW | sign-off power |
-| Top M6 wire over slices 0 to 3 | buses on the reserved tracks | | 11,839, 13,133, 13,025, 4,070 um | `make buses-top` |
+| Power, workload at TT | no target in 1.1 | 72.3 mW | 337.0 mW: memories 322.0, logic 15.0 (clock 5.7) | sign-off power |
+| Top M6 wire over slices 0 to 3 | buses on the reserved tracks | | 11,860, 13,352, 13,139, 3,132 um | `make buses-top` |
 
 ## State
 
@@ -57,25 +63,42 @@ budgets, the bus figures and table, the pin order, the cell count, the
 own checks (scan shift through every chain, no unknown control output
 after reset, Vt mix, latency, clock-tree slew) and the hand-off views
 with their read-back. `signoff run --release` then passed at both levels
-on the same layouts (slice 29 checks, top 30, each record check within
-2% of the recorded figures; `runs/top_balance.rst`, section 6).
+on the same layouts (`runs/recovery.rst`, section 6).
 
 **Estimates.** The register files and the wheel memories have typical
 timing and power views only, so every slack, power and IR figure above
-rests on them and is an estimate.
+rests on them and is an estimate. Of the top's power, the memories' share
+is such an estimate throughout.
 
-**Open.** Nothing in `signoff/pending`. The register files and wheel
-memories still lack slow and fast views (above).
+**Open.** The top's global route leaves 4 gcell edges over their
+adjusted capacity (listed in `signoff/pending` with its cause). The
+register files and wheel memories still lack slow and fast views.
 
-**Release 1.0.** The layouts of commit afa4db7; the commits after it
-change no input of the layouts, so a checkout of this commit builds the
-same ones. The hand-off views are not committed: `make handoff` builds
-them from the layouts (it runs the whole flow first on an empty build),
-writes `build/handoff/manifest.toml` with sizes and checksums, and reads
-them back. The integration notes are `doc/integration.rst`, the pin order
-`doc/pins.rst`, the bus plan `doc/bus_plan.rst`, and the slice budgets
-datasheet section 2.3 with the per-position figures of `make
-slice-budgets`.
+**Release 1.1.** The layouts of commit 3a63863. Changes from 1.0:
+- Hold repair: 3,618 cells in the tracker against 17,515. The scan chains
+  visit the registers behind one clock gate together, in columns of 6 um
+  (they were 6 nm wide), hold repair pads only the ends that miss its
+  margin, and the slice's hold repair has the delay cells.
+- Setup repair runs with `scan_en` and `scan_mode` held at 0, as sign-off's
+  func mode holds them.
+- The top's route converges in under a minute with no marker. The wheel
+  memories of each column stand 0.7 um apart (they overlapped by 24 nm),
+  and the route and ECO stages fail on any marker left, so that a time
+  limit can no longer shape a layout. Two builds at different speeds give
+  the same layouts.
+- `make cell-mix` counts cells by the stage that inserted them, and
+  `make compare-builds` compares the stage checksums of two builds.
+- Unchanged: the RTL (commit f765e96), the constraints, the outline, the
+  pin order, the slice's abstract pins, `SEGMENTS` and the 54 macros.
+
+Release 1.0 was the layouts of afa4db7; a second machine's build of it
+differed in the top (`runs/recovery.rst`). The hand-off views are not
+committed: `make handoff` builds them from the layouts (it runs the whole
+flow first on an empty build), writes `build/handoff/manifest.toml` with
+sizes and checksums, and reads them back. The integration notes are
+`doc/integration.rst`, the pin order `doc/pins.rst`, the bus plan
+`doc/bus_plan.rst`, and the slice budgets datasheet section 2.3 with the
+per-position figures of `make slice-budgets`.
 
 ## Closed and open
 
@@ -84,19 +107,23 @@ slice-budgets`.
 | Datasheet, port behaviour, design review, bus plan, integration notes, pin order | written (`doc/`); pin order and routed bus table generated from the layouts, with checks |
 | Protocol and pipeline models | pass (`make model`, `model/murphi/README.rst`) |
 | RTL of both levels | frozen at commit f765e96, the last RTL change; coverage runs in CI from commit eb0331c on |
-| Testbench and reference model | 11 runs pass; mutants pass at both levels, survivors listed in `doc/verification.rst` |
-| Slice layout and sign-off | closed: SIGNOFF PASS on the fresh clone of afa4db7 |
+| Testbench and reference model | 11 runs pass; mutants pass at both levels, survivors listed in `doc/verification.rst`; `tb/` is in the locked set |
+| Slice layout and sign-off | closed: SIGNOFF PASS on the fresh clone of ee8adc0 |
+| Top layout and sign-off | closed: SIGNOFF PASS on the fresh clone of ee8adc0 (`runs/recovery.rst`) |
+| Hold-repair cells | closed: 3,618 in the tracker (`runs/recovery.rst` sections 1 to 3) |
+| Slew-repair cells | closed: 4,115 at the top, 34% fewer than 1.0; the trees that stay are listed by kind in `runs/recovery.rst` section 1.4 |
+| Converging, repeatable route | closed: 0 markers by convergence at both levels; two builds at different speeds gave the same DEF at every stage (`runs/recovery.rst` section 4) |
+| Top's global route without overflow | open: 4 gcell edges over their adjusted capacity after repair (`signoff/pending`) |
 | Slice abstract's reserved tracks | closed: open to both routers (`make check-reserved-tracks`, `runs/top_buses.rst`) |
 | Top buses over the slices | closed: on the reserved M6 tracks with repeaters in the channels (`doc/bus_plan.rst` sections 4 and 5) |
-| Top layout and sign-off | closed: SIGNOFF PASS on the fresh clone of afa4db7 (`runs/top_balance.rst`) |
-| One mean clock for the tracker | closed: the top's tree balances the slices' registers against its own (datasheet section 11); the slices' means lie within 26 ps of the top's at SS in flat timing (`doc/integration.rst` section 6) |
-| Clock trees at 60 ps | closed: slice 57.5 ps, top 53.6 ps at SS |
+| One mean clock for the tracker | closed: the top's tree balances the slices' registers against its own (datasheet section 11); the slices' means lie within 16 ps of the top's at SS in flat timing (`doc/integration.rst` section 6) |
+| Clock trees at 60 ps | closed: slice 59.9 ps, top 55.4 ps at SS |
 | Slice port budgets per position | closed: 104 of 104 in each mode |
 | Flat timing, both levels | closed: every group meets in both modes at SS, TT and FF |
 | Pin order of the tracker | closed: the floorplan places every pin from `doc/pins.rst`, and the clean run kept it |
-| Clean-checkout `make signoff` | closed: all 12 steps pass on afa4db7 |
-| Hand-off views | `make handoff` builds and reads back the views (`doc/integration.rst` section 10); alone on a fresh clone of 6ce1687 with an empty build it built and read back every view in 19.5 minutes (`runs/top_balance.rst` section 7) |
-| Release 1.0 | the layouts of afa4db7; `signoff run --release` passed at both levels (`runs/top_balance.rst` section 6); replaces the declaration at b1daa76, whose figures no single clean-checkout run reproduced |
+| Clean-checkout `make signoff` | closed: all 12 steps pass on ee8adc0 |
+| Hand-off views | `make handoff` builds and reads back the views (`doc/integration.rst` section 10) |
+| Release 1.1 | the layouts of 3a63863; `signoff run --release` at both levels (`runs/recovery.rst` section 6) |
 | Scan shift, unknown outputs after reset | pass at both levels (`runs/own_checks.rst`); the scan shift runs in the simulator named in `tools/README.rst` |
 
 ## Use

@@ -59,6 +59,12 @@ be 6 um wide but were 6 nm, since the places are in database units: the
 order was nearly by x, every gated group was crossed many times, and the
 top's chains ran 253 mm in all (4,207 shifts over 20 um).
 
+The gating itself was kept. The free list's gate for each 8-bit entry,
+and the root buffer that the tree builder gives each gated net (256 per
+slice), make the gated groups' branches part early, but a shift within a
+group shares its branch, so the chain order alone takes the cost away;
+the RTL and its gating granularity are unchanged.
+
 1.2 Padding of hold repair
 --------------------------
 
@@ -110,6 +116,9 @@ logic gates                         1,432     667
 The scan inputs' buffers split a long shift off a register whose output
 also feeds logic: 1,110 of them drove one scan input from a register with
 one other load. They followed from the chain order of section 1.1.
+The data-input trees include those of the 24 nets with 128 register
+loads that synthesis leaves to layout. Copies of their registers were not
+tried: the count fell under its target without them.
 
 2. Fixes
 ========
@@ -242,7 +251,13 @@ ee8adc0 and 3a63863       the clean run of section 5,    the same 4-core build
 ========================  =============================  ===========================
 
 The commits from de60786 to ee8adc0 change only the ECO's marker check
-and documents, so their layouts are the same by these comparisons. No
+and documents, so their layouts are the same by these comparisons. The
+4-core build then ran ``make signoff`` at 5058ca5 (the records of section
+5 committed, no layout input changed): all 12 steps passed in 31 minutes,
+both levels gave ``SIGNOFF PASS`` with their recorded figures matched
+(record 31 of 31 and 32 of 32), and its hand-off views had the sizes and
+checksums of section 5's but for the two GDS streams, whose checksums
+differ with equal sizes. No
 route reached its time limit. The comparison's own check
 (``make compare-builds-bad``) fails a copy of the slice's placement with
 one cell moved, at that stage alone, and runs in the test sequence.

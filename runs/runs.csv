@@ -64,3 +64,6 @@ top-um-columns,2026-12-25,ctt_top,route,,,,9,0,,"chain columns in um: 19.5 mm of
 top-scan-held,2026-12-25,ctt_top,route,187.3,0,1.0,19,0,,"setup repair with scan held at 0: 701 setup, 3,978 slew, 879 hold cells at route (runs/recovery.rst section 3.2)"
 top-m6-gap,2026-12-25,ctt_top,route,,,,4,0,,"M6 cut 1 um short of the slices: 4 gcell edges over after repair (runs/recovery.rst section 3.2)"
 repeat-8afbca5,2026-12-25,both,final,,,,,0,,"two fresh clones of 8afbca5 on 8 and 4 cores: all 12 stage DEFs the same (runs/recovery.rst section 4)"
+clean-ee8adc0-slice,2026-12-25,ctt_slice,sign-off,122.2,0,5.8,0,0,2620.3,"fresh clone of ee8adc0 (layouts of 3a63863), 8 threads, 36 minutes for the whole make signoff: SIGNOFF PASS with --record (28 checks); 588 hold-repair cells (runs/recovery.rst section 5)"
+clean-ee8adc0-top,2026-12-25,ctt_top,sign-off,214.3,0,4.2,4,0,8083.2,"same clone: SIGNOFF PASS with --record (29 checks); all 12 steps of make signoff pass; flat setup +131.1, hold +4.2 ps; tracker hold-repair cells 3,618, top slew-repair 4,115; release runs passed (runs/recovery.rst sections 5 and 6)"
+repeat-3a63863,2026-12-25,both,sign-off,,,,,0,,"second build on 4 cores: same DEF at every stage as the clean run; make signoff at 5058ca5 passed all 12 steps, records 31 of 31 and 32 of 32 (runs/recovery.rst section 4)"

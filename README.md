@@ -45,7 +45,7 @@ step of the same run.
 | Slew-repair cells of the top | >= 30% fewer than 1.0 (6,223) | 2 | 4,115 (34% fewer) | `make cell-mix` |
 | Top's global route before detailed routing | no overflow, no region over 100% | 0 edges over | 4 gcell edges over their adjusted capacity by 6 tracks, all with free tracks; no region over 100% | route stage log (open, `signoff/pending`) |
 | Detailed route | 0 markers by convergence | 0, in 5 iterations | 0, in 9 iterations; route stage 21 s | route stage log |
-| Same layouts from builds at different speeds | every stage's DEF the same; `make signoff` passes in both | same | same; a second build on 4 cores passed all 12 steps | `make compare-builds` (`runs/recovery.rst` section 4) |
+| Same layouts from builds at different speeds | every stage's DEF the same; `make signoff` passes in both | same | same; the second build, laid out on 4 cores, passed all 12 steps | `make compare-builds` (`runs/recovery.rst` section 4) |
 | SLVT share of cells | <= 28% | 2.1% | 0.8% | `make vt-mix` |
 | Port-register skew | <= 30 ps (datasheet 2.3) | 9.1 ps | 7.9 ps | sign-off clocks |
 | Slew at every clock-tree pin | 60 ps at every corner | 59.9 / 43.1 / 35.2 ps | 55.4 / 39.6 / 35.5 ps | `make clock-slew` (SS / TT / FF) |

@@ -35,3 +35,4 @@ include tools/pnr.mk
 -include tools/handoff.mk
 -include mk/pins.mk
 -include mk/repeat.mk
+-include mk/eco.mk

@@ -33,7 +33,7 @@ signoff:
 # The top's supply feed points follow its M9 straps, which the floorplan
 # draws; the sign-off configuration takes them from there
 SUPPLY_FLOORPLAN ?= $(CTT_BUILD)/ctt_top/floorplan/supply_points.toml
-SUPPLY_CONFIG    := signoff/ctt_top.toml
+SUPPLY_CONFIG    := signoff/ctt_top_common.toml
 SUPPLY_BAD_DIR   := $(CTT_BUILD)/checks/supply_points
 
 .PHONY: supply-points supply-points-check supply-points-check-bad

@@ -91,19 +91,24 @@ $(SLICE_DIR)/final/gds.hash: $(SLICE_DIR)/final/ctt_slice.odb pnr-always
 	$(call pnr_stamp,$@,$(SLICE_DIR)/final/ctt_slice.def $(SLICE_LEF_FILES) $(SLICE_CELL_GDS) $(SLICE_LYT) \
 	  $(FLOW_HOME)/util/def2stream.py,empty=$(SLICE_GDS_EMPTY))
 
-$(SLICE_DIR)/final/ctt_slice.gds: $(SLICE_DIR)/final/gds.hash
-	@echo "layout: stream $@"
+# $(call slice_stream,DIR) streams DIR/ctt_slice.def to DIR/ctt_slice.gds
+define slice_stream
+	@echo "layout: stream $(1)/ctt_slice.gds"
 	@$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(SLICE_LYT) \
-	  --output $(SLICE_DIR)/final/klayout.lyt --lef-files $(SLICE_LEF_FILES) \
-	  --reference-dir $(SLICE_DIR)/final > $(SLICE_DIR)/final/gds.log 2>&1 \
-	  || { cat $(SLICE_DIR)/final/gds.log; exit 1; }
-	@rm -f $@
+	  --output $(1)/klayout.lyt --lef-files $(SLICE_LEF_FILES) \
+	  --reference-dir $(1) > $(1)/gds.log 2>&1 \
+	  || { cat $(1)/gds.log; exit 1; }
+	@rm -f $(1)/ctt_slice.gds
 	@env GDS_ALLOW_EMPTY='$(SLICE_GDS_EMPTY)' $(KLAYOUT) -zz -rd design_name=ctt_slice \
-	  -rd in_def=$(SLICE_DIR)/final/ctt_slice.def -rd in_files="$(SLICE_CELL_GDS)" -rd seal_file="" \
-	  -rd out_file=$@ -rd tech_file=$(SLICE_DIR)/final/klayout.lyt -rd layer_map="" \
-	  -r $(FLOW_HOME)/util/def2stream.py >> $(SLICE_DIR)/final/gds.log 2>&1 \
-	  || { tail -n 20 $(SLICE_DIR)/final/gds.log; exit 1; }
-	@test -s $@ || { echo "$@ was not written"; exit 1; }
+	  -rd in_def=$(1)/ctt_slice.def -rd in_files="$(SLICE_CELL_GDS)" -rd seal_file="" \
+	  -rd out_file=$(1)/ctt_slice.gds -rd tech_file=$(1)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py >> $(1)/gds.log 2>&1 \
+	  || { tail -n 20 $(1)/gds.log; exit 1; }
+	@test -s $(1)/ctt_slice.gds || { echo "$(1)/ctt_slice.gds was not written"; exit 1; }
+endef
+
+$(SLICE_DIR)/final/ctt_slice.gds: $(SLICE_DIR)/final/gds.hash
+	$(call slice_stream,$(SLICE_DIR)/final)
 
 # ==========================================================================
 # Views for the top
@@ -119,6 +124,46 @@ $(SLICE_DIR)/views/ctt_slice.lef: $(SLICE_DIR)/views/final.hash
 	$(call pnr_run,flow/ctt_slice/views.tcl,$(SLICE_DIR)/views/slow,PNR_CORNER=SS PNR_VIEWS_FROM=final)
 	$(call pnr_run,flow/ctt_slice/views.tcl,$(SLICE_DIR)/views/typical,PNR_CORNER=TT PNR_VIEWS_FROM=final)
 	$(call pnr_run,flow/ctt_slice/views.tcl,$(SLICE_DIR)/views/fast,PNR_CORNER=FF PNR_VIEWS_FROM=final)
+
+# ==========================================================================
+# Release 1.2: functional patch of the routed slice
+# ==========================================================================
+
+# The patch of the changed RTL goes into the final 1.1 database, with the
+# spare cells, and only the new cells are placed. Its views stand beside it.
+SLICE_PATCH_DIR := $(SLICE_DIR)/patch
+SLICE_CELL_LEFS := $(foreach vt,R L SL,$(PNR_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                   $(PNR_LEF_DIR)/fakeregfile_128x64.lef
+
+.PHONY: patch-slice views-slice-patch
+patch-slice:       $(SLICE_PATCH_DIR)/ctt_slice.odb $(SLICE_PATCH_DIR)/ctt_slice.gds
+views-slice-patch: $(SLICE_PATCH_DIR)/views/ctt_slice.lef
+
+$(SLICE_PATCH_DIR)/inputs.hash: $(SLICE_DIR)/final/ctt_slice.odb $(SLICE_RESYNTH_V) pnr-always
+	$(call pnr_stamp,$@,$< $(SLICE_DIR)/final/ctt_slice.v $(SLICE_RESYNTH_V) $(SLICE_DIR)/place/scan_chains.txt \
+	  $(SLICE_SDC_ALL) $(SLICE_BACK_FLOW) flow/common/eco.tcl flow/eco/patch.tcl flow/ctt_slice/patch.tcl \
+	  scripts/eco_patch.py,threads=$(PNR_THREADS) route=$(SLICE_ROUTE_ARGS) hold=$(SLICE_HOLD_ARGS))
+
+$(SLICE_PATCH_DIR)/ctt_slice.odb: $(SLICE_PATCH_DIR)/inputs.hash
+	@$(PYTHON) scripts/eco_patch.py --new $(SLICE_RESYNTH_V) --layout $(SLICE_DIR)/final/ctt_slice.v \
+	  --lef $(SLICE_CELL_LEFS) --out $(SLICE_PATCH_DIR)/patch.txt --summary $(SLICE_PATCH_DIR)/patch_summary.txt
+	$(call pnr_run,flow/ctt_slice/patch.tcl,$(SLICE_PATCH_DIR),PNR_PATCH=$(abspath $(SLICE_PATCH_DIR)/patch.txt) \
+	  PNR_ROUTE_ARGS="$(SLICE_ROUTE_ARGS)" PNR_HOLD_ARGS="$(SLICE_HOLD_ARGS)")
+
+$(SLICE_PATCH_DIR)/gds.hash: $(SLICE_PATCH_DIR)/ctt_slice.odb pnr-always
+	$(call pnr_stamp,$@,$(SLICE_PATCH_DIR)/ctt_slice.def $(SLICE_LEF_FILES) $(SLICE_CELL_GDS) $(SLICE_LYT) \
+	  $(FLOW_HOME)/util/def2stream.py,empty=$(SLICE_GDS_EMPTY))
+
+$(SLICE_PATCH_DIR)/ctt_slice.gds: $(SLICE_PATCH_DIR)/gds.hash
+	$(call slice_stream,$(SLICE_PATCH_DIR))
+
+$(SLICE_PATCH_DIR)/views.hash: $(SLICE_PATCH_DIR)/ctt_slice.odb pnr-always
+	$(call pnr_stamp,$@,$< $(SLICE_SDC_ALL) $(SLICE_FLOW) flow/ctt_slice/views.tcl,threads=$(PNR_THREADS) from=patch)
+
+$(SLICE_PATCH_DIR)/views/ctt_slice.lef: $(SLICE_PATCH_DIR)/views.hash
+	$(call pnr_run,flow/ctt_slice/views.tcl,$(SLICE_PATCH_DIR)/views/slow,PNR_CORNER=SS PNR_VIEWS_FROM=patch PNR_VIEWS_STAGE=patch/views)
+	$(call pnr_run,flow/ctt_slice/views.tcl,$(SLICE_PATCH_DIR)/views/typical,PNR_CORNER=TT PNR_VIEWS_FROM=patch PNR_VIEWS_STAGE=patch/views)
+	$(call pnr_run,flow/ctt_slice/views.tcl,$(SLICE_PATCH_DIR)/views/fast,PNR_CORNER=FF PNR_VIEWS_FROM=patch PNR_VIEWS_STAGE=patch/views)
 
 # ==========================================================================
 # Picture of the routed slice

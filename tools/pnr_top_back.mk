@@ -109,18 +109,53 @@ $(TOP_DIR)/final/gds.hash: $(TOP_DIR)/final/ctt_top.odb $(TOP_BLOCK_GDS) pnr-alw
 	$(call pnr_stamp,$@,$(TOP_DIR)/final/ctt_top.def $(TOP_LEF_FILES) $(TOP_CELL_GDS) $(TOP_BLOCK_GDS) $(TOP_LYT) \
 	  flow/ctt_top/merge_gds.py,empty=$(TOP_GDS_EMPTY))
 
-$(TOP_DIR)/final/ctt_top.gds: $(TOP_DIR)/final/gds.hash
-	@echo "layout: stream $@"
+# $(call top_stream,DIR,LEF_FILES,BLOCK_GDS) streams DIR/ctt_top.def with the
+# slices' stream merged in
+define top_stream
+	@echo "layout: stream $(1)/ctt_top.gds"
 	@$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(TOP_LYT) \
-	  --output $(TOP_DIR)/final/klayout.lyt --lef-files $(TOP_LEF_FILES) \
-	  --reference-dir $(TOP_DIR)/final > $(TOP_DIR)/final/gds.log 2>&1 \
-	  || { cat $(TOP_DIR)/final/gds.log; exit 1; }
-	@rm -f $@
-	@$(KLAYOUT_PYTHON) flow/ctt_top/merge_gds.py --def $(TOP_DIR)/final/ctt_top.def \
-	  --tech $(TOP_DIR)/final/klayout.lyt --top ctt_top --cells $(TOP_CELL_GDS) \
-	  --blocks $(TOP_BLOCK_GDS) --allow-empty '$(TOP_GDS_EMPTY)' --out $@ >> $(TOP_DIR)/final/gds.log 2>&1 \
-	  || { tail -n 20 $(TOP_DIR)/final/gds.log; exit 1; }
-	@test -s $@ || { echo "$@ was not written"; exit 1; }
+	  --output $(1)/klayout.lyt --lef-files $(2) \
+	  --reference-dir $(1) > $(1)/gds.log 2>&1 \
+	  || { cat $(1)/gds.log; exit 1; }
+	@rm -f $(1)/ctt_top.gds
+	@$(KLAYOUT_PYTHON) flow/ctt_top/merge_gds.py --def $(1)/ctt_top.def \
+	  --tech $(1)/klayout.lyt --top ctt_top --cells $(TOP_CELL_GDS) \
+	  --blocks $(3) --allow-empty '$(TOP_GDS_EMPTY)' --out $(1)/ctt_top.gds >> $(1)/gds.log 2>&1 \
+	  || { tail -n 20 $(1)/gds.log; exit 1; }
+	@test -s $(1)/ctt_top.gds || { echo "$(1)/ctt_top.gds was not written"; exit 1; }
+endef
+
+$(TOP_DIR)/final/ctt_top.gds: $(TOP_DIR)/final/gds.hash
+	$(call top_stream,$(TOP_DIR)/final,$(TOP_LEF_FILES),$(TOP_BLOCK_GDS))
+
+# ==========================================================================
+# Release 1.2: the top with the patched slice and spare cells
+# ==========================================================================
+
+# The routed top of 1.1 reads the patched slice's views; spare cells go in,
+# and the top's nets that meet the slice's new wires are routed again
+TOP_PATCH_DIR       := $(TOP_DIR)/patch
+SLICE_PATCH_VIEWS   := $(SLICE_DIR)/patch/views
+TOP_PATCH_SLICE_ALL := $(foreach view,ctt_slice.lef ctt_slice_slow.lib ctt_slice_fast.lib ctt_slice_typical.lib,$(SLICE_PATCH_VIEWS)/$(view))
+TOP_PATCH_LEF_FILES := $(filter-out %/ctt_slice.lef,$(TOP_LEF_FILES)) $(abspath $(SLICE_PATCH_VIEWS)/ctt_slice.lef)
+
+.PHONY: patch-top
+patch-top: $(TOP_PATCH_DIR)/ctt_top.odb $(TOP_PATCH_DIR)/ctt_top.gds
+
+$(TOP_PATCH_DIR)/inputs.hash: $(TOP_DIR)/final/ctt_top.odb $(SLICE_PATCH_VIEWS)/ctt_slice.lef pnr-always
+	$(call pnr_stamp,$@,$(TOP_DIR)/final/ctt_top.def $(TOP_PATCH_SLICE_ALL) $(SLICE_DIR)/patch/ctt_slice.def $(TOP_SDC_ALL) \
+	  $(TOP_BACK_FLOW) flow/common/eco.tcl flow/eco/patch.tcl flow/ctt_top/slice_edges.tcl flow/ctt_top/patch.tcl,threads=$(PNR_THREADS) route=$(TOP_ECO_ROUTE_ARGS) hold=$(TOP_HOLD_ARGS))
+
+$(TOP_PATCH_DIR)/ctt_top.odb: $(TOP_PATCH_DIR)/inputs.hash
+	$(call pnr_run,flow/ctt_top/patch.tcl,$(TOP_PATCH_DIR),PNR_SLICE_VIEWS=$(abspath $(SLICE_PATCH_VIEWS)) \
+	  PNR_ROUTE_ARGS="$(TOP_ECO_ROUTE_ARGS)" PNR_HOLD_ARGS="$(TOP_HOLD_ARGS)" PNR_TOOL_HOOKS="$(TOP_HOOKS)")
+
+$(TOP_PATCH_DIR)/gds.hash: $(TOP_PATCH_DIR)/ctt_top.odb $(SLICE_DIR)/patch/ctt_slice.gds pnr-always
+	$(call pnr_stamp,$@,$(TOP_PATCH_DIR)/ctt_top.def $(TOP_PATCH_LEF_FILES) $(TOP_CELL_GDS) $(SLICE_DIR)/patch/ctt_slice.gds \
+	  $(TOP_LYT) flow/ctt_top/merge_gds.py,empty=$(TOP_GDS_EMPTY))
+
+$(TOP_PATCH_DIR)/ctt_top.gds: $(TOP_PATCH_DIR)/gds.hash
+	$(call top_stream,$(TOP_PATCH_DIR),$(TOP_PATCH_LEF_FILES),$(SLICE_DIR)/patch/ctt_slice.gds)
 
 # ==========================================================================
 # Picture of the routed top

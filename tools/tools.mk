@@ -131,6 +131,25 @@ $(SLICE_SYNTH)/segments_%/ctt_slice.v: $(SLICE_SYNTH)/segments_%/inputs.hash
 	$(call ctt_synth,ctt_slice,$(SLICE_SYNTH)/segments_$*,$(CTT_SLICE_SDC),$(CTT_SLICE_RTL),param=SEGMENTS=$* stages=0)
 
 # ==========================================================================
+# Slice of release 1.2
+# ==========================================================================
+
+# The RTL with the patches of eco/ applied by make eco-sources
+SLICE_RESYNTH     := $(CTT_BUILD)/ctt_slice/resynth
+SLICE_RESYNTH_V   := $(SLICE_RESYNTH)/ctt_slice.v
+CTT_SLICE_ECO_RTL  = $(call ctt_design_files,designs/ctt_slice_eco.json)
+
+.PHONY: resynth-slice
+resynth-slice: $(SLICE_RESYNTH_V)
+
+$(SLICE_RESYNTH)/inputs.hash: $(CTT_BUILD)/eco/src/applied ctt-always
+	$(call ctt_stamp,$@,$(CTT_SLICE_ECO_RTL) $(CTT_SLICE_SDC) constraints/ctt_slice.sdc $(CTT_SDC_SHARED) \
+	  tools/synth.tcl tools/cell_counts.py,ctt_slice $(CTT_SLICE_SDC) $(CTT_CELL_LIBS) $(CTT_MACRO_LIBS))
+
+$(SLICE_RESYNTH_V): $(SLICE_RESYNTH)/inputs.hash
+	$(call ctt_synth,ctt_slice,$(SLICE_RESYNTH),$(CTT_SLICE_SDC),$(CTT_SLICE_ECO_RTL),stages=1)
+
+# ==========================================================================
 # Top
 # ==========================================================================
 
@@ -186,6 +205,21 @@ eqcheck-slice-fault: $(SLICE_NETLIST)
 	  if [ $$status -eq 1 ]; then echo "eqcheck found the changed gate"; \
 	  else echo "eqcheck ended with $$status on a faulty netlist"; exit 1; fi
 
+# The patched layout of release 1.2 against the patched RTL, scan held at 0
+SLICE_PATCHED ?= $(CTT_BUILD)/ctt_slice/patch/ctt_slice.v
+
+ctt_eqcheck_eco = EQCHECK=$(EQCHECK) SYNTH=$(SYNTH) PYTHON=$(PYTHON) THREADS=$(TOOL_THREADS) \
+                  tools/eqcheck/run.sh ctt_slice $(1) $(2) $(SLICE_RESYNTH)/stages $(SLICE_RESYNTH)/files.txt \
+                  $(3) $(CTT_EQ_LIBS)
+
+.PHONY: eqcheck-slice-resynth eqcheck-slice-patch
+eqcheck-slice-resynth: $(SLICE_RESYNTH_V)
+	@$(call ctt_eqcheck_eco,$(CTT_BUILD)/ctt_slice/eqcheck/resynth,$(SLICE_RESYNTH_V),0)
+
+eqcheck-slice-patch: $(SLICE_RESYNTH_V)
+	@test -s $(SLICE_PATCHED) || { echo "$(SLICE_PATCHED) is missing"; exit 1; }
+	@$(call ctt_eqcheck_eco,$(CTT_BUILD)/ctt_slice/eqcheck/patch,$(SLICE_PATCHED),1)
+
 # Top: the synthesized netlist with its clock gates against the RTL, the
 # slices as black boxes on both sides and the hints of the gating
 TOP_EQ_WORK  ?= $(CTT_BUILD)/ctt_top/eqcheck/synth
@@ -222,6 +256,9 @@ tools-check:
 
 # Neutral names for the equivalence targets
 .PHONY: equiv-slice equiv-slice-place equiv-slice-fault equiv-top equiv-top-fault
+.PHONY: equiv-slice-resynth equiv-slice-patch
+equiv-slice-resynth: eqcheck-slice-resynth
+equiv-slice-patch: eqcheck-slice-patch
 equiv-slice: eqcheck-slice
 equiv-slice-place: eqcheck-slice-place
 equiv-slice-fault: eqcheck-slice-fault

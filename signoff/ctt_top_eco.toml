@@ -20,7 +20,7 @@ gds   = "build/ctt_top/patch/ctt_top.gds"
 # ==========================================================================
 
 [frozen]
-start  = "build/ctt_top/final/ctt_top.odb"
+start  = "build/ctt_top/final/ctt_top.def"
 keep   = ["placement", "pins", "pin_order", "outline"]
 reason = "release 1.2 keeps the top of 1.1 and adds spare cells"
 

@@ -11,6 +11,7 @@ set corner [env_or PNR_CORNER SS]
 read_libraries_liberty $corner
 set from [env_or PNR_VIEWS_FROM place]
 load_stage $from
+set views_stage [env_or PNR_VIEWS_STAGE views]
 
 # The views leave out the drivers of the inputs, which the top times itself.
 # Behind a built tree the port budgets count from its mean arrival, and the
@@ -24,13 +25,13 @@ if {$from eq "place"} {
   set ::clock_tree_built 1
   read_sdc $sdc_file
   set_propagated_clock [all_clocks]
-  set spef [stage_dir views]/${design}_[corner_name $corner].spef
+  set spef [stage_dir $views_stage]/${design}_[corner_name $corner].spef
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $spef
   read_spef $spef
 }
 
-set dir [stage_dir views]
+set dir [stage_dir $views_stage]
 write_timing_model -library_name ${design}_[corner_name $corner] -cell_name $design \
   $dir/${design}_[corner_name $corner].lib
 

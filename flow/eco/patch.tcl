@@ -1,0 +1,439 @@
+# --------------------------------------------------------------------------
+# patch.tcl
+# Functional patch, spare cells and extraction for ECOs
+# --------------------------------------------------------------------------
+
+# ==========================================================================
+# Patch commands
+# ==========================================================================
+
+proc eco_net {name} {
+  set block [ord::get_db_block]
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+  }
+  return $net
+}
+
+proc eco_iterm {inst_name pin} {
+  set inst [[ord::get_db_block] findInst $inst_name]
+  if {$inst eq "NULL"} {
+    error "patch: no cell $inst_name"
+  }
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "patch: $inst_name has no pin $pin"
+  }
+  return $iterm
+}
+
+# Applies the commands of scripts/eco_patch.py. Returns the added
+# registers and the nets that the changed registers left.
+proc eco_apply_patch {path} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set registers {}
+  set left {}
+  set added 0
+  set stream [open $path r]
+  while {[gets $stream line] >= 0} {
+    if {[string match "#*" $line] || [string trim $line] eq ""} {
+      continue
+    }
+    set words [split $line " "]
+    lassign $words command name argument net_name
+    switch $command {
+      add - add_register {
+        set master [$db findMaster $argument]
+        if {$master eq "NULL"} {
+          error "patch: no master $argument"
+        }
+        if {[$block findInst $name] ne "NULL"} {
+          error "patch: cell $name is already in the layout"
+        }
+        odb::dbInst_create $block $master $name
+        incr added
+        if {$command eq "add_register"} {
+          lappend registers $name
+        }
+      }
+      connect {
+        set iterm [eco_iterm $name $argument]
+        $iterm connect [eco_net $net_name]
+      }
+      reconnect {
+        set iterm [eco_iterm $name $argument]
+        set old [$iterm getNet]
+        if {$old ne "NULL"} {
+          lappend left [$old getName]
+        }
+        $iterm disconnect
+        $iterm connect [eco_net $net_name]
+      }
+      default {
+        error "patch: unknown command $command"
+      }
+    }
+  }
+  close $stream
+  puts "patch: $added cells added, [llength $registers] of them registers, [llength $left] data pins moved"
+  return [list $registers $left]
+}
+
+# Cells whose outputs no longer reach a load go, back through their inputs.
+# Registers, macros and clock cells stay.
+proc eco_sweep {net_names report} {
+  set block [ord::get_db_block]
+  set removed {}
+  set queue $net_names
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue name]
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads > 0 || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set driver [net_driver $net]
+    if {$driver eq "" || [string match "*dbBTerm*" $driver]} {
+      odb::dbNet_destroy $net
+      continue
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[is_flop_master $master] || [[$inst getMaster] isBlock] || [regexp {^(ICG|fake)} $master]
+        || [string match "clk*" [$inst getName]]} {
+      continue
+    }
+    set busy 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $net} {
+        set busy 1
+      }
+    }
+    if {$busy} {
+      continue
+    }
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [[$iterm getNet] getName]
+      }
+    }
+    lappend removed [list [$inst getName] $master]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    lappend queue {*}$inputs
+  }
+  set stream [open $report w]
+  puts $stream "# cell master: cells of the old data cones that the patch leaves without a load"
+  foreach entry $removed {
+    puts $stream [join $entry " "]
+  }
+  close $stream
+  puts "patch: [llength $removed] cells of the old cones removed"
+  return $removed
+}
+
+# ==========================================================================
+# First places of new cells
+# ==========================================================================
+
+# Each new cell starts at the mean place of the placed pins on its nets;
+# cells that see only other new cells follow them over a few rounds
+proc eco_seed_places {names} {
+  set block [ord::get_db_block]
+  set places [dict create]
+  for {set round 0} {$round < 12} {incr round} {
+    foreach name $names {
+      set inst [$block findInst $name]
+      set xs {}
+      set ys {}
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          set other_inst [$other getInst]
+          set other_name [$other_inst getName]
+          if {$other_name eq $name} {
+            continue
+          }
+          if {[dict exists $places $other_name]} {
+            lassign [dict get $places $other_name] x y
+          } elseif {[$other_inst isPlaced] && [lsearch -exact $names $other_name] < 0} {
+            lassign [inst_center $other_inst] x y
+          } else {
+            continue
+          }
+          lappend xs $x
+          lappend ys $y
+        }
+      }
+      if {[llength $xs] > 0} {
+        dict set places $name [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+                                    [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+      }
+    }
+  }
+  foreach name $names {
+    if {![dict exists $places $name]} {
+      error "patch: no placed neighbour for $name"
+    }
+    lassign [dict get $places $name] x y
+    set inst [$block findInst $name]
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# ==========================================================================
+# Clock, scan enable and chain of new registers
+# ==========================================================================
+
+proc eco_distance {a b} {
+  lassign [inst_center $a] ax ay
+  lassign [inst_center $b] bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+
+# Every new register takes the clock net of the nearest scan flop on the
+# same clock port and behind no gate, and that flop's scan enable. A leaf
+# net takes at most per_leaf new registers, so that no leaf's load grows
+# much.
+proc eco_hook_registers {registers clock_port per_leaf} {
+  set block [ord::get_db_block]
+  set free {}
+  foreach inst [scan_elements] {
+    if {[lsearch -exact $registers [$inst getName]] >= 0} {
+      continue
+    }
+    if {[flop_clock_root $inst] eq $clock_port && [scan_gate_group $inst] eq [$inst getName]} {
+      lappend free $inst
+    }
+  }
+  set leaves {}
+  foreach name $registers {
+    set inst [$block findInst $name]
+    set best ""
+    set best_distance 0
+    foreach other $free {
+      set leaf [[[$other findITerm CLK] getNet] getName]
+      if {[dict exists $leaves $leaf] && [dict get $leaves $leaf] >= $per_leaf} {
+        continue
+      }
+      set distance [eco_distance $inst $other]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $other
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      error "patch: no clock leaf left for $name"
+    }
+    set clock [[$best findITerm CLK] getNet]
+    [$inst findITerm CLK] connect $clock
+    [$inst findITerm SE] connect [[$best findITerm SE] getNet]
+    dict incr leaves [$clock getName]
+  }
+  dict for {leaf count} $leaves {
+    puts "patch: $count new registers on $leaf"
+  }
+  return $leaves
+}
+
+# The new registers join the chain ahead of the nearest flop of the same
+# clock, in a snake of their own. Returns that flop.
+proc eco_chain_registers {registers clock_port column_width} {
+  set block [ord::get_db_block]
+  set points {}
+  set xs {}
+  set ys {}
+  foreach name $registers {
+    set inst [$block findInst $name]
+    lassign [inst_center $inst] x y
+    lappend points [list $x $y $inst]
+    lappend xs $x
+    lappend ys $y
+  }
+  set order [snake_order $points [expr {$column_width * [$block getDbUnitsPerMicron]}]]
+
+  set head [lindex $order 0]
+  set best ""
+  set best_distance 0
+  foreach inst [scan_elements] {
+    if {[lsearch -exact $registers [$inst getName]] >= 0 || [flop_clock_root $inst] ne $clock_port} {
+      continue
+    }
+    set distance [eco_distance $head $inst]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  set scan_in [scan_data_input $best]
+  set net [$scan_in getNet]
+  $scan_in disconnect
+  foreach inst $order {
+    [$inst findITerm SI] connect $net
+    set net [[flop_output $inst] getNet]
+  }
+  $scan_in connect $net
+  return [list $best [lmap inst $order {$inst getName}]]
+}
+
+# The chain list of the placement with the new registers ahead of the flop
+# they were stitched before
+proc eco_write_chains {from to before inserted} {
+  set input [open $from r]
+  set lines [split [string trimright [read $input] "\n"] "\n"]
+  close $input
+  set chains {}
+  set current -1
+  set headers {}
+  foreach line $lines {
+    if {[string match "#*" $line]} {
+      continue
+    }
+    if {![string match " *" $line]} {
+      incr current
+      lappend headers $line
+      dict set chains $current {}
+    } else {
+      dict lappend chains $current [string trim $line]
+    }
+  }
+  set found 0
+  set output [open $to w]
+  puts $output "# chain port clock length first last"
+  for {set index 0} {$index <= $current} {incr index} {
+    set members {}
+    foreach member [dict get $chains $index] {
+      if {$member eq $before} {
+        lappend members {*}$inserted
+        set found 1
+      }
+      lappend members $member
+    }
+    lassign [lindex $headers $index] number port clock
+    puts $output [format "%d %s %s %d %s %s" $number $port $clock [llength $members] \
+                    [lindex $members 0] [lindex $members end]]
+    foreach member $members {
+      puts $output "  $member"
+    }
+  }
+  close $output
+  if {!$found} {
+    error "patch: $before is on no chain of $from"
+  }
+}
+
+# ==========================================================================
+# Spare cells
+# ==========================================================================
+
+# Clusters of spare cells around the given centres, each with a tie cell
+# that holds every spare input low. Outputs stay open. The cells are kept
+# from every repair.
+proc eco_place_spares {centres masters tie_master} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set cluster 0
+  set cells {}
+  foreach centre $centres {
+    lassign $centre x y
+    set tie [odb::dbInst_create $block [$db findMaster $tie_master] spare_${cluster}_tie]
+    set low [odb::dbNet_create $block spare_${cluster}_low]
+    foreach iterm [$tie getITerms] {
+      if {[$iterm isOutputSignal]} {
+        $iterm connect $low
+      }
+    }
+    $tie setLocation $x $y
+    $tie setPlacementStatus PLACED
+    lappend cells $tie
+    set index 0
+    foreach master_name $masters {
+      set master [$db findMaster $master_name]
+      if {$master eq "NULL"} {
+        error "spares: no master $master_name"
+      }
+      set inst [odb::dbInst_create $block $master spare_${cluster}_$index]
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm connect $low
+        }
+      }
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      lappend cells $inst
+      incr index
+    }
+    incr cluster
+  }
+  return $cells
+}
+
+proc eco_keep_spares {cells} {
+  foreach inst $cells {
+    $inst setDoNotTouch 1
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    if {[string match "spare_*_low" [$net getName]]} {
+      $net setDoNotTouch 1
+    }
+  }
+}
+
+# Centres on a grid over the given areas in um, skipping any point inside
+# an obstacle box in um
+proc eco_spare_centres {areas columns rows obstacles} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set centres {}
+  foreach area $areas {
+    lassign $area x0 y0 x1 y1
+    for {set row 0} {$row < $rows} {incr row} {
+      for {set column 0} {$column < $columns} {incr column} {
+        set x [expr {$x0 + ($column + 0.5) * ($x1 - $x0) / $columns}]
+        set y [expr {$y0 + ($row + 0.5) * ($y1 - $y0) / $rows}]
+        set blocked 0
+        foreach box $obstacles {
+          lassign $box a0 b0 a1 b1
+          if {$x > $a0 && $x < $a1 && $y > $b0 && $y < $b1} {
+            set blocked 1
+          }
+        }
+        if {!$blocked} {
+          lappend centres [list [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]]
+        }
+      }
+    }
+  }
+  return $centres
+}
+
+# ==========================================================================
+# Extraction as sign-off does it
+# ==========================================================================
+
+# The technology LEF gives the cuts no resistance, and the flow's earlier
+# stages extract them so. Sign-off's extraction sets these, in ohms, so the
+# ECO times on the same wires. Set after the database is saved.
+proc eco_cut_resistance {} {
+  set tech [ord::get_db_tech]
+  foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+    set cut [$tech findLayer $layer]
+    if {$cut ne "NULL"} {
+      $cut setResistance $ohms
+    }
+  }
+}

@@ -174,12 +174,12 @@ SLICE_ROUTE_PICTURE := doc/images/ctt_slice_route.png
 .PHONY: picture-slice-route
 picture-slice-route: $(SLICE_ROUTE_PICTURE)
 
-$(SLICE_DIR)/final/picture.hash: $(SLICE_DIR)/final/ctt_slice.odb pnr-always
-	$(call pnr_stamp,$@,$(SLICE_DIR)/final/ctt_slice.def flow/common/picture_route.tcl,width=1000)
+$(SLICE_DIR)/patch/picture.hash: $(SLICE_DIR)/patch/ctt_slice.odb pnr-always
+	$(call pnr_stamp,$@,$(SLICE_DIR)/patch/ctt_slice.def flow/common/picture_route.tcl,width=1000)
 
-$(SLICE_ROUTE_PICTURE): $(SLICE_DIR)/final/picture.hash
+$(SLICE_ROUTE_PICTURE): $(SLICE_DIR)/patch/picture.hash
 	@mkdir -p $(dir $@)
-	@env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(SLICE_DIR)/final/ctt_slice.def \
+	@env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(SLICE_DIR)/patch/ctt_slice.def \
 	  PICTURE_LEFS="$(PNR_LEF_DIR)/fakeregfile_128x64.lef" PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=1000 \
 	  timeout 300 $(PNR_GUI) -gui -no_splash -no_settings flow/common/picture_route.tcl > $@.log 2>&1 \
 	  || { tail -n 20 $@.log; exit 1; }
@@ -192,7 +192,12 @@ $(SLICE_ROUTE_PICTURE): $(SLICE_DIR)/final/picture.hash
 
 # The whole run, tens of minutes; its report is build/signoff/ctt_slice
 .PHONY: signoff-slice
-signoff-slice: final-slice
+signoff-slice: patch-slice
+	$(SIGNOFF) run signoff/ctt_slice_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+# Release 1.1 on its own layouts
+.PHONY: signoff-slice-1.1
+signoff-slice-1.1: final-slice
 	$(SIGNOFF) run signoff/ctt_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # ==========================================================================
@@ -205,14 +210,14 @@ signoff-slice: final-slice
 TRACK_CHECK_DIR := $(CTT_BUILD)/track_check
 
 .PHONY: check-reserved-tracks check-reserved-tracks-bad
-check-reserved-tracks: $(SLICE_DIR)/views/ctt_slice.lef
+check-reserved-tracks: $(SLICE_DIR)/patch/views/ctt_slice.lef
 	@mkdir -p $(TRACK_CHECK_DIR)/good
 	env TRACK_LEF=$< TRACK_OUT=$(TRACK_CHECK_DIR)/good PNR_THREADS=$(PNR_THREADS) \
 	  timeout 900 $(PNR) -threads $(PNR_THREADS) -exit flow/ctt_slice/track_check.tcl \
 	  > $(TRACK_CHECK_DIR)/good/check.log 2>&1 || { tail -n 5 $(TRACK_CHECK_DIR)/good/check.log; exit 1; }
 	@grep '^tracks:' $(TRACK_CHECK_DIR)/good/check.log
 
-check-reserved-tracks-bad: $(SLICE_DIR)/views/ctt_slice.lef
+check-reserved-tracks-bad: $(SLICE_DIR)/patch/views/ctt_slice.lef
 	@mkdir -p $(TRACK_CHECK_DIR)/bad
 	sed -f tests/cases/reserved_tracks/no_rule_width.sed $< > $(TRACK_CHECK_DIR)/bad/ctt_slice.lef
 	@! grep -q DESIGNRULEWIDTH $(TRACK_CHECK_DIR)/bad/ctt_slice.lef || { echo "the bad abstract still has its spacing width"; exit 1; }

@@ -11,7 +11,7 @@ test:
 # then the project's own checks and the hand-off views. Every step runs,
 # also after one that fails, and the sequence fails at its end if any did;
 # build/signoff_steps.txt lists the outcome of each.
-SIGNOFF_STEPS := signoff-slice check-reserved-tracks signoff-top supply-points-check \
+SIGNOFF_STEPS := signoff-slice check-reserved-tracks signoff-top compare-1.1 supply-points-check \
                  flat-timing slice-budgets buses-top bus-table-check pins-check cell-mix \
                  own-checks handoff
 

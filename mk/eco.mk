@@ -37,3 +37,20 @@ $(ECO_SRC)/applied: $(ECO_SRC)/inputs.hash
 	@rm -rf $(ECO_SRC)
 	@mv $(ECO_SRC).new $(ECO_SRC)
 	@touch $@
+
+# ==========================================================================
+# Release 1.1
+# ==========================================================================
+
+# The 1.1 layouts, from which the patch stages start, build from the
+# checkout as before; compare-1.1 holds their stage DEFs to the checksums
+# of the release in runs/stage_checksums_1_1.txt
+RELEASE_1_1_STAGES := floorplan,place,clock,route,eco,final
+
+.PHONY: layouts-1.1 compare-1.1
+layouts-1.1: final-top
+
+compare-1.1:
+	$(PYTHON) scripts/stage_checksums.py write --build $(CTT_BUILD) --stages $(RELEASE_1_1_STAGES) \
+	  --out $(CTT_BUILD)/stage_checksums_1_1.txt
+	$(PYTHON) scripts/stage_checksums.py compare $(CTT_BUILD)/stage_checksums_1_1.txt runs/stage_checksums_1_1.txt

@@ -15,8 +15,8 @@ DOC_CHECK_DIR ?= $(CTT_BUILD)/doc_checks
 # Pin order
 # ==========================================================================
 
-PINS_TOP_DEF   ?= $(DOC_LAYOUTS)/ctt_top/final/ctt_top.def
-PINS_SLICE_DEF ?= $(DOC_LAYOUTS)/ctt_slice/final/ctt_slice.def
+PINS_TOP_DEF   ?= $(DOC_LAYOUTS)/ctt_top/patch/ctt_top.def
+PINS_SLICE_DEF ?= $(DOC_LAYOUTS)/ctt_slice/patch/ctt_slice.def
 PINS_DIR       ?= $(DOC_CHECK_DIR)/pins
 PINS_BAD_DIR   := $(DOC_CHECK_DIR)/pins_bad
 

@@ -11,7 +11,7 @@ import re
 import sys
 
 LEVELS = ["ctt_slice", "ctt_top"]
-STAGES = ["floorplan", "place", "clock", "route", "eco", "final"]
+STAGES = ["floorplan", "place", "clock", "route", "eco", "final", "patch"]
 
 ROW = re.compile(r"^(\S+) (\S+) ([0-9a-f]{64}) ([0-9]+)$")
 
@@ -69,7 +69,7 @@ def read_list(path):
     except OSError as error:
         sys.exit(f"compare: cannot read {path}: {error.strerror}")
     for number, line in enumerate(text.splitlines(), 1):
-        if not line.strip():
+        if not line.strip() or line.startswith("#"):
             continue
         match = ROW.match(line)
         if not match:

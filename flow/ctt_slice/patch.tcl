@@ -28,13 +28,28 @@ report_clock_figures $patch_dir/before
 report_timing_files $patch_dir before_
 
 # ==========================================================================
+# Clock feed
+# ==========================================================================
+
+# The 1.1 tree's feed of clkbuf_leaf_91 read 59.9 ps at sign-off, and the
+# new registers load its leaves: nets over 57 ps on the flow's extraction
+# get a second driver for their far loads. Routed and extracted first, so
+# that the patch's repair sees the tree as it will stand.
+remove_fillers
+set snapshot [eco_snapshot]
+set round_start $snapshot
+global_route -start_incremental
+set slew_aim 57
+set clones [eco_clone_slow_clock_drivers $slew_aim]
+eco_legalize $round_start
+set rerouted [eco_route_round $round_start $patch_dir clock $rcx_rules ""]
+
+# ==========================================================================
 # Patch
 # ==========================================================================
 
-remove_fillers
-set snapshot [eco_snapshot]
+set round_start [eco_snapshot]
 global_route -start_incremental
-
 lassign [eco_apply_patch $::env(PNR_PATCH)] registers left
 set removed [eco_sweep $left $patch_dir/removed.txt]
 set new_cells {}
@@ -87,9 +102,7 @@ eco_keep_spares $spare_cells
 
 # New cells go to free sites before the clock and chain are chosen, since
 # the legaliser may move them some way off their seed
-set locked [eco_lock_unchanged $snapshot]
-detailed_placement
-eco_unlock $locked
+eco_legalize $round_start
 
 # New registers on the ungated core tree, eight at most on one leaf, with
 # the nearest scan enable, and on one chain
@@ -105,27 +118,23 @@ eco_write_chains $build_dir/place/scan_chains.txt $patch_dir/scan_chains.txt [$c
 repair_design
 repair_setup_scan_off $scan_control_ports $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 10 {*}[env_or PNR_HOLD_ARGS ""]
+eco_legalize $round_start
+incr rerouted [eco_route_round $round_start $patch_dir patch $rcx_rules ""]
 
-set locked [eco_lock_unchanged $snapshot]
-detailed_placement
-eco_unlock $locked
+# ==========================================================================
+# Hold on extracted wires, fill
+# ==========================================================================
+
+# The patch's repair sees estimates on its own nets; a last round pads the
+# ends that miss the margin on the extracted layout
+set round_start [eco_snapshot]
+global_route -start_incremental
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 10 {*}[env_or PNR_HOLD_ARGS ""]
+eco_legalize $round_start
 check_placement -verbose -report_file_name $patch_dir/check_placement.rpt
-
-# ==========================================================================
-# Route the changed nets, fill again
-# ==========================================================================
-
-set rerouted [eco_destroy_changed_wires $snapshot]
-global_route -end_incremental -congestion_report_file $patch_dir/congestion.rpt
-filler_placement $filler_masters
-global_connect
-detailed_route -output_drc $patch_dir/drc.rpt -verbose 1 {*}[env_or PNR_ROUTE_ARGS ""]
-set violations [drc_marker_count $patch_dir/drc.rpt]
-if {$violations > 0} {
-  error "patch: $violations markers left after detailed routing, see $patch_dir/drc.rpt"
-}
+incr rerouted [eco_route_round $round_start $patch_dir hold $rcx_rules $filler_masters]
+set violations 0
 set antennas [check_antennas -report_file $patch_dir/antenna.rpt]
-global_connect
 check_placement -verbose -report_file_name $patch_dir/check_filled.rpt
 
 save_stage patch
@@ -155,4 +164,4 @@ close $stream
 report_stage patch [concat [corner_figures] [placed_figures] \
   [list antennas $antennas router_violations $violations rerouted_nets $rerouted \
      patch_registers [llength $registers] patch_removed [llength $removed] \
-     spare_cells [llength $spare_cells] chain_insert [$chain_next getName]]]
+     spare_cells [llength $spare_cells] clock_clones [llength $clones] chain_insert [$chain_next getName]]]

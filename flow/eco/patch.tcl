@@ -437,3 +437,122 @@ proc eco_cut_resistance {} {
     }
   }
 }
+
+# ==========================================================================
+# Clock nets near the slew limit
+# ==========================================================================
+
+# A tree net with a load over the given slew in ps gets a second driver
+# of the same master on the same input net, beside the first, which takes
+# the group of loads farther from it. Both halves keep the tree's level,
+# so their arrival moves by a few ps only. Returns the cloned drivers.
+proc eco_clone_slow_clock_drivers {limit} {
+  set block [ord::get_db_block]
+  set cloned {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" && ![string match "clknet_*" [$net getName]]} {
+      continue
+    }
+    set driver [net_driver $net]
+    if {$driver eq "" || [string match "*dbBTerm*" $driver]} {
+      continue
+    }
+    set source [$driver getInst]
+    if {![regexp {^BUF} [[$source getMaster] getName]]} {
+      continue
+    }
+    set loads {}
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      lappend loads $iterm
+      set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+      set worst [expr {max($worst, $slew)}]
+    }
+    if {$worst <= $limit || [llength $loads] < 2} {
+      continue
+    }
+
+    # Two groups about the two loads farthest apart
+    set far_pair {}
+    set far_distance -1
+    foreach a $loads {
+      foreach b $loads {
+        set distance [expr {abs([lindex [$a getAvgXY] 1] - [lindex [$b getAvgXY] 1]) \
+                            + abs([lindex [$a getAvgXY] 2] - [lindex [$b getAvgXY] 2])}]
+        if {$distance > $far_distance} {
+          set far_distance $distance
+          set far_pair [list $a $b]
+        }
+      }
+    }
+    lassign [inst_center $source] sx sy
+    lassign $far_pair a b
+    set da [expr {abs([lindex [$a getAvgXY] 1] - $sx) + abs([lindex [$a getAvgXY] 2] - $sy)}]
+    set db [expr {abs([lindex [$b getAvgXY] 1] - $sx) + abs([lindex [$b getAvgXY] 2] - $sy)}]
+    set seed [expr {$da > $db ? $a : $b}]
+    set keep [expr {$da > $db ? $b : $a}]
+    set moved {}
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] - x y
+      set to_seed [expr {abs($x - [lindex [$seed getAvgXY] 1]) + abs($y - [lindex [$seed getAvgXY] 2])}]
+      set to_keep [expr {abs($x - [lindex [$keep getAvgXY] 1]) + abs($y - [lindex [$keep getAvgXY] 2])}]
+      if {$to_seed < $to_keep} {
+        lappend moved $iterm
+      }
+    }
+
+    set name [$source getName]_clone
+    set clone [odb::dbInst_create $block [$source getMaster] $name]
+    set clone_net [odb::dbNet_create $block [$net getName]_clone]
+    $clone_net setSigType CLOCK
+    [$clone findITerm A] connect [[$source findITerm A] getNet]
+    [$clone findITerm Y] connect $clone_net
+    foreach iterm $moved {
+      $iterm disconnect
+      $iterm connect $clone_net
+    }
+    $clone setLocation $sx $sy
+    $clone setPlacementStatus PLACED
+    puts [format "clock: %s reached %.1f ps; %d of its %d loads move to %s" \
+            [$net getName] $worst [llength $moved] [llength $loads] $name]
+    lappend cloned $name
+  }
+  return $cloned
+}
+
+# ==========================================================================
+# Rounds on the routed layout
+# ==========================================================================
+
+# Legal places for what changed since the snapshot, with the rest locked
+proc eco_legalize {snapshot} {
+  set locked [eco_lock_unchanged $snapshot]
+  detailed_placement
+  eco_unlock $locked
+}
+
+# Routes the nets that changed since the snapshot, fills first when asked,
+# and reads the extracted wires back. Returns the nets rerouted.
+proc eco_route_round {snapshot dir tag rules fill} {
+  set rerouted [eco_destroy_changed_wires $snapshot]
+  global_route -end_incremental -congestion_report_file $dir/congestion_$tag.rpt
+  if {$fill ne ""} {
+    filler_placement $fill
+    global_connect
+  }
+  detailed_route -output_drc $dir/drc_$tag.rpt -verbose 1 {*}[env_or PNR_ROUTE_ARGS ""]
+  set violations [drc_marker_count $dir/drc_$tag.rpt]
+  if {$violations > 0} {
+    error "patch: $violations markers left after detailed routing, see $dir/drc_$tag.rpt"
+  }
+  global_connect
+  extract_parasitics -ext_model_file $rules
+  write_spef $dir/$tag.spef
+  read_spef $dir/$tag.spef
+  puts [format "patch: round %s rerouted %d nets; setup %.1f ps, hold %.1f ps" $tag $rerouted \
+          [worst_slack -max] [worst_slack -min]]
+  return $rerouted
+}

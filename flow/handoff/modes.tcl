@@ -9,7 +9,7 @@ set mode [env_or HANDOFF_MODE func]
 set out  [env_or HANDOFF_OUT $build_dir/handoff]
 file mkdir $out
 read_libraries_liberty SS
-load_stage final
+load_stage [env_or HANDOFF_STAGE final]
 
 # The constraints as sign-off reads them: scan_en and scan_mode held by
 # case analysis, port budgets against the built tree

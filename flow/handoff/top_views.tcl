@@ -12,7 +12,7 @@ set view   ${design}_[corner_name $corner]
 set out    [env_or HANDOFF_OUT $build_dir/handoff]
 file mkdir $out
 read_libraries_liberty $corner
-load_stage final
+load_stage [env_or HANDOFF_STAGE final]
 
 # ==========================================================================
 # Constraints without input drivers

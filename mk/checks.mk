@@ -12,7 +12,7 @@ test:
 # also after one that fails, and the sequence fails at its end if any did;
 # build/signoff_steps.txt lists the outcome of each.
 SIGNOFF_STEPS := signoff-slice check-reserved-tracks signoff-top compare-1.1 supply-points-check \
-                 flat-timing slice-budgets buses-top bus-table-check pins-check cell-mix \
+                 frozen-except-bad flat-timing slice-budgets buses-top bus-table-check pins-check cell-mix-bad \
                  own-checks handoff
 
 .PHONY: signoff

@@ -54,3 +54,32 @@ compare-1.1:
 	$(PYTHON) scripts/stage_checksums.py write --build $(CTT_BUILD) --stages $(RELEASE_1_1_STAGES) \
 	  --out $(CTT_BUILD)/stage_checksums_1_1.txt
 	$(PYTHON) scripts/stage_checksums.py compare $(CTT_BUILD)/stage_checksums_1_1.txt runs/stage_checksums_1_1.txt
+
+# ==========================================================================
+# Frozen table of the patched slice
+# ==========================================================================
+
+# The cells that the patch removes stand in the frozen table's except list
+# of the slice's ECO configuration. frozen-except writes them there;
+# frozen-except-check fails where they differ, and must fail on a list
+# with one cell more.
+FROZEN_REMOVED := $(CTT_BUILD)/ctt_slice/patch/removed.txt
+FROZEN_CONFIG  := signoff/ctt_slice_eco.toml
+FROZEN_BAD_DIR := $(CTT_BUILD)/checks/frozen_except
+
+.PHONY: frozen-except frozen-except-check frozen-except-bad
+frozen-except:
+	$(PYTHON) scripts/frozen_except.py $(FROZEN_REMOVED) $(FROZEN_CONFIG)
+
+frozen-except-check:
+	$(PYTHON) scripts/frozen_except.py --check $(FROZEN_REMOVED) $(FROZEN_CONFIG)
+
+frozen-except-bad: frozen-except-check
+	@mkdir -p $(FROZEN_BAD_DIR)
+	sed -f tests/cases/frozen_except/extra_cell.sed $(FROZEN_REMOVED) > $(FROZEN_BAD_DIR)/removed.txt
+	@if $(PYTHON) scripts/frozen_except.py --check $(FROZEN_BAD_DIR)/removed.txt $(FROZEN_CONFIG) \
+	    > $(FROZEN_BAD_DIR)/check.log 2>&1; then \
+	  cat $(FROZEN_BAD_DIR)/check.log; echo "frozen-except-check passed an unlisted cell"; exit 1; fi
+	@grep -q '^  u_ring_node._999_: removed by the patch, not listed$$' $(FROZEN_BAD_DIR)/check.log \
+	  || { cat $(FROZEN_BAD_DIR)/check.log; echo "frozen-except-check failed for another reason"; exit 1; }
+	@echo "frozen-except-check: the unlisted cell fails as it must"

@@ -109,8 +109,8 @@ cell-mix:
 	$(PYTHON) scripts/cell_mix.py --slice $(PINS_SLICE_DEF) --top $(PINS_TOP_DEF) --out $(CELL_MIX_DIR)/cells.txt
 
 # The layouts themselves pass first. Then a slice with one component lost,
-# and a top whose first hold buffer carries a name of no stage, must each
-# stop the count.
+# a top whose first hold buffer carries a name of no stage, and a slice with
+# a spare that drives a net must each stop the count.
 cell-mix-bad: cell-mix
 	@mkdir -p $(CELL_MIX_BAD)
 	sed -f tests/cases/cell_mix/lost_component.sed $(PINS_SLICE_DEF) > $(CELL_MIX_BAD)/ctt_slice.def
@@ -127,4 +127,12 @@ cell-mix-bad: cell-mix
 	  echo "the cell count passed a buffer of no stage"; exit 1; fi
 	@grep 'cell-mix: .*buffer mystery_1 .*matches no stage' $(CELL_MIX_BAD)/unknown_buffer.log \
 	  || { cat $(CELL_MIX_BAD)/unknown_buffer.log; echo "the cell count failed the renamed buffer for another reason"; exit 1; }
-	@echo "cell-mix: the lost component and the buffer of no stage fail as they must"
+	sed -f tests/cases/cell_mix/used_spare.sed $(PINS_SLICE_DEF) > $(CELL_MIX_BAD)/used_spare.def
+	@grep -q '( spare_0_tie L ) ( spare_0_1 Y )' $(CELL_MIX_BAD)/used_spare.def \
+	  || { echo "the used spare of the bad case is not in the layout"; exit 1; }
+	@if $(PYTHON) scripts/cell_mix.py --slice $(CELL_MIX_BAD)/used_spare.def --top $(PINS_TOP_DEF) \
+	    --out $(CELL_MIX_BAD)/used_spare.txt > $(CELL_MIX_BAD)/used_spare.log 2>&1; then \
+	  echo "the cell count passed a spare that drives a net"; exit 1; fi
+	@grep 'cell-mix: .*spare spare_0_1 drives net spare_0_low' $(CELL_MIX_BAD)/used_spare.log \
+	  || { cat $(CELL_MIX_BAD)/used_spare.log; echo "the cell count failed the used spare for another reason"; exit 1; }
+	@echo "cell-mix: the lost component, the buffer of no stage and the used spare fail as they must"

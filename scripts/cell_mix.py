@@ -10,7 +10,7 @@ import sys
 from collections import Counter
 
 CLASSES = ["hold_repair", "slew_repair", "setup_repair", "port_buffers", "bus_repeaters",
-           "clock_tree", "clock_gates", "registers", "logic", "taps", "fill", "macros"]
+           "clock_tree", "clock_gates", "registers", "logic", "patch", "spares", "taps", "fill", "macros"]
 UNPLACED = ("fill", "macros")
 
 # Instance names that the layout stages give the cells they insert
@@ -19,6 +19,8 @@ STAGE_NAMES = [
     ("slew_repair", re.compile(r"load_slew\d+|max_length\d+|max_cap\d+|slow_load_buffer_\d+")),
     ("setup_repair", re.compile(r"rebuffer\d+|remap\d+|split\d+|clone\d+|gate_clone\d+")),
     ("bus_repeaters", re.compile(r"bus_repeater_\d+")),
+    ("patch", re.compile(r"eco_\d+")),
+    ("spares", re.compile(r"spare_\d+_(\d+|tie)")),
     ("clock_tree", re.compile(r"clkbuf_\S+|clkinv\S*|clkload\d+|macro_clock_\d+_buffer"
                               r"|macro_feed_\d+_buffer\d*|clock_pin_buffer_\d+|slow_clock\S*")),
 ]
@@ -63,6 +65,41 @@ def stage_of(name, master):
     return "logic"
 
 
+# A spare holds every input on its cluster's tie net and drives nothing
+SPARE_CELL = re.compile(r"spare_(\d+)_\d+")
+SPARE_TIE = re.compile(r"spare_(\d+)_tie")
+SPARE_NET = re.compile(r"spare_(\d+)_low")
+OUTPUT_PINS = ("Y", "QN", "Q", "L", "H", "CON", "SN")
+
+
+def spare_faults(path):
+    faults = []
+    net = None
+    inside = False
+    with open(path) as stream:
+        for line in stream:
+            if line.startswith("NETS"):
+                inside = True
+                continue
+            if line.startswith("END NETS"):
+                break
+            if not inside:
+                continue
+            start = re.match(r"^\s*- (\S+)", line)
+            if start:
+                net = start.group(1)
+            for cell, pin in re.findall(r"\( (\S+) (\S+) \)", line):
+                spare = SPARE_CELL.fullmatch(cell)
+                if not spare or SPARE_TIE.fullmatch(cell):
+                    continue
+                tied = SPARE_NET.fullmatch(net or "")
+                if pin in OUTPUT_PINS:
+                    faults.append(f"spare {cell} drives net {net}")
+                elif not tied or tied.group(1) != spare.group(1):
+                    faults.append(f"spare {cell} pin {pin} is on net {net}, not its cluster's tie net")
+    return faults
+
+
 def read_layout(path):
     design = None
     counts = Counter()
@@ -94,6 +131,9 @@ def read_layout(path):
 
     if declared is None or seen != declared:
         sys.exit(f"cell-mix: {path}: read {seen} components of {declared}")
+    faults = spare_faults(path)
+    if faults:
+        sys.exit("\n".join(f"cell-mix: {path}: {fault}" for fault in faults[:10]))
     if unknown:
         shown = [f"cell-mix: {path}: buffer {cell} matches no stage of the flow" for cell in unknown[:10]]
         if len(unknown) > 10:
@@ -135,6 +175,8 @@ def main():
     lines.append("")
     lines.append(f"hold_repair_tracker {tracker['hold_repair']}")
     lines.append(f"slew_repair_top {top_counts['slew_repair']}")
+    lines.append(f"spares_slice {slice_counts['spares']}")
+    lines.append(f"spares_top {top_counts['spares']}")
 
     with open(args.out, "w") as stream:
         stream.write("\n".join(lines) + "\n")

@@ -275,7 +275,7 @@ Chain (bit)    Clock     Length  Returned
 0              clk_core  3,894   pattern
 1, 2           clk_core  3,895   complement
 3              clk_ring  111     complement
-4k+4           clk_core  1,268   pattern
+4k+4           clk_core  1,300   pattern
 4k+5, 4k+6     clk_core  1,269   complement
 4k+7           clk_ring  70      pattern
 =============  ========  ======  =============
@@ -314,3 +314,30 @@ static drop of section 5 are therefore estimates. The clock figures of
 section 6 also take the memories' clock pin loads from these views. The
 outline, the pins and the pads are read from the layout and its floorplan,
 and are exact.
+
+12. Duplicate counters
+======================
+
+From release 1.2 each slice counts the duplicate responses that it sends,
+in ``DUPLICATES`` (register 2 of nodes 1 to 4, datasheet section 6.4).
+The count of ``DUP_CAPSULE`` responses stands in bits [15:0] and that of
+``DUP_COMPLETION`` responses in bits [31:16]. A response is counted when
+it leaves its slice, so a count can lead the responses seen at
+``net_rsp_*`` and ``host_rsp_*`` by the few that wait in the top's
+response queues. The register's fields are given in the following table.
+
+=======  ==============  =========================================
+Bits     Field           Meaning
+=======  ==============  =========================================
+[15:0]   capsules        duplicate capsules answered, up to 0xFFFF
+[31:16]  completions     duplicate completions answered, up to
+                         0xFFFF
+=======  ==============  =========================================
+
+A read returns both counts from one core cycle, and a write of any value
+clears both. A slice sends at most one response a core cycle, so a count
+can reach 0xFFFF within 79 us of duplicates alone, after which it stays
+there. The read and the clear are two ring frames, and a duplicate that is
+sent between them counts in neither, so firmware that must lose none takes
+the differences of successive reads and clears a count only as it nears
+0xFFFF. A core reset clears the counts, and a ring reset leaves them.

@@ -183,6 +183,10 @@ frame starting 4 or more ring cycles     handled
 after a ring reset ends
 access in the first core cycle after a   status 1, the register holds its reset
 core reset ends                          value
+write to ``DUPLICATES`` of a slice in    both counts read 0 after it; that
+the core cycle in which the slice sends  response is not counted
+a duplicate response
+ring reset while ``DUPLICATES`` counts   the counts are kept and go on
 =======================================  =====================================
 
 4. Resets seen at the ports

@@ -732,8 +732,21 @@ Node   Reg   Name         Acc   Reset       Meaning
 1-4    0     ID           RO    0x43540001  identity plus ``slice_id`` (ring
                                             domain)
 1-4    1     CONTEXTS     RO    0           contexts in use
+1-4    2     DUPLICATES   RW    0           duplicate responses sent, see below
 1-4    3     SCRATCH      RW    0           32 bits, no function
 =====  ====  ===========  ====  ==========  ====================================
+
+``DUPLICATES`` (release 1.2) counts the responses that the slice has sent
+since the last clear with status ``DUP_CAPSULE`` in bits [15:0] and with
+status ``DUP_COMPLETION`` in bits [31:16]. Each count stops at 0xFFFF. A
+response counts in the core cycle in which it leaves the slice's response
+register, before the top queues it for its response port. A ring write of
+any value clears both counts and is answered done. When a clear and a
+counted response fall in the same core cycle, the clear wins, and the count
+reads 0 after it. A read returns both counts as they stood in one core
+cycle. A core reset clears both counts, and a ring reset leaves them as
+they are. The transport retransmits on loss, so a rising count is the
+firmware's first sign of a failing link.
 
 6.5 Resets
 ----------

@@ -12,6 +12,11 @@ source $flow_dir/ctt_top/slice_edges.tcl
 # those of 1.1 and whose obstructions follow the slice's new wires
 read_libraries_lef
 read_def $build_dir/final/$design.def
+
+# A DEF carries no supply rules, which the floorplan gave the database; the
+# fill and spare cells of this stage need them
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 read_corner_libraries
 eco_cut_resistance
 set ::clock_tree_built 1

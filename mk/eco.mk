@@ -83,3 +83,26 @@ frozen-except-bad: frozen-except-check
 	@grep -q '^  u_ring_node._999_: removed by the patch, not listed$$' $(FROZEN_BAD_DIR)/check.log \
 	  || { cat $(FROZEN_BAD_DIR)/check.log; echo "frozen-except-check failed for another reason"; exit 1; }
 	@echo "frozen-except-check: the unlisted cell fails as it must"
+
+# ==========================================================================
+# Patch of the slice
+# ==========================================================================
+
+# The patch only adds state: a new netlist that drops a register of the
+# layout must stop it
+ECO_PATCH_BAD := $(CTT_BUILD)/checks/eco_patch
+ECO_PATCH_LEFS = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                 $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
+
+.PHONY: eco-patch-bad
+eco-patch-bad:
+	@mkdir -p $(ECO_PATCH_BAD)
+	sed -f tests/cases/eco_patch/dropped_register.sed $(CTT_BUILD)/ctt_slice/resynth/ctt_slice.v > $(ECO_PATCH_BAD)/ctt_slice.v
+	@! grep -q 'read_hold\[5\]' $(ECO_PATCH_BAD)/ctt_slice.v || { echo "the register of the bad case is still there"; exit 1; }
+	@if $(PYTHON) scripts/eco_patch.py --new $(ECO_PATCH_BAD)/ctt_slice.v --layout $(CTT_BUILD)/ctt_slice/final/ctt_slice.v \
+	    --lef $(ECO_PATCH_LEFS) --out $(ECO_PATCH_BAD)/patch.txt --summary $(ECO_PATCH_BAD)/summary.txt \
+	    > $(ECO_PATCH_BAD)/patch.log 2>&1; then \
+	  echo "the patch passed a netlist that drops a register"; exit 1; fi
+	@grep -q 'eco_patch: the new netlist drops 1 registers, such as u_ring_node.read_hold\\\[5\\\]' $(ECO_PATCH_BAD)/patch.log \
+	  || { cat $(ECO_PATCH_BAD)/patch.log; echo "the patch failed the dropped register for another reason"; exit 1; }
+	@echo "eco-patch: the dropped register stops the patch as it must"

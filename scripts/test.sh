@@ -52,9 +52,14 @@ step slice-equiv       make --no-print-directory equiv-slice-place
 step equiv-bad         make --no-print-directory equiv-slice-fault
 step bench-bad         bash -c '! make --no-print-directory bench-corrupt && grep -q "BENCH FAIL" build/bench/verilator/corrupt.log'
 
-# Slice abstract: the top's nets cross it on the reserved M6 tracks
+# Patched slice's abstract: the top's nets cross it on the reserved M6 tracks
 step slice-tracks      make --no-print-directory check-reserved-tracks
 step tracks-bad        make --no-print-directory check-reserved-tracks-bad
+
+# Patch of release 1.2 on the routed 1.1 slice: equal to the patched RTL,
+# and refused for a netlist that drops a register
+step patch-equiv       make --no-print-directory equiv-slice-patch
+step patch-bad         make --no-print-directory eco-patch-bad
 
 # Sign-off configuration: the committed feed points, on a moved point
 step supply-points-bad make --no-print-directory supply-points-check-bad

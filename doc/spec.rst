@@ -204,8 +204,8 @@ ring ports do. In shift mode every port gets 4000 ps of the 10 ns period.
 
 ``make slice-budgets`` compares these budgets with flat timing of both
 levels at each of the four slice positions and fails where a position
-breaks one. Its table for the layouts of release 1.1 (commit 3a63863,
-``runs/recovery.rst`` section 5, mode ``func``) follows: the latest
+breaks one. Its table for the layouts of release 1.2 (``runs/eco_1_2.rst``,
+mode ``func``) follows: the latest
 arrival at SS and the earliest at FF, counted outside the slice from the
 mean clock arrival at its registers, and the slack that the slice keeps
 inside at the budget. Every position holds every budget; ``position`` is
@@ -216,58 +216,58 @@ inside at the budget. Every position holds every budget; ``position`` is
 ============  =================  ========  ========  ===========  =======================  ========  =============  ======================
 Slice         Ports              Clock     Max (ps)  Latest (ps)  Setup slack inside (ps)  Min (ps)  Earliest (ps)  Hold slack inside (ps)
 ============  =================  ========  ========  ===========  =======================  ========  =============  ======================
-``u_slice0``  ``west_in``        clk_core  850       482.0        148.7                    0         34.5           24.8
-``u_slice0``  ``west_out``       clk_core  600       85.9         345.3                    -40       -10.4          -2.0
-``u_slice0``  ``east_in``        clk_core  850       627.7        156.9                    0         160.6          13.0
-``u_slice0``  ``east_out``       clk_core  600       510.0        321.6                    -40       59.3           -3.4
+``u_slice0``  ``west_in``        clk_core  850       481.7        128.7                    0         33.8           27.8
+``u_slice0``  ``west_out``       clk_core  600       86.2         337.3                    -40       -9.7           -2.7
+``u_slice0``  ``east_in``        clk_core  850       626.2        156.7                    0         159.9          14.4
+``u_slice0``  ``east_out``       clk_core  600       510.4        322.0                    -40       60.0           -4.1
 ``u_slice0``  ``position``       clk_core  500       constant     constant                 0         constant       constant
-``u_slice0``  ``core_controls``  clk_core  300       152.0        462.9                    0         30.7           17.3
-``u_slice0``  ``core_scan_in``   clk_core  800       711.9        217.7                    0         29.6           9.8
-``u_slice0``  ``core_scan_out``  clk_core  860       696.6        103.4                    -40       43.5           5.5
-``u_slice0``  ``ring_in``        clk_ring  1600      218.4        1926.2                   0         36.4           13.5
-``u_slice0``  ``ring_out``       clk_ring  1600      434.4        2173.1                   -40       33.1           2.4
-``u_slice0``  ``ring_controls``  clk_ring  300       146.4        3345.1                   0         36.7           15.8
-``u_slice0``  ``scan_in[3]``     clk_ring  1860      1733.1       1988.3                   0         35.9           5.3
-``u_slice0``  ``scan_out[3]``    clk_ring  1860      1718.7       1945.2                   -40       60.3           -4.7
-``u_slice1``  ``west_in``        clk_core  850       436.3        125.2                    0         69.4           18.7
-``u_slice1``  ``west_out``       clk_core  600       291.2        329.7                    -40       10.7           0.6
-``u_slice1``  ``east_in``        clk_core  850       544.6        150.1                    0         125.6          13.3
-``u_slice1``  ``east_out``       clk_core  600       431.3        321.9                    -40       34.0           -3.1
+``u_slice0``  ``core_controls``  clk_core  300       158.3        458.4                    0         30.5           17.2
+``u_slice0``  ``core_scan_in``   clk_core  800       714.8        217.4                    0         29.1           9.5
+``u_slice0``  ``core_scan_out``  clk_core  860       741.1        103.7                    -40       34.3           4.8
+``u_slice0``  ``ring_in``        clk_ring  1600      218.2        1918.6                   0         36.3           13.5
+``u_slice0``  ``ring_out``       clk_ring  1600      442.0        2173.1                   -40       33.1           2.4
+``u_slice0``  ``ring_controls``  clk_ring  300       146.3        3340.5                   0         36.6           15.9
+``u_slice0``  ``scan_in[3]``     clk_ring  1860      1733.1       1988.2                   0         35.6           5.3
+``u_slice0``  ``scan_out[3]``    clk_ring  1860      1718.8       1945.3                   -40       52.8           -4.8
+``u_slice1``  ``west_in``        clk_core  850       435.8        129.0                    0         68.6           19.6
+``u_slice1``  ``west_out``       clk_core  600       291.7        321.8                    -40       11.5           0.7
+``u_slice1``  ``east_in``        clk_core  850       544.2        149.8                    0         124.8          14.3
+``u_slice1``  ``east_out``       clk_core  600       431.7        322.2                    -40       34.8           -3.8
 ``u_slice1``  ``position``       clk_core  500       constant     constant                 0         constant       constant
-``u_slice1``  ``core_controls``  clk_core  300       166.5        473.9                    0         33.1           24.2
-``u_slice1``  ``core_scan_in``   clk_core  800       675.9        215.7                    0         29.5           10.6
-``u_slice1``  ``core_scan_out``  clk_core  860       678.3        115.3                    -40       13.1           -4.4
-``u_slice1``  ``ring_in``        clk_ring  1600      194.3        1933.0                   0         53.6           21.8
-``u_slice1``  ``ring_out``       clk_ring  1600      446.5        2174.3                   -40       22.3           2.5
-``u_slice1``  ``ring_controls``  clk_ring  300       153.6        3347.3                   0         37.1           23.5
-``u_slice1``  ``scan_in[3]``     clk_ring  1860      1726.7       1990.3                   0         32.5           5.3
-``u_slice1``  ``scan_out[3]``    clk_ring  1860      1654.0       1936.1                   -40       28.4           -2.1
-``u_slice2``  ``west_in``        clk_core  850       534.7        161.0                    0         93.4           18.8
-``u_slice2``  ``west_out``       clk_core  600       467.2        330.0                    -40       36.6           -1.7
-``u_slice2``  ``east_in``        clk_core  850       365.2        142.0                    0         93.8           13.0
-``u_slice2``  ``east_out``       clk_core  600       314.4        311.1                    -40       -9.2           -2.3
+``u_slice1``  ``core_controls``  clk_core  300       166.1        469.5                    0         34.0           24.1
+``u_slice1``  ``core_scan_in``   clk_core  800       678.7        217.6                    0         29.3           10.3
+``u_slice1``  ``core_scan_out``  clk_core  860       688.5        115.6                    -40       9.0            -5.1
+``u_slice1``  ``ring_in``        clk_ring  1600      194.3        1925.3                   0         53.6           21.9
+``u_slice1``  ``ring_out``       clk_ring  1600      454.2        2174.3                   -40       22.4           2.5
+``u_slice1``  ``ring_controls``  clk_ring  300       153.4        3342.8                   0         36.9           23.6
+``u_slice1``  ``scan_in[3]``     clk_ring  1860      1726.6       1990.2                   0         32.1           5.3
+``u_slice1``  ``scan_out[3]``    clk_ring  1860      1662.7       1927.8                   -40       17.3           -3.0
+``u_slice2``  ``west_in``        clk_core  850       533.4        143.3                    0         92.7           20.0
+``u_slice2``  ``west_out``       clk_core  600       467.6        328.2                    -40       37.4           -0.3
+``u_slice2``  ``east_in``        clk_core  850       364.8        141.7                    0         93.0           13.1
+``u_slice2``  ``east_out``       clk_core  600       314.8        311.4                    -40       -8.5           -2.9
 ``u_slice2``  ``position``       clk_core  500       constant     constant                 0         constant       constant
-``u_slice2``  ``core_controls``  clk_core  300       173.1        469.9                    0         37.1           21.8
-``u_slice2``  ``core_scan_in``   clk_core  800       685.7        215.6                    0         33.1           10.5
-``u_slice2``  ``core_scan_out``  clk_core  860       677.4        106.1                    -40       3.4            -0.3
-``u_slice2``  ``ring_in``        clk_ring  1600      188.5        1916.3                   0         52.9           12.0
-``u_slice2``  ``ring_out``       clk_ring  1600      436.1        2171.4                   -40       25.4           3.3
-``u_slice2``  ``ring_controls``  clk_ring  300       138.8        3347.8                   0         35.9           13.7
-``u_slice2``  ``scan_in[3]``     clk_ring  1860      1731.4       1990.6                   0         36.6           5.4
-``u_slice2``  ``scan_out[3]``    clk_ring  1860      1626.7       1961.8                   -40       7.6            -7.7
-``u_slice3``  ``west_in``        clk_core  850       627.4        154.0                    0         116.5          14.7
-``u_slice3``  ``west_out``       clk_core  600       513.7        336.2                    -40       63.3           -0.4
-``u_slice3``  ``east_in``        clk_core  850       259.3        162.6                    0         33.2           24.1
-``u_slice3``  ``east_out``       clk_core  600       142.6        331.5                    -40       -20.6          -3.3
+``u_slice2``  ``core_controls``  clk_core  300       172.7        465.4                    0         38.1           21.7
+``u_slice2``  ``core_scan_in``   clk_core  800       688.4        217.2                    0         32.8           10.2
+``u_slice2``  ``core_scan_out``  clk_core  860       687.6        106.5                    -40       -0.8           -1.0
+``u_slice2``  ``ring_in``        clk_ring  1600      188.6        1908.6                   0         52.9           12.0
+``u_slice2``  ``ring_out``       clk_ring  1600      443.7        2171.0                   -40       25.5           3.3
+``u_slice2``  ``ring_controls``  clk_ring  300       138.6        3343.3                   0         35.8           13.8
+``u_slice2``  ``scan_in[3]``     clk_ring  1860      1731.4       1990.5                   0         36.3           5.4
+``u_slice2``  ``scan_out[3]``    clk_ring  1860      1626.7       1961.8                   -40       7.3            -7.7
+``u_slice3``  ``west_in``        clk_core  850       627.1        140.6                    0         115.8          15.3
+``u_slice3``  ``west_out``       clk_core  600       514.1        327.3                    -40       64.0           -1.1
+``u_slice3``  ``east_in``        clk_core  850       259.0        162.3                    0         32.5           26.1
+``u_slice3``  ``east_out``       clk_core  600       143.0        331.8                    -40       -19.8          -4.0
 ``u_slice3``  ``position``       clk_core  500       constant     constant                 0         constant       constant
-``u_slice3``  ``core_controls``  clk_core  300       163.2        466.1                    0         33.7           14.7
-``u_slice3``  ``core_scan_in``   clk_core  800       692.7        215.4                    0         26.7           10.4
-``u_slice3``  ``core_scan_out``  clk_core  860       680.0        107.9                    -40       15.8           -3.3
-``u_slice3``  ``ring_in``        clk_ring  1600      189.7        1925.0                   0         49.8           18.9
-``u_slice3``  ``ring_out``       clk_ring  1600      424.3        2147.8                   -40       156.6          10.1
-``u_slice3``  ``ring_controls``  clk_ring  300       141.5        3357.8                   0         34.8           23.6
-``u_slice3``  ``scan_in[3]``     clk_ring  1860      1723.5       1990.6                   0         33.0           5.3
-``u_slice3``  ``scan_out[3]``    clk_ring  1860      1631.2       1938.4                   -40       12.4           -1.7
+``u_slice3``  ``core_controls``  clk_core  300       169.4        461.6                    0         33.0           19.2
+``u_slice3``  ``core_scan_in``   clk_core  800       695.8        217.4                    0         26.3           10.1
+``u_slice3``  ``core_scan_out``  clk_core  860       653.0        108.3                    -40       37.1           -4.0
+``u_slice3``  ``ring_in``        clk_ring  1600      190.2        1917.4                   0         49.8           19.0
+``u_slice3``  ``ring_out``       clk_ring  1600      424.4        2147.4                   -40       156.7          10.1
+``u_slice3``  ``ring_controls``  clk_ring  300       141.5        3353.2                   0         34.8           23.7
+``u_slice3``  ``scan_in[3]``     clk_ring  1860      1723.5       1990.5                   0         32.7           5.3
+``u_slice3``  ``scan_out[3]``    clk_ring  1860      1626.3       1938.4                   -40       12.1           -1.7
 ============  =================  ========  ========  ===========  =======================  ========  =============  ======================
 
 
@@ -812,7 +812,8 @@ chain. Each slice has four chains (three on ``clk_core``, one on
 ``scan_out[3:0]`` are the top's chains, and bits [4k+7:4k+4] those of slice k.
 ``scan_en`` shifts every chain and opens every clock gate. ``scan_mode`` holds
 the reset synchronizers' outputs released, so that resets come from the scan
-chains in test.
+chains in test. The 32 registers of ``DUPLICATES`` (release 1.2) join
+chain 0 of each slice, which holds 1,300 flops.
 
 9. Sizing
 =========
@@ -827,37 +828,56 @@ fewer cells and the top to more, since the top holds the ingress FIFOs, the
 reorder buffer and the timer wheel's queues in registers. The synthesized and
 placed cells of each level are given in the following table: synthesized
 cells as sign-off counts them, placed cells by ``make cell-mix`` on the
-layouts of release 1.1 (commit 3a63863, ``runs/recovery.rst`` section 5),
-each by the stage of the flow that inserted it. Placed cells leave out
-filler and decoupling cells and include the well taps; less the taps they
-are sign-off's placed-cell figures (14,215, 43,593 and 100,453). The
-tracker counts four slices and the top.
+layouts of release 1.2 (``runs/eco_1_2.rst``), each by the stage of the
+flow that inserted it. Placed cells leave out filler and decoupling cells
+and include the well taps; less the taps they are sign-off's placed-cell
+figures (14,662, 44,178 and 102,826). The tracker counts four slices and
+the top.
 
 ============================  ========  ========  =========  =========
-Cells                         Slice     Top       Tracker    1.0
+Cells                         Slice     Top       Tracker    1.1
 ============================  ========  ========  =========  =========
 Planned                       22,000    15,000    103,000
-Synthesized                   11,283    34,830    79,962     79,962
-Placed                        17,055    49,592    117,812    136,342
-of which registers            3,878     11,801    27,313     27,313
+Synthesized                   11,461    34,830    80,674     79,962
+Placed                        17,502    50,177    120,185    117,812
+of which registers            3,910     11,801    27,441     27,313
 of which clock gates          256       1,361     2,385      2,385
-of which logic gates          7,450     21,809    51,609     51,688
-of which clock tree           412       1,577     3,225      3,827
-of which hold repair          588       1,266     3,618      17,515
-of which slew repair          2         4,115     4,123      6,347
-of which setup repair         1,461     258       6,102      7,836
-of which port buffers         168       207       879        883
-of which bus repeaters        0         1,199     1,199      1,188
-of which well taps            2,840     5,999     17,359     17,360
+of which logic gates          7,402     21,809    51,417     51,609
+of which patch gates          256       0         1,024      0
+of which spare and tie cells  156       585       1,209      0
+of which clock tree           413       1,577     3,229      3,225
+of which hold repair          640       1,266     3,826      3,618
+of which slew repair          4         4,115     4,131      4,123
+of which setup repair         1,457     258       6,086      6,102
+of which port buffers         168       207       879        879
+of which bus repeaters        0         1,199     1,199      1,199
+of which well taps            2,840     5,999     17,359     17,359
 ============================  ========  ========  =========  =========
 
-The last column gives the tracker of release 1.0 (commit afa4db7) counted
+The last column gives the tracker of release 1.1 (commit 3a63863) counted
 in the same way. The difference from the synthesized count lies in the
 cells that layout adds: repair and port buffers, bus repeaters, the clock
 trees, hold cells and the well taps of every row. Most of the slew repair
 builds the trees of wide registers' data and enables, of ``scan_en`` and
 of the memories' inputs (``runs/recovery.rst`` section 1.4). No function
 was added or left out to reach a count.
+
+Release 1.2 adds ``DUPLICATES`` by a functional ECO of the routed 1.1
+slice. Its patch gates are the cones of the 32 new registers and of the
+32 read-data registers of the ring node, copied from the synthesized
+netlist of the changed RTL, and 52 cells of the old read-data cones went
+out with it. Every 1.1 cell kept its place and size.
+
+For later metal-only changes each level carries spare cells in clusters of
+twelve: three INVx2, one NAND2xp5, one NOR2xp33, two AOI22xp5, two
+OAI22xp5, one XOR2xp5, one BUFx2 and one DFFHQNx1, with a TIELOx1 that
+holds every input low. The mix follows the cells of the 1.2 patch, in
+which inverters made a third, AND-OR and OR-AND gates two fifths and
+simple gates a fifth, with one register for every eight gates. The slice
+has 12 clusters on a grid over its core off the register files (144 spare
+cells, 1.3% of its synthesized cells), and the top 45 on a 17 um grid over
+its two strips off the memories (540, 1.6%). Their outputs are open and
+they are kept from every repair.
 
 10. Floorplan
 =============
@@ -997,20 +1017,26 @@ scan inputs. Hold repair pads only the ends that miss its margin, which
 is 3 ps at placement and global route and 5 ps (top) or 8 ps (slice) on
 extracted wires, on top of the constraints' 8 ps of hold uncertainty.
 
-The clock figures of release 1.1 (sign-off on the layouts of commit
-3a63863) are given in the following table, for ``clk_core`` at SS unless
-a corner is named.
+The ECO of release 1.2 gave the slice's clock tree one cell. The feed of
+``clkbuf_leaf_91_clk_core``, a BUFx6f with fifteen loads, four of them
+15 um to its west, brought that leaf's input to 59.9 ps at SS. A second
+BUFx6f on the same input net now drives the five western loads, so both
+halves keep the tree's level. The 32 new registers hang on ten leaves of
+the ungated core tree, at most five on one.
+
+The clock figures of release 1.2 (sign-off on the patched layouts,
+``runs/eco_1_2.rst``) are given in the following table, for ``clk_core`` at
+SS unless a corner is named.
 
 ==================================  ===========  ===========
 Figure                              Slice        Top
 ==================================  ===========  ===========
-Mean insertion delay                174.7 ps     389.9 ps
-Skew between registers              17.5 ps      23.6 ps
-Port-register skew                  9.1 ps       7.9 ps
-Worst tree pin slew, SS / TT / FF   59.9 / 43.1  55.4 / 39.6
-                                    / 35.2 ps    / 35.5 ps
+Mean insertion delay                175.0 ps     389.9 ps
+Skew between registers              22.2 ps      23.6 ps
+Port-register skew                  12.6 ps      7.9 ps
+Worst tree pin slew, SS / TT / FF   57.7 / 43.1  53.1 / 42.9
+                                    / 41.9 ps    / 40.0 ps
 Clock gates                         256          1,361
-Tree cells                          412          1,577
-Hold-repair cells                   588          1,266
+Tree cells                          413          1,577
+Hold-repair cells                   640          1,266
 ==================================  ===========  ===========
-

@@ -12,7 +12,7 @@ test:
 # also after one that fails, and the sequence fails at its end if any did;
 # build/signoff_steps.txt lists the outcome of each.
 SIGNOFF_STEPS := signoff-slice check-reserved-tracks signoff-top compare-1.1 supply-points-check \
-                 frozen-except-bad flat-timing slice-budgets buses-top bus-table-check pins-check cell-mix-bad \
+                 frozen-except-bad flat-timing slice-budgets budget-table-check-bad buses-top bus-table-check pins-check cell-mix-bad \
                  own-checks handoff
 
 .PHONY: signoff
@@ -74,6 +74,31 @@ SLICE_BUDGETS     = $(PYTHON) scripts/slice_budgets.py --flat $(FLAT_DIR) --slic
 slice-budgets:
 	$(SLICE_BUDGETS) --sdc $(SLICE_BUDGET_SDC) --summary $(FLAT_DIR)/slice_budgets.txt \
 	  --rst $(FLAT_DIR)/slice_budgets.rst
+
+# The datasheet's budget table (section 2.3) is the one that
+# slice-budgets wrote; budget-table writes it there
+BUDGET_TABLE     = $(PYTHON) scripts/budget_table.py
+BUDGET_TABLE_BAD := $(FLAT_DIR)/bad_table
+
+.PHONY: budget-table budget-table-check budget-table-check-bad
+budget-table:
+	$(BUDGET_TABLE) $(FLAT_DIR)/slice_budgets.rst doc/spec.rst
+
+budget-table-check:
+	$(BUDGET_TABLE) --check $(FLAT_DIR)/slice_budgets.rst doc/spec.rst
+
+# One latest arrival changed in a copy of the datasheet must fail
+budget-table-check-bad: budget-table-check
+	@mkdir -p $(BUDGET_TABLE_BAD)
+	sed -f tests/cases/budget_table/changed_slack.sed doc/spec.rst > $(BUDGET_TABLE_BAD)/spec.rst
+	@grep -q '^``u_slice0``  ``west_in``        clk_core  850       999.9 ' $(BUDGET_TABLE_BAD)/spec.rst \
+	  || { echo "the changed row of the bad case is not in the copy"; exit 1; }
+	@if $(BUDGET_TABLE) --check $(FLAT_DIR)/slice_budgets.rst $(BUDGET_TABLE_BAD)/spec.rst \
+	    > $(BUDGET_TABLE_BAD)/check.log 2>&1; then \
+	  cat $(BUDGET_TABLE_BAD)/check.log; echo "budget-table-check passed a changed row"; exit 1; fi
+	@grep -q '^FAIL budget-table: 1 rows' $(BUDGET_TABLE_BAD)/check.log \
+	  || { cat $(BUDGET_TABLE_BAD)/check.log; echo "budget-table-check failed for another reason"; exit 1; }
+	@echo "budget-table-check: the changed row fails as it must"
 
 # The ring budget cut from 1600 to 100 ps, which every ring input breaks
 slice-budgets-bad:

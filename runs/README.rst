@@ -51,7 +51,14 @@ Record                 Content
                        padding, the wheel memories' overlap, the top's
                        converging route, two builds at different speeds,
                        and release 1.1
+``eco_1_2.rst``        the ``DUPLICATES`` register as a functional ECO of
+                       the routed 1.1 slice, the spare cells of both
+                       levels, their sign-off and the clean run of 1.2
 =====================  ======================================================
+
+``stage_checksums_1_1.txt`` holds the stage DEF checksums of release 1.1,
+written by ``scripts/stage_checksums.py`` from its clean run, to which
+``make compare-1.1`` holds a build's 1.1 stages.
 
 ``synthesis_levels.csv`` and ``synthesis_units.csv`` are written by the
 synthesis rules, one row for each set of inputs.

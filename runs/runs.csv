@@ -67,3 +67,7 @@ repeat-8afbca5,2026-12-25,both,final,,,,,0,,"two fresh clones of 8afbca5 on 8 an
 clean-ee8adc0-slice,2026-12-25,ctt_slice,sign-off,122.2,0,5.8,0,0,2620.3,"fresh clone of ee8adc0 (layouts of 3a63863), 8 threads, 36 minutes for the whole make signoff: SIGNOFF PASS with --record (28 checks); 588 hold-repair cells (runs/recovery.rst section 5)"
 clean-ee8adc0-top,2026-12-25,ctt_top,sign-off,214.3,0,4.2,4,0,8083.2,"same clone: SIGNOFF PASS with --record (29 checks); all 12 steps of make signoff pass; flat setup +131.1, hold +4.2 ps; tracker hold-repair cells 3,618, top slew-repair 4,115; release runs passed (runs/recovery.rst sections 5 and 6)"
 repeat-3a63863,2026-12-25,both,sign-off,,,,,0,,"second build on 4 cores: same DEF at every stage as the clean run; make signoff at 5058ca5 passed all 12 steps, records 31 of 31 and 32 of 32 (runs/recovery.rst section 4)"
+eco-slice-1,2026-12-25,ctt_slice,sign-off,121.1,0,6.4,,0,2664.3,"first patch of the 1.1 slice (0b2852e): every check passed but frozen, whose 52 removed cells were not yet listed, and record; frozen passed once listed (runs/eco_1_2.rst section 5)"
+eco-slice-2,2026-12-25,ctt_slice,sign-off,122.9,0,6.8,,0,2667.4,"patch in three rounds with the clone of clkbuf_3_4__f (cb46464): every check passed but record; worst tree pin 57.7 ps at SS (runs/eco_1_2.rst section 2)"
+eco-top-1,2026-12-25,ctt_top,sign-off,214.3,0,4.2,,0,8136.4,"top patch from the 1.1 DEF (cb46464): grid and ir failed on open supply pins of the new fill and spare cells, levels on the slice's unrecorded run; frozen passed (runs/eco_1_2.rst section 3)"
+repeat-54899b2,2026-12-25,both,patch,,,,,0,,"fresh clone of 54899b2 on 4 layout threads: the same DEF as the 8-thread build at all 14 stages, the patch stages among them (runs/eco_1_2.rst section 6)"

@@ -72,7 +72,7 @@ eco-cases-check: $(ECO_CASES)/generated
 eco-cases-bad: $(ECO_CASES)/generated
 	rm -rf $(ECO_CASES)_bad
 	cp -r tests/cases $(ECO_CASES)_bad
-	sed -i '3s/^\(.\{60\}\)./\1f/' $(ECO_CASES)_bad/duplicates/rsp.hex
+	sed -i '3y/0123456789abcdef/123456789abcdef0/' $(ECO_CASES)_bad/duplicates/rsp.hex
 	! cmp -s tests/cases/duplicates/rsp.hex $(ECO_CASES)_bad/duplicates/rsp.hex
 	if ( $(call eco_compare,$(ECO_CASES)_bad) ); then \
 	  echo 'eco cases: a changed case passed'; exit 1; fi
@@ -91,19 +91,19 @@ REGS  := rtl/ctt_slice_regs.sv
 SLICE := rtl/ctt_slice.sv
 
 FILE_saturate_capsules       := $(REGS)
-EDIT_saturate_capsules       := s/dup_capsule_seen \&\& dup_capsules != 16'hFFFF/dup_capsule_seen/
-EXPECT_saturate_capsules     := (command 0x82): data 0xfffe0000
+EDIT_saturate_capsules       := s/dup_capsule_seen \&\& dup_capsules != 16.hFFFF/dup_capsule_seen/
+EXPECT_saturate_capsules     := (command 0x82): data 0xfffe0002, expected 0xfffeffff
 
 FILE_saturate_completions    := $(REGS)
-EDIT_saturate_completions    := s/dup_completion_seen \&\& dup_completions != 16'hFFFF/dup_completion_seen/
-EXPECT_saturate_completions  := (command 0x82): data 0x0000ffff
+EDIT_saturate_completions    := s/dup_completion_seen \&\& dup_completions != 16.hFFFF/dup_completion_seen/
+EXPECT_saturate_completions  := (command 0x82): data 0x0002ffff, expected 0xffffffff
 
 FILE_clear_capsules          := $(REGS)
-EDIT_clear_capsules          := s/dup_capsules    <= '0;/dup_capsules    <= {15'd0, rst_n \&\& dup_capsule_seen};/
+EDIT_clear_capsules          := s/if (!rst_n || dup_clear)/if (!rst_n || dup_clear \&\& !dup_capsule_seen)/
 EXPECT_clear_capsules        := sweep half 0: 0 pairs lost
 
 FILE_clear_completions       := $(REGS)
-EDIT_clear_completions       := s/dup_completions <= '0;/dup_completions <= {15'd0, rst_n \&\& dup_completion_seen};/
+EDIT_clear_completions       := s/if (!rst_n || dup_clear)/if (!rst_n || dup_clear \&\& !dup_completion_seen)/
 EXPECT_clear_completions     := sweep half 1: 0 pairs lost
 
 FILE_clear_late              := $(REGS)
@@ -116,7 +116,7 @@ EXPECT_core_reset            := expected 0x00000000
 
 FILE_ring_reset              := $(SLICE)
 EDIT_ring_reset              := s/^    .rst_n     (rst_core_n),/    .rst_n     (rst_core_n \&\& rst_ring_core_n),/
-EXPECT_ring_reset            := data 0x00000000, expected
+EXPECT_ring_reset            := (command 0x22): data 0x002c002c, expected 0x004b004b
 
 FILE_read_halves             := $(REGS)
 EDIT_read_halves             := s/{dup_completions, dup_capsules}/{dup_capsules, dup_completions}/
@@ -128,11 +128,11 @@ EXPECT_read_late             := sweep half 1: 2 pairs lost
 
 FILE_count_capsule_status    := $(REGS)
 EDIT_count_capsule_status    := s/rsp_status == STATUS_DUP_CAPSULE/rsp_status[0]/
-EXPECT_count_capsule_status  := outside
+EXPECT_count_capsule_status  := is no prefix of 1 and 1
 
 FILE_count_completion_status := $(REGS)
 EDIT_count_completion_status := s/rsp_status == STATUS_DUP_COMPLETION/rsp_status[1]/
-EXPECT_count_completion_status := outside
+EXPECT_count_completion_status := is no prefix of 1 and 1
 
 FILE_clear_on_read           := $(REGS)
 EDIT_clear_on_read           := s/reg_valid \&\& reg_write \&\& reg_addr == ADDR_DUPLICATES/reg_valid \&\& reg_addr == ADDR_DUPLICATES/

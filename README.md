@@ -133,10 +133,17 @@ levels) and the flow tools listed in `tools/README.rst`, which also says
 which tool runs each step.
 
 - `make test` runs the tests that CI runs: the sign-off function checks of
-  both levels, the generated cases, the slice through placement with its
-  checks, the equivalence check and the early sign-off of both levels, each
-  project check also on its bad input.
+  both levels on the release 1.2 sources, the generated cases of 1.1 and
+  1.2, the slice through placement with its checks, the equivalence check
+  and the early sign-off of both levels, each project check also on its bad
+  input.
 - `make bench` runs every bench run in both simulators.
+- `make eco-sources` applies the patches of release 1.2 in `eco/` to a copy
+  under `build/eco/src`. `make eco-bench` runs the twelve bench runs of the
+  patched sources in both simulators, `make eco-cases-check` compares the
+  patched generator's cases with `tests/cases`, and `make eco-mutants`
+  (outside CI, about 6 minutes) fails unless the `duplicates` run catches
+  each mutant of the DUPLICATES logic (verification plan, section 2).
 - `make model` runs the protocol and pipeline models (outside CI).
 - `make signoff` builds both levels from the checkout to GDS and runs the
   sign-off command at both levels, the reserved-track check, the feed-point

@@ -210,7 +210,7 @@ Testbench, reference model and case generator of the DUPLICATES register, releas
          signature = self.model.signature()
          self._check_groups(reference, events, responses)
          for order in self._merges(events):
-@@ -523,13 +582,21 @@
+@@ -523,13 +582,19 @@
  
      def ring_frame(self, node, write, register, data=0, allowed=(STATUS_DONE,), expect=0,
                     other=0, mask=0xFFFFFFFF, either=False, cond=None, may_lose=False,
@@ -221,9 +221,7 @@ Testbench, reference model and case generator of the DUPLICATES register, releas
          for value in allowed:
              status_mask |= 1 << value
 +        if bounded:
-+            # each half of the data between its half of other and of expect,
-+            # and with a pattern (a, b) a prefix of a first-half and b
-+            # second-half responses repeated
++            # bounds and pattern
 +            assert not (cond or either or reset)
 +            if pattern is not None:
 +                reset_tenths = pattern[0] | (pattern[1] << 4)
@@ -233,7 +231,7 @@ Testbench, reference model and case generator of the DUPLICATES register, releas
              "command": command, "data": data & 0xFFFFFFFF, "status": status,
              "allowed": status_mask, "expect": expect & 0xFFFFFFFF, "other": other & 0xFFFFFFFF,
              "mask": mask, "ref": cond or 0, "reset": reset, "tenths": reset_tenths})
-@@ -559,6 +626,18 @@
+@@ -559,6 +624,18 @@
      def ring_wait_ready(self):
          self.ring_items.append({"op": R_WAIT_READY})
  
@@ -252,7 +250,7 @@ Testbench, reference model and case generator of the DUPLICATES register, releas
      def configure(self, timeout, period):
          """Write the timer registers and wait until every new arm uses them.
  
-@@ -585,6 +664,9 @@
+@@ -585,6 +662,9 @@
              if item["op"] == OP_BARRIER:
                  lines.append((OP_BARRIER << 124) | item["id"])
                  continue
@@ -262,7 +260,7 @@ Testbench, reference model and case generator of the DUPLICATES register, releas
              dep = 0 if item["dep"] is None else item["dep"] + 1
              lines.append((OP_EVENT << 124) | (int(item["abs"]) << 123)
                           | (item["cycles"] << 112) | (dep << 96) | item["data"])
-@@ -601,9 +683,15 @@
+@@ -601,9 +681,15 @@
                  lines.append((R_WAIT << 188) | item["cycles"])
              elif op == R_WAIT_READY:
                  lines.append(R_WAIT_READY << 188)
@@ -278,7 +276,7 @@ Testbench, reference model and case generator of the DUPLICATES register, releas
                               | (item["command"] << 176) | (item["data"] << 144)
                               | (item["status"] << 136) | (item["allowed"] << 128)
                               | (item["expect"] << 96) | (item["other"] << 64)
-@@ -615,9 +703,15 @@
+@@ -615,9 +701,15 @@
      def _expect_lines(self):
          rsp = []
          for e in self.rsp:
@@ -295,7 +293,7 @@ Testbench, reference model and case generator of the DUPLICATES register, releas
          cpl = []
          for e in self.cpl:
              cpl.append((1 << 191) | (e["phase"] << 176) | (e["race"] << 164) | (e["mask"] << 160)
-@@ -659,7 +753,8 @@
+@@ -659,7 +751,8 @@
                      handle.write("%0*x\n" % (digits, line))
  
      def summary(self):
@@ -321,7 +319,7 @@ Testbench, reference model and case generator of the DUPLICATES register, releas
  
  LONG_TIMEOUT = 63
  LONG_PERIOD = 65535
-@@ -1771,6 +1772,267 @@
+@@ -1771,6 +1772,260 @@
  
  
  # ==========================================================================
@@ -409,9 +407,7 @@ Testbench, reference model and case generator of the DUPLICATES register, releas
 +    sc.barrier()
 +    dup = Duplicates(sc, keys)
 +
-+    # reads in traffic: each slice answers capsule and completion in turn,
-+    # four slices interleaved, then one slice in every cycle; the first
-+    # part adds responses of every other status that a slice sends
++    # reads in traffic
 +    for slices, rounds, reads in (((0, 1, 2, 3), 700, 4), ((1,), 1400, 10)):
 +        first = len(sc.rsp)
 +        low = dup.counts()
@@ -444,8 +440,7 @@ Testbench, reference model and case generator of the DUPLICATES register, releas
 +        dup.read_all()
 +        sc.barrier()
 +
-+    # a write to every other register leaves the counts alone, and a clear
-+    # of one slice leaves the other slices alone
++    # writes to the other registers
 +    for slice_number in range(4):
 +        for _ in range(slice_number + 1):
 +            dup.capsule(slice_number)
@@ -468,7 +463,7 @@ Testbench, reference model and case generator of the DUPLICATES register, releas
 +        dup.read_all()
 +    sc.barrier()
 +
-+    # counting goes on after a clear
++    # counting after a clear
 +    for slice_number in range(4):
 +        dup.completion(slice_number)
 +        dup.capsule(slice_number)
@@ -476,8 +471,7 @@ Testbench, reference model and case generator of the DUPLICATES register, releas
 +    dup.read_all()
 +    sc.barrier()
 +
-+    # saturation of both counts of slice 3, with reads in the traffic, one
-+    # count at its limit while the other still counts, and a clear of both
++    # saturation of slice 3
 +    # The reorder buffer frees the slots of refused completions at one in
 +    # two cycles, so duplicate completions alternate with capsules.
 +    sc.ring_write(4, REG_DUPLICATES, 0)
@@ -509,10 +503,7 @@ Testbench, reference model and case generator of the DUPLICATES register, releas
 +    sc.ring_read(4, REG_DUPLICATES)
 +    sc.barrier()
 +
-+    # clear against count: a duplicate capsule and, one cycle later, a
-+    # duplicate completion at offsets that run across the cycle in which
-+    # the clear of slice 0 acts; the read of the same phase shows where
-+    # that cycle lies
++    # clear against count
 +    sc.ring_write(1, REG_DUPLICATES, 0)
 +    sc.barrier()
 +    pairs = []
@@ -548,7 +539,7 @@ Testbench, reference model and case generator of the DUPLICATES register, releas
 +    sc.ring_sweep(first, stride, len(pairs), offset)
 +    sc.barrier()
 +
-+    # a ring reset in traffic leaves the counts as they are
++    # ring reset in traffic
 +    sc.barrier()
 +    for number in range(600):
 +        slice_number = number % 4
@@ -565,7 +556,7 @@ Testbench, reference model and case generator of the DUPLICATES register, releas
 +    dup.read_all()
 +    sc.barrier()
 +
-+    # a core reset with every count held clears them all
++    # core reset with counts held
 +    assert all(dup.counts())
 +    sc.reset(RESET_CORE)
 +    sc.barrier()
@@ -589,7 +580,7 @@ Testbench, reference model and case generator of the DUPLICATES register, releas
  # random: a mix of every event kind
  # ==========================================================================
  
-@@ -1929,6 +2191,7 @@
+@@ -1929,6 +2184,7 @@
      ("contention", build_contention),
      ("random_1", lambda: build_random(1)),
      ("random_2", lambda: build_random(2)),
@@ -655,7 +646,7 @@ Testbench, reference model and case generator of the DUPLICATES register, releas
      rsp_count = 0;
      while (rsp_count < RSP_MAX && rsp_mem[rsp_count][127]) begin
        seq = int'(rsp_mem[rsp_count][94]) * 6 + int'(rsp_mem[rsp_count][93:91]);
-+      // a repeated group: its head holds the rounds and the group length
++      // repeated groups
 +      if (rsp_mem[rsp_count][74:56] != '0) begin
 +        rsp_left[rsp_count] = int'(rsp_mem[rsp_count][74:56]);
 +        for (int m = 0; m < int'(rsp_mem[rsp_count][55:44]) && rsp_count + m < RSP_MAX; m++)
@@ -809,12 +800,11 @@ Testbench, reference model and case generator of the DUPLICATES register, releas
          // a write that was lost may have landed or not
          if ((data & mask) != (item[127:96] & mask) && (data & mask) != (item[95:64] & mask))
            fail($sformatf("ring frame %0d (command 0x%02h): data 0x%08h, expected 0x%08h or 0x%08h",
-@@ -1759,6 +1839,85 @@
+@@ -1759,6 +1839,84 @@
      end
    endtask
  
-+  // Two counts in one word: each half within its bounds, and together a
-+  // prefix of a slice sequence of a first-half and b second-half responses
++  // bounded reads of two counts
 +  function automatic bit pattern_prefix(int first, int second, int a, int b);
 +    int rounds;
 +    rounds = second / b;
@@ -895,7 +885,7 @@ Testbench, reference model and case generator of the DUPLICATES register, releas
    // ring receiver, sampled just before each rising edge of clk_ring
    initial begin
      @(posedge clk_ring);
-@@ -1828,6 +1987,12 @@
+@@ -1828,6 +1986,12 @@
      ring_arrived = 1'b0;
      net_base = 0;
      host_base = 0;
@@ -908,7 +898,7 @@ Testbench, reference model and case generator of the DUPLICATES register, releas
      net_last = 0;
      host_last = 0;
      ctrl_idx = 0;
-@@ -1888,8 +2053,11 @@
+@@ -1888,8 +2052,11 @@
      seen_cpl = 0;
      seen_abort = 0;
      seen_frames = 0;

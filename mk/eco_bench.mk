@@ -7,7 +7,9 @@ ECO_BENCH_DIR  := $(CTT_BUILD)/eco/bench
 ECO_CASES      := $(CTT_BUILD)/eco/cases
 ECO_MUTANT_DIR := $(CTT_BUILD)/eco/mutants
 ECO_BENCH_RUNS := $(BENCH_RUNS) duplicates
-ECO_CASE_COUNT := 12
+ECO_CASE_NAMES := workload latency resets tags segments completions timeouts ring contention \
+                  random_1 random_2 duplicates
+ECO_CASE_JOBS  := 4
 
 # The patch adds no file, so the copy holds the same names as rtl/ and tb/
 ECO_RTL_FILES  = $(filter-out %_pkg.sv,$(RTL_FILES))
@@ -55,14 +57,15 @@ for dir in $(ECO_CASES)/*/; do \
     echo "eco cases: $$name differs from $(1)/$$name"; failed=$$((failed + 1)); fi; \
 done; \
 echo "eco cases: $$folders folders, $$failed differ"; \
-test $$folders -eq $(ECO_CASE_COUNT) && test $$failed -eq 0
+test $$folders -eq $(words $(ECO_CASE_NAMES)) && test $$failed -eq 0
 endef
 
 $(ECO_CASES)/generated: $(ECO_SRC)/applied
 	rm -rf $(ECO_CASES)
 	mkdir -p $(ECO_CASES)
 	$(PYTHON) $(ECO_SRC)/model/ctt_model.py
-	$(PYTHON) $(ECO_SRC)/model/gen_cases.py --out $(ECO_CASES)
+	printf '%s\n' $(ECO_CASE_NAMES) | xargs -P $(ECO_CASE_JOBS) -I NAME \
+	  $(PYTHON) $(ECO_SRC)/model/gen_cases.py --out $(ECO_CASES) --only NAME
 	touch $@
 
 eco-cases-check: $(ECO_CASES)/generated

@@ -204,3 +204,63 @@ case in the following table.
      - floorplan check (blocks less than 0.1 um apart fail), with a bad
        floorplan that moves a wheel memory onto its neighbour
 
+
+5. Review of the release 1.2 change
+===================================
+
+Release 1.2 adds the DUPLICATES register to each slice (datasheet 6.4) as a
+patch of the slice and its register block. The patched RTL was read against
+the register's text case by case, as given in the following table. No case
+was found to fail, so no fix was needed, and the last column names the
+check of the ``duplicates`` run that covers each case (verification plan
+2.2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 30 20
+
+   * - No.
+     - Case
+     - What the RTL does
+     - Covered by
+   * - R17
+     - A response is counted in the cycle in which the slice's own
+       ``rsp_valid`` is high, by its status alone, on either stream.
+     - The counters take ``rsp_valid`` and ``rsp_data[43:41]`` from the
+       slice's output register, after the result stage. The word is zero
+       while ``rsp_valid`` is low.
+     - reads in traffic, with UNKNOWN and INVALID mixed in
+   * - R18
+     - Each count stops at 0xFFFF, and one count at its limit leaves the
+       other counting.
+     - Each counter compares with 0xFFFF on its own before it adds one.
+     - saturation
+   * - R19
+     - A write of any value clears both counts and wins over a response
+       counted in the same cycle.
+     - The clear is decoded from the ring node's access in the core domain,
+       without the write data, and stands ahead of the count in the
+       counters' register process.
+     - clear against count, other registers
+   * - R20
+     - A read returns both counts of one cycle.
+     - The read data is a mux of the two counter registers, captured by the
+       node's read register in the access cycle.
+     - clear against count (a late half loses two offsets)
+   * - R21
+     - A core reset clears the counts, and a ring reset does not.
+     - The counters reset on the slice's core reset alone. Either reset
+       clears both sides of the handshake (R5), so a ring reset cannot
+       raise a false access that clears them.
+     - ring reset, core reset
+   * - R22
+     - A write to another register, and a read of DUPLICATES, leave the
+       counts alone.
+     - The clear needs the write bit and register 2. Register 2 of node 0
+       is TICK_PERIOD, in the top's own register block.
+     - other registers, reads after traffic
+
+The counters are new destinations of the ring's command and data registers,
+and the release 1.2 crossing list of the slice names them. Ports, formats,
+latency and the other registers are unchanged, and the eleven runs of 1.1
+pass on the patched sources with unchanged cases.

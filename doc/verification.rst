@@ -135,9 +135,9 @@ loses two.
 -----------
 
 All twelve runs pass in Verilator (25.2 s in all, 11.4 s for
-``duplicates``) and in the event simulator (12.9 s in all). In Verilator the
+``duplicates``) and in the event simulator (12.9 s in all). In both, the
 capsule meets the clear in its own cycle at the sixth offset and the
-completion at the fifth, and the event simulator passes the same sweep.
+completion at the fifth.
 
 Each new check was seen to fail on a mutant of the new logic. ``make
 eco-mutants`` builds every mutant from its own copy of the patched RTL and
@@ -202,6 +202,12 @@ section 4. With the eleven runs of 1.1 alone, the slice's draw left the
 limit mutant as the one survivor of the new logic. No survivor of the new
 logic remains at either level.
 
+A second draw at the slice (``--seed 2``) put no mutant on the new logic.
+It met the bars with 27 of 30 and 19 of 20, and its four survivors lie in
+logic of 1.1: two on the end-of-frame compare of the ring node's byte
+count, one on the write mask of a segment memory, and one on the tag
+forwarding's context match. They are left for a later review of the bench.
+
 3. Models
 =========
 
@@ -258,3 +264,7 @@ cycle a skew of one cycle between the halves leaves the pair on the
 sequence, so only the clear sweep shows it. The counts of slices 0 to 2 are
 not taken to their limit. Sign-off's draw put only two mutants on the new
 logic, so the mutants of section 2.3 are the main evidence.
+
+In Verilator the bench's core clock came out at 1.206 ns (964.8 ns over 800
+cycles) where 1.205 ns was asked. No check depends on the exact period, and
+the aligned frames of the clear sweep were made independent of it.

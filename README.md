@@ -108,6 +108,7 @@ per-position figures of `make slice-budgets`.
 | Protocol and pipeline models | pass (`make model`, `model/murphi/README.rst`) |
 | RTL of both levels | frozen at commit f765e96, the last RTL change; coverage runs in CI from commit eb0331c on |
 | Testbench and reference model | 11 runs pass; mutants pass at both levels, survivors listed in `doc/verification.rst`; `tb/` is in the locked set |
+| Release 1.2 bench and model (DUPLICATES) | a patch in `eco/`; 12 runs pass on the patched sources in both simulators, 13 of 13 mutants of the new logic are caught, and CI runs sign-off's function checks on them (verification plan, section 2) |
 | Slice layout and sign-off | closed: SIGNOFF PASS on the fresh clone of ee8adc0 |
 | Top layout and sign-off | closed: SIGNOFF PASS on the fresh clone of ee8adc0 (`runs/recovery.rst`) |
 | Hold-repair cells | closed: 3,618 in the tracker (`runs/recovery.rst` sections 1 to 3) |

@@ -108,6 +108,7 @@ per-position figures of `make slice-budgets`.
 | Protocol and pipeline models | pass (`make model`, `model/murphi/README.rst`) |
 | RTL of both levels | frozen at commit f765e96, the last RTL change; coverage runs in CI from commit eb0331c on |
 | Testbench and reference model | 11 runs pass; mutants pass at both levels, survivors listed in `doc/verification.rst`; `tb/` is in the locked set |
+| Release 1.2 bench and model (DUPLICATES) | a patch in `eco/`; 12 runs pass on the patched sources in both simulators, 13 of 13 mutants of the new logic are caught, and CI runs sign-off's function checks on them (verification plan, section 2) |
 | Slice layout and sign-off | closed: SIGNOFF PASS on the fresh clone of ee8adc0 |
 | Top layout and sign-off | closed: SIGNOFF PASS on the fresh clone of ee8adc0 (`runs/recovery.rst`) |
 | Hold-repair cells | closed: 3,618 in the tracker (`runs/recovery.rst` sections 1 to 3) |
@@ -133,10 +134,17 @@ levels) and the flow tools listed in `tools/README.rst`, which also says
 which tool runs each step.
 
 - `make test` runs the tests that CI runs: the sign-off function checks of
-  both levels, the generated cases, the slice through placement with its
-  checks, the equivalence check and the early sign-off of both levels, each
-  project check also on its bad input.
+  both levels on the release 1.2 sources, the generated cases of 1.1 and
+  1.2, the slice through placement with its checks, the equivalence check
+  and the early sign-off of both levels, each project check also on its bad
+  input.
 - `make bench` runs every bench run in both simulators.
+- `make eco-sources` applies the patches of release 1.2 in `eco/` to a copy
+  under `build/eco/src`. `make eco-bench` runs the twelve bench runs of the
+  patched sources in both simulators, `make eco-cases-check` compares the
+  patched generator's cases with `tests/cases`, and `make eco-mutants`
+  (outside CI, about 6 minutes) fails unless the `duplicates` run catches
+  each mutant of the DUPLICATES logic (verification plan, section 2).
 - `make model` runs the protocol and pipeline models (outside CI).
 - `make signoff` builds both levels from the checkout to GDS and runs the
   sign-off command at both levels, the reserved-track check, the feed-point

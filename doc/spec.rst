@@ -1034,8 +1034,8 @@ Figure                              Slice        Top
 Mean insertion delay                175.0 ps     389.9 ps
 Skew between registers              22.2 ps      23.6 ps
 Port-register skew                  12.6 ps      7.9 ps
-Worst tree pin slew, SS / TT / FF   57.7 / 43.1  53.1 / 42.9
-                                    / 41.9 ps    / 40.0 ps
+Worst tree pin slew, SS / TT / FF   57.7 / 43.1  55.4 / 39.6
+                                    / 41.9 ps    / 35.5 ps
 Clock gates                         256          1,361
 Tree cells                          413          1,577
 Hold-repair cells                   640          1,266

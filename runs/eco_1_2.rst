@@ -13,10 +13,10 @@ sign-off. The RTL of ``rtl/`` stays as release 1.1 froze it, and the change
 is ``eco/duplicates_rtl.patch``, which ``make eco-sources`` applies to a copy.
 The 1.1 layouts build from the checkout as before (``make layouts-1.1``),
 and the patch stages of both levels start from their final databases.
-Every figure below comes from the build of commit 54899b2 on this machine,
+The figures below come from the build of commit 54899b2 on this machine,
 8 layout threads, with the sign-off runs of the ECO configurations
-(``ctt_slice_eco``, ``ctt_top_eco``) on it, unless a section names another
-run. Section 6 gives the clean run of the release commit.
+(``ctt_slice_eco``, ``ctt_top_eco``) on it, and were read again in the clean
+run of the release commit (section 6), which laid out the same DEFs.
 
 1. The patch
 ============
@@ -62,6 +62,13 @@ enable: they sit on ten leaves of the core tree (``clknet_leaf_37`` to
 a snake of their own, ahead of ``u_ring_node.read_hold[21]``, which takes
 the chain from 1,268 to 1,300 flops (even, so it still returns what was
 shifted in). ``make scan-shift`` passes on the new lengths.
+
+The bench of the patched sources (``eco/duplicates_tb.patch``) adds the
+``duplicates`` run, and the eleven runs of 1.1 stay. One of them changes
+with the register map: ``ring``, which read register 2 of each slice as an
+unlisted register that reads 0, now reads and clears ``DUPLICATES``. Its
+case files are unchanged, since it sends no duplicates (verification
+plan, section 2).
 
 2. The slice's patch stage
 ==========================
@@ -198,18 +205,20 @@ Slice: worst tree pin, SS/TT/FF     59.9/43.1/     57.7/43.1/
                                     35.2 ps        41.9 ps
 Slice: register skew                17.5 ps        22.2 ps
 Slice: port-register skew           9.1 ps         12.6 ps
-Top: worst tree pin, SS/TT/FF       55.4/39.6/     53.1/42.9/
-                                    35.5 ps        40.0 ps
+Top: worst tree pin, SS/TT/FF       55.4/39.6/     55.4/39.6/
+                                    35.5 ps        35.5 ps
 Top: port-register skew             7.9 ps         7.9 ps
 ==================================  =============  =============
 
 The slice's worst pin at SS is now the input of ``macro_feed_0_buffer``
 (57.7 ps), under the 58 ps that the release asks. At TT and FF the worst
 pins moved to the inputs of leaf buffers of the free list's branch, whose
-feed took the clone's load. The top's TT and FF figures rose although no
-top clock net was changed on purpose: the router moved neighbours of the
-six edge nets, and sign-off counted 84 nets rerouted. Every pin stays
-under 60 ps.
+feed took the clone's load. The top's tree pins read as in 1.1 in the
+clean run of section 6. A scratch run of the top's clock check had read
+53.1, 42.9 and 40.0 ps, on the parasitics of the top's first patch run,
+whose fill cells had no supply, against the DEF of the fixed one; that
+pair of files did not belong together, and the figures were dropped.
+Every pin stays under 60 ps.
 
 Slice budgets hold in 104 of 104 positions (``make slice-budgets``), and
 the routed bus table changed by a few um of wire and up to 32 ps of setup
@@ -224,7 +233,46 @@ include the patch's 52.
 A fresh clone of 54899b2 built on 4 layout threads (3.7 minutes from an
 empty folder) gave the same DEF as the 8-thread build at all 14 stages,
 the two patch stages among them, and its 1.1 stages equal the checksums of
-release 1.1 in ``stage_checksums_1_1.txt`` (``make compare-1.1``).
+release 1.1 in ``stage_checksums_1_1.txt`` (``make compare-1.1``). The
+commits after it change no layout input.
+
+The clean run is ``make signoff SIGNOFF_ARGS=--record`` on a fresh clone of
+aaf9394, with an empty build folder under ``/var/cache`` and 8 layout
+threads. Its layouts equal those of the 4-thread build at all 14 stages
+(``make compare-builds``). All 14 steps passed in 28 minutes, as given in
+the following table from ``build/signoff_steps.txt``.
+
+======================  ======  ========
+Step                    Result  Time (s)
+======================  ======  ========
+signoff-slice           pass    418
+check-reserved-tracks   pass    7
+signoff-top             pass    1,147
+compare-1.1             pass    1
+supply-points-check     pass    0
+frozen-except-bad       pass    0
+flat-timing             pass    27
+slice-budgets           pass    0
+budget-table-check-bad  pass    0
+buses-top               pass    2
+bus-table-check         pass    1
+pins-check              pass    0
+cell-mix-bad            pass    8
+own-checks              pass    23
+handoff                 pass    22
+======================  ======  ========
+
+The verdicts were::
+
+   SIGNOFF PASS ctt_slice_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS ctt_top_eco: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+
+Its figures are those of sections 1 to 5, every one read again from this
+run: setup +122.9 and +214.3 ps at SS, hold +6.8 and +4.2 ps at FF, flat
++123.5 and +4.2 ps, clock-tree pins 57.7 and 55.4 ps at SS, port skew 12.6
+and 7.9 ps, 104 of 104 budgets with ``east_out`` of slice 3 closest at
+-19.8 ps against -40, and the frozen figures of section 5. The figures
+went to ``runs/signoff.csv`` with ``--record``.
 
 Not checked: antenna rules, for which the kit has none; the new register's
 function at gate level beyond sign-off's gate simulation of the bench.

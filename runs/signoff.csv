@@ -28,6 +28,35 @@ ctt_slice,setup_slack_ns,0.122151
 ctt_slice,synth_cells,11283
 ctt_slice,timed_endpoints,18916
 ctt_slice,wire_length_um,105839
+ctt_slice_eco,bench_cycles,12184
+ctt_slice_eco,bench_events_per_kcycle,2000
+ctt_slice_eco,bench_latency_max_cycles,11
+ctt_slice_eco,bench_latency_min_cycles,11
+ctt_slice_eco,bench_latency_slice0_cycles,11
+ctt_slice_eco,bench_latency_slice1_cycles,11
+ctt_slice_eco,bench_latency_slice2_cycles,11
+ctt_slice_eco,bench_latency_slice3_cycles,11
+ctt_slice_eco,bench_slice0_events_per_kcycle,1000
+ctt_slice_eco,bench_slice0_network_share_pct,50
+ctt_slice_eco,bench_slice1_events_per_kcycle,1000
+ctt_slice_eco,bench_slice1_network_share_pct,50
+ctt_slice_eco,bench_slice2_events_per_kcycle,1000
+ctt_slice_eco,bench_slice2_network_share_pct,50
+ctt_slice_eco,bench_slice3_events_per_kcycle,1000
+ctt_slice_eco,bench_slice3_network_share_pct,50
+ctt_slice_eco,cell_area_um2,2667.41
+ctt_slice_eco,core_area_um2,7708.97
+ctt_slice_eco,die_area_um2,7899.79
+ctt_slice_eco,excepted_endpoints,592
+ctt_slice_eco,exceptions,5
+ctt_slice_eco,hold_slack_ns,0.006824
+ctt_slice_eco,max_delays_ns,11.205
+ctt_slice_eco,period_ns,1.205
+ctt_slice_eco,power_mw,72.3924
+ctt_slice_eco,setup_slack_ns,0.122889
+ctt_slice_eco,synth_cells,11461
+ctt_slice_eco,timed_endpoints,19044
+ctt_slice_eco,wire_length_um,109914
 ctt_top,bench_cycles,12184
 ctt_top,bench_events_per_kcycle,2000
 ctt_top,bench_latency_max_cycles,11
@@ -58,3 +87,33 @@ ctt_top,setup_slack_ns,0.214348
 ctt_top,synth_cells,34830
 ctt_top,timed_endpoints,53926
 ctt_top,wire_length_um,555471
+ctt_top_eco,bench_cycles,12184
+ctt_top_eco,bench_events_per_kcycle,2000
+ctt_top_eco,bench_latency_max_cycles,11
+ctt_top_eco,bench_latency_min_cycles,11
+ctt_top_eco,bench_latency_slice0_cycles,11
+ctt_top_eco,bench_latency_slice1_cycles,11
+ctt_top_eco,bench_latency_slice2_cycles,11
+ctt_top_eco,bench_latency_slice3_cycles,11
+ctt_top_eco,bench_slice0_events_per_kcycle,1000
+ctt_top_eco,bench_slice0_network_share_pct,50
+ctt_top_eco,bench_slice1_events_per_kcycle,1000
+ctt_top_eco,bench_slice1_network_share_pct,50
+ctt_top_eco,bench_slice2_events_per_kcycle,1000
+ctt_top_eco,bench_slice2_network_share_pct,50
+ctt_top_eco,bench_slice3_events_per_kcycle,1000
+ctt_top_eco,bench_slice3_network_share_pct,50
+ctt_top_eco,cell_area_um2,8136.38
+ctt_top_eco,core_area_um2,64235.4
+ctt_top_eco,die_area_um2,64973.1
+ctt_top_eco,excepted_endpoints,528
+ctt_top_eco,exceptions,7
+ctt_top_eco,hold_slack_ns,0.004204
+ctt_top_eco,latency_spread_cycles,0
+ctt_top_eco,max_delays_ns,11.205
+ctt_top_eco,period_ns,1.205
+ctt_top_eco,power_mw,337.249
+ctt_top_eco,setup_slack_ns,0.214338
+ctt_top_eco,synth_cells,34830
+ctt_top_eco,timed_endpoints,53926
+ctt_top_eco,wire_length_um,555783

@@ -13,7 +13,7 @@ functional ECO of the routed 1.1 slice, and spare cells at both levels.
 
 ![Routed top level](doc/images/ctt_top_route.png)
 
-The routed top level of release 1.2 (the patch stages of commit CLEANCOMMIT),
+The routed top level of release 1.2 (the patch stages of commit aaf9394),
 570.240 x 113.940 um: the west strip (ingress), the four slices in one
 row, and the east strip with the wheel and reorder memories. The routed
 slice is in `doc/images/ctt_slice_route.png`, and the top's M6 wire
@@ -23,7 +23,7 @@ alone, with the buses on the slices' reserved tracks, in
 ## Targets and results
 
 Every figure comes from one run: `make signoff SIGNOFF_ARGS=--record` on
-a fresh clone of commit CLEANCOMMIT, with an empty `build/` under
+a fresh clone of commit aaf9394, with an empty `build/` under
 `/var/cache` and 8 layout threads (`runs/eco_1_2.rst`, section 6). Its
 sign-off figures are recorded in `runs/signoff.csv`; the other columns
 name the step of the same run. The 1.1 column repeats the figures of the
@@ -34,9 +34,9 @@ drop figures rest on typical-only memory views and are estimates.
 |---|---|---|---|---|---|
 | Setup at SS, 5% OCV, 36 ps uncertainty | >= +50 ps at each level and flat | +122.2 / +214.3 / +131.1 ps | +122.9 ps | +214.3 ps; flat +123.5 ps | sign-off slack, `make flat-timing` |
 | Hold at FF, 8 ps uncertainty, both modes | >= 0 | +5.8 / +4.2 / +4.2 ps | +6.8 ps | +4.2 ps; flat +4.2 ps, `clk_ring` +5.1 ps | sign-off slack, `make flat-timing` |
-| Slew at every clock-tree pin | 60 ps at every corner; slice <= 58 ps at SS | 59.9 / 55.4 ps at SS | 57.7 / 43.1 / 41.9 ps | 53.1 / 42.9 / 40.0 ps | `make clock-slew` (SS / TT / FF) |
+| Slew at every clock-tree pin | 60 ps at every corner; slice <= 58 ps at SS | 59.9 / 55.4 ps at SS | 57.7 / 43.1 / 41.9 ps | 55.4 / 39.6 / 35.5 ps | `make clock-slew` (SS / TT / FF) |
 | Port-register skew | <= 30 ps | 9.1 / 7.9 ps | 12.6 ps | 7.9 ps | sign-off clocks |
-| Slice port budgets in all four positions | datasheet 2.3 | 104 of 104 | | 104 of 104 in each mode | `make slice-budgets`, `make budget-table-check` |
+| Slice port budgets in all four positions | datasheet 2.3 | 104 of 104 | | 104 of 104 in each mode; closest: `east_out` of slice 3 at -19.8 ps against -40 (FF) | `make slice-budgets`, `make budget-table-check` |
 | Sustained event rate | >= 1,980 per 1,000 cycles | 2,000 | | 2,000 | bench `test=workload` |
 | Ingress-to-egress latency | <= 12, equal for all slices | 11 | | 11 on every slice | bench `test=latency`, `make own-checks` |
 | Hold-repair cells of the tracker | <= 5,000 | 3,618 | 640 | 1,266; tracker 3,826 | `make cell-mix` |
@@ -55,8 +55,8 @@ drop figures rest on typical-only memory views and are estimates.
 
 **Signed off.** Both levels give `SIGNOFF PASS` on their ECO
 configurations (`signoff/ctt_slice_eco.toml`, `signoff/ctt_top_eco.toml`)
-in that run, and every project step of `make signoff` passes
-(`build/signoff_steps.txt`): the 1.1 stages against the checksums of
+in that run (slice 28 checks, top 29), and all 14 steps of `make signoff`
+pass in 28 minutes (`build/signoff_steps.txt`): the 1.1 stages against the checksums of
 release 1.1, the reserved-track and feed-point checks, the frozen except
 list, flat timing, the slice budgets and their datasheet table, the bus
 figures and table, the pin order, the cell count, the own checks (scan
@@ -73,7 +73,7 @@ rests on them and is an estimate.
 their adjusted capacity (`signoff/pending`). The register files and wheel
 memories still lack slow and fast views.
 
-**Release 1.2.** The patch stages of commit CLEANCOMMIT. Changes from 1.1:
+**Release 1.2.** The patch stages of commit aaf9394. Changes from 1.1:
 - `DUPLICATES` (register 2 of nodes 1 to 4) counts the `DUP_CAPSULE` and
   `DUP_COMPLETION` responses that each slice sends. The RTL of `rtl/`
   stays at its 1.1 baseline (commit f765e96); the change stands in
@@ -113,19 +113,19 @@ and the slice budgets datasheet section 2.3.
 | RTL of both levels | 1.1 baseline frozen at commit f765e96; release 1.2 is that RTL with `eco/duplicates_rtl.patch` |
 | Testbench and reference model | 12 runs of the 1.2 sources pass in both simulators, the new `duplicates` run among them; sign-off's mutants and coverage run in CI on the 1.2 sources; `make eco-mutants` catches 13 of 13 mutants of the new logic (`doc/verification.rst`) |
 | Design review of the change | R17 to R22 by reading, no failing case (`doc/design_review.rst` section 5) |
-| Slice ECO and sign-off | closed: SIGNOFF PASS on the fresh clone of CLEANCOMMIT (`runs/eco_1_2.rst`) |
-| Top ECO and sign-off | closed: SIGNOFF PASS on the fresh clone of CLEANCOMMIT |
+| Slice ECO and sign-off | closed: SIGNOFF PASS on the fresh clone of aaf9394 (`runs/eco_1_2.rst`) |
+| Top ECO and sign-off | closed: SIGNOFF PASS on the fresh clone of aaf9394 |
 | Spare cells | closed: 144 in the slice, 540 in the top, counted by `make cell-mix` |
-| Clock trees | closed: slice 57.7 ps, top 53.1 ps at SS |
+| Clock trees | closed: slice 57.7 ps, top 55.4 ps at SS |
 | Hold-repair cells | closed: 3,826 in the tracker |
 | Repeatable layouts | closed: a 4-thread build gave the same DEF at all 14 stages; the 1.1 stages equal release 1.1's |
 | Top's global route without overflow | open: 4 gcell edges over their adjusted capacity after repair, kept from 1.1 (`signoff/pending`) |
 | Slice port budgets per position | closed: 104 of 104 in each mode |
 | Flat timing, both levels | closed: every group meets in both modes at SS, TT and FF |
 | Pin order of the tracker | closed: `make pins-check` passes on the 1.2 layouts |
-| Clean-checkout `make signoff` | closed: every step passes on CLEANCOMMIT |
+| Clean-checkout `make signoff` | closed: every step passes on aaf9394 |
 | Hand-off views | `make handoff` builds and reads back the views of the 1.2 layouts (`doc/integration.rst` section 10) |
-| Release 1.2 | the patch stages of CLEANCOMMIT; `signoff run --release` at both levels (`runs/eco_1_2.rst` section 6) |
+| Release 1.2 | the patch stages of aaf9394; `signoff run --release` at both levels (`runs/eco_1_2.rst` section 6) |
 | Release 1.1 | the layouts of 3a63863, buildable with `make layouts-1.1` |
 | Scan shift, unknown outputs after reset | pass at both levels; the slice's chain 0 holds 1,300 flops with the new registers |
 

@@ -225,7 +225,10 @@ the routed bus table changed by a few um of wire and up to 32 ps of setup
 on the response bus (``doc/bus_plan.rst``). Latency is 11 cycles on every
 slice and the workload sustains 2,000 events per 1,000 cycles. The
 tracker's hold-repair cells are 3,826 (1.1: 3,618); the slice's 640
-include the patch's 52.
+include the patch's 52. Setup repair still leaves 1,457 cells in each
+slice (1.1: 1,461, four of them swept by the patch) at +122.9 ps of
+sign-off slack. This release sets no area target, so they stay, for a
+later recovery.
 
 6. Repeatability and the clean run
 ==================================

@@ -136,19 +136,19 @@ configuration with ``make supply-points``.
 
 The static drop allowed per rail is 3%, of which the slice takes 1% and the
 top 2%. The figures in the following table are from the sign-off runs of
-the layouts of release 1.1 (commit 3a63863, ``runs/recovery.rst``
-section 5), with ideal supplies at the feed points, and are replaced by
-those of each new sign-off.
+the layouts of release 1.2 (the clean run of commit aaf9394,
+``runs/eco_1_2.rst`` section 6), with ideal supplies at the feed points,
+and are replaced by those of each new sign-off.
 
 =========  =====  ==========  ==========  =====================
 Level      Share  VDD drop    VSS drop    Power, workload at TT
 =========  =====  ==========  ==========  =====================
-ctt_slice  1%     0.66%       0.61%       72.3 mW
-ctt_top    2%     1.16%       1.38%       337.0 mW
+ctt_slice  1%     0.66%       0.61%       72.4 mW
+ctt_top    2%     1.16%       1.38%       337.2 mW
 =========  =====  ==========  ==========  =====================
 
-The power of ``ctt_top`` includes its four slices. Of its 337.0 mW the 54
-memories take 322.0 mW and the logic of the whole tracker 15.0 mW, of
+The power of ``ctt_top`` includes its four slices. Of its 337.2 mW the 54
+memories take 322.2 mW and the logic of the whole tracker 15.0 mW, of
 which 5.7 mW is the clock network. The memories' figures rest on their
 typical-only views and are estimates.
 
@@ -163,7 +163,9 @@ and the tree clocks each slice's pin so that the slice's registers share
 the mean arrival of the top's (datasheet, section 11). The chip balances
 its tree against that mean, which is given with the spread around it in
 the following table, from the final stage of the layouts of release 1.1
-(commit 3a63863) on the flow's extraction.
+(commit 3a63863) on the flow's extraction. Release 1.2 keeps the top's
+tree as it is, and the patch moved the mean of each slice's registers by
+0.3 ps at SS in the slice's own sign-off (175.0 against 174.7 ps).
 
 ========  ======  =========  =========  ===========  ===========
 Clock     Corner  Sinks      Mean (ps)  Early (ps)   Late (ps)

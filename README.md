@@ -42,7 +42,7 @@ drop figures rest on typical-only memory views and are estimates.
 | Hold-repair cells of the tracker | <= 5,000 | 3,618 | 640 | 1,266; tracker 3,826 | `make cell-mix` |
 | No 1.1 cell moved; removed or resized cells listed | frozen tables | | 499 added, 52 removed (listed), 0 resized, 0 moved; 699 nets rerouted | 585 added, 0 removed, resized or moved; 84 nets rerouted | sign-off frozen |
 | Spare cells, 1 to 2% of logic and registers | datasheet 9 | none | 144 in 12 clusters (1.3%) | 540 in 45 clusters (1.6%) | `make cell-mix` |
-| Same layouts from builds at different speeds | every stage's DEF, patch stages too | same | same | same | `make compare-builds`, `make compare-1.1` (`runs/eco_1_2.rst` section 6) |
+| Same layouts from builds at different speeds | every stage's DEF, patch stages too | same | same | same | stage checksums compared by `scripts/stage_checksums.py`, the script of `make compare-builds`; `make compare-1.1` (`runs/eco_1_2.rst` section 6) |
 | Unchanged constraints, outline, pin order, abstract pins, `SEGMENTS`, 54 macros | as 1.1 | | 367 abstract pins as 1.1 | 5.005:1, 64,973 um2; pin order kept | `make pins-check`, floorplan check, sign-off frozen |
 | Slew and capacitance limits | Liberty and constraints | pass | pass | pass | sign-off electrical |
 | SLVT share of cells | <= 28% | 2.1% / 0.8% | 2.0% | 0.8% | `make vt-mix` |

@@ -278,5 +278,16 @@ and 7.9 ps, 104 of 104 budgets with ``east_out`` of slice 3 closest at
 -19.8 ps against -40, and the frozen figures of section 5. The figures
 went to ``runs/signoff.csv`` with ``--record``.
 
+``signoff run --release`` then ran on the same layouts, each level with
+its own ``--out``, one after the other, on a clone updated to the records
+commit 956804b, whose runs/signoff.csv holds the clean run's figures::
+
+   SIGNOFF PASS ctt_slice_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ctt_top_eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+The slice's record matched 31 of 31 figures, and the top's 32 of 32 with
+its levels check passed and the pending row of the top's global route in
+place.
+
 Not checked: antenna rules, for which the kit has none; the new register's
 function at gate level beyond sign-off's gate simulation of the bench.

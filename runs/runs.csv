@@ -73,3 +73,4 @@ eco-top-1,2026-12-25,ctt_top,sign-off,214.3,0,4.2,,0,8136.4,"top patch from the 
 repeat-54899b2,2026-12-25,both,patch,,,,,0,,"fresh clone of 54899b2 on 4 layout threads: the same DEF as the 8-thread build at all 14 stages, the patch stages among them (runs/eco_1_2.rst section 6)"
 clean-aaf9394-slice,2026-12-25,ctt_slice,sign-off,122.9,0,6.8,,0,2667.4,"fresh clone of aaf9394, 8 threads, 28 minutes for the whole make signoff: ctt_slice_eco SIGNOFF PASS with --record (28 checks); frozen 499 added, 52 removed, 0 resized or moved; worst tree pin 57.7 ps at SS (runs/eco_1_2.rst section 6)"
 clean-aaf9394-top,2026-12-25,ctt_top,sign-off,214.3,0,4.2,,0,8136.4,"same clone: ctt_top_eco SIGNOFF PASS with --record (29 checks); all 14 steps of make signoff pass; flat setup +123.5, hold +4.2 ps; tracker hold-repair cells 3,826; 540 spares; layouts equal the 4-thread build of 54899b2 at all 14 stages (runs/eco_1_2.rst section 6)"
+release-956804b,2026-12-25,both,sign-off,,,,,0,,"signoff run --release on the clean run's layouts of aaf9394 with the records of 956804b: ctt_slice_eco PASS (29 checks, record 31 of 31), ctt_top_eco PASS (30 checks, levels 1 of 1, record 32 of 32) (runs/eco_1_2.rst section 6)"

@@ -10,14 +10,14 @@
     "rtl/ctt_reset_dist.sv",
     "rtl/ctt_reset_sync.sv",
     "rtl/ctt_ring_node.sv",
-    "rtl/ctt_slice.sv",
+    "releases/1.1/rtl/ctt_slice.sv",
     "rtl/ctt_slice_arbiter.sv",
     "rtl/ctt_slice_capture.sv",
     "rtl/ctt_slice_free_list.sv",
     "rtl/ctt_slice_hash.sv",
     "rtl/ctt_slice_init.sv",
     "rtl/ctt_slice_merge.sv",
-    "rtl/ctt_slice_regs.sv",
+    "releases/1.1/rtl/ctt_slice_regs.sv",
     "rtl/ctt_slice_result.sv",
     "rtl/ctt_slice_tag.sv",
     "rtl/ctt_slice_update.sv",

@@ -1,32 +1,32 @@
 {
   "top": "ctt_top",
   "files": [
-    "build/eco/src/rtl/ctt_pkg.sv",
-    "build/eco/src/rtl/ctt_clock_gate.sv",
-    "build/eco/src/rtl/ctt_egress.sv",
-    "build/eco/src/rtl/ctt_fifo.sv",
-    "build/eco/src/rtl/ctt_ingress.sv",
-    "build/eco/src/rtl/ctt_reorder.sv",
-    "build/eco/src/rtl/ctt_reset_dist.sv",
-    "build/eco/src/rtl/ctt_reset_sync.sv",
-    "build/eco/src/rtl/ctt_ring_node.sv",
-    "build/eco/src/rtl/ctt_slice.sv",
-    "build/eco/src/rtl/ctt_slice_arbiter.sv",
-    "build/eco/src/rtl/ctt_slice_capture.sv",
-    "build/eco/src/rtl/ctt_slice_free_list.sv",
-    "build/eco/src/rtl/ctt_slice_hash.sv",
-    "build/eco/src/rtl/ctt_slice_init.sv",
-    "build/eco/src/rtl/ctt_slice_merge.sv",
-    "build/eco/src/rtl/ctt_slice_regs.sv",
-    "build/eco/src/rtl/ctt_slice_result.sv",
-    "build/eco/src/rtl/ctt_slice_tag.sv",
-    "build/eco/src/rtl/ctt_slice_update.sv",
-    "build/eco/src/rtl/ctt_sram_1p.sv",
-    "build/eco/src/rtl/ctt_sram_2p.sv",
-    "build/eco/src/rtl/ctt_sync.sv",
-    "build/eco/src/rtl/ctt_timer_wheel.sv",
-    "build/eco/src/rtl/ctt_top.sv",
-    "build/eco/src/rtl/ctt_top_regs.sv"
+    "rtl/ctt_pkg.sv",
+    "rtl/ctt_clock_gate.sv",
+    "rtl/ctt_egress.sv",
+    "rtl/ctt_fifo.sv",
+    "rtl/ctt_ingress.sv",
+    "rtl/ctt_reorder.sv",
+    "rtl/ctt_reset_dist.sv",
+    "rtl/ctt_reset_sync.sv",
+    "rtl/ctt_ring_node.sv",
+    "rtl/ctt_slice.sv",
+    "rtl/ctt_slice_arbiter.sv",
+    "rtl/ctt_slice_capture.sv",
+    "rtl/ctt_slice_free_list.sv",
+    "rtl/ctt_slice_hash.sv",
+    "rtl/ctt_slice_init.sv",
+    "rtl/ctt_slice_merge.sv",
+    "releases/1.2/rtl/ctt_slice_regs.sv",
+    "rtl/ctt_slice_result.sv",
+    "rtl/ctt_slice_tag.sv",
+    "rtl/ctt_slice_update.sv",
+    "rtl/ctt_sram_1p.sv",
+    "rtl/ctt_sram_2p.sv",
+    "rtl/ctt_sync.sv",
+    "rtl/ctt_timer_wheel.sv",
+    "rtl/ctt_top.sv",
+    "rtl/ctt_top_regs.sv"
   ],
   "inc": [],
   "clocks": [
@@ -56,7 +56,7 @@
   "bench": {
     "top": "ctt_tb",
     "files": [
-      "build/eco/src/tb/ctt_tb.sv"
+      "tb/ctt_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -80,7 +80,7 @@
     "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
-  "model": "build/eco/src/model/ctt_model.py",
+  "model": "model/ctt_model.py",
   "macros": [
     "fakeregfile_128x64",
     "fakeram7_64x256",

@@ -1,42 +1,12 @@
 # --------------------------------------------------------------------------
 # eco.mk
-# Sources of the release 1.2 change
+# Earlier releases, frozen tables and patch checks
 # --------------------------------------------------------------------------
-#
-# rtl/, tb/ and model/ stay as release 1.1 froze them, so that the 1.1
-# layouts rebuild. The change stands as patches in eco/, which this rule
-# applies, in name order, to a copy under build/eco/src.
 
-ECO_SRC     := $(CTT_BUILD)/eco/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_TREES   := rtl tb model macros
-ECO_FILES    = $(sort $(shell find $(ECO_TREES) -type f -not -name '*.pyc'))
-
-.PHONY: eco-sources eco-always
-eco-sources: $(ECO_SRC)/applied
-
-eco-always:
-
-# The copy is made again only when a source or a patch changes its content
-$(ECO_SRC)/inputs.hash: eco-always
-	@mkdir -p $(dir $@)
-	@sha256sum $(ECO_FILES) $(ECO_PATCHES) mk/eco.mk > $@.inputs
-	@sha256sum < $@.inputs | cut -c1-16 > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
-
-$(ECO_SRC)/applied: $(ECO_SRC)/inputs.hash
-	@rm -rf $(ECO_SRC).new
-	@mkdir -p $(ECO_SRC).new
-	@cp -r --parents $(ECO_FILES) $(ECO_SRC).new/
-	@for patch in $(ECO_PATCHES); do \
-	  echo "eco: applying $$patch"; \
-	  patch -p1 -s -d $(ECO_SRC).new --no-backup-if-mismatch -r - < $$patch \
-	    || { echo "eco: $$patch does not apply"; exit 1; }; \
-	done
-	@cp $< $(ECO_SRC).new/inputs.hash
-	@rm -rf $(ECO_SRC)
-	@mv $(ECO_SRC).new $(ECO_SRC)
-	@touch $@
+# rtl/, tb/ and model/ hold the sources of the newest release. The layouts
+# of earlier releases rebuild from rtl/ with the frozen copies, under
+# releases/, of the files that later releases changed; the design files
+# of their sign-off configurations name them.
 
 # ==========================================================================
 # Release 1.1

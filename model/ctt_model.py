@@ -63,6 +63,8 @@ RING_ID_TOP = 0x43540000
 RING_ID_SLICE = 0x43540001
 TIMEOUT_RESET = 8
 TICK_PERIOD_RESET = 256
+REG_DUPLICATES = 2
+COUNT_LIMIT = 0xFFFF
 
 # ==========================================================================
 # Field packing
@@ -218,9 +220,24 @@ class Slice:
         self.free = deque(range(CONTEXTS))
         self.contexts = [None] * CONTEXTS
         self.scratch = 0
+        self.dup_capsules = 0
+        self.dup_completions = 0
 
     def contexts_in_use(self):
         return CONTEXTS - len(self.free)
+
+    def count_response(self, status):
+        if status == DUP_CAPSULE:
+            self.dup_capsules = min(self.dup_capsules + 1, COUNT_LIMIT)
+        elif status == DUP_COMPLETION:
+            self.dup_completions = min(self.dup_completions + 1, COUNT_LIMIT)
+
+    def duplicates(self):
+        return (self.dup_completions << 16) | self.dup_capsules
+
+    def clear_duplicates(self):
+        self.dup_capsules = 0
+        self.dup_completions = 0
 
     def _find(self, local_queue, cid, live):
         for position in candidates(local_queue, cid):
@@ -387,6 +404,8 @@ class Tracker:
     def _respond(self, outputs, stream, cls, status, event, offset=0, source=None):
         word = response_word(status, event["queue"], event["cid"], offset)
         outputs.append(Output("rsp", word, stream=stream, cls=cls, source=source))
+        if cls < SLICES:
+            self.slices[cls].count_response(status)
 
     def _leave(self, outputs, leaving):
         for entry in leaving:
@@ -512,7 +531,7 @@ class Tracker:
         if 1 <= node <= SLICES:
             slice_ = self.slices[node - 1]
             values = {0: RING_ID_SLICE + node - 1, 1: slice_.contexts_in_use(),
-                      3: slice_.scratch}
+                      REG_DUPLICATES: slice_.duplicates(), 3: slice_.scratch}
             return values.get(register, 0)
         return None
 
@@ -526,6 +545,8 @@ class Tracker:
                 self.scratch = value & 0xFFFFFFFF
         elif 1 <= node <= SLICES and register == 3:
             self.slices[node - 1].scratch = value & 0xFFFFFFFF
+        elif 1 <= node <= SLICES and register == REG_DUPLICATES:
+            self.slices[node - 1].clear_duplicates()
 
     def clone(self):
         return copy.deepcopy(self)
@@ -562,6 +583,14 @@ def _self_test():
         response_word(DUP_COMPLETION, 5, 0x1234)
     assert tracker.event(HOST, segment_word(5, 0x1234, 0, 4))[0].word == \
         response_word(UNKNOWN, 5, 0x1234)
+    assert tracker.ring_read(2, REG_DUPLICATES) == 0x0001_0001
+    tracker.ring_write(2, 1, 0)
+    assert tracker.ring_read(2, REG_DUPLICATES) == 0x0001_0001
+    tracker.ring_write(2, REG_DUPLICATES, 0x1234)
+    assert tracker.ring_read(2, REG_DUPLICATES) == 0
+    for _ in range(COUNT_LIMIT + 2):
+        tracker.slices[1].count_response(DUP_COMPLETION)
+    assert tracker.ring_read(2, REG_DUPLICATES) == COUNT_LIMIT << 16
     print("ctt_model self test passed")
 
 

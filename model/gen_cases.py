@@ -14,10 +14,11 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from ctt_model import (g0, g1, candidates, capsule_word, segment_word, completion_word,
                        reserved_word, merge_segment, SEGMENTS, NET, HOST, CONTEXTS,
-                       REORDER_SLOTS)
+                       REORDER_SLOTS, DUP_CAPSULE, DUP_COMPLETION, UNKNOWN, INVALID,
+                       REG_DUPLICATES, COUNT_LIMIT)
 from scenario import (Scenario, OrderError, effective_timer, READY_LOW, READY_HIGH,
                       READY_RANDOM, RESET_CORE, RESET_RING, RESET_BOTH, STATUS_DONE,
-                      STATUS_NOT_READY, C_MEASURE, C_FIGURES)
+                      STATUS_NOT_READY, C_MEASURE, C_FIGURES, R_FRAME)
 
 LONG_TIMEOUT = 63
 LONG_PERIOD = 65535
@@ -1771,6 +1772,260 @@ def build_resets():
 
 
 # ==========================================================================
+# duplicates: the DUPLICATES register of every slice
+# ==========================================================================
+
+# Clear sweep: window of the frames' falling ring edge after a rising core
+# edge, and the first and last offset of the duplicate capsule after the
+# barrier. The sweep fails if the cycle of the clear moves outside it.
+SWEEP_WINDOW_PS = (500, 540)
+SWEEP_FIRST = 15
+SWEEP_LAST = 24
+
+
+class Duplicates:
+    """Per slice, one live command with its completion in and its data still
+    out, and one finished command whose tag entry remains: the first answers
+    every capsule with DUP_CAPSULE, the second every completion with
+    DUP_COMPLETION."""
+
+    def __init__(self, sc, keys):
+        self.sc = sc
+        self.rng = sc.rng
+        self.live = []
+        self.done = []
+        for slice_number in range(4):
+            live = keys.take(slice_number)
+            done = keys.take(slice_number)
+            # the reorder entries of duplicate completions must not queue
+            # behind the live command's own entry
+            while done[0] == live[0]:
+                done = keys.take(slice_number)
+            self.live.append(live)
+            self.done.append(done)
+        self.open()
+
+    def open(self):
+        sc = self.sc
+        for slice_number in range(4):
+            live = self.live[slice_number]
+            done = self.done[slice_number]
+            sc.net(capsule_word(live[0], live[1], 1, 8))
+            sc.net(capsule_word(done[0], done[1], 0, 0))
+        sc.sync()
+        for slice_number in range(4):
+            sc.net(completion_for(self.live[slice_number], self.rng))
+            sc.net(completion_for(self.done[slice_number], self.rng))
+        sc.drain()
+
+    def capsule_word(self, slice_number):
+        live = self.live[slice_number]
+        return capsule_word(live[0], live[1], 1, 8, self.rng.randrange(1 << 52))
+
+    def completion_word(self, slice_number):
+        return completion_for(self.done[slice_number], self.rng)
+
+    def capsule(self, slice_number, **options):
+        return self.sc.net(self.capsule_word(slice_number), **options)
+
+    def completion(self, slice_number, **options):
+        return self.sc.net(self.completion_word(slice_number), **options)
+
+    def counts(self):
+        return [self.sc.model.slices[s].duplicates() for s in range(4)]
+
+    def read_all(self):
+        for node in range(1, 5):
+            self.sc.ring_read(node, REG_DUPLICATES)
+
+
+def duplicate_statuses(sc, first):
+    return [e["word"] >> 41 for e in sc.rsp[first:]]
+
+
+def build_duplicates():
+    sc = Scenario("duplicates", seed=23)
+    rng = sc.rng
+    keys = Keys(rng)
+    start(sc)
+    no_timeouts(sc)
+
+    # reset value
+    for node in range(1, 5):
+        sc.ring_read(node, REG_DUPLICATES)
+    sc.barrier()
+    dup = Duplicates(sc, keys)
+
+    # reads in traffic
+    for slices, rounds, reads in (((0, 1, 2, 3), 700, 4), ((1,), 1400, 10)):
+        first = len(sc.rsp)
+        low = dup.counts()
+        sc.barrier()
+        for number in range(rounds):
+            for slice_number in slices:
+                if number % 2 == 0:
+                    dup.capsule(slice_number)
+                else:
+                    dup.completion(slice_number)
+                if len(slices) > 1 and number % 8 == 3:
+                    stranger = keys.take(slice_number)
+                    live = dup.live[slice_number]
+                    sc.net(completion_for(stranger, rng))
+                    sc.host(segment_word(stranger[0], stranger[1], 0, 4))
+                    sc.host(segment_word(live[0], live[1], 6, 2))
+                    sc.net(segment_word(live[0], live[1], 0, 8))
+                    keys.release(stranger)
+        sc.apply()
+        statuses = set(duplicate_statuses(sc, first))
+        assert {DUP_CAPSULE, DUP_COMPLETION} <= statuses
+        assert statuses <= {DUP_CAPSULE, DUP_COMPLETION, UNKNOWN, INVALID}
+        high = dup.counts()
+        sc.ring_wait(3)
+        for _ in range(reads):
+            for slice_number in slices:
+                sc.ring_frame(slice_number + 1, 0, REG_DUPLICATES, expect=high[slice_number],
+                              other=low[slice_number], bounded=True, pattern=(1, 1))
+        sc.drain()
+        dup.read_all()
+        sc.barrier()
+
+    # writes to the other registers
+    for slice_number in range(4):
+        for _ in range(slice_number + 1):
+            dup.capsule(slice_number)
+        for _ in range(2 * slice_number + 3):
+            dup.completion(slice_number)
+    sc.drain()
+    for node in range(0, 5):
+        for register in range(16):
+            if node and register == REG_DUPLICATES:
+                continue
+            value = rng.randrange(1 << 32)
+            if node == 0 and register == 1:
+                value = LONG_TIMEOUT
+            if node == 0 and register == 2:
+                value = LONG_PERIOD
+            sc.ring_write(node, register, value)
+        dup.read_all()
+    for node in (3, 1):
+        sc.ring_write(node, REG_DUPLICATES, rng.randrange(1 << 32))
+        dup.read_all()
+    sc.barrier()
+
+    # counting after a clear
+    for slice_number in range(4):
+        dup.completion(slice_number)
+        dup.capsule(slice_number)
+    sc.drain()
+    dup.read_all()
+    sc.barrier()
+
+    # saturation of slice 3
+    # The reorder buffer frees the slots of refused completions at one in
+    # two cycles, so duplicate completions alternate with capsules.
+    sc.ring_write(4, REG_DUPLICATES, 0)
+    sc.barrier()
+    sc.net_group([dup.capsule_word(3), dup.completion_word(3)], COUNT_LIMIT - 1)
+    sc.apply()
+    sc.ring_wait(20)
+    for _ in range(8):
+        sc.ring_frame(4, 0, REG_DUPLICATES, expect=dup.counts()[3], other=0, bounded=True,
+                      pattern=(1, 1))
+    sc.drain(limit=4 * COUNT_LIMIT)
+    sc.ring_read(4, REG_DUPLICATES)
+    sc.barrier()
+    for kind in (dup.capsule, dup.completion):
+        for extra in (1, 3):
+            kind(3, repeat=extra)
+            sc.drain()
+            sc.ring_read(4, REG_DUPLICATES)
+            sc.barrier()
+    assert dup.counts()[3] == 0xFFFF_FFFF
+    sc.net_group([dup.capsule_word(3), dup.completion_word(3)], 20)
+    sc.drain()
+    dup.read_all()
+    sc.ring_write(4, REG_DUPLICATES, rng.randrange(1 << 32))
+    sc.ring_read(4, REG_DUPLICATES)
+    sc.barrier()
+    dup.completion(3)
+    sc.drain()
+    sc.ring_read(4, REG_DUPLICATES)
+    sc.barrier()
+
+    # clear against count
+    sc.ring_write(1, REG_DUPLICATES, 0)
+    sc.barrier()
+    pairs = []
+    for offset in range(SWEEP_FIRST, SWEEP_LAST + 1):
+        pair = []
+        for clear in (False, True):
+            start_item = len(sc.ring_items)
+            sc.barrier()
+            sc.ring_align(*SWEEP_WINDOW_PS)
+            sc.barrier()
+            dup.capsule(0, at=offset)
+            dup.completion(0, at=offset + 1)
+            if clear:
+                value = rng.randrange(1 << 32)
+                sc.ring_frame(1, 1, REG_DUPLICATES, data=value, expect=value)
+                sc.ring_wait(20)
+            pair.append(len(sc.ring_items) - start_item)
+            sc.ring_frame(1, 0, REG_DUPLICATES, expect=0x0001_0001, other=0, bounded=True)
+            sc.drain()
+            if not clear:
+                sc.ring_read(1, REG_DUPLICATES)
+            sc.ring_write(1, REG_DUPLICATES, 0)
+            sc.barrier()
+            pair.append(start_item)
+        pairs.append(pair)
+    first = pairs[0][1] + pairs[0][0]
+    stride = pairs[1][1] - pairs[0][1]
+    offset = pairs[0][3] + pairs[0][2] - first
+    for number, pair in enumerate(pairs):
+        assert pair[1] + pair[0] == first + number * stride
+        assert pair[3] + pair[2] == first + number * stride + offset
+        assert sc.ring_items[pair[1] + pair[0]]["op"] == R_FRAME
+    sc.ring_sweep(first, stride, len(pairs), offset)
+    sc.barrier()
+
+    # ring reset in traffic
+    sc.barrier()
+    for number in range(600):
+        slice_number = number % 4
+        if number % 8 < 4:
+            dup.capsule(slice_number)
+        else:
+            dup.completion(slice_number)
+    sc.apply()
+    sc.wait(200)
+    sc.reset(RESET_RING, length_ps=60_000)
+    sc.barrier()
+    sc.ring_wait(4)
+    sc.drain()
+    dup.read_all()
+    sc.barrier()
+
+    # core reset with counts held
+    assert all(dup.counts())
+    sc.reset(RESET_CORE)
+    sc.barrier()
+    sc.wait_ready()
+    sc.ring_wait_ready()
+    sc.barrier()
+    dup.read_all()
+    sc.barrier()
+    no_timeouts(sc)
+    dup.open()
+    dup.capsule(2)
+    dup.completion(2)
+    sc.drain()
+    dup.read_all()
+    sc.barrier()
+    sc.finish()
+    return sc
+
+
+# ==========================================================================
 # random: a mix of every event kind
 # ==========================================================================
 
@@ -1929,6 +2184,7 @@ BUILDERS = [
     ("contention", build_contention),
     ("random_1", lambda: build_random(1)),
     ("random_2", lambda: build_random(2)),
+    ("duplicates", build_duplicates),
 ]
 
 

@@ -29,6 +29,7 @@ from ctt_model import (Tracker, TagEntry, NET, HOST, decode, hash_rows, candidat
 OP_END = 0
 OP_EVENT = 1
 OP_BARRIER = 2
+OP_REPEAT = 3
 
 C_END = 0
 C_BARRIER = 1
@@ -50,6 +51,8 @@ R_FRAME = 1
 R_BARRIER = 2
 R_WAIT = 3
 R_WAIT_READY = 4
+R_ALIGN = 5
+R_SWEEP = 6
 
 RESET_CORE = 1
 RESET_RING = 2
@@ -131,9 +134,28 @@ class Scenario:
         self.estimate += 1 + (gap or 0)
         return index
 
-    def net(self, word, gap=0, at=None, dep=None, auto=True):
+    def net(self, word, gap=0, at=None, dep=None, auto=True, repeat=1):
         """Offer a network event; dep is a host item that goes first."""
+        if repeat > 1:
+            assert gap == 0 and at is None and dep is None and auto
+            return self.net_group([word], repeat)
         return self._event(NET, word, gap, at, dep, auto)
+
+    def net_group(self, words, repeat):
+        """Offer the network events of words in order, the whole group repeat times.
+
+        Each event of the group must give exactly one response, the same in
+        every round, so that the bench can expect the group's responses as
+        one repeated list.
+        """
+        assert 1 <= repeat < 1 << 19 and 1 <= len(words) < 1 << 12
+        self.net_items.append({"op": OP_REPEAT, "count": repeat, "length": len(words)})
+        group = (len(self.net_items), len(words), repeat)
+        for word in words:
+            index = self._event(NET, word, 0, None, None, True)
+            self.net_items[index]["group"] = group
+        self.estimate += (repeat - 1) * len(words)
+        return group[0]
 
     def host(self, word, gap=0, at=None, dep=None, auto=True):
         """Offer a host event; dep is a network item that goes first."""
@@ -143,14 +165,15 @@ class Scenario:
     # Expectations
     # ======================================================================
 
-    def _record(self, outputs, race=0, mask=0):
+    def _record(self, outputs, race=0, mask=0, repeat=1):
         for out in outputs:
             base = {"phase": self.phase, "race": race, "mask": mask, "lossy": self.lossy}
             if out.kind == "rsp":
                 base.update(stream=out.stream, cls=out.cls,
                             source=NO_SOURCE if out.source is None else out.source,
-                            word=out.word)
+                            word=out.word, repeat=repeat, length=len(outputs))
                 self.rsp.append(base)
+                repeat = 1
             elif out.kind == "cpl":
                 base.update(latency=False,
                             source=NO_SOURCE if out.source is None else out.source,
@@ -162,12 +185,43 @@ class Scenario:
                 base.update(word=out.word, **arm)
                 self.aborts.append(base)
 
+    def _rounds(self, model, stream, index):
+        """Outputs of an event, or of every round of the group it starts.
+
+        Returns None for a later member of a group, else the outputs of the
+        first round and the number of rounds.
+        """
+        item = (self.net_items if stream == NET else self.host_items)[index]
+        group = item.get("group")
+        if group is None:
+            return model.event(stream, item["data"], source=index, arm=item["arm"]), 1
+        first, length, repeat = group
+        if index != first:
+            return None
+        rounds = []
+        for _ in range(repeat):
+            outputs = []
+            for member in range(first, first + length):
+                outputs += model.event(NET, self.net_items[member]["data"], source=member,
+                                       arm=self.net_items[member]["arm"])
+            rounds.append(outputs)
+            if len(rounds) > 1:
+                assert [o.key() for o in outputs] == [o.key() for o in rounds[0]], \
+                    "%s: the rounds of a group differ" % self.name
+        assert len(rounds[0]) == length and all(o.kind == "rsp" for o in rounds[0]), \
+            "%s: every event of a group must give one response" % self.name
+        assert len({o.cls for o in rounds[0]}) == 1, \
+            "%s: the responses of a group must share one sequence" % self.name
+        return rounds[0], repeat
+
     def _run(self, model, order):
         responses = {}
         completions = {}
         for stream, index in order:
-            item = (self.net_items if stream == NET else self.host_items)[index]
-            outputs = model.event(stream, item["data"], source=index, arm=item["arm"])
+            result = self._rounds(model, stream, index)
+            if result is None:
+                continue
+            outputs = result[0]
             responses[(stream, index)] = tuple(o.key() for o in outputs if o.kind == "rsp")
             for out in outputs:
                 if out.kind == "cpl":
@@ -350,9 +404,14 @@ class Scenario:
         responses, completions = self._run(self.model, events)
         # the recorded run again, now keeping the outputs
         self.model = reference.clone()
+        grouped = any("group" in (self.net_items if stream == NET else self.host_items)[index]
+                      for stream, index in events)
+        assert not grouped or all(stream == NET for stream, _ in events), \
+            "%s: a phase with repeated groups takes no host events" % self.name
         for stream, index in events:
-            item = (self.net_items if stream == NET else self.host_items)[index]
-            self._record(self.model.event(stream, item["data"], source=index, arm=item["arm"]))
+            result = self._rounds(self.model, stream, index)
+            if result is not None:
+                self._record(result[0], repeat=result[1])
         signature = self.model.signature()
         self._check_groups(reference, events, responses)
         for order in self._merges(events):
@@ -523,13 +582,19 @@ class Scenario:
 
     def ring_frame(self, node, write, register, data=0, allowed=(STATUS_DONE,), expect=0,
                    other=0, mask=0xFFFFFFFF, either=False, cond=None, may_lose=False,
-                   reset=0, reset_tenths=0, status=STATUS_SENT):
+                   reset=0, reset_tenths=0, status=STATUS_SENT, bounded=False, pattern=None):
         command = (node << 5) | (write << 4) | register
         status_mask = 0
         for value in allowed:
             status_mask |= 1 << value
+        if bounded:
+            # bounds and pattern
+            assert not (cond or either or reset)
+            if pattern is not None:
+                reset_tenths = pattern[0] | (pattern[1] << 4)
         self.ring_items.append({
             "op": R_FRAME, "lose": may_lose, "cond": cond is not None, "either": either,
+            "bounded": bounded,
             "command": command, "data": data & 0xFFFFFFFF, "status": status,
             "allowed": status_mask, "expect": expect & 0xFFFFFFFF, "other": other & 0xFFFFFFFF,
             "mask": mask, "ref": cond or 0, "reset": reset, "tenths": reset_tenths})
@@ -559,6 +624,18 @@ class Scenario:
     def ring_wait_ready(self):
         self.ring_items.append({"op": R_WAIT_READY})
 
+    def ring_align(self, low_ps, high_ps):
+        """The ring list waits for a falling ring edge low_ps to high_ps after a
+        rising core edge."""
+        assert 0 <= low_ps <= high_ps < 1 << 16
+        self.ring_items.append({"op": R_ALIGN, "low": low_ps, "high": high_ps})
+        self.estimate += 1000
+
+    def ring_sweep(self, first, stride, count, offset):
+        """Pairs of frames (first + i * stride, the same + offset) of a clear sweep."""
+        self.ring_items.append({"op": R_SWEEP, "first": first, "stride": stride,
+                                "count": count, "offset": offset})
+
     def configure(self, timeout, period):
         """Write the timer registers and wait until every new arm uses them.
 
@@ -585,6 +662,9 @@ class Scenario:
             if item["op"] == OP_BARRIER:
                 lines.append((OP_BARRIER << 124) | item["id"])
                 continue
+            if item["op"] == OP_REPEAT:
+                lines.append((OP_REPEAT << 124) | (item["length"] << 32) | item["count"])
+                continue
             dep = 0 if item["dep"] is None else item["dep"] + 1
             lines.append((OP_EVENT << 124) | (int(item["abs"]) << 123)
                          | (item["cycles"] << 112) | (dep << 96) | item["data"])
@@ -601,9 +681,15 @@ class Scenario:
                 lines.append((R_WAIT << 188) | item["cycles"])
             elif op == R_WAIT_READY:
                 lines.append(R_WAIT_READY << 188)
+            elif op == R_ALIGN:
+                lines.append((R_ALIGN << 188) | (item["high"] << 16) | item["low"])
+            elif op == R_SWEEP:
+                lines.append((R_SWEEP << 188) | (item["offset"] << 48) | (item["stride"] << 32)
+                             | (item["first"] << 16) | item["count"])
             else:
                 lines.append((R_FRAME << 188) | (int(item["lose"]) << 187)
                              | (int(item["cond"]) << 186) | (int(item["either"]) << 185)
+                             | (int(item.get("bounded", False)) << 184)
                              | (item["command"] << 176) | (item["data"] << 144)
                              | (item["status"] << 136) | (item["allowed"] << 128)
                              | (item["expect"] << 96) | (item["other"] << 64)
@@ -615,9 +701,15 @@ class Scenario:
     def _expect_lines(self):
         rsp = []
         for e in self.rsp:
+            repeat = e.get("repeat", 1)
+            group = 0
+            if repeat > 1:
+                assert not (e["race"] or e["lossy"])
+                group = e["length"]
             rsp.append((1 << 127) | (e["phase"] << 112) | (e["race"] << 100) | (e["mask"] << 96)
                        | (int(e["lossy"]) << 95) | (e["stream"] << 94) | (e["cls"] << 91)
-                       | (e["source"] << 75) | e["word"])
+                       | (e["source"] << 75) | ((repeat if repeat > 1 else 0) << 56)
+                       | (group << 44) | e["word"])
         cpl = []
         for e in self.cpl:
             cpl.append((1 << 191) | (e["phase"] << 176) | (e["race"] << 164) | (e["mask"] << 160)
@@ -659,7 +751,8 @@ class Scenario:
                     handle.write("%0*x\n" % (digits, line))
 
     def summary(self):
-        events = sum(1 for i in self.net_items if i["op"] == OP_EVENT)
+        events = sum(i["group"][2] if "group" in i else 1
+                     for i in self.net_items if i["op"] == OP_EVENT)
         events_host = sum(1 for i in self.host_items if i["op"] == OP_EVENT)
         races = len({e["race"] for e in self.rsp + self.cpl + self.aborts if e["race"]})
         return ("%-12s network %5d  host %5d  responses %5d  completions %5d  aborts %5d  "

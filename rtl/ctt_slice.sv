@@ -542,7 +542,10 @@ module ctt_slice #(
     .reg_addr  (reg_addr),
     .reg_wdata (reg_wdata),
     .reg_rdata (reg_rdata),
-    .contexts  (contexts_in_use)
+    .contexts  (contexts_in_use),
+    // DUPLICATES counts the responses as they leave the result register
+    .rsp_valid  (rsp_valid),
+    .rsp_status (rsp_data[43:41])
   );
 
   // ------------------------------------------------------------------------

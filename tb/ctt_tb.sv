@@ -32,6 +32,7 @@ module ctt_tb;
 
   localparam int OP_EVENT   = 1;
   localparam int OP_BARRIER = 2;
+  localparam int OP_REPEAT  = 3;
 
   localparam int C_BARRIER     = 1;
   localparam int C_WAIT        = 2;
@@ -51,6 +52,8 @@ module ctt_tb;
   localparam int R_BARRIER    = 2;
   localparam int R_WAIT       = 3;
   localparam int R_WAIT_READY = 4;
+  localparam int R_ALIGN      = 5;
+  localparam int R_SWEEP      = 6;
 
   // ========================================================================
   // Design ports
@@ -132,6 +135,8 @@ module ctt_tb;
   int host_acc [STREAM_MAX];
 
   bit rsp_done   [RSP_MAX];
+  int rsp_left   [RSP_MAX];
+  int rsp_group  [RSP_MAX];
   int rsp_next   [RSP_MAX];
   bit cpl_done   [CPL_MAX];
   int cpl_next   [CPL_MAX];
@@ -347,6 +352,16 @@ module ctt_tb;
   // an item is taken by a matching output
   function automatic void take(int kind, int i);
     int race;
+    if (kind == 0 && rsp_group[i] >= 0 && rsp_left[rsp_group[i]] > 1) begin
+      rsp_done[i] = 1'b1;
+      if (i + 1 >= RSP_MAX || rsp_group[i + 1] != rsp_group[i]) begin
+        rsp_left[rsp_group[i]]--;
+        for (int m = rsp_group[i]; m <= i; m++)
+          rsp_done[m] = 1'b0;
+        rsp_head[int'(rsp_mem[i][94]) * 6 + int'(rsp_mem[i][93:91])] = rsp_group[i];
+      end
+      return;
+    end
     race = item_race(kind, i);
     set_done(kind, i);
     if (race == 0) begin
@@ -448,6 +463,8 @@ module ctt_tb;
     for (int i = 0; i < RSP_MAX; i++) begin
       rsp_mem[i] = '0;
       rsp_done[i] = 1'b0;
+      rsp_left[i] = 1;
+      rsp_group[i] = -1;
       rsp_next[i] = -1;
     end
     for (int i = 0; i < CPL_MAX; i++) begin
@@ -493,6 +510,12 @@ module ctt_tb;
     rsp_count = 0;
     while (rsp_count < RSP_MAX && rsp_mem[rsp_count][127]) begin
       seq = int'(rsp_mem[rsp_count][94]) * 6 + int'(rsp_mem[rsp_count][93:91]);
+      // repeated groups
+      if (rsp_mem[rsp_count][74:56] != '0) begin
+        rsp_left[rsp_count] = int'(rsp_mem[rsp_count][74:56]);
+        for (int m = 0; m < int'(rsp_mem[rsp_count][55:44]) && rsp_count + m < RSP_MAX; m++)
+          rsp_group[rsp_count + m] = rsp_count;
+      end
       if (rsp_tail[seq] < 0)
         rsp_head[seq] = rsp_count;
       else
@@ -697,10 +720,10 @@ module ctt_tb;
     int i;
     i = from;
     if (stream == 0) begin
-      while (i < STREAM_MAX && int'(net_mem[i][127:124]) == OP_EVENT)
+      while (i < STREAM_MAX && int'(net_mem[i][127:124]) inside {OP_EVENT, OP_REPEAT})
         i++;
     end else begin
-      while (i < STREAM_MAX && int'(host_mem[i][127:124]) == OP_EVENT)
+      while (i < STREAM_MAX && int'(host_mem[i][127:124]) inside {OP_EVENT, OP_REPEAT})
         i++;
     end
     return i;
@@ -1212,6 +1235,12 @@ module ctt_tb;
 
   int net_base;
   int host_base;
+  int net_repeat;
+  int host_repeat;
+  int net_group;
+  int host_group;
+  int net_group_end;
+  int host_group_end;
   int net_last;
   int host_last;
 
@@ -1241,7 +1270,12 @@ module ctt_tb;
     logic [127:0] item;
     if (net_taken) begin
       net_last = cycle - 1;
-      net_idx++;
+      if (net_repeat > 1 && net_idx == net_group_end) begin
+        net_repeat--;
+        net_idx = net_group_end - net_group + 1;
+      end else begin
+        net_idx++;
+      end
       net_taken = 1'b0;
     end
     net_valid = 1'b0;
@@ -1258,9 +1292,16 @@ module ctt_tb;
           continue;
         end
         break;
+      end else if (int'(item[127:124]) == OP_REPEAT) begin
+        net_repeat = int'(item[31:0]);
+        net_group = int'(item[47:32]);
+        net_group_end = net_idx + net_group;
+        net_idx++;
+        continue;
       end else if (int'(item[127:124]) == OP_EVENT) begin
         if (net_skip || core_in_reset) begin
           if (net_skip) begin
+            net_repeat = 0;
             net_idx++;
             continue;
           end
@@ -1282,7 +1323,12 @@ module ctt_tb;
     logic [127:0] item;
     if (host_taken) begin
       host_last = cycle - 1;
-      host_idx++;
+      if (host_repeat > 1 && host_idx == host_group_end) begin
+        host_repeat--;
+        host_idx = host_group_end - host_group + 1;
+      end else begin
+        host_idx++;
+      end
       host_taken = 1'b0;
     end
     host_valid = 1'b0;
@@ -1299,9 +1345,16 @@ module ctt_tb;
           continue;
         end
         break;
+      end else if (int'(item[127:124]) == OP_REPEAT) begin
+        host_repeat = int'(item[31:0]);
+        host_group = int'(item[47:32]);
+        host_group_end = host_idx + host_group;
+        host_idx++;
+        continue;
       end else if (int'(item[127:124]) == OP_EVENT) begin
         if (host_skip || core_in_reset) begin
           if (host_skip) begin
+            host_repeat = 0;
             host_idx++;
             continue;
           end
@@ -1592,6 +1645,13 @@ module ctt_tb;
   int         ring_wait;
   int         ring_sent_cycle;
   int         ring_status [RING_MAX];
+  logic [31:0] ring_data  [RING_MAX];
+  int         align_start;
+  int         edge_ps;
+  real        core_rise_time;
+
+  always @(posedge clk_core)
+    core_rise_time = $realtime;
 
   logic [7:0] rx_bytes [6];
 
@@ -1625,6 +1685,23 @@ module ctt_tb;
               ring_idx++;
             else
               break;
+          end else if (op == R_ALIGN) begin
+            // The list goes on at a falling ring edge that lies within a
+            // window of picoseconds after a rising core edge. Frames sent
+            // in one window then cross into the core in the same cycle.
+            if (align_start < 0)
+              align_start = ring_cycle;
+            edge_ps = int'(($realtime - core_rise_time) * 1000.0);
+            if (ring_cycle - align_start >= 2 && edge_ps >= int'(item[15:0])
+                && edge_ps <= int'(item[31:16])) begin
+              align_start = -1;
+              ring_idx++;
+            end else begin
+              break;
+            end
+          end else if (op == R_SWEEP) begin
+            sweep_check(item);
+            ring_idx++;
           end else if (op == R_FRAME) begin
             ring_tx[0] = item[183:176];
             ring_tx[1] = item[151:144];
@@ -1715,6 +1792,7 @@ module ctt_tb;
     status = int'(rx_bytes[5]);
     data = {rx_bytes[4], rx_bytes[3], rx_bytes[2], rx_bytes[1]};
     ring_status[index] = status;
+    ring_data[index] = data;
     seen_frames++;
     if (ring_cycle - ring_sent_cycle > ring_rtt_max && !ring_reset_hit)
       ring_rtt_max = ring_cycle - ring_sent_cycle;
@@ -1738,7 +1816,9 @@ module ctt_tb;
         fail($sformatf("ring frame %0d: untaken frame data 0x%08h came back as 0x%08h", index,
                        item[175:144], data));
     end else if (status == 1) begin
-      if (item[186] && item[185] && ring_status[int'(item[31:16])] != 1) begin
+      if (item[184]) begin
+        range_check(index, item, data);
+      end else if (item[186] && item[185] && ring_status[int'(item[31:16])] != 1) begin
         // a write that was lost may have landed or not
         if ((data & mask) != (item[127:96] & mask) && (data & mask) != (item[95:64] & mask))
           fail($sformatf("ring frame %0d (command 0x%02h): data 0x%08h, expected 0x%08h or 0x%08h",
@@ -1756,6 +1836,84 @@ module ctt_tb;
         fail($sformatf("ring frame %0d (command 0x%02h): data 0x%08h, expected 0x%08h", index,
                        item[183:176], data, item[127:96]));
       end
+    end
+  endtask
+
+  // bounded reads of two counts
+  function automatic bit pattern_prefix(int first, int second, int a, int b);
+    int rounds;
+    rounds = second / b;
+    if (second % b != 0)
+      return first == (rounds + 1) * a;
+    return first >= rounds * a && first <= rounds * a + a;
+  endfunction
+
+  task automatic range_check(int index, logic [191:0] item, logic [31:0] data);
+    logic [31:0] low;
+    logic [31:0] high;
+    int a;
+    int b;
+    low = item[95:64];
+    high = item[127:96];
+    a = int'(item[3:0]);
+    b = int'(item[7:4]);
+    if (data[15:0] < low[15:0] || data[15:0] > high[15:0]
+        || data[31:16] < low[31:16] || data[31:16] > high[31:16]) begin
+      fail($sformatf("ring frame %0d (command 0x%02h): data 0x%08h outside 0x%08h to 0x%08h",
+                     index, item[183:176], data, low, high));
+      return;
+    end
+    if (a != 0 && b != 0
+        && !pattern_prefix(int'(data[15:0] - low[15:0]), int'(data[31:16] - low[31:16]), a, b))
+      fail($sformatf("ring frame %0d (command 0x%02h): data 0x%08h is no prefix of %0d and %0d from 0x%08h",
+                     index, item[183:176], data, a, b, low));
+  endtask
+
+  // Clear against count: in the read of each pair a lone response counts
+  // if it came before the access, and in the read after the clear if it
+  // came after it. Exactly one pair of the sweep, not at either end, must
+  // lose its response, which then fell in the clear's own cycle.
+  task automatic sweep_check(logic [191:0] item);
+    int count;
+    int first;
+    int stride;
+    int offset;
+    int early;
+    int late;
+    int lost;
+    int lost_at;
+    int previous_early;
+    count = int'(item[15:0]);
+    first = int'(item[31:16]);
+    stride = int'(item[47:32]);
+    offset = int'(item[63:48]);
+    for (int half = 0; half < 2; half++) begin
+      lost = 0;
+      lost_at = -1;
+      previous_early = 1;
+      for (int i = 0; i < count; i++) begin
+        if (ring_status[first + i * stride] != 1 || ring_status[first + i * stride + offset] != 1) begin
+          fail($sformatf("sweep pair %0d: frames %0d and %0d not answered done", i,
+                         first + i * stride, first + i * stride + offset));
+          return;
+        end
+        early = int'(ring_data[first + i * stride][half * 16 +: 16]);
+        late = int'(ring_data[first + i * stride + offset][half * 16 +: 16]);
+        if (verbose)
+          $display("BENCH %s: sweep half %0d pair %0d: %0d before the access, %0d after the clear",
+                   test_name, half, i, early, late);
+        if (early + late > 1 || early > previous_early)
+          fail($sformatf("sweep half %0d pair %0d: %0d before the access and %0d after the clear",
+                         half, i, early, late));
+        previous_early = early;
+        if (early + late == 0) begin
+          lost++;
+          lost_at = i;
+        end
+      end
+      if (lost != 1 || lost_at == 0 || lost_at == count - 1)
+        fail($sformatf("sweep half %0d: %0d pairs lost their response (last at pair %0d of %0d), expected exactly one inside the sweep",
+                       half, lost, lost_at, count));
     end
   endtask
 
@@ -1828,6 +1986,12 @@ module ctt_tb;
     ring_arrived = 1'b0;
     net_base = 0;
     host_base = 0;
+    net_repeat = 0;
+    host_repeat = 0;
+    net_group = 0;
+    host_group = 0;
+    net_group_end = -1;
+    host_group_end = -1;
     net_last = 0;
     host_last = 0;
     ctrl_idx = 0;
@@ -1888,8 +2052,11 @@ module ctt_tb;
     seen_cpl = 0;
     seen_abort = 0;
     seen_frames = 0;
-    for (int i = 0; i < RING_MAX; i++)
+    for (int i = 0; i < RING_MAX; i++) begin
       ring_status[i] = -1;
+      ring_data[i] = '0;
+    end
+    align_start = -1;
 
     rst_core_n = 1'b0;
     rst_ring_n = 1'b0;

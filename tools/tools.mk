@@ -131,10 +131,11 @@ $(SLICE_SYNTH)/segments_%/ctt_slice.v: $(SLICE_SYNTH)/segments_%/inputs.hash
 	$(call ctt_synth,ctt_slice,$(SLICE_SYNTH)/segments_$*,$(CTT_SLICE_SDC),$(CTT_SLICE_RTL),param=SEGMENTS=$* stages=0)
 
 # ==========================================================================
-# Slice of release 1.2
+# Slice of releases 1.2 and 1.3
 # ==========================================================================
 
-# The RTL with the patches of eco/ applied by make eco-sources
+# Release 1.2: the RTL of rtl/ with the frozen copy of the file that 1.3
+# changes (releases/1.2), for the patch stage and its proof
 SLICE_RESYNTH     := $(CTT_BUILD)/ctt_slice/resynth
 SLICE_RESYNTH_V   := $(SLICE_RESYNTH)/ctt_slice.v
 CTT_SLICE_ECO_RTL  = $(call ctt_design_files,designs/ctt_slice_eco.json)
@@ -142,12 +143,28 @@ CTT_SLICE_ECO_RTL  = $(call ctt_design_files,designs/ctt_slice_eco.json)
 .PHONY: resynth-slice
 resynth-slice: $(SLICE_RESYNTH_V)
 
-$(SLICE_RESYNTH)/inputs.hash: $(CTT_BUILD)/eco/src/applied ctt-always
+$(SLICE_RESYNTH)/inputs.hash: ctt-always
 	$(call ctt_stamp,$@,$(CTT_SLICE_ECO_RTL) $(CTT_SLICE_SDC) constraints/ctt_slice.sdc $(CTT_SDC_SHARED) \
 	  tools/synth.tcl tools/cell_counts.py,ctt_slice $(CTT_SLICE_SDC) $(CTT_CELL_LIBS) $(CTT_MACRO_LIBS))
 
 $(SLICE_RESYNTH_V): $(SLICE_RESYNTH)/inputs.hash
 	$(call ctt_synth,ctt_slice,$(SLICE_RESYNTH),$(CTT_SLICE_SDC),$(CTT_SLICE_ECO_RTL),stages=1)
+
+# Release 1.3: the RTL of rtl/, the reference of the metal-only stage and
+# of its proof
+SLICE_SYNTH_1_3   := $(CTT_BUILD)/ctt_slice/synth_1_3
+SLICE_SYNTH_1_3_V := $(SLICE_SYNTH_1_3)/ctt_slice.v
+CTT_SLICE_1_3_RTL  = $(call ctt_design_files,designs/ctt_slice_metal.json)
+
+.PHONY: synth-slice-1.3
+synth-slice-1.3: $(SLICE_SYNTH_1_3_V)
+
+$(SLICE_SYNTH_1_3)/inputs.hash: ctt-always
+	$(call ctt_stamp,$@,$(CTT_SLICE_1_3_RTL) $(CTT_SLICE_SDC) constraints/ctt_slice.sdc $(CTT_SDC_SHARED) \
+	  tools/synth.tcl tools/cell_counts.py,ctt_slice $(CTT_SLICE_SDC) $(CTT_CELL_LIBS) $(CTT_MACRO_LIBS))
+
+$(SLICE_SYNTH_1_3_V): $(SLICE_SYNTH_1_3)/inputs.hash
+	$(call ctt_synth,ctt_slice,$(SLICE_SYNTH_1_3),$(CTT_SLICE_SDC),$(CTT_SLICE_1_3_RTL),stages=1)
 
 # ==========================================================================
 # Top

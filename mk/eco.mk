@@ -26,6 +26,22 @@ compare-1.1:
 	$(PYTHON) scripts/stage_checksums.py compare $(CTT_BUILD)/stage_checksums_1_1.txt runs/stage_checksums_1_1.txt
 
 # ==========================================================================
+# Release 1.2
+# ==========================================================================
+
+# The patch stages of 1.2, from which the metal-only stage of 1.3 starts,
+# against the checksums of the 1.2 clean run in runs/stage_checksums_1_2.txt
+RELEASE_1_2_STAGES := patch
+
+.PHONY: layouts-1.2 compare-1.2
+layouts-1.2: patch-top
+
+compare-1.2:
+	$(PYTHON) scripts/stage_checksums.py write --build $(CTT_BUILD) --stages $(RELEASE_1_2_STAGES) \
+	  --out $(CTT_BUILD)/stage_checksums_1_2.txt
+	$(PYTHON) scripts/stage_checksums.py compare $(CTT_BUILD)/stage_checksums_1_2.txt runs/stage_checksums_1_2.txt
+
+# ==========================================================================
 # Frozen table of the patched slice
 # ==========================================================================
 

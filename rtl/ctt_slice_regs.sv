@@ -33,29 +33,37 @@ module ctt_slice_regs (
   end
 
   // DUPLICATES: responses sent with DUP_CAPSULE in bits [15:0] and with
-  // DUP_COMPLETION in bits [31:16], each stopping at 0xFFFF. A write of any
-  // value clears both, and wins over a response counted in the same cycle.
-  logic        dup_clear;
+  // DUP_COMPLETION in bits [31:16], each stopping at 0xFFFF. A write clears
+  // bits [15:0] when write-data bit 0 is 1 and bits [31:16] when bit 16 is
+  // 1; a write with both bits 0 clears both. The clear of a half wins over
+  // a response counted in that half in the same cycle.
+  logic        dup_write;
+  logic        dup_clear_capsules;
+  logic        dup_clear_completions;
   logic        dup_capsule_seen;
   logic        dup_completion_seen;
   logic [15:0] dup_capsules;
   logic [15:0] dup_completions;
 
-  assign dup_clear           = reg_valid && reg_write && reg_addr == ADDR_DUPLICATES;
+  assign dup_write             = reg_valid && reg_write && reg_addr == ADDR_DUPLICATES;
+  assign dup_clear_capsules    = dup_write && (reg_wdata[0] || !reg_wdata[16]);
+  assign dup_clear_completions = dup_write && (reg_wdata[16] || !reg_wdata[0]);
   assign dup_capsule_seen    = rsp_valid && rsp_status == STATUS_DUP_CAPSULE;
   assign dup_completion_seen = rsp_valid && rsp_status == STATUS_DUP_COMPLETION;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || dup_clear) begin
-      dup_capsules    <= '0;
+    if (!rst_n || dup_clear_capsules) begin
+      dup_capsules <= '0;
+    end else if (dup_capsule_seen && dup_capsules != 16'hFFFF) begin
+      dup_capsules <= dup_capsules + 16'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || dup_clear_completions) begin
       dup_completions <= '0;
-    end else begin
-      if (dup_capsule_seen && dup_capsules != 16'hFFFF) begin
-        dup_capsules <= dup_capsules + 16'd1;
-      end
-      if (dup_completion_seen && dup_completions != 16'hFFFF) begin
-        dup_completions <= dup_completions + 16'd1;
-      end
+    end else if (dup_completion_seen && dup_completions != 16'hFFFF) begin
+      dup_completions <= dup_completions + 16'd1;
     end
   end
 

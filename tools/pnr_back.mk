@@ -166,6 +166,44 @@ $(SLICE_PATCH_DIR)/views/ctt_slice.lef: $(SLICE_PATCH_DIR)/views.hash
 	$(call pnr_run,flow/ctt_slice/views.tcl,$(SLICE_PATCH_DIR)/views/fast,PNR_CORNER=FF PNR_VIEWS_FROM=patch PNR_VIEWS_STAGE=patch/views)
 
 # ==========================================================================
+# Release 1.3: metal-only ECO of the patched slice
+# ==========================================================================
+
+# The spare cells of the 1.2 slice are rewired by the change list in eco/;
+# no cell moves, and only the changed nets are routed
+SLICE_METAL_DIR := $(SLICE_DIR)/metal
+METAL_CHANGES   := eco/duplicates_halves.txt
+
+.PHONY: metal-slice views-slice-metal
+metal-slice:       $(SLICE_METAL_DIR)/ctt_slice.odb $(SLICE_METAL_DIR)/ctt_slice.gds
+views-slice-metal: $(SLICE_METAL_DIR)/views/ctt_slice.lef
+
+$(SLICE_METAL_DIR)/inputs.hash: $(SLICE_PATCH_DIR)/ctt_slice.odb pnr-always
+	$(call pnr_stamp,$@,$(SLICE_PATCH_DIR)/ctt_slice.def $(SLICE_PATCH_DIR)/ctt_slice.v $(METAL_CHANGES) \
+	  $(SLICE_SDC_ALL) $(SLICE_BACK_FLOW) flow/common/eco.tcl flow/eco/patch.tcl flow/eco/metal.tcl \
+	  flow/ctt_slice/metal.tcl scripts/metal_change.py,threads=$(PNR_THREADS) route=$(SLICE_ROUTE_ARGS))
+
+$(SLICE_METAL_DIR)/ctt_slice.odb: $(SLICE_METAL_DIR)/inputs.hash
+	@$(PYTHON) scripts/metal_change.py check --netlist $(SLICE_PATCH_DIR)/ctt_slice.v --list $(METAL_CHANGES)
+	$(call pnr_run,flow/ctt_slice/metal.tcl,$(SLICE_METAL_DIR),PNR_CHANGES=$(abspath $(METAL_CHANGES)) \
+	  PNR_ROUTE_ARGS="$(SLICE_ROUTE_ARGS)")
+
+$(SLICE_METAL_DIR)/gds.hash: $(SLICE_METAL_DIR)/ctt_slice.odb pnr-always
+	$(call pnr_stamp,$@,$(SLICE_METAL_DIR)/ctt_slice.def $(SLICE_LEF_FILES) $(SLICE_CELL_GDS) $(SLICE_LYT) \
+	  $(FLOW_HOME)/util/def2stream.py,empty=$(SLICE_GDS_EMPTY))
+
+$(SLICE_METAL_DIR)/ctt_slice.gds: $(SLICE_METAL_DIR)/gds.hash
+	$(call slice_stream,$(SLICE_METAL_DIR))
+
+$(SLICE_METAL_DIR)/views.hash: $(SLICE_METAL_DIR)/ctt_slice.odb pnr-always
+	$(call pnr_stamp,$@,$(SLICE_METAL_DIR)/ctt_slice.def $(SLICE_SDC_ALL) $(SLICE_FLOW) flow/ctt_slice/views.tcl,threads=$(PNR_THREADS) from=metal)
+
+$(SLICE_METAL_DIR)/views/ctt_slice.lef: $(SLICE_METAL_DIR)/views.hash
+	$(call pnr_run,flow/ctt_slice/views.tcl,$(SLICE_METAL_DIR)/views/slow,PNR_CORNER=SS PNR_VIEWS_FROM=metal PNR_VIEWS_STAGE=metal/views)
+	$(call pnr_run,flow/ctt_slice/views.tcl,$(SLICE_METAL_DIR)/views/typical,PNR_CORNER=TT PNR_VIEWS_FROM=metal PNR_VIEWS_STAGE=metal/views)
+	$(call pnr_run,flow/ctt_slice/views.tcl,$(SLICE_METAL_DIR)/views/fast,PNR_CORNER=FF PNR_VIEWS_FROM=metal PNR_VIEWS_STAGE=metal/views)
+
+# ==========================================================================
 # Picture of the routed slice
 # ==========================================================================
 

@@ -158,6 +158,36 @@ $(TOP_PATCH_DIR)/ctt_top.gds: $(TOP_PATCH_DIR)/gds.hash
 	$(call top_stream,$(TOP_PATCH_DIR),$(TOP_PATCH_LEF_FILES),$(SLICE_DIR)/patch/ctt_slice.gds)
 
 # ==========================================================================
+# Release 1.3: the top with the rewired slice
+# ==========================================================================
+
+# The routed top of 1.2 reads the rewired slice's views; its own cells and
+# wires stay
+TOP_METAL_DIR       := $(TOP_DIR)/metal
+SLICE_METAL_VIEWS   := $(SLICE_DIR)/metal/views
+TOP_METAL_SLICE_ALL := $(foreach view,ctt_slice.lef ctt_slice_slow.lib ctt_slice_fast.lib ctt_slice_typical.lib,$(SLICE_METAL_VIEWS)/$(view))
+TOP_METAL_LEF_FILES := $(filter-out %/ctt_slice.lef,$(TOP_LEF_FILES)) $(abspath $(SLICE_METAL_VIEWS)/ctt_slice.lef)
+
+.PHONY: metal-top
+metal-top: $(TOP_METAL_DIR)/ctt_top.odb $(TOP_METAL_DIR)/ctt_top.gds
+
+$(TOP_METAL_DIR)/inputs.hash: $(TOP_PATCH_DIR)/ctt_top.odb $(SLICE_METAL_VIEWS)/ctt_slice.lef pnr-always
+	$(call pnr_stamp,$@,$(TOP_PATCH_DIR)/ctt_top.def $(TOP_METAL_SLICE_ALL) $(SLICE_DIR)/patch/ctt_slice.def \
+	  $(SLICE_DIR)/metal/ctt_slice.def $(TOP_SDC_ALL) $(TOP_BACK_FLOW) flow/common/eco.tcl flow/eco/patch.tcl \
+	  flow/eco/metal.tcl flow/ctt_top/slice_edges.tcl flow/ctt_top/metal.tcl,threads=$(PNR_THREADS))
+
+$(TOP_METAL_DIR)/ctt_top.odb: $(TOP_METAL_DIR)/inputs.hash
+	$(call pnr_run,flow/ctt_top/metal.tcl,$(TOP_METAL_DIR),PNR_SLICE_VIEWS=$(abspath $(SLICE_METAL_VIEWS)) \
+	  PNR_TOOL_HOOKS="$(TOP_HOOKS)")
+
+$(TOP_METAL_DIR)/gds.hash: $(TOP_METAL_DIR)/ctt_top.odb $(SLICE_DIR)/metal/ctt_slice.gds pnr-always
+	$(call pnr_stamp,$@,$(TOP_METAL_DIR)/ctt_top.def $(TOP_METAL_LEF_FILES) $(TOP_CELL_GDS) $(SLICE_DIR)/metal/ctt_slice.gds \
+	  $(TOP_LYT) flow/ctt_top/merge_gds.py,empty=$(TOP_GDS_EMPTY))
+
+$(TOP_METAL_DIR)/ctt_top.gds: $(TOP_METAL_DIR)/gds.hash
+	$(call top_stream,$(TOP_METAL_DIR),$(TOP_METAL_LEF_FILES),$(SLICE_DIR)/metal/ctt_slice.gds)
+
+# ==========================================================================
 # Picture of the routed top
 # ==========================================================================
 

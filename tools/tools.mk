@@ -237,6 +237,34 @@ eqcheck-slice-patch: $(SLICE_RESYNTH_V)
 	@test -s $(SLICE_PATCHED) || { echo "$(SLICE_PATCHED) is missing"; exit 1; }
 	@$(call ctt_eqcheck_eco,$(CTT_BUILD)/ctt_slice/eqcheck/patch,$(SLICE_PATCHED),1)
 
+# The rewired layout of release 1.3 against the RTL of rtl/, scan held at 0
+SLICE_REWIRED ?= $(CTT_BUILD)/ctt_slice/metal/ctt_slice.v
+
+ctt_eqcheck_metal = EQCHECK=$(EQCHECK) SYNTH=$(SYNTH) PYTHON=$(PYTHON) THREADS=$(TOOL_THREADS) \
+                    tools/eqcheck/run.sh ctt_slice $(1) $(2) $(SLICE_SYNTH_1_3)/stages $(SLICE_SYNTH_1_3)/files.txt \
+                    $(3) $(CTT_EQ_LIBS)
+
+.PHONY: eqcheck-slice-metal eqcheck-slice-metal-fault
+eqcheck-slice-metal: $(SLICE_SYNTH_1_3_V)
+	@test -s $(SLICE_REWIRED) || { echo "$(SLICE_REWIRED) is missing"; exit 1; }
+	@$(call ctt_eqcheck_metal,$(CTT_BUILD)/ctt_slice/eqcheck/metal,$(SLICE_REWIRED),1)
+
+# One load of the capsules' clear moved to the completions' must not
+# pass. On the 1.2 build it ended undecided (2) after five minutes, so it
+# runs outside CI.
+SLICE_METAL_FAULT := $(CTT_BUILD)/ctt_slice/eqcheck/metal_fault
+eqcheck-slice-metal-fault: $(SLICE_SYNTH_1_3_V)
+	@test -s $(SLICE_REWIRED) || { echo "$(SLICE_REWIRED) is missing"; exit 1; }
+	@mkdir -p $(SLICE_METAL_FAULT)
+	@sed '0,/\.C(dup_clear_capsules)/s//.C(dup_clear_completions)/' $(SLICE_REWIRED) > $(SLICE_METAL_FAULT)/faulty.v
+	@! cmp -s $(SLICE_REWIRED) $(SLICE_METAL_FAULT)/faulty.v || { echo "no pin to move"; exit 1; }
+	@status=0; $(call ctt_eqcheck_metal,$(SLICE_METAL_FAULT)/work,$(SLICE_METAL_FAULT)/faulty.v,1) || status=$$?; \
+	  case $$status in \
+	    0) echo "eqcheck passed a faulty netlist"; exit 1;; \
+	    1) echo "eqcheck found the moved pin";; \
+	    *) echo "eqcheck ended with $$status, no proof, on the faulty netlist";; \
+	  esac
+
 # Top: the synthesized netlist with its clock gates against the RTL, the
 # slices as black boxes on both sides and the hints of the gating
 TOP_EQ_WORK  ?= $(CTT_BUILD)/ctt_top/eqcheck/synth
@@ -273,9 +301,11 @@ tools-check:
 
 # Neutral names for the equivalence targets
 .PHONY: equiv-slice equiv-slice-place equiv-slice-fault equiv-top equiv-top-fault
-.PHONY: equiv-slice-resynth equiv-slice-patch
+.PHONY: equiv-slice-resynth equiv-slice-patch equiv-slice-metal equiv-slice-metal-fault
 equiv-slice-resynth: eqcheck-slice-resynth
 equiv-slice-patch: eqcheck-slice-patch
+equiv-slice-metal: eqcheck-slice-metal
+equiv-slice-metal-fault: eqcheck-slice-metal-fault
 equiv-slice: eqcheck-slice
 equiv-slice-place: eqcheck-slice-place
 equiv-slice-fault: eqcheck-slice-fault

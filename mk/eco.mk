@@ -92,3 +92,42 @@ eco-patch-bad:
 	@grep -q 'eco_patch: the new netlist drops 1 registers, such as u_ring_node.read_hold\\\[5\\\]' $(ECO_PATCH_BAD)/patch.log \
 	  || { cat $(ECO_PATCH_BAD)/patch.log; echo "the patch failed the dropped register for another reason"; exit 1; }
 	@echo "eco-patch: the dropped register stops the patch as it must"
+
+# ==========================================================================
+# Change list of the metal-only ECO
+# ==========================================================================
+
+# The list in eco/ is written from the 1.2 patched slice. The nets it
+# starts from are the old clear of DUPLICATES (core reset or a write), its
+# inverse and the inverted core reset, as the 1.2 patch named them.
+METAL_LIST     := eco/duplicates_halves.txt
+METAL_LAYOUT   := $(CTT_BUILD)/ctt_slice/patch
+METAL_CHECKS   := $(CTT_BUILD)/checks/metal_change
+METAL_ANCHORS  := --clear eco_net_50 --keep eco_net_51 --reset-inverted eco_net_4 \
+                  --low-bit 'u_ring_node.data[0]' --high-bit 'u_ring_node.data[16]' \
+                  --low-half u_regs.dup_capsules --high-half u_regs.dup_completions
+METAL_WRITE     = $(PYTHON) scripts/metal_change.py write --netlist $(METAL_LAYOUT)/ctt_slice.v \
+                  --def $(METAL_LAYOUT)/ctt_slice.def $(METAL_ANCHORS)
+
+.PHONY: metal-change metal-change-check metal-change-bad
+metal-change:
+	$(METAL_WRITE) --out $(METAL_LIST)
+
+# The committed list is the one the generator writes, and it fits the layout
+metal-change-check:
+	@mkdir -p $(METAL_CHECKS)
+	$(METAL_WRITE) --out $(METAL_CHECKS)/written.txt
+	@diff -u $(METAL_LIST) $(METAL_CHECKS)/written.txt \
+	  || { echo "$(METAL_LIST) differs from what scripts/metal_change.py writes"; exit 1; }
+	$(PYTHON) scripts/metal_change.py check --netlist $(METAL_LAYOUT)/ctt_slice.v --list $(METAL_LIST)
+
+# A list whose moved pin is not on the net it names must be refused
+metal-change-bad: metal-change-check
+	sed -f tests/cases/metal_change/wrong_net.sed $(METAL_LIST) > $(METAL_CHECKS)/wrong_net.txt
+	@! cmp -s $(METAL_LIST) $(METAL_CHECKS)/wrong_net.txt || { echo "the bad case changed nothing"; exit 1; }
+	@if $(PYTHON) scripts/metal_change.py check --netlist $(METAL_LAYOUT)/ctt_slice.v \
+	    --list $(METAL_CHECKS)/wrong_net.txt > $(METAL_CHECKS)/wrong_net.log 2>&1; then \
+	  echo "the change list check passed a pin on the wrong net"; exit 1; fi
+	@grep -q 'eco_37/C is on eco_net_50, not on eco_net_51' $(METAL_CHECKS)/wrong_net.log \
+	  || { cat $(METAL_CHECKS)/wrong_net.log; echo "the change list check failed for another reason"; exit 1; }
+	@echo "metal-change: the pin on the wrong net is refused as it must be"

@@ -10,7 +10,8 @@ import sys
 from collections import Counter
 
 CLASSES = ["hold_repair", "slew_repair", "setup_repair", "port_buffers", "bus_repeaters",
-           "clock_tree", "clock_gates", "registers", "logic", "patch", "spares", "taps", "fill", "macros"]
+           "clock_tree", "clock_gates", "registers", "logic", "patch", "spares_used", "spares", "taps", "fill",
+           "macros"]
 UNPLACED = ("fill", "macros")
 
 # Instance names that the layout stages give the cells they insert
@@ -65,17 +66,32 @@ def stage_of(name, master):
     return "logic"
 
 
-# A spare holds every input on its cluster's tie net and drives nothing
+# A spare holds every input on its cluster's tie net and drives nothing,
+# unless a change list of a metal-only ECO puts each of its pins on a net
 SPARE_CELL = re.compile(r"spare_(\d+)_\d+")
 SPARE_TIE = re.compile(r"spare_(\d+)_tie")
 SPARE_NET = re.compile(r"spare_(\d+)_low")
 OUTPUT_PINS = ("Y", "QN", "Q", "L", "H", "CON", "SN")
 
 
-def spare_faults(path):
+def read_change_lists(paths):
+    used = {}
+    for path in paths:
+        for number, line in enumerate(open(path), 1):
+            words = line.split("#", 1)[0].split()
+            if not words or words[0] == "move":
+                continue
+            if words[0] != "connect" or len(words) != 4:
+                sys.exit(f"cell-mix: {path}:{number}: cannot read '{line.strip()}'")
+            used.setdefault(words[1], {})[words[2]] = words[3]
+    return used
+
+
+def spare_faults(path, used):
     faults = []
     net = None
     inside = False
+    seen = {}
     with open(path) as stream:
         for line in stream:
             if line.startswith("NETS"):
@@ -92,15 +108,25 @@ def spare_faults(path):
                 spare = SPARE_CELL.fullmatch(cell)
                 if not spare or SPARE_TIE.fullmatch(cell):
                     continue
+                if cell in used:
+                    seen.setdefault(cell, {})[pin] = net
+                    if used[cell].get(pin) != net:
+                        faults.append(f"used spare {cell} pin {pin} is on net {net}, "
+                                      f"where the change list has {used[cell].get(pin)}")
+                    continue
                 tied = SPARE_NET.fullmatch(net or "")
                 if pin in OUTPUT_PINS:
                     faults.append(f"spare {cell} drives net {net}")
                 elif not tied or tied.group(1) != spare.group(1):
                     faults.append(f"spare {cell} pin {pin} is on net {net}, not its cluster's tie net")
+    for cell, pins in used.items():
+        for pin, net in pins.items():
+            if seen.get(cell, {}).get(pin) != net:
+                faults.append(f"used spare {cell} pin {pin} is not on net {net} of the change list")
     return faults
 
 
-def read_layout(path):
+def read_layout(path, used):
     design = None
     counts = Counter()
     masters = Counter()
@@ -121,7 +147,7 @@ def read_layout(path):
                 fields = line.split()
                 name = fields[1].replace("\\", "")
                 master = fields[2]
-                stage = stage_of(name, master)
+                stage = "spares_used" if name in used else stage_of(name, master)
                 if stage is None:
                     unknown.append(f"{name} ({master})")
                 else:
@@ -131,7 +157,7 @@ def read_layout(path):
 
     if declared is None or seen != declared:
         sys.exit(f"cell-mix: {path}: read {seen} components of {declared}")
-    faults = spare_faults(path)
+    faults = spare_faults(path, used)
     if faults:
         sys.exit("\n".join(f"cell-mix: {path}: {fault}" for fault in faults[:10]))
     if unknown:
@@ -151,11 +177,13 @@ def main():
     parser.add_argument("--slice", required=True, help="routed DEF of the slice")
     parser.add_argument("--top", required=True, help="routed DEF of the top")
     parser.add_argument("--slices", type=int, default=4)
+    parser.add_argument("--slice-changes", nargs="*", default=[],
+                        help="change lists of metal-only ECOs of the slice, whose spares are used")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    slice_design, slice_counts, _ = read_layout(args.slice)
-    _, top_counts, top_masters = read_layout(args.top)
+    slice_design, slice_counts, _ = read_layout(args.slice, read_change_lists(args.slice_changes))
+    _, top_counts, top_masters = read_layout(args.top, {})
     if top_masters[slice_design] != args.slices:
         sys.exit(f"cell-mix: {args.top}: holds {top_masters[slice_design]} instances of {slice_design}, "
                  f"not {args.slices}")
@@ -176,6 +204,7 @@ def main():
     lines.append(f"hold_repair_tracker {tracker['hold_repair']}")
     lines.append(f"slew_repair_top {top_counts['slew_repair']}")
     lines.append(f"spares_slice {slice_counts['spares']}")
+    lines.append(f"spares_used_slice {slice_counts['spares_used']}")
     lines.append(f"spares_top {top_counts['spares']}")
 
     with open(args.out, "w") as stream:

@@ -141,7 +141,7 @@ views-slice-patch: $(SLICE_PATCH_DIR)/views/ctt_slice.lef
 
 $(SLICE_PATCH_DIR)/inputs.hash: $(SLICE_DIR)/final/ctt_slice.odb $(SLICE_RESYNTH_V) pnr-always
 	$(call pnr_stamp,$@,$< $(SLICE_DIR)/final/ctt_slice.v $(SLICE_RESYNTH_V) $(SLICE_DIR)/place/scan_chains.txt \
-	  $(SLICE_SDC_ALL) $(SLICE_BACK_FLOW) flow/common/eco.tcl flow/eco/patch.tcl flow/ctt_slice/patch.tcl \
+	  $(SLICE_SDC_ALL) $(SLICE_BACK_FLOW) flow/common/eco.tcl flow/eco/patch.tcl flow/eco/metal.tcl flow/ctt_slice/patch.tcl \
 	  scripts/eco_patch.py,threads=$(PNR_THREADS) route=$(SLICE_ROUTE_ARGS) hold=$(SLICE_HOLD_ARGS))
 
 $(SLICE_PATCH_DIR)/ctt_slice.odb: $(SLICE_PATCH_DIR)/inputs.hash
@@ -212,12 +212,12 @@ SLICE_ROUTE_PICTURE := doc/images/ctt_slice_route.png
 .PHONY: picture-slice-route
 picture-slice-route: $(SLICE_ROUTE_PICTURE)
 
-$(SLICE_DIR)/patch/picture.hash: $(SLICE_DIR)/patch/ctt_slice.odb pnr-always
-	$(call pnr_stamp,$@,$(SLICE_DIR)/patch/ctt_slice.def flow/common/picture_route.tcl,width=1000)
+$(SLICE_DIR)/metal/picture.hash: $(SLICE_DIR)/metal/ctt_slice.odb pnr-always
+	$(call pnr_stamp,$@,$(SLICE_DIR)/metal/ctt_slice.def flow/common/picture_route.tcl,width=1000)
 
-$(SLICE_ROUTE_PICTURE): $(SLICE_DIR)/patch/picture.hash
+$(SLICE_ROUTE_PICTURE): $(SLICE_DIR)/metal/picture.hash
 	@mkdir -p $(dir $@)
-	@env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(SLICE_DIR)/patch/ctt_slice.def \
+	@env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(SLICE_DIR)/metal/ctt_slice.def \
 	  PICTURE_LEFS="$(PNR_LEF_DIR)/fakeregfile_128x64.lef" PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=1000 \
 	  timeout 300 $(PNR_GUI) -gui -no_splash -no_settings flow/common/picture_route.tcl > $@.log 2>&1 \
 	  || { tail -n 20 $@.log; exit 1; }
@@ -230,7 +230,12 @@ $(SLICE_ROUTE_PICTURE): $(SLICE_DIR)/patch/picture.hash
 
 # The whole run, tens of minutes; its report is build/signoff/ctt_slice
 .PHONY: signoff-slice
-signoff-slice: patch-slice
+signoff-slice: metal-slice views-slice-metal
+	$(SIGNOFF) run signoff/ctt_slice_metal.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+# Release 1.2 on its patch stage
+.PHONY: signoff-slice-1.2
+signoff-slice-1.2: patch-slice
 	$(SIGNOFF) run signoff/ctt_slice_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # Release 1.1 on its own layouts
@@ -248,14 +253,14 @@ signoff-slice-1.1: final-slice
 TRACK_CHECK_DIR := $(CTT_BUILD)/track_check
 
 .PHONY: check-reserved-tracks check-reserved-tracks-bad
-check-reserved-tracks: $(SLICE_DIR)/patch/views/ctt_slice.lef
+check-reserved-tracks: $(SLICE_DIR)/metal/views/ctt_slice.lef
 	@mkdir -p $(TRACK_CHECK_DIR)/good
 	env TRACK_LEF=$< TRACK_OUT=$(TRACK_CHECK_DIR)/good PNR_THREADS=$(PNR_THREADS) \
 	  timeout 900 $(PNR) -threads $(PNR_THREADS) -exit flow/ctt_slice/track_check.tcl \
 	  > $(TRACK_CHECK_DIR)/good/check.log 2>&1 || { tail -n 5 $(TRACK_CHECK_DIR)/good/check.log; exit 1; }
 	@grep '^tracks:' $(TRACK_CHECK_DIR)/good/check.log
 
-check-reserved-tracks-bad: $(SLICE_DIR)/patch/views/ctt_slice.lef
+check-reserved-tracks-bad: $(SLICE_DIR)/metal/views/ctt_slice.lef
 	@mkdir -p $(TRACK_CHECK_DIR)/bad
 	sed -f tests/cases/reserved_tracks/no_rule_width.sed $< > $(TRACK_CHECK_DIR)/bad/ctt_slice.lef
 	@! grep -q DESIGNRULEWIDTH $(TRACK_CHECK_DIR)/bad/ctt_slice.lef || { echo "the bad abstract still has its spacing width"; exit 1; }

@@ -196,13 +196,13 @@ TOP_ROUTE_PICTURE := doc/images/ctt_top_route.png
 .PHONY: picture-top-route
 picture-top-route: $(TOP_ROUTE_PICTURE)
 
-$(TOP_DIR)/patch/picture.hash: $(TOP_DIR)/patch/ctt_top.odb pnr-always
-	$(call pnr_stamp,$@,$(TOP_DIR)/patch/ctt_top.def flow/common/picture_route.tcl,width=2000)
+$(TOP_DIR)/metal/picture.hash: $(TOP_DIR)/metal/ctt_top.odb pnr-always
+	$(call pnr_stamp,$@,$(TOP_DIR)/metal/ctt_top.def flow/common/picture_route.tcl,width=2000)
 
-$(TOP_ROUTE_PICTURE): $(TOP_DIR)/patch/picture.hash
+$(TOP_ROUTE_PICTURE): $(TOP_DIR)/metal/picture.hash
 	@mkdir -p $(dir $@)
-	@env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_DIR)/patch/ctt_top.def \
-	  PICTURE_LEFS="$(PNR_LEF_DIR)/fakeregfile_128x64.lef $(PNR_LEF_DIR)/fakeram7_64x256.lef $(abspath $(SLICE_DIR)/patch/views/ctt_slice.lef)" \
+	@env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_DIR)/metal/ctt_top.def \
+	  PICTURE_LEFS="$(PNR_LEF_DIR)/fakeregfile_128x64.lef $(PNR_LEF_DIR)/fakeram7_64x256.lef $(abspath $(SLICE_DIR)/metal/views/ctt_slice.lef)" \
 	  PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=2000 \
 	  timeout 300 $(PNR_GUI) -gui -no_splash -no_settings flow/common/picture_route.tcl > $@.log 2>&1 \
 	  || { tail -n 20 $@.log; exit 1; }
@@ -210,15 +210,15 @@ $(TOP_ROUTE_PICTURE): $(TOP_DIR)/patch/picture.hash
 	@test -s $@ || { echo "$@ was not written"; exit 1; }
 
 # M6 wire of the routed top alone, which shows the buses over the slices;
-# TOP_M6_STAGE names the stage (route, or patch once it closes)
-TOP_M6_STAGE   ?= patch
+# TOP_M6_STAGE names the stage of the picture
+TOP_M6_STAGE   ?= metal
 TOP_M6_PICTURE := doc/images/ctt_top_route_m6.png
 
 .PHONY: picture-top-m6
 picture-top-m6:
 	@mkdir -p $(dir $(TOP_M6_PICTURE))
 	@env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_DIR)/$(TOP_M6_STAGE)/ctt_top.def PICTURE_LAYER=M6 \
-	  PICTURE_LEFS="$(PNR_LEF_DIR)/fakeregfile_128x64.lef $(PNR_LEF_DIR)/fakeram7_64x256.lef $(abspath $(SLICE_DIR)/patch/views/ctt_slice.lef)" \
+	  PICTURE_LEFS="$(PNR_LEF_DIR)/fakeregfile_128x64.lef $(PNR_LEF_DIR)/fakeram7_64x256.lef $(abspath $(SLICE_DIR)/metal/views/ctt_slice.lef)" \
 	  PICTURE_PNG=$(abspath $(TOP_M6_PICTURE)) PICTURE_WIDTH=2000 \
 	  timeout 300 $(PNR_GUI) -gui -no_splash -no_settings flow/common/picture_layer.tcl > $(TOP_M6_PICTURE).log 2>&1 \
 	  || { tail -n 20 $(TOP_M6_PICTURE).log; exit 1; }
@@ -234,8 +234,8 @@ picture-top-m6:
 .PHONY: buses-top
 buses-top: $(TOP_DIR)/buses/routes.txt
 
-$(TOP_DIR)/buses/routes.txt: $(TOP_DIR)/patch/ctt_top.odb flow/ctt_top/buses.tcl flow/ctt_top/bus_list.tcl
-	$(call pnr_run,flow/ctt_top/buses.tcl,$(TOP_DIR)/buses,PNR_BUSES_FROM=patch PNR_SLICE_VIEWS=$(abspath $(SLICE_DIR)/patch/views))
+$(TOP_DIR)/buses/routes.txt: $(TOP_DIR)/metal/ctt_top.odb flow/ctt_top/buses.tcl flow/ctt_top/bus_list.tcl
+	$(call pnr_run,flow/ctt_top/buses.tcl,$(TOP_DIR)/buses,PNR_BUSES_FROM=metal PNR_SLICE_VIEWS=$(abspath $(SLICE_DIR)/metal/views))
 	@test -s $@ || { echo "$@ was not written"; exit 1; }
 
 # ==========================================================================
@@ -245,7 +245,12 @@ $(TOP_DIR)/buses/routes.txt: $(TOP_DIR)/patch/ctt_top.odb flow/ctt_top/buses.tcl
 # The whole run, tens of minutes; its report is build/signoff/ctt_top. The
 # check of the levels reads the slice's own passing run.
 .PHONY: signoff-top
-signoff-top: patch-top
+signoff-top: metal-top
+	$(SIGNOFF) run signoff/ctt_top_metal.toml -j $(TOP_SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+# Release 1.2 on its patch stage, after signoff-slice-1.2
+.PHONY: signoff-top-1.2
+signoff-top-1.2: patch-top
 	$(SIGNOFF) run signoff/ctt_top_eco.toml -j $(TOP_SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # Release 1.1 on its own layouts, after signoff-slice-1.1
@@ -264,8 +269,8 @@ signoff-top-1.1: final-top
 FLAT_MODES     ?= func shift
 FLAT_CORNERS   ?= SS TT FF
 FLAT_DIR       ?= $(CTT_BUILD)/flat_timing
-FLAT_SLICE_OUT ?= build/signoff/ctt_slice_eco
-FLAT_TOP_OUT   ?= build/signoff/ctt_top_eco
+FLAT_SLICE_OUT ?= build/signoff/ctt_slice_metal
+FLAT_TOP_OUT   ?= build/signoff/ctt_top_metal
 
 .PHONY: flat-timing
 flat-timing:

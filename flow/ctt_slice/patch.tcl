@@ -6,6 +6,7 @@
 source [file dirname [info script]]/stages.tcl
 source $flow_dir/common/eco.tcl
 source $flow_dir/eco/patch.tcl
+source $flow_dir/eco/metal.tcl
 
 read_corner_libraries
 load_stage final
@@ -134,6 +135,9 @@ eco_legalize $round_start
 check_placement -verbose -report_file_name $patch_dir/check_placement.rpt
 incr rerouted [eco_route_round $round_start $patch_dir hold $rcx_rules $filler_masters]
 set violations 0
+foreach round {clock patch hold} {
+  incr violations [metal_router_markers $patch_dir/drc_$round.rpt]
+}
 set antennas [check_antennas -report_file $patch_dir/antenna.rpt]
 check_placement -verbose -report_file_name $patch_dir/check_filled.rpt
 

@@ -98,7 +98,7 @@ proc metal_cells {} {
   return $cells
 }
 
-# Markers of a router report that must exist
+# Markers of a router report, which must exist
 proc metal_router_markers {report} {
   if {![file exists $report]} {
     error "metal: the router wrote no report $report"

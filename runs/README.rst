@@ -16,45 +16,47 @@ written by the sign-off command's ``--record``.
 
 The records are listed in the following table.
 
-=====================  ======================================================
-Record                 Content
-=====================  ======================================================
-``synthesis.rst``      first synthesis of both levels, cells per unit, the
-                       ``SEGMENTS`` study, clock gating of the top
-``top_place.rst``      the top's floorplan at 5:1 and its placement, with the
-                       paths that set the RTL changes
-``slice_layout.rst``   the slice's clock tree, routing, ECO, GDS and the
-                       three sign-off runs to a pass
-``signoff_slice.rst``  excerpt of the slice's passing sign-off report
-``top_layout.rst``     the top's first clock tree, routing, ECO, GDS, sign-off
-                       runs and flat timing
-``top_grid.rst``       the trials of the top's power grid and supply pads
-``top_layout_2.rst``   the second top layout: slice abstract, keep-outs,
-                       clock tree, ECO rounds, sign-off and flat timing
-``signoff_top.rst``    excerpt of the top's passing sign-off report
-``own_checks.rst``     scan shift, unknown outputs, Vt mix and clock slew
-``top_buses.rst``      the closed reserved tracks, the bus repeaters over
-                       the slices and the runs of the top that followed
-``clock_slew.rst``     the clock trees of both levels at 60 ps
-``slice_budgets.rst``  the slice's bus-input budget, the budget step of
-                       the top's ECO, the fixed pin order, the slice's
-                       tree at 35 ps and the clean run of both levels
-``top_closure.rst``    the ECO's checked last route, the slice reset
-                       registers at their slices with room at the wheel
-                       banks' pin edges, and the clean runs of 5a98504 and
-                       a1ae625
-``top_balance.rst``    the slices' registers balanced against the top's,
-                       the ECO's clock-tree inputs, the repeaters of the
-                       top's trunk, the clean runs of 77efaae and afa4db7,
-                       and the release runs
-``recovery.rst``       hold cells on scan shifts and hold repair's
-                       padding, the wheel memories' overlap, the top's
-                       converging route, two builds at different speeds,
-                       and release 1.1
-``eco_1_2.rst``        the ``DUPLICATES`` register as a functional ECO of
-                       the routed 1.1 slice, the spare cells of both
-                       levels, their sign-off and the clean run of 1.2
-=====================  ======================================================
+==========================  ======================================================
+Record                      Content
+==========================  ======================================================
+``synthesis.rst``           first synthesis of both levels, cells per unit, the
+                            ``SEGMENTS`` study, clock gating of the top
+``top_place.rst``           the top's floorplan at 5:1 and its placement, with the
+                            paths that set the RTL changes
+``slice_layout.rst``        the slice's clock tree, routing, ECO, GDS and the
+                            three sign-off runs to a pass
+``signoff_slice.rst``       excerpt of the slice's passing sign-off report
+``top_layout.rst``          the top's first clock tree, routing, ECO, GDS, sign-off
+                            runs and flat timing
+``top_grid.rst``            the trials of the top's power grid and supply pads
+``top_layout_2.rst``        the second top layout: slice abstract, keep-outs,
+                            clock tree, ECO rounds, sign-off and flat timing
+``signoff_top.rst``         excerpt of the top's passing sign-off report
+``own_checks.rst``          scan shift, unknown outputs, Vt mix and clock slew
+``top_buses.rst``           the closed reserved tracks, the bus repeaters over
+                            the slices and the runs of the top that followed
+``clock_slew.rst``          the clock trees of both levels at 60 ps
+``slice_budgets.rst``       the slice's bus-input budget, the budget step of
+                            the top's ECO, the fixed pin order, the slice's
+                            tree at 35 ps and the clean run of both levels
+``top_closure.rst``         the ECO's checked last route, the slice reset
+                            registers at their slices with room at the wheel
+                            banks' pin edges, and the clean runs of 5a98504 and
+                            a1ae625
+``top_balance.rst``         the slices' registers balanced against the top's,
+                            the ECO's clock-tree inputs, the repeaters of the
+                            top's trunk, the clean runs of 77efaae and afa4db7,
+                            and the release runs
+``recovery.rst``            hold cells on scan shifts and hold repair's
+                            padding, the wheel memories' overlap, the top's
+                            converging route, two builds at different speeds,
+                            and release 1.1
+``eco_1_2.rst``             the ``DUPLICATES`` register as a functional ECO of
+                            the routed 1.1 slice, the spare cells of both
+                            levels, their sign-off and the clean run of 1.2
+``timing_correlation.rst``  the slice's setup in the flow and at sign-off, and
+                            the output budgets timed as sign-off times them
+==========================  ======================================================
 
 ``stage_checksums_1_1.txt`` holds the stage DEF checksums of release 1.1,
 written by ``scripts/stage_checksums.py`` from its clean run, to which

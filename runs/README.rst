@@ -56,6 +56,8 @@ Record                      Content
                             levels, their sign-off and the clean run of 1.2
 ``timing_correlation.rst``  the slice's setup in the flow and at sign-off, and
                             the output budgets timed as sign-off times them
+``spare_reach.rst``         the distance from the logic of both levels to the
+                            nearest spare cluster and spare of each kind
 ==========================  ======================================================
 
 ``stage_checksums_1_1.txt`` holds the stage DEF checksums of release 1.1,

@@ -166,6 +166,25 @@ $(SLICE_PATCH_DIR)/views/ctt_slice.lef: $(SLICE_PATCH_DIR)/views.hash
 	$(call pnr_run,flow/ctt_slice/views.tcl,$(SLICE_PATCH_DIR)/views/fast,PNR_CORNER=FF PNR_VIEWS_FROM=patch PNR_VIEWS_STAGE=patch/views)
 
 # ==========================================================================
+# Slice timing as sign-off reads it
+# ==========================================================================
+
+# A saved stage and a SPEF are read where they stand, at one corner, with
+# the timer settings and output budgets of sign-off, and the reports go to
+# this build (TIMING_MATCH_DB and TIMING_MATCH_SPEF may name another)
+TIMING_MATCH_DB    ?= $(SLICE_PATCH_DIR)/ctt_slice.odb
+TIMING_MATCH_SPEF  ?= $(SLICE_PATCH_DIR)/ctt_slice.spef
+TIMING_MATCH_DIR   ?= build/ctt_slice/signoff_timing
+TIMING_MATCH_HOOKS := tools/signoff_match_hooks.tcl
+
+.PHONY: timing-match-slice
+timing-match-slice:
+	$(call pnr_run,flow/ctt_slice/signoff_timing.tcl,$(TIMING_MATCH_DIR),PNR_TIMING_DB=$(abspath $(TIMING_MATCH_DB)) \
+	  PNR_TIMING_SPEF=$(abspath $(TIMING_MATCH_SPEF)) PNR_TIMING_OUT=$(abspath $(TIMING_MATCH_DIR)) \
+	  PNR_TOOL_HOOKS=$(TIMING_MATCH_HOOKS))
+	@cat $(TIMING_MATCH_DIR)/summary.txt
+
+# ==========================================================================
 # Picture of the routed slice
 # ==========================================================================
 

@@ -98,7 +98,16 @@ slow and fast scenes, and picks ``u_update.forward_held[102]``. With the
 SPEF first and one scene it picks ``forward_held[98]``, and sign-off picks
 ``g_entry[37].entry_value[2]``. These choices move the slack by 1 to 2.5 ps.
 
-The rest of the set-up agrees, as the following table gives.
+A third difference does not reach this path, whose gates have one input
+each. Where several inputs of one gate carry the same signal, the flow's
+timer times them as switching together and adds a delay to the table's,
+and sign-off's timer takes them one at a time. On ``_5239_`` (OA332x1),
+whose A1, B1 and C1 all hang on ``_2618_``, the flow adds 8.9 ps before
+derates to the arc from A1 falling to Y, so the path from
+``g_segment_bank[1]`` to ``u_context_bank2`` reads 123.5 ps in the flow and
+133.0 ps at sign-off.
+
+The set-up of the two timers is compared in the following table.
 
 ==========================  =============================  =============================
 Item                        Flow                           Sign-off
@@ -117,6 +126,7 @@ Analysis                    on-chip variation, with        on-chip variation, wi
 Port budgets                ``ctt_slice_func.sdc``         the same file
 Extraction                  the flow's extractor           sign-off's extractor
 Reference register          ``forward_held[102]``          ``g_entry[37].entry_value[2]``
+Inputs of one signal        switching together             one at a time
 ==========================  =============================  =============================
 
 3. Runs
@@ -137,52 +147,76 @@ figure is the slack of the ``scan_out[2]`` path in ps.
 3   SPEF read before the constraints, one scene           98.0
 4   sign-off's reference register forced                  97.0     122.9
 5   ``flow/common/signoff_match.tcl`` sourced            122.9
+6   inputs of one signal timed one at a time             122.9
 ==  ==================================================  ========  ==========
 
 Row 1 of the sign-off column uses the flow's SPEF in sign-off's timer.
 Sign-off's timer with the flow's reference register read 120.9 ps. Row 5
-reads 122.85 ps against sign-off's 122.89 ps. With the match file on row 3,
-where the flow picks ``forward_held[98]``, the path reads 122.1 ps, and with
-the flow's own SPEF read first it reads 120.2 ps.
+reads 122.85 ps against sign-off's 122.89 ps.
 
 Every end of sign-off's ``sta.tsv`` was looked up in the flow's timer after
-row 3, without and with the match file, and compared with sign-off's worst
-slack at that end. The output ends moved onto sign-off's figures and the
-other ends stayed as they were, as the following table gives.
+row 3, with the register that the flow picks there, and compared with
+sign-off's worst slack at that end. The match file moved the output ends
+onto sign-off's figures, and the timing of inputs one at a time moved the
+other ends, as the following table gives.
 
-==========================  =====  ========================  ========================
-Ends                        Count  Within 1 ps, before       Within 1 ps, after
-==========================  =====  ========================  ========================
-Output setup                118      6 (median -24.9 ps)     118 (median -0.8 ps)
-Output hold                 118      6 (median -25.1 ps)     116 (median -1.0 ps)
-Register and memory setup   9,404  8,586                     8,586
-Register and memory hold    9,404  8,525                     8,525
-==========================  =====  ========================  ========================
+==========================  =====  ================  ================  ================
+Ends within 1 ps            Count  Row 3             Match file        And inputs one
+                                                                       at a time
+==========================  =====  ================  ================  ================
+Output setup                118      6 (-24.9 ps)    118 (-0.8 ps)     118 (-0.8 ps)
+Output hold                 118      6 (-25.1 ps)    116 (-1.0 ps)     116 (-1.0 ps)
+Register and memory setup   9,404  8,586             8,586             9,402
+Register and memory hold    9,404  8,525             8,525             9,317
+==========================  =====  ================  ================  ================
 
-Sign-off's worst hold (22.5 ps at ``u_ring_node.ring_out_data[0]``) read
-22.2 ps in the flow before and after.
+The figures in parentheses are the median of the flow's slack less
+sign-off's. With both settings no end differs by more than 1.1 ps, and the
+output ends keep the 0.8 ps of the other reference register. Sign-off's
+worst hold (22.5 ps at ``u_ring_node.ring_out_data[0]``) read 22.2 ps in the
+flow before and 22.5 ps after.
+
+``make timing-match-slice`` runs the same timing from the flow's own
+scripts, with both settings (Genova-CTT: flow tools, section 6). On the
+clean run's patch stage it gave the following figures.
+
+=====================  ==========  ==========  ==========  ==========
+SPEF                   Setup (ps)  Hold (ps)   Sign-off    Sign-off
+                                               setup (ps)  hold (ps)
+=====================  ==========  ==========  ==========  ==========
+sign-off's (SS)        122.1       22.5        122.9       22.5
+the flow's (patch)     120.2       23.3
+=====================  ==========  ==========  ==========  ==========
 
 4. Proposal
 ===========
 
-A later timing report of the flow can match sign-off on the port budgets by
-sourcing ``flow/common/signoff_match.tcl`` after ``read_spef``, in a session
-of one corner, as sign-off's own sessions are. The file replaces every
-output delay that has a reference pin by a delay against the clock alone,
-less the reference pin's late arrival for ``-max`` and its early arrival for
-``-min``. For the figures to match, the session should also read sign-off's
-SPEF of that corner, or extract and read the SPEF before the constraints, so
-that ``at_mean_arrival`` ranks the registers on extracted wires at one
-corner. The patch and final stages were left as they are, since they made
+A later timing report of the flow can match sign-off in three settings, in
+a session of one corner as sign-off's own sessions are:
+
+- ``flow/common/signoff_match.tcl``, sourced after ``read_spef``, replaces
+  every output delay that has a reference pin by a delay against the clock
+  alone, less the reference pin's late arrival for ``-max`` and its early
+  arrival for ``-min``.
+- The timer's inputs of one signal are timed one at a time. This is a
+  setting of the router's own timer, and stands in the tool hooks.
+- The SPEF is read before the constraints, so that ``at_mean_arrival``
+  ranks the registers on extracted wires at one corner. For exactly
+  sign-off's figures it is sign-off's SPEF of that corner.
+
+``flow/ctt_slice/signoff_timing.tcl`` holds these steps for a saved slice
+stage. The patch and final stages were left as they are, since they made
 the committed 1.1 and 1.2 layouts.
 
 The flow's timer documents no setting, in its help on ``set_output_delay``
 or its guide, that takes the other side of the reference register's
-arrival. The difference is also a fair one. The
-flow's reading is the pessimistic one for a register at the top that is
-clocked near the slice's mean, and the repair of the patch stage kept
-93.3 ps on it, so the layouts keep about 25 ps more on their outputs than
-sign-off asks for.
+arrival, and the difference is a fair one. The flow's reading is the
+pessimistic one for a register at the top that is clocked near the slice's
+mean, and the repair of the patch stage kept 93.3 ps on it, so the layouts
+keep about 25 ps more on their outputs than sign-off asks for. The flow's
+extraction could not be brought to sign-off's: its neighbour reach and
+context depth (``-cc_model 10 -context_depth 5``) left the slice's 19.47 pF
+as it was.
 
 5. Not checked
 ==============
@@ -191,15 +225,6 @@ The fast and typical corners and the shift mode were not compared. Release
 1.1 was checked in the flow only: with its final stage's SPEF and the match
 file the path reads 119.0 ps, against sign-off's 122.2 ps, and the 1.1
 sign-off SPEF was not at hand to read back. The top's outputs use the same
-kind of budget and were not rerun.
-
-At 818 setup ends and 879 hold ends, most of them pins of the register
-files, the two timers differ by more than 1 ps. The flow is the lower at
-all of these setup ends, by up to 17.9 ps, and at 817 of the hold ends, by
-up to 29.5 ps. On the path from ``g_segment_bank[1]`` to ``u_context_bank2``
-(133.0 ps at sign-off, 123.5 ps in the flow) the difference lies in one
-cell, ``_5239_`` (OA332x1, A1 to Y falling), at 57.1 ps against 47.8 ps.
-The cell's arcs carry ``when`` conditions, which the two timers may weigh
-differently. This was not traced further. It does not reach the worst
-setup path, but after the match file it is the next difference, and with
-the flow's own SPEF that path (118.8 ps) becomes the worst.
+kind of budget and were not rerun. The 0.8 ps left between the reference
+registers that the two timers pick was not traced, nor the grounded share
+of the flow's extraction.

@@ -1,7 +1,7 @@
 ..
    --------------------------------------------------------------------------
    spare_reach.rst
-   Distance from the logic to the spare cells of 1.2
+   Reach of the spare cells of release 1.2
    --------------------------------------------------------------------------
 
 =============================================

@@ -1,7 +1,7 @@
 ..
    --------------------------------------------------------------------------
    timing_correlation.rst
-   Setup of the patched slice in the flow and at sign-off
+   The slice's setup in the flow and at sign-off
    --------------------------------------------------------------------------
 
 ==============================================================

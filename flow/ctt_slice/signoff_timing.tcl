@@ -1,6 +1,6 @@
 # --------------------------------------------------------------------------
 # signoff_timing.tcl
-# Timing of a saved slice stage as sign-off reads it
+# A saved slice stage timed as at sign-off
 # --------------------------------------------------------------------------
 
 source [file dirname [info script]]/stages.tcl

@@ -16,6 +16,7 @@ SPARE_CELL = re.compile(r"spare_(\d+)_(\d+|tie)")
 CLOCK_TREE = re.compile(r"clkbuf_\S+|clkinv\S*|clkload\d+|macro_clock_\d+_buffer"
                         r"|macro_feed_\d+_buffer\d*|clock_pin_buffer_\d+|slow_clock\S*")
 PERCENTILES = (50, 90, 99)
+ORIENTATIONS = ("N", "S", "E", "W", "FN", "FS", "FE", "FW")
 
 
 class ParseError(Exception):
@@ -46,6 +47,8 @@ def read_lef(paths):
                     if masters[name]["size"] is None or masters[name]["class"] is None:
                         raise ParseError(f"{path}:{number}: {name} has no size or class")
                     name = None
+        if name is not None:
+            raise ParseError(f"{path}: macro {name} has no END")
     if not masters:
         raise ParseError("the LEF files hold no macro")
     return masters
@@ -91,6 +94,8 @@ def read_components(path):
                 if words[at + 1] != "(" or words[at + 4] != ")":
                     raise ValueError
                 place = (int(words[at + 2]) / units, int(words[at + 3]) / units, words[at + 5])
+                if place[2] not in ORIENTATIONS:
+                    raise ValueError
             except (ValueError, IndexError):
                 raise ParseError(f"{path}: cannot read the place of {words[1]}") from None
         components.append((words[1].replace("\\", ""), words[2], place))

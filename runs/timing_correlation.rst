@@ -222,9 +222,10 @@ as it was.
 ==============
 
 The fast and typical corners and the shift mode were not compared. Release
-1.1 was checked in the flow only: with its final stage's SPEF and the match
-file the path reads 119.0 ps, against sign-off's 122.2 ps, and the 1.1
-sign-off SPEF was not at hand to read back. The top's outputs use the same
+1.1 was checked in the flow only. ``make timing-match-slice`` on its final
+stage and that stage's SPEF reads the same path at 119.0 ps, against
+sign-off's 122.2 ps, with 23.7 ps of hold, and the 1.1 sign-off SPEF was
+not at hand to read back. The top's outputs use the same
 kind of budget and were not rerun. The 0.8 ps left between the reference
 registers that the two timers pick was not traced, nor the grounded share
 of the flow's extraction.

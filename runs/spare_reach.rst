@@ -55,16 +55,18 @@ block         LEF class ``BLOCK``                the register files and memories
 Repair buffers (``hold*``, ``rebuffer*``, ``load_slew*``), bus repeaters,
 port buffers and clock gates are logic cells. The script fails on a DEF
 without a complete ``COMPONENTS`` section, a component count that differs
-from the section's own, a place it cannot read, an unplaced logic or spare
-cell, a master in no LEF file, a cell named ``spare_`` outside the pattern,
-and a level without spare cells or logic cells.
+from the section's own, a place or orientation it cannot read, an unplaced
+logic or spare cell, a master in no LEF file, a LEF macro without size,
+class or end, a cell named ``spare_`` outside the pattern, and a level
+without spare cells or logic cells.
 
 ``make spare-reach`` writes ``build/checks/spare_reach/ctt_slice.txt`` and
 ``ctt_top.txt`` from the patch stages under ``CTT_BUILD``, and
 ``make spare-reach-bad`` renames the slice's spares out of their clusters
 (``tests/cases/spare_reach/no_spares.sed``) and passes only when the script
-stops on the missing spares. Both were run with ``CTT_BUILD`` set to the
-clean run of release 1.2, and the bad case failed as it must.
+stops on the missing spares. Both targets were run from a makefile that
+includes only this fragment, with ``CTT_BUILD`` set to the clean run of
+release 1.2, and the bad case failed as it must.
 
 2. Slice
 ========

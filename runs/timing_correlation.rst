@@ -214,9 +214,9 @@ arrival, and the difference is a fair one. The flow's reading is the
 pessimistic one for a register at the top that is clocked near the slice's
 mean, and the repair of the patch stage kept 93.3 ps on it, so the layouts
 keep about 25 ps more on their outputs than sign-off asks for. The flow's
-extraction could not be brought to sign-off's: its neighbour reach and
-context depth (``-cc_model 10 -context_depth 5``) left the slice's 19.47 pF
-as it was.
+extraction was not brought to sign-off's. Its neighbour reach and context
+depth set as sign-off's (``-cc_model 10 -context_depth 5``) left the slice's
+19.47 pF as it was.
 
 5. Not checked
 ==============
@@ -224,8 +224,7 @@ as it was.
 The fast and typical corners and the shift mode were not compared. Release
 1.1 was checked in the flow only. ``make timing-match-slice`` on its final
 stage and that stage's SPEF reads the same path at 119.0 ps, against
-sign-off's 122.2 ps, with 23.7 ps of hold, and the 1.1 sign-off SPEF was
-not at hand to read back. The top's outputs use the same
-kind of budget and were not rerun. The 0.8 ps left between the reference
-registers that the two timers pick was not traced, nor the grounded share
-of the flow's extraction.
+sign-off's 122.2 ps, with 23.7 ps of hold, and the 1.1 sign-off SPEF was not
+at hand to read back. The top's outputs use the same kind of budget and were
+not rerun. The 0.8 ps left between the reference registers that the two
+timers pick was not traced, nor the grounded share of the flow's extraction.

@@ -37,3 +37,4 @@ include tools/pnr.mk
 -include mk/repeat.mk
 -include mk/eco.mk
 -include mk/eco_bench.mk
+-include mk/spare_reach.mk

@@ -879,6 +879,24 @@ cells, 1.3% of its synthesized cells), and the top 45 on a 17 um grid over
 its two strips off the memories (540, 1.6%). Their outputs are open and
 they are kept from every repair.
 
+Release 1.3 builds the per-half clear of ``DUPLICATES`` from eight spare
+cells of the slice's cluster 1 (one XOR2xp5, one NOR2xp33, two AOI22xp5,
+three INVx2 and the BUFx2), by wires and vias alone. The change list is
+``eco/duplicates_halves.txt``. 136 spare cells of the slice and all 540 of
+the top remain unused.
+
+The spare flop is a DFFHQNx1, which has no scan input. A late change that
+uses it leaves that register off the scan chains, so its state can be
+neither loaded nor observed in test. To put it on a chain, a spare AOI22xp5
+of the same cluster must be spent as its scan multiplexer, with the scan
+enable and its inverse from a spare inverter on the two select inputs and
+the flop's data and the previous chain flop's output on the others, and a
+second spare inverter must restore the polarity at D. The chain is then
+cut after its nearest flop and rewired through the spare, which makes the
+chain one flop longer and changes its shift test. Because base layers stay
+frozen in release 1.3, the pool is kept as it is. A release that changes
+base layers should place scan flops (SDFHx1) as the spare registers.
+
 10. Floorplan
 =============
 

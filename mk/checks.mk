@@ -13,7 +13,7 @@ test:
 # build/signoff_steps.txt lists the outcome of each.
 SIGNOFF_STEPS := signoff-slice check-reserved-tracks signoff-top compare-1.1 compare-1.2 supply-points-check \
                  frozen-except-bad metal-change-bad flat-timing slice-budgets budget-table-check-bad buses-top \
-                 bus-table-check pins-check cell-mix-bad own-checks handoff
+                 bus-table-check pins-check cell-mix-bad spare-reach-bad own-checks handoff
 
 .PHONY: signoff
 signoff:

@@ -8,12 +8,12 @@ CTT_BUILD       ?= build
 SPARE_REACH_DIR ?= build/checks/spare_reach
 SPARE_LEF_DIR   := $(FLOW_HOME)/platforms/asap7/lef
 
-SPARE_SLICE_DEF := $(CTT_BUILD)/ctt_slice/patch/ctt_slice.def
-SPARE_TOP_DEF   := $(CTT_BUILD)/ctt_top/patch/ctt_top.def
+SPARE_SLICE_DEF := $(CTT_BUILD)/ctt_slice/metal/ctt_slice.def
+SPARE_TOP_DEF   := $(CTT_BUILD)/ctt_top/metal/ctt_top.def
 SPARE_LEFS      := $(SPARE_LEF_DIR)/asap7_tech_1x_201209.lef \
                    $(foreach vt,R L SL,$(SPARE_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                    $(SPARE_LEF_DIR)/fakeregfile_128x64.lef $(SPARE_LEF_DIR)/fakeram7_64x256.lef \
-                   $(CTT_BUILD)/ctt_slice/patch/views/ctt_slice.lef
+                   $(CTT_BUILD)/ctt_slice/metal/views/ctt_slice.lef
 SPARE_REACH     := $(PYTHON) scripts/spare_reach.py --lef $(SPARE_LEFS)
 
 # The layouts are read where they stand and never built, so that CTT_BUILD
@@ -25,7 +25,7 @@ spare-reach:
 	$(SPARE_REACH) --def $(SPARE_TOP_DEF) --out $(SPARE_REACH_DIR)/ctt_top.txt
 
 # A slice whose spares are renamed out of their clusters must stop the count
-spare-reach-bad:
+spare-reach-bad: spare-reach
 	@mkdir -p $(SPARE_REACH_DIR)/bad
 	sed -f tests/cases/spare_reach/no_spares.sed $(SPARE_SLICE_DEF) > $(SPARE_REACH_DIR)/bad/ctt_slice.def
 	@if sed -n '/^COMPONENTS/,/^END COMPONENTS/p' $(SPARE_REACH_DIR)/bad/ctt_slice.def | grep -q '^    - spare_'; then \

@@ -210,8 +210,8 @@ $(SLICE_METAL_DIR)/views/ctt_slice.lef: $(SLICE_METAL_DIR)/views.hash
 # A saved stage and a SPEF are read where they stand, at one corner, with
 # the timer settings and output budgets of sign-off, and the reports go to
 # this build (TIMING_MATCH_DB and TIMING_MATCH_SPEF may name another)
-TIMING_MATCH_DB    ?= $(SLICE_PATCH_DIR)/ctt_slice.odb
-TIMING_MATCH_SPEF  ?= $(SLICE_PATCH_DIR)/ctt_slice.spef
+TIMING_MATCH_DB    ?= $(SLICE_METAL_DIR)/ctt_slice.odb
+TIMING_MATCH_SPEF  ?= $(SLICE_METAL_DIR)/ctt_slice.spef
 TIMING_MATCH_DIR   ?= build/ctt_slice/signoff_timing
 TIMING_MATCH_HOOKS := tools/signoff_match_hooks.tcl
 

@@ -131,3 +131,32 @@ metal-change-bad: metal-change-check
 	@grep -q 'eco_37/C is on eco_net_50, not on eco_net_51' $(METAL_CHECKS)/wrong_net.log \
 	  || { cat $(METAL_CHECKS)/wrong_net.log; echo "the change list check failed for another reason"; exit 1; }
 	@echo "metal-change: the pin on the wrong net is refused as it must be"
+
+# ==========================================================================
+# Top of release 1.3
+# ==========================================================================
+
+# The metal-only change stays inside the slice, so the 1.3 top's DEF must
+# be the 1.2 top's. The same comparison on the slice, which did change,
+# must fail.
+TOP_SAME_DIR := $(CTT_BUILD)/checks/top_same
+
+.PHONY: compare-1.3-top compare-1.3-top-bad
+define same_as_1_2
+grep '^$(1) metal ' $(TOP_SAME_DIR)/metal.txt | sed 's/ metal / patch /' > $(TOP_SAME_DIR)/$(1)_metal.txt; \
+grep '^$(1) patch ' runs/stage_checksums_1_2.txt > $(TOP_SAME_DIR)/$(1)_1_2.txt; \
+test -s $(TOP_SAME_DIR)/$(1)_metal.txt && test -s $(TOP_SAME_DIR)/$(1)_1_2.txt && \
+$(PYTHON) scripts/stage_checksums.py compare $(TOP_SAME_DIR)/$(1)_metal.txt $(TOP_SAME_DIR)/$(1)_1_2.txt
+endef
+
+compare-1.3-top:
+	@mkdir -p $(TOP_SAME_DIR)
+	$(PYTHON) scripts/stage_checksums.py write --build $(CTT_BUILD) --stages metal --out $(TOP_SAME_DIR)/metal.txt
+	@$(call same_as_1_2,ctt_top)
+
+compare-1.3-top-bad: compare-1.3-top
+	@if ( $(call same_as_1_2,ctt_slice) ) > $(TOP_SAME_DIR)/slice.log 2>&1; then \
+	  cat $(TOP_SAME_DIR)/slice.log; echo "the comparison passed the rewired slice"; exit 1; fi
+	@grep -q '^FAIL compare' $(TOP_SAME_DIR)/slice.log \
+	  || { cat $(TOP_SAME_DIR)/slice.log; echo "the comparison failed the slice for another reason"; exit 1; }
+	@echo "compare-1.3-top: the rewired slice differs from 1.2, as it must"

@@ -235,9 +235,11 @@ class Slice:
     def duplicates(self):
         return (self.dup_completions << 16) | self.dup_capsules
 
-    def clear_duplicates(self):
-        self.dup_capsules = 0
-        self.dup_completions = 0
+    def clear_duplicates(self, capsules=True, completions=True):
+        if capsules:
+            self.dup_capsules = 0
+        if completions:
+            self.dup_completions = 0
 
     def _find(self, local_queue, cid, live):
         for position in candidates(local_queue, cid):
@@ -546,7 +548,9 @@ class Tracker:
         elif 1 <= node <= SLICES and register == 3:
             self.slices[node - 1].scratch = value & 0xFFFFFFFF
         elif 1 <= node <= SLICES and register == REG_DUPLICATES:
-            self.slices[node - 1].clear_duplicates()
+            low = bool(value & 1)
+            high = bool(value >> 16 & 1)
+            self.slices[node - 1].clear_duplicates(low or not high, high or not low)
 
     def clone(self):
         return copy.deepcopy(self)

@@ -1782,6 +1782,16 @@ SWEEP_WINDOW_PS = (500, 540)
 SWEEP_FIRST = 15
 SWEEP_LAST = 24
 
+# Write forms of release 1.3 as write-data bits 0 and 16
+CLEAR_FORMS = ((1, 0), (0, 1), (1, 1), (0, 0))
+
+# Reset sweeps across a write to slice 0, in tenths of a nanosecond after
+# the falling ring edge that sends the frame's first byte. The last byte
+# goes out 5 ring cycles after it.
+LAST_BYTE_TENTHS = 200
+RING_CUT_TENTHS = range(120, 400, 7)
+CORE_CUT_TENTHS = range(160, 400, 8)
+
 
 class Duplicates:
     """Per slice, one live command with its completion in and its data still
@@ -1841,6 +1851,58 @@ class Duplicates:
 
 def duplicate_statuses(sc, first):
     return [e["word"] >> 41 for e in sc.rsp[first:]]
+
+
+def with_bits(value, bit_0, bit_16):
+    return value & ~0x0001_0001 | bit_0 | bit_16 << 16
+
+
+def clear_value(value, capsules, completions):
+    """value with write-data bits 0 and 16 set to clear the given halves.
+
+    A clear of both keeps bit 0 as drawn and copies it into bit 16.
+    """
+    if capsules and completions:
+        return with_bits(value, value & 1, value & 1)
+    return with_bits(value, int(capsules), int(completions))
+
+
+def clear_sweep(sc, dup, value, halves=0):
+    """Ten offsets of a capsule duplicate, with a completion duplicate one
+    cycle later, across the cycle of an aligned access to slice 0; each
+    offset once with a read and once with a clear (of value()) and a read."""
+    pairs = []
+    for offset in range(SWEEP_FIRST, SWEEP_LAST + 1):
+        pair = []
+        for clear in (False, True):
+            start_item = len(sc.ring_items)
+            sc.barrier()
+            sc.ring_align(*SWEEP_WINDOW_PS)
+            sc.barrier()
+            dup.capsule(0, at=offset)
+            dup.completion(0, at=offset + 1)
+            if clear:
+                data = value()
+                sc.ring_frame(1, 1, REG_DUPLICATES, data=data, expect=data)
+                sc.ring_wait(20)
+            pair.append(len(sc.ring_items) - start_item)
+            sc.ring_frame(1, 0, REG_DUPLICATES, expect=0x0001_0001, other=0, bounded=True)
+            sc.drain()
+            if not clear:
+                sc.ring_read(1, REG_DUPLICATES)
+            sc.ring_write(1, REG_DUPLICATES, 0)
+            sc.barrier()
+            pair.append(start_item)
+        pairs.append(pair)
+    first = pairs[0][1] + pairs[0][0]
+    stride = pairs[1][1] - pairs[0][1]
+    offset = pairs[0][3] + pairs[0][2] - first
+    for number, pair in enumerate(pairs):
+        assert pair[1] + pair[0] == first + number * stride
+        assert pair[3] + pair[2] == first + number * stride + offset
+        assert sc.ring_items[pair[1] + pair[0]]["op"] == R_FRAME
+    sc.ring_sweep(first, stride, len(pairs), offset, halves)
+    sc.barrier()
 
 
 def build_duplicates():
@@ -1955,38 +2017,7 @@ def build_duplicates():
     # clear against count
     sc.ring_write(1, REG_DUPLICATES, 0)
     sc.barrier()
-    pairs = []
-    for offset in range(SWEEP_FIRST, SWEEP_LAST + 1):
-        pair = []
-        for clear in (False, True):
-            start_item = len(sc.ring_items)
-            sc.barrier()
-            sc.ring_align(*SWEEP_WINDOW_PS)
-            sc.barrier()
-            dup.capsule(0, at=offset)
-            dup.completion(0, at=offset + 1)
-            if clear:
-                value = rng.randrange(1 << 32)
-                sc.ring_frame(1, 1, REG_DUPLICATES, data=value, expect=value)
-                sc.ring_wait(20)
-            pair.append(len(sc.ring_items) - start_item)
-            sc.ring_frame(1, 0, REG_DUPLICATES, expect=0x0001_0001, other=0, bounded=True)
-            sc.drain()
-            if not clear:
-                sc.ring_read(1, REG_DUPLICATES)
-            sc.ring_write(1, REG_DUPLICATES, 0)
-            sc.barrier()
-            pair.append(start_item)
-        pairs.append(pair)
-    first = pairs[0][1] + pairs[0][0]
-    stride = pairs[1][1] - pairs[0][1]
-    offset = pairs[0][3] + pairs[0][2] - first
-    for number, pair in enumerate(pairs):
-        assert pair[1] + pair[0] == first + number * stride
-        assert pair[3] + pair[2] == first + number * stride + offset
-        assert sc.ring_items[pair[1] + pair[0]]["op"] == R_FRAME
-    sc.ring_sweep(first, stride, len(pairs), offset)
-    sc.barrier()
+    clear_sweep(sc, dup, lambda: clear_value(rng.randrange(1 << 32), True, True))
 
     # ring reset in traffic
     sc.barrier()
@@ -2021,6 +2052,168 @@ def build_duplicates():
     sc.drain()
     dup.read_all()
     sc.barrier()
+
+    # release 1.3: each write form on each slice, with both counts non-zero
+    for round_number in range(4):
+        for slice_number in range(4):
+            dup.capsule(slice_number, repeat=rng.randint(2, 5))
+            dup.completion(slice_number, repeat=rng.randint(2, 5))
+        sc.drain()
+        dup.read_all()
+        assert all(count & 0xFFFF and count >> 16 for count in dup.counts())
+        for slice_number in range(4):
+            form = CLEAR_FORMS[(slice_number + round_number) % 4]
+            sc.ring_write(slice_number + 1, REG_DUPLICATES, with_bits(rng.randrange(1 << 32), *form))
+            dup.read_all()
+        sc.barrier()
+
+    # clear of one half against a count of each half
+    for halves in (1, 2):
+        sc.ring_write(1, REG_DUPLICATES, 0)
+        sc.barrier()
+        clear_sweep(sc, dup, lambda: clear_value(rng.randrange(1 << 32), halves == 1,
+                                                 halves == 2), halves)
+
+    # ring reset across a clear of the capsule count of slice 0
+    cut_reset_sweep(sc, dup, RESET_RING, RING_CUT_TENTHS)
+
+    # ring reset after a clear: the handshake of each node holds one write,
+    # which the reset must not repeat
+    sc.reset(RESET_RING)
+    sc.barrier()
+    sc.ring_wait(4)
+    for round_number in range(2):
+        for slice_number in range(4):
+            form = CLEAR_FORMS[(slice_number + round_number) % 4]
+            sc.ring_write(slice_number + 1, REG_DUPLICATES, with_bits(rng.randrange(1 << 32), *form))
+        sc.barrier()
+        for slice_number in range(4):
+            dup.capsule(slice_number, repeat=rng.randint(2, 4))
+            dup.completion(slice_number, repeat=rng.randint(2, 4))
+        sc.drain()
+        sc.reset(RESET_RING)
+        sc.barrier()
+        sc.ring_wait(4)
+        dup.read_all()
+        sc.barrier()
+        sc.reset(RESET_RING)
+        sc.barrier()
+        sc.ring_wait(4)
+
+    # core reset across a clear of the capsule count of slice 0
+    cut_reset_sweep(sc, dup, RESET_CORE, CORE_CUT_TENTHS)
+    sc.finish()
+    return sc
+
+
+def cut_reset_sweep(sc, dup, kind, offsets):
+    """A clear of the capsule count of slice 0 with a reset at each offset
+    after the start of its frame, and a read of every slice after it.
+
+    A ring reset loses the frame. Before its last byte is sent the write
+    has no effect, later it may take effect, so the read is either. A core
+    reset clears every count, and the frame is answered done or not ready.
+    """
+    rng = sc.rng
+    reads = []
+    writes = []
+    for tenths in offsets:
+        for slice_number in range(4):
+            dup.capsule(slice_number, repeat=rng.randint(2, 4))
+            dup.completion(slice_number, repeat=rng.randint(2, 4))
+        sc.drain()
+        before = dup.counts()[0]
+        assert before & 0xFFFF
+        value = clear_value(rng.randrange(1 << 32), True, False)
+        if kind == RESET_RING:
+            write = sc.ring_frame(1, 1, REG_DUPLICATES, data=value, expect=value,
+                                  may_lose=True, reset=RESET_RING, reset_tenths=tenths)
+            writes.append(write)
+            sc.ring_wait(4)
+            if tenths < LAST_BYTE_TENTHS:
+                reads.append(sc.ring_read(1, REG_DUPLICATES, expect=before, other=before))
+            else:
+                reads.append(sc.ring_read(1, REG_DUPLICATES, expect=before & 0xFFFF_0000,
+                                          other=before, either=True, cond=write))
+            for node in range(2, 5):
+                sc.ring_read(node, REG_DUPLICATES)
+            sc.ring_write(1, REG_DUPLICATES, 0)
+            sc.barrier()
+        else:
+            writes.append(sc.ring_frame(1, 1, REG_DUPLICATES, data=value, expect=value,
+                                        allowed=(STATUS_DONE, STATUS_NOT_READY), reset=RESET_CORE,
+                                        reset_tenths=tenths))
+            sc.core_reset_model()
+            sc.ring_wait_ready()
+            dup.read_all()
+            sc.barrier()
+            sc.wait_ready()
+            sc.barrier()
+            no_timeouts(sc)
+            dup.open()
+    if kind == RESET_RING:
+        sc.ring_outcomes(reads[0], reads[1] - reads[0], len(reads))
+        assert all(b - a == reads[1] - reads[0] for a, b in zip(reads, reads[1:]))
+    else:
+        sc.ring_outcomes(writes[0], writes[1] - writes[0], len(writes), by_status=True)
+        assert all(b - a == writes[1] - writes[0] for a, b in zip(writes, writes[1:]))
+    sc.barrier()
+
+
+# ==========================================================================
+# saturation: both DUPLICATES counts of two slices to their limit
+# ==========================================================================
+
+
+def build_saturation(name, seed, slices):
+    sc = Scenario(name, seed=seed)
+    rng = sc.rng
+    keys = Keys(rng)
+    start(sc)
+    no_timeouts(sc)
+    sc.barrier()
+    dup = Duplicates(sc, keys)
+
+    for slice_number in slices:
+        node = slice_number + 1
+
+        # counts to the limit, read during and after the traffic
+        sc.ring_write(node, REG_DUPLICATES, 0)
+        sc.barrier()
+        sc.net_group([dup.capsule_word(slice_number), dup.completion_word(slice_number)],
+                     COUNT_LIMIT - 1)
+        sc.apply()
+        sc.ring_wait(20)
+        for _ in range(8):
+            sc.ring_frame(node, 0, REG_DUPLICATES, expect=dup.counts()[slice_number], other=0,
+                          bounded=True, pattern=(1, 1))
+        sc.drain(limit=4 * COUNT_LIMIT)
+        dup.read_all()
+        sc.barrier()
+
+        # past the limit
+        for kind in (dup.capsule, dup.completion):
+            for extra in (1, 3):
+                kind(slice_number, repeat=extra)
+                sc.drain()
+                sc.ring_read(node, REG_DUPLICATES)
+                sc.barrier()
+        assert dup.counts()[slice_number] == 0xFFFF_FFFF
+        sc.net_group([dup.capsule_word(slice_number), dup.completion_word(slice_number)], 20)
+        sc.drain()
+        dup.read_all()
+        sc.barrier()
+
+        # one half at a time from the limit
+        for bit_0, bit_16 in ((1, 0), (0, 1)):
+            sc.ring_write(node, REG_DUPLICATES, with_bits(rng.randrange(1 << 32), bit_0, bit_16))
+            sc.ring_read(node, REG_DUPLICATES)
+            sc.barrier()
+            dup.capsule(slice_number)
+            dup.completion(slice_number)
+            sc.drain()
+            dup.read_all()
+            sc.barrier()
     sc.finish()
     return sc
 
@@ -2185,6 +2378,8 @@ BUILDERS = [
     ("random_1", lambda: build_random(1)),
     ("random_2", lambda: build_random(2)),
     ("duplicates", build_duplicates),
+    ("saturation_1", lambda: build_saturation("saturation_1", 29, (0, 1))),
+    ("saturation_2", lambda: build_saturation("saturation_2", 31, (2, 3))),
 ]
 
 
@@ -2205,9 +2400,18 @@ def compare(generated, committed):
                           "abort.hex"):
             new = os.path.join(generated, name, file_name)
             old = os.path.join(committed, name, file_name)
-            if not os.path.exists(old) or not filecmp.cmp(new, old, shallow=False):
+            if not (os.path.exists(new) and os.path.exists(old)
+                    and filecmp.cmp(new, old, shallow=False)):
                 different.append(os.path.join(name, file_name))
     return different
+
+
+def report(generated, committed):
+    different = compare(generated, committed)
+    for path in different:
+        print("differs from %s: %s" % (committed, path))
+    print("cases-check: %d case folders, %d files differ" % (len(BUILDERS), len(different)))
+    return 1 if different else 0
 
 
 def main():
@@ -2215,19 +2419,22 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--out", default=os.path.join(root, "tests", "cases"))
     parser.add_argument("--check", metavar="DIR",
-                        help="write into DIR and compare with tests/cases")
+                        help="write into DIR and compare with the committed cases")
+    parser.add_argument("--compare", metavar="DIR",
+                        help="compare the cases already written into DIR")
+    parser.add_argument("--against", metavar="DIR", default=os.path.join(root, "tests", "cases"),
+                        help="committed cases to compare with")
     parser.add_argument("--only", nargs="*")
+    parser.add_argument("--names", action="store_true", help="list the case folders")
     args = parser.parse_args()
+    if args.names:
+        print(" ".join(name for name, _ in BUILDERS))
+        return 0
+    if args.compare:
+        return report(args.compare, args.against)
     if args.check:
         generate(args.check, args.only)
-        different = compare(args.check, os.path.join(root, "tests", "cases"))
-        if different:
-            for path in different:
-                print("differs from tests/cases: %s" % path)
-            print("cases-check: %d files differ" % len(different))
-            return 1
-        print("cases-check: every case matches tests/cases")
-        return 0
+        return report(args.check, args.against)
     generate(args.out, args.only)
     return 0
 

@@ -53,6 +53,7 @@ R_WAIT = 3
 R_WAIT_READY = 4
 R_ALIGN = 5
 R_SWEEP = 6
+R_OUTCOMES = 7
 
 RESET_CORE = 1
 RESET_RING = 2
@@ -631,10 +632,20 @@ class Scenario:
         self.ring_items.append({"op": R_ALIGN, "low": low_ps, "high": high_ps})
         self.estimate += 1000
 
-    def ring_sweep(self, first, stride, count, offset):
-        """Pairs of frames (first + i * stride, the same + offset) of a clear sweep."""
+    def ring_sweep(self, first, stride, count, offset, halves=0):
+        """Pairs of frames (first + i * stride, the same + offset) of a clear sweep.
+
+        halves holds bit 0 where the clear hits the capsule count and bit 1
+        where it hits the completion count; 0 stands for both.
+        """
         self.ring_items.append({"op": R_SWEEP, "first": first, "stride": stride,
-                                "count": count, "offset": offset})
+                                "count": count, "offset": offset, "halves": halves})
+
+    def ring_outcomes(self, first, stride, count, by_status=False):
+        """Frames first + i * stride of a reset sweep change outcome exactly once."""
+        assert count >= 2 and first < 1 << 16 and stride < 1 << 16
+        self.ring_items.append({"op": R_OUTCOMES, "first": first, "stride": stride,
+                                "count": count, "by_status": by_status})
 
     def configure(self, timeout, period):
         """Write the timer registers and wait until every new arm uses them.
@@ -684,8 +695,11 @@ class Scenario:
             elif op == R_ALIGN:
                 lines.append((R_ALIGN << 188) | (item["high"] << 16) | item["low"])
             elif op == R_SWEEP:
-                lines.append((R_SWEEP << 188) | (item["offset"] << 48) | (item["stride"] << 32)
-                             | (item["first"] << 16) | item["count"])
+                lines.append((R_SWEEP << 188) | (item["halves"] << 64) | (item["offset"] << 48)
+                             | (item["stride"] << 32) | (item["first"] << 16) | item["count"])
+            elif op == R_OUTCOMES:
+                lines.append((R_OUTCOMES << 188) | (int(item["by_status"]) << 48)
+                             | (item["count"] << 32) | (item["stride"] << 16) | item["first"])
             else:
                 lines.append((R_FRAME << 188) | (int(item["lose"]) << 187)
                              | (int(item["cond"]) << 186) | (int(item["either"]) << 185)

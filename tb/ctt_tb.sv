@@ -54,6 +54,7 @@ module ctt_tb;
   localparam int R_WAIT_READY = 4;
   localparam int R_ALIGN      = 5;
   localparam int R_SWEEP      = 6;
+  localparam int R_OUTCOMES   = 7;
 
   // ========================================================================
   // Design ports
@@ -1702,6 +1703,9 @@ module ctt_tb;
           end else if (op == R_SWEEP) begin
             sweep_check(item);
             ring_idx++;
+          end else if (op == R_OUTCOMES) begin
+            outcome_check(item);
+            ring_idx++;
           end else if (op == R_FRAME) begin
             ring_tx[0] = item[183:176];
             ring_tx[1] = item[151:144];
@@ -1871,25 +1875,32 @@ module ctt_tb;
 
   // Clear against count: in the read of each pair a lone response counts
   // if it came before the access, and in the read after the clear if it
-  // came after it. Exactly one pair of the sweep, not at either end, must
-  // lose its response, which then fell in the clear's own cycle.
+  // came after it. For each half that the clear hits, exactly one pair of
+  // the sweep, not at either end, must lose its response, which then fell
+  // in the clear's own cycle. A half that the clear leaves must keep every
+  // response, and the first pair whose read misses it, where the response
+  // shares the access cycle, must lie inside the sweep too.
   task automatic sweep_check(logic [191:0] item);
     int count;
     int first;
     int stride;
     int offset;
+    logic [1:0] halves;
     int early;
     int late;
     int lost;
     int lost_at;
+    int shared_at;
     int previous_early;
     count = int'(item[15:0]);
     first = int'(item[31:16]);
     stride = int'(item[47:32]);
     offset = int'(item[63:48]);
+    halves = (item[65:64] == 2'd0) ? 2'b11 : item[65:64];
     for (int half = 0; half < 2; half++) begin
       lost = 0;
       lost_at = -1;
+      shared_at = -1;
       previous_early = 1;
       for (int i = 0; i < count; i++) begin
         if (ring_status[first + i * stride] != 1 || ring_status[first + i * stride + offset] != 1) begin
@@ -1902,19 +1913,85 @@ module ctt_tb;
         if (verbose)
           $display("BENCH %s: sweep half %0d pair %0d: %0d before the access, %0d after the clear",
                    test_name, half, i, early, late);
-        if (early + late > 1 || early > previous_early)
-          fail($sformatf("sweep half %0d pair %0d: %0d before the access and %0d after the clear",
-                         half, i, early, late));
+        if (early > previous_early || early > 1)
+          fail($sformatf("sweep half %0d pair %0d: %0d before the access after %0d in the pair before",
+                         half, i, early, previous_early));
         previous_early = early;
-        if (early + late == 0) begin
-          lost++;
-          lost_at = i;
+        if (early == 0 && shared_at < 0)
+          shared_at = i;
+        if (halves[half]) begin
+          if (early + late > 1)
+            fail($sformatf("sweep half %0d pair %0d: %0d before the access and %0d after the clear",
+                           half, i, early, late));
+          if (early + late == 0) begin
+            lost++;
+            lost_at = i;
+          end
+        end else if (late != 1) begin
+          fail($sformatf("sweep half %0d pair %0d: %0d after a clear of the other half, expected 1",
+                         half, i, late));
         end
       end
-      if (lost != 1 || lost_at == 0 || lost_at == count - 1)
+      if (halves[half] && (lost != 1 || lost_at == 0 || lost_at == count - 1))
         fail($sformatf("sweep half %0d: %0d pairs lost their response (last at pair %0d of %0d), expected exactly one inside the sweep",
                        half, lost, lost_at, count));
+      if (!halves[half] && (shared_at <= 0))
+        fail($sformatf("sweep half %0d: first read without the response at pair %0d of %0d, expected one inside the sweep",
+                       half, shared_at, count));
+      $display("BENCH %s: sweep of clear %0d, half %0d: response in the access cycle at pair %0d",
+               test_name, halves, half, halves[half] ? lost_at : shared_at);
     end
+  endtask
+
+  // Outcomes of a sweep of reset offsets: each listed frame is judged 1 or
+  // 0, a read by whether its data differs from its second expected value
+  // (the value without the write), a write by status done or not ready.
+  // Along the sweep the outcome must change once, from 0 to 1.
+  task automatic outcome_check(logic [191:0] item);
+    int first;
+    int stride;
+    int count;
+    int index;
+    bit by_status;
+    bit outcome;
+    bit previous;
+    int changes;
+    int seen [2];
+    string trace;
+    first = int'(item[15:0]);
+    stride = int'(item[31:16]);
+    count = int'(item[47:32]);
+    by_status = item[48];
+    previous = 1'b0;
+    changes = 0;
+    seen = '{0, 0};
+    trace = "";
+    for (int i = 0; i < count; i++) begin
+      index = first + i * stride;
+      if (by_status) begin
+        if (ring_status[index] != 1 && ring_status[index] != 2) begin
+          fail($sformatf("outcome %0d: frame %0d has status %0d", i, index, ring_status[index]));
+          return;
+        end
+        outcome = (ring_status[index] == 1);
+      end else begin
+        if (ring_status[index] != 1) begin
+          fail($sformatf("outcome %0d: frame %0d not answered done", i, index));
+          return;
+        end
+        outcome = (ring_data[index] != ring_mem[index][95:64]);
+      end
+      if (outcome != previous)
+        changes++;
+      previous = outcome;
+      seen[outcome]++;
+      trace = {trace, outcome ? "1" : "0"};
+    end
+    $display("BENCH %s: outcomes of frames %0d to %0d: %s", test_name, first,
+             first + (count - 1) * stride, trace);
+    if (changes != 1 || seen[0] == 0 || seen[1] == 0)
+      fail($sformatf("outcomes of frames %0d to %0d are %s, expected one change from 0 to 1",
+                     first, first + (count - 1) * stride, trace));
   endtask
 
   // ring receiver, sampled just before each rising edge of clk_ring

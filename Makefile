@@ -36,4 +36,4 @@ include tools/pnr.mk
 -include mk/pins.mk
 -include mk/repeat.mk
 -include mk/eco.mk
--include mk/eco_bench.mk
+-include mk/mutants.mk

@@ -11,7 +11,7 @@ BENCH_TOP     := ctt_tb
 BENCH_FILES   := tb/ctt_tb.sv tb/cells/ICGx1_ASAP7_75t_L.sv
 BENCH_PERIOD  := 1.205
 BENCH_RUNS    := workload latency resets tags segments completions timeouts ring contention \
-                 random:1 random:2
+                 random:1 random:2 duplicates saturation_1 saturation_2
 BENCH_SOURCES  = $(BENCH_FILES) $(filter %_pkg.sv,$(RTL_FILES)) \
                  $(filter-out %_pkg.sv,$(RTL_FILES)) $(filter-out $(RTL_FILES),$(MACRO_MODELS))
 
@@ -22,7 +22,7 @@ ifndef SIM_RUN
 include tools/sim.mk
 endif
 
-.PHONY: bench bench-verilator bench-sim bench-corrupt cases cases-check
+.PHONY: bench bench-verilator bench-sim bench-corrupt cases cases-check cases-bad
 
 bench: bench-verilator bench-sim
 
@@ -72,8 +72,41 @@ bench-corrupt: $(BENCH_DIR)/verilator/V$(BENCH_TOP)
 	if grep -q -x 'BENCH PASS' $(BENCH_DIR)/verilator/corrupt.log; then \
 	  echo 'the bench passed a changed expectation'; else exit 1; fi
 
-cases:
-	python3 model/gen_cases.py
+# ==========================================================================
+# Generated cases
+# ==========================================================================
 
-cases-check:
-	python3 model/gen_cases.py --check $(BENCH_DIR)/cases
+CASE_DIR   := $(BENCH_DIR)/cases
+CASE_NAMES := $(subst :,_,$(BENCH_RUNS))
+CASE_JOBS  := 6
+
+cases:
+	$(PYTHON) model/gen_cases.py
+
+# Every case folder is written again, one process per folder, and must
+# equal the committed one
+$(CASE_DIR)/generated: $(wildcard model/*.py)
+	rm -rf $(CASE_DIR)
+	mkdir -p $(CASE_DIR)
+	$(PYTHON) model/ctt_model.py
+	printf '%s\n' $(CASE_NAMES) | xargs -P $(CASE_JOBS) -I NAME \
+	  $(PYTHON) model/gen_cases.py --out $(CASE_DIR) --only NAME > $(CASE_DIR)/generate.log
+	test "$$($(PYTHON) model/gen_cases.py --names)" = "$(CASE_NAMES)"
+	touch $@
+
+cases-check: $(CASE_DIR)/generated
+	$(PYTHON) model/gen_cases.py --compare $(CASE_DIR)
+
+# A copy of the committed cases with one expected response changed must
+# fail the comparison on that file alone
+cases-bad: $(CASE_DIR)/generated
+	rm -rf $(CASE_DIR)_bad
+	mkdir -p $(CASE_DIR)_bad
+	cp -r $(CASE_NAMES:%=tests/cases/%) $(CASE_DIR)_bad/
+	sed -i '3y/0123456789abcdef/123456789abcdef0/' $(CASE_DIR)_bad/duplicates/rsp.hex
+	! cmp -s tests/cases/duplicates/rsp.hex $(CASE_DIR)_bad/duplicates/rsp.hex
+	if $(PYTHON) model/gen_cases.py --compare $(CASE_DIR) --against $(CASE_DIR)_bad \
+	    > $(CASE_DIR)_bad/compare.log; then \
+	  cat $(CASE_DIR)_bad/compare.log; echo 'cases-check passed a changed case'; exit 1; fi
+	grep -x 'cases-check: [0-9]* case folders, 1 files differ' $(CASE_DIR)_bad/compare.log
+	grep -F 'duplicates/rsp.hex' $(CASE_DIR)_bad/compare.log

@@ -1,125 +1,61 @@
 # --------------------------------------------------------------------------
-# eco_bench.mk
-# Bench, cases and mutants of the release 1.2 change
+# mutants.mk
+# Mutants of the DUPLICATES logic against the bench
 # --------------------------------------------------------------------------
 
-ECO_BENCH_DIR  := $(CTT_BUILD)/eco/bench
-ECO_CASES      := $(CTT_BUILD)/eco/cases
-ECO_MUTANT_DIR := $(CTT_BUILD)/eco/mutants
-ECO_BENCH_RUNS := $(BENCH_RUNS) duplicates
-ECO_CASE_NAMES := workload latency resets tags segments completions timeouts ring contention \
-                  random_1 random_2 duplicates
-ECO_CASE_JOBS  := 4
-
-# The patch adds no file, so the copy holds the same names as rtl/ and tb/
-ECO_RTL_FILES  = $(filter-out %_pkg.sv,$(RTL_FILES))
-ECO_BENCH_SRC  = $(BENCH_FILES:%=$(ECO_SRC)/%) $(filter %_pkg.sv,$(RTL_FILES:%=$(ECO_SRC)/%)) \
-                 $(ECO_RTL_FILES:%=$(ECO_SRC)/%) \
-                 $(patsubst %,$(ECO_SRC)/%,$(filter-out $(RTL_FILES),$(MACRO_MODELS)))
-
-.PHONY: eco-bench eco-bench-verilator eco-bench-sim eco-cases-check eco-cases-bad eco-mutants
-
-# ==========================================================================
-# Bench of the patched sources in both simulators
-# ==========================================================================
-
-eco-bench: eco-bench-verilator eco-bench-sim
-
-eco-bench-verilator eco-bench-sim: BENCH_DIR  := $(ECO_BENCH_DIR)
-eco-bench-verilator eco-bench-sim: BENCH_RUNS := $(ECO_BENCH_RUNS)
-
-$(ECO_BENCH_DIR)/verilator/V$(BENCH_TOP): $(ECO_SRC)/applied
-	mkdir -p $(dir $@)
-	$(VERILATOR) $(VERILATOR_FLAGS) -Mdir $(dir $@) $(ECO_BENCH_SRC) \
-	  > $(dir $@)build.log 2>&1 || { tail -n 30 $(dir $@)build.log; exit 1; }
-
-eco-bench-verilator: $(ECO_BENCH_DIR)/verilator/V$(BENCH_TOP)
-	@$(call bench_runs,verilator,$<)
-
-$(ECO_BENCH_DIR)/sim/files.f: $(ECO_SRC)/applied
-	mkdir -p $(dir $@)
-	printf '%s\n' $(ECO_BENCH_SRC) > $@
-
-eco-bench-sim: $(ECO_BENCH_DIR)/sim/files.f
-	@$(call bench_runs,sim,$(SIM_RUN) -f $< --top $(BENCH_TOP))
-
-# ==========================================================================
-# Cases of the patched generator
-# ==========================================================================
-
-# Every case folder that the patched generator writes must equal the
-# committed one: the 1.1 runs unchanged, and the duplicates run
-define eco_compare
-folders=0; failed=0; \
-for dir in $(ECO_CASES)/*/; do \
-  name=$$(basename $$dir); folders=$$((folders + 1)); \
-  if ! diff -rq $$dir $(1)/$$name > /dev/null 2>&1; then \
-    echo "eco cases: $$name differs from $(1)/$$name"; failed=$$((failed + 1)); fi; \
-done; \
-echo "eco cases: $$folders folders, $$failed differ"; \
-test $$folders -eq $(words $(ECO_CASE_NAMES)) && test $$failed -eq 0
-endef
-
-$(ECO_CASES)/generated: $(ECO_SRC)/applied
-	rm -rf $(ECO_CASES)
-	mkdir -p $(ECO_CASES)
-	$(PYTHON) $(ECO_SRC)/model/ctt_model.py
-	printf '%s\n' $(ECO_CASE_NAMES) | xargs -P $(ECO_CASE_JOBS) -I NAME \
-	  $(PYTHON) $(ECO_SRC)/model/gen_cases.py --out $(ECO_CASES) --only NAME
-	touch $@
-
-eco-cases-check: $(ECO_CASES)/generated
-	@$(call eco_compare,tests/cases)
-
-# A committed copy with one expected response changed must differ
-eco-cases-bad: $(ECO_CASES)/generated
-	rm -rf $(ECO_CASES)_bad
-	cp -r tests/cases $(ECO_CASES)_bad
-	sed -i '3y/0123456789abcdef/123456789abcdef0/' $(ECO_CASES)_bad/duplicates/rsp.hex
-	! cmp -s tests/cases/duplicates/rsp.hex $(ECO_CASES)_bad/duplicates/rsp.hex
-	if ( $(call eco_compare,$(ECO_CASES)_bad) ); then \
-	  echo 'eco cases: a changed case passed'; exit 1; fi
-
-# ==========================================================================
-# Mutants of the DUPLICATES logic
-# ==========================================================================
-
-# Each mutant is one edit of the patched RTL. The duplicates run must fail
-# on it with the named message, so the target fails when a mutant passes.
-ECO_MUTANTS := saturate_capsules saturate_completions clear_capsules clear_completions \
-               clear_late core_reset ring_reset read_halves read_late count_capsule_status \
-               count_completion_status clear_on_read clear_other_writes
+MUTANT_DIR   := build/mutants
+MUTANT_JOBS  := 8
+MUTANT_FLAGS := --binary --timing -Wno-fatal --top-module $(BENCH_TOP) -j 2 --build-jobs 2
 
 REGS  := rtl/ctt_slice_regs.sv
 SLICE := rtl/ctt_slice.sv
+NODE  := rtl/ctt_ring_node.sv
 
+# ==========================================================================
+# Mutants
+# ==========================================================================
+
+# Each mutant is one sed edit of one RTL file. It is built once, and every
+# run in its RUNS_ list (duplicates unless given) must fail. Every message
+# of its EXPECT_ list, separated by semicolons, must be among the failures.
+MUTANTS := saturate_capsules saturate_completions clear_capsules clear_completions \
+           clear_late core_reset ring_reset read_halves read_late count_capsule_status \
+           count_completion_status clear_on_read clear_other_writes \
+           swap_write_bits capsules_on_bit_1 completions_on_bit_17 no_clear_on_zero \
+           clear_on_any_write capsule_clear_stops_completions \
+           completion_clear_stops_capsules ring_reset_keeps_core_side \
+           ring_reset_keeps_ring_side never_not_ready
+
+# Release 1.2 logic
 FILE_saturate_capsules       := $(REGS)
 EDIT_saturate_capsules       := s/dup_capsule_seen \&\& dup_capsules != 16.hFFFF/dup_capsule_seen/
-EXPECT_saturate_capsules     := (command 0x82): data 0xfffe0002, expected 0xfffeffff
+RUNS_saturate_capsules       := duplicates saturation_1
+EXPECT_saturate_capsules     := (command 0x82): data 0xfffe0002, expected 0xfffeffff;(command 0x22): data 0xfffe0002, expected 0xfffeffff
 
 FILE_saturate_completions    := $(REGS)
 EDIT_saturate_completions    := s/dup_completion_seen \&\& dup_completions != 16.hFFFF/dup_completion_seen/
-EXPECT_saturate_completions  := (command 0x82): data 0x0002ffff, expected 0xffffffff
+RUNS_saturate_completions    := duplicates saturation_2
+EXPECT_saturate_completions  := (command 0x82): data 0x0002ffff, expected 0xffffffff;(command 0x62): data 0x0002ffff, expected 0xffffffff
 
 FILE_clear_capsules          := $(REGS)
-EDIT_clear_capsules          := s/if (!rst_n || dup_clear)/if (!rst_n || dup_clear \&\& !dup_capsule_seen)/
+EDIT_clear_capsules          := s/if (!rst_n || dup_clear_capsules)/if (!rst_n || dup_clear_capsules \&\& !dup_capsule_seen)/
 EXPECT_clear_capsules        := sweep half 0: 0 pairs lost
 
 FILE_clear_completions       := $(REGS)
-EDIT_clear_completions       := s/if (!rst_n || dup_clear)/if (!rst_n || dup_clear \&\& !dup_completion_seen)/
+EDIT_clear_completions       := s/if (!rst_n || dup_clear_completions)/if (!rst_n || dup_clear_completions \&\& !dup_completion_seen)/
 EXPECT_clear_completions     := sweep half 1: 0 pairs lost
 
 FILE_clear_late              := $(REGS)
-EDIT_clear_late              := s/^  assign dup_clear           = \(.*\)/  always_ff @(posedge clk) dup_clear <= \1/
+EDIT_clear_late              := s/^  assign dup_write             = \(.*\)/  always_ff @(posedge clk) dup_write <= \1/
 EXPECT_clear_late            := sweep half 0: 2 pairs lost
 
 FILE_core_reset              := $(REGS)
-EDIT_core_reset              := s/if (!rst_n || dup_clear)/if (dup_clear)/
-EXPECT_core_reset            := expected 0x00000000
+EDIT_core_reset              := s/if (!rst_n || dup_clear_/if (dup_clear_/
+EXPECT_core_reset            := expected 0x00000000;ring frame 1385 (command 0x22): data 0x0007000a, expected 0x00000000
 
 FILE_ring_reset              := $(SLICE)
 EDIT_ring_reset              := s/^    .rst_n     (rst_core_n),/    .rst_n     (rst_core_n \&\& rst_ring_core_n),/
-EXPECT_ring_reset            := (command 0x22): data 0x002c002c, expected 0x004b004b
+EXPECT_ring_reset            := (command 0x22): data 0x002c002c, expected 0x004b004b;ring frame 949 (command 0x22): data 0x00000000, expected 0x00020004;outcomes of frames 949 to 1339 are 1111
 
 FILE_read_halves             := $(REGS)
 EDIT_read_halves             := s/{dup_completions, dup_capsules}/{dup_capsules, dup_completions}/
@@ -145,30 +81,89 @@ FILE_clear_other_writes      := $(REGS)
 EDIT_clear_other_writes      := s/reg_valid \&\& reg_write \&\& reg_addr == ADDR_DUPLICATES/reg_valid \&\& reg_write/
 EXPECT_clear_other_writes    := data 0x00000000, expected
 
-.SECONDARY: $(ECO_MUTANTS:%=$(ECO_MUTANT_DIR)/%/V$(BENCH_TOP))
+# Release 1.3 logic
+FILE_swap_write_bits         := $(REGS)
+EDIT_swap_write_bits         := s/(reg_wdata\[0\] || !reg_wdata\[16\])/(reg_wdata[16] || !reg_wdata[0])/; t; s/(reg_wdata\[16\] || !reg_wdata\[0\])/(reg_wdata[0] || !reg_wdata[16])/
+EXPECT_swap_write_bits       := ring frame 456 (command 0x22): data 0x00000004, expected 0x00030000
 
-eco-mutants: $(ECO_MUTANTS:%=$(ECO_MUTANT_DIR)/%.caught)
-	@echo "eco mutants: $(words $(ECO_MUTANTS)) of $(words $(ECO_MUTANTS)) caught"
+FILE_capsules_on_bit_1       := $(REGS)
+EDIT_capsules_on_bit_1       := s/(reg_wdata\[0\] || !reg_wdata\[16\])/(reg_wdata[1] || !reg_wdata[16])/
+EXPECT_capsules_on_bit_1     := ring frame 462 (command 0x42): data 0x00000000, expected 0x00000002
 
-# Each mutant builds from its own copy of the patched RTL
-$(ECO_MUTANT_DIR)/%/V$(BENCH_TOP): $(ECO_SRC)/applied mk/eco_bench.mk
-	rm -rf $(ECO_MUTANT_DIR)/$*
-	mkdir -p $(ECO_MUTANT_DIR)/$*/rtl
-	cp $(ECO_SRC)/rtl/*.sv $(ECO_MUTANT_DIR)/$*/rtl/
-	sed -e '$(EDIT_$*)' $(ECO_SRC)/$(FILE_$*) > $(ECO_MUTANT_DIR)/$*/$(FILE_$*)
-	! cmp -s $(ECO_SRC)/$(FILE_$*) $(ECO_MUTANT_DIR)/$*/$(FILE_$*)
-	$(VERILATOR) $(VERILATOR_FLAGS) -Mdir $(ECO_MUTANT_DIR)/$*/obj \
-	  $(subst $(ECO_SRC)/rtl/,$(ECO_MUTANT_DIR)/$*/rtl/,$(ECO_BENCH_SRC)) \
-	  > $(ECO_MUTANT_DIR)/$*/build.log 2>&1 || { tail -n 30 $(ECO_MUTANT_DIR)/$*/build.log; exit 1; }
-	cp $(ECO_MUTANT_DIR)/$*/obj/V$(BENCH_TOP) $@
+FILE_completions_on_bit_17   := $(REGS)
+EDIT_completions_on_bit_17   := s/(reg_wdata\[16\] || !reg_wdata\[0\])/(reg_wdata[17] || !reg_wdata[0])/
+EXPECT_completions_on_bit_17 := ring frame 456 (command 0x22): data 0x00000000, expected 0x00030000
 
-$(ECO_MUTANT_DIR)/%.caught: $(ECO_MUTANT_DIR)/%/V$(BENCH_TOP)
-	@rm -f $@
-	@$< +test=duplicates +max_errors=1000 +period_ns=$(BENCH_PERIOD) > $(ECO_MUTANT_DIR)/$*.log 2>&1 || true
-	@if grep -q -x 'BENCH PASS' $(ECO_MUTANT_DIR)/$*.log || ! grep -q 'BENCH FAIL' $(ECO_MUTANT_DIR)/$*.log; then \
-	  echo "eco mutant $*: FAIL, the duplicates run passed"; exit 1; fi
-	@if ! grep -qF '$(EXPECT_$*)' $(ECO_MUTANT_DIR)/$*.log; then \
-	  echo "eco mutant $*: FAIL, caught but without '$(EXPECT_$*)':"; \
-	  grep -m 3 'BENCH FAIL' $(ECO_MUTANT_DIR)/$*.log; exit 1; fi
-	@echo "eco mutant $*: caught, $$(grep -m 1 -F '$(EXPECT_$*)' $(ECO_MUTANT_DIR)/$*.log | cut -c 1-110)"
+FILE_no_clear_on_zero        := $(REGS)
+EDIT_no_clear_on_zero        := s/ || !reg_wdata\[16\])/)/; s/ || !reg_wdata\[0\])/)/
+EXPECT_no_clear_on_zero      := ring frame 474 (command 0x82): data 0x00030003, expected 0x00000000;sweep half 1: first read without the response at pair -1
+
+FILE_clear_on_any_write      := $(REGS)
+EDIT_clear_on_any_write      := s/dup_write \&\& (reg_wdata\[[0-9]*\] || !reg_wdata\[[0-9]*\])/dup_write/
+EXPECT_clear_on_any_write    := ring frame 456 (command 0x22): data 0x00000000, expected 0x00030000;sweep half 1 pair 0: 0 after a clear of the other half
+
+FILE_capsule_clear_stops_completions := $(REGS)
+EDIT_capsule_clear_stops_completions := s/else if (dup_completion_seen \&\&/else if (dup_completion_seen \&\& !dup_clear_capsules \&\&/
+EXPECT_capsule_clear_stops_completions := sweep half 1 pair 4: 0 after a clear of the other half
+
+FILE_completion_clear_stops_capsules := $(REGS)
+EDIT_completion_clear_stops_capsules := s/else if (dup_capsule_seen \&\&/else if (dup_capsule_seen \&\& !dup_clear_completions \&\&/
+EXPECT_completion_clear_stops_capsules := sweep half 0 pair 5: 0 after a clear of the other half
+
+# Handshake of the ring node under a ring reset, and its not-ready answer
+FILE_ring_reset_keeps_core_side := $(NODE)
+EDIT_ring_reset_keeps_core_side := s/assign core_hs_rst_n = rst_core_n \&\& rst_ring_core_n;/assign core_hs_rst_n = rst_core_n;/
+EXPECT_ring_reset_keeps_core_side := ring frame 1358 (command 0x22): data 0x00020000, expected 0x00020004
+
+FILE_ring_reset_keeps_ring_side := $(NODE)
+EDIT_ring_reset_keeps_ring_side := s/assign ring_hs_rst_n = rst_ring_n \&\& rst_core_ring_n;/assign ring_hs_rst_n = rst_core_ring_n;/
+EXPECT_ring_reset_keeps_ring_side := outcomes of frames 949 to 1339 are 00000000010101
+
+FILE_never_not_ready         := $(NODE)
+EDIT_never_not_ready         := s/status <= RING_STATUS_NOT_READY;/status <= RING_STATUS_DONE;/
+EXPECT_never_not_ready       := outcomes of frames 1383 to 1934 are 1111
+
+# ==========================================================================
+# Builds and runs
+# ==========================================================================
+
+.PHONY: mutants mutant-results
+.SECONDARY: $(MUTANTS:%=$(MUTANT_DIR)/%/V$(BENCH_TOP))
+
+mutants:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -k -j $(MUTANT_JOBS) mutant-results || failed=1; \
+	echo "mutants: $$(ls $(MUTANT_DIR)/*.caught 2> /dev/null | wc -l) of $(words $(MUTANTS)) caught in $$(( $$(date +%s) - start )) s"; \
+	test -z "$$failed"
+
+mutant-results: $(MUTANTS:%=$(MUTANT_DIR)/%.caught)
+
+# Each mutant builds from its own copy of rtl/
+$(MUTANT_DIR)/%/V$(BENCH_TOP): $(BENCH_SOURCES) mk/mutants.mk
+	@rm -rf $(MUTANT_DIR)/$* $(MUTANT_DIR)/$*.caught
+	@mkdir -p $(MUTANT_DIR)/$*/rtl
+	@cp rtl/*.sv $(MUTANT_DIR)/$*/rtl/
+	@sed -e '$(EDIT_$*)' $(FILE_$*) > $(MUTANT_DIR)/$*/$(FILE_$*)
+	@cmp -s $(FILE_$*) $(MUTANT_DIR)/$*/$(FILE_$*) && { echo "mutant $*: the edit changed nothing"; exit 1; } || true
+	@$(VERILATOR) $(MUTANT_FLAGS) -Mdir $(MUTANT_DIR)/$*/obj \
+	  $(patsubst rtl/%,$(MUTANT_DIR)/$*/rtl/%,$(BENCH_SOURCES)) \
+	  > $(MUTANT_DIR)/$*/build.log 2>&1 || { tail -n 30 $(MUTANT_DIR)/$*/build.log; exit 1; }
+	@cp $(MUTANT_DIR)/$*/obj/V$(BENCH_TOP) $@
+
+# Every listed run must fail, and each expected message must be found
+$(MUTANT_DIR)/%.caught: $(MUTANT_DIR)/%/V$(BENCH_TOP)
+	@rm -f $@ $(MUTANT_DIR)/$*.log
+	@for run in $(or $(RUNS_$*),duplicates); do \
+	  $< +test=$$run +max_errors=1000 +period_ns=$(BENCH_PERIOD) > $(MUTANT_DIR)/$*.$$run.log 2>&1 || true; \
+	  if grep -q -x 'BENCH PASS' $(MUTANT_DIR)/$*.$$run.log || ! grep -q 'BENCH FAIL' $(MUTANT_DIR)/$*.$$run.log; then \
+	    echo "mutant $*: SURVIVED, the $$run run passed"; exit 1; fi; \
+	  cat $(MUTANT_DIR)/$*.$$run.log >> $(MUTANT_DIR)/$*.log; \
+	done
+	@messages='$(EXPECT_$*)'; IFS=';'; for message in $$messages; do \
+	  if ! grep -qF "$$message" $(MUTANT_DIR)/$*.log; then \
+	    echo "mutant $*: FAIL, caught but without '$$message':"; \
+	    grep -m 3 'BENCH FAIL' $(MUTANT_DIR)/$*.log; exit 1; fi; \
+	done
+	@first='$(EXPECT_$*)'; \
+	echo "mutant $*: caught, $$(grep -m 1 -F "$${first%%;*}" $(MUTANT_DIR)/$*.log | cut -c 1-110)"
 	@touch $@

@@ -34,15 +34,13 @@ jobs=${CTT_SIGNOFF_JOBS:-8}
 slice_checks=${CTT_SLICE_CHECKS:-lock,design,bench,coverage,mutants}
 top_checks=${CTT_TOP_CHECKS:-lock,design,bench,coverage,mutants}
 
-# Sources, bench and generated cases; the function checks judge the
-# release 1.2 sources that the patches in eco/ make
+# Sources, bench, generated cases and mutants of the release 1.3 sources
 step lock              signoff lock
-step eco-sources       make --no-print-directory eco-sources
-step slice-function    signoff run signoff/ctt_slice_eco.toml --only "$slice_checks" -j "$jobs" --out build/test/signoff_slice
-step top-function      signoff run signoff/ctt_top_eco.toml --only "$top_checks" -j "$jobs" --out build/test/signoff_top
+step slice-function    signoff run signoff/ctt_slice_metal.toml --only "$slice_checks" -j "$jobs" --out build/test/signoff_slice
+step top-function      signoff run signoff/ctt_top_metal.toml --only "$top_checks" -j "$jobs" --out build/test/signoff_top
 step cases             make --no-print-directory cases-check
-step eco-cases         make --no-print-directory eco-cases-check
-step eco-cases-bad     make --no-print-directory eco-cases-bad
+step cases-bad         make --no-print-directory cases-bad
+step mutants           make --no-print-directory mutants
 
 # Slice through global placement, with the checks that must fail on bad input
 step slice-synth       make --no-print-directory synth-slice

@@ -336,10 +336,29 @@ Bits     Field           Meaning
                          0xFFFF
 =======  ==============  =========================================
 
-A read returns both counts from one core cycle, and a write of any value
-clears both. A slice sends at most one response a core cycle, so a count
-can reach 0xFFFF within 79 us of duplicates alone, after which it stays
-there. The read and the clear are two ring frames, and a duplicate that is
-sent between them counts in neither, so firmware that must lose none takes
-the differences of successive reads and clears a count only as it nears
-0xFFFF. A core reset clears the counts, and a ring reset leaves them.
+A read returns both counts from one core cycle. A slice sends at most one
+response a core cycle, so a count can reach 0xFFFF within 79 us of
+duplicates alone, after which it stays there. A core reset clears the
+counts, and a ring reset leaves them.
+
+From release 1.3 the capsule monitor and the completion monitor of the
+host's firmware can each clear their own count without losing the other's.
+Write-data bits 0 and 16 name the counts that a write clears, and the other
+bits are ignored. The writes are given in the following table.
+
+============  ==============================  ==========================
+Write value   Clears                          Used by
+============  ==============================  ==========================
+0x00000001    capsules, bits [15:0]           capsule monitor
+0x00010000    completions, bits [31:16]       completion monitor
+0x00000000    both                            firmware of release 1.2
+0x00010001    both                            a monitor of both counts
+============  ==============================  ==========================
+
+Each monitor reads the register, takes its own half, and clears only that
+half when it must. The read and the clear are two ring frames, and a
+duplicate of the cleared kind that is sent between them counts in neither,
+so a monitor that must lose none takes the differences of successive reads
+and clears its count only as it nears 0xFFFF. A duplicate of the other kind
+is never lost to the clear, even in the clear's own cycle. Firmware of
+release 1.2 writes 0 and keeps clearing both counts, so it runs unchanged.

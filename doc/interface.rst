@@ -175,17 +175,23 @@ access to a core register while the      status 2 (not ready), no effect
 core is in reset
 access pending when a core reset starts  status 2, no effect
 register 0 (ID) during a core reset      status 1 with the ID
-frame on the ring when a ring reset      lost, nothing is written
-starts
+frame on the ring when a ring reset      lost, and a write has no effect if
+starts                                   its last byte was not yet sent
+                                         (otherwise it may have landed)
 frame in progress when a ring reset      discarded whole
 ends
 frame starting 4 or more ring cycles     handled
 after a ring reset ends
 access in the first core cycle after a   status 1, the register holds its reset
 core reset ends                          value
-write to ``DUPLICATES`` of a slice in    both counts read 0 after it; that
-the core cycle in which the slice sends  response is not counted
-a duplicate response
+write to ``DUPLICATES`` of a slice       status 1, clears [15:0] if data bit
+                                         0 is 1 and [31:16] if bit 16 is 1,
+                                         and both if both bits are 0
+write to ``DUPLICATES`` in the core      a cleared count reads 0 after it and
+cycle in which the slice sends a         misses that response, and a count
+duplicate response                       that is not cleared counts it
+core reset in the core cycle of a        status 1 or 2, both counts read 0
+write to ``DUPLICATES``
 ring reset while ``DUPLICATES`` counts   the counts are kept and go on
 =======================================  =====================================
 

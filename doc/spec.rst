@@ -740,13 +740,29 @@ Node   Reg   Name         Acc   Reset       Meaning
 since the last clear with status ``DUP_CAPSULE`` in bits [15:0] and with
 status ``DUP_COMPLETION`` in bits [31:16]. Each count stops at 0xFFFF. A
 response counts in the core cycle in which it leaves the slice's response
-register, before the top queues it for its response port. A ring write of
-any value clears both counts and is answered done. When a clear and a
-counted response fall in the same core cycle, the clear wins, and the count
-reads 0 after it. A read returns both counts as they stood in one core
-cycle. A core reset clears both counts, and a ring reset leaves them as
-they are. The transport retransmits on loss, so a rising count is the
-firmware's first sign of a failing link.
+register, before the top queues it for its response port. A read returns
+both counts as they stood in one core cycle. The transport retransmits on
+loss, so a rising count is the firmware's first sign of a failing link.
+
+From release 1.3, bits 0 and 16 of the write data select the counts that a
+ring write clears, as given in the following table. The other bits are
+ignored, and the write is answered done in every case. A write of 0 clears
+both counts, as every write did in release 1.2.
+
+======  =======  ====================================
+Bit 0   Bit 16   Counts cleared
+======  =======  ====================================
+0       0        both
+1       0        capsules, bits [15:0]
+0       1        completions, bits [31:16]
+1       1        both
+======  =======  ====================================
+
+When a clear and a response counted in the cleared count fall in the same
+core cycle, the clear wins, and that count reads 0 after it. A count that
+the write does not clear counts its response of that cycle as usual. A core
+reset clears both counts, also when it falls in the core cycle of a clear,
+and a ring reset leaves them as they are.
 
 6.5 Resets
 ----------
@@ -772,7 +788,12 @@ A ring reset alone clears every ring node and the ring side of every
 handshake. Frames on the ring are lost, ``ring_out_frame`` is low, and a
 frame that is in progress when the reset ends is discarded whole. A frame that
 starts 4 or more ring cycles after ``rst_ring_n`` rises is handled. Core
-traffic and the core registers are not affected.
+traffic and the core registers are not affected, and no earlier access is
+repeated. A write to a core register whose frame is lost in a ring reset
+has no effect if the reset is asserted before the frame's last byte is
+sent. Otherwise the node may already have passed the write to the core
+domain, where it takes effect once, so firmware must read the register
+after the reset to learn whether the write landed.
 
 7. Latency
 ==========

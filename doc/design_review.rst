@@ -264,3 +264,85 @@ The counters are new destinations of the ring's command and data registers,
 and the release 1.2 crossing list of the slice names them. Ports, formats,
 latency and the other registers are unchanged, and the eleven runs of 1.1
 pass on the patched sources with unchanged cases.
+
+6. Review of the release 1.3 change
+===================================
+
+Release 1.3 lets a write to DUPLICATES clear one half of the register
+(datasheet 6.4). The RTL of the register block and the ring node's
+handshake were read against the new text case by case, as given in the
+following table. One case was not covered by the datasheet, and its fix is
+a sentence of the datasheet, not a change of the RTL. The last column names
+the check of the ``duplicates`` or saturation runs that covers each case
+(verification plan 2.2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 30 15 20
+
+   * - No.
+     - Case
+     - What the RTL does
+     - Fix
+     - Covered by
+   * - R23
+     - Write-data bit 0 clears bits [15:0] and bit 16 clears bits [31:16],
+       and no other bit matters.
+     - Each half has its own clear, decoded from the access and from bits
+       0 and 16 of the node's write data alone.
+     - none needed
+     - write forms, each form on each slice with random other bits
+   * - R24
+     - A write with both bits 0 clears both counts, as in release 1.2.
+     - Each clear also takes the inverse of the other half's bit, so a
+       write with neither bit clears both.
+     - none needed
+     - write forms, and every write of 0 in the checks of 1.2
+   * - R25
+     - Every write is answered done.
+     - The node answers on the core's acknowledge, which does not depend on
+       the write data.
+     - none needed
+     - every write frame, whose allowed status is done
+   * - R26
+     - The clear of a half wins over a response counted in that half in the
+       same cycle, and the other half counts on.
+     - Each counter has its own register process, with its own clear ahead
+       of its count. Neither process reads the other half's clear.
+     - none needed
+     - clear sweeps of each half alone and of both
+   * - R27
+     - A ring reset cuts a clear whose request has left the ring side but
+       has not yet been taken by the core. The datasheet said only that the
+       frame is lost, and the interface notes that nothing is written.
+     - The core side of the handshake enters reset a few core cycles after
+       the assertion, before a request that the node sends later can pass
+       the synchronizer. A request that passed it just before is still
+       taken, also in the cycle in which the core side enters reset, since
+       the access strobe does not wait on that reset. The write then lands
+       once, and its frame is lost.
+     - Datasheet 6.5 states that such a write has no effect when the reset
+       comes before the frame's last byte, and may land once otherwise.
+       The interface notes now say the same.
+     - ring reset across a clear (exact read before the last byte, either
+       read after it, outcomes that change once)
+   * - R28
+     - A ring reset never repeats the last write of a handshake.
+     - Either reset clears both sides of the handshake (R5), so the toggles
+       meet again at 0 and raise no access.
+     - none needed
+     - ring reset after a clear
+   * - R29
+     - A core reset in the cycle of a clear leaves both counts at 0.
+     - The core reset stands first in both counter processes.
+     - none needed
+     - core reset across a clear
+   * - R30
+     - Each count still stops at 0xFFFF, and a clear of one half at the
+       limit leaves the other half at 0xFFFF.
+     - The limit compares are unchanged, one per counter.
+     - none needed
+     - saturation, and the runs ``saturation_1`` and ``saturation_2``
+
+Ports, formats, latency, the other registers and SEGMENTS are unchanged,
+and the eleven runs of 1.1 pass on the 1.3 sources with unchanged cases.

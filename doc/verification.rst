@@ -17,44 +17,46 @@ build of the bench.
 =============  =========  ===================================================
 Run            Time (ms)  Content
 =============  =========  ===================================================
-workload       935        uniform queues over all 512, both streams every
+workload       912        uniform queues over all 512, both streams every
                           cycle, 12,184 cycles; 2,000 events per 1,000 cycles
-latency        164        one completion at a time to every slice; 11 cycles
-resets         4,667      each reset alone in traffic, both together, at
+latency        102        one completion at a time to every slice; 11 cycles
+resets         4,150      each reset alone in traffic, both together, at
                           17 ns, in every cycle of a ring transfer, exact
                           register values and an access right after each
-tags           534        equal hash rows at distance one and two, forwarding
+tags           542        equal hash rows at distance one and two, forwarding
                           rounds on every slice, full buckets, 256 commands
-segments       393        merge cases, retry with offset, both directions
-completions    385        duplicates, unknown, order per queue after data,
+segments       405        merge cases, retry with offset, both directions
+completions    402        duplicates, unknown, order per queue after data,
                           no free reorder slot, long lines per queue
-timeouts       1,401      every order against a completion, arms in the last
+timeouts       1,104      every order against a completion, arms in the last
                           cycles of a tick, timeout change, abort backlog
-ring           2,394      every register of every node, other and unknown
+ring           2,256      every register of every node, other and unknown
                           nodes
-contention     2,596      four slices on one port, one slice fed by both
+contention     2,109      four slices on one port, one slice fed by both
                           streams, response queues filled
-random 1, 2    565, 537   random mix of every event kind
-duplicates     11,397     the DUPLICATES register of release 1.2, 156,134
+random 1, 2    549, 535   random mix of every event kind
+duplicates     18,083     the DUPLICATES register of releases 1.2 and 1.3,
+                          249,899 cycles (section 2)
+saturation 1   17,381     both counts of slices 0 and 1 to 0xFFFF, 267,252
                           cycles (section 2)
+saturation 2   18,767     the same for slices 2 and 3
 =============  =========  ===================================================
 
 The checker was seen to fail on a changed expectation (``make bench-corrupt``)
-and on a changed case file (``make cases-check``).
+and on a changed case file (``make cases-bad``).
 
-Release 1.2 keeps ``rtl/``, ``tb/`` and ``model/`` as frozen for 1.1. The
-bench, model and generator of 1.2 are the patch ``eco/duplicates_tb.patch``,
-which ``make eco-sources`` applies after the RTL patch to the copy under
-``build/eco/src``. The patched generator writes the first eleven runs
-unchanged (``make eco-cases-check`` compares every folder with
-``tests/cases``) and adds the ``duplicates`` run. ``make eco-bench`` runs all
-twelve runs on the patched sources in both simulators, and sign-off runs them
-through its release 1.2 configurations.
+The bench, model and generator of release 1.2 stand in ``tb/`` and
+``model/`` from release 1.3, and every target works on ``rtl/``, ``tb/``
+and ``model/`` directly. ``make bench`` runs all fourteen runs in both
+simulators. ``make cases-check`` writes every case folder again, one process
+per folder, and compares it with ``tests/cases``. ``make cases-bad`` changes
+one expected response of ``duplicates`` in a copy of the committed cases
+and must see the comparison fail on that file alone. Both run in CI.
 
 The ``ring`` run reads every register of every node and writes each one
-once, so it now reads and clears DUPLICATES where it read an unlisted
-register of 1.1. Its case files are unchanged, because no duplicate is sent
-in that run and the count it reads is 0.
+once, so it reads and clears DUPLICATES where it read an unlisted register
+of 1.1. Its case files are unchanged, because no duplicate is sent in that
+run and the count it reads is 0.
 
 2. The DUPLICATES register
 ==========================
@@ -62,8 +64,8 @@ in that run and the count it reads is 0.
 2.1 Bench additions
 -------------------
 
-Four additions to the bench and the generator carry the new checks. They
-are given in the following table.
+Five additions to the bench and the generator carry the checks of the
+register. They are given in the following table.
 
 ==================  ==========================================================
 Addition            Use
@@ -80,17 +82,22 @@ aligned frame       the ring list goes on at a falling ring edge 500 to 540 ps
                     alignment reach the core register in one fixed cycle
                     after the barrier
 sweep check         pairs of recorded reads are judged together after the
-                    sweep (section 2.2)
+                    sweep, for the halves that its clear hits and for those
+                    it leaves (section 2.2)
+outcome check       the frames of a reset sweep are judged together after it:
+                    each is 0 or 1 (a read that differs from the value
+                    without the write, or a write answered done), and along
+                    the sweep the outcome must change once, from 0 to 1
 ==================  ==========================================================
 
 2.2 Checks
 ----------
 
-The ``duplicates`` run holds the checks in the following table. Slice *s*
-is node *s* + 1 of the ring. Each slice keeps one live command with its
-completion in and its data missing, whose repeated capsule is answered
-DUP_CAPSULE, and one finished command, whose repeated completion is answered
-DUP_COMPLETION.
+The ``duplicates`` run holds the checks in the following table, those of
+release 1.2 first. Slice *s* is node *s* + 1 of the ring. Each slice keeps
+one live command with its completion in and its data missing, whose repeated
+capsule is answered DUP_CAPSULE, and one finished command, whose repeated
+completion is answered DUP_COMPLETION.
 
 =======================  =====================================================
 Check                    Content
@@ -103,8 +110,8 @@ reads in traffic         capsule and completion duplicates in turn on all four
                          exact reads after it
 other registers          every register 0 to 15 of nodes 0 to 4 other than
                          DUPLICATES written while all counts differ, then all
-                         counts read exactly, and a clear of slices 2 and 0
-                         that leaves the other slices alone
+                         counts read exactly, and random writes to slices 2
+                         and 0 that leave the other slices alone
 saturation               65,534 rounds of capsule and completion duplicates on
                          slice 3 with 8 bounded reads, then single and triple
                          capsules and completions past the limit, 20 rounds
@@ -113,42 +120,158 @@ saturation               65,534 rounds of capsule and completion duplicates on
 clear against count      ten offsets of a duplicate capsule, with a duplicate
                          completion one cycle later, across the cycle of an
                          aligned access to slice 0, each offset once with a
-                         read and once with a clear followed by a read
+                         read and once with a clear of both halves followed
+                         by a read
 ring reset               a ring reset of 60 ns in the middle of duplicate
                          traffic on all slices, after which the counts read
                          exactly as the model counts every response
 core reset               a core reset with every count non-zero, after which
                          every count reads 0 and counts again
+write forms (1.3)        four rounds in which every slice, with both counts
+                         non-zero, takes one of the four forms of bits 0 and
+                         16 (random other bits), so that each slice takes
+                         each form once, with every count read after every
+                         write
+clear of one half (1.3)  the clear sweep again with a clear of the capsule
+                         count alone, and again with a clear of the
+                         completion count alone
+ring reset across a      40 ring resets, 12.0 to 39.3 ns in steps of 0.7 ns
+clear (1.3)              after the start of a frame that clears the capsule
+                         count of slice 0, with both counts non-zero and a
+                         read of every slice after each reset
+ring reset after a       each node's handshake holds one write of a form, then
+clear (1.3)              duplicates on every slice and a ring reset, after
+                         which every count reads exactly, twice
+core reset across a      30 core resets, 16.0 to 39.2 ns in steps of 0.8 ns
+clear (1.3)              after the start of the same clear, each frame
+                         answered done or not ready, every count read 0
+                         after the reset
 =======================  =====================================================
 
 The clear-against-count check needs no knowledge of the synchronizer's
 latency. At one alignment a read and a clear act in the same core cycle *a*.
 The read counts a lone response if it came before *a*, and the read after
-the clear counts it if it came after *a*. Over the sweep, for each half,
-exactly one offset must be counted by neither, and that offset must not be
-the first or the last, so that the cycles on either side are exercised. A
-response counted by both fails at once. A clear that loses against a count
-in its own cycle leaves no offset lost, and a clear or a read a cycle late
-loses two.
+the clear counts it if it came after *a*. Over the sweep, for each half that
+the clear hits, exactly one offset must be counted by neither, and that
+offset must not be the first or the last, so that the cycles on either side
+are exercised. A response counted by both fails at once. A clear that loses
+against a count in its own cycle leaves no offset lost, and a clear or a
+read a cycle late loses two. For a half that the clear leaves, the read
+after the clear must count the response at every offset, and the first
+offset that the read before misses, where the response falls in cycle *a*,
+must lie inside the sweep.
 
-2.3 Results
+The reset sweeps judge each frame against the datasheet (section 6.5). A
+ring reset asserted before the write's last byte is sent, 20 ns after its
+first, must leave the counts exactly as they were. A later one may or may
+not let the clear land, so the read must show either the old counts or the
+capsule count cleared. The outcome check then asks that the clear lands at
+every offset from some point on and at none before it, and that both
+outcomes are seen. In the core reset sweep every count must read 0 after
+the reset, and the frame's status must go once from not ready to done along
+the sweep. The ring reset after a clear shows that a reset does not repeat
+the last access of a handshake.
+
+The two saturation runs take both counts of two slices each (slices 0 and 1,
+then 2 and 3) to 0xFFFF as the saturation check above does, and then clear
+one half at a time from the limit, each followed by one duplicate of each
+kind and a read of every slice. The repeated groups of the bench hold the
+events of one slice, so the slices are taken to the limit one after the
+other, at 131,068 cycles each. Four slices in one run would take about
+37 s in Verilator, so they are split over two runs.
+
+2.3 Changed expectations
+------------------------
+
+Of the eleven runs of 1.1 no case changed. In ``duplicates`` the checks of
+1.2 keep their stimulus, and the expectations in the following table changed
+because a write now clears the halves named by its data. The write to slice
+2 in the other-registers check carries 0xC8D57898 (bit 0 clear, bit 16
+set), so it clears the completion count alone, and the capsule count of 353
+stays through the reads after it.
+
+=====  ===================================  ==========  ==========
+Frame  Read                                 1.2         1.3
+=====  ===================================  ==========  ==========
+162    slice 2 after its own write          0x00000000  0x00000161
+167    slice 2 after the write to slice 0   0x00000000  0x00000161
+174    slice 2, counting after a clear      0x00010001  0x00010162
+212    slice 2 after the saturation of 3    0x00010001  0x00010162
+422    slice 2 after the ring reset         0x004C004C  0x004C01AD
+=====  ===================================  ==========  ==========
+
+The clear sweep of 1.2 wrote random data, which in 1.3 clears one half
+when bits 0 and 16 differ. The generator now copies bit 0 into bit 16, so
+every clear of that sweep still hits both halves. This changed the data of
+five of its ten clears, given in the following table, and no expected read.
+
+=====  ==========  ==========
+Frame  1.2 data    1.3 data
+=====  ==========  ==========
+235    0xF5F65E5D  0xF5F75E5D
+311    0xA4D910E8  0xA4D810E8
+330    0xEE0F71EA  0xEE0E71EA
+368    0x2D4C534F  0x2D4D534F
+406    0xFB93632E  0xFB92632E
+=====  ==========  ==========
+
+The checks of 1.3 follow these in the run, so every line before them is
+unchanged apart from the control list's watchdog.
+
+2.4 Results
 -----------
 
-All twelve runs pass in Verilator (25.2 s in all, 11.4 s for
-``duplicates``) and in the event simulator (12.9 s in all). In both, the
-capsule meets the clear in its own cycle at the sixth offset and the
-completion at the fifth.
-
-Each new check was seen to fail on a mutant of the new logic. ``make
-eco-mutants`` builds every mutant from its own copy of the patched RTL and
-fails unless the ``duplicates`` run fails with the message given in the
+All fourteen runs pass in Verilator (67.3 s in all) and in the event
+simulator (17.2 s in all). The runs of the register are given in the
 following table.
 
+=============  ==============  =================  ============
+Run            Cycles          Verilator (s)      Event (s)
+=============  ==============  =================  ============
+duplicates     249,899         18.1               3.4
+saturation 1   267,252         17.4               2.9
+saturation 2   267,252         18.8               2.7
+=============  ==============  =================  ============
+
+Both simulators gave the same outcomes. In every clear sweep the capsule
+meets the access in its own cycle at the sixth offset and the completion at
+the fifth. The outcome traces of the reset sweeps were the following:
+
+- ring reset: ``0000000000000000000000000111111111111111``, the clear
+  landing from 29.5 ns after the start of its frame;
+- core reset: ``000000000000000000000001111111``, done from 34.4 ns.
+
+A probe of the handshake in a copy of the bench, not committed, showed what
+the ring sweep covers. Up to 21.8 ns the ring reset reached the node before
+the frame's end, and no request left the ring side. From 22.5 ns the
+request toggled, 30.0 ns after the frame's start. At eight offsets it
+toggled after the core side of the handshake had entered reset, and at two
+between the reset's assertion and that moment. None of these ten was taken.
+At two more (toggles 0.5 ns after and 0.2 ns before the assertion) the core
+took the request in the cycle in which its side of the handshake entered
+reset, so the clear landed although its frame was lost. Every clear was
+taken at most once. In the core sweep, two offsets put the core reset of
+the counters in the very cycle of the clear.
+
+2.5 Mutants
+-----------
+
+``make mutants`` builds each mutant once from its own copy of ``rtl/``, 8
+at a time, and runs the ``duplicates`` run on it (and a saturation run
+where named). It fails unless every run fails with the message given in the
+makefile, so a surviving mutant fails CI. The 13 mutants of 1.2 now act on
+the signals of 1.3, and 10 new ones are given in the second table. All 23
+were caught, in 188 s on this machine. An edit that changes nothing of the
+behaviour (an unused signal) was seen to survive, and the target then
+failed.
+
 =========================  ===========================================  =========================
-Mutant                     Change                                       Caught by
+Mutant (release 1.2)       Change                                       Caught by
 =========================  ===========================================  =========================
-saturate_capsules          no limit on the capsule count                saturation, exact read
-saturate_completions       no limit on the completion count             saturation, exact read
+saturate_capsules          no limit on the capsule count                saturation, and in
+                                                                        ``saturation_1``
+saturate_completions       no limit on the completion count             saturation, and in
+                                                                        ``saturation_2``
 clear_capsules             a clear loses against a capsule counted in   clear sweep, half 0: no
                            its cycle                                    offset lost
 clear_completions          the same for a completion                    clear sweep, half 1: no
@@ -157,9 +280,11 @@ clear_late                 the clear acts one cycle late                clear sw
                                                                         lost
 read_late                  the completion half is read one cycle late   clear sweep, half 1: two
                                                                         offsets lost
-core_reset                 a core reset leaves the counts               core reset, exact read
-ring_reset                 the ring reset in the core domain clears     ring reset, exact read
-                           the slice registers
+core_reset                 a core reset leaves the counts               core reset, and the core
+                                                                        reset sweep
+ring_reset                 the ring reset in the core domain clears     ring reset, and the ring
+                           the slice registers                          reset sweep (exact read
+                                                                        and outcomes)
 read_halves                halves swapped in the read data              reads in traffic, pattern
 count_capsule_status       any odd status counted as DUP_CAPSULE        reads in traffic, pattern
 count_completion_status    any status with bit 1 set counted as         reads in traffic, pattern
@@ -168,45 +293,61 @@ clear_on_read              a read of DUPLICATES clears it               exact re
 clear_other_writes         a write to any slice register clears         other registers
 =========================  ===========================================  =========================
 
-All 13 were caught, in 5.5 minutes. A count that ignores ``rsp_valid`` is no
-mutant: the slice's response word is zero whenever ``rsp_valid`` is low, so
-no port shows the change.
+=================================  ===================================  =========================
+Mutant (release 1.3)               Change                               Caught by
+=================================  ===================================  =========================
+swap_write_bits                    bits 0 and 16 swapped                write forms
+capsules_on_bit_1                  capsule clear on bit 1 for bit 0     write forms
+completions_on_bit_17              completion clear on bit 17 for 16    write forms
+no_clear_on_zero                   a write with both bits 0 clears      write forms, and clear
+                                   nothing                              sweep of one half
+clear_on_any_write                 every write clears both (1.2)        write forms, and clear
+                                                                        sweep of one half
+capsule_clear_stops_completions    a capsule clear also stops the       clear sweep of the
+                                   completion count in its cycle        capsule count
+completion_clear_stops_capsules    the same the other way               clear sweep of the
+                                                                        completion count
+ring_reset_keeps_core_side         a ring reset leaves the core side    ring reset after a clear
+                                   of the handshake
+ring_reset_keeps_ring_side         a ring reset leaves the ring side    ring reset sweep,
+                                   of the handshake                     outcomes ``...0101...``
+never_not_ready                    a cut access is answered done        core reset sweep,
+                                                                        outcomes all 1
+=================================  ===================================  =========================
 
-Sign-off's function checks of release 1.2 (design, bench, coverage and
-mutants of both eco configurations) were run on these sources on 4 jobs,
-each with its own output folder. CI runs the same checks, after ``make
-eco-sources``, in place of those of 1.1. The results are given in the
-following table, with the wall time of each run and of the 1.1 run it
-replaces.
+Each check of 1.3 was seen to fail on at least one of these. The check that
+the first offset missed by the read lies inside a sweep failed on
+``no_clear_on_zero``, whose sweeps start from counts that the write of 0
+left.
 
-===========  ========  ======================  =====================  ============  ============
-Level        Bench     Coverage (lines,        Mutants (all,          Time (s)      1.1 time (s)
+2.6 Sign-off function checks
+----------------------------
+
+Sign-off's function checks (lock, design, bench, coverage and mutants of the
+metal configurations of release 1.3) were run on these sources on 8 jobs,
+one level at a time. CI runs the same. The results are given in the
+following table.
+
+===========  ========  ======================  =====================  ========
+Level        Bench     Coverage (lines,        Mutants (all,          Time (s)
                        branches)               control)
-===========  ========  ======================  =====================  ============  ============
-slice        12 pass   478 of 478, 234 of 234  30 of 30, 19 of 20     156           164
-top          12 pass   919 of 919, 409 of 409  27 of 30, 20 of 20     467           354
-===========  ========  ======================  =====================  ============  ============
+===========  ========  ======================  =====================  ========
+slice        12 pass   479 of 479, 234 of 234  30 of 30, 19 of 20     123
+top          12 pass   920 of 920, 409 of 409  27 of 30, 20 of 20     318
+===========  ========  ======================  =====================  ========
 
-CI also compares the patched generator's cases with ``tests/cases`` (49 s on
-four processes) and checks that a changed case is found. In all, release 1.2
-adds about 2.5 minutes to CI at 4 jobs. The slice's 1.1 time was taken with
-the eleven runs of 1.1 on the patched RTL.
-
-At the slice, the draw put two mutants on the new logic: bit 15 of the
-incremented capsule count (caught by ``ring``) and the capsule limit stuck at
-1, which survived the 1.1 bench and is now caught by ``duplicates``. The one
-survivor is the pipeline bubble after a timeout of section 4. At the top,
-the draw put two mutants on the capsule status compare of slices 0 and 3,
-and ``duplicates`` caught both. The three survivors at the top are those of
-section 4. With the eleven runs of 1.1 alone, the slice's draw left the
-limit mutant as the one survivor of the new logic. No survivor of the new
-logic remains at either level.
-
-A second draw at the slice (``--seed 2``) put no mutant on the new logic.
-It met the bars with 27 of 30 and 19 of 20, and its four survivors lie in
-logic of 1.1: two on the end-of-frame compare of the ring node's byte
-count, one on the write mask of a segment memory, and one on the tag
-forwarding's context match. They are left for a later review of the bench.
+The design files of the metal configurations list the twelve runs of
+release 1.2, so sign-off runs ``duplicates`` but not the two saturation
+runs. The line counts rose by one at each level, from 478 to 479 at the
+slice and from 919 to 920 at the top. At the slice, the draw put four
+mutants on the register: bit 0 of the write data stuck at 1 in the
+completion clear, bit 16 inverted in the capsule clear, bit 16 stuck at 0 in
+the completion clear, and the capsule limit compare stuck at 1. The
+``duplicates`` run caught all four. The one survivor is the pipeline bubble
+after a timeout of section 4. At the top, the draw put two mutants on the
+register, the compare with register 2 inverted in the write strobe of slice
+1 and a bit of the capsule status compare of slice 3, and ``duplicates``
+caught both. The three survivors at the top are those of section 4.
 
 3. Models
 =========
@@ -220,9 +361,10 @@ one forwarding path removed is a directed case of the ``tags`` or
 4. Mutants
 ==========
 
-The sign-off command draws mutants over the RTL. In the last analysis the
-bench caught 27 of 30 mutants over all modules and 20 of 20 in control logic
-at the top level, and 30 of 30 and 19 of 20 at the slice. The survivors are
+The sign-off command draws mutants over the RTL. In the last analysis, on
+the sources of release 1.3, the bench caught 27 of 30 mutants over all
+modules and 20 of 20 in control logic at the top level, and 30 of 30 and 19
+of 20 at the slice. The survivors are
 listed in the following table, with the reason why no port-level test shows
 them. They stay listed as weaknesses of the bench.
 
@@ -255,15 +397,21 @@ current abort latency of about 10 cycles and on the scan order within a row,
 and would lose their one- and two-cycle spacing if that timing moved, since
 both orders are accepted.
 
-For the DUPLICATES register, the clear sweep is run at one alignment of the
-two clocks in each simulator, and the run depends on the access falling
-within its ten offsets. A ring reset that cuts a pending clear, and a core
-reset that falls in the same cycle as a clear, are not directed. A read
-returns its two halves from one cycle, but with at most one response per
-cycle a skew of one cycle between the halves leaves the pair on the
-sequence, so only the clear sweep shows it. The counts of slices 0 to 2 are
-not taken to their limit. Sign-off's draw put only two mutants on the new
-logic, so the mutants of section 2.3 are the main evidence.
+For the DUPLICATES register, the clear sweeps are run at one alignment of
+the two clocks in each simulator, and the run depends on the access falling
+within their ten offsets. A read returns its two halves from one cycle, but
+with at most one response per cycle a skew of one cycle between the halves
+leaves the pair on the sequence, so only the clear sweeps show it. The reset
+sweeps depend in the same way on the frame's timing at node 1. The bench
+sees the ports alone, so it cannot tell a pending clear that a ring reset
+cut from a frame that the reset stopped earlier, and a clear that lands
+twice with no count between looks like one. The probe of section 2.4 shows
+that the sweep covers the pending cases at the nominal clocks, but it is no
+check and does not run in CI. The core reset sweep holds the counts to 0,
+which the reset gives whatever the clear does, so it shows the frame's
+answer and the counting afterwards more than the clear itself. The reset
+sweeps act on slice 0 alone, and the saturation runs do not run in
+sign-off, whose design files list the twelve runs of release 1.2.
 
 In Verilator the bench's core clock came out at 1.206 ns (964.8 ns over 800
 cycles) where 1.205 ns was asked. No check depends on the exact period, and

@@ -2053,7 +2053,7 @@ def build_duplicates():
     dup.read_all()
     sc.barrier()
 
-    # release 1.3: each write form on each slice, with both counts non-zero
+    # write forms of release 1.3 on each slice, both counts non-zero
     for round_number in range(4):
         for slice_number in range(4):
             dup.capsule(slice_number, repeat=rng.randint(2, 5))
@@ -2077,8 +2077,9 @@ def build_duplicates():
     # ring reset across a clear of the capsule count of slice 0
     cut_reset_sweep(sc, dup, RESET_RING, RING_CUT_TENTHS)
 
-    # ring reset after a clear: the handshake of each node holds one write,
-    # which the reset must not repeat
+    # ring reset after a clear
+    # The handshake of each node holds one write, which the reset must not
+    # repeat.
     sc.reset(RESET_RING)
     sc.barrier()
     sc.ring_wait(4)

@@ -746,8 +746,8 @@ loss, so a rising count is the firmware's first sign of a failing link.
 
 From release 1.3, bits 0 and 16 of the write data select the counts that a
 ring write clears, as given in the following table. The other bits are
-ignored, and the write is answered done in every case. A write of 0 clears
-both counts, as every write did in release 1.2.
+ignored, and every form is answered done. A write of 0 clears both counts,
+as every write did in release 1.2.
 
 ======  =======  ====================================
 Bit 0   Bit 16   Counts cleared

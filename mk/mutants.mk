@@ -151,7 +151,7 @@ $(MUTANT_DIR)/%/V$(BENCH_TOP): $(BENCH_SOURCES) mk/mutants.mk
 	@cp $(MUTANT_DIR)/$*/obj/V$(BENCH_TOP) $@
 
 # Every listed run must fail, and each expected message must be found
-$(MUTANT_DIR)/%.caught: $(MUTANT_DIR)/%/V$(BENCH_TOP)
+$(MUTANT_DIR)/%.caught: $(MUTANT_DIR)/%/V$(BENCH_TOP) $(wildcard tests/cases/*/*.hex)
 	@rm -f $@ $(MUTANT_DIR)/$*.log
 	@for run in $(or $(RUNS_$*),duplicates); do \
 	  $< +test=$$run +max_errors=1000 +period_ns=$(BENCH_PERIOD) > $(MUTANT_DIR)/$*.$$run.log 2>&1 || true; \

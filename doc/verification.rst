@@ -349,6 +349,10 @@ register, the compare with register 2 inverted in the write strobe of slice
 1 and a bit of the capsule status compare of slice 3, and ``duplicates``
 caught both. The three survivors at the top are those of section 4.
 
+The whole CI sequence (24 steps) then passed on these sources in 12
+minutes. Its mutants step found the results of the run before it up to
+date and took 0 s, so a fresh CI run takes about 3 minutes more.
+
 3. Models
 =========
 

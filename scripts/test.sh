@@ -41,6 +41,7 @@ step top-function      signoff run signoff/ctt_top_metal.toml --only "$top_check
 step cases             make --no-print-directory cases-check
 step cases-bad         make --no-print-directory cases-bad
 step mutants           make --no-print-directory mutants
+step saturation        make --no-print-directory bench-verilator BENCH_RUNS="saturation_1 saturation_2"
 
 # Slice through global placement, with the checks that must fail on bad input
 step slice-synth       make --no-print-directory synth-slice
@@ -54,7 +55,7 @@ step slice-equiv       make --no-print-directory equiv-slice-place
 step equiv-bad         make --no-print-directory equiv-slice-fault
 step bench-bad         bash -c '! make --no-print-directory bench-corrupt && grep -q "BENCH FAIL" build/bench/verilator/corrupt.log'
 
-# Patched slice's abstract: the top's nets cross it on the reserved M6 tracks
+# Rewired slice's abstract: the top's nets cross it on the reserved M6 tracks
 step slice-tracks      make --no-print-directory check-reserved-tracks
 step tracks-bad        make --no-print-directory check-reserved-tracks-bad
 
@@ -62,6 +63,11 @@ step tracks-bad        make --no-print-directory check-reserved-tracks-bad
 # and refused for a netlist that drops a register
 step patch-equiv       make --no-print-directory equiv-slice-patch
 step patch-bad         make --no-print-directory eco-patch-bad
+
+# Metal-only stage of release 1.3: equal to the 1.3 RTL, and a change list
+# with a pin on the wrong net refused
+step metal-equiv       make --no-print-directory equiv-slice-metal
+step metal-bad         make --no-print-directory metal-change-bad
 
 # Sign-off configuration: the committed feed points, on a moved point
 step supply-points-bad make --no-print-directory supply-points-check-bad

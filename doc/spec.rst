@@ -221,25 +221,25 @@ Slice         Ports              Clock     Max (ps)  Latest (ps)  Setup slack in
 ``u_slice0``  ``east_in``        clk_core  850       626.2        156.7                    0         159.9          14.4
 ``u_slice0``  ``east_out``       clk_core  600       510.4        322.0                    -40       60.0           -4.1
 ``u_slice0``  ``position``       clk_core  500       constant     constant                 0         constant       constant
-``u_slice0``  ``core_controls``  clk_core  300       158.3        458.4                    0         30.5           17.2
-``u_slice0``  ``core_scan_in``   clk_core  800       714.8        217.4                    0         29.1           9.5
-``u_slice0``  ``core_scan_out``  clk_core  860       741.1        103.7                    -40       34.3           4.8
+``u_slice0``  ``core_controls``  clk_core  300       158.8        458.1                    0         30.5           17.3
+``u_slice0``  ``core_scan_in``   clk_core  800       711.9        217.4                    0         29.0           9.5
+``u_slice0``  ``core_scan_out``  clk_core  860       696.0        103.7                    -40       43.1           4.8
 ``u_slice0``  ``ring_in``        clk_ring  1600      218.2        1918.6                   0         36.3           13.5
-``u_slice0``  ``ring_out``       clk_ring  1600      442.0        2173.1                   -40       33.1           2.4
+``u_slice0``  ``ring_out``       clk_ring  1600      442.1        2173.1                   -40       33.1           2.4
 ``u_slice0``  ``ring_controls``  clk_ring  300       146.3        3340.5                   0         36.6           15.9
 ``u_slice0``  ``scan_in[3]``     clk_ring  1860      1733.1       1988.2                   0         35.6           5.3
 ``u_slice0``  ``scan_out[3]``    clk_ring  1860      1718.8       1945.3                   -40       52.8           -4.8
 ``u_slice1``  ``west_in``        clk_core  850       435.8        129.0                    0         68.6           19.6
-``u_slice1``  ``west_out``       clk_core  600       291.7        321.8                    -40       11.5           0.7
+``u_slice1``  ``west_out``       clk_core  600       291.7        321.7                    -40       11.5           0.7
 ``u_slice1``  ``east_in``        clk_core  850       544.2        149.8                    0         124.8          14.3
 ``u_slice1``  ``east_out``       clk_core  600       431.7        322.2                    -40       34.8           -3.8
 ``u_slice1``  ``position``       clk_core  500       constant     constant                 0         constant       constant
-``u_slice1``  ``core_controls``  clk_core  300       166.1        469.5                    0         34.0           24.1
-``u_slice1``  ``core_scan_in``   clk_core  800       678.7        217.6                    0         29.3           10.3
-``u_slice1``  ``core_scan_out``  clk_core  860       688.5        115.6                    -40       9.0            -5.1
+``u_slice1``  ``core_controls``  clk_core  300       166.1        469.2                    0         34.1           24.2
+``u_slice1``  ``core_scan_in``   clk_core  800       675.8        217.0                    0         29.1           10.3
+``u_slice1``  ``core_scan_out``  clk_core  860       678.6        115.6                    -40       13.2           -5.1
 ``u_slice1``  ``ring_in``        clk_ring  1600      194.3        1925.3                   0         53.6           21.9
-``u_slice1``  ``ring_out``       clk_ring  1600      454.2        2174.3                   -40       22.4           2.5
-``u_slice1``  ``ring_controls``  clk_ring  300       153.4        3342.8                   0         36.9           23.6
+``u_slice1``  ``ring_out``       clk_ring  1600      454.3        2174.3                   -40       22.4           2.5
+``u_slice1``  ``ring_controls``  clk_ring  300       153.4        3342.7                   0         36.9           23.6
 ``u_slice1``  ``scan_in[3]``     clk_ring  1860      1726.6       1990.2                   0         32.1           5.3
 ``u_slice1``  ``scan_out[3]``    clk_ring  1860      1662.7       1927.8                   -40       17.3           -3.0
 ``u_slice2``  ``west_in``        clk_core  850       533.4        143.3                    0         92.7           20.0
@@ -247,24 +247,24 @@ Slice         Ports              Clock     Max (ps)  Latest (ps)  Setup slack in
 ``u_slice2``  ``east_in``        clk_core  850       364.8        141.7                    0         93.0           13.1
 ``u_slice2``  ``east_out``       clk_core  600       314.8        311.4                    -40       -8.5           -2.9
 ``u_slice2``  ``position``       clk_core  500       constant     constant                 0         constant       constant
-``u_slice2``  ``core_controls``  clk_core  300       172.7        465.4                    0         38.1           21.7
-``u_slice2``  ``core_scan_in``   clk_core  800       688.4        217.2                    0         32.8           10.2
-``u_slice2``  ``core_scan_out``  clk_core  860       687.6        106.5                    -40       -0.8           -1.0
-``u_slice2``  ``ring_in``        clk_ring  1600      188.6        1908.6                   0         52.9           12.0
-``u_slice2``  ``ring_out``       clk_ring  1600      443.7        2171.0                   -40       25.5           3.3
+``u_slice2``  ``core_controls``  clk_core  300       172.7        465.1                    0         38.3           21.8
+``u_slice2``  ``core_scan_in``   clk_core  800       685.5        217.2                    0         32.6           10.2
+``u_slice2``  ``core_scan_out``  clk_core  860       677.7        106.5                    -40       3.5            -1.0
+``u_slice2``  ``ring_in``        clk_ring  1600      188.6        1908.6                   0         52.9           12.1
+``u_slice2``  ``ring_out``       clk_ring  1600      443.8        2171.0                   -40       25.5           3.3
 ``u_slice2``  ``ring_controls``  clk_ring  300       138.6        3343.3                   0         35.8           13.8
 ``u_slice2``  ``scan_in[3]``     clk_ring  1860      1731.4       1990.5                   0         36.3           5.4
 ``u_slice2``  ``scan_out[3]``    clk_ring  1860      1626.7       1961.8                   -40       7.3            -7.7
 ``u_slice3``  ``west_in``        clk_core  850       627.1        140.6                    0         115.8          15.3
-``u_slice3``  ``west_out``       clk_core  600       514.1        327.3                    -40       64.0           -1.1
+``u_slice3``  ``west_out``       clk_core  600       514.1        327.2                    -40       64.0           -1.1
 ``u_slice3``  ``east_in``        clk_core  850       259.0        162.3                    0         32.5           26.1
 ``u_slice3``  ``east_out``       clk_core  600       143.0        331.8                    -40       -19.8          -4.0
 ``u_slice3``  ``position``       clk_core  500       constant     constant                 0         constant       constant
-``u_slice3``  ``core_controls``  clk_core  300       169.4        461.6                    0         33.0           19.2
-``u_slice3``  ``core_scan_in``   clk_core  800       695.8        217.4                    0         26.3           10.1
-``u_slice3``  ``core_scan_out``  clk_core  860       653.0        108.3                    -40       37.1           -4.0
+``u_slice3``  ``core_controls``  clk_core  300       169.9        461.3                    0         33.0           19.3
+``u_slice3``  ``core_scan_in``   clk_core  800       692.9        216.8                    0         26.2           10.1
+``u_slice3``  ``core_scan_out``  clk_core  860       680.2        108.3                    -40       15.8           -4.0
 ``u_slice3``  ``ring_in``        clk_ring  1600      190.2        1917.4                   0         49.8           19.0
-``u_slice3``  ``ring_out``       clk_ring  1600      424.4        2147.4                   -40       156.7          10.1
+``u_slice3``  ``ring_out``       clk_ring  1600      424.4        2147.3                   -40       156.7          10.1
 ``u_slice3``  ``ring_controls``  clk_ring  300       141.5        3353.2                   0         34.8           23.7
 ``u_slice3``  ``scan_in[3]``     clk_ring  1860      1723.5       1990.5                   0         32.7           5.3
 ``u_slice3``  ``scan_out[3]``    clk_ring  1860      1626.3       1938.4                   -40       12.1           -1.7

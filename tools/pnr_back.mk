@@ -249,7 +249,7 @@ $(SLICE_ROUTE_PICTURE): $(SLICE_DIR)/metal/picture.hash
 
 # The whole run, tens of minutes; its report is build/signoff/ctt_slice
 .PHONY: signoff-slice
-signoff-slice: metal-slice views-slice-metal
+signoff-slice: metal-slice views-slice-metal $(SLICE_SYNTH_1_3_V)
 	$(SIGNOFF) run signoff/ctt_slice_metal.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # Release 1.2 on its patch stage

@@ -138,7 +138,11 @@ The static drop allowed per rail is 3%, of which the slice takes 1% and the
 top 2%. The figures in the following table are from the sign-off runs of
 the layouts of release 1.2 (the clean run of commit aaf9394,
 ``runs/eco_1_2.rst`` section 6), with ideal supplies at the feed points,
-and are replaced by those of each new sign-off.
+and are replaced by those of each new sign-off. The sign-off runs of
+release 1.3 (the clean run of commit 296ec72, ``runs/eco_1_3.rst``
+section 6) gave the same worst drop at both levels (0.66% and 1.38%), the
+same 72.4 mW for the slice and 337.3 mW for the top; their drop by rail
+was not read again.
 
 =========  =====  ==========  ==========  =====================
 Level      Share  VDD drop    VSS drop    Power, workload at TT

@@ -243,7 +243,7 @@ The clean run is ``make signoff SIGNOFF_ARGS=--record`` on a fresh clone of
 aaf9394, with an empty build folder under ``/var/cache`` and 8 layout
 threads. Its layouts equal those of the 4-thread build at all 14 stages,
 compared with ``scripts/stage_checksums.py``, the script of
-``make compare-builds``. All 14 steps passed in 28 minutes, as given in
+``make compare-builds``. All 15 steps passed in 28 minutes, as given in
 the following table from ``build/signoff_steps.txt``.
 
 ======================  ======  ========

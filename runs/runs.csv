@@ -74,3 +74,6 @@ repeat-54899b2,2026-12-25,both,patch,,,,,0,,"fresh clone of 54899b2 on 4 layout 
 clean-aaf9394-slice,2026-12-25,ctt_slice,sign-off,122.9,0,6.8,,0,2667.4,"fresh clone of aaf9394, 8 threads, 28 minutes for the whole make signoff: ctt_slice_eco SIGNOFF PASS with --record (28 checks); frozen 499 added, 52 removed, 0 resized or moved; worst tree pin 57.7 ps at SS (runs/eco_1_2.rst section 6)"
 clean-aaf9394-top,2026-12-25,ctt_top,sign-off,214.3,0,4.2,,0,8136.4,"same clone: ctt_top_eco SIGNOFF PASS with --record (29 checks); all 14 steps of make signoff pass; flat setup +123.5, hold +4.2 ps; tracker hold-repair cells 3,826; 540 spares; layouts equal the 4-thread build of 54899b2 at all 14 stages (runs/eco_1_2.rst section 6)"
 release-956804b,2026-12-25,both,sign-off,,,,,0,,"signoff run --release on the clean run's layouts of aaf9394 with the records of 956804b: ctt_slice_eco PASS (29 checks, record 31 of 31), ctt_top_eco PASS (30 checks, levels 1 of 1, record 32 of 32) (runs/eco_1_2.rst section 6)"
+metal-1-3-slice,2026-12-25,ctt_slice,metal-only ECO,93.3,0,8.1,,0,2667.4,"flow's figures of the metal stage on the 1.2 patch database: 8 spares of cluster 1 rewired by eco/duplicates_halves.txt, 7 nets' wires taken off, 0 router markers; worst setup through the clears 510.0 -> 497.4 ps, hold 41.4 -> 44.6 ps (runs/eco_1_3.rst section 3)"
+clean-296ec72-slice,2026-12-25,ctt_slice,sign-off,122.9,0,6.8,,0,2667.4,"fresh clone of 296ec72, lock beside, 8 threads, 28 minutes for all 19 steps of make signoff: ctt_slice_metal SIGNOFF PASS with --record (29 checks); frozen 0 added, removed, resized or moved, 18 nets rerouted; worst tree pin 57.8 ps at SS (runs/eco_1_3.rst section 6)"
+clean-296ec72-top,2026-12-25,ctt_top,sign-off,214.3,0,4.2,,0,8136.4,"same clone: ctt_top_metal SIGNOFF OPEN, 29 checks pass, frozen open as a tool row (DEF equal to 1.2's); flat setup +123.5, hold +3.9 ps; layouts equal a 4-thread build at all 16 stages (runs/eco_1_3.rst section 6)"

@@ -61,7 +61,7 @@ class or end, a cell named ``spare_`` outside the pattern, and a level
 without spare cells or logic cells.
 
 ``make spare-reach`` writes ``build/checks/spare_reach/ctt_slice.txt`` and
-``ctt_top.txt`` from the patch stages under ``CTT_BUILD``, and
+``ctt_top.txt`` from the stages under ``CTT_BUILD`` (the patch stages of 1.2 when the record was written, the metal stages of 1.3 since), and
 ``make spare-reach-bad`` renames the slice's spares out of their clusters
 (``tests/cases/spare_reach/no_spares.sed``) and passes only when the script
 stops on the missing spares. Both targets were run from a makefile that

@@ -7,13 +7,14 @@ steered by queue to one of four slices, and leave on the east edge as 128-bit
 completion entries in per-queue order, after their data, or as timeout aborts.
 It is built in ASAP7 at 830 MHz as one hardened slice (`ctt_slice`) placed
 four times in the top level (`ctt_top`), with 54 SRAM macros. The datasheet
-is `doc/spec.rst`, the port behaviour `doc/interface.rst`. Release 1.2 adds
-the `DUPLICATES` register of each slice (datasheet section 6.4) as a
-functional ECO of the routed 1.1 slice, and spare cells at both levels.
+is `doc/spec.rst`, the port behaviour `doc/interface.rst`. Release 1.3 lets
+a write to the `DUPLICATES` register of each slice clear either of its two
+counts alone (datasheet section 6.4), as a metal-only ECO on the spare
+cells of release 1.2.
 
 ![Routed top level](doc/images/ctt_top_route.png)
 
-The routed top level of release 1.2 (the patch stages of commit aaf9394),
+The routed top level of release 1.3 (the metal stages of commit 296ec72),
 570.240 x 113.940 um: the west strip (ingress), the four slices in one
 row, and the east strip with the wheel and reorder memories. The routed
 slice is in `doc/images/ctt_slice_route.png`, and the top's M6 wire
@@ -22,87 +23,114 @@ alone, with the buses on the slices' reserved tracks, in
 
 ## Targets and results
 
-Every figure comes from one run: `make signoff SIGNOFF_ARGS=--record` on
-a fresh clone of commit aaf9394, with an empty `build/` under
-`/var/cache` and 8 layout threads (`runs/eco_1_2.rst`, section 6). Its
-sign-off figures are recorded in `runs/signoff.csv`; the other columns
-name the step of the same run. The 1.1 column repeats the figures of the
-clean run of ee8adc0 (`runs/recovery.rst`, section 5). Slack, power and
-drop figures rest on typical-only memory views and are estimates.
+Every 1.3 figure comes from one run: `make signoff SIGNOFF_ARGS=--record`
+on a fresh clone of commit 296ec72, with an empty `build/` under
+`/var/cache`, the lock beside the clone and 8 layout threads
+(`runs/eco_1_3.rst`, section 6). Its sign-off figures are recorded in
+`runs/signoff.csv`; the other columns name the step of the same run. The
+1.2 column repeats the clean run of aaf9394 (`runs/eco_1_2.rst`, section
+6). Slack, power and drop figures rest on typical-only memory views and
+are estimates.
 
-| Target | Bound | 1.1 | 1.2 slice | 1.2 top | Step of the run |
+| Target | Bound | 1.2 | 1.3 slice | 1.3 top | Step of the run |
 |---|---|---|---|---|---|
-| Setup at SS, 5% OCV, 36 ps uncertainty | >= +50 ps at each level and flat | +122.2 / +214.3 / +131.1 ps | +122.9 ps | +214.3 ps; flat +123.5 ps | sign-off slack, `make flat-timing` |
-| Hold at FF, 8 ps uncertainty, both modes | >= 0 | +5.8 / +4.2 / +4.2 ps | +6.8 ps | +4.2 ps; flat +4.2 ps, `clk_ring` +5.1 ps | sign-off slack, `make flat-timing` |
-| Slew at every clock-tree pin | 60 ps at every corner; slice <= 58 ps at SS | 59.9 / 55.4 ps at SS | 57.7 / 43.1 / 41.9 ps | 55.4 / 39.6 / 35.5 ps | `make clock-slew` (SS / TT / FF) |
-| Port-register skew | <= 30 ps | 9.1 / 7.9 ps | 12.6 ps | 7.9 ps | sign-off clocks |
+| Setup at SS, 5% OCV, 36 ps uncertainty | >= +50 ps at each level and flat | +122.9 / +214.3 / +123.5 ps | +122.9 ps | +214.3 ps; flat +123.5 ps | sign-off slack, `make flat-timing` |
+| Hold at FF, 8 ps uncertainty, both modes | >= 0 | +6.8 / +4.2 / +4.2 ps | +6.8 ps | +4.2 ps; flat +3.9 ps, `clk_ring` +5.1 ps | sign-off slack, `make flat-timing` |
+| Slew at every clock-tree pin | 60 ps at every corner; slice <= 58 ps at SS | 57.7 / 55.4 ps at SS | 57.8 / 43.1 / 41.9 ps | 55.4 / 39.6 / 35.5 ps | `make clock-slew` (SS / TT / FF) |
+| Port-register skew | <= 30 ps | 12.6 / 7.9 ps | 12.6 ps | 7.9 ps | sign-off clocks |
 | Slice port budgets in all four positions | datasheet 2.3 | 104 of 104 | | 104 of 104 in each mode; closest: `east_out` of slice 3 at -19.8 ps against -40 (FF) | `make slice-budgets`, `make budget-table-check` |
 | Sustained event rate | >= 1,980 per 1,000 cycles | 2,000 | | 2,000 | bench `test=workload` |
 | Ingress-to-egress latency | <= 12, equal for all slices | 11 | | 11 on every slice | bench `test=latency`, `make own-checks` |
-| Hold-repair cells of the tracker | <= 5,000 | 3,618 | 640 | 1,266; tracker 3,826 | `make cell-mix` |
-| No 1.1 cell moved; removed or resized cells listed | frozen tables | | 499 added, 52 removed (listed), 0 resized, 0 moved; 699 nets rerouted | 585 added, 0 removed, resized or moved; 84 nets rerouted | sign-off frozen |
-| Spare cells, 1 to 2% of logic and registers | datasheet 9 | none | 144 in 12 clusters (1.3%) | 540 in 45 clusters (1.6%) | `make cell-mix` |
-| Same layouts from builds at different speeds | every stage's DEF, patch stages too | same | same | same | stage checksums compared by `scripts/stage_checksums.py`, the script of `make compare-builds`; `make compare-1.1` (`runs/eco_1_2.rst` section 6) |
-| Unchanged constraints, outline, pin order, abstract pins, `SEGMENTS`, 54 macros | as 1.1 | | 367 abstract pins as 1.1 | 5.005:1, 64,973 um2; pin order kept | `make pins-check`, floorplan check, sign-off frozen |
+| Hold-repair cells of the tracker | <= 5,000 | 3,826 | 640 | 1,266; tracker 3,826 | `make cell-mix` |
+| Base layers of 1.2 kept | frozen tables | | 0 added, removed, resized or moved; 18 nets rerouted | DEF equal to 1.2's (sign-off's frozen check refuses it, `signoff/pending`) | sign-off frozen, `make compare-1.3-top` |
+| New logic from spare cells alone | datasheet 9 | | 8 spares of cluster 1 rewired; 136 left | 540 left | `make cell-mix`, `make metal-change-check` |
+| Same layouts from builds at different speeds | every stage's DEF | same | same | same | `make compare-builds` (`runs/eco_1_3.rst` section 6); `make compare-1.1`, `make compare-1.2` |
+| Unchanged constraints, outline, pin order, abstract pins, `SEGMENTS`, 54 macros | as 1.2 | | 367 abstract pins as 1.2 | pin order kept | `make pins-check`, sign-off frozen |
 | Slew and capacitance limits | Liberty and constraints | pass | pass | pass | sign-off electrical |
-| SLVT share of cells | <= 28% | 2.1% / 0.8% | 2.0% | 0.8% | `make vt-mix` |
 | Static IR drop | 1% slice, 2% top | 0.66% / 1.38% | 0.66% | 1.38% | sign-off ir |
 | Router and DRC markers | 0 | 0 | 0, 0 | 0, 0 | sign-off routing, drc |
-| Power, workload at TT | no target | 72.3 / 337.0 mW | 72.4 mW | 337.2 mW | sign-off power |
-| Top's global route before detailed routing | no overflow | 4 gcell edges over after repair | | kept from 1.1 (open, `signoff/pending`) | route stage log of 1.1 |
+| Power, workload at TT | no target | 72.4 / 337.2 mW | 72.4 mW | 337.3 mW | sign-off power |
+| Top's global route before detailed routing | no overflow | 4 gcell edges over, kept from 1.1 | | kept from 1.1 (open, `signoff/pending`) | route stage log of 1.1 |
 
 ## State
 
-**Signed off.** Both levels give `SIGNOFF PASS` on their ECO
-configurations (`signoff/ctt_slice_eco.toml`, `signoff/ctt_top_eco.toml`)
-in that run (slice 28 checks, top 29), and all 14 steps of `make signoff`
-pass in 28 minutes (`build/signoff_steps.txt`): the 1.1 stages against the checksums of
-release 1.1, the reserved-track and feed-point checks, the frozen except
-list, flat timing, the slice budgets and their datasheet table, the bus
-figures and table, the pin order, the cell count, the own checks (scan
-shift through every chain, no unknown control output after reset, Vt mix,
-latency, clock-tree slew) and the hand-off views with their read-back.
-`signoff run --release` then passed at both levels on the same layouts
-(`runs/eco_1_2.rst`, section 6).
+**Slice signed off; top open on one tool row.** The slice gives
+`SIGNOFF PASS` on `signoff/ctt_slice_metal.toml` in that run. The top passes
+every check of `signoff/ctt_top_metal.toml` but its frozen check, which
+stops with "frozen.start is the final layout itself": the metal-only change
+stays inside the slice, so the 1.3 top's DEF is the 1.2 top's byte for byte.
+That row stands in `signoff/pending` with a reason that starts with
+'tool:', so the top's verdict is `SIGNOFF OPEN`, and `make compare-1.3-top`
+stands in for the check by holding the top's DEF to the 1.2 checksum. All
+19 steps of `make signoff` pass (`build/signoff_steps.txt`).
 
 **Estimates.** The register files and the wheel memories have typical
 timing and power views only, so every slack, power and IR figure above
 rests on them and is an estimate.
 
-**Open.** The top's global route, kept from 1.1, leaves 4 gcell edges over
-their adjusted capacity (`signoff/pending`). The register files and wheel
-memories still lack slow and fast views.
+**Open.** The top's frozen check (tool row above). The top's global route,
+kept from 1.1, leaves 4 gcell edges over their adjusted capacity
+(`signoff/pending`). The register files and wheel memories still lack slow
+and fast views.
 
-**Release 1.2.** The patch stages of commit aaf9394. Changes from 1.1:
-- `DUPLICATES` (register 2 of nodes 1 to 4) counts the `DUP_CAPSULE` and
-  `DUP_COMPLETION` responses that each slice sends. The RTL of `rtl/`
-  stays at its 1.1 baseline (commit f765e96); the change stands in
-  `eco/duplicates_rtl.patch`, and the bench, model and cases in
-  `eco/duplicates_tb.patch`, which `make eco-sources` applies to a copy.
-  The RTL of release 1.2 is that copy.
-- A patch stage at each level starts from the final 1.1 database. The
-  slice's copies the cones of the 32 new and 32 changed registers from the
-  new netlist, hooks the new registers to the core tree and chain 0,
-  removes the 52 cells that the old cones leave without a load, gives the
-  feed of `clkbuf_leaf_91` a second driver, and pads hold on extracted
-  wires. No 1.1 cell moved or was resized.
-- Spare cells: clusters of twelve (inverters, NAND, NOR, AOI, OAI, XOR,
-  buffer, flip-flop) with a tie cell, 144 in the slice and 540 in the top's
-  strips (datasheet section 9).
-- `make cell-mix` counts patch and spare cells as classes of their own.
+**Release 1.3.** The metal stages of commit 296ec72. Changes from 1.2:
+- A ring write to `DUPLICATES` clears bits [15:0] when write-data bit 0 is
+  1 and bits [31:16] when bit 16 is 1; with both bits 0 it clears both, as
+  in 1.2. The clear of a half wins over a response counted in that half in
+  the same cycle, and the other half counts on (datasheet section 6.4).
+  Datasheet section 6.5 now says what a ring reset does to a write that it
+  cuts.
+- The slice's metal-only stage rewires eight spare cells of cluster 1 (an
+  XOR2, a NOR2, two AOI22, three inverters and a buffer) by the change list
+  `eco/duplicates_halves.txt`, which `scripts/metal_change.py` writes from
+  the 1.2 slice. No cell was added, removed, resized or moved, the fill
+  stays, and the scan chains and clock tree are unchanged. The top keeps
+  its 1.2 layout and reads the rewired slice's views.
 - Unchanged: the constraints, the outline, the pin order, the slice's
   abstract pins, `SEGMENTS` and the 54 macros.
 
-Release 1.1 (the layouts of 3a63863) builds from the same checkout with
-`make layouts-1.1`, and `make compare-1.1` holds its stages to the 1.1
-checksums in `runs/stage_checksums_1_1.txt`. Its sign-off runs are
-`make signoff-slice-1.1 signoff-top-1.1`. The hand-off views are not
-committed: `make handoff` builds them from the 1.2 layouts (it runs the
-whole flow first on an empty build), writes `build/handoff/manifest.toml`
-with sizes and checksums, and reads them back. The integration notes are
-`doc/integration.rst`, with the new register for the host's firmware in
-section 12, the pin order `doc/pins.rst`, the bus plan `doc/bus_plan.rst`,
-and the slice budgets datasheet section 2.3.
+**Sources of each release.** `rtl/`, `tb/`, `model/` and the case
+generator hold release 1.3; its RTL baseline is commit 60a4142. The RTL of
+release 1.2 is `rtl/` with `releases/1.2/rtl/ctt_slice_regs.sv`, and that
+of release 1.1 is `rtl/` with the two files of `releases/1.1/rtl`
+(`releases/README.rst`); the design files of their sign-off configurations
+list them. Release 1.1 (the layouts of 3a63863) builds with
+`make layouts-1.1`, and `make compare-1.1` holds its stages to
+`runs/stage_checksums_1_1.txt`. Release 1.2 (the patch stages of aaf9394)
+builds with `make layouts-1.2`, and `make compare-1.2` holds them to
+`runs/stage_checksums_1_2.txt`. Their sign-off runs are
+`make signoff-slice-1.1 signoff-top-1.1` and
+`make signoff-slice-1.2 signoff-top-1.2`; the bench in `tb/` is 1.3's, so
+only the layout checks of those runs speak for the earlier releases.
+
+The hand-off views are not committed: `make handoff` builds them from the
+1.3 layouts (it runs the whole flow first on an empty build), writes
+`build/handoff/manifest.toml` with sizes and checksums, and reads them
+back. The integration notes are `doc/integration.rst`, with the register's
+use by the host's firmware in section 12, the pin order `doc/pins.rst`, the
+bus plan `doc/bus_plan.rst`, and the slice budgets datasheet section 2.3.
+
+**Weaknesses.**
+- The spare flops are DFFHQNx1, which has no scan input; a change that
+  uses one leaves it off the chains unless a spare gate is spent as its
+  scan multiplexer (datasheet section 9). The next release that changes
+  base layers should place scan flops as spares.
+- The slice's spares lie up to 43.8 um from its farthest logic cell, and
+  the top's clusters stand only in its strips, up to 209 um from the cells
+  in the channels between the slices (`runs/spare_reach.rst`).
+- The flow reads the slice's setup 29.6 ps under sign-off, because its
+  timer takes the early arrival of an output budget's reference register
+  for setup (`runs/timing_correlation.rst`); `make timing-match-slice`
+  times a stage with sign-off's settings.
+- The ring node takes a request in the cycle in which the core side of its
+  handshake enters a ring reset, so a write cut by a ring reset can still
+  land once (datasheet section 6.5 says so, and firmware must read the
+  register after the reset).
+- The bench sees only the ports: it cannot tell a clear cut by a ring
+  reset from a frame that the reset stopped earlier. The reset and clear
+  sweeps run on slice 0 at one clock alignment, and the two saturation runs
+  are outside sign-off's bench list.
+- Setup repair still leaves 1,457 cells in each slice.
 
 ## Closed and open
 
@@ -110,24 +138,25 @@ and the slice budgets datasheet section 2.3.
 |---|---|
 | Datasheet, port behaviour, design review, bus plan, integration notes, pin order | written (`doc/`); pin order, routed bus table and budget table generated from the layouts, with checks |
 | Protocol and pipeline models | pass (`make model`, `model/murphi/README.rst`) |
-| RTL of both levels | 1.1 baseline frozen at commit f765e96; release 1.2 is that RTL with `eco/duplicates_rtl.patch` |
-| Testbench and reference model | 12 runs of the 1.2 sources pass in both simulators, the new `duplicates` run among them; sign-off's mutants and coverage run in CI on the 1.2 sources; `make eco-mutants` catches 13 of 13 mutants of the new logic (`doc/verification.rst`) |
-| Design review of the change | R17 to R22 by reading, no failing case (`doc/design_review.rst` section 5) |
-| Slice ECO and sign-off | closed: SIGNOFF PASS on the fresh clone of aaf9394 (`runs/eco_1_2.rst`) |
-| Top ECO and sign-off | closed: SIGNOFF PASS on the fresh clone of aaf9394 |
-| Spare cells | closed: 144 in the slice, 540 in the top, counted by `make cell-mix` |
-| Clock trees | closed: slice 57.7 ps, top 55.4 ps at SS |
+| RTL of both levels | release 1.3 in `rtl/` (baseline 60a4142); 1.1 and 1.2 from the frozen copies in `releases/` |
+| Testbench and reference model | 14 runs pass in both simulators, `saturation_1` and `saturation_2` new; `make mutants` catches 23 of 23 mutants of the DUPLICATES logic in CI; sign-off's coverage reaches 479 of 479 slice lines (`doc/verification.rst`) |
+| Design review of the change | R23 to R30 by reading; one case the datasheet did not cover, fixed by a sentence of section 6.5 (`doc/design_review.rst` section 6) |
+| Slice metal-only ECO and sign-off | closed: SIGNOFF PASS on the fresh clone of 296ec72 (`runs/eco_1_3.rst`) |
+| Top with the rewired slice | all checks pass but frozen, which refuses an unchanged DEF (tool row in `signoff/pending`); `make compare-1.3-top` stands in |
+| Spare cells | 8 of 144 used in the slice; reach measured (`runs/spare_reach.rst`) |
+| Clock trees | closed: slice 57.8 ps, top 55.4 ps at SS |
 | Hold-repair cells | closed: 3,826 in the tracker |
-| Repeatable layouts | closed: a 4-thread build gave the same DEF at all 14 stages; the 1.1 stages equal release 1.1's |
+| Repeatable layouts | closed: a 4-thread build gave the same DEF at all 16 stages; the 1.1 and 1.2 stages equal their releases' |
 | Top's global route without overflow | open: 4 gcell edges over their adjusted capacity after repair, kept from 1.1 (`signoff/pending`) |
 | Slice port budgets per position | closed: 104 of 104 in each mode |
 | Flat timing, both levels | closed: every group meets in both modes at SS, TT and FF |
-| Pin order of the tracker | closed: `make pins-check` passes on the 1.2 layouts |
-| Clean-checkout `make signoff` | closed: every step passes on aaf9394 |
-| Hand-off views | `make handoff` builds and reads back the views of the 1.2 layouts (`doc/integration.rst` section 10) |
-| Release 1.2 | the patch stages of aaf9394; `signoff run --release` at both levels (`runs/eco_1_2.rst` section 6) |
+| Pin order of the tracker | closed: `make pins-check` passes on the 1.3 layouts |
+| Clean-checkout `make signoff` | closed: every step passes on 296ec72 |
+| Hand-off views | `make handoff` builds and reads back the views of the 1.3 layouts (`doc/integration.rst` section 10) |
+| Release 1.3 | the metal stages of 296ec72; `signoff run --release`: slice PASS, 30 checks (clean clone of 296ec72); the top's run is not passable while its frozen tool row is open |
+| Release 1.2 | the patch stages of aaf9394, buildable with `make layouts-1.2` |
 | Release 1.1 | the layouts of 3a63863, buildable with `make layouts-1.1` |
-| Scan shift, unknown outputs after reset | pass at both levels; the slice's chain 0 holds 1,300 flops with the new registers |
+| Scan shift, unknown outputs after reset | pass at both levels; chains unchanged by the metal-only stage |
 
 ## Use
 
@@ -136,32 +165,34 @@ levels) and the flow tools listed in `tools/README.rst`, which also says
 which tool runs each step.
 
 - `make test` runs the tests that CI runs: the sign-off function checks of
-  both levels on the release 1.2 sources, the generated cases of 1.1 and
-  1.2, the slice through placement with its checks, the equivalence check
-  and the early sign-off of both levels, each project check also on its bad
-  input.
-- `make bench` runs every bench run in both simulators.
-- `make eco-sources` applies the patches of release 1.2 in `eco/` to a copy
-  under `build/eco/src`. `make eco-bench` runs the twelve bench runs of the
-  patched sources in both simulators, `make eco-cases-check` compares the
-  patched generator's cases with `tests/cases`, and `make eco-mutants`
-  (outside CI, about 6 minutes) fails unless the `duplicates` run catches
-  each mutant of the DUPLICATES logic (verification plan, section 2).
+  both levels on the release 1.3 sources, the generated cases, the mutants
+  of the DUPLICATES logic, the saturation runs, the slice through
+  placement with its checks, the slice's patch and metal-only stages with
+  their equivalence checks, and the early sign-off of both levels, each
+  project check also on its bad input.
+- `make bench` runs every bench run in both simulators, `make cases-check`
+  compares the generator's cases with `tests/cases`, and `make mutants`
+  fails unless each mutant of the DUPLICATES logic is caught with its
+  named message (verification plan, section 2).
 - `make model` runs the protocol and pipeline models (outside CI).
 - `make signoff` builds both levels from the checkout to GDS, the 1.1
-  layouts and the 1.2 patch stages, and runs the sign-off command on the
-  ECO configurations of both levels, the reserved-track check, the 1.1
-  checksums, the feed-point check, the frozen except list, flat timing, the
-  slice budgets and their datasheet table, the bus figures and table, the
-  pin order check, the cell count, the project's own layout checks and the
-  hand-off views. Every step runs, and `build/signoff_steps.txt` lists each
-  outcome. `SIGNOFF_ARGS=--record` records the sign-off figures. Results go
-  to `build/`, which should be a link to a folder outside the checkout.
-- `make patch-slice` and `make patch-top` run the 1.2 patch stages on the
-  final 1.1 databases, `make layouts-1.1` builds the 1.1 layouts alone, and
-  `make compare-1.1` compares their stage DEFs with release 1.1's.
-  `make frozen-except` writes the patch's removed cells into the slice's
-  frozen table.
+  layouts, the 1.2 patch stages and the 1.3 metal stages, and runs the
+  sign-off command on the 1.3 configurations of both levels, the
+  reserved-track check, the checksums of 1.1 and 1.2, the top's
+  comparison with 1.2, the feed-point check, the frozen except list of 1.2,
+  the change-list check, flat timing, the slice budgets and their datasheet
+  table, the bus figures and table, the pin order check, the cell count,
+  the spare reach, the project's own layout checks and the hand-off views.
+  Every step runs, and `build/signoff_steps.txt` lists each outcome.
+  `SIGNOFF_ARGS=--record` records the sign-off figures. Results go to
+  `build/`, which should be a link to a folder outside the checkout.
+- `make metal-slice` and `make metal-top` run the 1.3 metal stages on the
+  1.2 patch stages; `make metal-change` writes the change list again,
+  `make metal-change-check` compares it with the committed one, and
+  `make equiv-slice-metal` proves the rewired slice equal to the RTL.
+- `make patch-slice` and `make patch-top` run the 1.2 patch stages,
+  `make layouts-1.1` builds the 1.1 layouts alone, and `make compare-1.1`
+  and `make compare-1.2` compare their stage DEFs with the releases'.
 - `make handoff` builds the hand-off views of both levels (GDS, LEF,
   Liberty at SS, TT and FF, netlists, SPEF, SDC of each mode) with a
   manifest, and reads them back.
@@ -172,6 +203,9 @@ which tool runs each step.
   levels in `build/stage_checksums.txt`. `make compare-builds
   OTHER_CHECKSUMS=FILE` writes it again and fails unless each stage matches
   the list of another build of the same commit.
+- `make spare-reach` measures how far each level's logic lies from its
+  spare cells, and `make timing-match-slice` times the rewired slice with
+  sign-off's timer settings.
 - `make supply-points` copies the supply feed points that the top's
   floorplan writes into `signoff/ctt_top_common.toml`; run it after a change of
   the top's grid or pads. `make supply-points-check` fails when they differ.
@@ -180,8 +214,9 @@ which tool runs each step.
 
 | Folder | Content |
 |---|---|
-| `rtl/`, `macros/` | RTL (the 1.1 baseline) and the behavioural models of the SRAM macros |
-| `eco/` | patches of release 1.2 to the RTL, bench and model |
+| `rtl/`, `macros/` | RTL of release 1.3 and the behavioural models of the SRAM macros |
+| `releases/` | frozen RTL files of releases 1.1 and 1.2 that later releases changed |
+| `eco/` | change list of the 1.3 metal-only ECO |
 | `tb/`, `model/`, `tests/` | testbench, reference model, case generator, cases |
 | `constraints/` | SDC by level and mode |
 | `flow/` | floorplan, power grid, scan, placement, clock, routing and ECO scripts |

@@ -282,3 +282,15 @@ flat-timing:
 	    scripts/flat_timing.tcl > $(FLAT_DIR)/$$mode.$$corner.log 2>&1 || status=1; \
 	  grep '^flat:' $(FLAT_DIR)/$$mode.$$corner.log || tail -n 5 $(FLAT_DIR)/$$mode.$$corner.log; \
 	done; done; exit $$status
+
+# The core clock's reference register of the flat constraints and the five
+# registers nearest the mean arrival, in mode func at SS, on the inputs of
+# flat-timing (runs/eco_1_3.rst section 6 reads it)
+.PHONY: flat-reference
+flat-reference:
+	@mkdir -p $(FLAT_DIR)
+	env FLAT_MODE=func FLAT_CORNER=SS FLAT_OUT=$(FLAT_DIR) FLAT_SLICE_OUT=$(FLAT_SLICE_OUT) \
+	  FLAT_TOP_OUT=$(FLAT_TOP_OUT) $(FLAT_TIMER) -no_init -threads $(FLAT_THREADS) -exit \
+	  scripts/flat_reference.tcl > $(FLAT_DIR)/reference.log 2>&1 \
+	  || { tail -n 5 $(FLAT_DIR)/reference.log; exit 1; }
+	@cat $(FLAT_DIR)/func/SS/reference_clk_core.txt

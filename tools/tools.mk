@@ -250,8 +250,8 @@ eqcheck-slice-metal: $(SLICE_SYNTH_1_3_V)
 	@$(call ctt_eqcheck_metal,$(CTT_BUILD)/ctt_slice/eqcheck/metal,$(SLICE_REWIRED),1)
 
 # One load of the capsules' clear moved to the completions' must not
-# pass. On the 1.2 build it ended undecided (2) after five minutes, so it
-# runs outside CI.
+# pass. It ends with no answer (2) after about six minutes, on which the
+# target fails: a listed miss, run outside CI.
 SLICE_METAL_FAULT := $(CTT_BUILD)/ctt_slice/eqcheck/metal_fault
 eqcheck-slice-metal-fault: $(SLICE_SYNTH_1_3_V)
 	@test -s $(SLICE_REWIRED) || { echo "$(SLICE_REWIRED) is missing"; exit 1; }
@@ -262,7 +262,7 @@ eqcheck-slice-metal-fault: $(SLICE_SYNTH_1_3_V)
 	  case $$status in \
 	    0) echo "eqcheck passed a faulty netlist"; exit 1;; \
 	    1) echo "eqcheck found the moved pin";; \
-	    *) echo "eqcheck ended with $$status, no proof, on the faulty netlist";; \
+	    *) echo "eqcheck ended with $$status, no proof either way, on the faulty netlist"; exit 1;; \
 	  esac
 
 # Top: the synthesized netlist with its clock gates against the RTL, the

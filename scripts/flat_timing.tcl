@@ -77,6 +77,12 @@ set ::clock_tree_built 1
 read_sdc constraints/ctt_top_$mode.sdc
 set_propagated_clock [all_clocks]
 
+# A session that only loads the design and its constraints, for a report of
+# its own (scripts/flat_reference.tcl), stops here
+if {[env_or FLAT_LOAD_ONLY 0]} {
+  return
+}
+
 # ==========================================================================
 # Report by path group
 # ==========================================================================

@@ -42,6 +42,20 @@ compare-1.2:
 	$(PYTHON) scripts/stage_checksums.py compare $(CTT_BUILD)/stage_checksums_1_2.txt runs/stage_checksums_1_2.txt
 
 # ==========================================================================
+# Release 1.3
+# ==========================================================================
+
+# The metal stages of 1.3, against the checksums of its clean run in
+# runs/stage_checksums_1_3.txt: the base of the next release's change
+RELEASE_1_3_STAGES := metal
+
+.PHONY: compare-1.3
+compare-1.3:
+	$(PYTHON) scripts/stage_checksums.py write --build $(CTT_BUILD) --stages $(RELEASE_1_3_STAGES) \
+	  --out $(CTT_BUILD)/stage_checksums_1_3.txt
+	$(PYTHON) scripts/stage_checksums.py compare $(CTT_BUILD)/stage_checksums_1_3.txt runs/stage_checksums_1_3.txt
+
+# ==========================================================================
 # Frozen table of the patched slice
 # ==========================================================================
 

@@ -60,13 +60,16 @@ Record                      Content
                             nearest spare cluster and spare of each kind
 ``eco_1_3.rst``             the per-half clear of ``DUPLICATES`` as a
                             metal-only ECO on the spare cells of 1.2, the top
-                            with the rewired slice, and the clean run of 1.3
+                            with the rewired slice, the clean runs of 1.3 and
+                            its release runs
 ==========================  ======================================================
 
 ``stage_checksums_1_1.txt`` holds the stage DEF checksums of release 1.1,
 written by ``scripts/stage_checksums.py`` from its clean run, to which
 ``make compare-1.1`` holds a build's 1.1 stages. ``stage_checksums_1_2.txt``
-does the same for the patch stages of release 1.2 (``make compare-1.2``).
+does the same for the patch stages of release 1.2 (``make compare-1.2``),
+and ``stage_checksums_1_3.txt`` for the metal stages of release 1.3
+(``make compare-1.3``).
 
 ``synthesis_levels.csv`` and ``synthesis_units.csv`` are written by the
 synthesis rules, one row for each set of inputs.

@@ -20,7 +20,8 @@ reads the rewired slice's views.
 
 Every figure below comes from the clean run of commit 296ec72 (section 6),
 which laid out the same DEFs as the working builds on which the stage was
-developed.
+developed. A second clean run, of 2193b29 on a replaced machine, gave the
+same sign-off figures, and the release runs used its layouts (section 8).
 
 1. The logic
 ============
@@ -245,8 +246,35 @@ Hand-off read-back, worst setup        28.7 ps                   28.7 ps
 
 The flat hold of ``clk_core`` at FF fell by 0.3 ps and the slice's worst
 tree pin rose by 0.1 ps; the rewired nets pass beside both. The budget
-table's ``core_scan_out`` figures moved by up to 45 ps towards more
-margin, with the slices' own arrivals unchanged; this was not traced.
+table's ``core_scan_out`` figures moved by up to 45 ps, with the slices'
+own arrivals unchanged. The cause was traced on the clean run of 2193b29
+(section 8), with ``make flat-reference`` (``scripts/flat_reference.tcl``)
+and the scan-out paths of flat timing at SS on the parasitics of sign-off's
+parasitics step for both releases:
+
+- The slices' ``scan_out[2:0]`` end on the top's own ``scan_out`` ports,
+  whose output delays count from a reference register: the register whose
+  clock arrival lies nearest the mean arrival of all 27,097 registers
+  (sign-off's ``at_mean_arrival``). The five nearest lie within 0.004 ps
+  of the mean.
+- The rewired wires change the extracted capacitance of 781 nets of the
+  slice, their neighbours included, and 13 of them are clock nets (by up to
+  0.07 fF). The mean arrival moves by 0.0012 ps, from 382.648396 to
+  382.649631 ps, and the nearest register moves from
+  ``u_slice3/u_free_list.g_entry[118].entry_value[7]`` to
+  ``u_slice0/u_free_list.head[5]``.
+- The common-path credit of a path from slice 0's last chain register to
+  the top's ``scan_out[4]`` then grows from 5.9 ps (only the top's tree is
+  shared) to 48.1 ps (slice 0's tree too), and its slack from 243.7 to
+  288.9 ps; from slice 3 it falls from 349.6 to 322.4 ps. The budget
+  table's figures follow.
+
+The budget figures of slice ports that end on top ports thus carry the
+credit of whichever register the constraints pick, which a change of
+femtoseconds anywhere in the tree can move to another slice. The figures
+of ports that end on registers do not move. Sign-off's own slack of the top
+is not on these paths (+214.3 ps, against at least +243.7 ps on them in
+either release).
 
 A second clone, of 7491413, whose layout inputs equal 296ec72's, was built
 on 4 layout threads from an empty folder in 12 minutes, beside the clean
@@ -261,14 +289,68 @@ stages equal release 1.1's and its 1.2 patch stages equal 1.2's
 
 - The top's frozen check cannot run on an unchanged DEF; it stands open as
   a 'tool:' row, so the top is not signed off with ``SIGNOFF PASS`` and its
-  release run cannot pass (section 4).
-- The equivalence check's own bad case on the rewired netlist (one clear
-  load moved to the other count, ``make equiv-slice-metal-fault``) ended
-  undecided after five minutes rather than with a counterexample, so it
-  runs outside CI; an undecided proof counts there as a failure of the
-  faulty netlist, not as a pass.
+  release run fails on that check alone (sections 4 and 8).
+- Miss: the equivalence check's own bad case on the rewired netlist (one
+  clear load moved to the other count, ``make equiv-slice-metal-fault``)
+  ends with no answer after about six minutes rather than with a
+  counterexample, so the target fails and runs outside CI. The metal
+  stage's equivalence is thus not seen to fail on a bad netlist of this
+  change. The same equivalence script is seen to fail in CI only on the
+  synthesized netlist with one gate changed (``make equiv-slice-fault``).
 - Only cluster 1 was considered for the change beyond the nearest-cluster
   rule, and the change was closed without repair, so no spare buffer was
   tried for hold or slew.
 - The flow's extraction still reads 1.7 pF more wire capacitance on the
   slice than sign-off's (``runs/timing_correlation.rst``).
+
+8. Rebuild on a replaced machine and the release runs
+=====================================================
+
+The machine that made the clean run of 296ec72 was replaced before the
+release runs had ended, and its build folders went with it. The whole
+release was then rebuilt once more, from committed files alone: ``make
+signoff SIGNOFF_ARGS=--record`` on a fresh clone of 2193b29 (whose layout
+inputs are 296ec72's; the commits between change records, documents and
+the README), with an empty build folder under ``/var/cache``, the lock
+beside the clone and 8 layout threads. CI ran beside it on another clone,
+so its 1,945 s are longer than the 1,681 s of section 6.
+
+- All 19 steps passed, and sign-off's verdicts were those of section 6:
+  ``SIGNOFF PASS ctt_slice_metal: 29 passed`` and ``SIGNOFF OPEN
+  ctt_top_metal (not signed off): 29 passed; open: frozen``.
+- ``--record`` left ``runs/signoff.csv`` unchanged: every recorded figure
+  equals the first clean run's, to the digit. The figures of sections 3
+  to 6 and of the README stand for both runs.
+- ``make compare-1.1`` and ``make compare-1.2`` passed, so the 1.1 and
+  1.2 stages built on this machine equal the releases' checksums. The
+  metal stages' checksums of this run are now committed in
+  ``runs/stage_checksums_1_3.txt``; ``make compare-1.3`` holds a later
+  build to them (``scripts/stage_checksums.py compare`` failed on a copy
+  of the list with one digit of the slice's checksum changed).
+- The top's frozen check was tried again with sign-off 1.6d and stopped
+  as before with "frozen.start is the final layout itself". The row stays
+  in ``signoff/pending``.
+
+``signoff run --release`` then ran on the same layouts, one level after the
+other, each with its own ``--out`` and with the records of the release:
+
+.. code-block:: text
+
+   slice:  PASS lock 1 of 1; PASS record 31 of 31
+           SIGNOFF PASS ctt_slice_metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   top:    ERROR frozen 0 of 1 items passed
+             error run: frozen.start is the final layout itself [open: tool: ...]
+           PASS lock 1 of 1; PASS levels 1 of 1; PASS record 32 of 32
+           SIGNOFF FAIL ctt_top_metal (not signed off): 30 passed; failed: frozen; not applicable: antenna, rebuilt, faults
+
+The slice's release run passed in 456 s. The top's took 1,722 s and fails
+on the frozen check alone: a release run takes no pending row, and that
+check cannot run on a DEF equal to its start. Every other check of the top
+passed, the record check among them.
+
+The equivalence check's bad case of the metal stage (``make
+equiv-slice-metal-fault``) was run again on this build: it ended in 354 s
+with no answer (exit 2, "no relation between the registers was found"),
+not with a counterexample. The target used to accept that end as the
+faulty netlist's failure; it now fails on it, as a check that can't decide
+must, and stands as a listed miss (section 7).

@@ -77,3 +77,6 @@ release-956804b,2026-12-25,both,sign-off,,,,,0,,"signoff run --release on the cl
 metal-1-3-slice,2026-12-25,ctt_slice,metal-only ECO,93.3,0,8.1,,0,2667.4,"flow's figures of the metal stage on the 1.2 patch database: 8 spares of cluster 1 rewired by eco/duplicates_halves.txt, 7 nets' wires taken off, 0 router markers; worst setup through the clears 510.0 -> 497.4 ps, hold 41.4 -> 44.6 ps (runs/eco_1_3.rst section 3)"
 clean-296ec72-slice,2026-12-25,ctt_slice,sign-off,122.9,0,6.8,,0,2667.4,"fresh clone of 296ec72, lock beside, 8 threads, 28 minutes for all 19 steps of make signoff: ctt_slice_metal SIGNOFF PASS with --record (29 checks); frozen 0 added, removed, resized or moved, 18 nets rerouted; worst tree pin 57.8 ps at SS (runs/eco_1_3.rst section 6)"
 clean-296ec72-top,2026-12-25,ctt_top,sign-off,214.3,0,4.2,,0,8136.4,"same clone: ctt_top_metal SIGNOFF OPEN, 29 checks pass, frozen open as a tool row (DEF equal to 1.2's); flat setup +123.5, hold +3.9 ps; layouts equal a 4-thread build at all 16 stages (runs/eco_1_3.rst section 6)"
+clean-2193b29-slice,2026-12-26,ctt_slice,sign-off,122.9,0,6.8,,0,2667.4,"fresh clone of 2193b29 (layout inputs of 296ec72) on a replaced machine, lock beside, 8 threads, CI beside it, 1,945 s for all 19 steps of make signoff: ctt_slice_metal SIGNOFF PASS with --record (29 checks), runs/signoff.csv unchanged; compare-1.1 and compare-1.2 pass (runs/eco_1_3.rst section 8)"
+clean-2193b29-top,2026-12-26,ctt_top,sign-off,214.3,0,4.2,,0,8136.4,"same clone: ctt_top_metal SIGNOFF OPEN, 29 checks pass, frozen open as a tool row, retried with sign-off 1.6d with the same stop; flat setup +123.5, hold +3.9 ps (runs/eco_1_3.rst section 8)"
+release-2193b29,2026-12-26,both,sign-off,,,,,0,,"signoff run --release on the layouts of the clean run of 2193b29: ctt_slice_metal PASS (30 checks, record 31 of 31, 456 s); ctt_top_metal FAIL on frozen alone (30 passed, levels 1 of 1, record 32 of 32, 1,722 s) (runs/eco_1_3.rst section 8)"

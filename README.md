@@ -27,8 +27,10 @@ Every 1.3 figure comes from one run: `make signoff SIGNOFF_ARGS=--record`
 on a fresh clone of commit 296ec72, with an empty `build/` under
 `/var/cache`, the lock beside the clone and 8 layout threads
 (`runs/eco_1_3.rst`, section 6). Its sign-off figures are recorded in
-`runs/signoff.csv`; the other columns name the step of the same run. The
-1.2 column repeats the clean run of aaf9394 (`runs/eco_1_2.rst`, section
+`runs/signoff.csv`; the other columns name the step of the same run. A
+second clean run, of 2193b29 (the same layout inputs) on a replaced
+machine, left `runs/signoff.csv` unchanged and gave the layouts of the
+release runs (`runs/eco_1_3.rst`, section 8). The 1.2 column repeats the clean run of aaf9394 (`runs/eco_1_2.rst`, section
 6). Slack, power and drop figures rest on typical-only memory views and
 are estimates.
 
@@ -62,7 +64,9 @@ stays inside the slice, so the 1.3 top's DEF is the 1.2 top's byte for byte.
 That row stands in `signoff/pending` with a reason that starts with
 'tool:', so the top's verdict is `SIGNOFF OPEN`, and `make compare-1.3-top`
 stands in for the check by holding the top's DEF to the 1.2 checksum. All
-19 steps of `make signoff` pass (`build/signoff_steps.txt`).
+19 steps of `make signoff` pass (`build/signoff_steps.txt`). For the same
+reason the top's `signoff run --release` fails on the frozen check alone,
+while the slice's passes (`runs/eco_1_3.rst`, section 8).
 
 **Estimates.** The register files and the wheel memories have typical
 timing and power views only, so every slack, power and IR figure above
@@ -98,7 +102,8 @@ list them. Release 1.1 (the layouts of 3a63863) builds with
 `make layouts-1.1`, and `make compare-1.1` holds its stages to
 `runs/stage_checksums_1_1.txt`. Release 1.2 (the patch stages of aaf9394)
 builds with `make layouts-1.2`, and `make compare-1.2` holds them to
-`runs/stage_checksums_1_2.txt`. Their sign-off runs are
+`runs/stage_checksums_1_2.txt`. `make compare-1.3` holds the metal stages
+of 1.3 to `runs/stage_checksums_1_3.txt`. Their sign-off runs are
 `make signoff-slice-1.1 signoff-top-1.1` and
 `make signoff-slice-1.2 signoff-top-1.2`; the bench in `tb/` is 1.3's, so
 only the layout checks of those runs speak for the earlier releases.
@@ -131,8 +136,24 @@ bus plan `doc/bus_plan.rst`, and the slice budgets datasheet section 2.3.
   sweeps run on slice 0 at one clock alignment, and the two saturation runs
   are outside sign-off's bench list.
 - Setup repair still leaves 1,457 cells in each slice.
+- Listed miss: the bad case of the metal stage's equivalence
+  (`make equiv-slice-metal-fault`, one clear load moved to the other
+  count) ends with no answer instead of a counterexample, so the target
+  fails and stays out of CI (`runs/eco_1_3.rst`, sections 7 and 8).
+- The budget table's figures of slice ports that end on the top's own
+  ports (`core_scan_out`) carry the common-path credit of a reference
+  register that the constraints pick within femtoseconds of the mean
+  clock arrival; the rewired wires moved that pick from slice 3 to slice 0
+  and the figures by up to 45 ps (`make flat-reference`,
+  `runs/eco_1_3.rst`, section 6).
+- The patch and metal stages' Tcl repeat their netlist-writing and
+  figures blocks rather than share them.
 
 ## Closed and open
+
+Figures and verdicts here come from the clean run of 296ec72 and, for the
+release runs, from the clean run of 2193b29, whose recorded figures were
+the same.
 
 | Item | State |
 |---|---|
@@ -151,9 +172,9 @@ bus plan `doc/bus_plan.rst`, and the slice budgets datasheet section 2.3.
 | Slice port budgets per position | closed: 104 of 104 in each mode |
 | Flat timing, both levels | closed: every group meets in both modes at SS, TT and FF |
 | Pin order of the tracker | closed: `make pins-check` passes on the 1.3 layouts |
-| Clean-checkout `make signoff` | closed: every step passes on 296ec72 |
+| Clean-checkout `make signoff` | closed: every step passes on 296ec72, and again on 2193b29 on a replaced machine |
 | Hand-off views | `make handoff` builds and reads back the views of the 1.3 layouts (`doc/integration.rst` section 10) |
-| Release 1.3 | the metal stages of 296ec72; `signoff run --release`: slice PASS, 30 checks (clean clone of 296ec72); the top's run is not passable while its frozen tool row is open |
+| Release 1.3 | the metal stages of 296ec72; `signoff run --release` on the clean run of 2193b29: slice PASS (30 checks, record 31 of 31); top FAIL on its frozen check alone (30 passed, record 32 of 32), which a release run cannot take as a pending row |
 | Release 1.2 | the patch stages of aaf9394, buildable with `make layouts-1.2` |
 | Release 1.1 | the layouts of 3a63863, buildable with `make layouts-1.1` |
 | Scan shift, unknown outputs after reset | pass at both levels; chains unchanged by the metal-only stage |

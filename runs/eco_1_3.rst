@@ -353,4 +353,11 @@ equiv-slice-metal-fault``) was run again on this build: it ended in 354 s
 with no answer (exit 2, "no relation between the registers was found"),
 not with a counterexample. The target used to accept that end as the
 faulty netlist's failure; it now fails on it, as a check that can't decide
-must, and stands as a listed miss (section 7).
+must, and stands as a listed miss (section 7). Two further tries by hand,
+on the same build and job with the two resets named (``rst_core_n`` and
+``rst_ring_n`` at 0 for two cycles), as the check's message proposes: the
+rewired netlist was proved equal in 6 s, but a second fault, the spare
+XOR2 of the change swapped for an XNOR2, again ended with no answer, after
+2,226 s, when the search for a relation between the registers had used up
+its share of the budget. The moved pin under the same job was stopped
+after 15 minutes without an answer. Neither try changed the targets.

@@ -10,16 +10,17 @@
     "rtl/ctt_reset_dist.sv",
     "rtl/ctt_reset_sync.sv",
     "rtl/ctt_ring_node.sv",
-    "releases/1.1/rtl/ctt_slice.sv",
+    "rtl/ctt_slice.sv",
     "rtl/ctt_slice_arbiter.sv",
     "rtl/ctt_slice_capture.sv",
     "rtl/ctt_slice_free_list.sv",
     "rtl/ctt_slice_hash.sv",
     "rtl/ctt_slice_init.sv",
     "rtl/ctt_slice_merge.sv",
-    "releases/1.1/rtl/ctt_slice_regs.sv",
+    "rtl/ctt_slice_regs.sv",
     "rtl/ctt_slice_result.sv",
     "rtl/ctt_slice_tag.sv",
+    "rtl/ctt_slice_timer.sv",
     "rtl/ctt_slice_update.sv",
     "rtl/ctt_sram_1p.sv",
     "rtl/ctt_sram_2p.sv",

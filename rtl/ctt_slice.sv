@@ -30,6 +30,7 @@ module ctt_slice #(
   output logic        res_abort_valid,
   output logic [29:0] res_abort_data,
   output logic        res_arm_valid,
+  output logic        res_arm_release,
   output logic [7:0]  res_arm_context,
   output logic [5:0]  res_arm_slot,
   output logic        res_timeout_done,
@@ -149,9 +150,16 @@ module ctt_slice #(
   logic                      abort_valid_next;
   logic [29:0]               abort_data_next;
   logic                      arm_valid_next;
+  logic                      arm_release_next;
   logic [7:0]                arm_context_next;
   logic [5:0]                arm_slot_next;
   logic                      timeout_done_next;
+  logic                      timeout_done_merged;
+
+  // Checked timeouts
+  logic                      live_timeout_valid;
+  logic [7:0]                live_timeout_context;
+  logic [5:0]                live_timeout_slot;
 
   // Ring register port
   logic                      reg_valid;
@@ -193,6 +201,24 @@ module ctt_slice #(
     .host_head     (host_head)
   );
 
+  ctt_slice_timer u_timer (
+    .clk             (clk_core),
+    .rst_n           (rst_core_n),
+    .scan_en         (scan_en),
+    .timeout_valid   (timeout_valid),
+    .timeout_context (timeout_context),
+    .timeout_slot    (timeout_slot),
+    .arm_valid       (arm_valid_next),
+    .arm_release     (arm_release_next),
+    .arm_context     (arm_context_next),
+    .arm_slot        (arm_slot_next),
+    .s2_timeout_done (timeout_done_next),
+    .live_valid      (live_timeout_valid),
+    .live_context    (live_timeout_context),
+    .live_slot       (live_timeout_slot),
+    .timeout_done    (timeout_done_merged)
+  );
+
   ctt_slice_arbiter u_arbiter (
     .clk             (clk_core),
     .rst_n           (rst_core_n),
@@ -204,9 +230,9 @@ module ctt_slice #(
     .host_head       (host_head),
     .net_pop         (net_pop),
     .host_pop        (host_pop),
-    .timeout_valid   (timeout_valid),
-    .timeout_context (timeout_context),
-    .timeout_slot    (timeout_slot),
+    .timeout_valid   (live_timeout_valid),
+    .timeout_context (live_timeout_context),
+    .timeout_slot    (live_timeout_slot),
     .net_rsp_credit  (net_rsp_credit),
     .host_rsp_credit (host_rsp_credit),
     .net_rsp_return  (net_rsp_return),
@@ -348,6 +374,7 @@ module ctt_slice #(
     .abort_valid          (abort_valid_next),
     .abort_data           (abort_data_next),
     .arm_valid            (arm_valid_next),
+    .arm_release          (arm_release_next),
     .arm_context          (arm_context_next),
     .arm_wheel_slot       (arm_slot_next),
     .timeout_done         (timeout_done_next)
@@ -491,9 +518,10 @@ module ctt_slice #(
     .abort_valid_next  (abort_valid_next),
     .abort_data_next   (abort_data_next),
     .arm_valid_next    (arm_valid_next),
+    .arm_release_next  (arm_release_next),
     .arm_context_next  (arm_context_next),
     .arm_slot_next     (arm_slot_next),
-    .timeout_done_next (timeout_done_next),
+    .timeout_done_next (timeout_done_merged),
     .rsp_valid         (rsp_valid),
     .rsp_host          (rsp_host),
     .rsp_data          (rsp_data),
@@ -505,6 +533,7 @@ module ctt_slice #(
     .res_abort_valid   (res_abort_valid),
     .res_abort_data    (res_abort_data),
     .res_arm_valid     (res_arm_valid),
+    .res_arm_release   (res_arm_release),
     .res_arm_context   (res_arm_context),
     .res_arm_slot      (res_arm_slot),
     .res_timeout_done  (res_timeout_done)

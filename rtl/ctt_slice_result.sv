@@ -18,6 +18,7 @@ module ctt_slice_result (
   input  logic        abort_valid_next,
   input  logic [29:0] abort_data_next,
   input  logic        arm_valid_next,
+  input  logic        arm_release_next,
   input  logic [7:0]  arm_context_next,
   input  logic [5:0]  arm_slot_next,
   input  logic        timeout_done_next,
@@ -33,6 +34,7 @@ module ctt_slice_result (
   output logic        res_abort_valid,
   output logic [29:0] res_abort_data,
   output logic        res_arm_valid,
+  output logic        res_arm_release,
   output logic [7:0]  res_arm_context,
   output logic [5:0]  res_arm_slot,
   output logic        res_timeout_done
@@ -52,6 +54,7 @@ module ctt_slice_result (
       res_abort_valid  <= 1'b0;
       res_abort_data   <= '0;
       res_arm_valid    <= 1'b0;
+      res_arm_release  <= 1'b0;
       res_arm_context  <= '0;
       res_arm_slot     <= '0;
       res_timeout_done <= 1'b0;
@@ -67,6 +70,7 @@ module ctt_slice_result (
       res_abort_valid  <= abort_valid_next;
       res_abort_data   <= abort_data_next & {30{abort_valid_next}};
       res_arm_valid    <= arm_valid_next;
+      res_arm_release  <= arm_valid_next && arm_release_next;
       res_arm_context  <= arm_context_next & {8{arm_valid_next}};
       res_arm_slot     <= arm_slot_next & {6{arm_valid_next}};
       res_timeout_done <= timeout_done_next;

@@ -79,6 +79,7 @@ module ctt_slice_update
   output logic                      abort_valid,
   output logic [29:0]               abort_data,
   output logic                      arm_valid,
+  output logic                      arm_release,
   output logic [7:0]                arm_context,
   output logic [5:0]                arm_wheel_slot,
   output logic                      timeout_done
@@ -343,13 +344,17 @@ module ctt_slice_update
   assign slot       = is_completion ? completion_slot : context_slot;
   assign slot_state = finish ? SLOT_READY : (abort ? SLOT_ABORTED : SLOT_DROPPED);
 
-  // Abort, arm and stale timeout
-  assign abort_valid    = abort;
-  assign abort_data     = {context_queue, context_cid, context_completed, timeout_slot};
-  assign arm_valid      = open;
-  assign arm_context    = free_head;
-  assign arm_wheel_slot = arm_slot_q;
-  assign timeout_done   = is_timeout && !abort;
+  // Abort and stale timeout
+  assign abort_valid  = abort;
+  assign abort_data   = {context_queue, context_cid, context_completed, timeout_slot};
+  assign timeout_done = is_timeout && !abort;
+
+  // Arm of an opened command, or release of the arm that a finished or
+  // aborted command leaves in its slot
+  assign arm_valid      = open || release_context;
+  assign arm_release    = !open;
+  assign arm_context    = open ? free_head : s2_context;
+  assign arm_wheel_slot = open ? arm_slot_q : context_armed;
 
   // Context bits [127:81] are always zero
   logic unused_view;

@@ -13,6 +13,7 @@ module ctt_timer_wheel (
 
   // Slice results
   input  logic [3:0]       res_arm_valid,
+  input  logic [3:0]       res_arm_release,
   input  logic [3:0][7:0]  res_arm_context,
   input  logic [3:0][5:0]  res_arm_slot,
   input  logic [3:0]       res_abort_valid,
@@ -67,9 +68,11 @@ module ctt_timer_wheel (
 
   // Arms
   logic [3:0]                    arm_valid_q;
+  logic [3:0]                    arm_release_q;
   logic [3:0][CONTEXT_WIDTH-1:0] arm_context_q;
   logic [3:0][WHEEL_WIDTH-1:0]   arm_slot_q;
   logic [3:0][1:0][255:0]        arm_row;
+  logic [3:0][255:0]             armed;
 
   // Scanner
   logic [3:0]                    scan_active;
@@ -179,10 +182,12 @@ module ctt_timer_wheel (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       arm_valid_q   <= 4'd0;
+      arm_release_q <= 4'd0;
       abort_valid_q <= 4'd0;
       done_q        <= 4'd0;
     end else begin
       arm_valid_q   <= res_arm_valid;
+      arm_release_q <= res_arm_release;
       abort_valid_q <= res_abort_valid;
       done_q        <= res_timeout_done;
     end
@@ -195,24 +200,46 @@ module ctt_timer_wheel (
   end
 
   for (genvar k = 0; k < 4; k++) begin : g_slice
+    logic         new_arm;
+    logic         released;
     logic         to_current;
     logic         to_late;
+    logic         from_current;
+    logic         from_late;
     logic [255:0] arm_bit;
 
-    // Arm buffers, one for the current arm slot and one for the last
-    assign to_current = arm_valid_q[k] && (arm_slot_q[k] == arm_slot);
-    assign to_late    = arm_valid_q[k] && !to_current && (arm_slot_q[k] == late_slot);
-    assign arm_bit    = 256'd1 << arm_context_q[k];
+    // Arm buffers, one for the current arm slot and one for the last. A
+    // released arm that is still buffered never reaches its row.
+    assign new_arm      = arm_valid_q[k] && !arm_release_q[k];
+    assign released     = arm_valid_q[k] && arm_release_q[k];
+    assign to_current   = new_arm && (arm_slot_q[k] == arm_slot);
+    assign to_late      = new_arm && !to_current && (arm_slot_q[k] == late_slot);
+    assign from_current = released && (arm_slot_q[k] == arm_slot);
+    assign from_late    = released && (arm_slot_q[k] == late_slot);
+    assign arm_bit      = 256'd1 << arm_context_q[k];
 
     for (genvar b = 0; b < 2; b++) begin : g_buffer
       logic  empty_row;
       logic  add;
+      logic  drop;
 
       assign empty_row = clearing || (merge_write && (current != 1'(b)));
       assign add       = (current == 1'(b)) ? to_current : to_late;
+      assign drop      = (current == 1'(b)) ? from_current : from_late;
 
       always_ff @(posedge clk) begin
-        arm_row[k][b] <= (arm_row[k][b] & {256{!empty_row}}) | (arm_bit & {256{add}});
+        arm_row[k][b] <= (arm_row[k][b] & {256{!empty_row}} & ~(arm_bit & {256{drop}}))
+                       | (arm_bit & {256{add}});
+      end
+    end
+
+    // Contexts with an arm in flight. The scanner passes over every other
+    // bit, so the bit of a finished command costs no cycle.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        armed[k] <= '0;
+      end else if (arm_valid_q[k]) begin
+        armed[k][arm_context_q[k]] <= !arm_release_q[k];
       end
     end
 
@@ -227,7 +254,8 @@ module ctt_timer_wheel (
                           | ({256{merge_write && !current}} & arm_row[k][1]);
 
     // Scanner, one group of 16 contexts per cycle
-    assign group_word[k]  = mem_rd_data[k][scan_group[k]*16 +: 16] & (16'hffff << scan_bit[k]);
+    assign group_word[k]  = mem_rd_data[k][scan_group[k]*16 +: 16] & armed[k][scan_group[k]*16 +: 16]
+                          & (16'hffff << scan_bit[k]);
     assign group_found[k] = (group_word[k] != 16'd0);
     assign group_index[k] = first_index(group_word[k]);
     assign room[k]        = ({1'b0, abort_fill[k]} + {1'b0, in_flight[k]}) < 5'd8;

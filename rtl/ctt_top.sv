@@ -75,6 +75,7 @@ module ctt_top (
   logic [3:0]          res_abort_valid;
   logic [3:0][29:0]    res_abort_data;
   logic [3:0]          res_arm_valid;
+  logic [3:0]          res_arm_release;
   logic [3:0][7:0]     res_arm_context;
   logic [3:0][5:0]     res_arm_slot;
   logic [3:0]          res_timeout_done;
@@ -210,6 +211,7 @@ module ctt_top (
     .res_abort_valid  (res_abort_valid[0]),
     .res_abort_data   (res_abort_data[0]),
     .res_arm_valid    (res_arm_valid[0]),
+    .res_arm_release  (res_arm_release[0]),
     .res_arm_context  (res_arm_context[0]),
     .res_arm_slot     (res_arm_slot[0]),
     .res_timeout_done (res_timeout_done[0]),
@@ -253,6 +255,7 @@ module ctt_top (
     .res_abort_valid  (res_abort_valid[1]),
     .res_abort_data   (res_abort_data[1]),
     .res_arm_valid    (res_arm_valid[1]),
+    .res_arm_release  (res_arm_release[1]),
     .res_arm_context  (res_arm_context[1]),
     .res_arm_slot     (res_arm_slot[1]),
     .res_timeout_done (res_timeout_done[1]),
@@ -296,6 +299,7 @@ module ctt_top (
     .res_abort_valid  (res_abort_valid[2]),
     .res_abort_data   (res_abort_data[2]),
     .res_arm_valid    (res_arm_valid[2]),
+    .res_arm_release  (res_arm_release[2]),
     .res_arm_context  (res_arm_context[2]),
     .res_arm_slot     (res_arm_slot[2]),
     .res_timeout_done (res_timeout_done[2]),
@@ -339,6 +343,7 @@ module ctt_top (
     .res_abort_valid  (res_abort_valid[3]),
     .res_abort_data   (res_abort_data[3]),
     .res_arm_valid    (res_arm_valid[3]),
+    .res_arm_release  (res_arm_release[3]),
     .res_arm_context  (res_arm_context[3]),
     .res_arm_slot     (res_arm_slot[3]),
     .res_timeout_done (res_timeout_done[3]),
@@ -378,6 +383,7 @@ module ctt_top (
     .timeout_ticks    (timeout_ticks),
     .tick_period      (tick_period),
     .res_arm_valid    (res_arm_valid),
+    .res_arm_release  (res_arm_release),
     .res_arm_context  (res_arm_context),
     .res_arm_slot     (res_arm_slot),
     .res_abort_valid  (res_abort_valid),

@@ -19,7 +19,7 @@ SETTLE_CYCLES = 4
 CONTROLS = {
     "ctt_slice": {"net_credit": "core", "host_credit": "core", "rsp_valid": "core",
                   "res_slot_valid": "core", "res_abort_valid": "core", "res_arm_valid": "core",
-                  "res_timeout_done": "core", "ring_out_frame": "ring"},
+                  "res_arm_release": "core", "res_timeout_done": "core", "ring_out_frame": "ring"},
     "ctt_top": {"net_ready": "core", "host_ready": "core", "net_rsp_valid": "core",
                 "host_rsp_valid": "core", "cpl_valid": "core", "abort_valid": "core",
                 "ring_out_frame": "ring"},

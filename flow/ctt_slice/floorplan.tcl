@@ -118,7 +118,7 @@ set west_ports {
 }
 set east_ports {
   ring_out_data* ring_out_frame res_slot_valid res_slot* res_slot_state*
-  res_abort_valid res_abort_data* res_arm_valid res_arm_context* res_arm_slot*
+  res_abort_valid res_abort_data* res_arm_valid res_arm_release res_arm_context* res_arm_slot*
   res_timeout_done timeout_valid timeout_context* timeout_slot* arm_slot*
 }
 set south_ports {

@@ -12,7 +12,6 @@
     "rtl/ctt_slice_regs.sv",
     "rtl/ctt_slice_result.sv",
     "rtl/ctt_slice_tag.sv",
-    "rtl/ctt_slice_timer.sv",
     "rtl/ctt_slice_update.sv",
     "rtl/ctt_fifo.sv",
     "rtl/ctt_sram_2p.sv",

@@ -154,12 +154,6 @@ module ctt_slice #(
   logic [7:0]                arm_context_next;
   logic [5:0]                arm_slot_next;
   logic                      timeout_done_next;
-  logic                      timeout_done_merged;
-
-  // Checked timeouts
-  logic                      live_timeout_valid;
-  logic [7:0]                live_timeout_context;
-  logic [5:0]                live_timeout_slot;
 
   // Ring register port
   logic                      reg_valid;
@@ -201,24 +195,6 @@ module ctt_slice #(
     .host_head     (host_head)
   );
 
-  ctt_slice_timer u_timer (
-    .clk             (clk_core),
-    .rst_n           (rst_core_n),
-    .scan_en         (scan_en),
-    .timeout_valid   (timeout_valid),
-    .timeout_context (timeout_context),
-    .timeout_slot    (timeout_slot),
-    .arm_valid       (arm_valid_next),
-    .arm_release     (arm_release_next),
-    .arm_context     (arm_context_next),
-    .arm_slot        (arm_slot_next),
-    .s2_timeout_done (timeout_done_next),
-    .live_valid      (live_timeout_valid),
-    .live_context    (live_timeout_context),
-    .live_slot       (live_timeout_slot),
-    .timeout_done    (timeout_done_merged)
-  );
-
   ctt_slice_arbiter u_arbiter (
     .clk             (clk_core),
     .rst_n           (rst_core_n),
@@ -230,9 +206,9 @@ module ctt_slice #(
     .host_head       (host_head),
     .net_pop         (net_pop),
     .host_pop        (host_pop),
-    .timeout_valid   (live_timeout_valid),
-    .timeout_context (live_timeout_context),
-    .timeout_slot    (live_timeout_slot),
+    .timeout_valid   (timeout_valid),
+    .timeout_context (timeout_context),
+    .timeout_slot    (timeout_slot),
     .net_rsp_credit  (net_rsp_credit),
     .host_rsp_credit (host_rsp_credit),
     .net_rsp_return  (net_rsp_return),
@@ -521,7 +497,7 @@ module ctt_slice #(
     .arm_release_next  (arm_release_next),
     .arm_context_next  (arm_context_next),
     .arm_slot_next     (arm_slot_next),
-    .timeout_done_next (timeout_done_merged),
+    .timeout_done_next (timeout_done_next),
     .rsp_valid         (rsp_valid),
     .rsp_host          (rsp_host),
     .rsp_data          (rsp_data),

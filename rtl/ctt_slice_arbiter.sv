@@ -15,7 +15,7 @@ module ctt_slice_arbiter (
   input  logic [56:0] host_head,
   output logic        net_pop,
   output logic        host_pop,
-  // Timeouts, registered and checked
+  // Timeouts
   input  logic        timeout_valid,
   input  logic [7:0]  timeout_context,
   input  logic [5:0]  timeout_slot,
@@ -42,6 +42,9 @@ module ctt_slice_arbiter (
   output logic [6:0]  s1_row1
 );
 
+  logic        timeout_valid_q;
+  logic [7:0]  timeout_context_q;
+  logic [5:0]  timeout_slot_q;
   logic        net_rsp_credit_q;
   logic        host_rsp_credit_q;
   logic [3:0]  net_rsp_credits;
@@ -60,18 +63,25 @@ module ctt_slice_arbiter (
   // Port capture
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      timeout_valid_q   <= 1'b0;
       net_rsp_credit_q  <= 1'b0;
       host_rsp_credit_q <= 1'b0;
     end else begin
+      timeout_valid_q   <= timeout_valid;
       net_rsp_credit_q  <= net_rsp_credit;
       host_rsp_credit_q <= host_rsp_credit;
     end
   end
 
+  always_ff @(posedge clk) begin
+    timeout_context_q <= timeout_context;
+    timeout_slot_q    <= timeout_slot;
+  end
+
   // Arbitration: timeout first, then alternate between the streams
   assign net_request   = enable && !net_empty && (net_rsp_credits != '0);
   assign host_request  = enable && !host_empty && (host_rsp_credits != '0);
-  assign grant_timeout = enable && timeout_valid;
+  assign grant_timeout = enable && timeout_valid_q;
   assign grant_net     = !grant_timeout && net_request && !(host_request && host_turn);
   assign grant_host    = !grant_timeout && host_request && !(net_request && !host_turn);
   assign net_pop       = grant_net;
@@ -146,7 +156,7 @@ module ctt_slice_arbiter (
       s1_kind  <= '0;
       s1_queue <= '0;
       s1_cid   <= '0;
-      s1_body  <= {18'b0, timeout_context, timeout_slot};
+      s1_body  <= {18'b0, timeout_context_q, timeout_slot_q};
     end else if (grant_host) begin
       s1_kind  <= host_head[56:55];
       s1_queue <= host_head[54:48];

@@ -37,10 +37,11 @@ module ctt_timer_wheel (
 
   import ctt_pkg::*;
 
-  // Late arms reach the buffers within a few cycles of the tick, so the
-  // merge waits until cycle 16 of the tick, well inside the shortest tick.
-  localparam logic [4:0] MERGE_READ  = 5'd16;
-  localparam logic [4:0] MERGE_WRITE = 5'd17;
+  // An arm reaches the wheel three cycles after the slot it carries was
+  // sent, so the last arm of a slot arrives in cycle 2 of the next tick and
+  // the merge writes the row in cycle 3.
+  localparam logic [4:0] MERGE_READ  = 5'd2;
+  localparam logic [4:0] MERGE_WRITE = 5'd3;
 
   logic                          rst_n;
 
@@ -51,7 +52,6 @@ module ctt_timer_wheel (
   logic [WHEEL_WIDTH-1:0]        late_slot;
   logic [15:0]                   remain;
   logic [4:0]                    step;
-  logic                          current;
   logic [WHEEL_WIDTH-1:0]        timeout_used;
   logic [15:0]                   period_used;
   logic [WHEEL_WIDTH-1:0]        next_tick;
@@ -71,8 +71,9 @@ module ctt_timer_wheel (
   logic [3:0]                    arm_release_q;
   logic [3:0][CONTEXT_WIDTH-1:0] arm_context_q;
   logic [3:0][WHEEL_WIDTH-1:0]   arm_slot_q;
-  logic [3:0][1:0][255:0]        arm_row;
-  logic [3:0][255:0]             armed;
+  logic [WHEEL_WIDTH-1:0]        arm_slot_sent [3];
+  logic [3:0][255:0]             arm_row;
+  logic [3:0][15:0]              group_armed;
 
   // Scanner
   logic [3:0]                    scan_active;
@@ -147,7 +148,6 @@ module ctt_timer_wheel (
       late_slot   <= 6'd0;
       remain      <= 16'd0;
       step        <= 5'd0;
-      current     <= 1'b0;
     end else begin
       if (clearing) begin
         clear_row <= clear_row + 6'd1;
@@ -163,7 +163,6 @@ module ctt_timer_wheel (
         late_slot <= arm_slot;
         remain    <= period_used - 16'd1;
         step      <= 5'd0;
-        current   <= !current;
       end else begin
         if (remain != 16'd0) begin
           remain <= remain - 16'd1;
@@ -199,48 +198,57 @@ module ctt_timer_wheel (
     abort_data_q  <= res_abort_data;
   end
 
+  // Arm slot as the arms now arriving were given it
+  always_ff @(posedge clk) begin
+    arm_slot_sent[0] <= arm_slot;
+    arm_slot_sent[1] <= arm_slot_sent[0];
+    arm_slot_sent[2] <= arm_slot_sent[1];
+  end
+
   for (genvar k = 0; k < 4; k++) begin : g_slice
-    logic         new_arm;
-    logic         released;
-    logic         to_current;
-    logic         to_late;
-    logic         from_current;
-    logic         from_late;
-    logic [255:0] arm_bit;
+    logic                   add;
+    logic                   empty_row;
+    logic [255:0]           arm_bit;
+    logic [WHEEL_WIDTH-1:0] armed_slot [256];
 
-    // Arm buffers, one for the current arm slot and one for the last. A
-    // released arm that is still buffered never reaches its row.
-    assign new_arm      = arm_valid_q[k] && !arm_release_q[k];
-    assign released     = arm_valid_q[k] && arm_release_q[k];
-    assign to_current   = new_arm && (arm_slot_q[k] == arm_slot);
-    assign to_late      = new_arm && !to_current && (arm_slot_q[k] == late_slot);
-    assign from_current = released && (arm_slot_q[k] == arm_slot);
-    assign from_late    = released && (arm_slot_q[k] == late_slot);
-    assign arm_bit      = 256'd1 << arm_context_q[k];
+    // Arm buffer of the slot being armed
+    assign add       = arm_valid_q[k] && !arm_release_q[k] && (arm_slot_q[k] == arm_slot_sent[2]);
+    assign empty_row = clearing || merge_write;
+    assign arm_bit   = 256'd1 << arm_context_q[k];
 
-    for (genvar b = 0; b < 2; b++) begin : g_buffer
-      logic  empty_row;
-      logic  add;
-      logic  drop;
+    always_ff @(posedge clk) begin
+      arm_row[k] <= (arm_row[k] & {256{!empty_row}}) | (arm_bit & {256{add}});
+    end
 
-      assign empty_row = clearing || (merge_write && (current != 1'(b)));
-      assign add       = (current == 1'(b)) ? to_current : to_late;
-      assign drop      = (current == 1'(b)) ? from_current : from_late;
+    // Slot of each context's arm. A release writes the row under the scanner,
+    // which no arm can target and which is cleared before the tick moves on,
+    // so the bits that a finished command leaves in its rows never match.
+    logic [WHEEL_WIDTH-1:0] slot_write;
+    logic [15:0]            group_select;
 
+    assign slot_write = arm_release_q[k] ? tick : arm_slot_q[k];
+
+    for (genvar entry = 0; entry < 256; entry++) begin : g_entry
       always_ff @(posedge clk) begin
-        arm_row[k][b] <= (arm_row[k][b] & {256{!empty_row}} & ~(arm_bit & {256{drop}}))
-                       | (arm_bit & {256{add}});
+        if (arm_valid_q[k] && arm_bit[entry]) begin
+          armed_slot[entry] <= slot_write;
+        end
       end
     end
 
-    // Contexts with an arm in flight. The scanner passes over every other
-    // bit, so the bit of a finished command costs no cycle.
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        armed[k] <= '0;
-      end else if (arm_valid_q[k]) begin
-        armed[k][arm_context_q[k]] <= !arm_release_q[k];
+    assign group_select = 16'd1 << scan_group[k];
+
+    for (genvar i = 0; i < 16; i++) begin : g_group_armed
+      logic [WHEEL_WIDTH-1:0] entry_slot;
+
+      always_comb begin
+        entry_slot = '0;
+        for (int g = 0; g < 16; g++) begin
+          entry_slot = entry_slot | (armed_slot[g * 16 + i] & {WHEEL_WIDTH{group_select[g]}});
+        end
       end
+
+      assign group_armed[k][i] = (entry_slot == tick);
     end
 
     // Memory port: clearing, merge, scan read, scan clear
@@ -249,13 +257,10 @@ module ctt_timer_wheel (
     assign mem_en[k]      = clearing || merge_read || merge_write || scan_read[k] || clear_write[k];
     assign mem_wr[k]      = clearing || merge_write || clear_write[k];
     assign mem_addr[k]    = clearing ? clear_row : ((merge_read || merge_write) ? late_slot : tick);
-    assign mem_wr_data[k] = ({256{merge_write}} & mem_rd_data[k])
-                          | ({256{merge_write && current}} & arm_row[k][0])
-                          | ({256{merge_write && !current}} & arm_row[k][1]);
+    assign mem_wr_data[k] = {256{merge_write}} & (mem_rd_data[k] | arm_row[k]);
 
     // Scanner, one group of 16 contexts per cycle
-    assign group_word[k]  = mem_rd_data[k][scan_group[k]*16 +: 16] & armed[k][scan_group[k]*16 +: 16]
-                          & (16'hffff << scan_bit[k]);
+    assign group_word[k]  = mem_rd_data[k][scan_group[k]*16 +: 16] & group_armed[k] & (16'hffff << scan_bit[k]);
     assign group_found[k] = (group_word[k] != 16'd0);
     assign group_index[k] = first_index(group_word[k]);
     assign room[k]        = ({1'b0, abort_fill[k]} + {1'b0, in_flight[k]}) < 5'd8;

@@ -9,16 +9,17 @@ import argparse
 import filecmp
 import os
 import sys
+from collections import deque
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from ctt_model import (g0, g1, candidates, capsule_word, segment_word, completion_word,
                        reserved_word, merge_segment, SEGMENTS, NET, HOST, CONTEXTS,
-                       REORDER_SLOTS, DUP_CAPSULE, DUP_COMPLETION, UNKNOWN, INVALID,
-                       REG_DUPLICATES, COUNT_LIMIT)
+                       REORDER_SLOTS, LOCAL_QUEUES, DUP_CAPSULE, DUP_COMPLETION, UNKNOWN,
+                       INVALID, REG_DUPLICATES, COUNT_LIMIT)
 from scenario import (Scenario, OrderError, effective_timer, READY_LOW, READY_HIGH,
                       READY_RANDOM, RESET_CORE, RESET_RING, RESET_BOTH, STATUS_DONE,
-                      STATUS_NOT_READY, C_MEASURE, C_FIGURES, R_FRAME)
+                      STATUS_NOT_READY, C_MEASURE, C_FIGURES, C_RATE, C_LATENCY, R_FRAME)
 
 LONG_TIMEOUT = 63
 LONG_PERIOD = 65535
@@ -2363,6 +2364,168 @@ def add_checked_phase(sc, net_plan, host_plan):
 
 
 # ==========================================================================
+# stale_latency: lone completions while finished commands' rows come round
+# ==========================================================================
+
+LATENCY_CYCLES = 11
+STALE_COMMANDS = 200
+LONE_COMMANDS = 64
+
+
+def build_stale_latency():
+    sc = Scenario("stale_latency", seed=37)
+    rng = sc.rng
+    keys = Keys(rng)
+    for slice_number in range(4):
+        if slice_number:
+            sc.reset(RESET_CORE)
+        start(sc)
+
+        # finished commands in the rows of the first two or three ticks
+        for _ in range(STALE_COMMANDS):
+            key = keys.take(slice_number)
+            sc.net(capsule_word(key[0], key[1], 0, 0))
+            sc.net(completion_for(key, rng))
+
+        # The lone commands run on past the eighth tick after the burst, when
+        # its rows are read again.  The first waits until the burst's entries
+        # have left.
+        lone = []
+        gap = 50
+        for local_queue in rng.sample(range(LOCAL_QUEUES), LONE_COMMANDS):
+            key = keys.take(queue=local_queue * 4 + slice_number)
+            delay = rng.randint(0, 30)
+            sc.net(capsule_word(key[0], key[1], 0, 0), gap=gap)
+            lone.append(sc.net(completion_for(key, rng), gap=delay))
+            gap = rng.randint(44, 52) - delay
+        sc.drain()
+        for index in lone:
+            mark_latency(sc, index)
+    sc.ctrl(C_LATENCY, LATENCY_CYCLES)
+    sc.finish()
+    return sc
+
+
+# ==========================================================================
+# stale_rate: both streams full over the slices at two timer settings
+# ==========================================================================
+
+RATE_SETTINGS = ((2, 4000), (8, 2000))
+RATE_WARMUP = 1000
+RATE_WINDOW = 40000
+RATE_MARGIN = 600
+RATE_BOUND = 990
+RATE_LEAD = 128
+RATE_BACKLOG = 24
+RATE_DRIFT = 512
+
+
+def rate_lane(keys, rng, slice_number, slots):
+    """Network and host events of one slice for slots positions of its lane.
+
+    The lane takes every fourth position of each stream.  A write sends its
+    capsule, two segments and its completion on the network, a read its
+    capsule and completion there and eight segments on the host, so that
+    three writes to two reads fill both lanes.  A host segment goes at least
+    RATE_LEAD lane positions after its capsule, and a read's completion two
+    positions after its last segment.  None stands for an empty position,
+    which only the tail may hold.
+    """
+    net = []
+    host = []
+    follow = deque()
+    completions = deque()
+    segments = deque()
+    supplied = 0
+    position = 0
+    while position < slots or follow or completions or segments:
+        # network position
+        event = None
+        if completions and completions[0][0] <= position:
+            event = completions.popleft()[1]
+        elif follow:
+            event = follow.popleft()
+        elif position < slots:
+            key = keys.take(slice_number)
+            if supplied < position + RATE_BACKLOG:
+                length = rng.randint(8, 64)
+                event = {"word": capsule_word(key[0], key[1], 1, length), "dep": None}
+                completion = {"word": completion_for(key, rng, junk=False), "dep": None}
+                plan = shuffled_plan(split(length, 8, rng), rng)
+                for number, (first, end) in enumerate(plan):
+                    segments.append((position + RATE_LEAD, {
+                        "word": segment_word(key[0], key[1], first, end),
+                        "dep": event, "then": completion if number == 7 else None}))
+                supplied += 8
+            else:
+                length = rng.randint(2, 64)
+                cut = rng.randint(1, length - 1)
+                event = {"word": capsule_word(key[0], key[1], 0, length), "dep": None}
+                pieces = [(0, cut), (cut, length)]
+                rng.shuffle(pieces)
+                for first, end in pieces:
+                    follow.append({"word": segment_word(key[0], key[1], first, end),
+                                   "dep": None})
+                follow.append({"word": completion_for(key, rng, junk=False), "dep": None})
+        net.append(event)
+
+        # host position
+        event = None
+        if position >= RATE_LEAD and segments and segments[0][0] <= position:
+            event = segments.popleft()[1]
+            if event["then"] is not None:
+                completions.append((position + 2, event["then"]))
+        assert event is not None or position < RATE_LEAD or position >= slots, \
+            "stale_rate: the host lane of slice %d runs dry" % slice_number
+        host.append(event)
+        position += 1
+    return net, host
+
+
+def rate_traffic(sc, keys, rng, positions):
+    """Both streams full for positions cycles, each event to the next slice."""
+    slots = (positions + 3) // 4
+    lanes = [rate_lane(keys, rng, slice_number, slots) for slice_number in range(4)]
+    merged = []
+    for slice_number, (net, host) in enumerate(lanes):
+        for stream, lane in ((NET, net), (HOST, host)):
+            for position, event in enumerate(lane):
+                if event is not None:
+                    merged.append((4 * position + slice_number, stream, event))
+    merged.sort(key=lambda m: (m[0], m[1]))
+    last = {NET: -1, HOST: -1}
+    for position, stream, event in merged:
+        gap = position - last[stream] - 1
+        last[stream] = position
+        dep = None if event["dep"] is None else event["dep"]["item"]
+        if stream == NET:
+            event["item"] = sc.net(event["word"], gap=gap)
+        else:
+            event["item"] = sc.host(event["word"], gap=gap, dep=dep)
+
+
+def build_stale_rate():
+    sc = Scenario("stale_rate", seed=41)
+    rng = sc.rng
+    keys = Keys(rng)
+    sc.check_orders = 3
+    sc.drift = RATE_DRIFT
+    start(sc)
+    for timeout, period in RATE_SETTINGS:
+        sc.configure(timeout, period)
+        rate_traffic(sc, keys, rng, RATE_WARMUP + RATE_WINDOW + RATE_MARGIN)
+        sc.wait(RATE_WARMUP)
+        sc.ctrl(C_RATE, 1)
+        sc.wait(RATE_WINDOW)
+        sc.ctrl(C_RATE, (period << 34) | (timeout << 28) | (RATE_BOUND << 18)
+                | (RATE_WINDOW << 2))
+        sc.drain(limit=8000)
+        assert not sc.rsp and not sc.aborts and not sc.model.live_commands()
+    sc.finish()
+    return sc
+
+
+# ==========================================================================
 # Driver
 # ==========================================================================
 
@@ -2381,6 +2544,8 @@ BUILDERS = [
     ("duplicates", build_duplicates),
     ("saturation_1", lambda: build_saturation("saturation_1", 29, (0, 1))),
     ("saturation_2", lambda: build_saturation("saturation_2", 31, (2, 3))),
+    ("stale_latency", build_stale_latency),
+    ("stale_rate", build_stale_rate),
 ]
 
 

@@ -10,11 +10,11 @@ module ctt_tb;
   // Case sizes and bench constants
   // ========================================================================
 
-  localparam int STREAM_MAX  = 32768;
+  localparam int STREAM_MAX  = 131072;
   localparam int CTRL_MAX    = 8192;
   localparam int RING_MAX    = 4096;
   localparam int RSP_MAX     = 32768;
-  localparam int CPL_MAX     = 16384;
+  localparam int CPL_MAX     = 32768;
   localparam int ABORT_MAX   = 8192;
   localparam int RACE_MAX    = 4096;
   localparam int PHASE_MAX   = 4096;
@@ -47,6 +47,8 @@ module ctt_tb;
   localparam int C_EXPECT_ALTS = 11;
   localparam int C_TICK_SYNC   = 12;
   localparam int C_SHARE       = 13;
+  localparam int C_RATE        = 14;
+  localparam int C_LATENCY     = 15;
 
   localparam int R_FRAME      = 1;
   localparam int R_BARRIER    = 2;
@@ -124,12 +126,14 @@ module ctt_tb;
   // Case memories
   // ========================================================================
 
-  logic [127:0] net_mem   [STREAM_MAX];
-  logic [127:0] host_mem  [STREAM_MAX];
+  // Bits above 127 of a stream item and above 191 of a completion hold bits
+  // 19:16 of its dependency or source, so older case files still load.
+  logic [131:0] net_mem   [STREAM_MAX];
+  logic [131:0] host_mem  [STREAM_MAX];
   logic [63:0]  ctrl_mem  [CTRL_MAX];
   logic [191:0] ring_mem  [RING_MAX];
   logic [127:0] rsp_mem   [RSP_MAX];
-  logic [191:0] cpl_mem   [CPL_MAX];
+  logic [195:0] cpl_mem   [CPL_MAX];
   logic [127:0] abort_mem [ABORT_MAX];
 
   int net_acc  [STREAM_MAX];
@@ -194,6 +198,16 @@ module ctt_tb;
   bit  host_taken;
   int  net_idx;
   int  host_idx;
+  int  net_base;
+  int  host_base;
+  int  net_repeat;
+  int  host_repeat;
+  int  net_group;
+  int  host_group;
+  int  net_group_end;
+  int  host_group_end;
+  int  net_last;
+  int  host_last;
   bit  net_skip;
   bit  host_skip;
   bit  net_done;
@@ -249,6 +263,17 @@ module ctt_tb;
   int latency_max;
   int latency_slice [4];
   int latency_samples;
+  int sample_cycles [CPL_MAX];
+  int sample_accept [CPL_MAX];
+  int sample_phase  [CPL_MAX];
+  int sample_item   [CPL_MAX];
+
+  bit rating;
+  int rate_start;
+  int rate_net;
+  int rate_host;
+  int rate_net_idle;
+  int rate_host_idle;
 
   int hist_accept [HISTORY];
   int hist_tick   [HISTORY];
@@ -291,6 +316,10 @@ module ctt_tb;
 
   function automatic int item_race_rsp(int i);
     return int'(rsp_mem[i][111:100]);
+  endfunction
+
+  function automatic int item_source_cpl(int i);
+    return int'({cpl_mem[i][195:192], cpl_mem[i][157:142]});
   endfunction
 
   function automatic int item_phase_cpl(int i);
@@ -750,7 +779,7 @@ module ctt_tb;
       end
     end
     for (int i = 0; i < cpl_count; i++)
-      if (!cpl_done[i] && cpl_mem[i][159] && int'(cpl_mem[i][157:142]) < net_bound) begin
+      if (!cpl_done[i] && cpl_mem[i][159] && item_source_cpl(i) < net_bound) begin
         if (item_race_cpl(i) == 0)
           mand_pending[item_phase_cpl(i)]--;
         cpl_done[i] = 1'b1;
@@ -835,7 +864,7 @@ module ctt_tb;
     int slice_number;
     if (!cpl_mem[i][158])
       return;
-    source = int'(cpl_mem[i][157:142]);
+    source = item_source_cpl(i);
     if (net_acc[source] < 0) begin
       fail($sformatf("latency sample %0d has no accepted completion", i));
       return;
@@ -848,6 +877,12 @@ module ctt_tb;
       latency_max = latency;
     if (latency > latency_slice[slice_number])
       latency_slice[slice_number] = latency;
+    if (latency_samples < CPL_MAX) begin
+      sample_cycles[latency_samples] = latency;
+      sample_accept[latency_samples] = net_acc[source];
+      sample_phase[latency_samples] = net_acc[source] - net_base;
+      sample_item[latency_samples] = i;
+    end
     latency_samples++;
   endfunction
 
@@ -1088,6 +1123,12 @@ module ctt_tb;
       if (share_host_run > share_host_run_max)
         share_host_run_max = share_host_run;
     end
+    if (rating) begin
+      rate_net += int'(net_taken);
+      rate_host += int'(host_taken);
+      rate_net_idle += int'(!net_valid);
+      rate_host_idle += int'(!host_valid);
+    end
     if (measuring) begin
       measure_events += int'(net_taken) + int'(host_taken);
       measure_idle += int'(!net_valid) + int'(!host_valid);
@@ -1234,24 +1275,13 @@ module ctt_tb;
   // Event streams, driven on the falling edge
   // ========================================================================
 
-  int net_base;
-  int host_base;
-  int net_repeat;
-  int host_repeat;
-  int net_group;
-  int host_group;
-  int net_group_end;
-  int host_group_end;
-  int net_last;
-  int host_last;
-
   // the item may be offered in this cycle
-  function automatic bit item_due(logic [127:0] item, int base, int last, bit other_net);
+  function automatic bit item_due(logic [131:0] item, int base, int last, bit other_net);
     int cycles;
     int dep;
     int when;
     cycles = int'(item[122:112]);
-    dep = int'(item[111:96]);
+    dep = int'({item[131:128], item[111:96]});
     when = item[123] ? base + cycles : last + 1 + cycles;
     if (cycle < when)
       return 1'b0;
@@ -1268,7 +1298,7 @@ module ctt_tb;
   endfunction
 
   always @(negedge clk_core) begin
-    logic [127:0] item;
+    logic [131:0] item;
     if (net_taken) begin
       net_last = cycle - 1;
       if (net_repeat > 1 && net_idx == net_group_end) begin
@@ -1321,7 +1351,7 @@ module ctt_tb;
   end
 
   always @(negedge clk_core) begin
-    logic [127:0] item;
+    logic [131:0] item;
     if (host_taken) begin
       host_last = cycle - 1;
       if (host_repeat > 1 && host_idx == host_group_end) begin
@@ -1410,6 +1440,84 @@ module ctt_tb;
     end else begin
       fail("no latency sample was taken");
     end
+  endtask
+
+  // Every marked completion must be presented exactly bound cycles after
+  // its acceptance. The samples off the bound are listed before the
+  // verdict of each slice.
+  task automatic latency_check(int bound);
+    int off [4];
+    int count [4];
+    int least [4];
+    int first [4];
+    int shown;
+    int slice_number;
+    print_figures();
+    for (int s = 0; s < 4; s++) begin
+      off[s] = 0;
+      count[s] = 0;
+      least[s] = 1 << 30;
+      first[s] = -1;
+    end
+    shown = 0;
+    for (int k = 0; k < latency_samples && k < CPL_MAX; k++) begin
+      slice_number = int'(cpl_mem[sample_item[k]][81:80]);
+      count[slice_number]++;
+      if (sample_cycles[k] < least[slice_number])
+        least[slice_number] = sample_cycles[k];
+      if (sample_cycles[k] == bound)
+        continue;
+      off[slice_number]++;
+      if (first[slice_number] < 0)
+        first[slice_number] = k;
+      if (shown < 24)
+        $display("BENCH %s: completion %s accepted in cycle %0d, %0d cycles into its phase, presented after %0d cycles",
+                 test_name, cpl_text(cpl_mem[sample_item[k]][127:0]), sample_accept[k],
+                 sample_phase[k], sample_cycles[k]);
+      shown++;
+    end
+    $display("FIGURE latency_off_bound %0d", off[0] + off[1] + off[2] + off[3]);
+    for (int s = 0; s < 4; s++) begin
+      if (count[s] == 0)
+        fail($sformatf("slice %0d gave no latency sample", s));
+      else if (off[s] > 0)
+        fail($sformatf("latency_slice%0d_cycles %0d (least %0d): %0d of %0d lone completions not presented exactly %0d cycles after acceptance, the first %0d cycles into its phase",
+                       s, latency_slice[s], least[s], off[s], count[s], bound,
+                       sample_phase[first[s]]));
+    end
+  endtask
+
+  // Words accepted on each stream in a window in which both offer a word in
+  // every cycle. The timer settings only label the figures.
+  task automatic rate_check(logic [55:0] value);
+    int length;
+    int window;
+    int bound;
+    int timeout;
+    int period;
+    string label;
+    length = cycle - rate_start;
+    window = int'(value[17:2]);
+    bound = int'(value[27:18]);
+    timeout = int'(value[33:28]);
+    period = int'(value[49:34]);
+    label = $sformatf("timeout%0d_period%0d", timeout, period);
+    $display("BENCH %s: TIMEOUT %0d, TICK_PERIOD %0d: %0d network and %0d host words in %0d cycles, %0d and %0d cycles with no word offered",
+             test_name, timeout, period, rate_net, rate_host, length, rate_net_idle,
+             rate_host_idle);
+    $display("FIGURE net_words_per_kcycle_%s %0d", label, (rate_net * 1000) / length);
+    $display("FIGURE host_words_per_kcycle_%s %0d", label, (rate_host * 1000) / length);
+    if (length < window)
+      fail($sformatf("rate window of %0d cycles is shorter than %0d", length, window));
+    if (rate_net_idle > 0 || rate_host_idle > 0)
+      fail($sformatf("the bench offered no word in %0d network and %0d host cycles of the rate window, so it does not measure full streams",
+                     rate_net_idle, rate_host_idle));
+    if (rate_net * 1000 < bound * length)
+      fail($sformatf("net_words_per_kcycle_%s %0d is below the bound of %0d (%0d words in %0d cycles)",
+                     label, (rate_net * 1000) / length, bound, rate_net, length));
+    if (rate_host * 1000 < bound * length)
+      fail($sformatf("host_words_per_kcycle_%s %0d is below the bound of %0d (%0d words in %0d cycles)",
+                     label, (rate_host * 1000) / length, bound, rate_host, length));
   endtask
 
   // both streams offered to one slice in every cycle of the window
@@ -1574,6 +1682,22 @@ module ctt_tb;
           ctrl_idx++;
         end else if (op == C_FIGURES) begin
           print_figures();
+          ctrl_idx++;
+        end else if (op == C_LATENCY) begin
+          latency_check(int'(item[7:0]));
+          ctrl_idx++;
+        end else if (op == C_RATE) begin
+          if (item[0]) begin
+            rating = 1'b1;
+            rate_start = cycle;
+            rate_net = 0;
+            rate_host = 0;
+            rate_net_idle = 0;
+            rate_host_idle = 0;
+          end else begin
+            rating = 1'b0;
+            rate_check(item[55:0]);
+          end
           ctrl_idx++;
         end else if (op == C_SHARE) begin
           if (item[0]) begin
@@ -2114,6 +2238,12 @@ module ctt_tb;
     host_refused_max = 0;
     measure_start = 0;
     measure_events = 0;
+    rating = 1'b0;
+    rate_start = 0;
+    rate_net = 0;
+    rate_host = 0;
+    rate_net_idle = 0;
+    rate_host_idle = 0;
     sharing = 1'b0;
     share_start = 0;
     latency_min = 1 << 30;

@@ -40,14 +40,20 @@ duplicates     18,083     the DUPLICATES register of releases 1.2 and 1.3,
 saturation 1   17,381     both counts of slices 0 and 1 to 0xFFFF, 267,252
                           cycles (section 2)
 saturation 2   18,767     the same for slices 2 and 3
+stale latency  1,026      lone completions while the rows of 200 finished
+                          commands come round, every slice (section 6)
+stale rate     6,472      both streams full over the slices at two timer
+                          settings, 40,000 cycles each (section 6)
 =============  =========  ===================================================
+
+The two stale runs fail on the RTL of release 1.3, as section 6 describes.
 
 The checker was seen to fail on a changed expectation (``make bench-corrupt``)
 and on a changed case file (``make cases-bad``).
 
 The bench, model and generator of release 1.2 stand in ``tb/`` and
 ``model/`` from release 1.3, and every target works on ``rtl/``, ``tb/``
-and ``model/`` directly. ``make bench`` runs all fourteen runs in both
+and ``model/`` directly. ``make bench`` runs all sixteen runs in both
 simulators. ``make cases-check`` writes every case folder again, one process
 per folder, and compares it with ``tests/cases``. ``make cases-bad`` changes
 one expected response of ``duplicates`` in a copy of the committed cases
@@ -420,3 +426,145 @@ sign-off, whose design files list the twelve runs of release 1.2.
 In Verilator the bench's core clock came out at 1.206 ns (964.8 ns over 800
 cycles) where 1.205 ns was asked. No check depends on the exact period, and
 the aligned frames of the clear sweep were made independent of it.
+
+
+6. Finished commands in the timer wheel
+=======================================
+
+6.1 Fault
+---------
+
+A command that finishes keeps its bit in the row of the timer wheel in
+which it was armed. When the wheel reads that row again, each such bit is
+sent to the slice's timeout port and takes one issue cycle, although the
+slice then drops it as stale (datasheet section 4.3). A burst of finished
+commands therefore holds its slice for as many cycles as it had commands.
+A lone completion that meets the burst leaves late, and full streams are
+refused while the burst lasts. This breaks the latency of port behaviour
+section 2.3 and the rate of port behaviour section 2.1. The two runs of the
+following table show it with the bounds of the specification, and are
+meant to pass once the wheel is mended.
+
+==============  ============  ===============================================
+Run             Timer         Scenario and bound
+==============  ============  ===============================================
+stale_latency   8 ticks of    for each slice, after a core reset: 200 write
+                256 cycles    capsules of length 0 as soon as
+                              ``net_ready`` is high, each followed in the next
+                              cycle by its completion, then 64 lone commands
+                              of length 0 on queues of their own, one every
+                              46 to 54 cycles, each completion 1 to 31
+                              cycles after its capsule. Every lone
+                              completion must reach ``cpl_valid`` exactly 11
+                              cycles after its acceptance.
+stale_rate      2 ticks of    both streams offer a word in every cycle, and
+                4,000 cycles  word p of each stream goes to slice p mod 4.
+                and 8 ticks   A write sends its capsule, two segments and
+                of 2,000      its completion on ``net_*``, a read its capsule
+                cycles        and completion there and eight segments on
+                              ``host_*``, three writes to two reads. After a
+                              warm-up of 1,000 cycles each stream must take
+                              at least 990 words per 1,000 cycles over
+                              40,000 cycles, at each setting.
+==============  ============  ===============================================
+
+The lone commands of ``stale_latency`` run on for about 3,200 cycles after
+the burst, past the eighth tick at which its rows come round. The timer
+settings of ``stale_rate`` are written through node 0 of the ring, as the
+other runs write registers.
+
+6.2 Bench additions
+-------------------
+
+The bench additions for these runs are given in the following table.
+
+==================  ==========================================================
+Addition            Use
+==================  ==========================================================
+latency check       every marked completion is timed from its acceptance to
+                    the first cycle of ``cpl_valid``. Each slice fails on its
+                    own when a sample is off the bound, and the samples off
+                    the bound are listed with their cycle in the phase.
+rate window         words accepted on each stream are counted over the
+                    window. A stream below the bound fails, and so does a
+                    window in which the bench left a stream without a word,
+                    since its figure would then not measure full streams.
+longer lists        ``stale_rate`` holds about 83,400 items on each stream, so
+                    the stream lists take 131,072 items and the completion
+                    list 32,768. The dependency of a stream item and the
+                    source of a completion take four more bits, stored above
+                    the old word, so the case files of the other runs are
+                    unchanged.
+drift orders        the generator checks a phase of ``stale_rate`` against
+                    orders in which either stream runs up to 512 cycles ahead
+                    of the other, not against every order that the
+                    dependencies allow. In those extremes every read would
+                    open before any host segment and its completion would
+                    find no reorder slot.
+==================  ==========================================================
+
+A host segment of ``stale_rate`` waits for its capsule in the bench, and
+stands at least 512 positions behind it in its list, so it never waits
+while both streams are taken at a similar rate. The completion of a read
+follows its last segment by two positions of its slice. The drifted orders
+put it before its data too, so the check of every order of one key is left
+out for this run.
+
+6.3 Results on release 1.3
+--------------------------
+
+Both runs fail on the RTL of release 1.3, with the same lines and figures in
+Verilator and the event simulator. The figures are given in the following
+table.
+
+==================================================  =====  ================
+Figure                                              Bound  Release 1.3
+==================================================  =====  ================
+``stale_latency`` lone completions off 11 cycles    0      16 of 256
+``stale_latency`` least and most latency (cycles)   11     11, 100
+``stale_latency`` most by slice 0 to 3 (cycles)     11     98, 70, 100, 83
+``stale_rate`` network, host at ``TIMEOUT`` 2 and   990    948, 948
+``TICK_PERIOD`` 4,000 (words per 1,000 cycles)
+``stale_rate`` network, host at ``TIMEOUT`` 8 and   990    963, 963
+``TICK_PERIOD`` 2,000 (words per 1,000 cycles)
+==================================================  =====  ================
+
+The late completions were accepted between 1,968 and 2,747 cycles after the
+start of the burst, and were presented 14 to 100 cycles after acceptance.
+The failure lines of the first slice and of the first setting were these:
+
+.. code-block:: text
+
+   BENCH FAIL stale_latency: cycle 15304: latency_slice0_cycles 98 (least 11):
+     5 of 64 lone completions not presented exactly 11 cycles after acceptance,
+     the first 2007 cycles into its phase
+   BENCH FAIL stale_rate: cycle 41657: net_words_per_kcycle_timeout2_period4000
+     948 is below the bound of 990 (37947 words in 40000 cycles)
+
+Both scenarios were also run in Verilator, outside the committed cases,
+with ``TIMEOUT`` 63 and ``TICK_PERIOD`` 65,535, so that no row comes round
+within the run. Both then passed on the same RTL. Every one of the 256 lone
+completions took 11 cycles, and each stream took 1,000 words per 1,000
+cycles. The other checks were seen to fail on changed cases: a host word
+held back 20 cycles in the rate window, a window of 40,000 cycles judged
+against a length of 45,000, a host segment of the second setting made to
+wait for a network item 1,000 items later (which also shows the upper
+dependency bits at work), and a slice without latency samples.
+
+The run times are given in the following table.
+
+==============  =============  =================
+Run             Verilator (s)  Event (s)
+==============  =============  =================
+stale_latency   1.0            1.1
+stale_rate      6.5            1.9
+==============  =============  =================
+
+``stale_rate`` checks every output as the other runs do: no response and no
+abort, and every command's completion entry exact and in its queue's order.
+It does not time completions, and the order between queues is free. The
+rate is measured at two timer settings, not at every legal one. The
+generator's order check assumes a drift below 512 cycles between the
+streams. A much larger drift would show in the bench as an unexpected
+RETRY_COMPLETION or TABLE_FULL response. ``stale_latency`` times the lone
+completions alone, and checks the 200 of each burst for content and order.

@@ -161,7 +161,10 @@ Each slice may answer one event per cycle. Responses of different slices to
 one response port in the same cycle are queued per slice and leave one per
 cycle. The order between slices is free, the order within a slice and stream
 is kept, and no response is lost. The same holds for aborts on ``abort_*`` and
-for results that four slices send to the reorder buffer in one cycle.
+for results that four slices send to the reorder buffer in one cycle. The
+ingress's own RETRY_COMPLETION responses (section 3.4) share ``net_rsp_*``
+with the slices' responses: they leave in acceptance order and none is lost,
+and their order against the slices' responses is free.
 
 3.7 Ring accesses and resets
 ----------------------------

@@ -298,8 +298,8 @@ Bits      Field     Meaning
 
 The network stream carries capsules, segments and completions. The host stream
 carries segments only. A reserved kind on either stream, and a capsule or a
-completion on the host stream, are answered with status INVALID and change
-nothing.
+completion on the host stream, are answered with status INVALID by the slice
+of ``queue[1:0]``, in that slice's response order, and change nothing.
 
 3.2 Capsule
 -----------
@@ -651,8 +651,9 @@ launches the event on the stream's broadcast bus when the slice holds a FIFO
 credit for that stream. A network completion also takes a reorder slot from
 the free-slot FIFO at launch, or is answered RETRY_COMPLETION (section 4.4).
 The ingress holds one response queue per slice and stream and drains them
-round-robin, together with its own retry responses, onto ``net_rsp_*`` and
-``host_rsp_*``.
+round-robin onto ``net_rsp_*`` and ``host_rsp_*``, together with its own retry
+responses, which leave on ``net_rsp_*`` in acceptance order. The order of the
+retry responses against the slices' responses is free.
 
 6.2 Reorder buffer
 ------------------
@@ -663,9 +664,12 @@ slot in acceptance order. At that write the entry is linked behind the
 youngest live entry of its queue, found by comparing its queue with the queue
 and tail flag of every live entry. The slices' results only set an entry's
 state (ready, aborted, dropped). An entry leaves when it is resolved and every
-older entry of its queue has left: a ready entry on ``cpl_*``, an aborted or
-dropped one without an output. The freed slot goes back to the ingress. At
-most one entry leaves per cycle, and the order between queues is free.
+older entry of its queue has left: a ready entry into the egress registers,
+an aborted or dropped one without an output. A ready entry frees its slot
+when it moves into the egress registers, which hold up to three entries until
+``cpl_ready`` takes them on ``cpl_*``. The freed slot goes back to the
+ingress. At most one entry leaves per cycle, and entries of one queue at most
+one every two cycles. The order between queues is free.
 
 6.3 Timer wheel
 ---------------
@@ -673,7 +677,9 @@ most one entry leaves per cycle, and the order between queues is free.
 ``ctt_timer_wheel`` holds 64 rows of 256 bits per slice, one bit per context.
 It counts ticks of ``TICK_PERIOD`` cycles and broadcasts ``arm_slot`` =
 (tick + ``TIMEOUT``) mod 64, sampling ``TIMEOUT`` at each tick. A new value of
-either register takes effect from the next tick. The slice
+either register takes effect from the next tick. After a core reset the tick
+count starts at 0 once the wheel is cleared, before ``net_ready`` rises. The
+slice
 stores that slot in the context and sends it with the arm, so all arms made in
 one tick carry one slot. The wheel collects the arms of a slot in a 256-bit
 row buffer per slice, and merges the buffer into its row by a read and a write
@@ -708,33 +714,41 @@ Byte   Content
 5      status: 0 sent by the controller, 1 done, 2 not ready
 =====  =============================================================
 
-A node forwards a frame for another node with one cycle of delay. It takes a
-frame addressed to itself off the ring, performs the access, and sends the
-frame on with the read data (for a read) and its status. Every register
+A node forwards a frame for another node with one cycle of delay, so a frame
+that no node takes leaves ``ring_out_*`` 8 ring cycles after it entered on
+``ring_in_*`` (five nodes and the top's input, return and output registers).
+A node takes a frame addressed to itself off the ring, performs the access,
+and sends the frame on with the read data (for a read) and its status. A
+write frame keeps its data. Every register
 except ID lives in the core domain, is cleared by a core reset alone, and is
 reached by a toggle handshake through two-flop synchronizers. A ring reset
 leaves these registers unchanged. The controller sends a frame only after the
 previous one has come back. A frame that no node takes comes back with status
 0.
 
-The registers are given in the following table. Unlisted registers read 0 and
-ignore writes.
+The registers are given in the following table. Unlisted registers read 0,
+and a write to a read-only or unlisted register is answered done and changes
+nothing.
 
-=====  ====  ===========  ====  ==========  ====================================
-Node   Reg   Name         Acc   Reset       Meaning
-=====  ====  ===========  ====  ==========  ====================================
-0      0     ID           RO    0x43540000  identity (ring domain)
-0      1     TIMEOUT      RW    8           ticks, bits [5:0]; 0 and 1 act as 2
-0      2     TICK_PERIOD  RW    256         cycles, bits [15:0]; below 32 acts
-                                            as 32
-0      3     SCRATCH      RW    0           32 bits, no function
-0      4     FREE_SLOTS   RO    128         free reorder slots
-1-4    0     ID           RO    0x43540001  identity plus ``slice_id`` (ring
-                                            domain)
-1-4    1     CONTEXTS     RO    0           contexts in use
-1-4    2     DUPLICATES   RW    0           duplicate responses sent, see below
-1-4    3     SCRATCH      RW    0           32 bits, no function
-=====  ====  ===========  ====  ==========  ====================================
+=====  ====  ===========  ====  ============  ==================================
+Node   Reg   Name         Acc   Reset         Meaning
+=====  ====  ===========  ====  ============  ==================================
+0      0     ID           RO    0x43540000    identity (ring domain)
+0      1     TIMEOUT      RW    8             ticks, bits [5:0], other bits
+                                              ignored and read 0; 0 and 1 act
+                                              as 2
+0      2     TICK_PERIOD  RW    256           cycles, bits [15:0], other bits
+                                              ignored and read 0; below 32
+                                              acts as 32
+0      3     SCRATCH      RW    0             32 bits, no function
+0      4     FREE_SLOTS   RO    128           free reorder slots
+1-4    0     ID           RO    0x43540001 +  identity, 0x43540001 to
+                                ``slice_id``  0x43540004 (ring domain)
+1-4    1     CONTEXTS     RO    0             contexts in use
+1-4    2     DUPLICATES   RW    0             duplicate responses sent, see
+                                              below
+1-4    3     SCRATCH      RW    0             32 bits, no function
+=====  ====  ===========  ====  ============  ==================================
 
 ``DUPLICATES`` (release 1.2) counts the responses that the slice has sent
 since the last clear with status ``DUP_CAPSULE`` in bits [15:0] and with

@@ -32,10 +32,10 @@ HANDOFF_MODES   := func shift
 HANDOFF_TECH    := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 HANDOFF_CASES   := tests/cases/handoff
 
-# The rewired layouts of release 1.3, which make builds from a clean checkout
-HANDOFF_LAYOUTS := $(TOP_DIR)/metal/ctt_top.odb $(TOP_DIR)/metal/ctt_top.gds \
-                   $(SLICE_DIR)/metal/ctt_slice.odb $(SLICE_DIR)/metal/ctt_slice.gds \
-                   $(SLICE_DIR)/metal/views/ctt_slice.lef
+# The finished layouts, which make builds from a clean checkout
+HANDOFF_LAYOUTS := $(TOP_DIR)/final/ctt_top.odb $(TOP_DIR)/final/ctt_top.gds \
+                   $(SLICE_DIR)/final/ctt_slice.odb $(SLICE_DIR)/final/ctt_slice.gds \
+                   $(SLICE_DIR)/views/ctt_slice.lef
 
 handoff_corner = $(if $(filter slow,$(1)),SS,$(if $(filter typical,$(1)),TT,FF))
 
@@ -48,10 +48,10 @@ HANDOFF_FILES := $(call handoff_level_files,ctt_top) $(call handoff_level_files,
 # The slice's own views are copied as the slice flow wrote them
 HANDOFF_SLICE_COPIES := $(addprefix $(HANDOFF_SLICE)/,ctt_slice.lef \
                           $(foreach corner,$(HANDOFF_CORNERS),ctt_slice_$(corner).lib ctt_slice_$(corner).spef))
-HANDOFF_SLICE_SOURCES := $(patsubst $(HANDOFF_SLICE)/%,$(SLICE_DIR)/metal/views/%,$(HANDOFF_SLICE_COPIES))
+HANDOFF_SLICE_SOURCES := $(patsubst $(HANDOFF_SLICE)/%,$(SLICE_DIR)/views/%,$(HANDOFF_SLICE_COPIES))
 
-HANDOFF_TOP_ENV   := PNR_BUILD=$(abspath $(TOP_DIR)) PNR_SLICE_VIEWS=$(abspath $(SLICE_DIR)/metal/views) HANDOFF_STAGE=metal
-HANDOFF_SLICE_ENV := PNR_BUILD=$(abspath $(SLICE_DIR)) HANDOFF_STAGE=metal
+HANDOFF_TOP_ENV   := PNR_BUILD=$(abspath $(TOP_DIR)) PNR_SLICE_VIEWS=$(abspath $(SLICE_DIR)/views) HANDOFF_STAGE=final
+HANDOFF_SLICE_ENV := PNR_BUILD=$(abspath $(SLICE_DIR)) HANDOFF_STAGE=final
 
 # The stamps come from pattern rules and must outlive the run
 HANDOFF_STAMPS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/views_$(corner)/inputs.hash) \
@@ -65,8 +65,8 @@ HANDOFF_STAMPS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/views_$(co
 
 # One session a corner; the slow one also writes the abstract
 
-$(HANDOFF_WORK)/views_%/inputs.hash: $(TOP_DIR)/metal/ctt_top.odb $(SLICE_DIR)/metal/views/ctt_slice.lef pnr-always
-	$(call pnr_stamp,$@,$< $(SLICE_DIR)/metal/views/ctt_slice_$*.lib $(TOP_SDC_ALL) $(TOP_FLOW) \
+$(HANDOFF_WORK)/views_%/inputs.hash: $(TOP_DIR)/final/ctt_top.odb $(SLICE_DIR)/views/ctt_slice.lef pnr-always
+	$(call pnr_stamp,$@,$< $(SLICE_DIR)/views/ctt_slice_$*.lib $(TOP_SDC_ALL) $(TOP_FLOW) \
 	  flow/handoff/top_views.tcl,threads=$(PNR_THREADS) corner=$*)
 
 $(HANDOFF_TOP)/ctt_top_%.lib: $(HANDOFF_WORK)/views_%/inputs.hash
@@ -78,15 +78,15 @@ $(HANDOFF_TOP)/ctt_top_%.lib: $(HANDOFF_WORK)/views_%/inputs.hash
 # ==========================================================================
 
 # One session a mode; the func one also writes the netlists
-$(HANDOFF_WORK)/ctt_top_%/inputs.hash: $(TOP_DIR)/metal/ctt_top.odb $(SLICE_DIR)/metal/views/ctt_slice.lef pnr-always
-	$(call pnr_stamp,$@,$< $(SLICE_DIR)/metal/views/ctt_slice_slow.lib constraints/ctt_top_$*.sdc $(TOP_SDC_ALL) \
+$(HANDOFF_WORK)/ctt_top_%/inputs.hash: $(TOP_DIR)/final/ctt_top.odb $(SLICE_DIR)/views/ctt_slice.lef pnr-always
+	$(call pnr_stamp,$@,$< $(SLICE_DIR)/views/ctt_slice_slow.lib constraints/ctt_top_$*.sdc $(TOP_SDC_ALL) \
 	  $(TOP_FLOW) flow/handoff/modes.tcl,threads=$(PNR_THREADS) mode=$*)
 
 $(HANDOFF_TOP)/ctt_top_%.sdc: $(HANDOFF_WORK)/ctt_top_%/inputs.hash
 	$(call pnr_run,flow/handoff/modes.tcl,$(HANDOFF_WORK)/ctt_top_$*,$(HANDOFF_TOP_ENV) \
 	  HANDOFF_LEVEL=ctt_top HANDOFF_MODE=$* HANDOFF_OUT=$(abspath $(HANDOFF_TOP)))
 
-$(HANDOFF_WORK)/ctt_slice_%/inputs.hash: $(SLICE_DIR)/metal/ctt_slice.odb pnr-always
+$(HANDOFF_WORK)/ctt_slice_%/inputs.hash: $(SLICE_DIR)/final/ctt_slice.odb pnr-always
 	$(call pnr_stamp,$@,$< constraints/ctt_slice_$*.sdc $(SLICE_SDC_ALL) $(SLICE_FLOW) \
 	  flow/handoff/modes.tcl,threads=$(PNR_THREADS) mode=$*)
 
@@ -101,19 +101,19 @@ $(HANDOFF_SLICE)/ctt_slice_%.sdc: $(HANDOFF_WORK)/ctt_slice_%/inputs.hash
 # The top's stream already holds the slice's own layout; the read-back
 # checks that
 $(HANDOFF_WORK)/copies/inputs.hash: $(HANDOFF_LAYOUTS) pnr-always
-	$(call pnr_stamp,$@,$(TOP_DIR)/metal/ctt_top.gds $(SLICE_DIR)/metal/ctt_slice.gds $(HANDOFF_SLICE_SOURCES),copies)
+	$(call pnr_stamp,$@,$(TOP_DIR)/final/ctt_top.gds $(SLICE_DIR)/final/ctt_slice.gds $(HANDOFF_SLICE_SOURCES),copies)
 
 $(HANDOFF_TOP)/ctt_top.gds: $(HANDOFF_WORK)/copies/inputs.hash
 	@mkdir -p $(dir $@)
-	cp $(TOP_DIR)/metal/ctt_top.gds $@
+	cp $(TOP_DIR)/final/ctt_top.gds $@
 
 $(HANDOFF_SLICE)/ctt_slice.gds: $(HANDOFF_WORK)/copies/inputs.hash
 	@mkdir -p $(dir $@)
-	cp $(SLICE_DIR)/metal/ctt_slice.gds $@
+	cp $(SLICE_DIR)/final/ctt_slice.gds $@
 
 $(HANDOFF_SLICE_COPIES): $(HANDOFF_SLICE)/%: $(HANDOFF_WORK)/copies/inputs.hash
 	@mkdir -p $(dir $@)
-	cp $(SLICE_DIR)/metal/views/$* $@
+	cp $(SLICE_DIR)/views/$* $@
 
 # ==========================================================================
 # Manifest
@@ -209,7 +209,7 @@ handoff-readback-bad: $(HANDOFF_DIR)/manifest.toml
 
 # The top's constraints read with their drivers, and one more on the clock,
 # must stop the views
-handoff-views-bad: $(TOP_DIR)/metal/ctt_top.odb $(SLICE_DIR)/metal/views/ctt_slice.lef
+handoff-views-bad: $(TOP_DIR)/final/ctt_top.odb $(SLICE_DIR)/views/ctt_slice.lef
 	@mkdir -p $(HANDOFF_BAD)/views
 	@if env $(HANDOFF_TOP_ENV) PNR_SDC=$(abspath $(HANDOFF_CASES)/driven.sdc) \
 	    HANDOFF_OUT=$(abspath $(HANDOFF_BAD)/views) PNR_THREADS=$(PNR_THREADS) \

@@ -126,92 +126,14 @@ $(SLICE_DIR)/views/ctt_slice.lef: $(SLICE_DIR)/views/final.hash
 	$(call pnr_run,flow/ctt_slice/views.tcl,$(SLICE_DIR)/views/fast,PNR_CORNER=FF PNR_VIEWS_FROM=final)
 
 # ==========================================================================
-# Release 1.2: functional patch of the routed slice
-# ==========================================================================
-
-# The patch of the changed RTL goes into the final 1.1 database, with the
-# spare cells, and only the new cells are placed. Its views stand beside it.
-SLICE_PATCH_DIR := $(SLICE_DIR)/patch
-SLICE_CELL_LEFS := $(foreach vt,R L SL,$(PNR_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-                   $(PNR_LEF_DIR)/fakeregfile_128x64.lef
-
-.PHONY: patch-slice views-slice-patch
-patch-slice:       $(SLICE_PATCH_DIR)/ctt_slice.odb $(SLICE_PATCH_DIR)/ctt_slice.gds
-views-slice-patch: $(SLICE_PATCH_DIR)/views/ctt_slice.lef
-
-$(SLICE_PATCH_DIR)/inputs.hash: $(SLICE_DIR)/final/ctt_slice.odb $(SLICE_RESYNTH_V) pnr-always
-	$(call pnr_stamp,$@,$< $(SLICE_DIR)/final/ctt_slice.v $(SLICE_RESYNTH_V) $(SLICE_DIR)/place/scan_chains.txt \
-	  $(SLICE_SDC_ALL) $(SLICE_BACK_FLOW) flow/common/eco.tcl flow/eco/patch.tcl flow/eco/metal.tcl flow/ctt_slice/patch.tcl \
-	  scripts/eco_patch.py,threads=$(PNR_THREADS) route=$(SLICE_ROUTE_ARGS) hold=$(SLICE_HOLD_ARGS))
-
-$(SLICE_PATCH_DIR)/ctt_slice.odb: $(SLICE_PATCH_DIR)/inputs.hash
-	@$(PYTHON) scripts/eco_patch.py --new $(SLICE_RESYNTH_V) --layout $(SLICE_DIR)/final/ctt_slice.v \
-	  --lef $(SLICE_CELL_LEFS) --out $(SLICE_PATCH_DIR)/patch.txt --summary $(SLICE_PATCH_DIR)/patch_summary.txt
-	$(call pnr_run,flow/ctt_slice/patch.tcl,$(SLICE_PATCH_DIR),PNR_PATCH=$(abspath $(SLICE_PATCH_DIR)/patch.txt) \
-	  PNR_ROUTE_ARGS="$(SLICE_ROUTE_ARGS)" PNR_HOLD_ARGS="$(SLICE_HOLD_ARGS)")
-
-$(SLICE_PATCH_DIR)/gds.hash: $(SLICE_PATCH_DIR)/ctt_slice.odb pnr-always
-	$(call pnr_stamp,$@,$(SLICE_PATCH_DIR)/ctt_slice.def $(SLICE_LEF_FILES) $(SLICE_CELL_GDS) $(SLICE_LYT) \
-	  $(FLOW_HOME)/util/def2stream.py,empty=$(SLICE_GDS_EMPTY))
-
-$(SLICE_PATCH_DIR)/ctt_slice.gds: $(SLICE_PATCH_DIR)/gds.hash
-	$(call slice_stream,$(SLICE_PATCH_DIR))
-
-$(SLICE_PATCH_DIR)/views.hash: $(SLICE_PATCH_DIR)/ctt_slice.odb pnr-always
-	$(call pnr_stamp,$@,$< $(SLICE_SDC_ALL) $(SLICE_FLOW) flow/ctt_slice/views.tcl,threads=$(PNR_THREADS) from=patch)
-
-$(SLICE_PATCH_DIR)/views/ctt_slice.lef: $(SLICE_PATCH_DIR)/views.hash
-	$(call pnr_run,flow/ctt_slice/views.tcl,$(SLICE_PATCH_DIR)/views/slow,PNR_CORNER=SS PNR_VIEWS_FROM=patch PNR_VIEWS_STAGE=patch/views)
-	$(call pnr_run,flow/ctt_slice/views.tcl,$(SLICE_PATCH_DIR)/views/typical,PNR_CORNER=TT PNR_VIEWS_FROM=patch PNR_VIEWS_STAGE=patch/views)
-	$(call pnr_run,flow/ctt_slice/views.tcl,$(SLICE_PATCH_DIR)/views/fast,PNR_CORNER=FF PNR_VIEWS_FROM=patch PNR_VIEWS_STAGE=patch/views)
-
-# ==========================================================================
-# Release 1.3: metal-only ECO of the patched slice
-# ==========================================================================
-
-# The spare cells of the 1.2 slice are rewired by the change list in eco/;
-# no cell moves, and only the changed nets are routed
-SLICE_METAL_DIR := $(SLICE_DIR)/metal
-METAL_CHANGES   := eco/duplicates_halves.txt
-
-.PHONY: metal-slice views-slice-metal
-metal-slice:       $(SLICE_METAL_DIR)/ctt_slice.odb $(SLICE_METAL_DIR)/ctt_slice.gds
-views-slice-metal: $(SLICE_METAL_DIR)/views/ctt_slice.lef
-
-$(SLICE_METAL_DIR)/inputs.hash: $(SLICE_PATCH_DIR)/ctt_slice.odb pnr-always
-	$(call pnr_stamp,$@,$(SLICE_PATCH_DIR)/ctt_slice.def $(SLICE_PATCH_DIR)/ctt_slice.v $(METAL_CHANGES) \
-	  $(SLICE_SDC_ALL) $(SLICE_BACK_FLOW) flow/common/eco.tcl flow/eco/patch.tcl flow/eco/metal.tcl \
-	  flow/ctt_slice/metal.tcl scripts/metal_change.py,threads=$(PNR_THREADS) route=$(SLICE_ROUTE_ARGS))
-
-$(SLICE_METAL_DIR)/ctt_slice.odb: $(SLICE_METAL_DIR)/inputs.hash
-	@$(PYTHON) scripts/metal_change.py check --netlist $(SLICE_PATCH_DIR)/ctt_slice.v --list $(METAL_CHANGES)
-	$(call pnr_run,flow/ctt_slice/metal.tcl,$(SLICE_METAL_DIR),PNR_CHANGES=$(abspath $(METAL_CHANGES)) \
-	  PNR_ROUTE_ARGS="$(SLICE_ROUTE_ARGS)")
-
-$(SLICE_METAL_DIR)/gds.hash: $(SLICE_METAL_DIR)/ctt_slice.odb pnr-always
-	$(call pnr_stamp,$@,$(SLICE_METAL_DIR)/ctt_slice.def $(SLICE_LEF_FILES) $(SLICE_CELL_GDS) $(SLICE_LYT) \
-	  $(FLOW_HOME)/util/def2stream.py,empty=$(SLICE_GDS_EMPTY))
-
-$(SLICE_METAL_DIR)/ctt_slice.gds: $(SLICE_METAL_DIR)/gds.hash
-	$(call slice_stream,$(SLICE_METAL_DIR))
-
-$(SLICE_METAL_DIR)/views.hash: $(SLICE_METAL_DIR)/ctt_slice.odb pnr-always
-	$(call pnr_stamp,$@,$(SLICE_METAL_DIR)/ctt_slice.def $(SLICE_SDC_ALL) $(SLICE_FLOW) flow/ctt_slice/views.tcl,threads=$(PNR_THREADS) from=metal)
-
-$(SLICE_METAL_DIR)/views/ctt_slice.lef: $(SLICE_METAL_DIR)/views.hash
-	$(call pnr_run,flow/ctt_slice/views.tcl,$(SLICE_METAL_DIR)/views/slow,PNR_CORNER=SS PNR_VIEWS_FROM=metal PNR_VIEWS_STAGE=metal/views)
-	$(call pnr_run,flow/ctt_slice/views.tcl,$(SLICE_METAL_DIR)/views/typical,PNR_CORNER=TT PNR_VIEWS_FROM=metal PNR_VIEWS_STAGE=metal/views)
-	$(call pnr_run,flow/ctt_slice/views.tcl,$(SLICE_METAL_DIR)/views/fast,PNR_CORNER=FF PNR_VIEWS_FROM=metal PNR_VIEWS_STAGE=metal/views)
-
-# ==========================================================================
 # Slice timing as sign-off reads it
 # ==========================================================================
 
 # A saved stage and a SPEF are read where they stand, at one corner, with
 # the timer settings and output budgets of sign-off, and the reports go to
 # this build (TIMING_MATCH_DB and TIMING_MATCH_SPEF may name another)
-TIMING_MATCH_DB    ?= $(SLICE_METAL_DIR)/ctt_slice.odb
-TIMING_MATCH_SPEF  ?= $(SLICE_METAL_DIR)/ctt_slice.spef
+TIMING_MATCH_DB    ?= $(SLICE_DIR)/final/ctt_slice.odb
+TIMING_MATCH_SPEF  ?= $(SLICE_DIR)/final/ctt_slice.spef
 TIMING_MATCH_DIR   ?= build/ctt_slice/signoff_timing
 TIMING_MATCH_HOOKS := tools/signoff_match_hooks.tcl
 
@@ -231,12 +153,12 @@ SLICE_ROUTE_PICTURE := doc/images/ctt_slice_route.png
 .PHONY: picture-slice-route
 picture-slice-route: $(SLICE_ROUTE_PICTURE)
 
-$(SLICE_DIR)/metal/picture.hash: $(SLICE_DIR)/metal/ctt_slice.odb pnr-always
-	$(call pnr_stamp,$@,$(SLICE_DIR)/metal/ctt_slice.def flow/common/picture_route.tcl,width=1000)
+$(SLICE_DIR)/final/picture.hash: $(SLICE_DIR)/final/ctt_slice.odb pnr-always
+	$(call pnr_stamp,$@,$(SLICE_DIR)/final/ctt_slice.def flow/common/picture_route.tcl,width=1000)
 
-$(SLICE_ROUTE_PICTURE): $(SLICE_DIR)/metal/picture.hash
+$(SLICE_ROUTE_PICTURE): $(SLICE_DIR)/final/picture.hash
 	@mkdir -p $(dir $@)
-	@env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(SLICE_DIR)/metal/ctt_slice.def \
+	@env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(SLICE_DIR)/final/ctt_slice.def \
 	  PICTURE_LEFS="$(PNR_LEF_DIR)/fakeregfile_128x64.lef" PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=1000 \
 	  timeout 300 $(PNR_GUI) -gui -no_splash -no_settings flow/common/picture_route.tcl > $@.log 2>&1 \
 	  || { tail -n 20 $@.log; exit 1; }
@@ -249,17 +171,7 @@ $(SLICE_ROUTE_PICTURE): $(SLICE_DIR)/metal/picture.hash
 
 # The whole run, tens of minutes; its report is build/signoff/ctt_slice
 .PHONY: signoff-slice
-signoff-slice: metal-slice views-slice-metal $(SLICE_SYNTH_1_3_V)
-	$(SIGNOFF) run signoff/ctt_slice_metal.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
-
-# Release 1.2 on its patch stage
-.PHONY: signoff-slice-1.2
-signoff-slice-1.2: patch-slice
-	$(SIGNOFF) run signoff/ctt_slice_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
-
-# Release 1.1 on its own layouts
-.PHONY: signoff-slice-1.1
-signoff-slice-1.1: final-slice
+signoff-slice: final-slice $(SLICE_DIR)/views/ctt_slice.lef
 	$(SIGNOFF) run signoff/ctt_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # ==========================================================================
@@ -272,14 +184,14 @@ signoff-slice-1.1: final-slice
 TRACK_CHECK_DIR := $(CTT_BUILD)/track_check
 
 .PHONY: check-reserved-tracks check-reserved-tracks-bad
-check-reserved-tracks: $(SLICE_DIR)/metal/views/ctt_slice.lef
+check-reserved-tracks: $(SLICE_DIR)/views/ctt_slice.lef
 	@mkdir -p $(TRACK_CHECK_DIR)/good
 	env TRACK_LEF=$< TRACK_OUT=$(TRACK_CHECK_DIR)/good PNR_THREADS=$(PNR_THREADS) \
 	  timeout 900 $(PNR) -threads $(PNR_THREADS) -exit flow/ctt_slice/track_check.tcl \
 	  > $(TRACK_CHECK_DIR)/good/check.log 2>&1 || { tail -n 5 $(TRACK_CHECK_DIR)/good/check.log; exit 1; }
 	@grep '^tracks:' $(TRACK_CHECK_DIR)/good/check.log
 
-check-reserved-tracks-bad: $(SLICE_DIR)/metal/views/ctt_slice.lef
+check-reserved-tracks-bad: $(SLICE_DIR)/views/ctt_slice.lef
 	@mkdir -p $(TRACK_CHECK_DIR)/bad
 	sed -f tests/cases/reserved_tracks/no_rule_width.sed $< > $(TRACK_CHECK_DIR)/bad/ctt_slice.lef
 	@! grep -q DESIGNRULEWIDTH $(TRACK_CHECK_DIR)/bad/ctt_slice.lef || { echo "the bad abstract still has its spacing width"; exit 1; }

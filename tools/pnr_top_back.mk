@@ -129,65 +129,6 @@ $(TOP_DIR)/final/ctt_top.gds: $(TOP_DIR)/final/gds.hash
 	$(call top_stream,$(TOP_DIR)/final,$(TOP_LEF_FILES),$(TOP_BLOCK_GDS))
 
 # ==========================================================================
-# Release 1.2: the top with the patched slice and spare cells
-# ==========================================================================
-
-# The routed top of 1.1 reads the patched slice's views; spare cells go in,
-# and the top's nets that meet the slice's new wires are routed again
-TOP_PATCH_DIR       := $(TOP_DIR)/patch
-SLICE_PATCH_VIEWS   := $(SLICE_DIR)/patch/views
-TOP_PATCH_SLICE_ALL := $(foreach view,ctt_slice.lef ctt_slice_slow.lib ctt_slice_fast.lib ctt_slice_typical.lib,$(SLICE_PATCH_VIEWS)/$(view))
-TOP_PATCH_LEF_FILES := $(filter-out %/ctt_slice.lef,$(TOP_LEF_FILES)) $(abspath $(SLICE_PATCH_VIEWS)/ctt_slice.lef)
-
-.PHONY: patch-top
-patch-top: $(TOP_PATCH_DIR)/ctt_top.odb $(TOP_PATCH_DIR)/ctt_top.gds
-
-$(TOP_PATCH_DIR)/inputs.hash: $(TOP_DIR)/final/ctt_top.odb $(SLICE_PATCH_VIEWS)/ctt_slice.lef pnr-always
-	$(call pnr_stamp,$@,$(TOP_DIR)/final/ctt_top.def $(TOP_PATCH_SLICE_ALL) $(SLICE_DIR)/patch/ctt_slice.def $(TOP_SDC_ALL) \
-	  $(TOP_BACK_FLOW) flow/common/eco.tcl flow/eco/patch.tcl flow/ctt_top/slice_edges.tcl flow/ctt_top/patch.tcl,threads=$(PNR_THREADS) route=$(TOP_ECO_ROUTE_ARGS) hold=$(TOP_HOLD_ARGS))
-
-$(TOP_PATCH_DIR)/ctt_top.odb: $(TOP_PATCH_DIR)/inputs.hash
-	$(call pnr_run,flow/ctt_top/patch.tcl,$(TOP_PATCH_DIR),PNR_SLICE_VIEWS=$(abspath $(SLICE_PATCH_VIEWS)) \
-	  PNR_ROUTE_ARGS="$(TOP_ECO_ROUTE_ARGS)" PNR_HOLD_ARGS="$(TOP_HOLD_ARGS)" PNR_TOOL_HOOKS="$(TOP_HOOKS)")
-
-$(TOP_PATCH_DIR)/gds.hash: $(TOP_PATCH_DIR)/ctt_top.odb $(SLICE_DIR)/patch/ctt_slice.gds pnr-always
-	$(call pnr_stamp,$@,$(TOP_PATCH_DIR)/ctt_top.def $(TOP_PATCH_LEF_FILES) $(TOP_CELL_GDS) $(SLICE_DIR)/patch/ctt_slice.gds \
-	  $(TOP_LYT) flow/ctt_top/merge_gds.py,empty=$(TOP_GDS_EMPTY))
-
-$(TOP_PATCH_DIR)/ctt_top.gds: $(TOP_PATCH_DIR)/gds.hash
-	$(call top_stream,$(TOP_PATCH_DIR),$(TOP_PATCH_LEF_FILES),$(SLICE_DIR)/patch/ctt_slice.gds)
-
-# ==========================================================================
-# Release 1.3: the top with the rewired slice
-# ==========================================================================
-
-# The routed top of 1.2 reads the rewired slice's views; its own cells and
-# wires stay
-TOP_METAL_DIR       := $(TOP_DIR)/metal
-SLICE_METAL_VIEWS   := $(SLICE_DIR)/metal/views
-TOP_METAL_SLICE_ALL := $(foreach view,ctt_slice.lef ctt_slice_slow.lib ctt_slice_fast.lib ctt_slice_typical.lib,$(SLICE_METAL_VIEWS)/$(view))
-TOP_METAL_LEF_FILES := $(filter-out %/ctt_slice.lef,$(TOP_LEF_FILES)) $(abspath $(SLICE_METAL_VIEWS)/ctt_slice.lef)
-
-.PHONY: metal-top
-metal-top: $(TOP_METAL_DIR)/ctt_top.odb $(TOP_METAL_DIR)/ctt_top.gds
-
-$(TOP_METAL_DIR)/inputs.hash: $(TOP_PATCH_DIR)/ctt_top.odb $(SLICE_METAL_VIEWS)/ctt_slice.lef pnr-always
-	$(call pnr_stamp,$@,$(TOP_PATCH_DIR)/ctt_top.def $(TOP_METAL_SLICE_ALL) $(SLICE_DIR)/patch/ctt_slice.def \
-	  $(SLICE_DIR)/metal/ctt_slice.def $(TOP_SDC_ALL) $(TOP_BACK_FLOW) flow/common/eco.tcl flow/eco/patch.tcl \
-	  flow/eco/metal.tcl flow/ctt_top/slice_edges.tcl flow/ctt_top/metal.tcl,threads=$(PNR_THREADS))
-
-$(TOP_METAL_DIR)/ctt_top.odb: $(TOP_METAL_DIR)/inputs.hash
-	$(call pnr_run,flow/ctt_top/metal.tcl,$(TOP_METAL_DIR),PNR_SLICE_VIEWS=$(abspath $(SLICE_METAL_VIEWS)) \
-	  PNR_TOOL_HOOKS="$(TOP_HOOKS)")
-
-$(TOP_METAL_DIR)/gds.hash: $(TOP_METAL_DIR)/ctt_top.odb $(SLICE_DIR)/metal/ctt_slice.gds pnr-always
-	$(call pnr_stamp,$@,$(TOP_METAL_DIR)/ctt_top.def $(TOP_METAL_LEF_FILES) $(TOP_CELL_GDS) $(SLICE_DIR)/metal/ctt_slice.gds \
-	  $(TOP_LYT) flow/ctt_top/merge_gds.py,empty=$(TOP_GDS_EMPTY))
-
-$(TOP_METAL_DIR)/ctt_top.gds: $(TOP_METAL_DIR)/gds.hash
-	$(call top_stream,$(TOP_METAL_DIR),$(TOP_METAL_LEF_FILES),$(SLICE_DIR)/metal/ctt_slice.gds)
-
-# ==========================================================================
 # Picture of the routed top
 # ==========================================================================
 
@@ -196,13 +137,13 @@ TOP_ROUTE_PICTURE := doc/images/ctt_top_route.png
 .PHONY: picture-top-route
 picture-top-route: $(TOP_ROUTE_PICTURE)
 
-$(TOP_DIR)/metal/picture.hash: $(TOP_DIR)/metal/ctt_top.odb pnr-always
-	$(call pnr_stamp,$@,$(TOP_DIR)/metal/ctt_top.def flow/common/picture_route.tcl,width=2000)
+$(TOP_DIR)/final/picture.hash: $(TOP_DIR)/final/ctt_top.odb pnr-always
+	$(call pnr_stamp,$@,$(TOP_DIR)/final/ctt_top.def flow/common/picture_route.tcl,width=2000)
 
-$(TOP_ROUTE_PICTURE): $(TOP_DIR)/metal/picture.hash
+$(TOP_ROUTE_PICTURE): $(TOP_DIR)/final/picture.hash
 	@mkdir -p $(dir $@)
-	@env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_DIR)/metal/ctt_top.def \
-	  PICTURE_LEFS="$(PNR_LEF_DIR)/fakeregfile_128x64.lef $(PNR_LEF_DIR)/fakeram7_64x256.lef $(abspath $(SLICE_DIR)/metal/views/ctt_slice.lef)" \
+	@env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_DIR)/final/ctt_top.def \
+	  PICTURE_LEFS="$(PNR_LEF_DIR)/fakeregfile_128x64.lef $(PNR_LEF_DIR)/fakeram7_64x256.lef $(abspath $(SLICE_DIR)/views/ctt_slice.lef)" \
 	  PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=2000 \
 	  timeout 300 $(PNR_GUI) -gui -no_splash -no_settings flow/common/picture_route.tcl > $@.log 2>&1 \
 	  || { tail -n 20 $@.log; exit 1; }
@@ -211,14 +152,14 @@ $(TOP_ROUTE_PICTURE): $(TOP_DIR)/metal/picture.hash
 
 # M6 wire of the routed top alone, which shows the buses over the slices;
 # TOP_M6_STAGE names the stage of the picture
-TOP_M6_STAGE   ?= metal
+TOP_M6_STAGE   ?= final
 TOP_M6_PICTURE := doc/images/ctt_top_route_m6.png
 
 .PHONY: picture-top-m6
 picture-top-m6:
 	@mkdir -p $(dir $(TOP_M6_PICTURE))
 	@env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_DIR)/$(TOP_M6_STAGE)/ctt_top.def PICTURE_LAYER=M6 \
-	  PICTURE_LEFS="$(PNR_LEF_DIR)/fakeregfile_128x64.lef $(PNR_LEF_DIR)/fakeram7_64x256.lef $(abspath $(SLICE_DIR)/metal/views/ctt_slice.lef)" \
+	  PICTURE_LEFS="$(PNR_LEF_DIR)/fakeregfile_128x64.lef $(PNR_LEF_DIR)/fakeram7_64x256.lef $(abspath $(SLICE_DIR)/views/ctt_slice.lef)" \
 	  PICTURE_PNG=$(abspath $(TOP_M6_PICTURE)) PICTURE_WIDTH=2000 \
 	  timeout 300 $(PNR_GUI) -gui -no_splash -no_settings flow/common/picture_layer.tcl > $(TOP_M6_PICTURE).log 2>&1 \
 	  || { tail -n 20 $(TOP_M6_PICTURE).log; exit 1; }
@@ -234,8 +175,8 @@ picture-top-m6:
 .PHONY: buses-top
 buses-top: $(TOP_DIR)/buses/routes.txt
 
-$(TOP_DIR)/buses/routes.txt: $(TOP_DIR)/metal/ctt_top.odb flow/ctt_top/buses.tcl flow/ctt_top/bus_list.tcl
-	$(call pnr_run,flow/ctt_top/buses.tcl,$(TOP_DIR)/buses,PNR_BUSES_FROM=metal PNR_SLICE_VIEWS=$(abspath $(SLICE_DIR)/metal/views))
+$(TOP_DIR)/buses/routes.txt: $(TOP_DIR)/final/ctt_top.odb flow/ctt_top/buses.tcl flow/ctt_top/bus_list.tcl
+	$(call pnr_run,flow/ctt_top/buses.tcl,$(TOP_DIR)/buses,PNR_BUSES_FROM=final PNR_SLICE_VIEWS=$(abspath $(SLICE_DIR)/views))
 	@test -s $@ || { echo "$@ was not written"; exit 1; }
 
 # ==========================================================================
@@ -245,17 +186,7 @@ $(TOP_DIR)/buses/routes.txt: $(TOP_DIR)/metal/ctt_top.odb flow/ctt_top/buses.tcl
 # The whole run, tens of minutes; its report is build/signoff/ctt_top. The
 # check of the levels reads the slice's own passing run.
 .PHONY: signoff-top
-signoff-top: metal-top
-	$(SIGNOFF) run signoff/ctt_top_metal.toml -j $(TOP_SIGNOFF_JOBS) $(SIGNOFF_ARGS)
-
-# Release 1.2 on its patch stage, after signoff-slice-1.2
-.PHONY: signoff-top-1.2
-signoff-top-1.2: patch-top
-	$(SIGNOFF) run signoff/ctt_top_eco.toml -j $(TOP_SIGNOFF_JOBS) $(SIGNOFF_ARGS)
-
-# Release 1.1 on its own layouts, after signoff-slice-1.1
-.PHONY: signoff-top-1.1
-signoff-top-1.1: final-top
+signoff-top: final-top
 	$(SIGNOFF) run signoff/ctt_top.toml -j $(TOP_SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # ==========================================================================
@@ -269,8 +200,8 @@ signoff-top-1.1: final-top
 FLAT_MODES     ?= func shift
 FLAT_CORNERS   ?= SS TT FF
 FLAT_DIR       ?= $(CTT_BUILD)/flat_timing
-FLAT_SLICE_OUT ?= build/signoff/ctt_slice_metal
-FLAT_TOP_OUT   ?= build/signoff/ctt_top_metal
+FLAT_SLICE_OUT ?= build/signoff/ctt_slice
+FLAT_TOP_OUT   ?= build/signoff/ctt_top
 
 .PHONY: flat-timing
 flat-timing:
@@ -285,7 +216,7 @@ flat-timing:
 
 # The core clock's reference register of the flat constraints and the five
 # registers nearest the mean arrival, in mode func at SS, on the inputs of
-# flat-timing (runs/eco_1_3.rst section 6 reads it)
+# flat-timing
 .PHONY: flat-reference
 flat-reference:
 	@mkdir -p $(FLAT_DIR)

@@ -131,42 +131,6 @@ $(SLICE_SYNTH)/segments_%/ctt_slice.v: $(SLICE_SYNTH)/segments_%/inputs.hash
 	$(call ctt_synth,ctt_slice,$(SLICE_SYNTH)/segments_$*,$(CTT_SLICE_SDC),$(CTT_SLICE_RTL),param=SEGMENTS=$* stages=0)
 
 # ==========================================================================
-# Slice of releases 1.2 and 1.3
-# ==========================================================================
-
-# Release 1.2: the RTL of rtl/ with the frozen copy of the file that 1.3
-# changes (releases/1.2), for the patch stage and its proof
-SLICE_RESYNTH     := $(CTT_BUILD)/ctt_slice/resynth
-SLICE_RESYNTH_V   := $(SLICE_RESYNTH)/ctt_slice.v
-CTT_SLICE_ECO_RTL  = $(call ctt_design_files,designs/ctt_slice_eco.json)
-
-.PHONY: resynth-slice
-resynth-slice: $(SLICE_RESYNTH_V)
-
-$(SLICE_RESYNTH)/inputs.hash: ctt-always
-	$(call ctt_stamp,$@,$(CTT_SLICE_ECO_RTL) $(CTT_SLICE_SDC) constraints/ctt_slice.sdc $(CTT_SDC_SHARED) \
-	  tools/synth.tcl tools/cell_counts.py,ctt_slice $(CTT_SLICE_SDC) $(CTT_CELL_LIBS) $(CTT_MACRO_LIBS))
-
-$(SLICE_RESYNTH_V): $(SLICE_RESYNTH)/inputs.hash
-	$(call ctt_synth,ctt_slice,$(SLICE_RESYNTH),$(CTT_SLICE_SDC),$(CTT_SLICE_ECO_RTL),stages=1)
-
-# Release 1.3: the RTL of rtl/, the reference of the metal-only stage and
-# of its proof
-SLICE_SYNTH_1_3   := $(CTT_BUILD)/ctt_slice/synth_1_3
-SLICE_SYNTH_1_3_V := $(SLICE_SYNTH_1_3)/ctt_slice.v
-CTT_SLICE_1_3_RTL  = $(call ctt_design_files,designs/ctt_slice_metal.json)
-
-.PHONY: synth-slice-1.3
-synth-slice-1.3: $(SLICE_SYNTH_1_3_V)
-
-$(SLICE_SYNTH_1_3)/inputs.hash: ctt-always
-	$(call ctt_stamp,$@,$(CTT_SLICE_1_3_RTL) $(CTT_SLICE_SDC) constraints/ctt_slice.sdc $(CTT_SDC_SHARED) \
-	  tools/synth.tcl tools/cell_counts.py,ctt_slice $(CTT_SLICE_SDC) $(CTT_CELL_LIBS) $(CTT_MACRO_LIBS))
-
-$(SLICE_SYNTH_1_3_V): $(SLICE_SYNTH_1_3)/inputs.hash
-	$(call ctt_synth,ctt_slice,$(SLICE_SYNTH_1_3),$(CTT_SLICE_SDC),$(CTT_SLICE_1_3_RTL),stages=1)
-
-# ==========================================================================
 # Top
 # ==========================================================================
 
@@ -222,49 +186,6 @@ eqcheck-slice-fault: $(SLICE_NETLIST)
 	  if [ $$status -eq 1 ]; then echo "eqcheck found the changed gate"; \
 	  else echo "eqcheck ended with $$status on a faulty netlist"; exit 1; fi
 
-# The patched layout of release 1.2 against the patched RTL, scan held at 0
-SLICE_PATCHED ?= $(CTT_BUILD)/ctt_slice/patch/ctt_slice.v
-
-ctt_eqcheck_eco = EQCHECK=$(EQCHECK) SYNTH=$(SYNTH) PYTHON=$(PYTHON) THREADS=$(TOOL_THREADS) \
-                  tools/eqcheck/run.sh ctt_slice $(1) $(2) $(SLICE_RESYNTH)/stages $(SLICE_RESYNTH)/files.txt \
-                  $(3) $(CTT_EQ_LIBS)
-
-.PHONY: eqcheck-slice-resynth eqcheck-slice-patch
-eqcheck-slice-resynth: $(SLICE_RESYNTH_V)
-	@$(call ctt_eqcheck_eco,$(CTT_BUILD)/ctt_slice/eqcheck/resynth,$(SLICE_RESYNTH_V),0)
-
-eqcheck-slice-patch: $(SLICE_RESYNTH_V)
-	@test -s $(SLICE_PATCHED) || { echo "$(SLICE_PATCHED) is missing"; exit 1; }
-	@$(call ctt_eqcheck_eco,$(CTT_BUILD)/ctt_slice/eqcheck/patch,$(SLICE_PATCHED),1)
-
-# The rewired layout of release 1.3 against the RTL of rtl/, scan held at 0
-SLICE_REWIRED ?= $(CTT_BUILD)/ctt_slice/metal/ctt_slice.v
-
-ctt_eqcheck_metal = EQCHECK=$(EQCHECK) SYNTH=$(SYNTH) PYTHON=$(PYTHON) THREADS=$(TOOL_THREADS) \
-                    tools/eqcheck/run.sh ctt_slice $(1) $(2) $(SLICE_SYNTH_1_3)/stages $(SLICE_SYNTH_1_3)/files.txt \
-                    $(3) $(CTT_EQ_LIBS)
-
-.PHONY: eqcheck-slice-metal eqcheck-slice-metal-fault
-eqcheck-slice-metal: $(SLICE_SYNTH_1_3_V)
-	@test -s $(SLICE_REWIRED) || { echo "$(SLICE_REWIRED) is missing"; exit 1; }
-	@$(call ctt_eqcheck_metal,$(CTT_BUILD)/ctt_slice/eqcheck/metal,$(SLICE_REWIRED),1)
-
-# One load of the capsules' clear moved to the completions' must not
-# pass. It ends with no answer (2) after about six minutes, on which the
-# target fails: a listed miss, run outside CI.
-SLICE_METAL_FAULT := $(CTT_BUILD)/ctt_slice/eqcheck/metal_fault
-eqcheck-slice-metal-fault: $(SLICE_SYNTH_1_3_V)
-	@test -s $(SLICE_REWIRED) || { echo "$(SLICE_REWIRED) is missing"; exit 1; }
-	@mkdir -p $(SLICE_METAL_FAULT)
-	@sed '0,/\.C(dup_clear_capsules)/s//.C(dup_clear_completions)/' $(SLICE_REWIRED) > $(SLICE_METAL_FAULT)/faulty.v
-	@! cmp -s $(SLICE_REWIRED) $(SLICE_METAL_FAULT)/faulty.v || { echo "no pin to move"; exit 1; }
-	@status=0; $(call ctt_eqcheck_metal,$(SLICE_METAL_FAULT)/work,$(SLICE_METAL_FAULT)/faulty.v,1) || status=$$?; \
-	  case $$status in \
-	    0) echo "eqcheck passed a faulty netlist"; exit 1;; \
-	    1) echo "eqcheck found the moved pin";; \
-	    *) echo "eqcheck ended with $$status, no proof either way, on the faulty netlist"; exit 1;; \
-	  esac
-
 # Top: the synthesized netlist with its clock gates against the RTL, the
 # slices as black boxes on both sides and the hints of the gating
 TOP_EQ_WORK  ?= $(CTT_BUILD)/ctt_top/eqcheck/synth
@@ -301,11 +222,6 @@ tools-check:
 
 # Neutral names for the equivalence targets
 .PHONY: equiv-slice equiv-slice-place equiv-slice-fault equiv-top equiv-top-fault
-.PHONY: equiv-slice-resynth equiv-slice-patch equiv-slice-metal equiv-slice-metal-fault
-equiv-slice-resynth: eqcheck-slice-resynth
-equiv-slice-patch: eqcheck-slice-patch
-equiv-slice-metal: eqcheck-slice-metal
-equiv-slice-metal-fault: eqcheck-slice-metal-fault
 equiv-slice: eqcheck-slice
 equiv-slice-place: eqcheck-slice-place
 equiv-slice-fault: eqcheck-slice-fault

@@ -35,6 +35,5 @@ include tools/pnr.mk
 -include tools/handoff.mk
 -include mk/pins.mk
 -include mk/repeat.mk
--include mk/eco.mk
 -include mk/mutants.mk
 -include mk/spare_reach.mk

@@ -84,7 +84,10 @@
       "+test=ring",
       "+test=contention",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=duplicates",
+      "+test=stale_latency",
+      "+test=stale_rate"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_slice0"

@@ -11,9 +11,8 @@ test:
 # then the project's own checks and the hand-off views. Every step runs,
 # also after one that fails, and the sequence fails at its end if any did;
 # build/signoff_steps.txt lists the outcome of each.
-SIGNOFF_STEPS := signoff-slice check-reserved-tracks signoff-top compare-1.1 compare-1.2 compare-1.3-top-bad \
-                 supply-points-check \
-                 frozen-except-bad metal-change-bad flat-timing slice-budgets budget-table-check-bad buses-top \
+SIGNOFF_STEPS := signoff-slice check-reserved-tracks signoff-top supply-points-check \
+                 flat-timing slice-budgets budget-table-check-bad buses-top \
                  bus-table-check pins-check cell-mix-bad spare-reach-bad own-checks handoff
 
 .PHONY: signoff

@@ -16,16 +16,16 @@ OWN_KIT := $(FLOW_HOME)/platforms/asap7
 # Layouts
 # ==========================================================================
 
-# The rewired slice of release 1.3 with its chains, and the rewired top
+# The finished slice with the chains of its placement, and the finished top
 # once it is routed. Until then the top is read at its clock tree (layout
 # checks) and at placement (netlist).
-OWN_SLICE_FINAL  := build/ctt_slice/metal
-OWN_SLICE_CHAINS := build/ctt_slice/metal/scan_chains.txt
+OWN_SLICE_FINAL  := build/ctt_slice/final
+OWN_SLICE_CHAINS := build/ctt_slice/place/scan_chains.txt
 OWN_TOP_CHAINS   := build/ctt_top/place/scan_chains.txt
-OWN_TOP_LAYOUT   ?= $(firstword $(wildcard build/ctt_top/metal/ctt_top.def build/ctt_top/clock/ctt_top.def) \
+OWN_TOP_LAYOUT   ?= $(firstword $(wildcard build/ctt_top/final/ctt_top.def build/ctt_top/clock/ctt_top.def) \
                       build/ctt_top/place/ctt_top.def)
-OWN_TOP_NETLIST  ?= $(firstword $(wildcard build/ctt_top/metal/ctt_top.v) build/ctt_top/place/ctt_top.v)
-OWN_TOP_ROUTED    = $(findstring /metal/,$(OWN_TOP_LAYOUT))
+OWN_TOP_NETLIST  ?= $(firstword $(wildcard build/ctt_top/final/ctt_top.v) build/ctt_top/place/ctt_top.v)
+OWN_TOP_ROUTED    = $(findstring /final/,$(OWN_TOP_LAYOUT))
 
 OWN_MACRO_MODELS := macros/fakeregfile_128x64.sv macros/fakeram7_64x256.sv
 OWN_CELL_LEFS    := $(foreach vt,R L SL,$(OWN_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
@@ -102,15 +102,15 @@ clock-slew: clock-slew-slice clock-slew-top
 
 clock-slew-slice:
 	$(OWN_CLOCK) --level ctt_slice --layout $(OWN_SLICE_FINAL)/ctt_slice.def --sdc constraints/ctt_slice_MODE.sdc \
-	  --macros fakeregfile_128x64 --spef-dir build/signoff/ctt_slice_metal/parasitics \
+	  --macros fakeregfile_128x64 --spef-dir build/signoff/ctt_slice/parasitics \
 	  --dir $(OWN_DIR)/clock/ctt_slice --summary $(OWN_DIR)/clock_slew_ctt_slice.txt
 
 # Before routing the top's wires are estimated from placement
 clock-slew-top:
 	$(OWN_CLOCK) --level ctt_top --layout $(OWN_TOP_LAYOUT) --sdc constraints/ctt_top_MODE.sdc \
-	  --macros fakeregfile_128x64 fakeram7_64x256 --block-lefs build/ctt_slice/metal/views/ctt_slice.lef \
-	  --block-libs build/ctt_slice/metal/views/ctt_slice_CORNER.lib \
-	  $(if $(OWN_TOP_ROUTED),--spef-dir build/signoff/ctt_top_metal/parasitics,--estimate --rc flow/common/rc.tcl) \
+	  --macros fakeregfile_128x64 fakeram7_64x256 --block-lefs build/ctt_slice/views/ctt_slice.lef \
+	  --block-libs build/ctt_slice/views/ctt_slice_CORNER.lib \
+	  $(if $(OWN_TOP_ROUTED),--spef-dir build/signoff/ctt_top/parasitics,--estimate --rc flow/common/rc.tcl) \
 	  --dir $(OWN_DIR)/clock/ctt_top --summary $(OWN_DIR)/clock_slew_ctt_top.txt
 
 # One leaf buffer of the slice's core tree swapped for a BUFx2. Its wires

@@ -15,8 +15,8 @@ DOC_CHECK_DIR ?= $(CTT_BUILD)/doc_checks
 # Pin order
 # ==========================================================================
 
-PINS_TOP_DEF   ?= $(DOC_LAYOUTS)/ctt_top/metal/ctt_top.def
-PINS_SLICE_DEF ?= $(DOC_LAYOUTS)/ctt_slice/metal/ctt_slice.def
+PINS_TOP_DEF   ?= $(DOC_LAYOUTS)/ctt_top/final/ctt_top.def
+PINS_SLICE_DEF ?= $(DOC_LAYOUTS)/ctt_slice/final/ctt_slice.def
 PINS_DIR       ?= $(DOC_CHECK_DIR)/pins
 PINS_BAD_DIR   := $(DOC_CHECK_DIR)/pins_bad
 
@@ -103,13 +103,10 @@ bus-table-check-bad:
 CELL_MIX_DIR := $(DOC_CHECK_DIR)/cell_mix
 CELL_MIX_BAD := $(CELL_MIX_DIR)/bad
 
-# Spares that the metal-only ECO of release 1.3 uses
-CELL_MIX_CHANGES := --slice-changes eco/duplicates_halves.txt
-
 .PHONY: cell-mix cell-mix-bad
 cell-mix:
 	@mkdir -p $(CELL_MIX_DIR)
-	$(PYTHON) scripts/cell_mix.py $(CELL_MIX_CHANGES) --slice $(PINS_SLICE_DEF) --top $(PINS_TOP_DEF) --out $(CELL_MIX_DIR)/cells.txt
+	$(PYTHON) scripts/cell_mix.py --slice $(PINS_SLICE_DEF) --top $(PINS_TOP_DEF) --out $(CELL_MIX_DIR)/cells.txt
 
 # The layouts themselves pass first. Then a slice with one component lost,
 # a top whose first hold buffer carries a name of no stage, and a slice with
@@ -117,7 +114,7 @@ cell-mix:
 cell-mix-bad: cell-mix
 	@mkdir -p $(CELL_MIX_BAD)
 	sed -f tests/cases/cell_mix/lost_component.sed $(PINS_SLICE_DEF) > $(CELL_MIX_BAD)/ctt_slice.def
-	@if $(PYTHON) scripts/cell_mix.py $(CELL_MIX_CHANGES) --slice $(CELL_MIX_BAD)/ctt_slice.def --top $(PINS_TOP_DEF) \
+	@if $(PYTHON) scripts/cell_mix.py --slice $(CELL_MIX_BAD)/ctt_slice.def --top $(PINS_TOP_DEF) \
 	    --out $(CELL_MIX_BAD)/lost_component.txt > $(CELL_MIX_BAD)/lost_component.log 2>&1; then \
 	  echo "the cell count passed a layout with a lost component"; exit 1; fi
 	@grep 'cell-mix: .*read [0-9]* components of [0-9]*' $(CELL_MIX_BAD)/lost_component.log \
@@ -125,7 +122,7 @@ cell-mix-bad: cell-mix
 	sed -f tests/cases/cell_mix/unknown_buffer.sed $(PINS_TOP_DEF) > $(CELL_MIX_BAD)/ctt_top.def
 	@grep -q '^    - mystery_1 ' $(CELL_MIX_BAD)/ctt_top.def \
 	  || { echo "the renamed buffer of the bad case is not in the layout"; exit 1; }
-	@if $(PYTHON) scripts/cell_mix.py $(CELL_MIX_CHANGES) --slice $(PINS_SLICE_DEF) --top $(CELL_MIX_BAD)/ctt_top.def \
+	@if $(PYTHON) scripts/cell_mix.py --slice $(PINS_SLICE_DEF) --top $(CELL_MIX_BAD)/ctt_top.def \
 	    --out $(CELL_MIX_BAD)/unknown_buffer.txt > $(CELL_MIX_BAD)/unknown_buffer.log 2>&1; then \
 	  echo "the cell count passed a buffer of no stage"; exit 1; fi
 	@grep 'cell-mix: .*buffer mystery_1 .*matches no stage' $(CELL_MIX_BAD)/unknown_buffer.log \
@@ -133,17 +130,9 @@ cell-mix-bad: cell-mix
 	sed -f tests/cases/cell_mix/used_spare.sed $(PINS_SLICE_DEF) > $(CELL_MIX_BAD)/used_spare.def
 	@grep -q '( spare_0_tie L ) ( spare_0_1 Y )' $(CELL_MIX_BAD)/used_spare.def \
 	  || { echo "the used spare of the bad case is not in the layout"; exit 1; }
-	@if $(PYTHON) scripts/cell_mix.py $(CELL_MIX_CHANGES) --slice $(CELL_MIX_BAD)/used_spare.def --top $(PINS_TOP_DEF) \
+	@if $(PYTHON) scripts/cell_mix.py --slice $(CELL_MIX_BAD)/used_spare.def --top $(PINS_TOP_DEF) \
 	    --out $(CELL_MIX_BAD)/used_spare.txt > $(CELL_MIX_BAD)/used_spare.log 2>&1; then \
 	  echo "the cell count passed a spare that drives a net"; exit 1; fi
 	@grep 'cell-mix: .*spare spare_0_1 drives net spare_0_low' $(CELL_MIX_BAD)/used_spare.log \
 	  || { cat $(CELL_MIX_BAD)/used_spare.log; echo "the cell count failed the used spare for another reason"; exit 1; }
-	sed -f tests/cases/cell_mix/moved_spare_pin.sed $(PINS_SLICE_DEF) > $(CELL_MIX_BAD)/moved_spare_pin.def
-	@! cmp -s $(PINS_SLICE_DEF) $(CELL_MIX_BAD)/moved_spare_pin.def \
-	  || { echo "the moved spare pin of the bad case is not in the layout"; exit 1; }
-	@if $(PYTHON) scripts/cell_mix.py $(CELL_MIX_CHANGES) --slice $(CELL_MIX_BAD)/moved_spare_pin.def --top $(PINS_TOP_DEF) \
-	    --out $(CELL_MIX_BAD)/moved_spare_pin.txt > $(CELL_MIX_BAD)/moved_spare_pin.log 2>&1; then \
-	  echo "the cell count passed a used spare off its listed net"; exit 1; fi
-	@grep 'cell-mix: .*used spare spare_1_9 pin A is not on net _1098_ of the change list' $(CELL_MIX_BAD)/moved_spare_pin.log \
-	  || { cat $(CELL_MIX_BAD)/moved_spare_pin.log; echo "the cell count failed the moved spare pin for another reason"; exit 1; }
-	@echo "cell-mix: the lost component, the buffer of no stage, the unlisted used spare and the moved spare pin fail as they must"
+	@echo "cell-mix: the lost component, the buffer of no stage and the used spare fail as they must"

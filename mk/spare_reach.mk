@@ -8,12 +8,12 @@ CTT_BUILD       ?= build
 SPARE_REACH_DIR ?= build/checks/spare_reach
 SPARE_LEF_DIR   := $(FLOW_HOME)/platforms/asap7/lef
 
-SPARE_SLICE_DEF := $(CTT_BUILD)/ctt_slice/metal/ctt_slice.def
-SPARE_TOP_DEF   := $(CTT_BUILD)/ctt_top/metal/ctt_top.def
+SPARE_SLICE_DEF := $(CTT_BUILD)/ctt_slice/final/ctt_slice.def
+SPARE_TOP_DEF   := $(CTT_BUILD)/ctt_top/final/ctt_top.def
 SPARE_LEFS      := $(SPARE_LEF_DIR)/asap7_tech_1x_201209.lef \
                    $(foreach vt,R L SL,$(SPARE_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                    $(SPARE_LEF_DIR)/fakeregfile_128x64.lef $(SPARE_LEF_DIR)/fakeram7_64x256.lef \
-                   $(CTT_BUILD)/ctt_slice/metal/views/ctt_slice.lef
+                   $(CTT_BUILD)/ctt_slice/views/ctt_slice.lef
 SPARE_REACH     := $(PYTHON) scripts/spare_reach.py --lef $(SPARE_LEFS)
 
 # The layouts are read where they stand and never built, so that CTT_BUILD

@@ -11,7 +11,7 @@ import re
 import sys
 
 LEVELS = ["ctt_slice", "ctt_top"]
-STAGES = ["floorplan", "place", "clock", "route", "eco", "final", "patch", "metal"]
+STAGES = ["floorplan", "place", "clock", "route", "eco", "final"]
 
 ROW = re.compile(r"^(\S+) (\S+) ([0-9a-f]{64}) ([0-9]+)$")
 

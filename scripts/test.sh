@@ -34,10 +34,10 @@ jobs=${CTT_SIGNOFF_JOBS:-8}
 slice_checks=${CTT_SLICE_CHECKS:-lock,design,bench,coverage,mutants}
 top_checks=${CTT_TOP_CHECKS:-lock,design,bench,coverage,mutants}
 
-# Sources, bench, generated cases and mutants of the release 1.3 sources
+# Sources, bench, generated cases and mutants
 step lock              signoff lock
-step slice-function    signoff run signoff/ctt_slice_metal.toml --only "$slice_checks" -j "$jobs" --out build/test/signoff_slice
-step top-function      signoff run signoff/ctt_top_metal.toml --only "$top_checks" -j "$jobs" --out build/test/signoff_top
+step slice-function    signoff run signoff/ctt_slice.toml --only "$slice_checks" -j "$jobs" --out build/test/signoff_slice
+step top-function      signoff run signoff/ctt_top.toml --only "$top_checks" -j "$jobs" --out build/test/signoff_top
 step cases             make --no-print-directory cases-check
 step cases-bad         make --no-print-directory cases-bad
 step mutants           make --no-print-directory mutants
@@ -55,19 +55,9 @@ step slice-equiv       make --no-print-directory equiv-slice-place
 step equiv-bad         make --no-print-directory equiv-slice-fault
 step bench-bad         bash -c '! make --no-print-directory bench-corrupt && grep -q "BENCH FAIL" build/bench/verilator/corrupt.log'
 
-# Rewired slice's abstract: the top's nets cross it on the reserved M6 tracks
+# Finished slice's abstract: the top's nets cross it on the reserved M6 tracks
 step slice-tracks      make --no-print-directory check-reserved-tracks
 step tracks-bad        make --no-print-directory check-reserved-tracks-bad
-
-# Patch of release 1.2 on the routed 1.1 slice: equal to the patched RTL,
-# and refused for a netlist that drops a register
-step patch-equiv       make --no-print-directory equiv-slice-patch
-step patch-bad         make --no-print-directory eco-patch-bad
-
-# Metal-only stage of release 1.3: equal to the 1.3 RTL, and a change list
-# with a pin on the wrong net refused
-step metal-equiv       make --no-print-directory equiv-slice-metal
-step metal-bad         make --no-print-directory metal-change-bad
 
 # Sign-off configuration: the committed feed points, on a moved point
 step supply-points-bad make --no-print-directory supply-points-check-bad

@@ -1,6 +1,6 @@
 # --------------------------------------------------------------------------
 # ctt_slice.toml
-# Sign-off configuration of the tracker slice, release 1.1
+# Sign-off configuration of the tracker slice
 # --------------------------------------------------------------------------
 
 include = ["signoff/ctt_slice.limits.toml", "signoff/ctt_slice_common.toml"]
@@ -23,5 +23,5 @@ gds   = "$layout/final/ctt_slice.gds"
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ring_node.command", "u_ring_node.data"]
-to     = ["u_regs.scratch", "u_ring_node.read_hold"]
+to     = ["u_regs.scratch", "u_regs.dup_capsules", "u_regs.dup_completions", "u_ring_node.read_hold"]
 reason = "the ring holds command and write data from its request toggle until the acknowledge, and the core takes them only on the synchronized request"

@@ -1,6 +1,6 @@
 # --------------------------------------------------------------------------
 # ctt_top.toml
-# Sign-off configuration of the tracker top level, release 1.1
+# Sign-off configuration of the tracker top level
 # --------------------------------------------------------------------------
 
 include = ["signoff/ctt_top.limits.toml", "signoff/ctt_top_common.toml"]
@@ -20,7 +20,8 @@ gds   = "build/ctt_top/final/ctt_top.gds"
 # ==========================================================================
 
 [[macro]]
-name = "ctt_slice"
-lef  = "build/ctt_slice/views/ctt_slice.lef"
-gds  = "build/ctt_slice/final/ctt_slice.gds"
-lib  = { slow = "build/ctt_slice/views/ctt_slice_slow.lib", fast = "build/ctt_slice/views/ctt_slice_fast.lib", typical = "build/ctt_slice/views/ctt_slice_typical.lib" }
+name   = "ctt_slice"
+lef    = "build/ctt_slice/views/ctt_slice.lef"
+gds    = "build/ctt_slice/final/ctt_slice.gds"
+lib    = { slow = "build/ctt_slice/views/ctt_slice_slow.lib", fast = "build/ctt_slice/views/ctt_slice_fast.lib", typical = "build/ctt_slice/views/ctt_slice_typical.lib" }
+report = "build/signoff/ctt_slice/report.json"

@@ -38,6 +38,11 @@ set side       [expr {sqrt($cell_area / $utilization + $macro_area)}]
 set die_width  [expr {round(($side + 2 * $core_margin) / $die_step_x) * $die_step_x}]
 set core_width [expr {$die_width - 2 * $core_margin}]
 set core_rows  [expr {round(($cell_area / $utilization + $macro_area) / $core_width / $row_height)}]
+if {[info exists die_steps]} {
+  set die_width  [expr {$die_steps * $die_step_x}]
+  set core_width [expr {$die_width - 2 * $core_margin}]
+  set core_rows  $die_rows
+}
 set die_height [expr {$core_rows * $row_height + 2 * $core_margin}]
 set core_box   [list $core_margin $core_margin \
                   [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]

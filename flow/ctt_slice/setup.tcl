@@ -28,12 +28,15 @@ set lib_vts       {L SL}
 set macro_masters {fakeregfile_128x64}
 set block_masters {}
 
-# Outline
+# Outline. The die stays at the area limit of 7,900 um2 that the first
+# layout set (51 steps by 328 rows), so it no longer follows the cells.
 set utilization 0.53
 set core_margin 0.54
 set die_step_x  1.728
 set row_height  0.27
 set site_width  0.054
+set die_steps   51
+set die_rows    328
 
 # Banks: pairs face a shared channel, backs abut
 set bank_master     fakeregfile_128x64

@@ -96,6 +96,14 @@ while 1 {
 }
 set spare      [expr {$strip_room - $west_need - $east_need}]
 set west_width [snap_up [expr {$west_need + $spare * $west_need / ($west_need + $east_need)}] $step_x]
+if {[info exists core_rows_kept]} {
+  set core_rows   $core_rows_kept
+  set core_height [expr {$core_rows * $row_height}]
+  set die_height  [expr {$core_height + 2 * $core_margin}]
+  set die_width   [expr {round($aspect_ratio * $die_height / $step_x) * $step_x}]
+  set strip_room  [expr {$die_width - 2 * $core_margin - $row_width}]
+  set west_width  $west_width_kept
+}
 set slice_x0   [snap_up [expr {$core_margin + $west_width}] $step_x]
 set slice_y    [snap_up [expr {$core_margin + ($core_height - $slice_height) / 2}] $step_y]
 set slice_step [expr {$slice_width + $slice_channel}]

@@ -4,6 +4,7 @@
 # --------------------------------------------------------------------------
 
 source [file dirname [info script]]/setup.tcl
+source $flow_dir/common/spares.tcl
 
 read_libraries_liberty SS
 load_stage floorplan
@@ -78,6 +79,54 @@ cut_buses_at_channels $over_slice_pins $bus_repeater
 estimate_parasitics -placement
 repair_design
 move_cells_off_slices
+
+# ==========================================================================
+# Spare cells
+# ==========================================================================
+
+# The slice's cluster of twelve on a grid over each strip, off the
+# memories. At a pitch of 12 um, as in the slice, the strips took 87
+# clusters, 3% of the top's cells; at 17 um they take about 1.5%.
+set spare_masters {
+  INVx2_ASAP7_75t_L INVx2_ASAP7_75t_L INVx2_ASAP7_75t_L
+  NAND2xp5_ASAP7_75t_L NOR2xp33_ASAP7_75t_L
+  AOI22xp5_ASAP7_75t_L AOI22xp5_ASAP7_75t_L OAI22xp5_ASAP7_75t_L OAI22xp5_ASAP7_75t_L
+  XOR2xp5_ASAP7_75t_L BUFx2_ASAP7_75t_L DFFHQNx1_ASAP7_75t_L
+}
+set spare_tie   TIELOx1_ASAP7_75t_L
+set spare_pitch 17.0
+set spare_keep  1.5
+
+set dbu  [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set slice_x0 {}
+set slice_x1 {}
+set memories {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] getName] eq $slice_master} {
+    lappend slice_x0 [expr {[$box xMin] / double($dbu)}]
+    lappend slice_x1 [expr {[$box xMax] / double($dbu)}]
+  } elseif {[[$inst getMaster] isBlock]} {
+    lappend memories [list [expr {[$box xMin] / double($dbu) - $spare_keep}] [expr {[$box yMin] / double($dbu) - $spare_keep}] \
+                           [expr {[$box xMax] / double($dbu) + $spare_keep}] [expr {[$box yMax] / double($dbu) + $spare_keep}]]
+  }
+}
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+set core_y1 [expr {[$core yMax] / double($dbu)}]
+set strips [list \
+  [list [expr {[$core xMin] / double($dbu)}] $core_y0 [expr {[tcl::mathfunc::min {*}$slice_x0] - $spare_keep}] $core_y1] \
+  [list [expr {[tcl::mathfunc::max {*}$slice_x1] + $spare_keep}] $core_y0 [expr {[$core xMax] / double($dbu)}] $core_y1]]
+set centres {}
+foreach strip $strips {
+  lassign $strip x0 y0 x1 y1
+  set columns [expr {max(1, int(round(($x1 - $x0) / $spare_pitch)))}]
+  set rows    [expr {max(1, int(round(($y1 - $y0) / $spare_pitch)))}]
+  lappend centres {*}[eco_spare_centres [list $strip] $columns $rows $memories]
+}
+set spare_cells [eco_place_spares $centres $spare_masters $spare_tie]
+eco_keep_spares $spare_cells
+
 detailed_placement
 
 # The held strips kept the placer from its own sizing and buffering, so

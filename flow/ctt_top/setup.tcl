@@ -38,6 +38,10 @@ set port_buffer BUFx2_ASAP7_75t_L
 # wide as it is high
 set aspect_ratio  5.0
 set utilization   0.50
+# The die stays at the area limit of 64,975 um2 that the first layout set
+# (418 rows, west strip 47.844 um), so it no longer follows the strips' cells
+set core_rows_kept  418
+set west_width_kept 47.844
 set core_margin   0.54
 set step_x        1.728
 set step_y        0.192

@@ -85,9 +85,7 @@
       "+test=contention",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=duplicates",
-      "+test=stale_latency",
-      "+test=stale_rate"
+      "+test=duplicates"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_slice0"

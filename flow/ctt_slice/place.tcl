@@ -32,12 +32,13 @@ repair_design
 # One cluster of twelve cells on each point of a 6 by 6 grid over the core
 # that falls outside the register files: a quarter inverters, a third AOI
 # and OAI gates, a sixth NAND and NOR gates, and one each of XOR, buffer
-# and flop. Legal placement puts them on rows beside their point.
+# and scan flop. The scan flop can join a chain by wires alone. Legal
+# placement puts them on rows beside their point.
 set spare_masters {
   INVx2_ASAP7_75t_L INVx2_ASAP7_75t_L INVx2_ASAP7_75t_L
   NAND2xp5_ASAP7_75t_L NOR2xp33_ASAP7_75t_L
   AOI22xp5_ASAP7_75t_L AOI22xp5_ASAP7_75t_L OAI22xp5_ASAP7_75t_L OAI22xp5_ASAP7_75t_L
-  XOR2xp5_ASAP7_75t_L BUFx2_ASAP7_75t_L DFFHQNx1_ASAP7_75t_L
+  XOR2xp5_ASAP7_75t_L BUFx2_ASAP7_75t_L SDFHx1_ASAP7_75t_L
 }
 set spare_tie     TIELOx1_ASAP7_75t_L
 set spare_columns 6

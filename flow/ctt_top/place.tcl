@@ -84,14 +84,14 @@ move_cells_off_slices
 # Spare cells
 # ==========================================================================
 
-# The slice's cluster of twelve on a grid over each strip, off the
-# memories. At a pitch of 12 um, as in the slice, the strips took 87
+# The slice's cluster of twelve, with its scan flop, on a grid over each
+# strip, off the memories. At a pitch of 12 um, as in the slice, the strips took 87
 # clusters, 3% of the top's cells; at 17 um they take about 1.5%.
 set spare_masters {
   INVx2_ASAP7_75t_L INVx2_ASAP7_75t_L INVx2_ASAP7_75t_L
   NAND2xp5_ASAP7_75t_L NOR2xp33_ASAP7_75t_L
   AOI22xp5_ASAP7_75t_L AOI22xp5_ASAP7_75t_L OAI22xp5_ASAP7_75t_L OAI22xp5_ASAP7_75t_L
-  XOR2xp5_ASAP7_75t_L BUFx2_ASAP7_75t_L DFFHQNx1_ASAP7_75t_L
+  XOR2xp5_ASAP7_75t_L BUFx2_ASAP7_75t_L SDFHx1_ASAP7_75t_L
 }
 set spare_tie   TIELOx1_ASAP7_75t_L
 set spare_pitch 17.0

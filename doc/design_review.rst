@@ -346,3 +346,74 @@ the check of the ``duplicates`` or saturation runs that covers each case
 
 Ports, formats, latency, the other registers and SEGMENTS are unchanged,
 and the eleven runs of 1.1 pass on the 1.3 sources with unchanged cases.
+
+7. Review of the release 1.4 change
+===================================
+
+Release 1.4 keeps the bit of a finished command from taking an issue cycle
+of its slice or a cycle of the wheel's scanner (datasheet 6.3). The RTL of
+the slice's update stage, its result register and the timer wheel was read
+against the new text case by case, as given in the following table. The
+last column names the check that covers each case (verification plan,
+section 6).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 30 15 20
+
+   * - No.
+     - Case
+     - What the RTL does
+     - Fix
+     - Covered by
+   * - R31
+     - An arm arrives at the wheel in the tick that its slot belongs to,
+       also when the tick moves while the arm is on its way.
+     - Every arm reaches the wheel three cycles after its slot was
+       broadcast, since the slice's pipeline never stalls after issue. The
+       wheel compares each arm with the slot that it sent three cycles
+       earlier and merges the buffer in cycles 2 and 3 of the next tick,
+       after the last arm of the old slot.
+     - none needed
+     - an instrumented run of four tests saw no other arm; every timeout
+       run
+   * - R32
+     - A release never removes a live arm.
+     - A release follows the arm of its own command on one bus, so an arm
+       of a reused context always comes after it. The row clear writes only
+       while the context's armed flag is low, and the buffer drop acts only
+       on the cycle of the release.
+     - none needed
+     - timeouts, random runs, the mutants of the wheel
+   * - R33
+     - A release whose arm is in the row under the scanner.
+     - The release is not queued. The armed flag masks the bit if the
+       scanner has not reached it yet, and the scan's clear empties the
+       row at its end.
+     - none needed
+     - timeouts
+   * - R34
+     - A timeout meets the finish of its command.
+     - The timeout that left the wheel before the release cleared the flag
+       reaches the slice, whose check of the context answers it as stale.
+       Exactly one outcome follows.
+     - none needed
+     - random runs, completions
+   * - R35
+     - A release finds its queue full, or the row clear has not been written
+       when the context is armed again before the row comes round.
+     - The bit stays in its row with the flag set, so the scanner sends it
+       and the slice answers it as stale, taking one issue cycle and one
+       scanner cycle.
+     - datasheet 6.3 states the case
+     - listed in the README's weaknesses
+   * - R36
+     - A core reset clears the flags, the queues and the buffer.
+     - The flags and queues are reset with the wheel, and the clearing of
+       the rows empties the buffer.
+     - none needed
+     - resets, four-state check
+
+The slice's ports gain ``res_arm_release``, and its arms, aborts and
+responses are otherwise unchanged. The latency of section 7 holds while no
+timeout of the slice is due.

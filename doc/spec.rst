@@ -122,7 +122,8 @@ East   ``res_slot``              out   7      reorder slot
 East   ``res_slot_state``        out   2      1 ready, 2 aborted, 3 dropped
 East   ``res_abort_valid``       out   1      abort word valid
 East   ``res_abort_data``        out   30     abort word without the slice bits
-East   ``res_arm_valid``         out   1      timer arm
+East   ``res_arm_valid``         out   1      timer arm or release of an arm
+East   ``res_arm_release``       out   1      the command finished or was aborted
 East   ``res_arm_context``       out   8      context of the arm
 East   ``res_arm_slot``          out   6      wheel slot of the arm
 East   ``res_timeout_done``      out   1      a timeout was dropped as stale
@@ -679,21 +680,43 @@ It counts ticks of ``TICK_PERIOD`` cycles and broadcasts ``arm_slot`` =
 (tick + ``TIMEOUT``) mod 64, sampling ``TIMEOUT`` at each tick. A new value of
 either register takes effect from the next tick. After a core reset the tick
 count starts at 0 once the wheel is cleared, before ``net_ready`` rises. The
-slice
-stores that slot in the context and sends it with the arm, so all arms made in
-one tick carry one slot. The wheel collects the arms of a slot in a 256-bit
-row buffer per slice, and merges the buffer into its row by a read and a write
-once the last arm of that slot can have arrived. Two buffers per slice cover
-the arms still in flight when the tick moves on.
+slice stores that slot in the context and sends it with the arm, so all arms
+made in one tick carry one slot. An arm reaches the wheel three cycles after
+its slot was broadcast, so the wheel collects the arms of a slot in one
+256-bit row buffer per slice and merges the buffer into its row by a read and
+a write in cycles 2 and 3 of the next tick.
+
+When a command finishes or is aborted, its slice sends the release of its arm
+on the same bus, with the context and the slot of the arm. The wheel keeps
+one armed flag per context, set by an arm and cleared by a release. A
+release whose arm is still in the row buffer removes it there. A release
+whose arm is already in its row joins a queue of eight per slice, and while
+the scanner is idle the wheel clears that bit by a read and a write of the
+row, unless the context has been armed again. A release that finds its
+queue full is not written back.
 
 At each tick the scanner reads and clears row ``tick`` of each slice and
-sends each set bit to that slice's timeout port as (context, slot), one per
-cycle in ascending context order, while the slice's abort queue has room for the abort that may follow.
-The tick count moves on only when the period has elapsed and every bit of the
-current rows has been sent, so a backlog of aborts delays timeouts and never
-brings one forward. A command armed in tick t is aborted when the tick count
-reaches t + ``TIMEOUT``, no earlier than (``TIMEOUT`` - 1) x ``TICK_PERIOD``
-cycles after its arm.
+sends each set bit whose context is armed to that slice's timeout port as
+(context, slot), one per cycle in ascending context order, while the slice's
+abort queue has room for the abort that may follow. It passes over the other
+bits without a cycle. The tick count moves on only when the period has
+elapsed and every bit of the current rows has been sent, so a backlog of
+aborts delays timeouts and never brings one forward. The slice checks each
+timeout against the context and the slot that it stores, and answers one
+that meets its command's finish as stale. A bit left by a finished command
+reaches the slice only when its release was not yet written back, or found
+the queue full, and its context was armed again before the row came round.
+Each such bit takes one issue cycle of the slice and one cycle of the
+scanner.
+
+A command armed in tick t is aborted when the tick count reaches t +
+``TIMEOUT``, no earlier than (``TIMEOUT`` - 1) x ``TICK_PERIOD`` cycles after
+its arm and, while ``abort_ready`` stays high, no later than ``TIMEOUT`` x
+``TICK_PERIOD`` + A + C cycles after it, where A counts the timeouts that the
+wheel sends in that time and C is CONSTANT_C cycles. Both count from the cycle in
+which its capsule is accepted on ``net_*`` to the cycle in which
+``abort_valid`` presents its word, with ``TIMEOUT`` and ``TICK_PERIOD`` as the
+wheel uses them (section 6.4).
 
 Aborts leave round-robin from the four per-slice abort queues (8 words each)
 on ``abort_*``.
@@ -719,12 +742,14 @@ that no node takes leaves ``ring_out_*`` 8 ring cycles after it entered on
 ``ring_in_*`` (five nodes and the top's input, return and output registers).
 A node takes a frame addressed to itself off the ring, performs the access,
 and sends the frame on with the read data (for a read) and its status. A
-write frame keeps its data. Every register
-except ID lives in the core domain, is cleared by a core reset alone, and is
-reached by a toggle handshake through two-flop synchronizers. A ring reset
-leaves these registers unchanged. The controller sends a frame only after the
-previous one has come back. A frame that no node takes comes back with status
-0.
+write frame keeps its data. Every register except ID lives in the core
+domain, is cleared by a core reset alone, and is reached by a toggle
+handshake through two-flop synchronizers. A ring reset leaves these
+registers unchanged. The controller sends a frame only after the previous
+one has come back. A frame that no node takes comes back with status 0.
+``clk_ring`` may stop while no frame is on the ring and neither reset is
+asserted. Core traffic goes on, and the ring works again when the clock
+returns.
 
 The registers are given in the following table. Unlisted registers read 0,
 and a write to a read-only or unlisted register is answered done and changes
@@ -836,7 +861,9 @@ n+10   reorder memory read
 n+11   ``cpl_valid`` high
 =====  =====================================================
 
-The latency is therefore 11 cycles, within the bound of 12.
+The latency is therefore 11 cycles, within the bound of 12. A timeout that
+its slice must process takes the slice's issue cycle first (section 6.3), so
+the count holds while no timeout of that slice is due.
 
 8. Scan and test
 ================
@@ -860,77 +887,34 @@ cell counts at each value tried are recorded in the run records.
 The plan estimated 22,000 cells for each slice, 15,000 for the top and about
 103,000 placed in all. At ``SEGMENTS`` = 4 the slice synthesizes to far
 fewer cells and the top to more, since the top holds the ingress FIFOs, the
-reorder buffer and the timer wheel's queues in registers. The synthesized and
-placed cells of each level are given in the following table: synthesized
-cells as sign-off counts them, placed cells by ``make cell-mix`` on the
-layouts of release 1.2 (``runs/eco_1_2.rst``), each by the stage of the
-flow that inserted it. Placed cells leave out filler and decoupling cells
-and include the well taps; less the taps they are sign-off's placed-cell
-figures (14,662, 44,178 and 102,826). The tracker counts four slices and
-the top.
+reorder buffer and the timer wheel's flags and queues in registers. The
+synthesized and placed cells of each level are given in the following
+table: synthesized cells as sign-off counts them, placed cells by ``make
+cell-mix`` on the layouts, each by the stage of the flow that inserted it.
+Placed cells leave out filler and decoupling cells and include the well
+taps. The tracker counts four slices and the top.
 
-============================  ========  ========  =========  =========
-Cells                         Slice     Top       Tracker    1.1
-============================  ========  ========  =========  =========
-Planned                       22,000    15,000    103,000
-Synthesized                   11,461    34,830    80,674     79,962
-Placed                        17,502    50,177    120,185    117,812
-of which registers            3,910     11,801    27,441     27,313
-of which clock gates          256       1,361     2,385      2,385
-of which logic gates          7,402     21,809    51,417     51,609
-of which patch gates          256       0         1,024      0
-of which spare and tie cells  156       585       1,209      0
-of which clock tree           413       1,577     3,229      3,225
-of which hold repair          640       1,266     3,826      3,618
-of which slew repair          4         4,115     4,131      4,123
-of which setup repair         1,457     258       6,086      6,102
-of which port buffers         168       207       879        879
-of which bus repeaters        0         1,199     1,199      1,199
-of which well taps            2,840     5,999     17,359     17,359
-============================  ========  ========  =========  =========
+CELL_TABLE
 
-The last column gives the tracker of release 1.1 (commit 3a63863) counted
-in the same way. The difference from the synthesized count lies in the
-cells that layout adds: repair and port buffers, bus repeaters, the clock
-trees, hold cells and the well taps of every row. Most of the slew repair
-builds the trees of wide registers' data and enables, of ``scan_en`` and
-of the memories' inputs (``runs/recovery.rst`` section 1.4). No function
-was added or left out to reach a count.
-
-Release 1.2 adds ``DUPLICATES`` by a functional ECO of the routed 1.1
-slice. Its patch gates are the cones of the 32 new registers and of the
-32 read-data registers of the ring node, copied from the synthesized
-netlist of the changed RTL, and 52 cells of the old read-data cones went
-out with it. Every 1.1 cell kept its place and size.
+The difference from the synthesized count lies in the cells that layout
+adds: repair and port buffers, bus repeaters, the clock trees, hold cells,
+spare cells and the well taps of every row. Most of the slew repair builds
+the trees of wide registers' data and enables, of ``scan_en`` and of the
+memories' inputs. No function was added or left out to reach a count.
 
 For later metal-only changes each level carries spare cells in clusters of
 twelve: three INVx2, one NAND2xp5, one NOR2xp33, two AOI22xp5, two
-OAI22xp5, one XOR2xp5, one BUFx2 and one DFFHQNx1, with a TIELOx1 that
-holds every input low. The mix follows the cells of the 1.2 patch, in
-which inverters made a third, AND-OR and OR-AND gates two fifths and
-simple gates a fifth, with one register for every eight gates. The slice
-has 12 clusters on a grid over its core off the register files (144 spare
-cells, 1.3% of its synthesized cells), and the top 45 on a 17 um grid over
-its two strips off the memories (540, 1.6%). Their outputs are open and
-they are kept from every repair.
-
-Release 1.3 builds the per-half clear of ``DUPLICATES`` from eight spare
-cells of the slice's cluster 1 (one XOR2xp5, one NOR2xp33, two AOI22xp5,
-three INVx2 and the BUFx2), by wires and vias alone. The change list is
-``eco/duplicates_halves.txt``. 136 spare cells of the slice and all 540 of
-the top remain unused.
-
-The spare flop is a DFFHQNx1, which has no scan input. A late change that
-uses it leaves that register off the scan chains, so its state can be
-neither loaded nor observed in test. To put it on a chain, a spare AOI22xp5
-of the same cluster must be spent as its scan multiplexer, with the scan
-enable and its inverse from a spare inverter on the two select inputs and
-the flop's data and the previous chain flop's output on the others, and a
-second spare inverter must restore the polarity at D. The chain is then
-cut after its nearest flop and rewired through the spare, which makes the
-chain one flop longer and changes its shift test. Because base layers stay
-frozen in release 1.3, the pool is kept as it is. A release that changes
-base layers should place scan flops (SDFHx1) as the spare registers.
+OAI22xp5, one XOR2xp5, one BUFx2 and one SDFHx1, with a TIELOx1 that holds
+every input low. The mix follows the cells of an earlier functional patch
+of the slice, in which inverters made a third, AND-OR and OR-AND gates two
+fifths and simple gates a fifth, with one register for every eight gates.
+The slice has 12 clusters on a grid over its core off the register files
+(156 cells with their ties, 1.4% of its synthesized cells), and the top 45
+on a 17 um grid over its two strips off the memories (585). They are
+placed with the other cells, before the clock tree and the routes, their
+outputs are open, and they are kept from every repair. The spare register
+is a scan flop, so a change that uses it can put it on a chain by rewiring
+its scan input and enable.
 
 10. Floorplan
 =============
@@ -948,9 +932,10 @@ pairs abut. Banks 0 and 1 of each group are in the south row, banks 2 and 3 in
 the north row, and the read-data ends of the pins face the centre band of
 about 21 um, which holds most of the logic.
 
-The standard-cell area of the synthesized netlist with scan is 2,298 um2,
-and the core less the macros and halos gives the starting utilization of
-53%. Event, response and credit pins are on the west edge, result, timeout
+The outline is the largest that the slice's die-area limit of 7,900 um2
+allows on the placement grid (51 steps of 1.728 um by 328 rows). The
+standard-cell area of the synthesized netlist with scan is 2,329.8 um2, and
+the core less the macros gives the starting utilization of 53.7%. Event, response and credit pins are on the west edge, result, timeout
 and arm-slot pins on the east edge, the ring input on the west and the ring
 output on the east edge. ``clk_core`` is at the middle of the south edge, at
 the mouth of the context channel, with ``clk_ring``, the resets,
@@ -970,15 +955,16 @@ The die of ``ctt_top`` is five times as wide as it is high. The four slices
 4 x 88.128 + 3 x 10.368 = 383.616 um. The west strip holds the ingress, the
 top ring node, the core registers and the reset distribution, the east strip
 the reorder buffer, the timer wheel, the egress and the six memories. The
-strips are sized for their synthesized cells with scan at 50%, and the
-height is the least at which they fit at a width of five times the height.
-The sizes are given in the following table.
+die is the largest that the top's die-area limit of 64,975 um2 allows at
+five times as wide as it is high (418 rows). The west strip keeps the 47.844
+um at which it holds its cells with scan at 50%, and the east strip takes
+the rest of the width. The sizes are given in the following table.
 
 ==============================  ==============================================
 Item                            Value
 ==============================  ==============================================
-West strip cells, with scan     2,547.6 um2
-East strip cells, with scan     4,297.4 um2
+West strip cells, with scan     2,553.0 um2
+East strip cells, with scan     5,219.9 um2
 East strip memories             6,786.2 um2 (4 x 33.25 x 46.8, 2 x 8.36 x 33.6)
 Core height                     418 rows of 0.27 um, 112.860 um
 Die                             570.240 x 113.940 um (5.005 to 1)

@@ -1124,6 +1124,7 @@ def build_timeouts():
         key = keys.take(number % 4)
         sc.net(capsule_word(key[0], key[1], 0, 4), at=number)
     sc.arm_relaxed = True
+    sc.arm_timer_unknown = True
     for number in range(8, 48):
         key = keys.take(number % 4)
         sc.net(capsule_word(key[0], key[1], 0, 4), at=number * 8)
@@ -1134,6 +1135,7 @@ def build_timeouts():
     sc.wait(3 * period + 16)
     sc.barrier()
     sc.arm_relaxed = False
+    sc.arm_timer_unknown = False
     for number in range(24):
         key = keys.take(number % 4)
         sc.net(capsule_word(key[0], key[1], 0, 4), at=number * 5)

@@ -110,6 +110,7 @@ class Scenario:
         self.arm_relaxed = False
         self.arm_strict = False
         self.arm_slack = 0
+        self.arm_timer_unknown = False
         self.lossy = False
         self.check_orders = 4
         self.group_orders = 48
@@ -125,7 +126,7 @@ class Scenario:
         timeout, period = effective_timer(*self.timer)
         return {"source": index, "timeout": timeout, "period": period,
                 "relaxed": self.arm_relaxed, "strict": self.arm_strict,
-                "slack": self.arm_slack}
+                "slack": self.arm_slack, "timer_unknown": self.arm_timer_unknown}
 
     def _event(self, stream, word, gap, at, dep, auto):
         items = self.net_items if stream == NET else self.host_items
@@ -186,7 +187,8 @@ class Scenario:
                 self.cpl.append(base)
             else:
                 arm = out.arm or {"source": NO_SOURCE, "timeout": 2, "period": 32,
-                                  "relaxed": True, "strict": False, "slack": 0}
+                                  "relaxed": True, "strict": False, "slack": 0,
+                                  "timer_unknown": False}
                 base.update(word=out.word, **arm)
                 self.aborts.append(base)
 
@@ -770,7 +772,8 @@ class Scenario:
                           | (e["mask"] << 96) | (int(e["lossy"]) << 95)
                           | (int(e["relaxed"]) << 94) | (e["source"] << 78)
                           | (e["timeout"] << 72) | (e["period"] << 56) | (e["slack"] << 40)
-                          | (int(e["strict"]) << 39) | e["word"])
+                          | (int(e["strict"]) << 39) | (int(e["timer_unknown"]) << 38)
+                          | e["word"])
         return rsp, cpl, aborts
 
     def finish(self):

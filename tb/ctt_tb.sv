@@ -26,6 +26,7 @@ module ctt_tb;
   localparam int READY_BOUND     = 160;
   localparam int QUIET_CYCLES    = 16;
   localparam int RING_RETURN_MAX = 400;
+  localparam int ABORT_LATE_C    = 32;
 
   localparam real RING_PERIOD_NS = 4.0;
   localparam real RING_PHASE_NS  = 1.37;
@@ -283,6 +284,18 @@ module ctt_tb;
   bit hist_strict [HISTORY];
   int hist_slack  [HISTORY];
   int hist_count;
+
+  int net_aborts [STREAM_MAX];
+  int aborts_moved;
+  int abort_ready_low;
+  int abort_first_cycle;
+  int late_allowance;
+  int late_checked;
+  int late_skipped;
+  int late_ready_low;
+  int late_excess_max;
+  int early_margin_min;
+  string late_worst;
 
   bit tick_watch;
   int tick_mark;
@@ -936,6 +949,10 @@ module ctt_tb;
     int dk;
     int dt;
     int ds;
+    int presented;
+    int early;
+    int between;
+    int excess;
     source = int'(abort_mem[i][93:78]);
     timeout = int'(abort_mem[i][77:72]);
     period = int'(abort_mem[i][71:56]);
@@ -949,9 +966,36 @@ module ctt_tb;
       return;
     end
     elapsed = cycle - net_acc[source];
-    if (elapsed < (timeout - 1) * period)
-      fail($sformatf("abort %s after %0d cycles, before (%0d - 1) x %0d", abort_text(word),
-                     elapsed, timeout, period));
+    presented = abort_first_cycle - net_acc[source];
+    early = presented - (timeout - 1) * period;
+    if (early < 0)
+      fail($sformatf("abort %s presented %0d cycles after its capsule, before (%0d - 1) x %0d",
+                     abort_text(word), presented, timeout, period));
+    if (early < early_margin_min)
+      early_margin_min = early;
+
+    // latest time, while abort_ready stays high and the timer is known:
+    // TIMEOUT x TICK_PERIOD, one cycle per abort sent meanwhile, and C
+    if (abort_mem[i][38]) begin
+      late_skipped++;
+    end else if (abort_ready_low >= net_acc[source]) begin
+      late_ready_low++;
+    end else begin
+      between = aborts_moved - 1 - net_aborts[source];
+      excess = presented - timeout * period - between;
+      late_checked++;
+      if (verbose)
+        $display("BENCH %s: abort %s presented %0d cycles after its capsule, %0d aborts between, %0d over %0d x %0d",
+                 test_name, abort_text(word), presented, between, excess, timeout, period);
+      if (excess > late_allowance)
+        fail($sformatf("abort %s presented %0d cycles after its capsule, later than %0d x %0d + %0d aborts + %0d",
+                       abort_text(word), presented, timeout, period, between, late_allowance));
+      if (excess > late_excess_max) begin
+        late_excess_max = excess;
+        late_worst = $sformatf("abort %s of capsule %0d, %0d cycles at %0d x %0d with %0d aborts between",
+                               abort_text(word), source, presented, timeout, period, between);
+      end
+    end
     if (!relaxed && elapsed > (timeout + 1) * period + 64 + slack)
       fail($sformatf("abort %s after %0d cycles, later than (%0d + 1) x %0d + %0d",
                      abort_text(word), elapsed, timeout, period, 64 + slack));
@@ -1105,8 +1149,14 @@ module ctt_tb;
 
     net_taken = net_valid && net_ready && !core_in_reset;
     host_taken = host_valid && host_ready && !core_in_reset;
-    if (net_taken)
+    if (abort_valid && abort_ready && !core_in_reset)
+      aborts_moved++;
+    if (!abort_ready || core_in_reset)
+      abort_ready_low = cycle;
+    if (net_taken) begin
       net_acc[net_idx] = cycle;
+      net_aborts[net_idx] = aborts_moved;
+    end
     if (host_taken)
       host_acc[host_idx] = cycle;
     if (verbose && net_taken)
@@ -1230,6 +1280,8 @@ module ctt_tb;
       else if (abort_data != abort_prev)
         fail($sformatf("abort_data changed from %s while held", abort_text(abort_prev)));
     end
+    if (abort_valid && !abort_hold)
+      abort_first_cycle = cycle;
     if (abort_valid && abort_ready) begin
       if (tick_watch && tick_mark < 0)
         tick_mark = cycle;
@@ -1566,6 +1618,18 @@ module ctt_tb;
              ring_resets, ready_worst);
     $display("BENCH %s: longest refusal of an offered event: network %0d cycles, host %0d cycles",
              test_name, net_refused_max, host_refused_max);
+    if (late_checked > 0) begin
+      $display("BENCH %s: %0d aborts held to the latest time, %0d with abort_ready low, %0d with the timer unknown; worst %s",
+               test_name, late_checked, late_ready_low, late_skipped, late_worst);
+      $display("FIGURE abort_early_margin_cycles %0d", early_margin_min);
+      $display("FIGURE abort_late_margin_cycles %0d", late_allowance - late_excess_max);
+      $display("FIGURE abort_late_excess_cycles %0d", late_excess_max);
+    end else if (late_ready_low > 0) begin
+      $display("BENCH %s: no abort held to the latest time, %0d with abort_ready low", test_name,
+               late_ready_low);
+    end else if (seen_abort > 0) begin
+      fail("aborts were seen, but none was held to the latest time");
+    end
     finished = 1'b1;
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0)
@@ -2252,6 +2316,17 @@ module ctt_tb;
     for (int s = 0; s < 4; s++)
       latency_slice[s] = 0;
     hist_count = 0;
+    aborts_moved = 0;
+    abort_ready_low = 0;
+    abort_first_cycle = 0;
+    late_checked = 0;
+    late_skipped = 0;
+    late_ready_low = 0;
+    late_excess_max = -(1 << 30);
+    early_margin_min = 1 << 30;
+    late_worst = "";
+    late_allowance = ABORT_LATE_C;
+    void'($value$plusargs("abort_late_c=%d", late_allowance));
     tick_watch = 1'b0;
     tick_mark = -1;
     tick_start = 0;

@@ -11,7 +11,8 @@ BENCH_TOP     := ctt_tb
 BENCH_FILES   := tb/ctt_tb.sv tb/cells/ICGx1_ASAP7_75t_L.sv
 BENCH_PERIOD  := 1.205
 BENCH_RUNS    := workload latency resets tags segments completions timeouts ring contention \
-                 random:1 random:2 duplicates saturation_1 saturation_2 stale_latency stale_rate
+                 random:1 random:2 duplicates saturation_1 saturation_2 stale_latency stale_rate \
+                 abort_bound
 BENCH_SOURCES  = $(BENCH_FILES) $(filter %_pkg.sv,$(RTL_FILES)) \
                  $(filter-out %_pkg.sv,$(RTL_FILES)) $(filter-out $(RTL_FILES),$(MACRO_MODELS))
 
@@ -22,7 +23,7 @@ ifndef SIM_RUN
 include tools/sim.mk
 endif
 
-.PHONY: bench bench-verilator bench-sim bench-corrupt cases cases-check cases-bad
+.PHONY: bench bench-verilator bench-sim bench-corrupt bench-abort-tight cases cases-check cases-bad
 
 bench: bench-verilator bench-sim
 
@@ -71,6 +72,15 @@ bench-corrupt: $(BENCH_DIR)/verilator/V$(BENCH_TOP)
 	grep -m 1 'BENCH FAIL' $(BENCH_DIR)/verilator/corrupt.log || true
 	if grep -q -x 'BENCH PASS' $(BENCH_DIR)/verilator/corrupt.log; then \
 	  echo 'the bench passed a changed expectation'; else exit 1; fi
+
+# The abort_bound run with the latest abort time one cycle short of its
+# measured worst case must fail on that bound
+bench-abort-tight: $(BENCH_DIR)/verilator/V$(BENCH_TOP)
+	mkdir -p $(BENCH_DIR)/verilator
+	$< +test=abort_bound +abort_late_c=31 +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/verilator/abort_tight.log 2>&1 || true
+	grep -m 1 'BENCH FAIL.*later than' $(BENCH_DIR)/verilator/abort_tight.log
+	if grep -q -x 'BENCH PASS' $(BENCH_DIR)/verilator/abort_tight.log; then \
+	  echo 'the bench passed an abort bound one cycle short'; exit 1; fi
 
 # ==========================================================================
 # Generated cases

@@ -2528,6 +2528,99 @@ def build_stale_rate():
 
 
 # ==========================================================================
+# abort_bound: aborts of commands armed at the edges of a tick
+# ==========================================================================
+
+BOUND_SETTINGS = ((2, 32), (63, 32), (2, 256), (63, 256))
+BOUND_SYNC = 4
+BOUND_LEAD = 30
+BOUND_MARKER = 239
+BOUND_FIRST = 240
+BOUND_WINDOW = range(-8, 0)
+BOUND_AT_LIMIT = 2048
+
+
+def rotate_free(sc, keys, rng, heads):
+    """Open and finish commands until each slice hands out heads[s] next."""
+    sc.apply()
+    counts = [list(sc.model.slices[s].free).index(heads[s]) for s in range(4)]
+    for number in range(max(counts)):
+        for slice_number in range(4):
+            if number < counts[slice_number]:
+                key = keys.take(slice_number)
+                sc.net(capsule_word(key[0], key[1], 0, 0))
+                sc.net(completion_for(key, rng))
+    sc.apply()
+    for slice_number in range(4):
+        assert sc.model.slices[slice_number].free[0] == heads[slice_number]
+
+
+def build_abort_bound():
+    sc = Scenario("abort_bound", seed=43)
+    rng = sc.rng
+    keys = Keys(rng)
+    start(sc)
+    for index, (timeout, period) in enumerate(BOUND_SETTINGS):
+        sc.configure(timeout, period)
+
+        # Every command below takes a context of 240 and up, in the last
+        # group that the scanner reads. The marker's abort gives the tick.
+        lone_slice = index % 4
+        heads = [BOUND_FIRST] * 4
+        heads[lone_slice] = BOUND_MARKER
+        rotate_free(sc, keys, rng, heads)
+        marker = keys.take(lone_slice)
+        sc.net(capsule_word(marker[0], marker[1], 0, 4))
+        sc.expire([marker])
+        sc.tick_sync(BOUND_SYNC, limit=(timeout + 2) * period + 2000)
+
+        def tick_start(k):
+            return k * period - BOUND_LEAD
+
+        # A helper finishes ten cycles before the tick in which the row of
+        # its slice is read for an abort. Its release then clears its own
+        # row in the first cycles of that tick, and the scanner waits one
+        # cycle for the memory. It is left out where the list cannot reach.
+        def helper(slice_number, tick):
+            if tick_start(tick) - 10 >= BOUND_AT_LIMIT:
+                return
+            key = keys.take(slice_number)
+            schedule.append((tick_start(tick - 2) + period // 2,
+                             capsule_word(key[0], key[1], 0, 0)))
+            schedule.append((tick_start(tick) - 10, completion_for(key, rng)))
+
+        # one command armed five cycles before the start of tick 2, with
+        # no other abort until its own
+        schedule = []
+        helper(lone_slice, 2 + timeout)
+        key = keys.take(lone_slice)
+        schedule.append((tick_start(2) - 5, capsule_word(key[0], key[1], 0, 4)))
+
+        # slice s arms eight commands across the start of tick 4 + s
+        for slice_number in range(4):
+            tick = 4 + slice_number
+            helper(slice_number, tick + timeout)
+            for offset in BOUND_WINDOW:
+                key = keys.take(slice_number)
+                schedule.append((tick_start(tick) + offset, capsule_word(key[0], key[1], 0, 4)))
+
+        # all four slices across the start of tick 8
+        for offset in range(-7, 1):
+            key = keys.take(offset % 4)
+            schedule.append((tick_start(8) + offset, capsule_word(key[0], key[1], 0, 4)))
+
+        schedule.sort(key=lambda entry: entry[0])
+        times = [when for when, _ in schedule]
+        assert times[0] >= 0 and times[-1] < BOUND_AT_LIMIT and len(set(times)) == len(times)
+        for when, word in schedule:
+            sc.net(word, at=when)
+        sc.sync()
+        sc.expire()
+        sc.drain(limit=(timeout + 2) * period + 2000)
+    sc.finish()
+    return sc
+
+# ==========================================================================
 # Driver
 # ==========================================================================
 
@@ -2548,6 +2641,7 @@ BUILDERS = [
     ("saturation_2", lambda: build_saturation("saturation_2", 31, (2, 3))),
     ("stale_latency", build_stale_latency),
     ("stale_rate", build_stale_rate),
+    ("abort_bound", build_abort_bound),
 ]
 
 

@@ -2621,6 +2621,87 @@ def build_abort_bound():
     return sc
 
 # ==========================================================================
+# stale_abort: finished commands in the row of a late abort
+# ==========================================================================
+
+STALE_ABORT_SETTINGS = ((63, 32, 2, 4, 0), (63, 256, 4, 8, 24))
+STALE_ABORT_LONE = 255
+
+
+def build_stale_abort():
+    sc = Scenario("stale_abort", seed=47)
+    rng = sc.rng
+    keys = Keys(rng)
+    start(sc)
+    for index, (timeout, period, buffered, queued, dropped) in enumerate(STALE_ABORT_SETTINGS):
+        sc.configure(timeout, period)
+
+        # The lone command takes context 255 of its slice, so that every
+        # other bit of its row is read before its own. The marker is in the
+        # next slice.
+        lone_slice = index % 4
+        marker_slice = (lone_slice + 1) % 4
+        heads = [BOUND_FIRST] * 4
+        heads[lone_slice] = STALE_ABORT_LONE
+        heads[marker_slice] = BOUND_MARKER
+        rotate_free(sc, keys, rng, heads)
+        marker = keys.take(marker_slice)
+        sc.net(capsule_word(marker[0], marker[1], 0, 4))
+        sc.expire([marker])
+        sc.tick_sync(BOUND_SYNC, limit=(timeout + 2) * period + 2000)
+
+        def tick_start(k):
+            return k * period - BOUND_LEAD
+
+        # Lone command five cycles before the start of tick 2, then commands
+        # of the same row and slice. Some finish while their arm is still
+        # buffered, the others after the merge of tick 3, first two cycles
+        # apart and then one per cycle, so that the release queue fills and
+        # drops the last releases.
+        schedule = []
+        lone = keys.take(lone_slice)
+        schedule.append((tick_start(2) - 5, capsule_word(lone[0], lone[1], 0, 4)))
+        when = tick_start(2) - 4
+        early = [keys.take(lone_slice) for _ in range(buffered)]
+        late = [keys.take(lone_slice) for _ in range(queued + dropped)]
+        for key in early:
+            schedule.append((when, capsule_word(key[0], key[1], 0, 0)))
+            schedule.append((when + 1, completion_for(key, rng)))
+            when += 2
+        for key in late:
+            schedule.append((when, capsule_word(key[0], key[1], 0, 0)))
+            when += 1
+        assert when < tick_start(3) - 8
+        when = tick_start(3) + 8
+        for number, key in enumerate(late):
+            schedule.append((when, completion_for(key, rng)))
+            when += 2 if number < queued else 1
+        for time, word in schedule:
+            sc.net(word, at=time)
+
+        # The contexts of the early and queued commands are armed again
+        # before the row comes round, those of the dropped releases are not
+        sc.apply()
+        free = list(sc.model.slices[lone_slice].free)
+        heads = [sc.model.slices[s].free[0] for s in range(4)]
+        heads[lone_slice] = free[-len(early + late)]
+        rotate_free(sc, keys, rng, heads)
+        for _ in range(buffered + queued):
+            key = keys.take(lone_slice)
+            sc.net(capsule_word(key[0], key[1], 0, 4))
+
+        # helper whose release holds the memory when the lone row is read
+        if tick_start(2 + timeout) - 10 < BOUND_AT_LIMIT:
+            key = keys.take(lone_slice)
+            sc.net(capsule_word(key[0], key[1], 0, 0), at=tick_start(timeout) + period // 2)
+            sc.net(completion_for(key, rng), at=tick_start(2 + timeout) - 10)
+        sc.sync()
+        sc.expire()
+        sc.drain(limit=(timeout + 2) * period + 2000)
+    sc.finish()
+    return sc
+
+# ==========================================================================
 # Driver
 # ==========================================================================
 
@@ -2642,6 +2723,7 @@ BUILDERS = [
     ("stale_latency", build_stale_latency),
     ("stale_rate", build_stale_rate),
     ("abort_bound", build_abort_bound),
+    ("stale_abort", build_stale_abort),
 ]
 
 

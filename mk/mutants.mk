@@ -1,6 +1,6 @@
 # --------------------------------------------------------------------------
 # mutants.mk
-# Mutants of the DUPLICATES logic against the bench
+# Mutants of the DUPLICATES and timer wheel logic against the bench
 # --------------------------------------------------------------------------
 
 MUTANT_DIR   := build/mutants
@@ -10,6 +10,7 @@ MUTANT_FLAGS := --binary --timing -Wno-fatal --top-module $(BENCH_TOP) -j 2 --bu
 REGS  := rtl/ctt_slice_regs.sv
 SLICE := rtl/ctt_slice.sv
 NODE  := rtl/ctt_ring_node.sv
+WHEEL := rtl/ctt_timer_wheel.sv
 
 # ==========================================================================
 # Mutants
@@ -24,7 +25,9 @@ MUTANTS := saturate_capsules saturate_completions clear_capsules clear_completio
            swap_write_bits capsules_on_bit_1 completions_on_bit_17 no_clear_on_zero \
            clear_on_any_write capsule_clear_stops_completions \
            completion_clear_stops_capsules ring_reset_keeps_core_side \
-           ring_reset_keeps_ring_side never_not_ready
+           ring_reset_keeps_ring_side never_not_ready \
+           scan_unmasked buffer_keeps_released release_not_queued release_not_written \
+           release_clears_rearmed armed_kept_on_release
 
 # Release 1.2 logic
 FILE_saturate_capsules       := $(REGS)
@@ -123,6 +126,42 @@ FILE_never_not_ready         := $(NODE)
 EDIT_never_not_ready         := s/status <= RING_STATUS_NOT_READY;/status <= RING_STATUS_DONE;/
 EXPECT_never_not_ready       := outcomes of frames 1383 to 1934 are 1111
 
+# Released arms and the armed mask of the timer wheel
+FILE_scan_unmasked           := $(WHEEL)
+EDIT_scan_unmasked           := s/ \& armed\[k\]\[scan_group\[k\]\*16 +: 16\]//
+RUNS_scan_unmasked           := stale_abort
+EXPECT_scan_unmasked         := presented 16165 cycles after its capsule, later than 63 x 256 + 0 aborts + 32
+
+FILE_buffer_keeps_released   := $(WHEEL)
+EDIT_buffer_keeps_released   := s/^    assign drop      = released \&\& buffered;/    assign drop      = 0;/
+RUNS_buffer_keeps_released   := stale_abort
+EXPECT_buffer_keeps_released := presented 2050 cycles after its capsule, later than 63 x 32 + 0 aborts + 32;presented 16163 cycles after its capsule, later than 63 x 256 + 0 aborts + 32
+
+FILE_release_not_queued      := $(WHEEL)
+EDIT_release_not_queued      := s/^    assign release_push = released \&\& !buffered \&\& (arm_slot_q\[k\] != tick);/    assign release_push = 0;/
+RUNS_release_not_queued      := stale_abort
+EXPECT_release_not_queued    := presented 2051 cycles after its capsule, later than 63 x 32 + 0 aborts + 32;presented 16167 cycles after its capsule, later than 63 x 256 + 0 aborts + 32
+
+FILE_release_not_written     := $(WHEEL)
+EDIT_release_not_written     := s/ || (clearing_row\[k\] \&\& !armed\[k\]\[release_head\[13:6\]\])//
+RUNS_release_not_written     := stale_abort
+EXPECT_release_not_written   := presented 2052 cycles after its capsule, later than 63 x 32 + 0 aborts + 32;presented 16167 cycles after its capsule, later than 63 x 256 + 0 aborts + 32
+
+FILE_release_clears_rearmed  := $(WHEEL)
+EDIT_release_clears_rearmed  := s/(clearing_row\[k\] \&\& !armed\[k\]\[release_head\[13:6\]\])/clearing_row[k]/
+RUNS_release_clears_rearmed  := timeouts abort_bound stale_abort
+REASON_release_clears_rearmed := no run arms a context again into the row of its queued release
+
+FILE_armed_kept_on_release   := $(WHEEL)
+EDIT_armed_kept_on_release   := s/end else if (arm_valid_q\[k\]) begin/end else if (arm_valid_q[k] \&\& !arm_release_q[k]) begin/
+RUNS_armed_kept_on_release   := stale_abort
+EXPECT_armed_kept_on_release := presented 2052 cycles after its capsule, later than 63 x 32 + 0 aborts + 32;presented 16189 cycles after its capsule, later than 63 x 256 + 0 aborts + 32
+
+# A listed miss survives every run that the datasheet supports so far. It
+# is built and run like the others and reported with its reason. A listed
+# miss that is caught fails the target, so that the list is kept true.
+MISSES := release_clears_rearmed
+
 # ==========================================================================
 # Builds and runs
 # ==========================================================================
@@ -133,7 +172,7 @@ EXPECT_never_not_ready       := outcomes of frames 1383 to 1934 are 1111
 mutants:
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory -k -j $(MUTANT_JOBS) mutant-results || failed=1; \
-	echo "mutants: $$(ls $(MUTANT_DIR)/*.caught 2> /dev/null | wc -l) of $(words $(MUTANTS)) caught in $$(( $$(date +%s) - start )) s"; \
+	echo "mutants: $$(ls $(MUTANT_DIR)/*.caught 2> /dev/null | wc -l) of $(words $(MUTANTS)) caught, $$(ls $(MUTANT_DIR)/*.missed 2> /dev/null | wc -l) listed misses ($(MISSES)) in $$(( $$(date +%s) - start )) s"; \
 	test -z "$$failed"
 
 mutant-results: $(MUTANTS:%=$(MUTANT_DIR)/%.caught)
@@ -152,18 +191,23 @@ $(MUTANT_DIR)/%/V$(BENCH_TOP): $(BENCH_SOURCES) mk/mutants.mk
 
 # Every listed run must fail, and each expected message must be found
 $(MUTANT_DIR)/%.caught: $(MUTANT_DIR)/%/V$(BENCH_TOP) $(wildcard tests/cases/*/*.hex)
-	@rm -f $@ $(MUTANT_DIR)/$*.log
+	@rm -f $@ $(MUTANT_DIR)/$*.log $(MUTANT_DIR)/$*.missed
 	@for run in $(or $(RUNS_$*),duplicates); do \
 	  $< +test=$$run +max_errors=1000 +period_ns=$(BENCH_PERIOD) > $(MUTANT_DIR)/$*.$$run.log 2>&1 || true; \
 	  if grep -q -x 'BENCH PASS' $(MUTANT_DIR)/$*.$$run.log || ! grep -q 'BENCH FAIL' $(MUTANT_DIR)/$*.$$run.log; then \
+	    if [ -n "$(filter $*,$(MISSES))" ]; then \
+	      echo "mutant $*: listed miss, the $$run run passed ($(REASON_$*))"; touch $(MUTANT_DIR)/$*.missed; exit 0; fi; \
 	    echo "mutant $*: SURVIVED, the $$run run passed"; exit 1; fi; \
 	  cat $(MUTANT_DIR)/$*.$$run.log >> $(MUTANT_DIR)/$*.log; \
-	done
-	@messages='$(EXPECT_$*)'; IFS=';'; for message in $$messages; do \
-	  if ! grep -qF "$$message" $(MUTANT_DIR)/$*.log; then \
-	    echo "mutant $*: FAIL, caught but without '$$message':"; \
-	    grep -m 3 'BENCH FAIL' $(MUTANT_DIR)/$*.log; exit 1; fi; \
-	done
-	@first='$(EXPECT_$*)'; \
-	echo "mutant $*: caught, $$(grep -m 1 -F "$${first%%;*}" $(MUTANT_DIR)/$*.log | cut -c 1-110)"
-	@touch $@
+	done; \
+	if [ -n "$(filter $*,$(MISSES))" ]; then \
+	  echo "mutant $*: listed as a miss but caught, take it off the list"; exit 1; fi
+	@test -f $(MUTANT_DIR)/$*.missed || { \
+	  messages='$(EXPECT_$*)'; IFS=';'; for message in $$messages; do \
+	    if ! grep -qF "$$message" $(MUTANT_DIR)/$*.log; then \
+	      echo "mutant $*: FAIL, caught but without '$$message':"; \
+	      grep -m 3 'BENCH FAIL' $(MUTANT_DIR)/$*.log; exit 1; fi; \
+	  done; \
+	  first='$(EXPECT_$*)'; \
+	  echo "mutant $*: caught, $$(grep -m 1 -F "$${first%%;*}" $(MUTANT_DIR)/$*.log | cut -c 1-110)"; \
+	  touch $@; }

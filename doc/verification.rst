@@ -44,6 +44,11 @@ stale latency  1,026      lone completions while the rows of 200 finished
                           commands come round, every slice (section 6)
 stale rate     6,472      both streams full over the slices at two timer
                           settings, 40,000 cycles each (section 6)
+abort bound    3,509      commands armed at both edges of a tick, at four
+                          timer settings, against the latest abort time
+                          (section 7)
+stale abort    2,986      finished commands ahead of a lone abort in its
+                          row, at two timer settings (section 7)
 =============  =========  ===================================================
 
 The two stale runs fail on the RTL of release 1.3, as section 6 describes.
@@ -53,7 +58,7 @@ and on a changed case file (``make cases-bad``).
 
 The bench, model and generator of release 1.2 stand in ``tb/`` and
 ``model/`` from release 1.3, and every target works on ``rtl/``, ``tb/``
-and ``model/`` directly. ``make bench`` runs all sixteen runs in both
+and ``model/`` directly. ``make bench`` runs all eighteen runs in both
 simulators. ``make cases-check`` writes every case folder again, one process
 per folder, and compares it with ``tests/cases``. ``make cases-bad`` changes
 one expected response of ``duplicates`` in a copy of the committed cases
@@ -568,3 +573,202 @@ generator's order check assumes a drift below 512 cycles between the
 streams. A much larger drift would show in the bench as an unexpected
 RETRY_COMPLETION or TABLE_FULL response. ``stale_latency`` times the lone
 completions alone, and checks the 200 of each burst for content and order.
+
+
+7. Abort time
+=============
+
+7.1 Bound
+---------
+
+An abort is timed from the cycle in which ``net_valid`` and ``net_ready``
+accept its capsule (n) to the cycle in which ``abort_valid`` first presents
+its word (p). With ``TIMEOUT`` and ``TICK_PERIOD`` at their effective values
+and ``abort_ready`` high from n to p, the design meets
+
+   (TIMEOUT - 1) x TICK_PERIOD  <=  p - n  <=  TIMEOUT x TICK_PERIOD + A + 32
+
+where A counts the aborts that moved on ``abort_*`` after cycle n and
+before cycle p. The constant 32 holds for a capsule that is issued in the
+cycle in which it reaches its slice, with no stale timeout ahead of its bit
+and no write to the timer registers in between.
+
+7.2 Derivation
+--------------
+
+Let S be the first cycle in which the wheel's tick count holds a new value.
+The capsule reaches stage S2 in cycle n+6, where the slice uses the arm slot
+that its capture register took from the wheel in cycle n+5. A capsule
+therefore joins the slot of tick t when n >= S(t) - 5, and S(t) - 5 is the
+latest cycle relative to that tick. The cycles from the start of the abort
+tick, S = S(t + TIMEOUT), are given in the following table for a bit in
+group 15 of its row, which the scanner reads last.
+
+=========  ================================================================
+Cycle      Step
+=========  ================================================================
+S - 1      a queued release reads its row, since the scanner is idle
+S          the release writes its row, so the scanner waits
+S + 1      scanner reads row ``tick``
+S + 2      group 0
+S + 3      merge write of the arm buffer, so the row is invalid
+S + 4      row read again
+S + 4 + g  group g, so group 15 is found in S + 19 (X)
+X + 1      timeout port register
+X + 2      slice capture and stage S0, where a timeout goes first
+X + 4      stage S2 finds the command live and armed in that slot
+X + 5      slice result register
+X + 6      wheel capture, push into the slice's abort queue
+X + 7      queue head, round-robin choice, push into the egress register
+X + 8      ``abort_valid`` presents the word
+=========  ================================================================
+
+While every row is read within its period, ticks are TICK_PERIOD cycles
+apart, and p - n = TIMEOUT x TICK_PERIOD + 5 + 19 + 8 = TIMEOUT x TICK_PERIOD
++ 32. Without the release the row is read in S and the bit is found one
+cycle earlier. Every further delay comes from an abort: a set bit ahead of
+this one in its row, a scanner that waits for room in its abort queue, a
+word of another slice chosen first, or a tick held past its period by such
+a scan. The egress register takes one word per cycle while ``abort_ready``
+is high, so each of these costs at most one cycle per abort that moves
+before p, and that abort is counted in A. The earliest abort comes from a
+capsule accepted in S(t + 1) - 6 with its bit in group 0, presented
+(TIMEOUT - 1) x TICK_PERIOD + 15 cycles after its acceptance.
+
+A capsule that waits in its slice's FIFO behind older events, a timeout or
+a host event can move into the next slot, and a stale timeout ahead of its
+bit takes a scanner cycle. Either adds one cycle that A does not count.
+
+7.3 Bench additions and runs
+----------------------------
+
+The bench records the count of moved aborts at every acceptance and the
+first cycle of each abort word. Every abort of a known capsule is held to
+the earliest time. It is held to the latest time as well when
+``abort_ready`` was high from n to p and its case bit 38 does not mark the
+timer as unknown, which the ``timeouts`` run sets where its TIMEOUT write
+lands among arms. The constant is 32 and ``+abort_late_c`` changes it for one
+run. Each run prints the worst margin to each bound and the worst excess
+over TIMEOUT x TICK_PERIOD + A as FIGURE lines. A run in which aborts were
+seen and none was held to the latest time fails, unless ``abort_ready`` was
+low for them.
+
+The new runs are given in the following table.
+
+===========  ===============================================================
+Run          Content
+===========  ===============================================================
+abort_bound  TIMEOUT 2 and 63 with TICK_PERIOD 32 and 256. Every command
+             takes a context of 240 or more. A marker abort gives the tick.
+             One lone command is armed in S - 5, eight commands of each
+             slice from S - 8 to S - 1 of four further ticks, and eight over
+             all four slices across another tick start. A helper command of
+             the same slice finishes ten cycles before each abort tick, so
+             that its release takes the memory in S - 1 and S.
+stale_abort  TIMEOUT 63 with TICK_PERIOD 32 and 256. A lone command takes
+             context 255 in S - 5 of its tick. In its row and slice, other
+             commands finish while their arm is buffered (2, then 4), after
+             the merge through the release queue (4, then 8), and, at 256
+             only, in a burst of 24 that fills the queue, whose last
+             releases are dropped. The contexts of the first two groups are
+             armed again before the row comes round.
+===========  ===============================================================
+
+The helper of a lone command is left out where its completion would fall
+beyond the 2,047 cycles that an item's time can reach after a barrier,
+which is the case at TIMEOUT 63 and TICK_PERIOD 256.
+
+7.4 Results
+-----------
+
+The bench was run on the current RTL in Verilator (all eighteen runs pass)
+and in the event simulator (``abort_bound``, ``stale_abort`` and
+``timeouts``, with the same figures). The figures of the runs with aborts
+are given in the following table, in cycles. Ready low counts the aborts
+left out because ``abort_ready`` was low between acceptance and abort.
+
+===========  =======  =============  =======  ========  ========  ======
+Run          Latest   Ready low      Timer    Earliest  Latest    Worst
+             checked                 unknown  margin    margin    excess
+===========  =======  =============  =======  ========  ========  ======
+timeouts     1,290    296            40       26        14        18
+contention   2        32             0        202       210       -178
+random 1     0        87             0        --        --        --
+random 2     0        93             0        --        --        --
+abort_bound  168      0              0        33        0         32
+stale_abort  22       0              0        35        0         32
+===========  =======  =============  =======  ========  ========  ======
+
+The run times are given in the following table.
+
+===========  =============  =========
+Run          Verilator (s)  Event (s)
+===========  =============  =========
+abort_bound  3.5            2.4
+stale_abort  3.0            1.2
+timeouts     1.4            1.0
+===========  =============  =========
+
+The worst case of 32 cycles was reached by the lone commands of
+``abort_bound`` at TIMEOUT 2 with TICK_PERIOD 32 and 256 and at TIMEOUT 63
+with TICK_PERIOD 32, and by that of ``stale_abort`` at TIMEOUT 63 and
+TICK_PERIOD 32. The lone commands without a helper reached 31. ``make
+bench-abort-tight`` runs ``abort_bound`` with the constant at 31 and must see
+it fail, which it did:
+
+.. code-block:: text
+
+   BENCH FAIL abort_bound: cycle 2784: abort queue 80 cid 0x320b cause 0
+     slot 12 presented 96 cycles after its capsule, later than 2 x 32 +
+     0 aborts + 31
+
+7.5 Mutants of the wheel
+------------------------
+
+The released arm, the release queue and the armed mask of the timer wheel
+each have their own mutants in ``make mutants``. None of them fails
+``workload``, ``timeouts``, ``contention``, ``stale_latency``, ``stale_rate``
+or ``abort_bound``, because the other two mechanisms still hide a finished
+command's bit. Each mutant and the run that catches it are given in the
+following table.
+
+=======================  ====================================  ===========
+Mutant                   Edit                                  Caught by
+=======================  ====================================  ===========
+scan_unmasked            the scanner ignores the armed flags   stale_abort
+buffer_keeps_released    a released arm stays in the buffer    stale_abort
+release_not_queued       no release enters the queue           stale_abort
+release_not_written      a queued release never writes its     stale_abort
+                         row
+armed_kept_on_release    a release leaves the armed flag set   stale_abort
+release_clears_rearmed   a queued release writes its row       listed miss
+                         even when its context is armed again
+=======================  ====================================  ===========
+
+Each caught mutant puts the lone abort of ``stale_abort`` past the latest
+time by its stale timeouts, for example at TIMEOUT 63 and TICK_PERIOD 256:
+
+.. code-block:: text
+
+   BENCH FAIL stale_abort: cycle 41221: abort queue 209 cid 0x6aaf cause 0
+     slot 33 presented 16165 cycles after its capsule, later than 63 x 256 +
+     0 aborts + 32
+
+``release_clears_rearmed`` survives every run and is listed as a miss in
+``make mutants``, which reports it with its reason and does not count it as
+caught. Its write differs from the design's only when the context's new
+arm lies in the same row as the queued release. The queue clears at least
+one release in every tick, and holds eight, so a release waits fewer than
+64 ticks, and at a fixed TIMEOUT a new arm of the same context lands in
+another row. The row can only be the same when TIMEOUT falls between the
+two arms by as many ticks as lie between them, with the scanner busy until
+the new arm is merged. No run builds that case yet.
+
+7.6 Not checked
+---------------
+
+The latest time is not checked while ``abort_ready`` is low, for aborts
+whose timer is not known, or in the ``random`` runs, whose aborts all come
+while ``abort_ready`` is random. The waits of a capsule in its slice and
+stale timeouts are not counted by the bound, and no run measures how much
+they add.

@@ -1124,6 +1124,7 @@ def build_timeouts():
         key = keys.take(number % 4)
         sc.net(capsule_word(key[0], key[1], 0, 4), at=number)
     sc.arm_relaxed = True
+    sc.arm_timer_unknown = True
     for number in range(8, 48):
         key = keys.take(number % 4)
         sc.net(capsule_word(key[0], key[1], 0, 4), at=number * 8)
@@ -1134,6 +1135,7 @@ def build_timeouts():
     sc.wait(3 * period + 16)
     sc.barrier()
     sc.arm_relaxed = False
+    sc.arm_timer_unknown = False
     for number in range(24):
         key = keys.take(number % 4)
         sc.net(capsule_word(key[0], key[1], 0, 4), at=number * 5)
@@ -2526,6 +2528,180 @@ def build_stale_rate():
 
 
 # ==========================================================================
+# abort_bound: aborts of commands armed at the edges of a tick
+# ==========================================================================
+
+BOUND_SETTINGS = ((2, 32), (63, 32), (2, 256), (63, 256))
+BOUND_SYNC = 4
+BOUND_LEAD = 30
+BOUND_MARKER = 239
+BOUND_FIRST = 240
+BOUND_WINDOW = range(-8, 0)
+BOUND_AT_LIMIT = 2048
+
+
+def rotate_free(sc, keys, rng, heads):
+    """Open and finish commands until each slice hands out heads[s] next."""
+    sc.apply()
+    counts = [list(sc.model.slices[s].free).index(heads[s]) for s in range(4)]
+    for number in range(max(counts)):
+        for slice_number in range(4):
+            if number < counts[slice_number]:
+                key = keys.take(slice_number)
+                sc.net(capsule_word(key[0], key[1], 0, 0))
+                sc.net(completion_for(key, rng))
+    sc.apply()
+    for slice_number in range(4):
+        assert sc.model.slices[slice_number].free[0] == heads[slice_number]
+
+
+def build_abort_bound():
+    sc = Scenario("abort_bound", seed=43)
+    rng = sc.rng
+    keys = Keys(rng)
+    start(sc)
+    for index, (timeout, period) in enumerate(BOUND_SETTINGS):
+        sc.configure(timeout, period)
+
+        # Every command below takes a context of 240 and up, in the last
+        # group that the scanner reads. The marker's abort gives the tick.
+        lone_slice = index % 4
+        heads = [BOUND_FIRST] * 4
+        heads[lone_slice] = BOUND_MARKER
+        rotate_free(sc, keys, rng, heads)
+        marker = keys.take(lone_slice)
+        sc.net(capsule_word(marker[0], marker[1], 0, 4))
+        sc.expire([marker])
+        sc.tick_sync(BOUND_SYNC, limit=(timeout + 2) * period + 2000)
+
+        def tick_start(k):
+            return k * period - BOUND_LEAD
+
+        # A helper finishes ten cycles before the tick in which the row of
+        # its slice is read for an abort. Its release then clears its own
+        # row in the first cycles of that tick, and the scanner waits one
+        # cycle for the memory. It is left out where the list cannot reach.
+        def helper(slice_number, tick):
+            if tick_start(tick) - 10 >= BOUND_AT_LIMIT:
+                return
+            key = keys.take(slice_number)
+            schedule.append((tick_start(tick - 2) + period // 2,
+                             capsule_word(key[0], key[1], 0, 0)))
+            schedule.append((tick_start(tick) - 10, completion_for(key, rng)))
+
+        # one command armed five cycles before the start of tick 2, with
+        # no other abort until its own
+        schedule = []
+        helper(lone_slice, 2 + timeout)
+        key = keys.take(lone_slice)
+        schedule.append((tick_start(2) - 5, capsule_word(key[0], key[1], 0, 4)))
+
+        # slice s arms eight commands across the start of tick 4 + s
+        for slice_number in range(4):
+            tick = 4 + slice_number
+            helper(slice_number, tick + timeout)
+            for offset in BOUND_WINDOW:
+                key = keys.take(slice_number)
+                schedule.append((tick_start(tick) + offset, capsule_word(key[0], key[1], 0, 4)))
+
+        # all four slices across the start of tick 8
+        for offset in range(-7, 1):
+            key = keys.take(offset % 4)
+            schedule.append((tick_start(8) + offset, capsule_word(key[0], key[1], 0, 4)))
+
+        schedule.sort(key=lambda entry: entry[0])
+        times = [when for when, _ in schedule]
+        assert times[0] >= 0 and times[-1] < BOUND_AT_LIMIT and len(set(times)) == len(times)
+        for when, word in schedule:
+            sc.net(word, at=when)
+        sc.sync()
+        sc.expire()
+        sc.drain(limit=(timeout + 2) * period + 2000)
+    sc.finish()
+    return sc
+
+# ==========================================================================
+# stale_abort: finished commands in the row of a late abort
+# ==========================================================================
+
+STALE_ABORT_SETTINGS = ((63, 32, 2, 4, 0), (63, 256, 4, 8, 24))
+STALE_ABORT_LONE = 255
+
+
+def build_stale_abort():
+    sc = Scenario("stale_abort", seed=47)
+    rng = sc.rng
+    keys = Keys(rng)
+    start(sc)
+    for index, (timeout, period, buffered, queued, dropped) in enumerate(STALE_ABORT_SETTINGS):
+        sc.configure(timeout, period)
+
+        # The lone command takes context 255 of its slice, so that every
+        # other bit of its row is read before its own. The marker is in the
+        # next slice.
+        lone_slice = index % 4
+        marker_slice = (lone_slice + 1) % 4
+        heads = [BOUND_FIRST] * 4
+        heads[lone_slice] = STALE_ABORT_LONE
+        heads[marker_slice] = BOUND_MARKER
+        rotate_free(sc, keys, rng, heads)
+        marker = keys.take(marker_slice)
+        sc.net(capsule_word(marker[0], marker[1], 0, 4))
+        sc.expire([marker])
+        sc.tick_sync(BOUND_SYNC, limit=(timeout + 2) * period + 2000)
+
+        def tick_start(k):
+            return k * period - BOUND_LEAD
+
+        # Lone command five cycles before the start of tick 2, then commands
+        # of the same row and slice. Some finish while their arm is still
+        # buffered, the others after the merge of tick 3, first two cycles
+        # apart and then one per cycle, so that the release queue fills and
+        # drops the last releases.
+        schedule = []
+        lone = keys.take(lone_slice)
+        schedule.append((tick_start(2) - 5, capsule_word(lone[0], lone[1], 0, 4)))
+        when = tick_start(2) - 4
+        early = [keys.take(lone_slice) for _ in range(buffered)]
+        late = [keys.take(lone_slice) for _ in range(queued + dropped)]
+        for key in early:
+            schedule.append((when, capsule_word(key[0], key[1], 0, 0)))
+            schedule.append((when + 1, completion_for(key, rng)))
+            when += 2
+        for key in late:
+            schedule.append((when, capsule_word(key[0], key[1], 0, 0)))
+            when += 1
+        assert when < tick_start(3) - 8
+        when = tick_start(3) + 8
+        for number, key in enumerate(late):
+            schedule.append((when, completion_for(key, rng)))
+            when += 2 if number < queued else 1
+        for time, word in schedule:
+            sc.net(word, at=time)
+
+        # The contexts of the early and queued commands are armed again
+        # before the row comes round, those of the dropped releases are not
+        sc.apply()
+        free = list(sc.model.slices[lone_slice].free)
+        heads = [sc.model.slices[s].free[0] for s in range(4)]
+        heads[lone_slice] = free[-len(early + late)]
+        rotate_free(sc, keys, rng, heads)
+        for _ in range(buffered + queued):
+            key = keys.take(lone_slice)
+            sc.net(capsule_word(key[0], key[1], 0, 4))
+
+        # helper whose release holds the memory when the lone row is read
+        if tick_start(2 + timeout) - 10 < BOUND_AT_LIMIT:
+            key = keys.take(lone_slice)
+            sc.net(capsule_word(key[0], key[1], 0, 0), at=tick_start(timeout) + period // 2)
+            sc.net(completion_for(key, rng), at=tick_start(2 + timeout) - 10)
+        sc.sync()
+        sc.expire()
+        sc.drain(limit=(timeout + 2) * period + 2000)
+    sc.finish()
+    return sc
+
+# ==========================================================================
 # Driver
 # ==========================================================================
 
@@ -2546,6 +2722,8 @@ BUILDERS = [
     ("saturation_2", lambda: build_saturation("saturation_2", 31, (2, 3))),
     ("stale_latency", build_stale_latency),
     ("stale_rate", build_stale_rate),
+    ("abort_bound", build_abort_bound),
+    ("stale_abort", build_stale_abort),
 ]
 
 

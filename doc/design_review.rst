@@ -355,7 +355,7 @@ of its slice or a cycle of the wheel's scanner (datasheet 6.3). The RTL of
 the slice's update stage, its result register and the timer wheel was read
 against the new text case by case, as given in the following table. The
 last column names the check that covers each case (verification plan,
-section 6).
+sections 6 and 7).
 
 .. list-table::
    :header-rows: 1
@@ -384,7 +384,8 @@ section 6).
        while the context's armed flag is low, and the buffer drop acts only
        on the cycle of the release.
      - none needed
-     - timeouts, random runs, the mutants of the wheel
+     - timeouts, random runs, ``stale_abort``; the mutant that writes the
+       clear of a context armed again is a listed miss
    * - R33
      - A release whose arm is in the row under the scanner.
      - The release is not queued. The armed flag masks the bit if the
@@ -406,7 +407,8 @@ section 6).
        and the slice answers it as stale, taking one issue cycle and one
        scanner cycle.
      - datasheet 6.3 states the case
-     - listed in the README's weaknesses
+     - ``stale_abort`` (releases that overflow the queue), and the README's
+       weaknesses
    * - R36
      - A core reset clears the flags, the queues and the buffer.
      - The flags and queues are reset with the wheel, and the clearing of

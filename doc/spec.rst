@@ -217,58 +217,58 @@ inside at the budget. Every position holds every budget; ``position`` is
 ============  =================  ========  ========  ===========  =======================  ========  =============  ======================
 Slice         Ports              Clock     Max (ps)  Latest (ps)  Setup slack inside (ps)  Min (ps)  Earliest (ps)  Hold slack inside (ps)
 ============  =================  ========  ========  ===========  =======================  ========  =============  ======================
-``u_slice0``  ``west_in``        clk_core  850       481.7        128.7                    0         33.8           27.8
-``u_slice0``  ``west_out``       clk_core  600       86.2         337.3                    -40       -9.7           -2.7
-``u_slice0``  ``east_in``        clk_core  850       626.2        156.7                    0         159.9          14.4
-``u_slice0``  ``east_out``       clk_core  600       510.4        322.0                    -40       60.0           -4.1
+``u_slice0``  ``west_in``        clk_core  850       716.6        148.7                    0         30.5           24.6
+``u_slice0``  ``west_out``       clk_core  600       87.8         341.3                    -40       -5.4           -5.7
+``u_slice0``  ``east_in``        clk_core  850       610.3        149.3                    0         142.4          13.1
+``u_slice0``  ``east_out``       clk_core  600       601.5        318.8                    -40       82.9           -3.4
 ``u_slice0``  ``position``       clk_core  500       constant     constant                 0         constant       constant
-``u_slice0``  ``core_controls``  clk_core  300       158.8        458.1                    0         30.5           17.3
-``u_slice0``  ``core_scan_in``   clk_core  800       711.9        217.4                    0         29.0           9.5
-``u_slice0``  ``core_scan_out``  clk_core  860       696.0        103.7                    -40       43.1           4.8
-``u_slice0``  ``ring_in``        clk_ring  1600      218.2        1918.6                   0         36.3           13.5
-``u_slice0``  ``ring_out``       clk_ring  1600      442.1        2173.1                   -40       33.1           2.4
-``u_slice0``  ``ring_controls``  clk_ring  300       146.3        3340.5                   0         36.6           15.9
-``u_slice0``  ``scan_in[3]``     clk_ring  1860      1733.1       1988.2                   0         35.6           5.3
-``u_slice0``  ``scan_out[3]``    clk_ring  1860      1718.8       1945.3                   -40       52.8           -4.8
-``u_slice1``  ``west_in``        clk_core  850       435.8        129.0                    0         68.6           19.6
-``u_slice1``  ``west_out``       clk_core  600       291.7        321.7                    -40       11.5           0.7
-``u_slice1``  ``east_in``        clk_core  850       544.2        149.8                    0         124.8          14.3
-``u_slice1``  ``east_out``       clk_core  600       431.7        322.2                    -40       34.8           -3.8
+``u_slice0``  ``core_controls``  clk_core  300       138.4        403.0                    0         30.4           28.5
+``u_slice0``  ``core_scan_in``   clk_core  800       684.8        206.5                    0         28.6           15.6
+``u_slice0``  ``core_scan_out``  clk_core  860       726.7        102.1                    -40       43.3           -4.8
+``u_slice0``  ``ring_in``        clk_ring  1600      189.3        1855.3                   0         29.8           19.2
+``u_slice0``  ``ring_out``       clk_ring  1600      504.8        2193.6                   -40       32.8           -5.7
+``u_slice0``  ``ring_controls``  clk_ring  300       143.8        3347.9                   0         38.0           14.6
+``u_slice0``  ``scan_in[3]``     clk_ring  1860      1730.9       1996.5                   0         40.0           5.2
+``u_slice0``  ``scan_out[3]``    clk_ring  1860      1802.9       1922.6                   -40       86.3           10.4
+``u_slice1``  ``west_in``        clk_core  850       646.4        153.2                    0         65.6           15.8
+``u_slice1``  ``west_out``       clk_core  600       254.0        332.8                    -40       14.6           -1.8
+``u_slice1``  ``east_in``        clk_core  850       589.9        149.2                    0         123.8          13.7
+``u_slice1``  ``east_out``       clk_core  600       512.5        318.4                    -40       48.4           -1.0
 ``u_slice1``  ``position``       clk_core  500       constant     constant                 0         constant       constant
-``u_slice1``  ``core_controls``  clk_core  300       166.1        469.2                    0         34.1           24.2
-``u_slice1``  ``core_scan_in``   clk_core  800       675.8        217.0                    0         29.1           10.3
-``u_slice1``  ``core_scan_out``  clk_core  860       678.6        115.6                    -40       13.2           -5.1
-``u_slice1``  ``ring_in``        clk_ring  1600      194.3        1925.3                   0         53.6           21.9
-``u_slice1``  ``ring_out``       clk_ring  1600      454.3        2174.3                   -40       22.4           2.5
-``u_slice1``  ``ring_controls``  clk_ring  300       153.4        3342.7                   0         36.9           23.6
-``u_slice1``  ``scan_in[3]``     clk_ring  1860      1726.6       1990.2                   0         32.1           5.3
-``u_slice1``  ``scan_out[3]``    clk_ring  1860      1662.7       1927.8                   -40       17.3           -3.0
-``u_slice2``  ``west_in``        clk_core  850       533.4        143.3                    0         92.7           20.0
-``u_slice2``  ``west_out``       clk_core  600       467.6        328.2                    -40       37.4           -0.3
-``u_slice2``  ``east_in``        clk_core  850       364.8        141.7                    0         93.0           13.1
-``u_slice2``  ``east_out``       clk_core  600       314.8        311.4                    -40       -8.5           -2.9
+``u_slice1``  ``core_controls``  clk_core  300       171.3        387.7                    0         45.8           20.0
+``u_slice1``  ``core_scan_in``   clk_core  800       683.2        210.5                    0         30.1           15.3
+``u_slice1``  ``core_scan_out``  clk_core  860       676.2        111.7                    -40       21.3           -5.4
+``u_slice1``  ``ring_in``        clk_ring  1600      171.5        1860.2                   0         43.0           24.2
+``u_slice1``  ``ring_out``       clk_ring  1600      517.1        2193.0                   -40       23.3           -5.4
+``u_slice1``  ``ring_controls``  clk_ring  300       152.4        3359.7                   0         37.3           21.2
+``u_slice1``  ``scan_in[3]``     clk_ring  1860      1709.8       2000.1                   0         31.6           4.1
+``u_slice1``  ``scan_out[3]``    clk_ring  1860      1663.9       1931.7                   -40       21.5           7.0
+``u_slice2``  ``west_in``        clk_core  850       611.0        160.8                    0         96.2           16.4
+``u_slice2``  ``west_out``       clk_core  600       364.8        334.0                    -40       37.7           -3.5
+``u_slice2``  ``east_in``        clk_core  850       360.6        149.4                    0         81.9           13.3
+``u_slice2``  ``east_out``       clk_core  600       357.5        312.4                    -40       -1.9           1.5
 ``u_slice2``  ``position``       clk_core  500       constant     constant                 0         constant       constant
-``u_slice2``  ``core_controls``  clk_core  300       172.7        465.1                    0         38.3           21.8
-``u_slice2``  ``core_scan_in``   clk_core  800       685.5        217.2                    0         32.6           10.2
-``u_slice2``  ``core_scan_out``  clk_core  860       677.7        106.5                    -40       3.5            -1.0
-``u_slice2``  ``ring_in``        clk_ring  1600      188.6        1908.6                   0         52.9           12.1
-``u_slice2``  ``ring_out``       clk_ring  1600      443.8        2171.0                   -40       25.5           3.3
-``u_slice2``  ``ring_controls``  clk_ring  300       138.6        3343.3                   0         35.8           13.8
-``u_slice2``  ``scan_in[3]``     clk_ring  1860      1731.4       1990.5                   0         36.3           5.4
-``u_slice2``  ``scan_out[3]``    clk_ring  1860      1626.7       1961.8                   -40       7.3            -7.7
-``u_slice3``  ``west_in``        clk_core  850       627.1        140.6                    0         115.8          15.3
-``u_slice3``  ``west_out``       clk_core  600       514.1        327.2                    -40       64.0           -1.1
-``u_slice3``  ``east_in``        clk_core  850       259.0        162.3                    0         32.5           26.1
-``u_slice3``  ``east_out``       clk_core  600       143.0        331.8                    -40       -19.8          -4.0
+``u_slice2``  ``core_controls``  clk_core  300       162.8        400.2                    0         35.6           28.6
+``u_slice2``  ``core_scan_in``   clk_core  800       684.7        210.7                    0         32.7           15.3
+``u_slice2``  ``core_scan_out``  clk_core  860       682.7        111.5                    -40       15.0           -7.8
+``u_slice2``  ``ring_in``        clk_ring  1600      172.3        1848.3                   0         40.9           17.0
+``u_slice2``  ``ring_out``       clk_ring  1600      507.5        2194.7                   -40       29.6           -5.3
+``u_slice2``  ``ring_controls``  clk_ring  300       136.3        3356.1                   0         33.7           19.0
+``u_slice2``  ``scan_in[3]``     clk_ring  1860      1718.2       2000.3                   0         33.0           4.1
+``u_slice2``  ``scan_out[3]``    clk_ring  1860      1632.4       1940.9                   -40       12.3           3.2
+``u_slice3``  ``west_in``        clk_core  850       675.0        148.1                    0         126.4          12.0
+``u_slice3``  ``west_out``       clk_core  600       445.2        328.6                    -40       61.7           -2.6
+``u_slice3``  ``east_in``        clk_core  850       265.5        156.6                    0         28.0           25.7
+``u_slice3``  ``east_out``       clk_core  600       184.3        326.5                    -40       -14.1          -4.8
 ``u_slice3``  ``position``       clk_core  500       constant     constant                 0         constant       constant
-``u_slice3``  ``core_controls``  clk_core  300       169.9        461.3                    0         33.0           19.3
-``u_slice3``  ``core_scan_in``   clk_core  800       692.9        216.8                    0         26.2           10.1
-``u_slice3``  ``core_scan_out``  clk_core  860       680.2        108.3                    -40       15.8           -4.0
-``u_slice3``  ``ring_in``        clk_ring  1600      190.2        1917.4                   0         49.8           19.0
-``u_slice3``  ``ring_out``       clk_ring  1600      424.4        2147.3                   -40       156.7          10.1
-``u_slice3``  ``ring_controls``  clk_ring  300       141.5        3353.2                   0         34.8           23.7
-``u_slice3``  ``scan_in[3]``     clk_ring  1860      1723.5       1990.5                   0         32.7           5.3
-``u_slice3``  ``scan_out[3]``    clk_ring  1860      1626.3       1938.4                   -40       12.1           -1.7
+``u_slice3``  ``core_controls``  clk_core  300       163.0        376.7                    0         35.0           14.4
+``u_slice3``  ``core_scan_in``   clk_core  800       696.1        209.5                    0         31.5           15.3
+``u_slice3``  ``core_scan_out``  clk_core  860       689.2        125.4                    -40       16.4           -7.3
+``u_slice3``  ``ring_in``        clk_ring  1600      168.1        1855.3                   0         42.9           21.5
+``u_slice3``  ``ring_out``       clk_ring  1600      313.8        2183.5                   -40       80.2           -8.4
+``u_slice3``  ``ring_controls``  clk_ring  300       128.4        3355.2                   0         38.1           19.3
+``u_slice3``  ``scan_in[3]``     clk_ring  1860      1729.3       1999.4                   0         36.9           4.5
+``u_slice3``  ``scan_out[3]``    clk_ring  1860      1644.3       1949.0                   -40       20.2           -0.4
 ============  =================  ========  ========  ===========  =======================  ========  =============  ======================
 
 
@@ -711,12 +711,16 @@ scanner.
 
 A command armed in tick t is aborted when the tick count reaches t +
 ``TIMEOUT``, no earlier than (``TIMEOUT`` - 1) x ``TICK_PERIOD`` cycles after
-its arm and, while ``abort_ready`` stays high, no later than ``TIMEOUT`` x
-``TICK_PERIOD`` + A + C cycles after it, where A counts the timeouts that the
-wheel sends in that time and C is CONSTANT_C cycles. Both count from the cycle in
-which its capsule is accepted on ``net_*`` to the cycle in which
-``abort_valid`` presents its word, with ``TIMEOUT`` and ``TICK_PERIOD`` as the
-wheel uses them (section 6.4).
+its arm. While ``abort_ready`` stays high and neither register is written,
+it is aborted no later than ``TIMEOUT`` x ``TICK_PERIOD`` + A + 32 cycles
+after its arm, where A counts the aborts and the stale timeouts that leave
+the wheel in that time and the events that the capsule's slice issues ahead
+of it. Both bounds count from the cycle in which the capsule is accepted on
+``net_*`` to the first cycle in which ``abort_valid`` presents its word, with
+``TIMEOUT`` and ``TICK_PERIOD`` as the wheel uses them (section 6.4). The 32
+cycles are the capsule's five cycles to its slice's arm, the scanner's walk
+to the last group of a row, 19 cycles with a release clear and the merge in
+its way, and eight cycles from the timeout port to ``abort_valid``.
 
 Aborts leave round-robin from the four per-slice abort queues (8 words each)
 on ``abort_*``.

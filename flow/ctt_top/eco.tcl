@@ -178,6 +178,27 @@ if {[llength $hold_short] > $eco_hold_pins} {
   puts "eco: $index hold endpoints short of $eco_hold_margin ps given a delay cell"
 }
 
+# Flat timing takes the core clock's reference register among all the
+# tracker's registers, whose mean arrives later at the fast corner than the
+# top's own, so the top's outputs keep a larger hold margin. Each output
+# short of it gets a delay cell beside its pin.
+set padded 0
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+foreach port [all_outputs] {
+  set early [lindex [find_timing_paths -to $port -path_delay min] 0]
+  if {$early eq "" || [get_property $early slack] >= $eco_port_hold_margin} {
+    continue
+  }
+  set bterm [[ord::get_db_block] findBTerm [get_full_name $port]]
+  set box [$bterm getBBox]
+  insert_buffer -buffer_cell $eco_hold_cell -net [get_nets -of_objects $port] \
+    -location [list [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}] \
+                    [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]] \
+    -buffer_name port_hold_buffer_$padded -net_name port_hold_net_$padded
+  incr padded
+}
+puts "eco: $padded outputs short of $eco_port_hold_margin ps of hold given a delay cell"
+
 repair_design -slew_margin $eco_slew_margin
 
 # Only new and resized cells move

@@ -93,6 +93,11 @@ set eco_hold_margin  5
 set eco_hold_pins 20
 set eco_hold_cell HB1xp67_ASAP7_75t_L
 
+# Hold margin of the top's outputs. Flat timing read the egress outputs up
+# to 4.1 ps short of hold at the fast corner where the top's own timing
+# passed them.
+set eco_port_hold_margin 16
+
 # Share of each slew limit in percent kept in hand for sign-off's own
 # extraction
 set eco_slew_margin  10
@@ -141,6 +146,9 @@ set budget_sdc          $root_dir/constraints/ctt_slice.sdc
 set budget_insertion    [file dirname $block_dir(ctt_slice)]/final/clock_figures.txt
 set budget_rounds       3
 set budget_late_margin  25
+# Setup uncertainty of clk_core in the slice's constraints, for the time
+# that the top's wires take after a slice output
+set budget_setup_uncertainty 36
 set budget_early_margin 25
 # Held by case analysis in both sign-off modes, free in the flow
 set budget_constant_ports {scan_en scan_mode}
@@ -397,8 +405,8 @@ proc report_slice_clocks {dir} {
 # Slice budgets at the slice pins
 # ==========================================================================
 
-# The input budgets of the slice's constraints, as a list of
-# {pattern clock max min} in the order that the constraints set them. The
+# The port budgets of the slice's constraints, by pattern: clock, max and
+# min of an input, output_max and output_min of an output. The
 # constraints are read in an interpreter of their own, in which every
 # command but the port delays stands for nothing.
 proc read_slice_budgets {sdc mode} {
@@ -409,7 +417,7 @@ proc read_slice_budgets {sdc mode} {
     proc get_ports {patterns} { return [list ports $patterns] }
     proc at_mean_arrival {clock} { return [list -clock $clock] }
     set budgets {}
-    proc set_input_delay {args} {
+    proc port_delay {kind args} {
       global budgets
       set clock ""
       set side ""
@@ -434,12 +442,14 @@ proc read_slice_budgets {sdc mode} {
         }
       }
       if {[lindex $ports 0] ne "ports" || $side eq ""} {
-        error "slice budgets: unread set_input_delay $args"
+        error "slice budgets: unread set_${kind}_delay $args"
       }
       foreach pattern [lindex $ports 1] {
-        lappend budgets [list $pattern $clock $side $value]
+        lappend budgets [list $pattern $clock [expr {$kind eq "output" ? "output_$side" : $side}] $value]
       }
     }
+    proc set_input_delay {args} { port_delay input {*}$args }
+    proc set_output_delay {args} { port_delay output {*}$args }
   }
   $child eval [list set ctt_mode $mode]
   set stream [open $sdc r]
@@ -458,12 +468,12 @@ proc read_slice_budgets {sdc mode} {
   return $result
 }
 
-# Each port of the slice with its clock and input budget, from the patterns,
-# but for those held constant
+# Each port of the slice with its clock and budget, from the patterns, but
+# for those held constant
 proc slice_input_budgets {budgets constant} {
   set ports [dict create]
   foreach pin [get_pins u_slice0/*] {
-    if {[get_property $pin direction] ne "input"} {
+    if {[get_property $pin direction] ni {input output}} {
       continue
     }
     set port [lindex [split [get_full_name $pin] /] end]
@@ -472,7 +482,9 @@ proc slice_input_budgets {budgets constant} {
     }
     dict for {pattern entry} $budgets {
       set glob [string map {[ \\[ ] \\]} $pattern]
-      if {[string match $glob $port] && [dict exists $entry max] && [dict exists $entry min]} {
+      set direction [get_property $pin direction]
+      if {[string match $glob $port] && (($direction eq "input" && [dict exists $entry max] && [dict exists $entry min])
+                                      || ($direction eq "output" && [dict exists $entry output_max]))} {
         dict set ports $port $entry
       }
     }
@@ -524,6 +536,21 @@ proc slice_budget_misses {ports internal late_margin early_margin} {
       set late [tcl::mathfunc::max [get_property $pin arrival_max_rise] [get_property $pin arrival_max_fall]]
       set early [tcl::mathfunc::min [get_property $pin arrival_min_rise] [get_property $pin arrival_min_fall]]
       if {abs($late) > 1e6 || abs($early) > 1e6} {
+        continue
+      }
+      # An output's figure is the time that the top's wires take after it,
+      # from the required time at the pin, late side only
+      if {[get_property $pin direction] eq "output"} {
+        set slack [get_property $pin slack_max]
+        if {abs($slack) > 1e6} {
+          continue
+        }
+        set clock_object [get_clocks $clock]
+        set outside [expr {[get_property $clock_object period] + [dict get $reference $clock slow]
+                           - $::budget_setup_uncertainty - ($late + $slack)}]
+        if {$outside > [dict get $entry output_max] - $late_margin} {
+          lappend misses [list $inst/$port late $outside [dict get $entry output_max]]
+        }
         continue
       }
       set late [expr {$late - [dict get $reference $clock slow]}]

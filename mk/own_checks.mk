@@ -144,7 +144,7 @@ latency-bad:
 # ==========================================================================
 
 # Utilization, outline and channels, read where the layouts stand
-.PHONY: floorplan-figures-slice floorplan-figures-top
+.PHONY: floorplan-figures-slice floorplan-figures-top floorplan-spare-bad
 floorplan-figures-slice:
 	$(PYTHON) scripts/check_floorplan.py --level slice --floorplan build/ctt_slice/floorplan/ctt_slice.def \
 	  --placed build/ctt_slice/place/ctt_slice.def --abstract build/ctt_slice/views/ctt_slice.lef
@@ -153,13 +153,28 @@ floorplan-figures-top:
 	$(PYTHON) scripts/check_floorplan.py --level top --floorplan build/ctt_top/floorplan/ctt_top.def \
 	  --placed build/ctt_top/place/ctt_top.def --lef build/ctt_slice/views/ctt_slice.lef
 
+# A spare scan flop whose scan enable has left its tie net must fail the
+# scan item, and only it
+floorplan-spare-bad:
+	@mkdir -p $(OWN_DIR)/bad/floorplan
+	sed -f tests/cases/check_floorplan/spare_scan_loose.sed build/ctt_slice/place/ctt_slice.def \
+	  > $(OWN_DIR)/bad/floorplan/ctt_slice.def
+	@! cmp -s build/ctt_slice/place/ctt_slice.def $(OWN_DIR)/bad/floorplan/ctt_slice.def \
+	  || { echo "the bad case changed nothing"; exit 1; }
+	@if $(PYTHON) scripts/check_floorplan.py --level slice --checks scan --floorplan build/ctt_slice/floorplan/ctt_slice.def \
+	    --placed $(OWN_DIR)/bad/floorplan/ctt_slice.def > $(OWN_DIR)/bad/floorplan/check.log 2>&1; then \
+	  cat $(OWN_DIR)/bad/floorplan/check.log; echo "check_floorplan passed a loose spare flop"; exit 1; fi
+	@grep -q '^FAIL scan .*spare scan flop spare_0_11 has its scan pins off its tie net' $(OWN_DIR)/bad/floorplan/check.log \
+	  || { cat $(OWN_DIR)/bad/floorplan/check.log; echo "the bad case failed for another reason"; exit 1; }
+	@echo "check_floorplan: the loose spare flop fails the scan item as it must"
+
 # ==========================================================================
 # All checks
 # ==========================================================================
 
 OWN_CHECKS     := scan-shift-slice scan-shift-top xcheck-slice xcheck-top vt-mix-slice vt-mix-top \
                   clock-slew-slice clock-slew-top latency floorplan-figures-slice floorplan-figures-top
-OWN_BAD_CHECKS := scan-shift-bad xcheck-bad vt-mix-bad clock-slew-bad latency-bad
+OWN_BAD_CHECKS := scan-shift-bad xcheck-bad vt-mix-bad clock-slew-bad latency-bad floorplan-spare-bad
 
 # $(call own_run,TARGETS,SUMMARY) runs each target with its log, lists the
 # outcomes and fails when any target failed

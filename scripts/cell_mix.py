@@ -16,7 +16,7 @@ UNPLACED = ("fill", "macros")
 
 # Instance names that the layout stages give the cells they insert
 STAGE_NAMES = [
-    ("hold_repair", re.compile(r"hold\d+|hold_pin_buffer_\d+|budget_delay_\d+")),
+    ("hold_repair", re.compile(r"hold\d+|hold_pin_buffer_\d+|port_hold_buffer_\d+|budget_delay_\d+")),
     ("slew_repair", re.compile(r"load_slew\d+|max_length\d+|max_cap\d+|slow_load_buffer_\d+")),
     ("setup_repair", re.compile(r"rebuffer\d+|remap\d+|split\d+|clone\d+|gate_clone\d+")),
     ("bus_repeaters", re.compile(r"bus_repeater_\d+")),

@@ -626,7 +626,12 @@ def check_scan(level, design, masters, setup, result):
     design["pin_nets"] = pin_nets
 
     sync_first = re.compile("^" + setup.get("sync_first_pattern", "").replace(".", r"\.").replace("*", ".*") + "$")
-    scan_flops = {n for n, c in design["components"].items() if re.match(r"^SDF[HL]x", c["master"])}
+    # The spare scan flops wait off the chains, their inputs tied low
+    spare = re.compile(r"^spare_\d+_\d+$")
+    spare_flops = {n for n, c in design["components"].items()
+                   if re.match(r"^SDF[HL]x", c["master"]) and spare.match(n)}
+    scan_flops = {n for n, c in design["components"].items()
+                  if re.match(r"^SDF[HL]x", c["master"]) and n not in spare_flops}
     muxed = {n for n in design["components"] if n + "_scan_mux" in design["components"]}
     plain = {n for n, c in design["components"].items() if re.match(r"^DFF", c["master"]) and n not in muxed}
     problems = []
@@ -692,10 +697,15 @@ def check_scan(level, design, masters, setup, result):
         enables[root] = enables.get(root, 0) + 1
     if set(enables) != {setup.get("scan_enable_port", "scan_en")}:
         problems.append("scan enables come from %s" % enables)
+    for instance in spare_flops:
+        if pin_nets.get((instance, "SE")) != pin_nets.get((instance, "SI")) or not pin_nets.get((instance, "SE")):
+            problems.append("spare scan flop %s has its scan pins off its tie net" % instance)
+            break
     summary = ", ".join("%d: %d flops on %s" % (c["index"], c["length"], "/".join(map(str, sorted(map(str, c["clocks"])))))
                         for c in chains)
     result.add("scan", not problems and bool(chains), "; ".join(problems[:6]) if problems else
-               "%d chains stitched (%s), every scan flop on one" % (len(chains), summary))
+               "%d chains stitched (%s), every scan flop on one but %d spares" % (
+                   len(chains), summary, len(spare_flops)))
 
 
 def reserved_tracks(setup, height):

@@ -217,58 +217,58 @@ inside at the budget. Every position holds every budget; ``position`` is
 ============  =================  ========  ========  ===========  =======================  ========  =============  ======================
 Slice         Ports              Clock     Max (ps)  Latest (ps)  Setup slack inside (ps)  Min (ps)  Earliest (ps)  Hold slack inside (ps)
 ============  =================  ========  ========  ===========  =======================  ========  =============  ======================
-``u_slice0``  ``west_in``        clk_core  850       716.6        148.7                    0         30.5           24.6
+``u_slice0``  ``west_in``        clk_core  850       716.9        148.7                    0         30.5           24.6
 ``u_slice0``  ``west_out``       clk_core  600       87.8         341.3                    -40       -5.4           -5.7
-``u_slice0``  ``east_in``        clk_core  850       610.3        149.3                    0         142.4          13.1
-``u_slice0``  ``east_out``       clk_core  600       601.5        318.8                    -40       82.9           -3.4
+``u_slice0``  ``east_in``        clk_core  850       611.1        149.3                    0         142.4          13.1
+``u_slice0``  ``east_out``       clk_core  600       559.6        318.8                    -40       82.9           -0.7
 ``u_slice0``  ``position``       clk_core  500       constant     constant                 0         constant       constant
 ``u_slice0``  ``core_controls``  clk_core  300       138.4        403.0                    0         30.4           28.5
-``u_slice0``  ``core_scan_in``   clk_core  800       684.8        206.5                    0         28.6           15.6
-``u_slice0``  ``core_scan_out``  clk_core  860       726.7        102.1                    -40       43.3           -4.8
+``u_slice0``  ``core_scan_in``   clk_core  800       684.3        206.5                    0         27.6           15.6
+``u_slice0``  ``core_scan_out``  clk_core  860       708.6        102.1                    -40       47.1           -4.8
 ``u_slice0``  ``ring_in``        clk_ring  1600      189.3        1855.3                   0         29.8           19.2
 ``u_slice0``  ``ring_out``       clk_ring  1600      504.8        2193.6                   -40       32.8           -5.7
 ``u_slice0``  ``ring_controls``  clk_ring  300       143.8        3347.9                   0         38.0           14.6
 ``u_slice0``  ``scan_in[3]``     clk_ring  1860      1730.9       1996.5                   0         40.0           5.2
 ``u_slice0``  ``scan_out[3]``    clk_ring  1860      1802.9       1922.6                   -40       86.3           10.4
-``u_slice1``  ``west_in``        clk_core  850       646.4        153.2                    0         65.6           15.8
+``u_slice1``  ``west_in``        clk_core  850       646.8        153.2                    0         65.6           15.8
 ``u_slice1``  ``west_out``       clk_core  600       254.0        332.8                    -40       14.6           -1.8
-``u_slice1``  ``east_in``        clk_core  850       589.9        149.2                    0         123.8          13.7
-``u_slice1``  ``east_out``       clk_core  600       512.5        318.4                    -40       48.4           -1.0
+``u_slice1``  ``east_in``        clk_core  850       586.1        149.2                    0         123.6          13.7
+``u_slice1``  ``east_out``       clk_core  600       515.1        318.4                    -40       48.3           -1.0
 ``u_slice1``  ``position``       clk_core  500       constant     constant                 0         constant       constant
 ``u_slice1``  ``core_controls``  clk_core  300       171.3        387.7                    0         45.8           20.0
-``u_slice1``  ``core_scan_in``   clk_core  800       683.2        210.5                    0         30.1           15.3
-``u_slice1``  ``core_scan_out``  clk_core  860       676.2        111.7                    -40       21.3           -5.4
+``u_slice1``  ``core_scan_in``   clk_core  800       682.7        210.5                    0         29.1           15.3
+``u_slice1``  ``core_scan_out``  clk_core  860       675.8        111.7                    -40       15.9           -5.4
 ``u_slice1``  ``ring_in``        clk_ring  1600      171.5        1860.2                   0         43.0           24.2
 ``u_slice1``  ``ring_out``       clk_ring  1600      517.1        2193.0                   -40       23.3           -5.4
 ``u_slice1``  ``ring_controls``  clk_ring  300       152.4        3359.7                   0         37.3           21.2
 ``u_slice1``  ``scan_in[3]``     clk_ring  1860      1709.8       2000.1                   0         31.6           4.1
 ``u_slice1``  ``scan_out[3]``    clk_ring  1860      1663.9       1931.7                   -40       21.5           7.0
-``u_slice2``  ``west_in``        clk_core  850       611.0        160.8                    0         96.2           16.4
+``u_slice2``  ``west_in``        clk_core  850       612.0        160.5                    0         96.2           16.4
 ``u_slice2``  ``west_out``       clk_core  600       364.8        334.0                    -40       37.7           -3.5
-``u_slice2``  ``east_in``        clk_core  850       360.6        149.4                    0         81.9           13.3
-``u_slice2``  ``east_out``       clk_core  600       357.5        312.4                    -40       -1.9           1.5
+``u_slice2``  ``east_in``        clk_core  850       360.7        149.2                    0         81.9           13.3
+``u_slice2``  ``east_out``       clk_core  600       361.9        312.4                    -40       -2.0           1.5
 ``u_slice2``  ``position``       clk_core  500       constant     constant                 0         constant       constant
-``u_slice2``  ``core_controls``  clk_core  300       162.8        400.2                    0         35.6           28.6
-``u_slice2``  ``core_scan_in``   clk_core  800       684.7        210.7                    0         32.7           15.3
-``u_slice2``  ``core_scan_out``  clk_core  860       682.7        111.5                    -40       15.0           -7.8
+``u_slice2``  ``core_controls``  clk_core  300       162.3        400.2                    0         35.4           28.6
+``u_slice2``  ``core_scan_in``   clk_core  800       684.2        210.7                    0         31.8           15.3
+``u_slice2``  ``core_scan_out``  clk_core  860       682.3        111.5                    -40       5.7            -7.8
 ``u_slice2``  ``ring_in``        clk_ring  1600      172.3        1848.3                   0         40.9           17.0
-``u_slice2``  ``ring_out``       clk_ring  1600      507.5        2194.7                   -40       29.6           -5.3
-``u_slice2``  ``ring_controls``  clk_ring  300       136.3        3356.1                   0         33.7           19.0
+``u_slice2``  ``ring_out``       clk_ring  1600      507.5        2194.8                   -40       29.6           -5.3
+``u_slice2``  ``ring_controls``  clk_ring  300       136.3        3356.1                   0         33.7           18.9
 ``u_slice2``  ``scan_in[3]``     clk_ring  1860      1718.2       2000.3                   0         33.0           4.1
 ``u_slice2``  ``scan_out[3]``    clk_ring  1860      1632.4       1940.9                   -40       12.3           3.2
-``u_slice3``  ``west_in``        clk_core  850       675.0        148.1                    0         126.4          12.0
-``u_slice3``  ``west_out``       clk_core  600       445.2        328.6                    -40       61.7           -2.6
-``u_slice3``  ``east_in``        clk_core  850       265.5        156.6                    0         28.0           25.7
-``u_slice3``  ``east_out``       clk_core  600       184.3        326.5                    -40       -14.1          -4.8
+``u_slice3``  ``west_in``        clk_core  850       677.4        148.1                    0         126.4          12.0
+``u_slice3``  ``west_out``       clk_core  600       443.2        328.6                    -40       61.7           -2.6
+``u_slice3``  ``east_in``        clk_core  850       265.4        156.6                    0         28.0           25.7
+``u_slice3``  ``east_out``       clk_core  600       184.4        326.5                    -40       -14.0          -4.8
 ``u_slice3``  ``position``       clk_core  500       constant     constant                 0         constant       constant
-``u_slice3``  ``core_controls``  clk_core  300       163.0        376.7                    0         35.0           14.4
-``u_slice3``  ``core_scan_in``   clk_core  800       696.1        209.5                    0         31.5           15.3
-``u_slice3``  ``core_scan_out``  clk_core  860       689.2        125.4                    -40       16.4           -7.3
+``u_slice3``  ``core_controls``  clk_core  300       162.7        376.7                    0         34.8           14.4
+``u_slice3``  ``core_scan_in``   clk_core  800       695.6        209.5                    0         30.6           15.3
+``u_slice3``  ``core_scan_out``  clk_core  860       688.8        125.4                    -40       15.5           -7.3
 ``u_slice3``  ``ring_in``        clk_ring  1600      168.1        1855.3                   0         42.9           21.5
-``u_slice3``  ``ring_out``       clk_ring  1600      313.8        2183.5                   -40       80.2           -8.4
-``u_slice3``  ``ring_controls``  clk_ring  300       128.4        3355.2                   0         38.1           19.3
+``u_slice3``  ``ring_out``       clk_ring  1600      313.9        2183.5                   -40       80.2           -8.4
+``u_slice3``  ``ring_controls``  clk_ring  300       128.4        3355.0                   0         38.1           19.3
 ``u_slice3``  ``scan_in[3]``     clk_ring  1860      1729.3       1999.4                   0         36.9           4.5
-``u_slice3``  ``scan_out[3]``    clk_ring  1860      1644.3       1949.0                   -40       20.2           -0.4
+``u_slice3``  ``scan_out[3]``    clk_ring  1860      1644.4       1949.0                   -40       20.2           -0.4
 ============  =================  ========  ========  ===========  =======================  ========  =============  ======================
 
 

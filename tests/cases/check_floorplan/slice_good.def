@@ -23,7 +23,7 @@ COMPONENTS 12 ;
     - g_segment_bank\[2\].u_segment_bank.u_macro fakeregfile_128x64 + FIXED ( 56768 55488 ) FN + HALO 1080 540 1080 540 ;
     - g_segment_bank\[3\].u_segment_bank.u_macro fakeregfile_128x64 + FIXED ( 73768 55488 ) N + HALO 1080 540 1080 540 ;
 END COMPONENTS
-PINS 40 ;
+PINS 41 ;
     - net_in_valid + NET net_in_valid + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
@@ -112,6 +112,10 @@ PINS 40 ;
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
         + PLACED ( 88086 41000 ) N ;
+    - res_arm_release + NET res_arm_release + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -42 -12 ) ( 42 12 )
+        + PLACED ( 88086 42500 ) N ;
     - res_arm_context[0] + NET res_arm_context[0] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )

@@ -34,7 +34,23 @@ log_end
 set stream [open $setup_report r]
 set setup_text [read $stream]
 close $stream
-if {[regexp -line -- {^Warning: There (is|are) [0-9]+} $setup_text]} {
+# The spare flops' clocks are tied low until a change uses them, so a block
+# of unclocked pins that names only spare flops is expected
+set warned 0
+set spare_block 0
+foreach line [split $setup_text \n] {
+  if {[regexp {^Warning: There (is|are) [0-9]+ unclocked register/latch pins?\.} $line]} {
+    set spare_block 1
+  } elseif {[regexp {^Warning: There (is|are) [0-9]+} $line]} {
+    set spare_block 0
+    set warned 1
+  } elseif {[regexp {^\s+(\S+)$} $line -> pin]} {
+    if {!$spare_block || ![regexp {^spare_\d+_\d+/CLK$} $pin]} {
+      set warned 1
+    }
+  }
+}
+if {$warned} {
   lappend problems "timing: check_setup reports unclocked or unconstrained points ($setup_report)"
 }
 

@@ -61,6 +61,7 @@ foreach inst [$block getInsts] {
 set spare_cells [eco_place_spares \
   [eco_spare_centres [list $spare_area] $spare_columns $spare_rows $banks] $spare_masters $spare_tie]
 eco_keep_spares $spare_cells
+global_connect
 
 # Legal placement
 detailed_placement

@@ -126,6 +126,7 @@ foreach strip $strips {
 }
 set spare_cells [eco_place_spares $centres $spare_masters $spare_tie]
 eco_keep_spares $spare_cells
+global_connect
 
 detailed_placement
 

@@ -136,24 +136,20 @@ configuration with ``make supply-points``.
 
 The static drop allowed per rail is 3%, of which the slice takes 1% and the
 top 2%. The figures in the following table are from the sign-off runs of
-the layouts of release 1.2 (the clean run of commit aaf9394,
-``runs/eco_1_2.rst`` section 6), with ideal supplies at the feed points,
-and are replaced by those of each new sign-off. The sign-off runs of
-release 1.3 (the clean run of commit 296ec72, ``runs/eco_1_3.rst``
-section 6) gave the same worst drop at both levels (0.66% and 1.38%), the
-same 72.4 mW for the slice and 337.3 mW for the top; their drop by rail
-was not read again.
+the layouts of release 1.4 (the clean run of commit 657e601,
+``runs/release_1_4.rst`` section 5), with ideal supplies at the feed
+points, and are replaced by those of each new sign-off.
 
 =========  =====  ==========  ==========  =====================
 Level      Share  VDD drop    VSS drop    Power, workload at TT
 =========  =====  ==========  ==========  =====================
-ctt_slice  1%     0.66%       0.61%       72.4 mW
-ctt_top    2%     1.16%       1.38%       337.2 mW
+ctt_slice  1%     0.66%       0.61%       72.6 mW
+ctt_top    2%     1.17%       1.42%       338.8 mW
 =========  =====  ==========  ==========  =====================
 
-The power of ``ctt_top`` includes its four slices. Of its 337.2 mW the 54
-memories take 322.2 mW and the logic of the whole tracker 15.0 mW, of
-which 5.7 mW is the clock network. The memories' figures rest on their
+The power of ``ctt_top`` includes its four slices. Of its 338.8 mW the 54
+memories take 323.0 mW and the logic of the whole tracker 15.8 mW, of
+which 6.0 mW is the clock network. The memories' figures rest on their
 typical-only views and are estimates.
 
 6. Clocks
@@ -166,41 +162,39 @@ tracker, from its pin to the top's registers and the slices' clock pins,
 and the tree clocks each slice's pin so that the slice's registers share
 the mean arrival of the top's (datasheet, section 11). The chip balances
 its tree against that mean, which is given with the spread around it in
-the following table, from the final stage of the layouts of release 1.1
-(commit 3a63863) on the flow's extraction. Release 1.2 keeps the top's
-tree as it is, and the patch moved the mean of each slice's registers by
-0.3 ps at SS in the slice's own sign-off (175.0 against 174.7 ps).
+the following table, from the final stage of the layouts of release 1.4 on the
+flow's extraction.
 
 ========  ======  =========  =========  ===========  ===========
 Clock     Corner  Sinks      Mean (ps)  Early (ps)   Late (ps)
 ========  ======  =========  =========  ===========  ===========
-clk_core  SS      11,693     386.4      97.2         13.8
-clk_core  FF      11,693     229.9      55.3         10.7
-clk_ring  SS      114        324.8      4.9          3.2
-clk_ring  FF      114        192.8      4.7          2.9
+clk_core  SS      12,206     410.6      92.3         15.6
+clk_core  FF      12,206     242.9      58.8         11.5
+clk_ring  SS      114        335.2      6.6          3.6
+clk_ring  FF      114        201.8      5.4          2.5
 ========  ======  =========  =========  ===========  ===========
 
 "Sinks" counts the top's own registers on the tree, and "Early" and "Late"
 are the distances of the earliest and the latest of them from the mean.
-On sign-off's extraction the top's registers average 389.9 ps (SS) and
-233.0 ps (FF) on ``clk_core``, and 328.9 and 196.2 ps on ``clk_ring``.
-Flat timing of both levels gives the mean arrival at each slice's 3,807
-registers in the following table (``make flat-timing``, ``budgets.txt``),
-so that the tracker's 26,921 registers on ``clk_core`` average 382.5 ps at
-SS and 228.7 ps at FF.
+On sign-off's extraction the top's registers average 414.8 ps (SS) and
+246.5 ps (FF) on ``clk_core``, and 340.6 and 205.9 ps on ``clk_ring``.
+Flat timing of both levels gives the mean arrival at each slice's 3,840
+registers on ``clk_core`` (71 on ``clk_ring``) in the following table
+(``make flat-timing``, ``budgets.txt``), so that the tracker's 27,566
+registers on ``clk_core`` average 406.8 ps at SS and 242.2 ps at FF.
 
 ========  ======  =======  =======  =======  =======
 Clock     Corner  Slice 0  Slice 1  Slice 2  Slice 3
 ========  ======  =======  =======  =======  =======
-clk_core  SS      378.3    374.5    378.7    375.9
-clk_core  FF      225.8    222.8    224.4    228.6
-clk_ring  SS      323.6    320.2    321.4    324.3
-clk_ring  FF      198.1    194.9    192.5    194.0
+clk_core  SS      401.1    400.7    400.5    399.5
+clk_core  FF      239.1    238.8    238.4    238.7
+clk_ring  SS      333.1    332.6    333.2    335.6
+clk_ring  FF      202.7    200.3    203.0    205.0
 ========  ======  =======  =======  =======  =======
 
 The port registers, from which the budgets of section 8 count, stand
-within 7.9 ps of the mean on ``clk_core`` and within 3.5 ps on
-``clk_ring`` at SS in sign-off's clock check (5.3 and 3.5 ps at FF). The
+within 9.2 ps of the mean on ``clk_core`` and within 4.5 ps on
+``clk_ring`` at SS in sign-off's clock check (5.6 and 4.5 ps at FF). The
 layout's skew reports end at the slice clock pins, before the slices' own
 trees, so their skew is not the skew between registers. Each input, the
 clocks included, was timed as driven by a BUFx2_ASAP7_75t_L.

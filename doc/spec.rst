@@ -205,7 +205,7 @@ ring ports do. In shift mode every port gets 4000 ps of the 10 ns period.
 
 ``make slice-budgets`` compares these budgets with flat timing of both
 levels at each of the four slice positions and fails where a position
-breaks one. Its table for the layouts of release 1.2 (``runs/eco_1_2.rst``,
+breaks one. Its table for the layouts of release 1.4 (``runs/release_1_4.rst``,
 mode ``func``) follows: the latest
 arrival at SS and the earliest at FF, counted outside the slice from the
 mean clock arrival at its registers, and the slack that the slice keeps
@@ -217,58 +217,58 @@ inside at the budget. Every position holds every budget; ``position`` is
 ============  =================  ========  ========  ===========  =======================  ========  =============  ======================
 Slice         Ports              Clock     Max (ps)  Latest (ps)  Setup slack inside (ps)  Min (ps)  Earliest (ps)  Hold slack inside (ps)
 ============  =================  ========  ========  ===========  =======================  ========  =============  ======================
-``u_slice0``  ``west_in``        clk_core  850       716.9        148.7                    0         30.5           24.6
-``u_slice0``  ``west_out``       clk_core  600       87.8         341.3                    -40       -5.4           -5.7
-``u_slice0``  ``east_in``        clk_core  850       611.1        149.3                    0         142.4          13.1
-``u_slice0``  ``east_out``       clk_core  600       559.6        318.8                    -40       82.9           -0.7
+``u_slice0``  ``west_in``        clk_core  850       675.7        147.8                    0         31.5           25.4
+``u_slice0``  ``west_out``       clk_core  600       81.2         344.3                    -40       -11.4          2.6
+``u_slice0``  ``east_in``        clk_core  850       594.5        148.5                    0         147.5          15.1
+``u_slice0``  ``east_out``       clk_core  600       556.2        315.9                    -40       77.9           2.2
 ``u_slice0``  ``position``       clk_core  500       constant     constant                 0         constant       constant
-``u_slice0``  ``core_controls``  clk_core  300       138.4        403.0                    0         30.4           28.5
-``u_slice0``  ``core_scan_in``   clk_core  800       684.3        206.5                    0         27.6           15.6
-``u_slice0``  ``core_scan_out``  clk_core  860       708.6        102.1                    -40       47.1           -4.8
-``u_slice0``  ``ring_in``        clk_ring  1600      189.3        1855.3                   0         29.8           19.2
-``u_slice0``  ``ring_out``       clk_ring  1600      504.8        2193.6                   -40       32.8           -5.7
-``u_slice0``  ``ring_controls``  clk_ring  300       143.8        3347.9                   0         38.0           14.6
-``u_slice0``  ``scan_in[3]``     clk_ring  1860      1730.9       1996.5                   0         40.0           5.2
-``u_slice0``  ``scan_out[3]``    clk_ring  1860      1802.9       1922.6                   -40       86.3           10.4
-``u_slice1``  ``west_in``        clk_core  850       646.8        153.2                    0         65.6           15.8
-``u_slice1``  ``west_out``       clk_core  600       254.0        332.8                    -40       14.6           -1.8
-``u_slice1``  ``east_in``        clk_core  850       586.1        149.2                    0         123.6          13.7
-``u_slice1``  ``east_out``       clk_core  600       515.1        318.4                    -40       48.3           -1.0
+``u_slice0``  ``core_controls``  clk_core  300       150.4        397.1                    0         35.2           25.3
+``u_slice0``  ``core_scan_in``   clk_core  800       733.4        188.2                    0         42.9           14.7
+``u_slice0``  ``core_scan_out``  clk_core  860       768.1        105.1                    -40       40.6           -3.6
+``u_slice0``  ``ring_in``        clk_ring  1600      200.1        1850.3                   0         55.9           19.5
+``u_slice0``  ``ring_out``       clk_ring  1600      500.4        2189.8                   -40       36.7           -8.1
+``u_slice0``  ``ring_controls``  clk_ring  300       146.7        3360.1                   0         31.1           20.7
+``u_slice0``  ``scan_in[3]``     clk_ring  1860      1775.3       1987.1                   0         51.4           4.7
+``u_slice0``  ``scan_out[3]``    clk_ring  1860      1756.6       1935.7                   -40       75.0           1.7
+``u_slice1``  ``west_in``        clk_core  850       484.5        151.9                    0         56.1           15.5
+``u_slice1``  ``west_out``       clk_core  600       265.6        333.7                    -40       5.7            3.6
+``u_slice1``  ``east_in``        clk_core  850       548.8        147.8                    0         122.0          15.7
+``u_slice1``  ``east_out``       clk_core  600       510.9        311.8                    -40       39.1           0.3
 ``u_slice1``  ``position``       clk_core  500       constant     constant                 0         constant       constant
-``u_slice1``  ``core_controls``  clk_core  300       171.3        387.7                    0         45.8           20.0
-``u_slice1``  ``core_scan_in``   clk_core  800       682.7        210.5                    0         29.1           15.3
-``u_slice1``  ``core_scan_out``  clk_core  860       675.8        111.7                    -40       15.9           -5.4
-``u_slice1``  ``ring_in``        clk_ring  1600      171.5        1860.2                   0         43.0           24.2
-``u_slice1``  ``ring_out``       clk_ring  1600      517.1        2193.0                   -40       23.3           -5.4
-``u_slice1``  ``ring_controls``  clk_ring  300       152.4        3359.7                   0         37.3           21.2
-``u_slice1``  ``scan_in[3]``     clk_ring  1860      1709.8       2000.1                   0         31.6           4.1
-``u_slice1``  ``scan_out[3]``    clk_ring  1860      1663.9       1931.7                   -40       21.5           7.0
-``u_slice2``  ``west_in``        clk_core  850       612.0        160.5                    0         96.2           16.4
-``u_slice2``  ``west_out``       clk_core  600       364.8        334.0                    -40       37.7           -3.5
-``u_slice2``  ``east_in``        clk_core  850       360.7        149.2                    0         81.9           13.3
-``u_slice2``  ``east_out``       clk_core  600       361.9        312.4                    -40       -2.0           1.5
+``u_slice1``  ``core_controls``  clk_core  300       162.3        394.7                    0         37.6           23.9
+``u_slice1``  ``core_scan_in``   clk_core  800       698.2        210.4                    0         31.5           15.4
+``u_slice1``  ``core_scan_out``  clk_core  860       680.2        118.2                    -40       20.9           -9.0
+``u_slice1``  ``ring_in``        clk_ring  1600      174.6        1864.1                   0         42.4           26.3
+``u_slice1``  ``ring_out``       clk_ring  1600      516.3        2191.1                   -40       21.8           -7.4
+``u_slice1``  ``ring_controls``  clk_ring  300       143.7        3360.0                   0         33.5           20.9
+``u_slice1``  ``scan_in[3]``     clk_ring  1860      1731.0       1995.7                   0         36.5           2.4
+``u_slice1``  ``scan_out[3]``    clk_ring  1860      1658.3       1951.1                   -40       27.5           -5.2
+``u_slice2``  ``west_in``        clk_core  850       571.4        162.5                    0         89.6           16.9
+``u_slice2``  ``west_out``       clk_core  600       408.0        333.2                    -40       39.1           8.1
+``u_slice2``  ``east_in``        clk_core  850       381.1        148.0                    0         75.7           15.9
+``u_slice2``  ``east_out``       clk_core  600       340.8        304.8                    -40       14.8           0.7
 ``u_slice2``  ``position``       clk_core  500       constant     constant                 0         constant       constant
-``u_slice2``  ``core_controls``  clk_core  300       162.3        400.2                    0         35.4           28.6
-``u_slice2``  ``core_scan_in``   clk_core  800       684.2        210.7                    0         31.8           15.3
-``u_slice2``  ``core_scan_out``  clk_core  860       682.3        111.5                    -40       5.7            -7.8
-``u_slice2``  ``ring_in``        clk_ring  1600      172.3        1848.3                   0         40.9           17.0
-``u_slice2``  ``ring_out``       clk_ring  1600      507.5        2194.8                   -40       29.6           -5.3
-``u_slice2``  ``ring_controls``  clk_ring  300       136.3        3356.1                   0         33.7           18.9
-``u_slice2``  ``scan_in[3]``     clk_ring  1860      1718.2       2000.3                   0         33.0           4.1
-``u_slice2``  ``scan_out[3]``    clk_ring  1860      1632.4       1940.9                   -40       12.3           3.2
-``u_slice3``  ``west_in``        clk_core  850       677.4        148.1                    0         126.4          12.0
-``u_slice3``  ``west_out``       clk_core  600       443.2        328.6                    -40       61.7           -2.6
-``u_slice3``  ``east_in``        clk_core  850       265.4        156.6                    0         28.0           25.7
-``u_slice3``  ``east_out``       clk_core  600       184.4        326.5                    -40       -14.0          -4.8
+``u_slice2``  ``core_controls``  clk_core  300       162.3        401.3                    0         34.4           29.1
+``u_slice2``  ``core_scan_in``   clk_core  800       684.8        209.1                    0         30.9           15.4
+``u_slice2``  ``core_scan_out``  clk_core  860       674.9        124.9                    -40       7.4            -7.5
+``u_slice2``  ``ring_in``        clk_ring  1600      172.3        1847.1                   0         38.0           16.4
+``u_slice2``  ``ring_out``       clk_ring  1600      497.6        2189.1                   -40       33.0           -7.6
+``u_slice2``  ``ring_controls``  clk_ring  300       134.1        3359.6                   0         34.2           21.9
+``u_slice2``  ``scan_in[3]``     clk_ring  1860      1729.1       1996.6                   0         33.8           2.0
+``u_slice2``  ``scan_out[3]``    clk_ring  1860      1652.0       1946.0                   -40       21.0           -2.7
+``u_slice3``  ``west_in``        clk_core  850       675.9        146.5                    0         113.4          12.7
+``u_slice3``  ``west_out``       clk_core  600       423.7        328.7                    -40       61.3           6.3
+``u_slice3``  ``east_in``        clk_core  850       354.0        158.1                    0         33.5           22.3
+``u_slice3``  ``east_out``       clk_core  600       164.4        333.4                    -40       -21.8          -3.2
 ``u_slice3``  ``position``       clk_core  500       constant     constant                 0         constant       constant
-``u_slice3``  ``core_controls``  clk_core  300       162.7        376.7                    0         34.8           14.4
-``u_slice3``  ``core_scan_in``   clk_core  800       695.6        209.5                    0         30.6           15.3
-``u_slice3``  ``core_scan_out``  clk_core  860       688.8        125.4                    -40       15.5           -7.3
-``u_slice3``  ``ring_in``        clk_ring  1600      168.1        1855.3                   0         42.9           21.5
-``u_slice3``  ``ring_out``       clk_ring  1600      313.9        2183.5                   -40       80.2           -8.4
-``u_slice3``  ``ring_controls``  clk_ring  300       128.4        3355.0                   0         38.1           19.3
-``u_slice3``  ``scan_in[3]``     clk_ring  1860      1729.3       1999.4                   0         36.9           4.5
-``u_slice3``  ``scan_out[3]``    clk_ring  1860      1644.4       1949.0                   -40       20.2           -0.4
+``u_slice3``  ``core_controls``  clk_core  300       160.6        377.9                    0         32.7           16.1
+``u_slice3``  ``core_scan_in``   clk_core  800       709.6        210.5                    0         34.1           15.5
+``u_slice3``  ``core_scan_out``  clk_core  860       707.8        125.5                    -40       21.6           -5.7
+``u_slice3``  ``ring_in``        clk_ring  1600      172.5        1864.0                   0         38.4           26.9
+``u_slice3``  ``ring_out``       clk_ring  1600      393.2        2176.5                   -40       85.6           -4.7
+``u_slice3``  ``ring_controls``  clk_ring  300       131.0        3360.0                   0         35.2           21.5
+``u_slice3``  ``scan_in[3]``     clk_ring  1860      1727.3       1996.0                   0         30.7           2.1
+``u_slice3``  ``scan_out[3]``    clk_ring  1860      1637.2       1930.9                   -40       22.6           3.7
 ============  =================  ========  ========  ===========  =======================  ========  =============  ======================
 
 
@@ -898,7 +898,24 @@ cell-mix`` on the layouts, each by the stage of the flow that inserted it.
 Placed cells leave out filler and decoupling cells and include the well
 taps. The tracker counts four slices and the top.
 
-CELL_TABLE
+============================  ========  ========  =========
+Cells                         Slice     Top       Tracker
+============================  ========  ========  =========
+Planned                       22,000    15,000    103,000
+Synthesized                   11,454    42,350    88,166
+Placed                        17,501    58,446    128,450
+of which registers            3,911     12,314    27,958
+of which clock gates          256       1,432     2,456
+of which logic gates          7,661     28,635    59,279
+of which spare and tie cells  156       585       1,209
+of which clock tree           473       1,700     3,592
+of which hold repair          609       1,110     3,546
+of which slew repair          2         4,431     4,439
+of which setup repair         1,426     911       6,615
+of which port buffers         167       127       795
+of which bus repeaters        0         1,202     1,202
+of which well taps            2,840     5,999     17,359
+============================  ========  ========  =========
 
 The difference from the synthesized count lies in the cells that layout
 adds: repair and port buffers, bus repeaters, the clock trees, hold cells,
@@ -1060,26 +1077,19 @@ scan inputs. Hold repair pads only the ends that miss its margin, which
 is 3 ps at placement and global route and 5 ps (top) or 8 ps (slice) on
 extracted wires, on top of the constraints' 8 ps of hold uncertainty.
 
-The ECO of release 1.2 gave the slice's clock tree one cell. The feed of
-``clkbuf_leaf_91_clk_core``, a BUFx6f with fifteen loads, four of them
-15 um to its west, brought that leaf's input to 59.9 ps at SS. A second
-BUFx6f on the same input net now drives the five western loads, so both
-halves keep the tree's level. The 32 new registers hang on ten leaves of
-the ungated core tree, at most five on one.
-
-The clock figures of release 1.2 (sign-off on the patched layouts,
-``runs/eco_1_2.rst``) are given in the following table, for ``clk_core`` at
-SS unless a corner is named.
+The clock figures of release 1.4 (sign-off and ``make clock-slew`` on the
+layouts of the clean run, ``runs/release_1_4.rst``) are given in the
+following table, for ``clk_core`` at SS unless a corner is named.
 
 ==================================  ===========  ===========
 Figure                              Slice        Top
 ==================================  ===========  ===========
-Mean insertion delay                175.0 ps     389.9 ps
-Skew between registers              22.2 ps      23.6 ps
-Port-register skew                  12.6 ps      7.9 ps
-Worst tree pin slew, SS / TT / FF   57.7 / 43.1  55.4 / 39.6
-                                    / 41.9 ps    / 35.5 ps
-Clock gates                         256          1,361
-Tree cells                          413          1,577
-Hold-repair cells                   640          1,266
+Mean insertion delay                180.1 ps     414.8 ps
+Skew between registers              18.0 ps      29.9 ps
+Port-register skew                  12.6 ps      9.2 ps
+Worst tree pin slew, SS / TT / FF   49.2 / 33.7  51.3 / 36.5
+                                    / 28.9 ps    / 31.0 ps
+Clock gates                         256          1,432
+Tree cells                          473          1,700
+Hold-repair cells                   609          1,110
 ==================================  ===========  ===========

@@ -56,9 +56,8 @@ The two stale runs fail on the RTL of release 1.3, as section 6 describes.
 The checker was seen to fail on a changed expectation (``make bench-corrupt``)
 and on a changed case file (``make cases-bad``).
 
-The bench, model and generator of release 1.2 stand in ``tb/`` and
-``model/`` from release 1.3, and every target works on ``rtl/``, ``tb/``
-and ``model/`` directly. ``make bench`` runs all eighteen runs in both
+The bench, model and generator stand in ``tb/`` and ``model/``, and every
+target works on ``rtl/``, ``tb/`` and ``model/`` directly. ``make bench`` runs all eighteen runs in both
 simulators. ``make cases-check`` writes every case folder again, one process
 per folder, and compares it with ``tests/cases``. ``make cases-bad`` changes
 one expected response of ``duplicates`` in a copy of the committed cases
@@ -334,31 +333,22 @@ left.
 2.6 Sign-off function checks
 ----------------------------
 
-Sign-off's function checks (lock, design, bench, coverage and mutants of the
-metal configurations of release 1.3) were run on these sources on 8 jobs,
-one level at a time. CI runs the same. The results are given in the
+Sign-off's function checks (lock, design, bench, coverage and mutants) of
+the sign-off configurations of both levels were run on the sources of
+release 1.4 in CI, on 8 jobs, one level at a time. The results are given in the
 following table.
 
 ===========  ========  ======================  =====================  ========
 Level        Bench     Coverage (lines,        Mutants (all,          Time (s)
                        branches)               control)
 ===========  ========  ======================  =====================  ========
-slice        12 pass   479 of 479, 234 of 234  30 of 30, 19 of 20     123
-top          12 pass   920 of 920, 409 of 409  27 of 30, 20 of 20     318
+slice        12 pass   483 of 483, 238 of 238  29 of 30, 19 of 20     139
+top          12 pass   938 of 938, 418 of 418  27 of 30, 19 of 20     467
 ===========  ========  ======================  =====================  ========
 
-The design files of the metal configurations list the twelve runs of
-release 1.2, so sign-off runs ``duplicates`` but not the two saturation
-runs. The line counts rose by one at each level, from 478 to 479 at the
-slice and from 919 to 920 at the top. At the slice, the draw put four
-mutants on the register: bit 0 of the write data stuck at 1 in the
-completion clear, bit 16 inverted in the capsule clear, bit 16 stuck at 0 in
-the completion clear, and the capsule limit compare stuck at 1. The
-``duplicates`` run caught all four. The one survivor is the pipeline bubble
-after a timeout of section 4. At the top, the draw put two mutants on the
-register, the compare with register 2 inverted in the write strobe of slice
-1 and a bit of the capsule status compare of slice 3, and ``duplicates``
-caught both. The three survivors at the top are those of section 4.
+The design files list the twelve runs of release 1.3, so sign-off runs
+``duplicates`` but not the saturation, stale and abort-bound runs, which CI
+runs in its long-run step. The survivors are those of section 4.
 
 The whole CI sequence (24 steps) then passed on these sources in 12
 minutes. Its mutants step found the results of the run before it up to
@@ -377,9 +367,10 @@ one forwarding path removed is a directed case of the ``tags`` or
 ==========
 
 The sign-off command draws mutants over the RTL. In the last analysis, on
-the sources of release 1.3, the bench caught 27 of 30 mutants over all
-modules and 20 of 20 in control logic at the top level, and 30 of 30 and 19
-of 20 at the slice. The survivors are
+the sources of release 1.4 in CI, the bench caught 27 of 30 mutants over
+all modules and 19 of 20 in control logic at the top level, and 29 of 30
+(the thirtieth proved equivalent) and 19 of 20 at the slice. The survivors
+are
 listed in the following table, with the reason why no port-level test shows
 them. They stay listed as weaknesses of the bench.
 
@@ -397,6 +388,10 @@ free list: pop stuck at 1 in the reset       shows only while the wheel is
 branch of the arm output                     in reset too
 reorder: a constant bit of the grant skip    no trace difference in any run,
 mask inverted                                completion timing included
+wheel: the reset value of the release        the reset value is 0 already, so
+clear's write cycle stuck at 0               the mutant changes nothing
+slice: the reset value of the arbiter's      the reset value is 0 already, so
+stream turn stuck at 0                       the mutant changes nothing
 ===========================================  ================================
 
 5. Not verified
@@ -662,7 +657,7 @@ abort_bound  TIMEOUT 2 and 63 with TICK_PERIOD 32 and 256. Every command
              takes a context of 240 or more. A marker abort gives the tick.
              One lone command is armed in S - 5, eight commands of each
              slice from S - 8 to S - 1 of four further ticks, and eight over
-             all four slices across another tick start. A helper command of
+             all four slices across another tick start. A companion command of
              the same slice finishes ten cycles before each abort tick, so
              that its release takes the memory in S - 1 and S.
 stale_abort  TIMEOUT 63 with TICK_PERIOD 32 and 256. A lone command takes
@@ -674,7 +669,7 @@ stale_abort  TIMEOUT 63 with TICK_PERIOD 32 and 256. A lone command takes
              armed again before the row comes round.
 ===========  ===============================================================
 
-The helper of a lone command is left out where its completion would fall
+The companion of a lone command is left out where its completion would fall
 beyond the 2,047 cycles that an item's time can reach after a barrier,
 which is the case at TIMEOUT 63 and TICK_PERIOD 256.
 
@@ -712,7 +707,7 @@ timeouts     1.4            1.0
 The worst case of 32 cycles was reached by the lone commands of
 ``abort_bound`` at TIMEOUT 2 with TICK_PERIOD 32 and 256 and at TIMEOUT 63
 with TICK_PERIOD 32, and by that of ``stale_abort`` at TIMEOUT 63 and
-TICK_PERIOD 32. The lone commands without a helper reached 31. ``make
+TICK_PERIOD 32. The lone commands without a companion reached 31. ``make
 bench-abort-tight`` runs ``abort_bound`` with the constant at 31 and must see
 it fail, which it did:
 

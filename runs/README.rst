@@ -62,6 +62,9 @@ Record                      Content
                             metal-only ECO on the spare cells of 1.2, the top
                             with the rewired slice, the clean runs of 1.3 and
                             its release runs
+``release_1_4.rst``         the timer bits of finished commands, the runs that
+                            show the fault, the designs that did not fit, the
+                            new layout of both levels and its clean run
 ==========================  ======================================================
 
 ``stage_checksums_1_1.txt`` holds the stage DEF checksums of release 1.1,
@@ -69,7 +72,7 @@ written by ``scripts/stage_checksums.py`` from its clean run, to which
 ``make compare-1.1`` holds a build's 1.1 stages. ``stage_checksums_1_2.txt``
 does the same for the patch stages of release 1.2 (``make compare-1.2``),
 and ``stage_checksums_1_3.txt`` for the metal stages of release 1.3
-(``make compare-1.3``).
+(``make compare-1.3``). Those targets build and run at commit 2e2ea0a.
 
 ``synthesis_levels.csv`` and ``synthesis_units.csv`` are written by the
 synthesis rules, one row for each set of inputs.

@@ -67,18 +67,18 @@ The spares used are eight of cluster 1, whose centre lies 16 um from the
 centre of the logic they join. The following table gives each with its
 place and the farthest cell on the nets it connects.
 
-=============  ==========  ================  =========================  =======
-Spare          Kind        Place (um)        Farthest cell joined       um
-=============  ==========  ================  =========================  =======
-``spare_1_9``  XOR2xp5     (22.356, 36.990)  ``_7217_`` (bit 16)          36.5
-``spare_1_4``  NOR2xp33    (22.302, 37.530)  ``eco_31`` (old clear)       22.4
-``spare_1_5``  AOI22xp5    (22.032, 36.990)  ``_7217_``                   36.1
-``spare_1_6``  AOI22xp5    (23.004, 37.530)  ``u_ring_node._390_``        31.2
-``spare_1_10`` BUFx2       (22.734, 37.530)  ``eco_49`` (a clear load)    30.0
-``spare_1_0``  INVx2       (22.086, 37.800)  ``eco_65``                   21.1
-``spare_1_1``  INVx2       (22.302, 35.640)  ``eco_147``                  21.9
-``spare_1_2``  INVx2       (22.518, 37.530)  ``eco_136``                  33.9
-=============  ==========  ================  =========================  =======
+==============  ==========  ================  =========================  =======
+Spare           Kind        Place (um)        Farthest cell joined       um
+==============  ==========  ================  =========================  =======
+``spare_1_9``   XOR2xp5     (22.356, 36.990)  ``_7217_`` (bit 16)          36.5
+``spare_1_4``   NOR2xp33    (22.302, 37.530)  ``eco_31`` (old clear)       22.4
+``spare_1_5``   AOI22xp5    (22.032, 36.990)  ``_7217_``                   36.1
+``spare_1_6``   AOI22xp5    (23.004, 37.530)  ``u_ring_node._390_``        31.2
+``spare_1_10``  BUFx2       (22.734, 37.530)  ``eco_49`` (a clear load)    30.0
+``spare_1_0``   INVx2       (22.086, 37.800)  ``eco_65``                   21.1
+``spare_1_1``   INVx2       (22.302, 35.640)  ``eco_147``                  21.9
+``spare_1_2``   INVx2       (22.518, 37.530)  ``eco_136``                  33.9
+==============  ==========  ================  =========================  =======
 
 136 spare cells of the slice stay free, among them cluster 1's NAND2xp5,
 its two OAI22xp5 and its DFFHQNx1, and all 540 of the top. The tie cells

@@ -197,28 +197,28 @@ top's ECO, by instance name (hold, ``load_slew`` and ``max_length``, and
 class also holds about 100 rebuilt gates. GR gives the gcell edges over
 their adjusted capacity at the first global route and after repair.
 
-=====================================  ======  =====  =====  =====  =====  ========  =======
-Top run                                Scan    Hold   Slew   Setup  Route  GR edges  Markers
-                                       wire                         (s)              left
+=====================================  ======  =====  =====  =====  =====  =========  =======
+Top run                                Scan    Hold   Slew   Setup  Route  GR edges   Markers
+                                       wire                         (s)               left
                                        (mm)
-=====================================  ======  =====  =====  =====  =====  ========  =======
-release layouts (afa4db7), *           253     6,707  6,223  548    814    11,270    2
-chains by gate, padding off,           148                          28     20 / 20   2
+=====================================  ======  =====  =====  =====  =====  =========  =======
+release layouts (afa4db7), *           253     6,707  6,223  548    814    11,270     2
+chains by gate, padding off,           148                          28     20 / 20    2
 margin 3 ps
-wheel memories apart                                                41     109 / 113 0
-snake inside each gated group          123     889    4,724  636    26     16 / 48   0
-stitched after the last placement      200     640    5,406  1,151  40     116 / 139 0
+wheel memories apart                                                41     109 / 113  0
+snake inside each gated group          123     889    4,724  636    26     16 / 48    0
+stitched after the last placement      200     640    5,406  1,151  40     116 / 139  0
 (not kept)
-M2 0.3, M3 0.15                        123     891    4,718  679    27     10 / 8    0
-200 rounds of global routing           123                          27     10 / 8    0
+M2 0.3, M3 0.15                        123     891    4,718  679    27     10 / 8     0
+200 rounds of global routing           123                          27     10 / 8     0
 (not kept)
-``scan_en`` in clusters of 100         123     1,197  4,447  1,247  22     10 / 6    0
+``scan_en`` in clusters of 100         123     1,197  4,447  1,247  22     10 / 6     0
 (not kept)
-columns in um, *                       19.5    799    3,995  3,514  25     10 / 9    0
-setup repair with scan held at 0, *    19.4    879    3,978  701    21     11 / 19   0
-M6 cut 1 um short of the slices                                     40     2 / 4     0
-M6 cut 2 um short (not kept)                                        47     2 / 5     0
-=====================================  ======  =====  =====  =====  =====  ========  =======
+columns in um, *                       19.5    799    3,995  3,514  25     10 / 9     0
+setup repair with scan held at 0, *    19.4    879    3,978  701    21     11 / 19    0
+M6 cut 1 um short of the slices                                     40     2 / 4      0
+M6 cut 2 um short (not kept)                                        47     2 / 5      0
+=====================================  ======  =====  =====  =====  =====  =========  =======
 
 The release layouts' markers are those of the route stage, which the ECO
 mended; the route times of the last two rows are on 3 cores. Separating

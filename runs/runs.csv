@@ -80,3 +80,10 @@ clean-296ec72-top,2026-12-25,ctt_top,sign-off,214.3,0,4.2,,0,8136.4,"same clone:
 clean-2193b29-slice,2026-12-26,ctt_slice,sign-off,122.9,0,6.8,,0,2667.4,"fresh clone of 2193b29 (layout inputs of 296ec72) on a replaced machine, lock beside, 8 threads, CI beside it, 1,945 s for all 19 steps of make signoff: ctt_slice_metal SIGNOFF PASS with --record (29 checks), runs/signoff.csv unchanged; compare-1.1 and compare-1.2 pass (runs/eco_1_3.rst section 8)"
 clean-2193b29-top,2026-12-26,ctt_top,sign-off,214.3,0,4.2,,0,8136.4,"same clone: ctt_top_metal SIGNOFF OPEN, 29 checks pass, frozen open as a tool row, retried with sign-off 1.6d with the same stop; flat setup +123.5, hold +3.9 ps (runs/eco_1_3.rst section 8)"
 release-2193b29,2026-12-26,both,sign-off,,,,,0,,"signoff run --release on the layouts of the clean run of 2193b29: ctt_slice_metal PASS (30 checks, record 31 of 31, 456 s); ctt_top_metal FAIL on frozen alone (30 passed, levels 1 of 1, record 32 of 32, 1,722 s) (runs/eco_1_3.rst section 8)"
+slot-table-slice,2026-12-26,ctt_slice,final,97.7,0,8.1,,0,,"armed slot of every context in the slice, as a filter before the arbiter: 15,919 synthesized cells and an outline of 98.496 x 99.900 um from the cell area, over the die limit of 7,900 um2; dropped (runs/release_1_4.rst section 2)"
+slot-table-top,2026-12-26,ctt_top,global route,,,,"54% of the die over",,,"armed slot of every context in the wheel: 46,534 synthesized cells with two row buffers (bound 45,000), 43,107 with one; the east strip held 6,784 um2 of cells and global routing stopped with GRT-0116, 10,379 nets across the wheel's west edge; dropped (runs/release_1_4.rst section 2)"
+working-5b8d3d2,2026-12-26,both,sign-off,139.1,0,0.7,,0,,"working build with released arms, queue clears and armed flags: both levels SIGNOFF PASS; flat hold at FF first -4.1 ps on cpl_data and u_slice0 east_out 601.5 ps against 600, then +0.7 ps and 559.6 ps with the top ECO's output padding and output budget repair (runs/release_1_4.rst section 4)"
+ci-c4b693d,2026-12-26,both,CI,,,,,,,"bash .ci/run on a clean clone: 22 of 24 steps, floorplan-bad (good case without res_arm_release) and slice-flow-checks (spare supplies and clocks) failed; mended in cf5545c and 657e601"
+clean-657e601-slice,2026-12-26,ctt_slice,sign-off,133.1,0,7.0,,0,2671.1,"fresh clone of 657e601, lock beside, 8 threads, CI beside it: SIGNOFF PASS with --record (28 checks); worst tree pin 49.2 ps at SS (runs/release_1_4.rst section 5)"
+clean-657e601-top,2026-12-26,ctt_top,sign-off,186.9,0,4.4,44 gcell edges,0,9160.8,"same clone, second pass of make signoff after a stray process of a stopped run had written into its sign-off folder: SIGNOFF PASS with --record (29 checks, levels on the slice's run); flat setup +139.1, hold +4.4 ps; 104 of 104 budgets; every step passed but the two checks of the tables written from the working build, which pass with the tables written from this build (runs/release_1_4.rst section 5)"
+ci-657e601,2026-12-26,both,CI,,,,,,,"bash .ci/run on a clean clone with an empty HOME: 24 of 24 steps passed in 1,099 s, beside the clean run"

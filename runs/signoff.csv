@@ -1,4 +1,7 @@
 name,figure,value
+ctt_slice,bench_abort_early_margin_cycles,26
+ctt_slice,bench_abort_late_excess_cycles,18
+ctt_slice,bench_abort_late_margin_cycles,14
 ctt_slice,bench_cycles,12184
 ctt_slice,bench_events_per_kcycle,2000
 ctt_slice,bench_latency_max_cycles,11
@@ -15,19 +18,19 @@ ctt_slice,bench_slice2_events_per_kcycle,1000
 ctt_slice,bench_slice2_network_share_pct,50
 ctt_slice,bench_slice3_events_per_kcycle,1000
 ctt_slice,bench_slice3_network_share_pct,50
-ctt_slice,cell_area_um2,2620.29
+ctt_slice,cell_area_um2,2671.07
 ctt_slice,core_area_um2,7708.97
 ctt_slice,die_area_um2,7899.79
-ctt_slice,excepted_endpoints,464
+ctt_slice,excepted_endpoints,592
 ctt_slice,exceptions,5
-ctt_slice,hold_slack_ns,0.005802
+ctt_slice,hold_slack_ns,0.007047
 ctt_slice,max_delays_ns,11.205
 ctt_slice,period_ns,1.205
-ctt_slice,power_mw,72.3403
-ctt_slice,setup_slack_ns,0.122151
-ctt_slice,synth_cells,11283
-ctt_slice,timed_endpoints,18916
-ctt_slice,wire_length_um,105839
+ctt_slice,power_mw,72.5927
+ctt_slice,setup_slack_ns,0.133094
+ctt_slice,synth_cells,11454
+ctt_slice,timed_endpoints,19050
+ctt_slice,wire_length_um,104385
 ctt_slice_eco,bench_cycles,12184
 ctt_slice_eco,bench_events_per_kcycle,2000
 ctt_slice_eco,bench_latency_max_cycles,11
@@ -86,6 +89,9 @@ ctt_slice_metal,setup_slack_ns,0.122893
 ctt_slice_metal,synth_cells,11435
 ctt_slice_metal,timed_endpoints,19044
 ctt_slice_metal,wire_length_um,110138
+ctt_top,bench_abort_early_margin_cycles,26
+ctt_top,bench_abort_late_excess_cycles,18
+ctt_top,bench_abort_late_margin_cycles,14
 ctt_top,bench_cycles,12184
 ctt_top,bench_events_per_kcycle,2000
 ctt_top,bench_latency_max_cycles,11
@@ -102,20 +108,20 @@ ctt_top,bench_slice2_events_per_kcycle,1000
 ctt_top,bench_slice2_network_share_pct,50
 ctt_top,bench_slice3_events_per_kcycle,1000
 ctt_top,bench_slice3_network_share_pct,50
-ctt_top,cell_area_um2,8083.24
+ctt_top,cell_area_um2,9160.85
 ctt_top,core_area_um2,64235.4
 ctt_top,die_area_um2,64973.1
 ctt_top,excepted_endpoints,528
 ctt_top,exceptions,7
-ctt_top,hold_slack_ns,0.004198
+ctt_top,hold_slack_ns,0.004385
 ctt_top,latency_spread_cycles,0
 ctt_top,max_delays_ns,11.205
 ctt_top,period_ns,1.205
-ctt_top,power_mw,337.039
-ctt_top,setup_slack_ns,0.214348
-ctt_top,synth_cells,34830
-ctt_top,timed_endpoints,53926
-ctt_top,wire_length_um,555471
+ctt_top,power_mw,338.804
+ctt_top,setup_slack_ns,0.186909
+ctt_top,synth_cells,42350
+ctt_top,timed_endpoints,56122
+ctt_top,wire_length_um,635381
 ctt_top_eco,bench_cycles,12184
 ctt_top_eco,bench_events_per_kcycle,2000
 ctt_top_eco,bench_latency_max_cycles,11

@@ -117,14 +117,14 @@ buffers over 32 x 58 um. Three attempts on the same placement were
 measured on the flow's extraction, which read 68.1 ps where sign-off's
 read 66.3.
 
-=====================================  ========  ========  =======  ======
-Attempt                                SS (ps)   TT (ps)   Setup    Hold
-=====================================  ========  ========  =======  ======
-Tree at 50 ps (the run above)          68.1      61.2      107.6    8.0
-ECO: tree buffers over 55 ps to BUFx24 64.4 *    60.7 *    114.3 *  2.7 *
-Tree at 40 ps                          59.8      47.0      105.7    8.8
-Tree at 35 ps                          57.9      49.0      93.7     7.9
-=====================================  ========  ========  =======  ======
+======================================  ========  ========  =======  ======
+Attempt                                 SS (ps)   TT (ps)   Setup    Hold
+======================================  ========  ========  =======  ======
+Tree at 50 ps (the run above)           68.1      61.2      107.6    8.0
+ECO: tree buffers over 55 ps to BUFx24  64.4 *    60.7 *    114.3 *  2.7 *
+Tree at 40 ps                           59.8      47.0      105.7    8.8
+Tree at 35 ps                           57.9      49.0      93.7     7.9
+======================================  ========  ========  =======  ======
 
 Figures marked * come from sign-off's run on that layout; the others are
 the flow's, setup and hold in ps at the end of the flow. The ECO's bigger

@@ -214,6 +214,27 @@ adjusted capacity (``signoff/pending``)::
 
 Detailed routing ends with no marker at either level.
 
+The run was repeated on a fresh clone of commit bd77122, which changes
+only documents and records after 657e601, with an empty ``build/`` under
+``/var/cache``, the lock beside the clone and 8 layout threads, and nothing
+else on the machine. ``make signoff SIGNOFF_ARGS=--record`` passed all 14
+steps in 1,893 s, the two table checks and ``pins-check`` among them,
+with the same verdicts::
+
+   signoff-slice          pass    458 s
+   signoff-top            pass   1343 s
+   flat-timing            pass     32 s
+   slice-budgets          pass      0 s
+   budget-table-check-bad pass      0 s
+   bus-table-check        pass      0 s
+   pins-check             pass      1 s
+
+``--record`` left ``runs/signoff.csv`` unchanged, and the final DEFs of
+both levels are byte for byte those of the first clean run. The GDS files
+of both levels differ from that run's only in the dates of their library
+and structure records: read record by record with those dates masked,
+they are equal.
+
 6. Bench and mutants
 ====================
 

@@ -87,3 +87,5 @@ ci-c4b693d,2026-12-26,both,CI,,,,,,,"bash .ci/run on a clean clone: 22 of 24 ste
 clean-657e601-slice,2026-12-26,ctt_slice,sign-off,133.1,0,7.0,,0,2671.1,"fresh clone of 657e601, lock beside, 8 threads, CI beside it: SIGNOFF PASS with --record (28 checks); worst tree pin 49.2 ps at SS (runs/release_1_4.rst section 5)"
 clean-657e601-top,2026-12-26,ctt_top,sign-off,186.9,0,4.4,44 gcell edges,0,9160.8,"same clone, second pass of make signoff after a stray process of a stopped run had written into its sign-off folder: SIGNOFF PASS with --record (29 checks, levels on the slice's run); flat setup +139.1, hold +4.4 ps; 104 of 104 budgets; every step passed but the two checks of the tables written from the working build, which pass with the tables written from this build (runs/release_1_4.rst section 5)"
 ci-657e601,2026-12-26,both,CI,,,,,,,"bash .ci/run on a clean clone with an empty HOME: 24 of 24 steps passed in 1,099 s, beside the clean run"
+clean-bd77122-slice,2026-12-26,ctt_slice,sign-off,133.1,0,7.0,,0,2671.1,"fresh clone of bd77122 (documents only after 657e601), empty build, lock beside, 8 threads, alone on the machine: SIGNOFF PASS with --record (28 checks), runs/signoff.csv unchanged; final DEF equal to that of clean-657e601-slice (runs/release_1_4.rst section 5)"
+clean-bd77122-top,2026-12-26,ctt_top,sign-off,186.9,0,4.4,44 gcell edges,0,9160.8,"same clone and run: SIGNOFF PASS with --record (29 checks), runs/signoff.csv unchanged; all 14 steps of make signoff passed in 1,893 s; final DEF equal to that of clean-657e601-top"

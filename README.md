@@ -59,9 +59,10 @@ and are estimates.
 `signoff/ctt_top.toml` in that run, the top with its levels check on the
 slice's passing run. Flat timing of both levels meets in both modes at SS,
 TT and FF, all 104 slice budgets hold, and every step of `make signoff`
-passes (`build/signoff_steps.txt`, `runs/release_1_4.rst` section 5), the
-two checks of generated tables once the budget and bus tables had been
-written from that run. The
+passes (`build/signoff_steps.txt`, `runs/release_1_4.rst` section 5). A
+second clean run, of commit bd77122 (documents only after 657e601),
+passed all 14 steps in 1,893 s with the same recorded figures and the
+same final DEFs. The
 one item in `signoff/pending` is the top's global route, which still ends
 with gcell edges over their adjusted capacity before detailed routing
 leaves no marker.
@@ -163,7 +164,7 @@ Figures and verdicts here come from the clean run of 657e601.
 | Hold-repair cells | closed: 3,546 in the tracker |
 | Top's global route without overflow | open: 44 gcell edges over their adjusted capacity after repair (`signoff/pending`) |
 | Pin order of the tracker | closed: `make pins-check` passes on the 1.4 layouts |
-| Clean-checkout `make signoff` | closed: every step passes on 657e601, the two table checks with the tables written from that run |
+| Clean-checkout `make signoff` | closed: all 14 steps pass on bd77122 from an empty build (1,893 s), with the figures and final DEFs of the run of 657e601 |
 | Hand-off views | `make handoff` builds and reads back the views of the 1.4 layouts (`doc/integration.rst` section 10) |
 | Scan shift, unknown outputs after reset | pass at both levels |
 | Releases 1.1 to 1.3 | buildable at commit 2e2ea0a (`releases/README.rst`) |

@@ -7,6 +7,13 @@ SHELL       := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 PYTHON      ?= python3
 
+# The flow's installation, which holds the kit's platform files, and the
+# Python that has the layout viewer's module; the machine's environment
+# normally sets both
+FLOW_HOME   ?= /opt/orfs/flow
+PYTHON_EXE  ?= /opt/eda/bin/python3
+export FLOW_HOME PYTHON_EXE
+
 .PHONY: all
 all: test
 

@@ -273,6 +273,12 @@ scanner is busy.
   cf5545c and 657e601 mend them; the second changed the placement of both
   levels, so the clean run of c4b693d, then at the top's sign-off, was
   stopped and the run of section 5 started on 657e601.
+- CI on a clean clone of 2aca802, run with an emptied environment (``env
+  -i``) and an empty ``HOME``, failed 13 of 24 steps: ``FLOW_HOME`` was
+  unset, and synthesis read the kit's libraries from ``/platforms``. The
+  Makefile of d5a6f13 falls back to the machine's install folders, and CI
+  on a clean clone of d5a6f13 in the same emptied environment passed 24 of
+  24 steps in 1,102 s.
 - The protocol and pipeline models were not run again; the change adds no
   state to the command's protocol that the slice sees.
 - Two builds of release 1.4 at different thread counts were not compared

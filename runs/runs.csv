@@ -89,3 +89,5 @@ clean-657e601-top,2026-12-26,ctt_top,sign-off,186.9,0,4.4,44 gcell edges,0,9160.
 ci-657e601,2026-12-26,both,CI,,,,,,,"bash .ci/run on a clean clone with an empty HOME: 24 of 24 steps passed in 1,099 s, beside the clean run"
 clean-bd77122-slice,2026-12-26,ctt_slice,sign-off,133.1,0,7.0,,0,2671.1,"fresh clone of bd77122 (documents only after 657e601), empty build, lock beside, 8 threads, alone on the machine: SIGNOFF PASS with --record (28 checks), runs/signoff.csv unchanged; final DEF equal to that of clean-657e601-slice (runs/release_1_4.rst section 5)"
 clean-bd77122-top,2026-12-26,ctt_top,sign-off,186.9,0,4.4,44 gcell edges,0,9160.8,"same clone and run: SIGNOFF PASS with --record (29 checks), runs/signoff.csv unchanged; all 14 steps of make signoff passed in 1,893 s; final DEF equal to that of clean-657e601-top"
+ci-2aca802,2026-12-26,both,CI,,,,,,,"bash .ci/run on a clean clone with an emptied environment (env -i) and an empty HOME: 13 of 24 steps failed, since FLOW_HOME was unset and synthesis read the kit from /platforms"
+ci-d5a6f13,2026-12-26,both,CI,,,,,,,"bash .ci/run on a clean clone with an emptied environment (env -i) and an empty HOME, with the Makefile's defaults for FLOW_HOME and PYTHON_EXE: 24 of 24 steps passed in 1,102 s"

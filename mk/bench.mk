@@ -12,7 +12,7 @@ BENCH_FILES   := tb/ctt_tb.sv tb/cells/ICGx1_ASAP7_75t_L.sv
 BENCH_PERIOD  := 1.205
 BENCH_RUNS    := workload latency resets tags segments completions timeouts ring contention \
                  random:1 random:2 duplicates saturation_1 saturation_2 stale_latency stale_rate \
-                 abort_bound stale_abort
+                 abort_bound stale_abort stale_burst
 BENCH_SOURCES  = $(BENCH_FILES) $(filter %_pkg.sv,$(RTL_FILES)) \
                  $(filter-out %_pkg.sv,$(RTL_FILES)) $(filter-out $(RTL_FILES),$(MACRO_MODELS))
 
@@ -77,7 +77,7 @@ bench-corrupt: $(BENCH_DIR)/verilator/V$(BENCH_TOP)
 # measured worst case must fail on that bound
 bench-abort-tight: $(BENCH_DIR)/verilator/V$(BENCH_TOP)
 	mkdir -p $(BENCH_DIR)/verilator
-	$< +test=abort_bound +abort_late_c=31 +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/verilator/abort_tight.log 2>&1 || true
+	$< +test=abort_bound +abort_late_c=30 +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/verilator/abort_tight.log 2>&1 || true
 	grep -m 1 'BENCH FAIL.*later than' $(BENCH_DIR)/verilator/abort_tight.log
 	if grep -q -x 'BENCH PASS' $(BENCH_DIR)/verilator/abort_tight.log; then \
 	  echo 'the bench passed an abort bound one cycle short'; exit 1; fi

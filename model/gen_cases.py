@@ -2702,6 +2702,91 @@ def build_stale_abort():
     return sc
 
 # ==========================================================================
+# stale_burst: a burst of releases, its contexts armed again before the rows
+# ==========================================================================
+
+BURST_COMMANDS = 200
+BURST_FILL = 56
+BURST_LONE = 48
+BURST_SPACING = 20
+BURST_SHORT = ((63, 32), 160, 24, 25)
+
+
+def build_stale_burst():
+    sc = Scenario("stale_burst", seed=53)
+    rng = sc.rng
+    keys = Keys(rng)
+    lone = []
+    for slice_number in range(4):
+        if slice_number:
+            sc.reset(RESET_CORE)
+        start(sc)
+
+        # Contexts 0 to 199 armed in one or two ticks at TIMEOUT 8 and
+        # TICK_PERIOD 256, and finished one per cycle once the next tick has
+        # merged their arms into the rows
+        burst = [keys.take(slice_number) for _ in range(BURST_COMMANDS)]
+        for key in burst:
+            sc.net(capsule_word(key[0], key[1], 0, 0))
+        gap = 330
+        for key in burst:
+            sc.net(completion_for(key, rng), gap=gap)
+            gap = 0
+
+        # Contexts 200 to 255 open and finish, so that the free list hands
+        # out 0 to 199 next, and those are armed again with no completion
+        for _ in range(BURST_FILL):
+            key = keys.take(slice_number)
+            sc.net(capsule_word(key[0], key[1], 0, 0))
+            sc.net(completion_for(key, rng))
+        for _ in range(BURST_COMMANDS):
+            key = keys.take(slice_number)
+            sc.net(capsule_word(key[0], key[1], 0, 0))
+
+        # Lone completions, about 20 cycles apart, over the ticks in which
+        # the burst's rows are read again
+        local_queues = rng.sample(range(LOCAL_QUEUES), BURST_LONE)
+        commands = [keys.take(queue=local_queue * 4 + slice_number) for local_queue in local_queues]
+        for key in commands:
+            sc.net(capsule_word(key[0], key[1], 0, 0))
+        gap = 560
+        for key in commands:
+            lone.append(sc.net(completion_for(key, rng), gap=gap))
+            gap = BURST_SPACING - 1
+        sc.expire()
+        sc.drain(limit=4000)
+
+    # Commands that finish within the tick of their arm at TIMEOUT 63 and
+    # TICK_PERIOD 32, whose contexts stay free until their rows come round
+    # 2,016 cycles later, with lone completions over those ticks
+    (timeout, period), count, lone_count, spacing = BURST_SHORT
+    sc.reset(RESET_CORE)
+    start(sc)
+    sc.configure(timeout, period)
+    slice_number = 0
+    for _ in range(count):
+        key = keys.take(slice_number)
+        sc.net(capsule_word(key[0], key[1], 0, 0))
+        sc.net(completion_for(key, rng))
+    sc.drain()
+    pause = timeout * period - 2 * count - 100
+    while pause > 0:
+        sc.wait(min(pause, 1000))
+        pause -= 1000
+    local_queues = rng.sample(range(LOCAL_QUEUES), lone_count)
+    for local_queue in local_queues:
+        key = keys.take(queue=local_queue * 4 + slice_number)
+        sc.net(capsule_word(key[0], key[1], 0, 0))
+        lone.append(sc.net(completion_for(key, rng), gap=spacing - 1))
+    sc.drain()
+
+    for index in lone:
+        mark_latency(sc, index)
+    sc.ctrl(C_LATENCY, LATENCY_CYCLES)
+    sc.finish()
+    return sc
+
+# ==========================================================================
 # Driver
 # ==========================================================================
 
@@ -2724,6 +2809,7 @@ BUILDERS = [
     ("stale_rate", build_stale_rate),
     ("abort_bound", build_abort_bound),
     ("stale_abort", build_stale_abort),
+    ("stale_burst", build_stale_burst),
 ]
 
 

@@ -73,8 +73,7 @@ module ctt_timer_wheel (
   logic [3:0][WHEEL_WIDTH-1:0]   arm_slot_q;
   logic [WHEEL_WIDTH-1:0]        arm_slot_sent [3];
   logic [3:0][255:0]             arm_row;
-  logic [3:0][255:0]             armed;
-  logic [3:0]                    clearing_row;
+  logic [3:0][15:0]              group_armed;
 
   // Scanner
   logic [3:0]                    scan_active;
@@ -207,21 +206,16 @@ module ctt_timer_wheel (
   end
 
   for (genvar k = 0; k < 4; k++) begin : g_slice
-    logic         new_arm;
-    logic         released;
-    logic         buffered;
-    logic         add;
-    logic         drop;
-    logic         empty_row;
-    logic [255:0] arm_bit;
-    logic         release_push;
-    logic         release_empty;
-    logic         unused_release_full;
-    logic [3:0]   unused_release_count;
-    logic [13:0]  release_head;
-    logic         clear_read;
-    logic         clear_bit_write;
-    logic [255:0] release_bit;
+    logic                   new_arm;
+    logic                   released;
+    logic                   buffered;
+    logic                   add;
+    logic                   drop;
+    logic                   empty_row;
+    logic [255:0]           arm_bit;
+    logic [WHEEL_WIDTH-1:0] slot_write;
+    logic [15:0]            group_select;
+    logic [WHEEL_WIDTH-1:0] armed_slot [256];
 
     assign new_arm  = arm_valid_q[k] && !arm_release_q[k];
     assign released = arm_valid_q[k] && arm_release_q[k];
@@ -238,67 +232,46 @@ module ctt_timer_wheel (
       arm_row[k] <= (arm_row[k] & {256{!empty_row}} & ~(arm_bit & {256{drop}})) | (arm_bit & {256{add}});
     end
 
-    // Contexts with an arm in flight; the scanner passes over the others
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        armed[k] <= '0;
-      end else if (arm_valid_q[k]) begin
-        armed[k][arm_context_q[k]] <= new_arm;
+    // Slot of each context's arm. A release writes the row scanned in the
+    // tick before, which was cleared before this tick began and which only
+    // an arm of another context or a new arm of this one can reach again,
+    // so no bit that a finished command leaves in its rows ever matches.
+    assign slot_write = arm_release_q[k] ? (tick - 6'd1) : arm_slot_q[k];
+
+    for (genvar entry = 0; entry < 256; entry++) begin : g_entry
+      always_ff @(posedge clk) begin
+        if (arm_valid_q[k] && arm_bit[entry]) begin
+          armed_slot[entry] <= slot_write;
+        end
       end
     end
 
-    // Releases of arms already in their rows wait here until the scanner is
-    // idle, then clear their bit by a read and a write. A full queue drops
-    // the release: its bit stays, masked while the context is not armed.
-    assign release_push = released && !buffered && (arm_slot_q[k] != tick);
+    // Contexts of the scanned group whose arm is in this row
+    assign group_select = 16'd1 << scan_group[k];
 
-    ctt_fifo #(
-      .WIDTH (14),
-      .DEPTH (8)
-    ) u_release_queue (
-      .clk       (clk),
-      .rst_n     (rst_n),
-      .push      (release_push),
-      .push_data ({arm_context_q[k], arm_slot_q[k]}),
-      .pop       (clear_bit_write),
-      .head_data (release_head),
-      .empty     (release_empty),
-      .full      (unused_release_full),
-      .count     (unused_release_count)
-    );
+    for (genvar i = 0; i < 16; i++) begin : g_group_armed
+      logic [WHEEL_WIDTH-1:0] entry_slot;
 
-    assign clear_read = !clearing && !merge_read && !merge_write && scan_done[k] && !release_empty
-                     && !clearing_row[k];
-    assign release_bit = 256'd1 << release_head[13:6];
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        clearing_row[k] <= 1'b0;
-      end else begin
-        clearing_row[k] <= clear_read;
+      always_comb begin
+        entry_slot = '0;
+        for (int g = 0; g < 16; g++) begin
+          entry_slot = entry_slot | (armed_slot[g * 16 + i] & {WHEEL_WIDTH{group_select[g]}});
+        end
       end
+
+      assign group_armed[k][i] = (entry_slot == tick);
     end
 
-    // A context armed again since its release keeps its row as it is
-    assign clear_bit_write = clearing_row[k];
-
-    // Memory port: clearing, merge, scan read, scan clear, release clear
-    assign scan_read[k]   = !clearing && !merge_read && !merge_write && !clearing_row[k]
-                         && scan_active[k] && !row_valid[k];
-    assign clear_write[k] = !clearing && !merge_read && !merge_write && !clearing_row[k] && scan_clear[k];
-    assign mem_en[k]      = clearing || merge_read || merge_write || scan_read[k] || clear_write[k]
-                         || clear_read || clearing_row[k];
-    assign mem_wr[k]      = clearing || merge_write || clear_write[k]
-                         || (clearing_row[k] && !armed[k][release_head[13:6]]);
-    assign mem_addr[k]    = clearing ? clear_row
-                         : ((merge_read || merge_write) ? late_slot
-                         : ((clear_read || clearing_row[k]) ? release_head[5:0] : tick));
-    assign mem_wr_data[k] = ({256{merge_write}} & (mem_rd_data[k] | arm_row[k]))
-                          | ({256{clearing_row[k]}} & mem_rd_data[k] & ~release_bit);
+    // Memory port: clearing, merge, scan read, scan clear
+    assign scan_read[k]   = !clearing && !merge_read && !merge_write && scan_active[k] && !row_valid[k];
+    assign clear_write[k] = !clearing && !merge_read && !merge_write && scan_clear[k];
+    assign mem_en[k]      = clearing || merge_read || merge_write || scan_read[k] || clear_write[k];
+    assign mem_wr[k]      = clearing || merge_write || clear_write[k];
+    assign mem_addr[k]    = clearing ? clear_row : ((merge_read || merge_write) ? late_slot : tick);
+    assign mem_wr_data[k] = {256{merge_write}} & (mem_rd_data[k] | arm_row[k]);
 
     // Scanner, one group of 16 contexts per cycle
-    assign group_word[k]  = mem_rd_data[k][scan_group[k]*16 +: 16] & armed[k][scan_group[k]*16 +: 16]
-                          & (16'hffff << scan_bit[k]);
+    assign group_word[k]  = mem_rd_data[k][scan_group[k]*16 +: 16] & group_armed[k] & (16'hffff << scan_bit[k]);
     assign group_found[k] = (group_word[k] != 16'd0);
     assign group_index[k] = first_index(group_word[k]);
     assign room[k]        = ({1'b0, abort_fill[k]} + {1'b0, in_flight[k]}) < 5'd8;

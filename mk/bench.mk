@@ -12,7 +12,7 @@ BENCH_FILES   := tb/ctt_tb.sv tb/cells/ICGx1_ASAP7_75t_L.sv
 BENCH_PERIOD  := 1.205
 BENCH_RUNS    := workload latency resets tags segments completions timeouts ring contention \
                  random:1 random:2 duplicates saturation_1 saturation_2 stale_latency stale_rate \
-                 abort_bound stale_abort stale_burst
+                 abort_bound stale_abort stale_burst stale_edges
 BENCH_SOURCES  = $(BENCH_FILES) $(filter %_pkg.sv,$(RTL_FILES)) \
                  $(filter-out %_pkg.sv,$(RTL_FILES)) $(filter-out $(RTL_FILES),$(MACRO_MODELS))
 

@@ -26,8 +26,8 @@ MUTANTS := saturate_capsules saturate_completions clear_capsules clear_completio
            clear_on_any_write capsule_clear_stops_completions \
            completion_clear_stops_capsules ring_reset_keeps_core_side \
            ring_reset_keeps_ring_side never_not_ready \
-           scan_unmasked buffer_keeps_released release_not_queued release_not_written \
-           release_clears_rearmed armed_kept_on_release
+           scan_unmasked buffer_keeps_released release_keeps_slot release_writes_tick \
+           release_writes_next arm_slot_not_written
 
 # Release 1.2 logic
 FILE_saturate_capsules       := $(REGS)
@@ -126,41 +126,41 @@ FILE_never_not_ready         := $(NODE)
 EDIT_never_not_ready         := s/status <= RING_STATUS_NOT_READY;/status <= RING_STATUS_DONE;/
 EXPECT_never_not_ready       := outcomes of frames 1383 to 1934 are 1111
 
-# Released arms and the armed mask of the timer wheel
+# Row buffer and slot table of the timer wheel
 FILE_scan_unmasked           := $(WHEEL)
-EDIT_scan_unmasked           := s/ \& armed\[k\]\[scan_group\[k\]\*16 +: 16\]//
-RUNS_scan_unmasked           := stale_abort
-EXPECT_scan_unmasked         := presented 16165 cycles after its capsule, later than 63 x 256 + 0 aborts + 32
+EDIT_scan_unmasked           := s/ \& group_armed\[k\] \& / \& /
+RUNS_scan_unmasked           := stale_burst
+EXPECT_scan_unmasked         := 
 
 FILE_buffer_keeps_released   := $(WHEEL)
 EDIT_buffer_keeps_released   := s/^    assign drop      = released \&\& buffered;/    assign drop      = 0;/
-RUNS_buffer_keeps_released   := stale_abort
-EXPECT_buffer_keeps_released := presented 2050 cycles after its capsule, later than 63 x 32 + 0 aborts + 32;presented 16163 cycles after its capsule, later than 63 x 256 + 0 aborts + 32
+RUNS_buffer_keeps_released   := stale_burst
+EXPECT_buffer_keeps_released := 
 
-FILE_release_not_queued      := $(WHEEL)
-EDIT_release_not_queued      := s/^    assign release_push = released \&\& !buffered \&\& (arm_slot_q\[k\] != tick);/    assign release_push = 0;/
-RUNS_release_not_queued      := stale_abort
-EXPECT_release_not_queued    := presented 2051 cycles after its capsule, later than 63 x 32 + 0 aborts + 32;presented 16167 cycles after its capsule, later than 63 x 256 + 0 aborts + 32
+FILE_release_keeps_slot      := $(WHEEL)
+EDIT_release_keeps_slot      := s/arm_release_q\[k\] ? (tick - 6.d1) : arm_slot_q\[k\]/arm_slot_q[k]/
+RUNS_release_keeps_slot      := stale_rate
+EXPECT_release_keeps_slot    := 
 
-FILE_release_not_written     := $(WHEEL)
-EDIT_release_not_written     := s/ || (clearing_row\[k\] \&\& !armed\[k\]\[release_head\[13:6\]\])//
-RUNS_release_not_written     := stale_abort
-EXPECT_release_not_written   := presented 2052 cycles after its capsule, later than 63 x 32 + 0 aborts + 32;presented 16167 cycles after its capsule, later than 63 x 256 + 0 aborts + 32
+FILE_release_writes_tick     := $(WHEEL)
+EDIT_release_writes_tick     := s/(tick - 6.d1)/tick/
+RUNS_release_writes_tick     := stale_edges
+EXPECT_release_writes_tick   := 
 
-FILE_release_clears_rearmed  := $(WHEEL)
-EDIT_release_clears_rearmed  := s/(clearing_row\[k\] \&\& !armed\[k\]\[release_head\[13:6\]\])/clearing_row[k]/
-RUNS_release_clears_rearmed  := timeouts abort_bound stale_abort
-REASON_release_clears_rearmed := no run arms a context again into the row of its queued release
+FILE_release_writes_next     := $(WHEEL)
+EDIT_release_writes_next     := s/(tick - 6.d1)/(tick + 1)/
+RUNS_release_writes_next     := stale_edges
+EXPECT_release_writes_next   := 
 
-FILE_armed_kept_on_release   := $(WHEEL)
-EDIT_armed_kept_on_release   := s/end else if (arm_valid_q\[k\]) begin/end else if (arm_valid_q[k] \&\& !arm_release_q[k]) begin/
-RUNS_armed_kept_on_release   := stale_abort
-EXPECT_armed_kept_on_release := presented 2052 cycles after its capsule, later than 63 x 32 + 0 aborts + 32;presented 16189 cycles after its capsule, later than 63 x 256 + 0 aborts + 32
+FILE_arm_slot_not_written    := $(WHEEL)
+EDIT_arm_slot_not_written    := s/if (arm_valid_q\[k\] \&\& arm_bit\[entry\])/if (arm_valid_q[k] \&\& arm_release_q[k] \&\& arm_bit[entry])/
+RUNS_arm_slot_not_written    := timeouts
+EXPECT_arm_slot_not_written  := 
 
 # A listed miss survives every run that the datasheet supports so far. It
 # is built and run like the others and reported with its reason. A listed
 # miss that is caught fails the target, so that the list is kept true.
-MISSES := release_clears_rearmed
+MISSES :=
 
 # ==========================================================================
 # Builds and runs

@@ -2769,10 +2769,9 @@ def build_stale_burst():
         sc.net(capsule_word(key[0], key[1], 0, 0))
         sc.net(completion_for(key, rng))
     sc.drain()
-    pause = timeout * period - 2 * count - 100
-    while pause > 0:
-        sc.wait(min(pause, 1000))
-        pause -= 1000
+    sc.barrier()
+    sc.wait(timeout * period - 2 * count - 100)
+    sc.barrier()
     local_queues = rng.sample(range(LOCAL_QUEUES), lone_count)
     for local_queue in local_queues:
         key = keys.take(queue=local_queue * 4 + slice_number)
@@ -2780,6 +2779,77 @@ def build_stale_burst():
         lone.append(sc.net(completion_for(key, rng), gap=spacing - 1))
     sc.drain()
 
+    for index in lone:
+        mark_latency(sc, index)
+    sc.ctrl(C_LATENCY, LATENCY_CYCLES)
+    sc.finish()
+    return sc
+
+# ==========================================================================
+# stale_edges: releases at the edges of a tick
+# ==========================================================================
+
+EDGE_TIMER = (2, 256)
+EDGE_BURST = 8
+EDGE_RUN = 24
+
+
+def build_stale_edges():
+    sc = Scenario("stale_edges", seed=59)
+    rng = sc.rng
+    keys = Keys(rng)
+    start(sc)
+    timeout, period = EDGE_TIMER
+    sc.configure(timeout, period)
+    lone = []
+    for lone_slice in range(4):
+        # The burst takes contexts 240 to 255 of the lone slice, in the last
+        # group that the scanner reads. The marker's abort gives the tick.
+        marker_slice = (lone_slice + 1) % 4
+        heads = [BOUND_FIRST] * 4
+        heads[marker_slice] = BOUND_MARKER
+        rotate_free(sc, keys, rng, heads)
+        marker = keys.take(marker_slice)
+        sc.net(capsule_word(marker[0], marker[1], 0, 4))
+        sc.expire([marker])
+        sc.tick_sync(BOUND_SYNC, limit=(timeout + 2) * period + 2000)
+
+        def tick_start(k):
+            return k * period - BOUND_LEAD
+
+        # Eight commands armed in tick 1 finish in tick 2 after the merge,
+        # so that their row is the one after the scanned row; eight armed
+        # in tick 2 finish in tick 4, the tick of their own row, before the
+        # scanner reaches their group
+        schedule = []
+        for number in range(EDGE_BURST):
+            key = keys.take(lone_slice)
+            schedule.append((tick_start(1) + 20 + number, capsule_word(key[0], key[1], 0, 0)))
+            schedule.append((tick_start(2) + 40 + number, completion_for(key, rng)))
+        for number in range(EDGE_BURST):
+            key = keys.take(lone_slice)
+            schedule.append((tick_start(2) + 100 + number, capsule_word(key[0], key[1], 0, 0)))
+            schedule.append((tick_start(4) - 6 + number, completion_for(key, rng)))
+
+        # A run of completions, one per cycle, over the scan of ticks 3 and 4
+        for tick in (3, 4):
+            local_queues = rng.sample(range(LOCAL_QUEUES), EDGE_RUN)
+            for number, local_queue in enumerate(local_queues):
+                key = keys.take(queue=local_queue * 4 + lone_slice)
+                schedule.append((tick_start(tick - 1) + 140 + number,
+                                 capsule_word(key[0], key[1], 0, 0)))
+                schedule.append((tick_start(tick) + 8 + number, completion_for(key, rng)))
+                lone.append(len(schedule) - 1)
+
+        schedule_order = sorted(range(len(schedule)), key=lambda index: schedule[index][0])
+        times = [schedule[index][0] for index in schedule_order]
+        assert times[0] >= 0 and times[-1] < BOUND_AT_LIMIT and len(set(times)) == len(times)
+        items = {}
+        for index in schedule_order:
+            items[index] = sc.net(schedule[index][1], at=schedule[index][0])
+        lone[-2 * EDGE_RUN:] = [items[index] for index in lone[-2 * EDGE_RUN:]]
+        sc.sync()
+        sc.drain(limit=(timeout + 2) * period + 2000)
     for index in lone:
         mark_latency(sc, index)
     sc.ctrl(C_LATENCY, LATENCY_CYCLES)
@@ -2810,6 +2880,7 @@ BUILDERS = [
     ("abort_bound", build_abort_bound),
     ("stale_abort", build_stale_abort),
     ("stale_burst", build_stale_burst),
+    ("stale_edges", build_stale_edges),
 ]
 
 

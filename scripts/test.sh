@@ -41,7 +41,7 @@ step top-function      signoff run signoff/ctt_top.toml --only "$top_checks" -j 
 step cases             make --no-print-directory cases-check
 step cases-bad         make --no-print-directory cases-bad
 step mutants           make --no-print-directory mutants
-step long-runs         make --no-print-directory bench-verilator BENCH_RUNS="saturation_1 saturation_2 stale_latency stale_rate abort_bound stale_abort stale_burst"
+step long-runs         make --no-print-directory bench-verilator BENCH_RUNS="saturation_1 saturation_2 stale_latency stale_rate abort_bound stale_abort stale_burst stale_edges"
 step abort-bound-bad   make --no-print-directory bench-abort-tight
 
 # Slice through global placement, with the checks that must fail on bad input

@@ -39,9 +39,12 @@ set port_buffer BUFx2_ASAP7_75t_L
 set aspect_ratio  5.0
 set utilization   0.50
 # The die stays at the area limit of 64,975 um2 that the first layout set
-# (418 rows, west strip 47.844 um), so it no longer follows the strips' cells
+# (418 rows), so it no longer follows the strips' cells. The west strip
+# gave 11.556 um of its first 47.844 um to the east strip when the wheel's
+# slot tables came in, and holds its cells at 60%. With the old widths the
+# tables had left global routing over half the die short of tracks.
 set core_rows_kept  418
-set west_width_kept 47.844
+set west_width_kept 36.288
 set core_margin   0.54
 set step_x        1.728
 set step_y        0.192
@@ -58,7 +61,7 @@ set east_units    {u_reorder u_timer_wheel u_egress}
 # banks stand against the east edge, north and south
 set wheel_master    fakeram7_64x256
 set wheel_pattern   {*wheel_bank*}
-set wheel_gap       20.736
+set wheel_gap       29.376
 set wheel_back      0.54
 set reorder_master  fakeregfile_128x64
 set reorder_pattern {*reorder_bank*}
@@ -67,9 +70,11 @@ set macro_halo      {1.08 0.54}
 # their escape needs room: with 1.08 um on that side the route of a
 # placement with the reset registers at the slices kept 36 M6 shorts at
 # the pin edge of bank 3 and the ECO could not clear them; with 3.24 um
-# the route left none
+# the route left none. The field west of the banks holds the slot tables
+# and scanners of banks 0 and 2, so it is wider and fuller than the
+# channels between the slices.
 set wheel_pin_halo  3.24
-set channel_density 60
+set channel_density 70
 
 # Taps
 set tap_master   TAPCELL_ASAP7_75t_R

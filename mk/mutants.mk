@@ -130,32 +130,32 @@ EXPECT_never_not_ready       := outcomes of frames 1383 to 1934 are 1111
 FILE_scan_unmasked           := $(WHEEL)
 EDIT_scan_unmasked           := s/ \& group_armed\[k\] \& / \& /
 RUNS_scan_unmasked           := stale_burst
-EXPECT_scan_unmasked         := 
+EXPECT_scan_unmasked         := latency_slice0_cycles 161 (least 11): 10 of 72 lone completions;latency_slice3_cycles
 
 FILE_buffer_keeps_released   := $(WHEEL)
 EDIT_buffer_keeps_released   := s/^    assign drop      = released \&\& buffered;/    assign drop      = 0;/
 RUNS_buffer_keeps_released   := stale_burst
-EXPECT_buffer_keeps_released := 
+EXPECT_buffer_keeps_released := latency_slice0_cycles 25 (least 11): 5 of 72 lone completions not presented exactly 11 cycles after acceptance, the first 103 cycles
 
 FILE_release_keeps_slot      := $(WHEEL)
 EDIT_release_keeps_slot      := s/arm_release_q\[k\] ? (tick - 6.d1) : arm_slot_q\[k\]/arm_slot_q[k]/
-RUNS_release_keeps_slot      := stale_rate
-EXPECT_release_keeps_slot    := 
+RUNS_release_keeps_slot      := stale_edges stale_abort
+EXPECT_release_keeps_slot    := latency_slice0_cycles 29 (least 11): 40 of 48 lone completions;presented 16181 cycles after its capsule, later than 63 x 256 + 0 aborts + 32
 
 FILE_release_writes_tick     := $(WHEEL)
 EDIT_release_writes_tick     := s/(tick - 6.d1)/tick/
 RUNS_release_writes_tick     := stale_edges
-EXPECT_release_writes_tick   := 
+EXPECT_release_writes_tick   := latency_slice0_cycles 19 (least 11): 16 of 48 lone completions;latency_slice3_cycles 19
 
 FILE_release_writes_next     := $(WHEEL)
 EDIT_release_writes_next     := s/(tick - 6.d1)/(tick + 1)/
 RUNS_release_writes_next     := stale_edges
-EXPECT_release_writes_next   := 
+EXPECT_release_writes_next   := latency_slice0_cycles 29 (least 11): 40 of 48 lone completions;latency_slice3_cycles 29
 
 FILE_arm_slot_not_written    := $(WHEEL)
 EDIT_arm_slot_not_written    := s/if (arm_valid_q\[k\] \&\& arm_bit\[entry\])/if (arm_valid_q[k] \&\& arm_release_q[k] \&\& arm_bit[entry])/
 RUNS_arm_slot_not_written    := timeouts
-EXPECT_arm_slot_not_written  := 
+EXPECT_arm_slot_not_written  := no abort within 20000 cycles to mark a tick
 
 # A listed miss survives every run that the datasheet supports so far. It
 # is built and run like the others and reported with its reason. A listed

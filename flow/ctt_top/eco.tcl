@@ -199,6 +199,31 @@ foreach port [all_outputs] {
 }
 puts "eco: $padded outputs short of $eco_port_hold_margin ps of hold given a delay cell"
 
+# The inputs' reference register is the one nearest the mean clock arrival
+# of the top's registers. The wheel's slot tables, behind clock gates of
+# their own, pull that mean ahead of the west strip's input registers at
+# the fast corner, and sign-off read a host input 6.5 ps further short of
+# hold than this timing. Inputs short of the outputs' margin get a delay
+# cell beside their pin too.
+set first_input $padded
+foreach port [all_inputs] {
+  if {[get_full_name $port] in $clock_ports} {
+    continue
+  }
+  set early [lindex [find_timing_paths -from $port -path_delay min] 0]
+  if {$early eq "" || [get_property $early slack] >= $eco_port_hold_margin} {
+    continue
+  }
+  set bterm [[ord::get_db_block] findBTerm [get_full_name $port]]
+  set box [$bterm getBBox]
+  insert_buffer -buffer_cell $eco_hold_cell -net [get_nets -of_objects $port] \
+    -location [list [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}] \
+                    [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]] \
+    -buffer_name port_hold_buffer_$padded -net_name port_hold_net_$padded
+  incr padded
+}
+puts "eco: [expr {$padded - $first_input}] inputs short of $eco_port_hold_margin ps of hold given a delay cell"
+
 repair_design -slew_margin $eco_slew_margin
 
 # Only new and resized cells move

@@ -39,10 +39,11 @@ set port_buffer BUFx2_ASAP7_75t_L
 set aspect_ratio  5.0
 set utilization   0.50
 # The die stays at the area limit of 64,975 um2 that the first layout set
-# (418 rows), so it no longer follows the strips' cells. The west strip
-# gave 11.556 um of its first 47.844 um to the east strip when the wheel's
-# slot tables came in, and holds its cells at 60%. With the old widths the
-# tables had left global routing over half the die short of tracks.
+# (418 rows), so it no longer follows the strips' cells. When the wheel's
+# slot tables came in, the west strip gave 10.368 um to the east strip (the
+# slices stand on a 1.728 um step) and holds its cells at 60%. With the old
+# widths the tables had left global routing over half the die short of
+# tracks.
 set core_rows_kept  418
 set west_width_kept 36.288
 set core_margin   0.54

@@ -93,9 +93,9 @@ set eco_hold_margin  5
 set eco_hold_pins 20
 set eco_hold_cell HB1xp67_ASAP7_75t_L
 
-# Hold margin of the top's outputs. Flat timing read the egress outputs up
-# to 4.1 ps short of hold at the fast corner where the top's own timing
-# passed them.
+# Hold margin of the top's outputs and inputs. Flat timing read the egress
+# outputs up to 4.1 ps short of hold at the fast corner where the top's own
+# timing passed them.
 set eco_port_hold_margin 16
 
 # Share of each slew limit in percent kept in hand for sign-off's own

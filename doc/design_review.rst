@@ -347,15 +347,16 @@ the check of the ``duplicates`` or saturation runs that covers each case
 Ports, formats, latency, the other registers and SEGMENTS are unchanged,
 and the eleven runs of 1.1 pass on the 1.3 sources with unchanged cases.
 
-7. Review of the release 1.4 change
-===================================
+7. Review of the timer wheel's releases
+=======================================
 
-Release 1.4 keeps the bit of a finished command from taking an issue cycle
-of its slice or a cycle of the wheel's scanner (datasheet 6.3). The RTL of
-the slice's update stage, its result register and the timer wheel was read
-against the new text case by case, as given in the following table. The
-last column names the check that covers each case (verification plan,
-sections 6 and 7).
+Since release 1.4 the bit of a finished or aborted command takes no issue
+cycle of its slice and no cycle of the wheel's scanner (datasheet 6.3), and
+since release 1.5 this holds at any rate of releases, by a table of each
+context's armed slot. The RTL of the slice's update stage, its result
+register and the timer wheel was read against the datasheet case by case,
+as given in the following table. The last column names the check that
+covers each case (verification plan, sections 6 and 7).
 
 .. list-table::
    :header-rows: 1
@@ -378,44 +379,52 @@ sections 6 and 7).
      - an instrumented run of four tests saw no other arm; every timeout
        run
    * - R32
-     - A release never removes a live arm.
-     - A release follows the arm of its own command on one bus, so an arm
-       of a reused context always comes after it. The row clear writes only
-       while the context's armed flag is low, and the buffer drop acts only
-       on the cycle of the release.
+     - A release never hides a live arm.
+     - A release follows the arm of its own command on one bus, so a new
+       arm of the same context always comes after it and writes its own
+       slot over the release's. The buffer drop acts only in the cycle of
+       the release.
      - none needed
-     - timeouts, random runs, ``stale_abort``; the mutant that writes the
-       clear of a context armed again is a listed miss
+     - timeouts, random runs, ``stale_burst``; mutant
+       ``arm_slot_not_written``
    * - R33
-     - A release whose arm is in the row under the scanner.
-     - The release is not queued. The armed flag masks the bit if the
-       scanner has not reached it yet, and the scan's clear empties the
-       row at its end.
+     - The row that a release writes into the table never holds a bit of
+       that context before the context is armed again.
+     - A release in tick r writes row r - 1, which the scanner cleared
+       before tick r began. An older bit of the context in row r - 1 would
+       need an arm of more than 63 ticks. The released arm reaches row
+       r - 1 only when it was made in tick r at ``TIMEOUT`` 63, and then it
+       is still in the row buffer, which drops it.
      - none needed
-     - timeouts
+     - ``stale_burst`` (second part), ``stale_edges``; mutants
+       ``buffer_keeps_released``, ``release_writes_tick`` and
+       ``release_writes_next``
    * - R34
      - A timeout meets the finish of its command.
-     - The timeout that left the wheel before the release cleared the flag
-       reaches the slice, whose check of the context answers it as stale.
-       Exactly one outcome follows.
+     - A release that reaches the wheel before the scanner reaches its bit
+       changes the table, so the bit is passed over. A timeout that left
+       the wheel before the release reaches the slice, whose check of the
+       context answers it as stale. Exactly one outcome follows.
      - none needed
-     - random runs, completions
+     - random runs, completions, ``stale_edges``
    * - R35
-     - A release finds its queue full, or the row clear has not been written
-       when the context is armed again before the row comes round.
-     - The bit stays in its row with the flag set, so the scanner sends it
-       and the slice answers it as stale, taking one issue cycle and one
-       scanner cycle.
-     - datasheet 6.3 states the case
-     - ``stale_abort`` (releases that overflow the queue), and the README's
-       weaknesses
+     - Releases arrive faster than any memory write could clear them, and
+       their contexts are armed again before the rows come round.
+     - No release writes the memory. The bits stay in their rows, masked by
+       the table, until the scan clears the row.
+     - none needed
+     - ``stale_burst``, ``stale_rate``; mutants ``scan_unmasked`` and
+       ``release_keeps_slot``
    * - R36
-     - A core reset clears the flags, the queues and the buffer.
-     - The flags and queues are reset with the wheel, and the clearing of
-       the rows empties the buffer.
+     - A core reset while the table holds slots.
+     - The table is not reset. The clearing of the rows empties every row
+       and the buffer, and every bit set afterwards comes from an arm that
+       first writes its context's slot, so an entry that no arm has written
+       since the reset never meets a set bit.
      - none needed
      - resets, four-state check
 
-The slice's ports gain ``res_arm_release``, and its arms, aborts and
-responses are otherwise unchanged. The latency of section 7 holds while no
-timeout of the slice is due.
+The slice's ports gain ``res_arm_release`` in release 1.4 and are otherwise
+unchanged. Release 1.5 changes only the timer wheel. The latency of section
+7 holds while no timeout of the slice is due, and the wheel sends a timeout
+only for a command that is live when it is sent.

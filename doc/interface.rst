@@ -31,7 +31,8 @@ Port                            Rate
 ``net_*``, ``host_*``           one word per cycle each while no slice is
                                 offered more than one event per cycle from
                                 both streams and its due timeouts together
-                                (at least 990 per 1,000 cycles each)
+                                (section 2.3; at least 990 per 1,000 cycles
+                                each)
 ``net_rsp_*``, ``host_rsp_*``   at most one word per cycle each
 ``cpl_*``, ``abort_*``          at most one word per cycle each
 ==============================  =============================================
@@ -52,7 +53,9 @@ capsule once its completion entry has left.
 A completion accepted in cycle n, whose data is complete, with no older entry
 on its queue, no other traffic and no timeout of its slice due, is presented
 on ``cpl_*`` in cycle n + 11, for every slice. A due timeout is one that the
-timer wheel sends to the slice (datasheet section 6.3).
+timer wheel sends to the slice, and the wheel sends one only for a command
+that is live when it is sent, never for a finished or aborted command
+(datasheet section 6.3).
 
 3. Requests that meet
 =====================

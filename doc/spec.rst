@@ -217,58 +217,58 @@ inside at the budget. Every position holds every budget; ``position`` is
 ============  =================  ========  ========  ===========  =======================  ========  =============  ======================
 Slice         Ports              Clock     Max (ps)  Latest (ps)  Setup slack inside (ps)  Min (ps)  Earliest (ps)  Hold slack inside (ps)
 ============  =================  ========  ========  ===========  =======================  ========  =============  ======================
-``u_slice0``  ``west_in``        clk_core  850       675.7        147.8                    0         31.5           25.4
-``u_slice0``  ``west_out``       clk_core  600       81.2         344.3                    -40       -11.4          2.6
-``u_slice0``  ``east_in``        clk_core  850       594.5        148.5                    0         147.5          15.1
-``u_slice0``  ``east_out``       clk_core  600       556.2        315.9                    -40       77.9           2.2
+``u_slice0``  ``west_in``        clk_core  850       553.9        154.9                    0         29.0           25.3
+``u_slice0``  ``west_out``       clk_core  600       84.3         341.3                    -40       0.2            2.5
+``u_slice0``  ``east_in``        clk_core  850       650.8        144.0                    0         139.9          14.1
+``u_slice0``  ``east_out``       clk_core  600       564.6        313.6                    -40       77.4           1.8
 ``u_slice0``  ``position``       clk_core  500       constant     constant                 0         constant       constant
-``u_slice0``  ``core_controls``  clk_core  300       150.4        397.1                    0         35.2           25.3
-``u_slice0``  ``core_scan_in``   clk_core  800       733.4        188.2                    0         42.9           14.7
-``u_slice0``  ``core_scan_out``  clk_core  860       768.1        105.1                    -40       40.6           -3.6
-``u_slice0``  ``ring_in``        clk_ring  1600      200.1        1850.3                   0         55.9           19.5
-``u_slice0``  ``ring_out``       clk_ring  1600      500.4        2189.8                   -40       36.7           -8.1
-``u_slice0``  ``ring_controls``  clk_ring  300       146.7        3360.1                   0         31.1           20.7
-``u_slice0``  ``scan_in[3]``     clk_ring  1860      1775.3       1987.1                   0         51.4           4.7
-``u_slice0``  ``scan_out[3]``    clk_ring  1860      1756.6       1935.7                   -40       75.0           1.7
-``u_slice1``  ``west_in``        clk_core  850       484.5        151.9                    0         56.1           15.5
-``u_slice1``  ``west_out``       clk_core  600       265.6        333.7                    -40       5.7            3.6
-``u_slice1``  ``east_in``        clk_core  850       548.8        147.8                    0         122.0          15.7
-``u_slice1``  ``east_out``       clk_core  600       510.9        311.8                    -40       39.1           0.3
+``u_slice0``  ``core_controls``  clk_core  300       152.8        386.6                    0         34.6           19.5
+``u_slice0``  ``core_scan_in``   clk_core  800       721.9        200.1                    0         34.7           15.4
+``u_slice0``  ``core_scan_out``  clk_core  860       767.2        109.5                    -40       48.1           -3.0
+``u_slice0``  ``ring_in``        clk_ring  1600      172.3        1873.4                   0         29.3           27.1
+``u_slice0``  ``ring_out``       clk_ring  1600      515.0        2191.9                   -40       30.5           -8.2
+``u_slice0``  ``ring_controls``  clk_ring  300       144.8        3347.6                   0         32.2           13.4
+``u_slice0``  ``scan_in[3]``     clk_ring  1860      1775.2       1988.8                   0         53.3           4.1
+``u_slice0``  ``scan_out[3]``    clk_ring  1860      1706.5       1933.4                   -40       59.3           2.6
+``u_slice1``  ``west_in``        clk_core  850       504.5        154.0                    0         74.8           16.0
+``u_slice1``  ``west_out``       clk_core  600       263.5        333.7                    -40       13.6           5.5
+``u_slice1``  ``east_in``        clk_core  850       570.5        148.2                    0         137.9          13.8
+``u_slice1``  ``east_out``       clk_core  600       490.0        307.2                    -40       48.2           -1.1
 ``u_slice1``  ``position``       clk_core  500       constant     constant                 0         constant       constant
-``u_slice1``  ``core_controls``  clk_core  300       162.3        394.7                    0         37.6           23.9
-``u_slice1``  ``core_scan_in``   clk_core  800       698.2        210.4                    0         31.5           15.4
-``u_slice1``  ``core_scan_out``  clk_core  860       680.2        118.2                    -40       20.9           -9.0
-``u_slice1``  ``ring_in``        clk_ring  1600      174.6        1864.1                   0         42.4           26.3
-``u_slice1``  ``ring_out``       clk_ring  1600      516.3        2191.1                   -40       21.8           -7.4
-``u_slice1``  ``ring_controls``  clk_ring  300       143.7        3360.0                   0         33.5           20.9
-``u_slice1``  ``scan_in[3]``     clk_ring  1860      1731.0       1995.7                   0         36.5           2.4
-``u_slice1``  ``scan_out[3]``    clk_ring  1860      1658.3       1951.1                   -40       27.5           -5.2
-``u_slice2``  ``west_in``        clk_core  850       571.4        162.5                    0         89.6           16.9
-``u_slice2``  ``west_out``       clk_core  600       408.0        333.2                    -40       39.1           8.1
-``u_slice2``  ``east_in``        clk_core  850       381.1        148.0                    0         75.7           15.9
-``u_slice2``  ``east_out``       clk_core  600       340.8        304.8                    -40       14.8           0.7
+``u_slice1``  ``core_controls``  clk_core  300       160.9        399.5                    0         39.3           28.9
+``u_slice1``  ``core_scan_in``   clk_core  800       681.1        199.4                    0         21.8           17.5
+``u_slice1``  ``core_scan_out``  clk_core  860       713.5        111.4                    -40       11.5           -4.6
+``u_slice1``  ``ring_in``        clk_ring  1600      174.5        1851.3                   0         43.1           19.2
+``u_slice1``  ``ring_out``       clk_ring  1600      516.8        2191.1                   -40       28.6           -8.1
+``u_slice1``  ``ring_controls``  clk_ring  300       134.3        3356.3                   0         37.2           19.5
+``u_slice1``  ``scan_in[3]``     clk_ring  1860      1724.5       1996.8                   0         31.0           2.0
+``u_slice1``  ``scan_out[3]``    clk_ring  1860      1670.6       1927.4                   -40       40.6           5.3
+``u_slice2``  ``west_in``        clk_core  850       607.7        146.6                    0         99.9           15.6
+``u_slice2``  ``west_out``       clk_core  600       427.9        331.0                    -40       39.3           7.1
+``u_slice2``  ``east_in``        clk_core  850       394.5        136.2                    0         71.1           13.3
+``u_slice2``  ``east_out``       clk_core  600       385.7        306.4                    -40       19.2           0.4
 ``u_slice2``  ``position``       clk_core  500       constant     constant                 0         constant       constant
-``u_slice2``  ``core_controls``  clk_core  300       162.3        401.3                    0         34.4           29.1
-``u_slice2``  ``core_scan_in``   clk_core  800       684.8        209.1                    0         30.9           15.4
-``u_slice2``  ``core_scan_out``  clk_core  860       674.9        124.9                    -40       7.4            -7.5
-``u_slice2``  ``ring_in``        clk_ring  1600      172.3        1847.1                   0         38.0           16.4
-``u_slice2``  ``ring_out``       clk_ring  1600      497.6        2189.1                   -40       33.0           -7.6
-``u_slice2``  ``ring_controls``  clk_ring  300       134.1        3359.6                   0         34.2           21.9
-``u_slice2``  ``scan_in[3]``     clk_ring  1860      1729.1       1996.6                   0         33.8           2.0
-``u_slice2``  ``scan_out[3]``    clk_ring  1860      1652.0       1946.0                   -40       21.0           -2.7
-``u_slice3``  ``west_in``        clk_core  850       675.9        146.5                    0         113.4          12.7
-``u_slice3``  ``west_out``       clk_core  600       423.7        328.7                    -40       61.3           6.3
-``u_slice3``  ``east_in``        clk_core  850       354.0        158.1                    0         33.5           22.3
-``u_slice3``  ``east_out``       clk_core  600       164.4        333.4                    -40       -21.8          -3.2
+``u_slice2``  ``core_controls``  clk_core  300       169.7        393.5                    0         38.0           25.0
+``u_slice2``  ``core_scan_in``   clk_core  800       670.4        210.3                    0         23.2           15.3
+``u_slice2``  ``core_scan_out``  clk_core  860       684.4        121.4                    -40       -3.3           -7.8
+``u_slice2``  ``ring_in``        clk_ring  1600      173.3        1847.6                   0         43.7           16.9
+``u_slice2``  ``ring_out``       clk_ring  1600      504.7        2189.6                   -40       31.2           -7.1
+``u_slice2``  ``ring_controls``  clk_ring  300       139.0        3354.5                   0         34.7           17.8
+``u_slice2``  ``scan_in[3]``     clk_ring  1860      1705.2       1996.2                   0         26.2           2.8
+``u_slice2``  ``scan_out[3]``    clk_ring  1860      1645.8       1946.2                   -40       9.1            -2.3
+``u_slice3``  ``west_in``        clk_core  850       678.5        154.3                    0         127.5          11.5
+``u_slice3``  ``west_out``       clk_core  600       544.0        332.0                    -40       73.4           5.9
+``u_slice3``  ``east_in``        clk_core  850       420.3        160.7                    0         27.5           25.2
+``u_slice3``  ``east_out``       clk_core  600       187.9        326.9                    -40       -9.6           -7.2
 ``u_slice3``  ``position``       clk_core  500       constant     constant                 0         constant       constant
-``u_slice3``  ``core_controls``  clk_core  300       160.6        377.9                    0         32.7           16.1
-``u_slice3``  ``core_scan_in``   clk_core  800       709.6        210.5                    0         34.1           15.5
-``u_slice3``  ``core_scan_out``  clk_core  860       707.8        125.5                    -40       21.6           -5.7
-``u_slice3``  ``ring_in``        clk_ring  1600      172.5        1864.0                   0         38.4           26.9
-``u_slice3``  ``ring_out``       clk_ring  1600      393.2        2176.5                   -40       85.6           -4.7
-``u_slice3``  ``ring_controls``  clk_ring  300       131.0        3360.0                   0         35.2           21.5
-``u_slice3``  ``scan_in[3]``     clk_ring  1860      1727.3       1996.0                   0         30.7           2.1
-``u_slice3``  ``scan_out[3]``    clk_ring  1860      1637.2       1930.9                   -40       22.6           3.7
+``u_slice3``  ``core_controls``  clk_core  300       163.0        398.6                    0         34.9           29.2
+``u_slice3``  ``core_scan_in``   clk_core  800       696.0        208.8                    0         31.1           14.8
+``u_slice3``  ``core_scan_out``  clk_core  860       694.3        123.5                    -40       23.2           -8.2
+``u_slice3``  ``ring_in``        clk_ring  1600      172.5        1857.3                   0         40.7           23.4
+``u_slice3``  ``ring_out``       clk_ring  1600      471.4        2188.6                   -40       136.0          -10.8
+``u_slice3``  ``ring_controls``  clk_ring  300       127.5        3360.4                   0         35.4           21.2
+``u_slice3``  ``scan_in[3]``     clk_ring  1860      1710.4       1995.8                   0         28.6           2.6
+``u_slice3``  ``scan_out[3]``    clk_ring  1860      1654.5       1945.8                   -40       15.0           -2.4
 ============  =================  ========  ========  ===========  =======================  ========  =============  ======================
 
 
@@ -687,40 +687,41 @@ its slot was broadcast, so the wheel collects the arms of a slot in one
 a write in cycles 2 and 3 of the next tick.
 
 When a command finishes or is aborted, its slice sends the release of its arm
-on the same bus, with the context and the slot of the arm. The wheel keeps
-one armed flag per context, set by an arm and cleared by a release. A
-release whose arm is still in the row buffer removes it there. A release
-whose arm is already in its row joins a queue of eight per slice, and while
-the scanner is idle the wheel clears that bit by a read and a write of the
-row, unless the context has been armed again. A release that finds its
-queue full is not written back.
+on the same bus, with the context and the slot of the arm. A release whose
+arm is still in the row buffer removes it there. The wheel also holds the
+slot of each context's last arm, 6 bits for each of the 256 contexts of a
+slice, written by every arm. A release writes in its place the row that the
+scanner read in the tick before. That row was cleared before the current
+tick began, and until it comes round again only a new arm of the same
+context, which writes its own slot, can set the context's bit in it. The bit
+of a released arm that was already merged stays in its row until the row is
+read.
 
 At each tick the scanner reads and clears row ``tick`` of each slice and
-sends each set bit whose context is armed to that slice's timeout port as
-(context, slot), one per cycle in ascending context order, while the slice's
-abort queue has room for the abort that may follow. It passes over the other
-bits without a cycle. The tick count moves on only when the period has
-elapsed and every bit of the current rows has been sent, so a backlog of
-aborts delays timeouts and never brings one forward. The slice checks each
-timeout against the context and the slot that it stores, and answers one
-that meets its command's finish as stale. A bit left by a finished command
-reaches the slice only when its release was not yet written back, or found
-the queue full, and its context was armed again before the row came round.
-Each such bit takes one issue cycle of the slice and one cycle of the
-scanner.
+sends each set bit whose context holds that slot to that slice's timeout
+port as (context, slot), one per cycle in ascending context order, while the
+slice's abort queue has room for the abort that may follow. It passes over
+the other bits without a cycle, so the bit of a finished or aborted command
+never reaches the slice, takes no cycle of the scanner and never holds the
+tick count. This holds at every ``TIMEOUT`` and ``TICK_PERIOD`` and at any
+rate of releases. The tick count moves on only when the period has elapsed
+and every bit of the current rows has been sent, so a backlog of aborts
+delays timeouts and never brings one forward. The slice checks each timeout
+against the context and the slot that it stores, and answers one that meets
+its command's finish as stale. Such a timeout was sent while the command was
+still live, before its release reached the wheel.
 
 A command armed in tick t is aborted when the tick count reaches t +
 ``TIMEOUT``, no earlier than (``TIMEOUT`` - 1) x ``TICK_PERIOD`` cycles after
 its arm. While ``abort_ready`` stays high and neither register is written,
 it is aborted no later than ``TIMEOUT`` x ``TICK_PERIOD`` + A + 32 cycles
-after its arm, where A counts the aborts and the stale timeouts that leave
-the wheel in that time and the events that the capsule's slice issues ahead
-of it. Both bounds count from the cycle in which the capsule is accepted on
+after its arm, where A counts the aborts that leave the wheel in that time
+and the events that the capsule's slice issues ahead of it. Both bounds count from the cycle in which the capsule is accepted on
 ``net_*`` to the first cycle in which ``abort_valid`` presents its word, with
 ``TIMEOUT`` and ``TICK_PERIOD`` as the wheel uses them (section 6.4). The 32
-cycles are the capsule's five cycles to its slice's arm, the scanner's walk
-to the last group of a row, 19 cycles with a release clear and the merge in
-its way, and eight cycles from the timeout port to ``abort_valid``.
+cycles hold the capsule's five cycles to its slice's arm, the scanner's walk
+to the last group of a row, 18 cycles with the merge in its way, eight cycles
+from the timeout port to ``abort_valid`` and one spare cycle.
 
 Aborts leave round-robin from the four per-slice abort queues (8 words each)
 on ``abort_*``.
@@ -865,9 +866,11 @@ n+10   reorder memory read
 n+11   ``cpl_valid`` high
 =====  =====================================================
 
-The latency is therefore 11 cycles, within the bound of 12. A timeout that
-its slice must process takes the slice's issue cycle first (section 6.3), so
-the count holds while no timeout of that slice is due.
+The latency is therefore 11 cycles, within the bound of 12. A timeout takes
+the slice's issue cycle ahead of both event streams, so the count holds while
+no timeout of that slice is due. The wheel sends a timeout only for a command
+that is live when it is sent (section 6.3), never for one that has finished
+or been aborted.
 
 8. Scan and test
 ================

@@ -17,47 +17,54 @@ build of the bench.
 =============  =========  ===================================================
 Run            Time (ms)  Content
 =============  =========  ===================================================
-workload       912        uniform queues over all 512, both streams every
+workload       1,977      uniform queues over all 512, both streams every
                           cycle, 12,184 cycles; 2,000 events per 1,000 cycles
-latency        102        one completion at a time to every slice; 11 cycles
-resets         4,150      each reset alone in traffic, both together, at
+latency        194        one completion at a time to every slice; 11 cycles
+resets         7,499      each reset alone in traffic, both together, at
                           17 ns, in every cycle of a ring transfer, exact
                           register values and an access right after each
-tags           542        equal hash rows at distance one and two, forwarding
+tags           998        equal hash rows at distance one and two, forwarding
                           rounds on every slice, full buckets, 256 commands
-segments       405        merge cases, retry with offset, both directions
-completions    402        duplicates, unknown, order per queue after data,
+segments       709        merge cases, retry with offset, both directions
+completions    776        duplicates, unknown, order per queue after data,
                           no free reorder slot, long lines per queue
-timeouts       1,104      every order against a completion, arms in the last
+timeouts       2,483      every order against a completion, arms in the last
                           cycles of a tick, timeout change, abort backlog
-ring           2,256      every register of every node, other and unknown
+ring           4,549      every register of every node, other and unknown
                           nodes
-contention     2,109      four slices on one port, one slice fed by both
+contention     4,063      four slices on one port, one slice fed by both
                           streams, response queues filled
-random 1, 2    549, 535   random mix of every event kind
-duplicates     18,083     the DUPLICATES register of releases 1.2 and 1.3,
+random 1, 2    907, 911   random mix of every event kind
+duplicates     31,353     the DUPLICATES register of releases 1.2 and 1.3,
                           249,899 cycles (section 2)
-saturation 1   17,381     both counts of slices 0 and 1 to 0xFFFF, 267,252
+saturation 1   34,342     both counts of slices 0 and 1 to 0xFFFF, 267,252
                           cycles (section 2)
-saturation 2   18,767     the same for slices 2 and 3
-stale latency  1,026      lone completions while the rows of 200 finished
+saturation 2   34,228     the same for slices 2 and 3
+stale latency  2,058      lone completions while the rows of 200 finished
                           commands come round, every slice (section 6)
-stale rate     6,472      both streams full over the slices at two timer
+stale rate     11,263     both streams full over the slices at two timer
                           settings, 40,000 cycles each (section 6)
-abort bound    3,509      commands armed at both edges of a tick, at four
+abort bound    6,689      commands armed at both edges of a tick, at four
                           timer settings, against the latest abort time
                           (section 7)
-stale abort    2,986      finished commands ahead of a lone abort in its
+stale abort    5,956      finished commands ahead of a lone abort in its
                           row, at two timer settings (section 7)
+stale burst    2,114      200 completions in 200 cycles, their contexts
+                          armed again before their rows come round, every
+                          slice, and commands that finish within the tick
+                          of their arm at TIMEOUT 63 (section 6.4)
+stale edges    1,414      releases in the tick before their row and in the
+                          tick of their row, every slice (section 6.4)
 =============  =========  ===================================================
 
-The two stale runs fail on the RTL of release 1.3, as section 6 describes.
+The stale latency and rate runs fail on the RTL of release 1.3, and the
+stale burst run on that of release 1.4, as section 6 describes.
 
 The checker was seen to fail on a changed expectation (``make bench-corrupt``)
 and on a changed case file (``make cases-bad``).
 
 The bench, model and generator stand in ``tb/`` and ``model/``, and every
-target works on ``rtl/``, ``tb/`` and ``model/`` directly. ``make bench`` runs all eighteen runs in both
+target works on ``rtl/``, ``tb/`` and ``model/`` directly. ``make bench`` runs all twenty runs in both
 simulators. ``make cases-check`` writes every case folder again, one process
 per folder, and compares it with ``tests/cases``. ``make cases-bad`` changes
 one expected response of ``duplicates`` in a copy of the committed cases
@@ -442,8 +449,8 @@ commands therefore holds its slice for as many cycles as it had commands.
 A lone completion that meets the burst leaves late, and full streams are
 refused while the burst lasts. This breaks the latency of port behaviour
 section 2.3 and the rate of port behaviour section 2.1. The two runs of the
-following table show it with the bounds of the specification, and are
-meant to pass once the wheel is mended.
+following table show it with the bounds of the specification. Both pass
+since release 1.4.
 
 ==============  ============  ===============================================
 Run             Timer         Scenario and bound
@@ -570,6 +577,75 @@ RETRY_COMPLETION or TABLE_FULL response. ``stale_latency`` times the lone
 completions alone, and checks the 200 of each burst for content and order.
 
 
+6.4 Releases that the wheel cannot write back
+---------------------------------------------
+
+Release 1.4 cleared the bit of a released arm by a read and a write of its
+row, from a queue of eight per slice, while the scanner was idle. A release
+that found the queue full was dropped, and one still queued when its
+context was armed again was not written, so the bit reached the slice once
+the context was armed again. Release 1.5 masks such bits with a table of
+each context's armed slot (datasheet section 6.3). The two runs of the
+following table show the fault and the cases at the edges of a tick that
+the table must get right.
+
+==============  ============  ===============================================
+Run             Timer         Scenario and bound
+==============  ============  ===============================================
+stale_burst     8 ticks of    for each slice, after a core reset: 200 write
+                256 cycles,   capsules of length 0, one per cycle, which take
+                then 63       contexts 0 to 199; from cycle 530, once the
+                ticks of 32   next tick has merged their arms, their 200
+                cycles        completions, one per cycle; 56 capsules with
+                              their completions (contexts 200 to 255); 200
+                              capsules without a completion, which take
+                              contexts 0 to 199 again; then 48 lone
+                              commands on queues of their own, whose
+                              completions go 20 cycles apart from about
+                              cycle 1,650. Then, on slice 0 at ``TIMEOUT``
+                              63 and ``TICK_PERIOD`` 32: 160 commands that
+                              finish in the cycle after their capsule,
+                              whose contexts stay free, and 24 lone
+                              commands over the ticks in which their rows
+                              come round. Every lone completion must reach
+                              ``cpl_valid`` exactly 11 cycles after its
+                              acceptance.
+stale_edges     2 ticks of    for each slice, aligned to the tick by a marker
+                256 cycles    abort: eight commands armed in tick 1 that
+                              finish in tick 2 after the merge, and eight
+                              armed in tick 2 that finish in the first
+                              cycles of tick 4, before the scanner reaches
+                              their group (contexts 240 to 255). A run of 24
+                              completions, one per cycle, goes over the scan
+                              of tick 3 and another over that of tick 4.
+                              Every completion of the runs must take exactly
+                              11 cycles.
+==============  ============  ===============================================
+
+``stale_burst`` fails on the RTL of release 1.4 on every slice and passes on
+release 1.5. ``stale_edges`` passes on both, and fails on the mutants that
+make a release write the scanned row or the next one into the table
+(section 7.5). The figures are given in the following table.
+
+==============================================  =====  ==============  =========
+Figure                                          Bound  1.4             1.5
+==============================================  =====  ==============  =========
+``stale_burst`` lone completions off 11 cycles  0      19 of 216       0 of 216
+``stale_burst`` most by slice 0 to 3 (cycles)   11     27, 27, 30, 29  11 each
+``stale_edges`` completions off 11 cycles       0      0 of 192        0 of 192
+==============================================  =====  ==============  =========
+
+The failure line of the first slice on release 1.4 was this:
+
+.. code-block:: text
+
+   BENCH FAIL stale_burst: cycle 16409: latency_slice0_cycles 27 (least 11):
+     5 of 72 lone completions not presented exactly 11 cycles after
+     acceptance, the first 1990 cycles into its phase
+
+The late completions were accepted 1,990 to 2,250 cycles after the start
+of their slice's burst, as the rows of the burst came round.
+
 7. Abort time
 =============
 
@@ -585,8 +661,8 @@ and ``abort_ready`` high from n to p, the design meets
 
 where A counts the aborts that moved on ``abort_*`` after cycle n and
 before cycle p. The constant 32 holds for a capsule that is issued in the
-cycle in which it reaches its slice, with no stale timeout ahead of its bit
-and no write to the timer registers in between.
+cycle in which it reaches its slice, with no write to the timer registers
+in between.
 
 7.2 Derivation
 --------------
@@ -602,13 +678,12 @@ group 15 of its row, which the scanner reads last.
 =========  ================================================================
 Cycle      Step
 =========  ================================================================
-S - 1      a queued release reads its row, since the scanner is idle
-S          the release writes its row, so the scanner waits
-S + 1      scanner reads row ``tick``
-S + 2      group 0
+S          scanner reads row ``tick``
+S + 1      group 0
+S + 2      group 1, while the merge reads the row of the last slot
 S + 3      merge write of the arm buffer, so the row is invalid
 S + 4      row read again
-S + 4 + g  group g, so group 15 is found in S + 19 (X)
+S + 3 + g  group g from 2, so group 15 is found in S + 18 (X)
 X + 1      timeout port register
 X + 2      slice capture and stage S0, where a timeout goes first
 X + 4      stage S2 finds the command live and armed in that slot
@@ -619,20 +694,21 @@ X + 8      ``abort_valid`` presents the word
 =========  ================================================================
 
 While every row is read within its period, ticks are TICK_PERIOD cycles
-apart, and p - n = TIMEOUT x TICK_PERIOD + 5 + 19 + 8 = TIMEOUT x TICK_PERIOD
-+ 32. Without the release the row is read in S and the bit is found one
-cycle earlier. Every further delay comes from an abort: a set bit ahead of
-this one in its row, a scanner that waits for room in its abort queue, a
-word of another slice chosen first, or a tick held past its period by such
-a scan. The egress register takes one word per cycle while ``abort_ready``
-is high, so each of these costs at most one cycle per abort that moves
-before p, and that abort is counted in A. The earliest abort comes from a
-capsule accepted in S(t + 1) - 6 with its bit in group 0, presented
-(TIMEOUT - 1) x TICK_PERIOD + 15 cycles after its acceptance.
+apart, and p - n = TIMEOUT x TICK_PERIOD + 5 + 18 + 8 = TIMEOUT x TICK_PERIOD
++ 31, one cycle inside the bound. A bit that a finished command left in the
+row is masked in its group and costs no cycle. Every further delay comes
+from an abort: a set bit ahead of this one in its row, a scanner that waits
+for room in its abort queue, a word of another slice chosen first, or a
+tick held past its period by such a scan. The egress register takes one
+word per cycle while ``abort_ready`` is high, so each of these costs at most
+one cycle per abort that moves before p, and that abort is counted in A.
+The earliest abort comes from a capsule accepted in S(t + 1) - 6 with its
+bit in group 0, presented (TIMEOUT - 1) x TICK_PERIOD + 15 cycles after its
+acceptance.
 
 A capsule that waits in its slice's FIFO behind older events, a timeout or
-a host event can move into the next slot, and a stale timeout ahead of its
-bit takes a scanner cycle. Either adds one cycle that A does not count.
+a host event can move into the next slot, which adds one cycle that A does
+not count.
 
 7.3 Bench additions and runs
 ----------------------------
@@ -659,13 +735,12 @@ abort_bound  TIMEOUT 2 and 63 with TICK_PERIOD 32 and 256. Every command
              slice from S - 8 to S - 1 of four further ticks, and eight over
              all four slices across another tick start. A companion command of
              the same slice finishes ten cycles before each abort tick, so
-             that its release takes the memory in S - 1 and S.
+             that its release reaches the wheel as the row is read.
 stale_abort  TIMEOUT 63 with TICK_PERIOD 32 and 256. A lone command takes
              context 255 in S - 5 of its tick. In its row and slice, other
              commands finish while their arm is buffered (2, then 4), after
-             the merge through the release queue (4, then 8), and, at 256
-             only, in a burst of 24 that fills the queue, whose last
-             releases are dropped. The contexts of the first two groups are
+             the merge (4, then 8), and, at 256 only, in a further burst of
+             24, one per cycle. The contexts of the first two groups are
              armed again before the row comes round.
 ===========  ===============================================================
 
@@ -676,9 +751,8 @@ which is the case at TIMEOUT 63 and TICK_PERIOD 256.
 7.4 Results
 -----------
 
-The bench was run on the current RTL in Verilator (all eighteen runs pass)
-and in the event simulator (``abort_bound``, ``stale_abort`` and
-``timeouts``, with the same figures). The figures of the runs with aborts
+The bench was run on the current RTL in Verilator (all twenty runs pass)
+and in the event simulator (all twenty runs pass, with the same figures). The figures of the runs with aborts
 are given in the following table, in cycles. Ready low counts the aborts
 left out because ``abort_ready`` was low between acceptance and abort.
 
@@ -690,8 +764,10 @@ timeouts     1,290    296            40       26        14        18
 contention   2        32             0        202       210       -178
 random 1     0        87             0        --        --        --
 random 2     0        93             0        --        --        --
-abort_bound  168      0              0        33        0         32
-stale_abort  22       0              0        35        0         32
+abort_bound  168      0              0        34        1         31
+stale_abort  22       0              0        35        1         31
+stale_burst  800      0              0        111       107       -75
+stale_edges  4        0              0        55        178       -146
 ===========  =======  =============  =======  ========  ========  ======
 
 The run times are given in the following table.
@@ -704,66 +780,50 @@ stale_abort  3.0            1.2
 timeouts     1.4            1.0
 ===========  =============  =========
 
-The worst case of 32 cycles was reached by the lone commands of
-``abort_bound`` at TIMEOUT 2 with TICK_PERIOD 32 and 256 and at TIMEOUT 63
-with TICK_PERIOD 32, and by that of ``stale_abort`` at TIMEOUT 63 and
-TICK_PERIOD 32. The lone commands without a companion reached 31. ``make
-bench-abort-tight`` runs ``abort_bound`` with the constant at 31 and must see
-it fail, which it did:
+The worst case, 31 cycles, was reached by the lone commands of
+``abort_bound`` and by that of ``stale_abort``. ``make bench-abort-tight``
+runs ``abort_bound`` with the constant at 30 and must see it fail, which it
+did:
 
 .. code-block:: text
 
-   BENCH FAIL abort_bound: cycle 2784: abort queue 80 cid 0x320b cause 0
-     slot 12 presented 96 cycles after its capsule, later than 2 x 32 +
-     0 aborts + 31
+   BENCH FAIL abort_bound: cycle 2783: abort queue 80 cid 0x320b cause 0
+     slot 12 presented 95 cycles after its capsule, later than 2 x 32 +
+     0 aborts + 30
 
 7.5 Mutants of the wheel
 ------------------------
 
-The released arm, the release queue and the armed mask of the timer wheel
-each have their own mutants in ``make mutants``. None of them fails
-``workload``, ``timeouts``, ``contention``, ``stale_latency``, ``stale_rate``
-or ``abort_bound``, because the other two mechanisms still hide a finished
-command's bit. Each mutant and the run that catches it are given in the
-following table.
+The row buffer's drop and the slot table of the timer wheel have their own
+mutants in ``make mutants``. Each mutant and the run that catches it are
+given in the following table.
 
-=======================  ====================================  ===========
-Mutant                   Edit                                  Caught by
-=======================  ====================================  ===========
-scan_unmasked            the scanner ignores the armed flags   stale_abort
-buffer_keeps_released    a released arm stays in the buffer    stale_abort
-release_not_queued       no release enters the queue           stale_abort
-release_not_written      a queued release never writes its     stale_abort
-                         row
-armed_kept_on_release    a release leaves the armed flag set   stale_abort
-release_clears_rearmed   a queued release writes its row       listed miss
-                         even when its context is armed again
-=======================  ====================================  ===========
+=======================  ========================================  ===========
+Mutant                   Edit                                      Caught by
+=======================  ========================================  ===========
+scan_unmasked            the scanner ignores the slot table        stale_burst
+buffer_keeps_released    a released arm stays in the buffer        stale_burst
+release_keeps_slot       a release leaves its slot in the table    stale_edges,
+                                                                   stale_abort
+release_writes_tick      a release writes the scanned row          stale_edges
+release_writes_next      a release writes the row after it         stale_edges
+arm_slot_not_written     an arm leaves the table as it was         timeouts
+=======================  ========================================  ===========
 
-Each caught mutant puts the lone abort of ``stale_abort`` past the latest
-time by its stale timeouts, for example at TIMEOUT 63 and TICK_PERIOD 256:
-
-.. code-block:: text
-
-   BENCH FAIL stale_abort: cycle 41221: abort queue 209 cid 0x6aaf cause 0
-     slot 33 presented 16165 cycles after its capsule, later than 63 x 256 +
-     0 aborts + 32
-
-``release_clears_rearmed`` survives every run and is listed as a miss in
-``make mutants``, which reports it with its reason and does not count it as
-caught. Its write differs from the design's only when the context's new
-arm lies in the same row as the queued release. The queue clears at least
-one release in every tick, and holds eight, so a release waits fewer than
-64 ticks, and at a fixed TIMEOUT a new arm of the same context lands in
-another row. The row can only be the same when TIMEOUT falls between the
-two arms by as many ticks as lie between them, with the scanner busy until
-the new arm is merged. No run builds that case yet.
+The first five put a finished command's bit into the slice's issue cycle,
+which delays lone completions or slows full streams. A released arm that
+stays in the buffer reaches the row that its release wrote into the table
+only at ``TIMEOUT`` 63, when the arm and its release fall in one tick, which
+the second part of ``stale_burst`` builds. A release that writes the scanned
+row or the next one shows only at the edges of a tick, which ``stale_edges``
+builds. ``stale_latency`` catches none of them, since its commands finish
+while their arm is still buffered, and neither does ``stale_rate``, whose
+contexts are armed again long before their rows come round.
 
 7.6 Not checked
 ---------------
 
 The latest time is not checked while ``abort_ready`` is low, for aborts
 whose timer is not known, or in the ``random`` runs, whose aborts all come
-while ``abort_ready`` is random. The waits of a capsule in its slice and
-stale timeouts are not counted by the bound, and no run measures how much
-they add.
+while ``abort_ready`` is random. The waits of a capsule in its slice are not
+counted by the bound, and no run measures how much they add.

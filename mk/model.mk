@@ -75,8 +75,7 @@ $(MODEL_BUILD)/%.checker: $(MODEL_BUILD)/%.c
 # Runs
 $(MODEL_BUILD)/%.pass: $(MODEL_BUILD)/%.checker
 	@rm -f $@
-	@timeout $(MODEL_LIMIT) $< > $(MODEL_BUILD)/$*.log 2>&1; \
-	status=$$?; \
+	@status=0; timeout $(MODEL_LIMIT) $< > $(MODEL_BUILD)/$*.log 2>&1 || status=$$?; \
 	if [ $$status -ne 0 ] || ! grep -q "No error found" $(MODEL_BUILD)/$*.log; then \
 	  echo "model $*: FAIL (exit $$status, see $(MODEL_BUILD)/$*.log)"; \
 	  exit 1; \
@@ -86,8 +85,7 @@ $(MODEL_BUILD)/%.pass: $(MODEL_BUILD)/%.checker
 
 $(MODEL_BUILD)/%.fail: $(MODEL_BUILD)/%.checker
 	@rm -f $@
-	@timeout $(MODEL_LIMIT) $< > $(MODEL_BUILD)/$*.log 2>&1; \
-	status=$$?; \
+	@status=0; timeout $(MODEL_LIMIT) $< > $(MODEL_BUILD)/$*.log 2>&1 || status=$$?; \
 	if [ $$status -eq 0 ] || [ $$status -eq 124 ] || ! grep -qF '$(EXPECT_$*)' $(MODEL_BUILD)/$*.log; then \
 	  echo "model $*: FAIL, the expected error was not found (exit $$status)"; \
 	  exit 1; \

@@ -136,21 +136,20 @@ configuration with ``make supply-points``.
 
 The static drop allowed per rail is 3%, of which the slice takes 1% and the
 top 2%. The figures in the following table are from the sign-off runs of
-the layouts of release 1.4 (the clean run of commit 657e601,
-``runs/release_1_4.rst`` section 5), with ideal supplies at the feed
+the layouts of release 1.5 (the clean run of commit 0ce402d,
+``runs/release_1_5.rst`` section 5), with ideal supplies at the feed
 points, and are replaced by those of each new sign-off.
 
 =========  =====  ==========  ==========  =====================
 Level      Share  VDD drop    VSS drop    Power, workload at TT
 =========  =====  ==========  ==========  =====================
 ctt_slice  1%     0.66%       0.61%       72.6 mW
-ctt_top    2%     1.17%       1.42%       338.8 mW
+ctt_top    2%     1.23%       1.40%       339.4 mW
 =========  =====  ==========  ==========  =====================
 
-The power of ``ctt_top`` includes its four slices. Of its 338.8 mW the 54
-memories take 323.0 mW and the logic of the whole tracker 15.8 mW, of
-which 6.0 mW is the clock network. The memories' figures rest on their
-typical-only views and are estimates.
+The power of ``ctt_top`` includes its four slices, each counted with the
+72.6 mW of its own run. The memories' figures rest on their typical-only
+views, so both powers are estimates.
 
 6. Clocks
 =========
@@ -162,22 +161,22 @@ tracker, from its pin to the top's registers and the slices' clock pins,
 and the tree clocks each slice's pin so that the slice's registers share
 the mean arrival of the top's (datasheet, section 11). The chip balances
 its tree against that mean, which is given with the spread around it in
-the following table, from the final stage of the layouts of release 1.4 on the
+the following table, from the final stage of the layouts of release 1.5 on the
 flow's extraction.
 
 ========  ======  =========  =========  ===========  ===========
 Clock     Corner  Sinks      Mean (ps)  Early (ps)   Late (ps)
 ========  ======  =========  =========  ===========  ===========
-clk_core  SS      12,206     410.6      92.3         15.6
-clk_core  FF      12,206     242.9      58.8         11.5
-clk_ring  SS      114        335.2      6.6          3.6
-clk_ring  FF      114        201.8      5.4          2.5
+clk_core  SS      16,834     409.0      105.5        19.3
+clk_core  FF      16,834     245.4      60.4         10.4
+clk_ring  SS      114        344.1      3.4          3.6
+clk_ring  FF      114        206.3      6.5          4.1
 ========  ======  =========  =========  ===========  ===========
 
 "Sinks" counts the top's own registers on the tree, and "Early" and "Late"
 are the distances of the earliest and the latest of them from the mean.
-On sign-off's extraction the top's registers average 414.8 ps (SS) and
-246.5 ps (FF) on ``clk_core``, and 340.6 and 205.9 ps on ``clk_ring``.
+On sign-off's extraction the top's registers average 412.0 ps (SS) and
+248.2 ps (FF) on ``clk_core``, and 350.9 and 211.1 ps on ``clk_ring``.
 Flat timing of both levels gives the mean arrival at each slice's 3,840
 registers on ``clk_core`` (71 on ``clk_ring``) in the following table
 (``make flat-timing``, ``budgets.txt``), so that the tracker's 27,566

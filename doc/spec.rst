@@ -205,7 +205,7 @@ ring ports do. In shift mode every port gets 4000 ps of the 10 ns period.
 
 ``make slice-budgets`` compares these budgets with flat timing of both
 levels at each of the four slice positions and fails where a position
-breaks one. Its table for the layouts of release 1.4 (``runs/release_1_4.rst``,
+breaks one. Its table for the layouts of release 1.5 (``runs/release_1_5.rst``,
 mode ``func``) follows: the latest
 arrival at SS and the earliest at FF, counted outside the slice from the
 mean clock arrival at its registers, and the slack that the slice keeps
@@ -980,21 +980,24 @@ The die of ``ctt_top`` is five times as wide as it is high. The four slices
 top ring node, the core registers and the reset distribution, the east strip
 the reorder buffer, the timer wheel, the egress and the six memories. The
 die is the largest that the top's die-area limit of 64,975 um2 allows at
-five times as wide as it is high (418 rows). The west strip keeps the 47.844
-um at which it holds its cells with scan at 50%, and the east strip takes
-the rest of the width. The sizes are given in the following table.
+five times as wide as it is high (418 rows). The west strip is 37.476 um
+wide and holds its cells with scan at 60%. The east strip takes the rest of
+the width and holds its cells at 70% of the area that its memories leave,
+with the wheel's slot tables (section 6.3) in the 29.376 um field between
+slice 3 and the wheel memories. The sizes are given in the following
+table.
 
 ==============================  ==============================================
 Item                            Value
 ==============================  ==============================================
-West strip cells, with scan     2,553.0 um2
-East strip cells, with scan     5,219.9 um2
+West strip cells, with scan     2,550.7 um2
+East strip cells, with scan     6,931.9 um2
 East strip memories             6,786.2 um2 (4 x 33.25 x 46.8, 2 x 8.36 x 33.6)
 Core height                     418 rows of 0.27 um, 112.860 um
 Die                             570.240 x 113.940 um (5.005 to 1)
 Die area                        64,973 um2
-West strip                      47.844 um
-East strip                      137.700 um
+West strip                      37.476 um
+East strip                      148.068 um
 South margin                    11.748 um (clock trunk, resets, scan, tick)
 North margin                    11.472 um (ring return, host bus)
 ==============================  ==============================================
@@ -1080,19 +1083,19 @@ scan inputs. Hold repair pads only the ends that miss its margin, which
 is 3 ps at placement and global route and 5 ps (top) or 8 ps (slice) on
 extracted wires, on top of the constraints' 8 ps of hold uncertainty.
 
-The clock figures of release 1.4 (sign-off and ``make clock-slew`` on the
-layouts of the clean run, ``runs/release_1_4.rst``) are given in the
+The clock figures of release 1.5 (sign-off and ``make clock-slew`` on the
+layouts of the clean run, ``runs/release_1_5.rst``) are given in the
 following table, for ``clk_core`` at SS unless a corner is named.
 
 ==================================  ===========  ===========
 Figure                              Slice        Top
 ==================================  ===========  ===========
-Mean insertion delay                180.1 ps     414.8 ps
-Skew between registers              18.0 ps      29.9 ps
-Port-register skew                  12.6 ps      9.2 ps
-Worst tree pin slew, SS / TT / FF   49.2 / 33.7  51.3 / 36.5
-                                    / 28.9 ps    / 31.0 ps
-Clock gates                         256          1,432
-Tree cells                          473          1,700
-Hold-repair cells                   609          1,110
+Mean insertion delay                180.1 ps     412.0 ps
+Skew between registers              18.0 ps      28.0 ps
+Port-register skew                  12.6 ps      8.7 ps
+Worst tree pin slew, SS / TT / FF   49.2 / 33.7  52.6 / 39.8
+                                    / 28.9 ps    / 34.4 ps
+Clock gates                         256          2,385
+Tree cells                          473          2,846
+Hold-repair cells                   609          1,382
 ==================================  ===========  ===========

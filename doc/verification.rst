@@ -341,25 +341,22 @@ left.
 ----------------------------
 
 Sign-off's function checks (lock, design, bench, coverage and mutants) of
-the sign-off configurations of both levels were run on the sources of
-release 1.4 in CI, on 8 jobs, one level at a time. The results are given in the
+the sign-off configurations of both levels ran on the sources of release
+1.5 within each level's full sign-off, in the clean run of commit 0ce402d
+(``runs/release_1_5.rst`` section 5). The results are given in the
 following table.
 
-===========  ========  ======================  =====================  ========
-Level        Bench     Coverage (lines,        Mutants (all,          Time (s)
+===========  ========  ======================  =====================
+Level        Bench     Coverage (lines,        Mutants (all,
                        branches)               control)
-===========  ========  ======================  =====================  ========
-slice        12 pass   483 of 483, 238 of 238  29 of 30, 19 of 20     139
-top          12 pass   938 of 938, 418 of 418  27 of 30, 19 of 20     467
-===========  ========  ======================  =====================  ========
+===========  ========  ======================  =====================
+slice        12 pass   483 of 483, 238 of 238  29 of 30, 19 of 20
+top          12 pass   935 of 935, 415 of 415  28 of 30, 20 of 20
+===========  ========  ======================  =====================
 
 The design files list the twelve runs of release 1.3, so sign-off runs
 ``duplicates`` but not the saturation, stale and abort-bound runs, which CI
 runs in its long-run step. The survivors are those of section 4.
-
-The whole CI sequence (24 steps) then passed on these sources in 12
-minutes. Its mutants step found the results of the run before it up to
-date and took 0 s, so a fresh CI run takes about 3 minutes more.
 
 3. Models
 =========
@@ -374,12 +371,11 @@ one forwarding path removed is a directed case of the ``tags`` or
 ==========
 
 The sign-off command draws mutants over the RTL. In the last analysis, on
-the sources of release 1.4 in CI, the bench caught 27 of 30 mutants over
-all modules and 19 of 20 in control logic at the top level, and 29 of 30
-(the thirtieth proved equivalent) and 19 of 20 at the slice. The survivors
-are
-listed in the following table, with the reason why no port-level test shows
-them. They stay listed as weaknesses of the bench.
+the sources of release 1.5 in the clean run of 0ce402d, the bench caught 28
+of 30 mutants over all modules and 20 of 20 in control logic at the top
+level, and 29 of 30 (the thirtieth proved equivalent) and 19 of 20 at the
+slice. The survivors are listed in the following table, with the reason why
+no port-level test shows them. They stay listed as weaknesses of the bench.
 
 ===========================================  ================================
 Mutant                                       Why it survives
@@ -388,15 +384,11 @@ wheel: top bit of the count of timeouts in   the slice answers each timeout
 flight ignored in the room check             within a few cycles, so fewer
                                              than 8 are ever in flight and
                                              the bit is never set
+reorder: a constant bit of the grant skip    no trace difference in any run,
+mask inverted                                completion timing included
 slice: a pipeline bubble after a timeout     any new event clears the
 taken as a timeout again                     leftover timeout state, so no
                                              context meets a stale timeout
-free list: pop stuck at 1 in the reset       shows only while the wheel is
-branch of the arm output                     in reset too
-reorder: a constant bit of the grant skip    no trace difference in any run,
-mask inverted                                completion timing included
-wheel: the reset value of the release        the reset value is 0 already, so
-clear's write cycle stuck at 0               the mutant changes nothing
 slice: the reset value of the arbiter's      the reset value is 0 already, so
 stream turn stuck at 0                       the mutant changes nothing
 ===========================================  ================================
@@ -775,9 +767,11 @@ The run times are given in the following table.
 ===========  =============  =========
 Run          Verilator (s)  Event (s)
 ===========  =============  =========
-abort_bound  3.5            2.4
-stale_abort  3.0            1.2
-timeouts     1.4            1.0
+abort_bound  6.7            3.7
+stale_abort  6.0            1.7
+timeouts     2.5            1.4
+stale_burst  2.1            1.2
+stale_edges  1.4            1.1
 ===========  =============  =========
 
 The worst case, 31 cycles, was reached by the lone commands of

@@ -111,3 +111,104 @@ With no release written back, the latest abort of ``abort_bound`` and
 ``stale_abort`` now comes 31 cycles after TIMEOUT x TICK_PERIOD + A, one
 inside the datasheet's constant of 32, and ``make bench-abort-tight`` runs
 the bound at 30.
+
+4. Layout of the top
+====================
+
+The slice keeps the layout of release 1.4: its sources and flow are
+unchanged, so the flow builds it again exactly. The top was laid out again
+from ``rtl/`` at the outline that its die limit fixes, 570.240 x 113.940 um.
+
+The slot tables add 1,712 um2 of cells with scan to the east strip. In
+release 1.4 the same tables at the old strip widths had left global
+routing with over half the die short of tracks (``runs/release_1_4.rst``
+section 2). The west strip held its 2,550.7 um2 of cells at 47%, so it
+gives up width: two floorplans were laid out to the final stage, each on a
+worktree of its own beside the other, and the second was kept. The
+figures are given in the following table.
+
+====================================  =================  =================
+Figure                                West 38.016 um,    West 36.288 um,
+                                      field 26.784 um    field 29.376 um
+                                      at 60%             at 70% (kept)
+====================================  =================  =================
+west strip, east strip                39.204, 146.340    37.476, 148.068
+                                      um                 um
+gcell edges over adjusted capacity    19 by 24 tracks    15 by 20 tracks
+after global-route repair
+func setup at SS, final stage         +94.1 ps           +115.7 ps
+hold at FF, final stage               +4.7 ps            +5.1 ps
+====================================  =================  =================
+
+"Field" is the space between slice 3 and the west column of wheel banks,
+which holds the slot tables and scanners of banks 0 and 2, with its
+placement density limit. In both runs 12 of the edges lay at the west
+strip's north end beside slice 0, and the others in the field or beside
+the wheel banks. The layouts of 1.4 had 44 edges over by 71 tracks.
+The kept floorplan was laid out with 6 layout threads; every run after it
+used 8.
+
+The first sign-off of the kept floorplan, on the working build, failed
+hold at FF on one path::
+
+   fail hold/func/FF: -0.001311 ns (at least 0), host_data[75] to
+     u_ingress.hold_data[171]$_DFFE_PP_/D; 1 of 38013 endpoints miss
+
+Flat timing read -2.4 ps on the same path, and the flow's own timing +5.2
+ps. The inputs' reference register is the register nearest the mean clock
+arrival of the top. The 6,144 slot-table registers, behind clock gates of
+their own, pulled that mean to 229.7 ps at FF, ahead of the west strip's
+input registers (260.5 ps at this one). The top's ECO already gave outputs
+short of 16 ps of hold a delay cell at their pin, and now does the same for
+inputs: 16 inputs on this layout. A sign-off run of the slack, electrical
+and parasitics checks then passed (setup +133.7 ps, hold +3.3 ps), and flat
+timing met in both modes (``clk_core`` hold +4.1 ps at FF).
+
+5. Clean run
+============
+
+``make signoff SIGNOFF_ARGS=--record`` ran on a fresh clone of commit
+0ce402d, with an empty ``build/`` under ``/var/cache``, the lock beside the
+clone and 8 layout threads, while the bench ran in the event simulator and
+the protocol models ran on another clone. All 14 steps passed in 2,355 s,
+and the sign-off verdicts were::
+
+   SIGNOFF PASS ctt_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS ctt_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+``--record`` left the slice's figures in ``runs/signoff.csv`` as they were
+and wrote the top's new ones. The final DEF of the slice equals that of the
+working build, which the flow built for release 1.4 and did not build again,
+and the final DEF of the top equals that of the working build laid out
+from the same sources with the same threads. The main figures are given in
+the following table, with those of the clean run of 657e601 (release 1.4).
+
+==========================================  ======================  ======================
+Figure                                      1.4 (657e601)           1.5 (0ce402d)
+==========================================  ======================  ======================
+setup at SS, slice / top / flat             +133.1 / +186.9 /       +133.1 / +133.7 /
+                                            +139.1 ps               +122.4 ps
+hold at FF, slice / top / flat              +7.0 / +4.4 / +4.4 ps   +7.0 / +3.3 / +4.1 ps
+flat hold at FF, ``clk_ring``               +10.6 ps                +3.3 ps
+worst tree pin at SS, slice / top           49.2 / 51.3 ps          49.2 / 52.6 ps
+port-register skew, slice / top             12.6 / 9.2 ps           12.6 / 8.7 ps
+hold-repair cells of the tracker            3,546                   3,818
+synthesized cells, slice / top              11,454 / 42,350         11,454 / 44,141
+power, slice / top                          72.6 / 338.8 mW         72.6 / 339.4 mW
+IR drop, slice / top                        0.66 / 1.42%            0.66 / 1.40%
+slice budgets held                          104 of 104              104 of 104
+gcell edges over after global-route repair  44 by 71 tracks         15 by 20 tracks
+==========================================  ======================  ======================
+
+The top's setup fell by 53 ps. Its worst path runs in the reorder buffer
+(``u_reorder.state`` to ``read_pending``, +133.7 ps), and the scanner's
+paths from ``scan_group`` through the slot tables follow from +146.9 ps.
+Both lie in the east strip, which now holds its cells at 70% of the room
+that its memories leave. The closest slice budget
+is ``east_out`` of slice 0, 564.6 ps against 600 at SS, with the slices
+10.368 um further from the east strip than before.
+
+The bench ran in both simulators on the same sources: all twenty runs pass
+in each, with the same figures. ``make model`` passed on the same machine
+after the fix of commit 40f8d51 (both models with the state counts of their
+first runs, six fault copies caught).

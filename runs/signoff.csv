@@ -108,20 +108,20 @@ ctt_top,bench_slice2_events_per_kcycle,1000
 ctt_top,bench_slice2_network_share_pct,50
 ctt_top,bench_slice3_events_per_kcycle,1000
 ctt_top,bench_slice3_network_share_pct,50
-ctt_top,cell_area_um2,9160.85
+ctt_top,cell_area_um2,11249.3
 ctt_top,core_area_um2,64235.4
 ctt_top,die_area_um2,64973.1
 ctt_top,excepted_endpoints,528
 ctt_top,exceptions,7
-ctt_top,hold_slack_ns,0.004385
+ctt_top,hold_slack_ns,0.003288
 ctt_top,latency_spread_cycles,0
 ctt_top,max_delays_ns,11.205
 ctt_top,period_ns,1.205
-ctt_top,power_mw,338.804
-ctt_top,setup_slack_ns,0.186909
-ctt_top,synth_cells,42350
-ctt_top,timed_endpoints,56122
-ctt_top,wire_length_um,635381
+ctt_top,power_mw,339.367
+ctt_top,setup_slack_ns,0.133667
+ctt_top,synth_cells,44141
+ctt_top,timed_endpoints,76538
+ctt_top,wire_length_um,647042
 ctt_top_eco,bench_cycles,12184
 ctt_top_eco,bench_events_per_kcycle,2000
 ctt_top_eco,bench_latency_max_cycles,11

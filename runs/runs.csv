@@ -97,3 +97,4 @@ floorplan-c-1.5,2026-12-26,ctt_top,final,115.7,0,5.1,15 gcell edges,0,11248.4,"w
 work-9decc99-top,2026-12-26,ctt_top,sign-off,133.7,0,-1.3,15 gcell edges,0,,"working build of 9decc99, before the ECO padded inputs (f5cd296): sign-off slack fails hold at FF on host_data[75] to u_ingress.hold_data[171] by 1.3 ps, flat hold -2.4 ps; with 16 inputs padded, sign-off slack passes (+133.7 / +3.3 ps) and flat timing meets (runs/release_1_5.rst section 4)"
 clean-0ce402d-slice,2026-12-26,ctt_slice,sign-off,133.1,0,7.0,,0,2671.1,"fresh clone of 0ce402d, empty build, lock beside, 8 threads: SIGNOFF PASS with --record (28 checks); figures as recorded for release 1.4; final DEF equal to the working build's (runs/release_1_5.rst section 5)"
 clean-0ce402d-top,2026-12-26,ctt_top,sign-off,133.7,0,3.3,15 gcell edges,0,11249.3,"same clone and run: SIGNOFF PASS with --record (29 checks); flat +122.4 ps setup at SS, +4.1 ps hold at FF; 104 of 104 slice budgets; all 14 steps of make signoff passed in 2,355 s; final DEF equal to the working build's"
+ci-241aac7,2026-12-26,both,CI,,,,,,,"bash .ci/run on a clean clone with an emptied environment (env -i, PATH kept) and an empty HOME: 24 of 24 steps passed in 1,232 s"

@@ -52,7 +52,7 @@ source $here/ctt_margins.sdc
 # ==========================================================================
 
 # Each bus is one registered hop between a register of the west strip (about
-# 48 um wide) or the east strip (about 138 um) and a register at the slice
+# 37 um wide) or the east strip (about 148 um) and a register at the slice
 # pin. The farthest pin (slice 3 for west buses, slice 0 for east ones) lies
 # about 370 um from its strip, the nearest one channel (12 um at most) away.
 # Timed at the slow corner with 5% derates, a line of three BUFx6f_ASAP7_75t_L

@@ -173,7 +173,7 @@ Every other port in ``shift``            either    4000      as above
 =======================================  ========  ========  ========
 
 Each bus is one registered hop between a register of the west strip (about
-48 um wide) or the east strip (about 138 um) and a register at the slice
+37 um wide) or the east strip (about 148 um) and a register at the slice
 pin. The farthest pin lies about 370 um from its strip, and the nearest one
 channel (12 um at most) away. At the slow corner with 5% derates a launch
 register takes 61 ps to its output, and three BUFx6f repeaters on M6 take

@@ -13,6 +13,11 @@ set_propagated_clock [all_clocks]
 source $flow_dir/common/rc.tcl
 set final_dir [stage_dir final]
 
+# The routing's keep-outs beside the supply's M3 landings and along the
+# south edge go
+release_supply_landings $landing_layer $landing_margin
+release_south_track $south_via_layer $south_via_band
+
 # Checks of the finished layout
 check_placement -verbose -report_file_name $final_dir/check_placement.rpt
 set antennas [check_antennas -report_file $final_dir/antenna.rpt]

@@ -37,6 +37,8 @@ check_power_grid -net VSS
 # channels stay free without a layer limit of their own
 set_routing_layers -signal $signal_layers -clock $clock_layers
 block_macro_pin_columns M5 $pin_column_margin
+keep_off_supply_landings $landing_layer $landing_margin
+keep_vias_off_south_track $south_via_layer $south_via_band
 set_global_routing_layer_adjustment $signal_layers $route_adjust
 global_route -guide_file $route_dir/route.guide -congestion_report_file $route_dir/congestion.rpt
 

@@ -9,6 +9,7 @@ source $flow_dir/common/clock_tree.tcl
 source $flow_dir/common/macro_access.tcl
 source $flow_dir/common/ports.tcl
 source $flow_dir/common/macro_grid.tcl
+source $flow_dir/common/supply_landings.tcl
 
 # ==========================================================================
 # Clock tree
@@ -41,6 +42,14 @@ set hold_margin        3
 
 set route_adjust          0.15
 set pin_column_margin     0.04
+# M3 landings of the supply's via stacks, and the margin that the router's
+# 18 nm spacing must add to reach the kit's 25 nm tip-to-side rule
+set landing_layer         M3
+set landing_margin        0.007
+# The band along the south edge, up to the first M6 strip, that the slice's
+# own V5 keep clear of (one track offset and three quarters of a pitch)
+set south_via_layer       V5
+set south_via_band        [expr {$track_offset_m6 + 0.75 * $track_pitch_m6}]
 set filler_masters        {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx*_ASAP7_75t_*}
 set rcx_rules             $platform_dir/rcx_patterns.rules
 

@@ -17,15 +17,11 @@ set final_dir [stage_dir final]
 # Slice edges
 # --------------------------------------------------------------------------
 
-# The slice abstract leaves a band along the slice's edges open for its
-# pins, and the slice's own M5 and M6 wires reach into that band. A top
-# wire that ends there passes the router, which sees no metal, and breaks
-# spacing in the merged GDS: on a fresh clone's layout a top M5 via ended
-# 35 nm inside slice 0's south edge, 17 nm from the pad of a slice via on
-# the same track (M5.S.2). The slice's M5 and M6 shapes near its south and
-# north edges, from its routed DEF and without the places where the top
-# meets its pins, become obstructions of the top, and the top nets with
-# metal near them are routed again.
+# A second pass at the slices' south and north edges. The slice's M5 and
+# M6 shapes there, from its routed DEF and without the places where the
+# top meets its pins, become obstructions of the top itself, and the top
+# nets with metal within edge_reach of them are routed again. The abstract
+# holds the same shapes (flow/ctt_slice/abstract_exact.py).
 set slice_def [env_or PNR_SLICE_DEF $root_dir/build/ctt_slice/final/ctt_slice.def]
 set edge_band  200
 set edge_reach 60
@@ -58,6 +54,9 @@ if {[dict size $near] > 0} {
   global_connect
   puts "final: [drc_marker_count $final_dir/drc.rpt] router markers after the edge nets were routed again"
 }
+
+# The routing's keep-outs beside the supply's M3 landings go
+release_supply_landings $landing_layer $landing_margin
 
 # Checks of the finished layout
 check_placement -verbose -report_file_name $final_dir/check_placement.rpt

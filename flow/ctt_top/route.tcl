@@ -39,6 +39,10 @@ block_slice_layers $slice_keepout_layers $slice_keepout_inset $slice_keepout_edg
 # M5 cannot reach without breaking spacing to their supply rails
 block_memory_pin_columns $pin_column_layer $pin_column_margin
 
+# The supply's M3 landings, beside which the router's spacing is short of
+# the kit's tip-to-side rule
+keep_off_supply_landings $landing_layer $landing_margin
+
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $route_adjust {
   set_global_routing_layer_adjustment $layer $adjustment

@@ -6,6 +6,7 @@
 source [file dirname [info script]]/setup.tcl
 source $flow_dir/common/corners.tcl
 source $flow_dir/common/clock_tree.tcl
+source $flow_dir/common/supply_landings.tcl
 
 # ==========================================================================
 # Clock tree
@@ -62,6 +63,11 @@ set strip_m6_gap    1.0
 # Keep-out strips on M5 over the memories' pin columns, and their margin in um
 set pin_column_layer  M5
 set pin_column_margin 0.04
+
+# M3 landings of the supply's via stacks, and the margin that the router's
+# 18 nm spacing must add to reach the kit's 25 nm tip-to-side rule
+set landing_layer  M3
+set landing_margin 0.007
 
 # Keep-outs over the slices on the layers that the top leaves to them, and
 # their distance from the slice's edges in um

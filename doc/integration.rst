@@ -302,6 +302,16 @@ SPEF     parasitics at SS, TT and FF
 SDC      constraints of mode ``func`` and mode ``shift``
 =======  ==============================================
 
+The slice's LEF abstract holds its pins, obstructions on M1 to M5 and the
+strips on M6 between the reserved tracks. Near the edges that carry pins,
+and on the cut layers V1 to V5, it holds every shape of the slice's layout
+that no other obstruction covers as an obstruction of its own, so that a
+router of the top sees the slice's wires and vias there. Only a pin's own
+metal stays open. A via on a pin's metal cannot be an obstruction, which a
+router would read as a short to the pin; the metal layer on its other side
+is obstructed instead, out to the cut spacing. ``make abstract-check``
+holds the abstract to the slice's GDS.
+
 11. Estimates
 =============
 

@@ -136,9 +136,11 @@ proc dict_get_or {name layer edge} {
 # the edge pins with them, which the top's router reads as end-of-line
 # keep-out misses wherever an obstruction's corner meets a pin. On each
 # layer that holds pins at an edge, the obstructions stop a band short of
-# that edge: the pins' depth and an end-to-end distance. Inside the core
-# margin only the pins and their own nets' wires lie in such a band, and
-# the top keeps its other layers off the slice right to those edges.
+# that edge: the pins' depth and an end-to-end distance. Other nets' wires
+# and vias lie in such a band too, and the abstract has no cut layers:
+# abstract_exact.py writes the finished abstract from this one and the
+# streamed layout, with every shape that no obstruction covers as an
+# obstruction of its own, but a pin's own metal.
 # The end-of-line keep-out of a wire ending on a pin reaches 0.048 um past
 # its end
 set pin_band_end 0.060
@@ -199,7 +201,7 @@ proc write_obs_rects {out rects holes} {
 }
 
 set in  [open $dir/$design.raw.lef r]
-set out [open $dir/$design.lef w]
+set out [open $dir/$design.banded.lef w]
 set in_obs 0
 set layer ""
 set rects {}

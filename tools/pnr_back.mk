@@ -120,10 +120,38 @@ $(SLICE_DIR)/final/ctt_slice.gds: $(SLICE_DIR)/final/gds.hash
 $(SLICE_DIR)/views/final.hash: $(SLICE_DIR)/final/ctt_slice.odb pnr-always
 	$(call pnr_stamp,$@,$< $(SLICE_SDC_ALL) $(SLICE_FLOW) flow/ctt_slice/views.tcl,threads=$(PNR_THREADS) from=final)
 
-$(SLICE_DIR)/views/ctt_slice.lef: $(SLICE_DIR)/views/final.hash
+$(SLICE_DIR)/views/ctt_slice.banded.lef: $(SLICE_DIR)/views/final.hash
 	$(call pnr_run,flow/ctt_slice/views.tcl,$(SLICE_DIR)/views/slow,PNR_CORNER=SS PNR_VIEWS_FROM=final)
 	$(call pnr_run,flow/ctt_slice/views.tcl,$(SLICE_DIR)/views/typical,PNR_CORNER=TT PNR_VIEWS_FROM=final)
 	$(call pnr_run,flow/ctt_slice/views.tcl,$(SLICE_DIR)/views/fast,PNR_CORNER=FF PNR_VIEWS_FROM=final)
+
+# The abstract as the top reads it: the layout's own shapes fill the bands
+# at the pinned edges and the cut layers (flow/ctt_slice/abstract_exact.py)
+SLICE_ABSTRACT_INPUTS := $(SLICE_DIR)/views/ctt_slice.banded.lef $(SLICE_DIR)/final/ctt_slice.gds \
+                         flow/ctt_slice/abstract_exact.py
+
+$(SLICE_DIR)/views/abstract.hash: $(SLICE_DIR)/views/ctt_slice.banded.lef $(SLICE_DIR)/final/ctt_slice.gds pnr-always
+	$(call pnr_stamp,$@,$(SLICE_ABSTRACT_INPUTS),abstract)
+
+$(SLICE_DIR)/views/ctt_slice.lef: $(SLICE_DIR)/views/abstract.hash
+	@echo "layout: abstract $@"
+	@$(PYTHON) flow/ctt_slice/abstract_exact.py --lef $(SLICE_DIR)/views/ctt_slice.banded.lef \
+	  --gds $(SLICE_DIR)/final/ctt_slice.gds --out $@ > $(SLICE_DIR)/views/abstract.log 2>&1 \
+	  || { cat $(SLICE_DIR)/views/abstract.log; rm -f $@; exit 1; }
+	@grep 'obstruction rectangles added' $(SLICE_DIR)/views/abstract.log
+
+# The finished abstract leaves no shape of the layout out; the banded one,
+# which the top read up to release 1.5, does
+.PHONY: abstract-check abstract-check-bad
+abstract-check: $(SLICE_DIR)/views/ctt_slice.lef
+	$(PYTHON) flow/ctt_slice/abstract_exact.py --check --lef $< --gds $(SLICE_DIR)/final/ctt_slice.gds
+
+abstract-check-bad: $(SLICE_DIR)/views/ctt_slice.lef
+	@if $(PYTHON) flow/ctt_slice/abstract_exact.py --check --lef $(SLICE_DIR)/views/ctt_slice.banded.lef \
+	    --gds $(SLICE_DIR)/final/ctt_slice.gds > $(SLICE_DIR)/views/abstract_bad.log 2>&1; then \
+	  cat $(SLICE_DIR)/views/abstract_bad.log; echo "abstract-check-bad: the banded abstract passed"; exit 1; fi
+	@grep 'FAIL' $(SLICE_DIR)/views/abstract_bad.log
+	@echo "abstract-check-bad: the banded abstract fails, as it must"
 
 # ==========================================================================
 # Slice timing as sign-off reads it

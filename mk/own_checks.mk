@@ -173,8 +173,10 @@ floorplan-spare-bad:
 # ==========================================================================
 
 OWN_CHECKS     := scan-shift-slice scan-shift-top xcheck-slice xcheck-top vt-mix-slice vt-mix-top \
-                  clock-slew-slice clock-slew-top latency floorplan-figures-slice floorplan-figures-top
-OWN_BAD_CHECKS := scan-shift-bad xcheck-bad vt-mix-bad clock-slew-bad latency-bad floorplan-spare-bad
+                  clock-slew-slice clock-slew-top latency floorplan-figures-slice floorplan-figures-top \
+                  abstract-check drc-whole-slice drc-whole-top
+OWN_BAD_CHECKS := scan-shift-bad xcheck-bad vt-mix-bad clock-slew-bad latency-bad floorplan-spare-bad \
+                  abstract-check-bad drc-whole-bad
 
 # $(call own_run,TARGETS,SUMMARY) runs each target with its log, lists the
 # outcomes and fails when any target failed
@@ -200,3 +202,50 @@ own-checks:
 
 own-checks-bad:
 	$(call own_run,$(OWN_BAD_CHECKS),$(OWN_DIR)/summary_bad.txt)
+
+# ==========================================================================
+# DRC over the whole die
+# ==========================================================================
+
+# Sign-off's deck runs on a sample of a large die's windows. Here the
+# flow's deck from M2 up, and the M1 to M3 spacing by edge length that it
+# leaves out (scripts/short_edges.drc), run on every strip of each layout
+OWN_DECK     := $(OWN_KIT)/drc/asap7.lydrc
+OWN_DRC_JOBS ?= 12
+OWN_DRC       = $(PYTHON) scripts/drc_whole.py --deck $(OWN_DECK) --own scripts/short_edges.drc --jobs $(OWN_DRC_JOBS)
+
+# $(call own_drc,LEVEL,STRIPS) checks build/LEVEL/final/LEVEL.gds
+define own_drc
+	@mkdir -p $(OWN_DIR)
+	@$(OWN_DRC) --gds build/$(1)/final/$(1).gds --waive scripts/drc_whole_waived.txt --strips $(2) \
+	  --out $(OWN_DIR)/drc_whole/$(1) --label $(1) > $(OWN_DIR)/drc_whole_$(1).txt 2>&1; \
+	  status=$$?; cat $(OWN_DIR)/drc_whole_$(1).txt; exit $$status
+endef
+
+.PHONY: drc-whole drc-whole-slice drc-whole-top drc-whole-bad
+drc-whole: drc-whole-slice drc-whole-top
+
+drc-whole-slice:
+	$(call own_drc,ctt_slice,6)
+
+drc-whole-top:
+	$(call own_drc,ctt_top,12)
+
+# A layout with each spacing rule of scripts/short_edges.drc broken by a
+# nanometre and met exactly, on M1 to M3, and an M5 end gap and a V4 gap
+# that the flow's deck finds: the check must fail with each expected count
+drc-whole-bad:
+	@mkdir -p $(OWN_DIR)/bad/drc_whole
+	$(PYTHON) tests/cases/short_edges/make_cases.py $(OWN_DIR)/bad/drc_whole/cases.gds \
+	  > $(OWN_DIR)/bad/drc_whole/expected.txt
+	@if $(OWN_DRC) --gds $(OWN_DIR)/bad/drc_whole/cases.gds --waive scripts/drc_whole_waived.txt --strips 2 --out $(OWN_DIR)/bad/drc_whole/run \
+	    --label cases > $(OWN_DIR)/bad/drc_whole/check.log 2>&1; then \
+	  cat $(OWN_DIR)/bad/drc_whole/check.log; echo "drc_whole passed the bad layout"; exit 1; fi
+	@while read key count; do \
+	  grep -q "FAIL  $$key: $$count at" $(OWN_DIR)/bad/drc_whole/check.log \
+	    || { cat $(OWN_DIR)/bad/drc_whole/check.log; echo "drc_whole missed $$count of $$key"; exit 1; }; \
+	done < $(OWN_DIR)/bad/drc_whole/expected.txt
+	@test $$(grep -c 'FAIL  short_edges:' $(OWN_DIR)/bad/drc_whole/check.log) -eq \
+	  $$(grep -c '^short_edges:.* [1-9]' $(OWN_DIR)/bad/drc_whole/expected.txt) \
+	  || { cat $(OWN_DIR)/bad/drc_whole/check.log; echo "drc_whole reported a gap that meets its rule"; exit 1; }
+	@echo "drc-whole-bad: the bad layout fails with every expected marker, as it must"

@@ -60,6 +60,14 @@ step bench-bad         bash -c '! make --no-print-directory bench-corrupt && gre
 step slice-tracks      make --no-print-directory check-reserved-tracks
 step tracks-bad        make --no-print-directory check-reserved-tracks-bad
 
+# The abstract holds every shape of the slice's layout that the top could
+# come near; the whole slice passes the deck from M2 up and the spacing by
+# edge length, and both checks fail on their bad inputs
+step abstract          make --no-print-directory abstract-check
+step abstract-bad      make --no-print-directory abstract-check-bad
+step slice-drc-whole   make --no-print-directory drc-whole-slice
+step drc-whole-bad     make --no-print-directory drc-whole-bad
+
 # Sign-off configuration: the committed feed points, on a moved point
 step supply-points-bad make --no-print-directory supply-points-check-bad
 

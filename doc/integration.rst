@@ -136,15 +136,15 @@ configuration with ``make supply-points``.
 
 The static drop allowed per rail is 3%, of which the slice takes 1% and the
 top 2%. The figures in the following table are from the sign-off runs of
-the layouts of release 1.5 (the clean run of commit 0ce402d,
-``runs/release_1_5.rst`` section 5), with ideal supplies at the feed
-points, and are replaced by those of each new sign-off.
+the layouts of commit b41fa3c (its clean run, ``runs/layout_drc.rst``
+section 4), with ideal supplies at the feed points, and are replaced by
+those of each new sign-off.
 
 =========  =====  ==========  ==========  =====================
 Level      Share  VDD drop    VSS drop    Power, workload at TT
 =========  =====  ==========  ==========  =====================
 ctt_slice  1%     0.66%       0.61%       72.6 mW
-ctt_top    2%     1.23%       1.40%       339.4 mW
+ctt_top    2%     1.23%       1.40%       339.2 mW
 =========  =====  ==========  ==========  =====================
 
 The power of ``ctt_top`` includes its four slices, each counted with the

@@ -217,58 +217,58 @@ inside at the budget. Every position holds every budget; ``position`` is
 ============  =================  ========  ========  ===========  =======================  ========  =============  ======================
 Slice         Ports              Clock     Max (ps)  Latest (ps)  Setup slack inside (ps)  Min (ps)  Earliest (ps)  Hold slack inside (ps)
 ============  =================  ========  ========  ===========  =======================  ========  =============  ======================
-``u_slice0``  ``west_in``        clk_core  850       553.9        154.9                    0         29.0           25.3
-``u_slice0``  ``west_out``       clk_core  600       84.3         341.3                    -40       0.2            2.5
-``u_slice0``  ``east_in``        clk_core  850       650.8        144.0                    0         139.9          14.1
-``u_slice0``  ``east_out``       clk_core  600       564.6        313.6                    -40       77.4           1.8
+``u_slice0``  ``west_in``        clk_core  850       526.4        146.5                    0         34.1           26.9
+``u_slice0``  ``west_out``       clk_core  600       83.3         340.3                    -40       -8.8           2.4
+``u_slice0``  ``east_in``        clk_core  850       654.9        147.3                    0         162.3          14.8
+``u_slice0``  ``east_out``       clk_core  600       552.7        326.3                    -40       76.1           -1.6
 ``u_slice0``  ``position``       clk_core  500       constant     constant                 0         constant       constant
-``u_slice0``  ``core_controls``  clk_core  300       152.8        386.6                    0         34.6           19.5
-``u_slice0``  ``core_scan_in``   clk_core  800       721.9        200.1                    0         34.7           15.4
-``u_slice0``  ``core_scan_out``  clk_core  860       767.2        109.5                    -40       48.1           -3.0
-``u_slice0``  ``ring_in``        clk_ring  1600      172.3        1873.4                   0         29.3           27.1
-``u_slice0``  ``ring_out``       clk_ring  1600      515.0        2191.9                   -40       30.5           -8.2
-``u_slice0``  ``ring_controls``  clk_ring  300       144.8        3347.6                   0         32.2           13.4
-``u_slice0``  ``scan_in[3]``     clk_ring  1860      1775.2       1988.8                   0         53.3           4.1
-``u_slice0``  ``scan_out[3]``    clk_ring  1860      1706.5       1933.4                   -40       59.3           2.6
-``u_slice1``  ``west_in``        clk_core  850       504.5        154.0                    0         74.8           16.0
-``u_slice1``  ``west_out``       clk_core  600       263.5        333.7                    -40       13.6           5.5
-``u_slice1``  ``east_in``        clk_core  850       570.5        148.2                    0         137.9          13.8
-``u_slice1``  ``east_out``       clk_core  600       490.0        307.2                    -40       48.2           -1.1
+``u_slice0``  ``core_controls``  clk_core  300       152.7        392.4                    0         34.1           29.3
+``u_slice0``  ``core_scan_in``   clk_core  800       733.2        199.3                    0         41.6           18.5
+``u_slice0``  ``core_scan_out``  clk_core  860       791.9        89.5                     -40       57.1           -1.0
+``u_slice0``  ``ring_in``        clk_ring  1600      140.7        1876.3                   0         28.5           22.7
+``u_slice0``  ``ring_out``       clk_ring  1600      501.0        2192.7                   -40       27.0           -5.9
+``u_slice0``  ``ring_controls``  clk_ring  300       134.6        3350.0                   0         27.9           17.9
+``u_slice0``  ``scan_in[3]``     clk_ring  1860      1739.0       1996.6                   0         42.2           4.4
+``u_slice0``  ``scan_out[3]``    clk_ring  1860      1740.2       1945.9                   -40       76.4           0.1
+``u_slice1``  ``west_in``        clk_core  850       505.0        152.2                    0         66.6           15.8
+``u_slice1``  ``west_out``       clk_core  600       261.0        331.5                    -40       8.8            8.5
+``u_slice1``  ``east_in``        clk_core  850       576.8        147.0                    0         127.8          14.2
+``u_slice1``  ``east_out``       clk_core  600       517.3        324.2                    -40       49.3           -3.7
 ``u_slice1``  ``position``       clk_core  500       constant     constant                 0         constant       constant
-``u_slice1``  ``core_controls``  clk_core  300       160.9        399.5                    0         39.3           28.9
-``u_slice1``  ``core_scan_in``   clk_core  800       681.1        199.4                    0         21.8           17.5
-``u_slice1``  ``core_scan_out``  clk_core  860       713.5        111.4                    -40       11.5           -4.6
-``u_slice1``  ``ring_in``        clk_ring  1600      174.5        1851.3                   0         43.1           19.2
-``u_slice1``  ``ring_out``       clk_ring  1600      516.8        2191.1                   -40       28.6           -8.1
-``u_slice1``  ``ring_controls``  clk_ring  300       134.3        3356.3                   0         37.2           19.5
-``u_slice1``  ``scan_in[3]``     clk_ring  1860      1724.5       1996.8                   0         31.0           2.0
-``u_slice1``  ``scan_out[3]``    clk_ring  1860      1670.6       1927.4                   -40       40.6           5.3
-``u_slice2``  ``west_in``        clk_core  850       607.7        146.6                    0         99.9           15.6
-``u_slice2``  ``west_out``       clk_core  600       427.9        331.0                    -40       39.3           7.1
-``u_slice2``  ``east_in``        clk_core  850       394.5        136.2                    0         71.1           13.3
-``u_slice2``  ``east_out``       clk_core  600       385.7        306.4                    -40       19.2           0.4
+``u_slice1``  ``core_controls``  clk_core  300       149.7        391.1                    0         34.5           28.2
+``u_slice1``  ``core_scan_in``   clk_core  800       691.4        210.6                    0         28.9           14.1
+``u_slice1``  ``core_scan_out``  clk_core  860       686.5        103.5                    -40       16.8           -4.7
+``u_slice1``  ``ring_in``        clk_ring  1600      174.2        1866.0                   0         41.7           19.4
+``u_slice1``  ``ring_out``       clk_ring  1600      499.6        2190.2                   -40       24.1           -6.8
+``u_slice1``  ``ring_controls``  clk_ring  300       136.8        3353.9                   0         38.7           20.5
+``u_slice1``  ``scan_in[3]``     clk_ring  1860      1723.2       2000.2                   0         34.0           3.5
+``u_slice1``  ``scan_out[3]``    clk_ring  1860      1657.4       1931.6                   -40       21.4           6.4
+``u_slice2``  ``west_in``        clk_core  850       672.8        156.3                    0         88.8           16.6
+``u_slice2``  ``west_out``       clk_core  600       396.1        334.9                    -40       35.6           6.5
+``u_slice2``  ``east_in``        clk_core  850       369.5        147.9                    0         74.1           14.0
+``u_slice2``  ``east_out``       clk_core  600       411.9        314.3                    -40       -3.9           -2.6
 ``u_slice2``  ``position``       clk_core  500       constant     constant                 0         constant       constant
-``u_slice2``  ``core_controls``  clk_core  300       169.7        393.5                    0         38.0           25.0
-``u_slice2``  ``core_scan_in``   clk_core  800       670.4        210.3                    0         23.2           15.3
-``u_slice2``  ``core_scan_out``  clk_core  860       684.4        121.4                    -40       -3.3           -7.8
-``u_slice2``  ``ring_in``        clk_ring  1600      173.3        1847.6                   0         43.7           16.9
-``u_slice2``  ``ring_out``       clk_ring  1600      504.7        2189.6                   -40       31.2           -7.1
-``u_slice2``  ``ring_controls``  clk_ring  300       139.0        3354.5                   0         34.7           17.8
-``u_slice2``  ``scan_in[3]``     clk_ring  1860      1705.2       1996.2                   0         26.2           2.8
-``u_slice2``  ``scan_out[3]``    clk_ring  1860      1645.8       1946.2                   -40       9.1            -2.3
-``u_slice3``  ``west_in``        clk_core  850       678.5        154.3                    0         127.5          11.5
-``u_slice3``  ``west_out``       clk_core  600       544.0        332.0                    -40       73.4           5.9
-``u_slice3``  ``east_in``        clk_core  850       420.3        160.7                    0         27.5           25.2
-``u_slice3``  ``east_out``       clk_core  600       187.9        326.9                    -40       -9.6           -7.2
+``u_slice2``  ``core_controls``  clk_core  300       170.8        384.8                    0         31.2           24.9
+``u_slice2``  ``core_scan_in``   clk_core  800       676.4        210.7                    0         28.3           14.3
+``u_slice2``  ``core_scan_out``  clk_core  860       669.7        110.0                    -40       9.2            -7.6
+``u_slice2``  ``ring_in``        clk_ring  1600      172.3        1862.9                   0         41.0           16.3
+``u_slice2``  ``ring_out``       clk_ring  1600      489.7        2191.1                   -40       31.3           -5.3
+``u_slice2``  ``ring_controls``  clk_ring  300       151.9        3350.9                   0         34.7           17.9
+``u_slice2``  ``scan_in[3]``     clk_ring  1860      1734.4       1999.9                   0         39.2           3.7
+``u_slice2``  ``scan_out[3]``    clk_ring  1860      1649.2       1940.4                   -40       11.7           2.8
+``u_slice3``  ``west_in``        clk_core  850       743.9        159.7                    0         123.3          16.4
+``u_slice3``  ``west_out``       clk_core  600       532.7        336.1                    -40       67.2           6.8
+``u_slice3``  ``east_in``        clk_core  850       294.1        145.1                    0         29.8           17.5
+``u_slice3``  ``east_out``       clk_core  600       177.1        327.4                    -40       -34.1          -3.4
 ``u_slice3``  ``position``       clk_core  500       constant     constant                 0         constant       constant
-``u_slice3``  ``core_controls``  clk_core  300       163.0        398.6                    0         34.9           29.2
-``u_slice3``  ``core_scan_in``   clk_core  800       696.0        208.8                    0         31.1           14.8
-``u_slice3``  ``core_scan_out``  clk_core  860       694.3        123.5                    -40       23.2           -8.2
-``u_slice3``  ``ring_in``        clk_ring  1600      172.5        1857.3                   0         40.7           23.4
-``u_slice3``  ``ring_out``       clk_ring  1600      471.4        2188.6                   -40       136.0          -10.8
-``u_slice3``  ``ring_controls``  clk_ring  300       127.5        3360.4                   0         35.4           21.2
-``u_slice3``  ``scan_in[3]``     clk_ring  1860      1710.4       1995.8                   0         28.6           2.6
-``u_slice3``  ``scan_out[3]``    clk_ring  1860      1654.5       1945.8                   -40       15.0           -2.4
+``u_slice3``  ``core_controls``  clk_core  300       197.9        368.3                    0         37.7           15.3
+``u_slice3``  ``core_scan_in``   clk_core  800       700.2        209.3                    0         32.5           14.3
+``u_slice3``  ``core_scan_out``  clk_core  860       672.5        126.4                    -40       34.6           -9.1
+``u_slice3``  ``ring_in``        clk_ring  1600      172.4        1873.8                   0         42.4           23.5
+``u_slice3``  ``ring_out``       clk_ring  1600      462.6        2189.8                   -40       169.3          -10.2
+``u_slice3``  ``ring_controls``  clk_ring  300       128.2        3350.2                   0         37.6           17.8
+``u_slice3``  ``scan_in[3]``     clk_ring  1860      1723.1       1998.3                   0         33.6           4.1
+``u_slice3``  ``scan_out[3]``    clk_ring  1860      1663.8       1952.9                   -40       22.7           -3.2
 ============  =================  ========  ========  ===========  =======================  ========  =============  ======================
 
 
@@ -1083,19 +1083,20 @@ scan inputs. Hold repair pads only the ends that miss its margin, which
 is 3 ps at placement and global route and 5 ps (top) or 8 ps (slice) on
 extracted wires, on top of the constraints' 8 ps of hold uncertainty.
 
-The clock figures of release 1.5 (sign-off and ``make clock-slew`` on the
-layouts of the clean run, ``runs/release_1_5.rst``) are given in the
-following table, for ``clk_core`` at SS unless a corner is named.
+The clock figures of the layouts of commit b41fa3c (sign-off, ``make
+clock-slew`` and ``make cell-mix`` in its clean run, ``runs/layout_drc.rst``
+section 4) are given in the following table, for ``clk_core`` at SS unless
+a corner is named.
 
 ==================================  ===========  ===========
 Figure                              Slice        Top
 ==================================  ===========  ===========
-Mean insertion delay                180.1 ps     412.0 ps
-Skew between registers              18.0 ps      28.0 ps
-Port-register skew                  12.6 ps      8.7 ps
-Worst tree pin slew, SS / TT / FF   49.2 / 33.7  52.6 / 39.8
-                                    / 28.9 ps    / 34.4 ps
+Mean insertion delay                180.3 ps     420.6 ps
+Skew between registers              18.0 ps      46.2 ps
+Port-register skew                  12.7 ps      13.0 ps
+Worst tree pin slew, SS / TT / FF   49.2 / 33.7  50.5 / 40.5
+                                    / 29.1 ps    / 36.2 ps
 Clock gates                         256          2,385
-Tree cells                          473          2,846
-Hold-repair cells                   609          1,382
+Tree cells                          473          2,710
+Hold-repair cells                   602          1,387
 ==================================  ===========  ===========

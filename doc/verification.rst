@@ -342,9 +342,10 @@ left.
 
 Sign-off's function checks (lock, design, bench, coverage and mutants) of
 the sign-off configurations of both levels ran on the sources of release
-1.5 within each level's full sign-off, in the clean run of commit 0ce402d
-(``runs/release_1_5.rst`` section 5). The results are given in the
-following table.
+1.5 within each level's full sign-off, in the clean runs of commit 0ce402d
+(``runs/release_1_5.rst`` section 5) and of commit b41fa3c
+(``runs/layout_drc.rst`` section 4), with the same results. They are given
+in the following table.
 
 ===========  ========  ======================  =====================
 Level        Bench     Coverage (lines,        Mutants (all,
@@ -371,7 +372,8 @@ one forwarding path removed is a directed case of the ``tags`` or
 ==========
 
 The sign-off command draws mutants over the RTL. In the last analysis, on
-the sources of release 1.5 in the clean run of 0ce402d, the bench caught 28
+the sources of release 1.5 in the clean runs of 0ce402d and of b41fa3c,
+which drew the same mutants, the bench caught 28
 of 30 mutants over all modules and 20 of 20 in control logic at the top
 level, and 29 of 30 (the thirtieth proved equivalent) and 19 of 20 at the
 slice. The survivors are listed in the following table, with the reason why

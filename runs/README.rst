@@ -65,6 +65,13 @@ Record                      Content
 ``release_1_4.rst``         the timer bits of finished commands, the runs that
                             show the fault, the designs that did not fit, the
                             new layout of both levels and its clean run
+``release_1_5.rst``         the slot table of the timer wheel, the run that
+                            shows the fault, the new top layout and its clean
+                            run
+``layout_drc.rst``          rule faults at the slice edges and on M3 that
+                            sign-off's windows did not show, the slice's exact
+                            abstract, the whole-die DRC and the clean run of
+                            b41fa3c
 ==========================  ======================================================
 
 ``stage_checksums_1_1.txt`` holds the stage DEF checksums of release 1.1,

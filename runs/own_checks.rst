@@ -181,7 +181,17 @@ Clock slew     one leaf buffer swapped for BUFx2     53 register clock pins at
                (``tests/cases/clock_slew``)          209.9 ps, limit 85
 Latency        slice 2 at 13 cycles                  slices differ, above 12
                (``tests/cases/latency_figures``)
+Abstract       the banded abstract, without the      FAIL, 5,657 shapes of the
+               layout's own edge shapes and vias     layout left out
+Whole-die DRC  each M1 to M3 spacing rule broken by  FAIL with each expected
+               a nanometre, an M5 end gap and a V4   marker and no other of the
+               gap (``tests/cases/short_edges``)     project's deck
 =============  ====================================  ==============================
+
+The abstract and whole-die DRC checks were added at commit b41fa3c and
+ran in its clean run (``runs/layout_drc.rst`` section 4), their bad cases
+on the working build of the same commit; CI runs both bad cases. The other
+rows are from the runs named in section 1.
 
 8. Not checked
 ==============

@@ -18,19 +18,19 @@ ctt_slice,bench_slice2_events_per_kcycle,1000
 ctt_slice,bench_slice2_network_share_pct,50
 ctt_slice,bench_slice3_events_per_kcycle,1000
 ctt_slice,bench_slice3_network_share_pct,50
-ctt_slice,cell_area_um2,2671.07
+ctt_slice,cell_area_um2,2670.57
 ctt_slice,core_area_um2,7708.97
 ctt_slice,die_area_um2,7899.79
 ctt_slice,excepted_endpoints,592
 ctt_slice,exceptions,5
-ctt_slice,hold_slack_ns,0.007047
+ctt_slice,hold_slack_ns,0.006836
 ctt_slice,max_delays_ns,11.205
 ctt_slice,period_ns,1.205
-ctt_slice,power_mw,72.5927
-ctt_slice,setup_slack_ns,0.133094
+ctt_slice,power_mw,72.5935
+ctt_slice,setup_slack_ns,0.132712
 ctt_slice,synth_cells,11454
 ctt_slice,timed_endpoints,19050
-ctt_slice,wire_length_um,104385
+ctt_slice,wire_length_um,104487
 ctt_slice_eco,bench_cycles,12184
 ctt_slice_eco,bench_events_per_kcycle,2000
 ctt_slice_eco,bench_latency_max_cycles,11
@@ -108,20 +108,20 @@ ctt_top,bench_slice2_events_per_kcycle,1000
 ctt_top,bench_slice2_network_share_pct,50
 ctt_top,bench_slice3_events_per_kcycle,1000
 ctt_top,bench_slice3_network_share_pct,50
-ctt_top,cell_area_um2,11249.3
+ctt_top,cell_area_um2,11167.5
 ctt_top,core_area_um2,64235.4
 ctt_top,die_area_um2,64973.1
 ctt_top,excepted_endpoints,528
 ctt_top,exceptions,7
-ctt_top,hold_slack_ns,0.003288
+ctt_top,hold_slack_ns,0.003792
 ctt_top,latency_spread_cycles,0
 ctt_top,max_delays_ns,11.205
 ctt_top,period_ns,1.205
-ctt_top,power_mw,339.367
-ctt_top,setup_slack_ns,0.133667
+ctt_top,power_mw,339.197
+ctt_top,setup_slack_ns,0.103983
 ctt_top,synth_cells,44141
 ctt_top,timed_endpoints,76538
-ctt_top,wire_length_um,647042
+ctt_top,wire_length_um,641739
 ctt_top_eco,bench_cycles,12184
 ctt_top_eco,bench_events_per_kcycle,2000
 ctt_top_eco,bench_latency_max_cycles,11

@@ -79,11 +79,11 @@ adjusted capacity before detailed routing leaves no marker.
 the top's GDS broke M5.S.2 and V5.S.1-2-3 at (380.700, 12.34) um and
 V4.S.1-2-3 at (79.596, 12.324), (178.092, 12.324) and (276.588, 12.324)
 um, where top wires and vias met slice shapes that the slice's abstract
-did not hold. Sign-off's deck runs on 140 of the top's 696 windows, and
-only another draw (`--seed 3`) covers the first place. Measured over the
-whole die, 2,637 gaps of 23 nm also lay between the supply's M3 landings
-and signal wires on the next track (M3.S.2, 25 nm), which the flow's deck
-reports nowhere. At b41fa3c:
+did not hold. Sign-off's deck runs on 140 of the top's 696 windows; the
+draw of the 0ce402d run passed, and the draw of `--seed 3` reaches the
+first place. Measured over the whole die, 2,637 gaps of 23 nm also lay
+between the supply's M3 landings and signal wires on the next track
+(M3.S.2, 25 nm), which the flow's deck does not report. At b41fa3c:
 - the slice's abstract holds every shape of its GDS near the pinned edges
   and on the cut layers V1 to V5 that no other obstruction covers, and
   guards the vias on pin metal from their other layer

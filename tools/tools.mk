@@ -215,7 +215,8 @@ eqcheck-top-fault: $(TOP_NETLIST)
 .PHONY: tools-check
 tools-check:
 	@for command in "gatesyn --version" "laypnr -version" "poppy --version" "eqcheck --version" \
-	  "verilator --version" "openroad -version" "signoff help" "python3 --version"; do \
+	  "verilator --version" "openroad -version" "signoff help" "python3 --version" "klayout -v" \
+	  "python3 -c __import__('klayout.db')"; do \
 	  $$command > /dev/null 2>&1 < /dev/null || { echo "tool missing or broken: $$command"; exit 1; }; \
 	  echo "found: $$command"; \
 	done

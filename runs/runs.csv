@@ -101,3 +101,4 @@ ci-241aac7,2026-12-26,both,CI,,,,,,,"bash .ci/run on a clean clone with an empti
 drc-seed3-39f4588,2026-12-27,ctt_top,sign-off drc,,,,,3,,"clean build of 39f4588 on a new machine; signoff --only drc --seed 3: M5.S.2 2 and V5.S.1-2-3 1 at (380.70, 12.34); whole-die spacing by edge length: M3.S.2 555 (slice) and 2,637 (top GDS) at the M3 supply landings (runs/layout_drc.rst section 1)"
 clean-b41fa3c-slice,2026-12-27,ctt_slice,sign-off,132.7,0,6.8,,0,2670.6,"fresh clone of b41fa3c, empty build, lock beside, 8 threads: SIGNOFF PASS with --record (28 checks); exact abstract adds 5,657 rectangles; whole-die DRC judges no marker (runs/layout_drc.rst section 4)"
 clean-b41fa3c-top,2026-12-27,ctt_top,sign-off,104.0,0,3.8,12 gcell edges,0,11167.5,"same clone and run: SIGNOFF PASS with --record (29 checks); flat +97.1 ps setup at SS, +3.8 ps hold at FF; 104 of 104 slice budgets; whole-die DRC judges no marker; 12 of 14 steps of make signoff passed in 4,307 s, the two table checks failing on the 0ce402d tables and passing once written again from the same build; final DEFs equal to the working build's"
+ci-25f9605,2026-12-27,both,CI,,,,,,,"bash .ci/run on a clean clone with an emptied environment (env -i, PATH kept) and an empty HOME: 28 of 28 steps passed in 1,838 s (30.6 minutes with the package step)"
